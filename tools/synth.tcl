@@ -1,0 +1,46 @@
+# gatesyn tools/synth.tcl TOP TENANTS OUT_DIR SDC SOURCE...
+lassign $argv top tenants out_dir sdc
+set sources [lrange $argv 4 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+file mkdir $out_dir
+set_thread_count 4
+
+# LIBRARIES
+# Slow corner first, since the first library sets the units; macros last.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# CELL CHOICE
+# Scan flops come in at the floorplan by a swap, and the only clock gates are
+# the ones that the RTL places.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# REGISTERS
+# Every register of the RTL keeps its name and polarity, so that the sign-off
+# RTL comparison and the equivalence check pair them one to one.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+read_rtl -top $top -parameter TENANTS=$tenants {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+write_netlist $out_dir/$top.v
