@@ -19,7 +19,7 @@ create_clock -name tck -period 50.0 [get_ports tck]
 # because only one of them can reach the ring registers in any mode.
 set ring_edge ring_clk
 if {$sdc_mode eq "flow"} {
-    set ring_clock_mux [get_cells -filter "ref_name == sg13g2_mux2_1" *u_ring_clock_mux*]
+    set ring_clock_mux [get_cells -filter "ref_name =~ sg13g2_mux2_*" u_ring_clock_mux.*]
     set ring_clock [get_pins -of_objects $ring_clock_mux -filter "direction == output"]
     create_generated_clock -name ring_clk_mux -source [get_ports ring_clk] -master_clock ring_clk \
         -combinational $ring_clock
