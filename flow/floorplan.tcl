@@ -1,0 +1,198 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# SRAMS BY QUERY
+set report_tables {}
+set contract_tables {}
+set burst_table {}
+set map_tables {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    if {[regexp {u_ctx_gen\\?\[(\d+)\\?\]\.u_ctx\.u_rpt_ram\.} $name -> tenant]} {
+        dict set report_tables $tenant $inst
+    } elseif {[regexp {u_ctx_gen\\?\[(\d+)\\?\]\.u_ctx\.u_ctr_ram\.} $name -> tenant]} {
+        dict set contract_tables $tenant $inst
+    } elseif {[string match u_overhead.u_burst_ram.* $name]} {
+        set burst_table $inst
+    } elseif {[regexp {u_map\.u_map_ram_gen\\?\[(\d)\\?\]\.} $name -> bank]} {
+        dict set map_tables $bank $inst
+    } else {
+        error "floorplan: SRAM $name fits no table of the floorplan"
+    }
+}
+set tenants [dict size $report_tables]
+if {$tenants != $planned_tenants || [dict size $contract_tables] != $tenants
+    || $burst_table eq "" || [dict size $map_tables] != 2} {
+    error "floorplan: drawn for $planned_tenants tenants, one burst table and two map tables;\
+           found $tenants report, [dict size $contract_tables] contract and [dict size $map_tables] map tables"
+}
+
+# OUTLINE
+# A row holds the west channel, two tenant pairs and the spine. The height
+# stacks four macro rows, two logic channels, the middle band and its gaps.
+lassign [master_size [[[dict get $report_tables 0] getMaster] getName]] report_width sram_height
+lassign [master_size [[[dict get $contract_tables 0] getMaster] getName]] contract_width
+lassign [master_size [[[dict get $map_tables 0] getMaster] getName]] map_width map_height
+lassign [master_size [[$burst_table getMaster] getName]] burst_width
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL" && $site ne ""} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set pair_width [expr {$report_width + $pair_gap + $contract_width}]
+set core_width [snap_up [expr {$west_channel + 2 * $pair_width + $spine_min}] $site_width]
+set core_height [snap_up [expr {4 * $sram_height + 2 * $logic_channel + $middle_band + 2 * $band_gap}] $row_height]
+set spine_west [expr {$west_channel + $pair_width}]
+set spine_east [expr {$core_width - $pair_width}]
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+    -core_area [list 0 0 $core_width $core_height] -site $site_name
+puts [format "floorplan: core %.2f x %.2f um, spine %.2f um" $core_width $core_height [expr {$spine_east - $spine_west}]]
+
+# TRACKS
+# Metal1 to Metal5 follow the cells' grid: 0.48 um across the sites and
+# 0.42 um along the rows, whatever the layer's preferred direction.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch [expr {$row_height / 9}]
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACRO ROWS
+# Tenants 0 to 3 sit in the north quarters, 4 to 7 in the south; even tenants
+# face down (R0) and odd tenants face up (MX), so each channel sees the pins
+# of two pairs. West pairs put the report table at the west channel, east
+# pairs at the core edge.
+set row_y [dict create \
+    north_outer [expr {$core_height - $sram_height}] \
+    north_inner [expr {$core_height - 2 * $sram_height - $logic_channel}] \
+    south_inner [expr {$sram_height + $logic_channel}] \
+    south_outer 0.0]
+proc place_sram {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+}
+for {set tenant 0} {$tenant < $tenants} {incr tenant} {
+    set quarter [expr {$tenant / 2}]
+    set half [expr {$quarter < 2 ? "north" : "south"}]
+    set facing_down [expr {$tenant % 2 == 0}]
+    if {$half eq "north"} {
+        set y [dict get $row_y [expr {$facing_down ? "north_outer" : "north_inner"}]]
+    } else {
+        set y [dict get $row_y [expr {$facing_down ? "south_inner" : "south_outer"}]]
+    }
+    set orient [expr {$facing_down ? "R0" : "MX"}]
+    if {$quarter % 2 == 0} {
+        set report_x $west_channel
+        set contract_x [expr {$west_channel + $report_width + $pair_gap}]
+    } else {
+        set contract_x $spine_east
+        set report_x [expr {$core_width - $report_width}]
+    }
+    place_sram [dict get $report_tables $tenant] $report_x $y $orient
+    place_sram [dict get $contract_tables $tenant] $contract_x $y $orient
+}
+
+# MIDDLE BAND MACROS
+# The map pair sits at the east edge with its pins facing the builder across
+# the map channel. The burst table sits west of the south spine mouth, pins up
+# towards the overhead stage and the arbiter.
+set band_bottom [expr {2 * $sram_height + $logic_channel + $band_gap}]
+set band_top [expr {$band_bottom + $middle_band}]
+set map_margin [expr {($middle_band - 2 * $map_height - $map_channel) / 2}]
+set map_x [expr {$core_width - $map_width}]
+set map_low_y [expr {$band_bottom + $map_margin}]
+set map_high_y [expr {$map_low_y + $map_height + $map_channel}]
+place_sram [dict get $map_tables 0] $map_x $map_low_y MX
+place_sram [dict get $map_tables 1] $map_x $map_high_y R0
+place_sram $burst_table [expr {$spine_west - $burst_width}] $map_low_y MX
+set map_channel_low [expr {$map_low_y + $map_height}]
+set map_channel_high $map_high_y
+
+cut_rows
+
+# SOFT BLOCKAGES
+# Narrow gaps between macros would fill with cells that cannot be routed out.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set soft_gaps 0
+foreach a $macro_boxes {
+    foreach b $macro_boxes {
+        if {$a eq $b} continue
+        set gap [expr {[$b xMin] - [$a xMax]}]
+        set low [expr {max([$a yMin], [$b yMin])}]
+        set high [expr {min([$a yMax], [$b yMax])}]
+        if {$gap > 0 && $gap < [ord::microns_to_dbu $soft_gap_limit] && $high > $low} {
+            set blockage [odb::dbBlockage_create $block [$a xMax] $low [$b xMin] $high]
+            $blockage setSoft
+            incr soft_gaps
+        }
+        set gap [expr {[$b yMin] - [$a yMax]}]
+        set low [expr {max([$a xMin], [$b xMin])}]
+        set high [expr {min([$a xMax], [$b xMax])}]
+        if {$gap > 0 && $gap < [ord::microns_to_dbu $soft_gap_limit] && $high > $low} {
+            set blockage [odb::dbBlockage_create $block $low [$a yMax] $high [$b yMin]]
+            $blockage setSoft
+            incr soft_gaps
+        }
+    }
+}
+puts "floorplan: $soft_gaps soft blockages between macros"
+
+# ARBITER FENCE
+# The merge arbiter's one-cycle loop takes a fence at the core centre, sized
+# from its own cell area.
+set arbiter_cells {}
+set arbiter_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_arbiter.* [$inst getName]]} {
+        lappend arbiter_cells $inst
+        set master [$inst getMaster]
+        set arbiter_area [expr {$arbiter_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+set fence_side [snap_up [expr {sqrt($arbiter_area / $arbiter_density)}] $row_height]
+set centre_x [expr {($spine_west + $spine_east) / 2}]
+set centre_y [expr {($band_bottom + $band_top) / 2}]
+set fence [list [expr {$centre_x - $fence_side / 2}] [expr {$centre_y - $fence_side / 2}] \
+    [expr {$centre_x + $fence_side / 2}] [expr {$centre_y + $fence_side / 2}]]
+set region [odb::dbRegion_create $block arbiter_fence]
+odb::dbBox_create $region {*}[lmap value $fence {ord::microns_to_dbu $value}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region arbiter]
+foreach inst $arbiter_cells {
+    $group addInst $inst
+}
+puts [format "floorplan: arbiter fence %.1f um square, %d cells" $fence_side [llength $arbiter_cells]]
+
+# PINS
+# Framer links leave through the map channel at the east edge; ring, TAP,
+# scan and reset pins take the west edge of the middle band; clk enters at
+# the southwest corner, inside the west channel.
+set clock_pin_width 0.6
+place_pin -pin_name clk -layer $pin_layer_clock -location [list [expr {$west_channel / 2}] 0.5] \
+    -pin_size [list $clock_pin_width 1.0]
+set east_pins {rpt_valid rpt_data[*] rpt_ready frame_sync map_valid map_data[*] map_last map_ready}
+set west_pins {ring_clk ring_rst_n ring_in[*] ring_in_frame ring_out[*] ring_out_frame
+               tck trst_n tms tdi tdo tdo_en rst_n test_mode scan_en scan_in[*] scan_out[*]}
+set east_names [lmap port [get_ports $east_pins] {get_full_name $port}]
+set west_names [lmap port [get_ports $west_pins] {get_full_name $port}]
+set_io_pin_constraint -pin_names $east_names -region right:[format %.2f-%.2f $map_channel_low $map_channel_high]
+set_io_pin_constraint -pin_names $west_names -region left:[format %.2f-%.2f $band_bottom $band_top]
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_clock -min_distance 2 -min_distance_in_tracks
+
+write_db $::env(FLOW_OUT)

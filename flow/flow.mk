@@ -1,0 +1,84 @@
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+FLOW_DIR ?= build/flow
+FLOW_TOP ?= kolyma_dba
+TENANTS ?= 8
+FLOW_RTL ?= rtl/kd_pkg.sv $(filter-out rtl/kd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SIGNOFF ?= signoff/kolyma_dba.toml
+
+FLOW_HASH := $(FLOW_DIR)/hash
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/flow.sdc constraints/kolyma_dba.sdc
+FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FLOW_DIR)/reports
+
+.PHONY: synth floorplan grid scan place cts route layout-image floorplan-rules early flow-clean
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+grid: $(FLOW_DIR)/3_grid.odb
+scan: $(FLOW_DIR)/4_scan.odb
+place: $(FLOW_DIR)/5_place.odb
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_groute.odb
+layout-image: $(FLOW_DIR)/5_place.png
+floorplan-rules: $(FLOW_DIR)/reports/floorplan_rules.txt
+
+# CONTENT HASHES
+# Each stage hangs on a hash of what it reads. The hash file is rewritten
+# only when the hash changes, so a stage reruns when its inputs' content
+# changes and not when a file is merely touched or rebuilt alike.
+define stage_hash
+$(FLOW_HASH)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+FORCE:
+
+$(eval $(call stage_hash,synth,tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/kolyma_dba.sdc $(FLOW_RTL),$(FLOW_TOP) $(TENANTS)))
+$(eval $(call stage_hash,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stage_hash,grid,$(FLOW_DIR)/2_floorplan.odb flow/grid.tcl $(FLOW_COMMON)))
+$(eval $(call stage_hash,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call stage_hash,place,$(FLOW_DIR)/4_scan.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call stage_hash,cts,$(FLOW_DIR)/5_place.odb flow/clock_tree.tcl $(FLOW_COMMON)))
+$(eval $(call stage_hash,route,$(FLOW_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON)))
+$(eval $(call stage_hash,image,$(FLOW_DIR)/5_place.def flow/image.tcl flow/settings.tcl))
+$(eval $(call stage_hash,rules,$(FLOW_DIR)/5_place.def scripts/floorplan_rules.tcl flow/settings.tcl))
+
+# SYNTHESIS
+$(FLOW_DIR)/1_synth.v: $(FLOW_HASH)/synth.sha
+	@mkdir -p $(FLOW_DIR)/synth
+	$(SYNTH_RUN) $(FLOW_TOP) $(TENANTS) $(FLOW_DIR)/synth constraints/flow.sdc $(FLOW_RTL) > $(FLOW_DIR)/synth/log.txt 2>&1
+	cp $(FLOW_DIR)/synth/$(FLOW_TOP).v $@
+
+# LAYOUT STAGES
+# Each stage reads the last stage's database and writes its own, with a log
+# beside it.
+define layout_stage
+$(FLOW_DIR)/$(1).odb: $(FLOW_HASH)/$(3).sha
+	$(FLOW_ENV) FLOW_IN=$(2) FLOW_OUT=$$@ $(PNR_RUN) flow/$(4).tcl > $(FLOW_DIR)/$(1).log 2>&1
+endef
+$(eval $(call layout_stage,2_floorplan,$(FLOW_DIR)/1_synth.v,floorplan,floorplan))
+$(eval $(call layout_stage,3_grid,$(FLOW_DIR)/2_floorplan.odb,grid,grid))
+$(eval $(call layout_stage,4_scan,$(FLOW_DIR)/3_grid.odb,scan,scan_swap))
+$(eval $(call layout_stage,5_place,$(FLOW_DIR)/4_scan.odb,place,place))
+$(eval $(call layout_stage,6_cts,$(FLOW_DIR)/5_place.odb,cts,clock_tree))
+$(eval $(call layout_stage,7_groute,$(FLOW_DIR)/6_cts.odb,route,route))
+
+%.def: %.odb
+	$(FLOW_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1
+
+# CHECKS AND PICTURES
+$(FLOW_DIR)/5_place.png: $(FLOW_HASH)/image.sha
+	FLOW_IN=$(FLOW_DIR)/5_place.def FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="Metal2 Metal4" $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
+
+$(FLOW_DIR)/reports/floorplan_rules.txt: $(FLOW_HASH)/rules.sha
+	@mkdir -p $(@D)
+	FLOW_IN=$(FLOW_DIR)/5_place.def $(CHECK_RUN) scripts/floorplan_rules.tcl > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+
+early: $(FLOW_DIR)/5_place.def
+	$(SIGNOFF_RUN) $(FLOW_SIGNOFF) --early $< --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/1_synth.v

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -timing_driven
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $report_dir/place.txt w]
+puts $report "cells [llength [get_cells *]]"
+puts $report "scan_chains [join $lengths { }]"
+close $report
+report_design_area >> $report_dir/place.txt
+report_worst_slack -max >> $report_dir/place.txt
+report_worst_slack -min >> $report_dir/place.txt
+report_tns >> $report_dir/place.txt
+report_checks -path_delay max -group_path_count 5 -format end >> $report_dir/place.txt
+report_checks -path_delay max > $report_dir/place_paths.txt
+
+write_db $::env(FLOW_OUT)

@@ -1,0 +1,56 @@
+# KIT AND MACROS
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_masters {
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set design_top kolyma_dba
+set planned_tenants 8
+
+# FLOORPLAN
+set site_name CoreSite
+set west_channel 60.0          ;# clock trunk and west pins
+set pair_gap 20.0              ;# between a report and a contract macro
+set spine_min 365.0            ;# north-south head buses
+set logic_channel 400.0        ;# two contexts and four collars
+set middle_band 590.0          ;# ring, arbiter, ingest, map builder
+set band_gap 20.0              ;# between an inner macro row and the middle band
+set map_channel 167.0          ;# map builder between the two map macros
+set arbiter_density 0.60       ;# fill of the merge arbiter's fence
+set soft_gap_limit 40.0        ;# gaps narrower than this get soft blockages
+
+# PINS
+set pin_layer_side Metal3
+set pin_layer_clock Metal4
+
+# GRID
+set rail_width 0.44
+set top1_width 6.0
+set top1_spacing 4.0
+set top1_pitch 60.0
+set top2_width 6.0
+set top2_spacing 4.0
+set top2_pitch_target 50.0
+set sram_strap_width 2.0
+set sram_strap_spacing 2.0
+set sram_strap_pitch 20.0
+set stack_columns 2            ;# via columns from the rails up to TopMetal1
+
+# PLACEMENT
+set place_density 0.65
+set signal_layers Metal2-Metal5
+set scan_chains 8
+set setup_margin 0.0
+set hold_margin 0.05
+
+# CLOCK TREE
+set trunk_buffer sg13g2_buf_16
+set trunk_step 1000.0          ;# between trunk buffers
+set leaf_buffer sg13g2_buf_8
+set clock_skew_target 0.6
+set insertion_target 3.0
+
+# ROUTING
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
