@@ -1,0 +1,332 @@
+source flow/settings.tcl
+set utilization_limit 62.0
+set soft_blockage_fill 10.0    ;# percent of a soft blockage that repair may fill
+
+read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+    read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+}
+read_def $::env(FLOW_IN)
+set block [ord::get_db_block]
+set failures 0
+
+proc rule {name ok text} {
+    if {$ok} {
+        puts "PASS $name: $text"
+    } else {
+        puts "FAIL $name: $text"
+        incr ::failures
+    }
+}
+
+proc um {dbu} {
+    ord::dbu_to_microns $dbu
+}
+
+proc box_text {box} {
+    format "(%.2f %.2f %.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# UTILIZATION
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+rule utilization [expr {$utilization <= $utilization_limit}] \
+    [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f), limit %.0f%%" \
+        $utilization $core_area $cell_area $macro_area $utilization_limit]
+
+# MACROS
+rule macro_count [expr {[llength $macros] == 2 * $planned_tenants + 3}] \
+    "[llength $macros] SRAMs for $planned_tenants tenants"
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    rule macro_inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
+        && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] "$name [box_text $box]"
+    rule macro_fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+        "$name is [$inst getPlacementStatus]"
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set them [$other getBBox]
+        if {[$box xMax] > [$them xMin] && [$them xMax] > [$box xMin]
+            && [$box yMax] > [$them yMin] && [$them yMax] > [$box yMin]} {
+            rule macro_overlap 0 "$name overlaps [$other getName]"
+        }
+    }
+}
+
+# MACRO ORIENTATION
+# The kit's SRAMs have every signal pin on their bottom edge. R0 turns that
+# edge down and MX up; either way it must face cells, not the core edge or
+# another macro closer than a routing channel.
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    if {$orient ni {R0 MX}} {
+        rule macro_orientation 0 "$name is $orient, only R0 and MX keep the pins on a long edge"
+        continue
+    }
+    set pin_y [expr {$orient eq "R0" ? [$box yMin] : [$box yMax]}]
+    set open [expr {$orient eq "R0" ? $pin_y > [$core yMin] : $pin_y < [$core yMax]}]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set them [$other getBBox]
+        if {[$them xMax] <= [$box xMin] || [$them xMin] >= [$box xMax]} continue
+        set gap [expr {$orient eq "R0" ? $pin_y - [$them yMax] : [$them yMin] - $pin_y}]
+        if {$gap >= 0 && $gap < [ord::microns_to_dbu $soft_gap_limit]} {
+            set open 0
+        }
+    }
+    rule macro_orientation $open "$name $orient, pins at y [format %.2f [um $pin_y]]"
+}
+
+# KEEP-OUTS
+# Every gap under the limit between two macros is under a soft blockage.
+set blockages [lmap blockage [$block getBlockages] {
+    expr {[$blockage isSoft] ? [$blockage getBBox] : [continue]}
+}]
+proc covered {blockages x0 y0 x1 y1} {
+    foreach box $blockages {
+        if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set limit [ord::microns_to_dbu $soft_gap_limit]
+set narrow_gaps 0
+foreach a $macros {
+    foreach b $macros {
+        if {$a eq $b} continue
+        set one [$a getBBox]
+        set two [$b getBBox]
+        set gap [expr {[$two xMin] - [$one xMax]}]
+        set low [expr {max([$one yMin], [$two yMin])}]
+        set high [expr {min([$one yMax], [$two yMax])}]
+        if {$gap > 0 && $gap < $limit && $high > $low} {
+            incr narrow_gaps
+            rule keep_out [covered $blockages [$one xMax] $low [$two xMin] $high] \
+                "[format %.1f [um $gap]] um between [$a getName] and [$b getName]"
+        }
+        set gap [expr {[$two yMin] - [$one yMax]}]
+        set low [expr {max([$one xMin], [$two xMin])}]
+        set high [expr {min([$one xMax], [$two xMax])}]
+        if {$gap > 0 && $gap < $limit && $high > $low} {
+            incr narrow_gaps
+            rule keep_out [covered $blockages $low [$one yMax] $high [$two yMin]] \
+                "[format %.1f [um $gap]] um between [$a getName] and [$b getName]"
+        }
+    }
+}
+rule keep_out_count [expr {$narrow_gaps > 0}] "$narrow_gaps macro gaps under [format %.0f $soft_gap_limit] um"
+# Repair may still put buffers under a soft blockage, so the rule bounds
+# their share of its area.
+set blocked_area 0.0
+set intruder_area 0.0
+foreach blockage $blockages {
+    set blocked_area [expr {$blocked_area + [um [$blockage getDX]] * [um [$blockage getDY]]}]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach blockage $blockages {
+        set dx [expr {min([$box xMax], [$blockage xMax]) - max([$box xMin], [$blockage xMin])}]
+        set dy [expr {min([$box yMax], [$blockage yMax]) - max([$box yMin], [$blockage yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set intruder_area [expr {$intruder_area + [um $dx] * [um $dy]}]
+        }
+    }
+}
+set blocked_share [expr {$blocked_area > 0 ? 100.0 * $intruder_area / $blocked_area : 0.0}]
+rule keep_out_cells [expr {$blocked_share <= $soft_blockage_fill}] \
+    [format "cells cover %.1f%% of the soft blockages, limit %.0f%%" $blocked_share $soft_blockage_fill]
+
+# ARBITER FENCE
+set fenced 0
+set outside 0
+foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            incr fenced
+            set box [$inst getBBox]
+            set inside 0
+            foreach fence $boxes {
+                if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+                    && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                incr outside
+            }
+        }
+    }
+}
+rule arbiter_fence [expr {$fenced > 0 && $outside == 0}] "$fenced fenced cells, $outside outside their fence"
+
+# PIN SIDES
+proc pin_side {block bterm} {
+    set pin [lindex [$bterm getBPins] 0]
+    if {$pin eq ""} { return {none none} }
+    set box [lindex [$pin getBoxes] 0]
+    set die [$block getDieArea]
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMax] >= [$die xMax]} { return [list east $layer [$box yMin]] }
+    if {[$box xMin] <= [$die xMin]} { return [list west $layer [$box yMin]] }
+    if {[$box yMin] <= [$die yMin]} { return [list south $layer [$box xMin]] }
+    if {[$box yMax] >= [$die yMax]} { return [list north $layer [$box xMin]] }
+    return [list inside $layer 0]
+}
+set wrong {}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_ports
+    lassign [pin_side $block $bterm] side layer at
+    if {[regexp {^(rpt_|map_|frame_sync)} $name]} {
+        set want [list east $pin_layer_side]
+    } elseif {$name eq "clk"} {
+        set want [list south $pin_layer_clock]
+        if {[um $at] > $west_channel} {
+            lappend wrong "clk at x [format %.1f [um $at]], east of the west channel"
+        }
+    } else {
+        set want [list west $pin_layer_side]
+    }
+    if {[list $side $layer] ne $want} {
+        lappend wrong "$name on $side $layer, not $want"
+    }
+}
+rule pin_sides [expr {$signal_ports > 0 && ![llength $wrong]}] \
+    "$signal_ports signal ports; [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : {all on their planned edge and layer}}]"
+
+# ROUTING LAYERS
+set top_signal [lindex [split $signal_layers -] 1]
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $top_signal] getRoutingLevel]
+rule routing_layers [expr {$top_level <= [[$tech findLayer Metal5] getRoutingLevel]}] \
+    "signals on $signal_layers"
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            incr high_wires
+        }
+    }
+}
+rule routing_wires [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_signal"
+
+# SCAN CHAINS
+# Each chain is traced from scan_in to scan_out through Q, SCD and any
+# buffers that repair put between them.
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        dict set scan_flops [$inst getName] 0
+    }
+}
+# Repair may put buffers or pairs of inverters on any of these nets. Pins
+# reached through an odd number of inverters come back as inverted.
+proc next_pins {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate|inv)_} $master -> kind]} {
+            set flip [expr {$kind eq "inv" ? !$inverted : $inverted}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[next_pins [$out getNet] $flip]
+                }
+            }
+        } else {
+            lappend found [list [expr {$inverted ? "inverted" : "iterm"}] $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend found [list [expr {$inverted ? "inverted" : "bterm"}] $bterm]
+    }
+    return $found
+}
+proc feeds_register {inst} {
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} { return 0 }
+    foreach {kind pin} [concat {*}[next_pins [$q getNet]]] {
+        if {$kind eq "iterm" && [[$pin getMTerm] getName] eq "D"} {
+            return 1
+        }
+    }
+    return 0
+}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set head [$block findBTerm "scan_in\[$chain\]"]
+    set tail "scan_out\[$chain\]"
+    set net [$head getNet]
+    set length 0
+    set last ""
+    set ended ""
+    while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+        set step ""
+        foreach {kind pin} [concat {*}[next_pins $net]] {
+            if {$kind eq "bterm" && [$pin getName] eq $tail} {
+                set ended $tail
+            } elseif {$kind eq "iterm" && [[$pin getMTerm] getName] eq "SCD"} {
+                set step [$pin getInst]
+            }
+        }
+        if {$ended ne "" || $step eq ""} break
+        dict incr scan_flops [$step getName]
+        set last $step
+        incr length
+        set net [[$step findITerm Q] getNet]
+    }
+    lappend lengths $length
+    rule scan_chain [expr {$ended eq $tail}] "chain $chain: $length flops from scan_in\[$chain\] to [expr {$ended eq {} ? {a dead end} : $ended}]"
+    if {$last ne ""} {
+        rule scan_chain_end [expr {![feeds_register $last]}] \
+            "chain $chain ends on [$last getName]"
+    }
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+rule scan_balance [expr {$spread <= 1}] "chain lengths [join $lengths {, }]"
+set unchained [llength [lmap {name count} $scan_flops {expr {$count == 1 ? [continue] : $name}}]]
+rule scan_cover [expr {$unchained == 0 && [dict size $scan_flops] > 0}] \
+    "[dict size $scan_flops] scan flops, $unchained not in exactly one chain"
+set enable_net [[$block findBTerm scan_en] getNet]
+set enabled {}
+foreach {kind pin} [concat {*}[next_pins $enable_net]] {
+    if {$kind eq "iterm" && [[$pin getMTerm] getName] eq "SCE"} {
+        dict set enabled [[$pin getInst] getName] 1
+    }
+}
+set unenabled [llength [lmap name [dict keys $scan_flops] {expr {[dict exists $enabled $name] ? [continue] : $name}}]]
+rule scan_enable [expr {$unenabled == 0}] "$unenabled scan flops without scan_en on SCE"
+
+puts [expr {$failures ? "FLOORPLAN RULES FAIL: $failures" : "FLOORPLAN RULES PASS"}]
+if {$failures} {
+    exit 1
+}
