@@ -2,6 +2,7 @@
 lassign $argv top tenants out_dir sdc
 set sources [lrange $argv 4 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -11,15 +12,24 @@ file mkdir $out_dir
 set_thread_count 4
 
 # LIBRARIES
+# The views that sign-off reads: the flow platform's copy where it has one.
 # Slow corner first, since the first library sets the units; macros last.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+proc view {kind file} {
+    foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+        if {[file exists $folder/$file]} {
+            return $folder/$file
+        }
+    }
+    error "no $kind view $file"
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_liberty [view lib sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_liberty [view lib ${macro}_slow_1p08V_125C.lib]
+}
+read_lef -tech [view lef sg13g2_tech.lef]
+read_lef [view lef sg13g2_stdcell.lef]
+foreach macro $macros {
+    read_lef [view lef $macro.lef]
 }
 
 # CELL CHOICE
