@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # The layout comes as DEF, since this tool reads no database of the router's.
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef [kit_view lef sg13g2_tech.lef]
+read_lef [kit_view lef sg13g2_stdcell.lef]
 foreach master $sram_masters {
-    read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+    read_lef [kit_view lef $master.lef]
 }
 read_def $::env(FLOW_IN)
 

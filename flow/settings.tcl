@@ -6,6 +6,18 @@ set sram_masters {
     RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
+
+# Views as sign-off reads them: the flow platform's copy of a kit file where
+# it has one, else the kit's own.
+proc kit_view {kind file} {
+    foreach folder [list $::platform_dir/$kind $::kit_ref/sg13g2_stdcell/$kind $::kit_ref/sg13g2_sram/$kind] {
+        if {[file exists $folder/$file]} {
+            return $folder/$file
+        }
+    }
+    error "no $kind view $file"
+}
+
 set design_top kolyma_dba
 set planned_tenants 8
 

@@ -3,16 +3,16 @@ set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
 define_corners slow fast
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef [kit_view lef sg13g2_tech.lef]
+read_lef [kit_view lef sg13g2_stdcell.lef]
 foreach master $sram_masters {
-    read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+    read_lef [kit_view lef $master.lef]
 }
-read_liberty -corner slow $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+read_liberty -corner fast [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
-    read_liberty -corner slow $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    read_liberty -corner slow [kit_view lib ${master}_slow_1p08V_125C.lib]
+    read_liberty -corner fast [kit_view lib ${master}_fast_1p32V_m55C.lib]
 }
 
 # DESIGN

@@ -2,10 +2,10 @@ source flow/settings.tcl
 set utilization_limit 62.0
 set soft_blockage_fill 10.0    ;# percent of a soft blockage that repair may fill
 
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef [kit_view lef sg13g2_tech.lef]
+read_lef [kit_view lef sg13g2_stdcell.lef]
 foreach master $sram_masters {
-    read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+    read_lef [kit_view lef $master.lef]
 }
 read_def $::env(FLOW_IN)
 set block [ord::get_db_block]
