@@ -17,11 +17,11 @@ module kd_mbist_ctrl
 
   logic start_level;
   logic start_settled;
-  logic start_previous;
+  logic start_armed;
   logic start_rise;
   logic clock_enable;
 
-  logic       background;     // 0 in the first pass, all ones in the second
+  logic       second_pass;
   logic [2:0] element;
   logic       second_op;      // write half of a read-write element
   logic [8:0] address_count;
@@ -36,8 +36,9 @@ module kd_mbist_ctrl
 
   // START REQUEST
   // A constant 1 travels beside start through the synchronizer and marks when
-  // its stages hold real samples. Until then start_previous is held high, so a
-  // start still set in the TAP when rst_n is released does not begin a run.
+  // its stages hold real samples. Only a low level seen after that arms the
+  // start, so a start still set in the TAP when rst_n is released does not
+  // begin a run.
   kd_sync #(
     .WIDTH  (2),
     .STAGES (2)
@@ -50,13 +51,13 @@ module kd_mbist_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_previous <= 1'b1;
+      start_armed <= 1'b0;
     end else begin
-      start_previous <= start_level || !start_settled;
+      start_armed <= start_settled && !start_level;
     end
   end
 
-  assign start_rise = start_level && !start_previous;
+  assign start_rise = start_level && start_armed;
 
   // CLOCK GATE
   assign clock_enable = mbist_enable || start_rise;
@@ -70,19 +71,20 @@ module kd_mbist_ctrl
 
   // MARCH STEP DECODE
   // Elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0,
-  // 5 up r0, with 0 and 1 swapped in the second pass.
+  // 5 up r0. The pass with an all-ones background runs first, with 0 and 1
+  // swapped, so that a run leaves every table at zero.
   assign marching = mbist_enable && !draining;
   assign paired = element != 3'd0 && element != LAST_ELEMENT;
   assign writing = element == 3'd0 || second_op;
   assign descending = element == 3'd3 || element == 3'd4;
-  assign data = background ^ second_op ^ (element == 3'd2 || element == 3'd4);
+  assign data = !second_pass ^ second_op ^ (element == 3'd2 || element == 3'd4);
 
   // SEQUENCER
   always_ff @(posedge mbist_clock or negedge rst_n) begin
     if (!rst_n) begin
       mbist_enable <= 1'b0;
       done <= 1'b0;
-      background <= 1'b0;
+      second_pass <= 1'b0;
       element <= 3'd0;
       second_op <= 1'b0;
       address_count <= 9'd0;
@@ -100,8 +102,8 @@ module kd_mbist_ctrl
         if (&address_count) begin
           if (element == LAST_ELEMENT) begin
             element <= 3'd0;
-            background <= !background;
-            draining <= background;
+            second_pass <= !second_pass;
+            draining <= second_pass;
           end else begin
             element <= element + 3'd1;
           end
