@@ -1,0 +1,871 @@
+Kolyma-DBA plan
+===============
+
+Kolyma-DBA (``kolyma_dba``) is the dynamic bandwidth allocation engine of one XGS-PON port of
+the OLT MAC. At the report cut-off of each frame each tenant context walks its report and
+contract tables, a merge arbiter places the resulting grants on one upstream timeline, and the
+map builder streams the finished map to the framer. The block is flat, in the IHP SG13G2 PDK at
+125 MHz, with 19 SRAMs and about 105,000 placed cells at the planned ``TENANTS = 8``.
+
+Ports, formats, registers, collisions and resets are specified in *Kolyma-DBA interface* and
+are not repeated here. Figures that only a run can give are marked *to be filled* and are
+listed under `Figures still to come`_.
+
+Units
+-----
+
+Each unit is one module with the prefix ``kd_``. SRAMs, clock gates, synchronizers and the
+crossing FIFOs sit behind wrappers (``kd_sram_256x32``, ``kd_sram_256x64``, ``kd_sram_512x64``,
+``kd_clock_gate``, ``kd_sync``, ``kd_reset_sync``, ``kd_clock_mux``, ``kd_async_fifo``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 10 12 20
+
+   * - Unit
+     - Module
+     - Count
+     - Estimate (cells)
+     - Placed in
+   * - Report ingest
+     - ``kd_report_ingest``
+     - 1
+     - 3,000
+     - middle band, east
+   * - Tenant DBA context
+     - ``kd_tenant_context``
+     - ``TENANTS``
+     - 6,000 each
+     - logic channels
+   * - Overhead stage, with the candidate buffers
+     - ``kd_overhead_stage``
+     - 1
+     - 1,500
+     - middle band, centre
+   * - Merge arbiter, with the head queues
+     - ``kd_merge_arbiter``
+     - 1
+     - 5,000
+     - fence at the core centre
+   * - Map builder and streamer
+     - ``kd_map_builder``
+     - 1
+     - 3,500
+     - map channel
+   * - Ring node and crossing
+     - ``kd_ring_node``
+     - 1
+     - 4,000
+     - middle band, west
+   * - Configuration and status registers
+     - ``kd_config_regs``
+     - 1
+     - 4,000
+     - middle band, west
+   * - MBIST controller and collars
+     - ``kd_mbist_ctrl``, ``kd_mbist_collar``
+     - 1 + 19
+     - 12,400
+     - controller west, collars at their SRAMs
+   * - Test access port
+     - ``kd_tap``
+     - 1
+     - 600
+     - middle band, west
+
+The estimates add up to 82,000 synthesized cells and were made for one head slot a tenant. The
+head queues and candidate buffers described below add three 64-bit head entries and three
+36-bit candidates a tenant, about 2,400 bits at eight tenants. At about three cells a bit,
+counting the load and read multiplexers, that is some 7,000 cells, so we now expect about
+89,000 synthesized cells. Clock tree, hold and repair buffers are taken as 22% on top (a ratio
+of 1.22), which gives about 109,000 placed cells.
+
+All SRAM outputs, functional and BIST, are registered next to the macro pins with no logic
+ahead of the register. The 256-word macros give data 5.1 to 5.3 ns after the clock at the slow
+corner and the 512x64 6.4 to 6.6 ns, which leaves no room for logic in front of the register.
+
+Data flow
+---------
+
+The walk pipeline of one tenant and the shared stages behind it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Stage
+     - Unit
+     - Work
+   * - C0
+     - context
+     - Read the report and the contract entry of one index
+   * - C1
+     - context
+     - Register both SRAM outputs at the pins
+   * - C2, C3
+     - context
+     - ``share = (weight * SURPLUS[t]) >> 16`` in a two-stage 16x16 multiplier
+   * - C4
+     - context
+     - Entitlement, grant, MIN_GRANT check and poll grant, tag from the candidate table
+   * - Buffer
+     - overhead stage
+     - Candidate buffer, four a tenant
+   * - Lookup
+     - overhead stage
+     - Burst table read for the tenant granted this cycle, output registered at the pins
+   * - Head
+     - merge arbiter
+     - Head queue, four a tenant, with both cost forms formed on load
+   * - Place
+     - merge arbiter
+     - Pick, cost, compare, subtract and write back, in one cycle
+
+Report ingest
+~~~~~~~~~~~~~
+
+Ingest checks each report word and puts the good ones in the queue of their tenant. The context
+owns its report SRAM port and takes a queued write in any cycle in which its walk does not read.
+``rpt_ready`` is a register. It is high only when all queues will still have a free entry after
+this cycle's write, so no logic runs from ``rpt_data`` to ``rpt_ready``. After reset the contexts
+clear their report tables for 256 cycles. The clear has priority over the walk, and
+``frame_sync`` is ignored and counted as missed until it ends.
+
+Walk
+~~~~
+
+At ``frame_sync`` each context first takes the reports queued before the cut-off, then walks
+its 256 indices from its start index, one read a cycle while it has a candidate credit and a
+free tag. The start index is the first index that got no outcome in the last map, so a map
+that closes early does not starve the same Alloc-IDs frame after frame. C4 forms
+``grant = min(occupancy, peak, assured + share + deficit)`` and drops grants below MIN_GRANT.
+
+A candidate that finds no credit or no free tag at C4 is not held. The walk drops what is
+behind it and reads again from that index, which keeps the SRAM read pipeline free of stalls.
+
+Each candidate takes a tag in the candidate table, which keeps what the outcome needs. The
+outcome writes the new deficit back through the bit mask of the contract SRAM, so the other
+fields of the entry are not touched.
+
+Overhead stage
+~~~~~~~~~~~~~~
+
+The overhead stage reads one burst table entry a cycle. It grants the read round-robin among
+the tenants that have a candidate in their buffer and a free entry in their head queue at the
+arbiter, and it attaches the ONU's guard and preamble words and burst profile to the
+candidate. Contexts and this stage talk by registered valid and credit, because the wires
+between the channels and the middle band are long.
+
+A freed head entry takes three cycles to come back loaded: the credit reaches the overhead
+stage, the burst table is read, and the result is registered into the queue. A tenant that is
+picked in each cycle thus needs the entry in use plus three on the way, and its head queue has
+four entries. The candidate credits between context and overhead stage go round a loop of the
+same length, so there are four of them too. With these depths one tenant can be refilled in
+each cycle, which is what lets the arbiter continue an ONU burst.
+
+Merge arbiter
+~~~~~~~~~~~~~
+
+The arbiter keeps a head queue and a re-offer slot for each tenant, all registered inside it.
+In each cycle it picks one tenant and places or rejects one offer:
+
+- Within a tenant a waiting re-offer goes ahead of the head queue.
+- It stays on the tenant of the last placed grant while that tenant's next offer continues the
+  same ONU burst, up to BURST_LIMIT grants in a row. Otherwise it moves on round-robin.
+- It adds the guard and preamble when the ONU differs from the last placed grant, and checks
+  the cost against the tenant's slice credit, the words left in the frame and the entries left
+  in the map.
+- It subtracts, writes back and sends the grant to the map builder, or sends a reject back to
+  the context.
+
+This loop must close in one cycle. We form both cost forms (size alone, and size plus guard and
+preamble) when an entry is loaded into a head queue, and keep eligibility in registered flags,
+so the cycle holds a pick, a select, a compare and a subtract. The arbiter sits in a fence at
+the core centre to keep the loop short.
+
+Re-offer
+~~~~~~~~
+
+A reject returns the room left less the guard and preamble of the candidate's ONU, and the
+tenant is not eligible again until its re-offer arrives or is dropped. This keeps the room for
+the re-offer. The re-offer path is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - Reject registered at the arbiter
+   * - 1
+     - Reject registered at the context
+   * - 2
+     - Reduced offer ``min(size, room)`` formed and registered, or the candidate dropped
+   * - 3, 4
+     - Two registers back to the re-offer slot at the arbiter
+
+The re-offer reaches the arbiter in 4 cycles against the specification's 6. A candidate is
+re-offered once, and a second reject drops it to the deficit. An RTL assertion holds each
+re-offer or drop to 6 cycles after its reject.
+
+Map close and streaming
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The close conditions are listed in "Frame sync and the map" of *Kolyma-DBA interface*. The map
+builder writes each accepted grant with its HEC into one SRAM of the ping-pong pair. At the close
+it swaps the pair and streams the closed map while the next one is built. A map with no entries
+is not streamed. The builder cannot swap while a stream is unfinished, so it holds the arbiter,
+which places no entry while the previous map still streams.
+
+Alloc-IDs, start times and polls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each tenant has a 14-bit ALLOC_BASE register, written over the ring. A map entry carries
+  ``ALLOC_BASE[t] + index``, and the framer maps a report's tenant and index to an Alloc-ID by
+  the same rule.
+- All allocations carry DBRu = 1, so each one brings back a buffer report.
+- Only the first allocation of an ONU burst carries the start time from the timeline. A grant
+  that continues the burst of the grant before it carries StartTime 16'hFFFF.
+- Idle Alloc-IDs are polled. On each POLL_INTERVAL-th map, a provisioned Alloc-ID (peak rate
+  not 0) with occupancy 0 gets a grant of MIN_GRANT, so that it can report again. A poll grant
+  leaves the deficit as it is.
+- The post-reset clear erases the ONU field of all report entries, and an idle Alloc-ID would
+  keep ONU 0 until its first report. The ring can therefore write the ONU field of a report
+  entry alone, so that polls go out with the right ONU and its guard and preamble.
+
+Queue and table depths
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - Store
+     - Depth
+     - Unit
+     - Reason
+   * - Report queue
+     - 8 words a tenant
+     - ingest
+     - One entry covers the word that can arrive while the registered ``rpt_ready`` falls. The
+       other seven take a run of reports to one tenant while its walk holds the report port. A
+       longer run only lowers ``rpt_ready`` for a few cycles.
+   * - Candidate table
+     - 16 a tenant (4-bit tag)
+     - context
+     - At full rate a tenant holds about 12 tags: four candidates under the buffer credits,
+       four under the head queue credits, one waiting for its re-offer and about three outcomes
+       on their way back. The other four cover deficit write-backs that wait for a free port
+       cycle. A full table stops the walk, which frees the port, so it costs cycles and loses
+       no candidate.
+   * - Candidate buffer
+     - 4 a tenant
+     - overhead stage
+     - The candidate being taken plus three in the credit loop.
+   * - Head queue
+     - 4 a tenant
+     - merge arbiter
+     - The entry in use plus three in the refill loop.
+   * - Re-offer slot
+     - 1 a tenant
+     - merge arbiter
+     - A tenant is not eligible while its re-offer is on the way, so it has at most one.
+   * - Ring request FIFO
+     - 4
+     - ring node
+     - A ring frame takes 12 ``ring_clk`` cycles (48 ``clk`` cycles), and the core takes a
+       register access within a few cycles. The extra entries hold table writes that wait
+       for their SRAM port while a walk runs. When it is full the node answers busy.
+   * - Ring response FIFO
+     - 2
+     - ring node
+     - A read request is refused while an earlier result waits to be collected, so at most one
+       result is in flight. Two is the smallest depth of the Gray-pointer FIFO.
+
+Map-cycle budget
+----------------
+
+The arbiter resolves one offer a cycle, so a map takes one cycle for each candidate and one for
+each re-offer. With each index a candidate that is ``TENANTS x 256`` cycles plus the
+rejections, about 2,300 at 8 tenants. The specification allows 4,000 cycles from the report
+cut-off, inside a frame of 15,625 cycles. The walks start after taking the queued reports (up to
+eight words), and the first offer reaches the arbiter some twenty cycles after ``frame_sync``,
+which is small against the margin.
+
+The worst case is not covered by that margin. If every candidate is rejected once, a map at 8
+tenants would need 4,096 cycles. CYCLE_BUDGET therefore forces the close 3,900 cycles after
+``frame_sync`` (its reset value), which leaves 100 cycles for the close to take effect. Each
+map then closes within the specification's 4,000 cycles. The testbench prints the longest map
+of a run as ``FIGURE map_cycles``.
+
+A framer that holds ``map_ready`` low delays the next map, because the arbiter waits for the
+stream to end. In normal use the previous stream ended some 11,000 cycles earlier.
+
+Sizing
+------
+
+``TENANTS`` is accepted from 4 to 10. The first synthesis at ``TENANTS = 8`` counts the real
+cells, and ``TENANTS`` is then set to the value whose placed count comes nearest 105,000.
+Placed cells are taken as synthesized cells times a ratio, 1.22 until the first trial
+placement measures it. The count, the ratio used and the choice are recorded with the runs
+(runs/).
+
+- The first synthesis at ``TENANTS = 8`` gives *N cells, to be filled from that run*.
+- On the present estimate 8 tenants give about 109,000 placed cells and 7 about 99,000, so 8
+  would stay the nearest.
+
+The floorplan below is drawn for 8 tenants. If the count sets another value, the floorplan is
+redrawn for it, and the redrawn plan goes through the design review, before the trial
+placement.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 8 ns, 40 ns in ``shift``
+     - Core, MBIST, and the ring registers in ``shift``
+   * - ``ring_clk``
+     - 32 ns
+     - Ring node and its side of the crossing
+   * - ``tck``
+     - 50 ns
+     - Test access port
+
+The three clocks are asynchronous to each other. Setup uncertainty is 0.24 ns and hold
+uncertainty 0.05 ns in all modes, with 5% OCV on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 12 14 18 22
+
+   * - Mode
+     - ``clk``
+     - ``test_mode``
+     - ``scan_en``
+     - MBIST enable
+     - Ring registers on
+     - Ring-core crossing exceptions
+   * - ``func``
+     - 8 ns
+     - 0
+     - 0
+     - 0
+     - ``ring_clk``
+     - applied
+   * - ``mbist``
+     - 8 ns
+     - 0
+     - 0
+     - 1
+     - ``ring_clk``
+     - applied
+   * - ``shift``
+     - 40 ns
+     - 1
+     - free
+     - free
+     - ``clk``
+     - not applied
+
+The values are set by case analysis on the ports and on the output of the MBIST enable
+register. In ``shift`` the ring registers run on ``clk`` through ``kd_clock_mux``. We leave
+``scan_en`` free there so that both shift and capture are timed, and we leave out the ring-core
+crossing exceptions, so the paths between ring and core flops are ordinary ``clk`` paths whose
+hold is checked in capture. The constraints used by placement and routing leave ``test_mode``
+free and declare the two clocks at the mux output physically exclusive.
+
+The crossings are the ring FIFOs in both directions, the TAP start bit into ``clk`` with the
+status coming back as held data qualified by a synchronized done, and each reset release. Each
+is bounded by ``set_max_delay -ignore_clock_latency`` of at most one destination period, with
+its hold check removed. There are no clock groups apart from the mux outputs.
+
+Port budgets, counted from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 12 12 24
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Modes
+   * - ``rpt_valid``, ``rpt_data``, ``frame_sync``, ``map_ready``
+     - ``clk``
+     - 3.6
+     -
+     - ``func``, ``mbist``
+   * - ``rpt_ready``, ``map_valid``, ``map_data``, ``map_last``
+     - ``clk``
+     -
+     - 3.2
+     - ``func``, ``mbist``
+   * - ``ring_in``, ``ring_in_frame``, ``ring_out``, ``ring_out_frame``
+     - ``ring_clk``
+     - 14.4
+     - 14.4
+     - ``func``, ``mbist``
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 25
+     - 25
+     - all
+   * - Any other port with a path
+     - its clock
+     - 25% of the period
+     - 25% of the period
+     - all
+
+``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``, so their budget counts from
+that edge. Minimum delays are 0 ns. Inputs are driven by ``sg13g2_buf_2``, clock inputs by
+``sg13g2_buf_8``, and each output drives 20 fF.
+
+Ring crossing and resets
+------------------------
+
+Ring requests cross to ``clk`` in a four-entry Gray-pointer FIFO and read data comes back in a
+two-entry one. The pointers and FIFO words have no asynchronous reset. Each side keeps a down
+flag and an acknowledge flag and sees the other side's flags through a two-flop synchronizer.
+After a reset on either side the crossing comes back up in this order:
+
+1. The side in reset raises down. Its reset sets the flag, and the flag stays up until it is
+   acknowledged.
+2. The other side sees it, stops pushing and popping, clears its own pointers synchronously in
+   its own clock and raises its acknowledge.
+3. Once its reset is released, the side that went down sees the acknowledge, clears its own
+   pointers and lowers down.
+4. The other side lowers its acknowledge. A side pushes or pops again only when it sees
+   neither flag of either side.
+
+No pointer is cleared by the reset of the other domain, so no pointer moves under a reader or
+writer that is still running. While the crossing is down the node answers busy.
+
+The minimum reset lengths are given in "Resets" of *Kolyma-DBA interface*. ``rst_n`` and
+``ring_rst_n`` must both be held for at least 4 ``ring_clk`` cycles (128 ns). A side sees the
+other side's down flag at most three cycles of its own clock after the assertion (up to one cycle to
+its next edge and two synchronizer stages), and one more cycle registers its stop and pointer
+clear. With four ``ring_clk`` cycles the ring side has stopped before a core reset can end, so
+the core side is always released into a crossing whose other side is already stopped. The
+handshake itself would survive a shorter pulse, because down is held until acknowledged. The
+same 128 ns is the 16 ``clk`` cycles given for ``clk``, much more than the four that the core
+side needs, and one length then serves both resets.
+
+Test
+----
+
+Scan
+~~~~
+
+- Full scan in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced to within one
+  flop. Shift runs at 25 MHz. Chain length is the flop count over eight, *to be filled from the
+  first synthesis*.
+- Scan flops come in at the floorplan by a swap, and the chains are stitched by location after
+  the first global placement.
+- With ``test_mode`` high the ring registers shift on ``clk`` through ``kd_clock_mux`` and the
+  reset synchronizers are bypassed, so the reset pins are driven from the ports.
+- The TAP and its registers stay out of the chains, because the test access port must keep
+  working during scan.
+- No chain ends on the first stage of a synchronizer. In capture that stage samples another
+  domain, and at the end of a chain its value would go straight to ``scan_out``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``kd_clock_gate``, with their test enable on
+``scan_en``. Two kinds are used:
+
+- In each context only the walk pipeline (C0 to C4 with the multiplier) is gated, and only
+  between walks. The SRAM port control, the candidate table and the outcome path stay on the
+  free clock, because report writes, contract writes and deficit write-backs arrive at any time.
+- The MBIST controller and collars are gated outside BIST runs.
+
+Memory BIST
+~~~~~~~~~~~
+
+The controller runs March C- on all 19 SRAMs at once, on ``clk`` at 125 MHz, through the macros'
+BIST ports. It broadcasts a small bus (operation, 9-bit address, data background, compare
+flag) to one collar at each SRAM. A run takes ten operations an address over 512 addresses,
+about 5,120 cycles or 41 us. Collars of the 256-word macros skip the upper half of the
+addresses, so that all macros see the same March elements.
+
+A collar drives the BIST port of its SRAM, registers ``A_DOUT`` next to the pins and compares
+one cycle later. The 512x64 leaves about 1 ns after its data for a register at the pins and no
+time for a 64-bit compare in the same cycle. ``A_CLK`` and ``A_BIST_CLK`` of a macro share one
+leaf net, and ``A_DLY`` is tied to 1. Each SRAM has a fail bit, read through the TAP as
+described in "Test access port" of *Kolyma-DBA interface*.
+
+Floorplan
+---------
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 8 18 16
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+   * - Report table, one a tenant
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 8
+     - 416.64 x 118.78
+     - 8 x 0.0495
+   * - Contract table, one a tenant
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8
+     - 784.48 x 118.78
+     - 8 x 0.0932
+   * - ONU burst table
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - 416.64 x 118.78
+     - 0.0495
+   * - Map ping-pong pair
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 784.48 x 191.34
+     - 2 x 0.1501
+   * - Total
+     -
+     - 19
+     -
+     - 1.491
+
+The specification estimates 1.43 mm2 because it takes the 256x64 at 0.085 mm2. The PDK's macro
+is 0.093 mm2. All macros are single-port, so each unit that shares one gives its port priority,
+and *Kolyma-DBA interface* gives the outcome of each collision.
+
+Outline
+~~~~~~~
+
+With 1.49 mm2 of macros and the specification's 1.9 mm2 of cells at 62% utilization, the core
+needs 5.47 mm2, or 2,864 x 1,910 um at 1.5:1. The macro rows set the width and the stack of rows
+and bands sets the height, so we draw the outline from them:
+
+.. code-block:: text
+
+   north +--+------------------------+-------+------------------------+
+         |  | rpt0 | ctr0      (R0)  |       | ctr2      (R0) | rpt2  |
+         |  |  channel, ctx 0 and 1  | spine |  channel, ctx 2 and 3  |
+         |  | rpt1 | ctr1      (MX)  |   N   | ctr3      (MX) | rpt3  |
+   west  |  +------------------------+-------+------------------------+ east
+   ring  |  ring node, TAP,  | overhead stage, burst |  map pair and    | framer
+   TAP   |  MBIST controller | table, arbiter fence  |  builder         | links
+   scan  |  +------------------------+-------+------------------------+
+         |  | rpt4 | ctr4      (R0)  |       | ctr6      (R0) | rpt6  |
+         |  |  channel, ctx 4 and 5  | spine |  channel, ctx 6 and 7  |
+   clk ->|  | rpt5 | ctr5      (MX)  |   S   | ctr7      (MX) | rpt7  |
+   south +--+------------------------+-------+------------------------+
+
+The narrow strip along the west edge is the west channel.
+
+A row holds, from west to east, the 60 um west channel, a report and a contract macro with one
+20 um gap between them (1,221.12 um), the spine, and the mirrored pair with its report macro at
+the east edge. With a 365 um spine that is 60 + 2 x 1,221.12 + 365 = 2,867.24 um, which rounds
+up to 2,867.52 um (5,974 sites). The macros have no halo at the core edge, and gaps under 40 um
+get soft blockages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Band, north to south
+     - Height (um)
+     - Orientation
+   * - North outer macro row
+     - 118.78
+     - R0
+   * - North logic channel
+     - 400
+     -
+   * - North inner macro row
+     - 118.78
+     - MX
+   * - Gap
+     - 20
+     -
+   * - Middle band
+     - 590
+     -
+   * - Gap
+     - 20
+     -
+   * - South inner macro row
+     - 118.78
+     - R0
+   * - South logic channel
+     - 400
+     -
+   * - South outer macro row
+     - 118.78
+     - MX
+   * - Core height, 4 x 118.78 + 2 x 400 + 590 + 40
+     - 1,905.12
+     - 504 rows
+
+The core is 2,867.52 x 1,905.12 um (5.463 mm2, 1.505:1), and the die is the same rectangle.
+Cells and macros fill 62.1% of it. At the revised estimate of about 109,000 placed cells the
+same core would be at 63%. The core is sized again at RTL freeze from the routed cell area.
+
+The macro signal pins lie along the bottom edge in R0. Each SRAM therefore faces its logic
+channel, R0 above the channel and MX below it. No bus crosses an SRAM. The SRAMs block Metal1
+to Metal4, and Metal5 runs east-west, so a north-south wire has no layer over them.
+
+Middle band
+~~~~~~~~~~~
+
+The middle band carries the data path from west to east: ring node, TAP and MBIST controller at
+the west edge, the overhead stage and burst table beside the south spine mouth, the arbiter
+fence at the core centre, and ingest and map builder towards the east. The two map macros sit at the
+east edge one above the other, with their pins facing each other across a 167 um map channel
+that holds the builder. That leaves 20.16 um above and below the pair.
+
+Densities
+~~~~~~~~~
+
+We take 22 um2 of placed area for each synthesized cell (1.9 mm2 over 105,000 placed cells,
+times 1.22), and about 600 cells for a collar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 36 20
+
+   * - Region
+     - Free area (mm2)
+     - Contents
+     - Density
+   * - Logic channel, each of four
+     - 0.488
+     - Two contexts and four collars, 14,400 cells
+     - 65%
+   * - Middle band, less its macros
+     - 1.342
+     - All other units, 24,400 cells (31,600 with the deeper queues)
+     - 40% (52%)
+   * - Map channel
+     - 0.131
+     - Builder and two collars, 4,700 cells
+     - 79%
+
+The channels were first drawn at 280 um, where the same contents came to about 93% (see
+finding 7 of *Kolyma-DBA design review*). The map channel is the densest spot, and the
+builder's stream logic can sit west of the pair where the band is at about half density.
+
+Spines
+~~~~~~
+
+Each spine is 365.28 um wide and carries the buses of four tenants between their channel and
+the middle band. North-south wires use Metal2 and Metal4 at 0.48 um, 761 tracks each, 1,522 in
+all. The top level gives each tenant 217 nets of its own (table read data is the largest group
+at 64), and the four tenants of a spine share 158 more (outcome, table request, MBIST bus,
+configuration and map control). That is about 1,030 signal nets, 68% of the tracks.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 46 8 24
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span
+   * - East
+     - Metal3
+     - ``rpt_*``, ``frame_sync``, ``map_*``
+     - 134
+     - map channel, 167 um
+   * - West
+     - Metal3
+     - ring (20), TAP (6), scan (18), ``rst_n``
+     - 45
+     - middle band, 590 um
+   * - South
+     - Metal4
+     - ``clk``
+     - 1
+     - west channel, 30 um from the corner
+
+The framer pins are about 1.25 um apart in the map channel, where the builder's stream registers
+sit. The report path runs some 800 um west to the ingest, within the 4.16 ns that the 3.6 ns
+input budget leaves after the setup uncertainty. ``rpt_ready`` has 4.56 ns for the way back.
+Signals are routed on Metal1 to Metal5.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner, far from the SRAMs and the east-edge framers. We build
+the trunk with our own script, because the tree builder's usual buffer spacing would spend
+about 4 ns on the trunk alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Segment
+     - Length (um)
+     - Route
+   * - Pin to the middle band centre line
+     - 953
+     - north in the west channel, Metal4
+   * - Centre line to the root
+     - 1,434
+     - east along the middle band, Metal5
+   * - Root to a channel centre line
+     - 634
+     - north or south in a spine
+   * - Along a channel to its far end
+     - up to 1,221
+     - east or west in the channel
+
+- The clock input buffer sits at the foot of the west channel, and ``sg13g2_buf_16`` repeaters
+  follow about 1 mm apart, two of them before the root. The root sits at the centre of the
+  middle band between the two spines (1,463.76, 952.56 um).
+- Trunk nets carry a non-default rule of double width and spacing, 0.40 um wide with 0.42 um
+  spacing.
+- From the root the tree branches to the two spines and their four channels, and along the
+  middle band to the west and east units. The farthest sink is about 2,040 um from the root and
+  4,430 um from the pin.
+- ``ring_clk`` has a small tree of its own at the ring node behind ``kd_clock_mux``. In
+  ``shift`` the mux passes ``clk``, and that branch is balanced with the core sinks so that
+  capture hold between ring and core flops closes.
+- ``tck`` has a small tree at the TAP.
+
+Targets, at the slow corner, measured by our own script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Target
+   * - Skew, ``clk``
+     - at most 0.6 ns
+   * - Mean insertion delay, ``clk``
+     - 3.0 ns within 0.3 ns, to match the framers
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Layer
+     - Direction
+     - Use
+     - Width and pitch
+   * - Metal1
+     - horizontal
+     - rails along the rows
+     - 0.44 um, 3.78 um rows
+   * - Metal5
+     - horizontal
+     - straps over each SRAM row, picking up the macros' Metal4 supply pins
+     - 2 um at 20 um
+   * - TopMetal1
+     - vertical
+     - straps over the whole core
+     - 6 um at 60 um
+   * - TopMetal2
+     - horizontal
+     - straps over the whole core, one pair on each of the north and south edges
+     - 6 um at about 50 um
+
+The Metal5 pitch leaves about 70% of the Metal5 tracks over the SRAM rows for signals. Few via
+columns drop from TopMetal1 to the rails, so that each stack blocks few Metal2 and Metal4
+tracks.
+
+The supply comes from six taps a rail on TopMetal2, three on the north edge and three on the
+south, at one sixth, one half and five sixths of the width (477.92, 1,433.76 and 2,389.60 um).
+The SRAM array supply joins the core supply.
+
+IR drop
+~~~~~~~
+
+The specification allows 2% static drop a rail at 1.25 times the peak power. The drop is linear
+in current, and sign-off analyses at the workload's own power, so each rail is held to
+2% / 1.25 = 1.6% there. The drop counts from the TopMetal2 taps. The chip grid above the taps
+needs its own share at chip level.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Straps and vias must stay under 70% of the LEF DC limit after that limit is halved for a 15-year
+life at 125 C junction. That is 35% of ``DCCURRENTDENSITY`` at 1.25 times the peak power. Our
+script multiplies the per-segment currents that sign-off writes by 1.25 and holds them to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - LEF ``DCCURRENTDENSITY``
+     - Allowed (35%)
+   * - Metal1
+     - 1 mA/um
+     - 0.35 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.70 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 5.25 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 5.6 mA/um
+   * - Via1 to Via4
+     - 0.4
+     - 0.14
+   * - TopVia1
+     - 1.4
+     - 0.49
+   * - TopVia2
+     - 10
+     - 3.5
+
+The cut layers take the same factor on the value that the LEF gives them. A 6 um TopMetal2 strap
+can carry 33.6 mA, so a tap that feeds its edge strap both ways delivers up to 67 mA, and six
+taps about 400 mA a rail at 1.25 times the peak. That bounds the peak rail current near 320 mA.
+The workload's peak power is *to be filled from the workload run*.
+
+The peak workload is a full remap with every tenant re-offering and both map SRAMs active. Its
+activity comes from the sustained testbench run (``workload``) over the map window.
+
+Figures still to come
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - From
+   * - Synthesized cells at ``TENANTS = 8``, and the ``TENANTS`` chosen
+     - first synthesis
+   * - Placed-to-synthesized ratio (1.22 until then)
+     - first trial placement
+   * - Scan flops and chain length
+     - first synthesis
+   * - Density by region
+     - trial placement, utilization script
+   * - Skew and insertion delay
+     - first clock tree
+   * - Longest map (``FIGURE map_cycles``)
+     - testbench run ``workload``
+   * - Peak power and rail current
+     - sign-off power analysis on the ``workload`` activity
