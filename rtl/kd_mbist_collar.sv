@@ -9,7 +9,7 @@ module kd_mbist_collar
   input  logic                    rst_n,
   input  logic                    mbist_enable,
   input  mbist_bus_t              mbist_bus,
-  input  logic [DATA_BITS-1:0]    read_data,  // wrapper's read register
+  input  logic [DATA_BITS-1:0]    read_data,  // read register of the wrapper
   output logic                    bist_select,
   output logic                    bist_write,
   output logic                    bist_read,

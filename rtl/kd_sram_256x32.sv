@@ -48,7 +48,7 @@ module kd_sram_256x32
     .A_CLK       (clk),
     .A_MEN       (select),
     .A_WEN       (write),
-    .A_REN       (!write),
+    .A_REN       (!write),  // no write-through, read_data holds over a write
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
@@ -65,8 +65,8 @@ module kd_sram_256x32
   );
 
   // READ REGISTER
-  // Nothing may sit between A_DOUT and this register: the macro gives its
-  // data 5.2 to 6.5 ns into the 8 ns cycle at the slow corner.
+  // A_DOUT goes straight into this register with no logic ahead of it,
+  // because the macro gives its data 5.2 ns after the clock at the slow corner.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
