@@ -350,9 +350,11 @@ builder, configuration registers (to the values in Registers), memory BIST and t
 the ring crossing. It does not change the contract and burst tables. While it is held and until
 the clear has ended, no port on ``clk`` accepts a transfer: ``rpt_ready`` and ``map_valid`` are
 low. After its release the context clears the report table of each tenant (256 cycles), during
-which ``rpt_ready`` stays low and ``frame_sync`` is ignored. A map being streamed is lost. The
-ring node answers busy to frames for it from the assertion of ``rst_n`` until the crossing is up
-again, and forwards every frame as usual. A read result not yet collected is lost.
+which ``rpt_ready`` stays low and ``frame_sync`` is ignored. A map being streamed is lost. Ring
+requests that the core has not carried out when ``rst_n`` is asserted are discarded, including
+those that the node acknowledged in the three ``ring_clk`` cycles in which the assertion
+crosses to it. From then until the crossing is up again the node answers busy to frames for it,
+and it forwards every frame as usual. A read result not yet collected is lost.
 
 ``ring_rst_n`` clears the ring node and the ring side of the crossing. While it is held the node
 drives ``ring_out_frame`` and ``ring_out`` low and drops the frames that arrive. A request that
@@ -366,7 +368,8 @@ that it is down through a synchronizer. The other side stops taking or giving re
 its queue pointers in its own clock and acknowledges through a synchronizer. Only then does the
 side that went down clear its own pointers, and it signals up once its reset has been released.
 Neither side pushes or pops while either side is down or the acknowledgement is still set, so
-no request is lost, repeated or invented across the crossing. This takes up to 8 cycles of the
+no request is repeated or invented across the crossing, and none is lost apart from those that
+a reset discards as stated above. This takes up to 8 cycles of the
 slower clock after the later release.
 
 Minimum reset lengths:
