@@ -333,8 +333,9 @@ Memory BIST
 -----------
 
 A start runs a March C- test (up or down w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up or
-down r0) on all SRAMs at once, on ``clk``, through their BIST ports. A fail bit is set when any
-read differs from the expected word. A run takes about 10 times 512 cycles of ``clk``. While it
+down r0) on all SRAMs at once, on ``clk``, through their BIST ports, first with an all-ones
+background and then with zeros. A fail bit is set when any read differs from the expected
+word. A run takes 10,244 cycles of ``clk`` from the synchronized start to done. While it
 runs, ``rpt_ready`` is low and ``frame_sync`` is ignored. A run leaves all tables with zeros,
 and ``rst_n`` must be applied after it and the contract and burst tables loaded again before
 maps are built.
@@ -361,7 +362,9 @@ drives ``ring_out_frame`` and ``ring_out`` low and drops the frames that arrive.
 the core has not taken is discarded, and one that it has taken is carried out. After the
 release the node forwards frames and answers busy until the crossing is up again.
 
-``trst_n`` clears the TAP to Test-Logic-Reset, with ``tdo_en`` low. It does not stop a BIST run.
+``trst_n`` clears the TAP to Test-Logic-Reset, with ``tdo_en`` low, and is released through a
+synchronizer on ``tck``, so the TAP leaves reset on the second rising ``tck`` edge after the
+release. It does not stop a BIST run.
 
 The crossing comes up again after a reset on either side as follows. The side in reset signals
 that it is down through a synchronizer. The other side stops taking or giving requests, clears

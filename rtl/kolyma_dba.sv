@@ -45,6 +45,7 @@ module kolyma_dba
   logic ring_clock;
   logic core_rst_n;
   logic ring_side_rst_n;
+  logic tap_rst_n;
 
   kd_clock_mux u_ring_clock_mux (
     .clk_a   (ring_clk),
@@ -65,6 +66,13 @@ module kolyma_dba
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_side_rst_n)
+  );
+
+  kd_reset_sync u_tap_reset_sync (
+    .clk       (tck),
+    .rst_n_in  (trst_n),
+    .test_mode (test_mode),
+    .rst_n_out (tap_rst_n)
   );
 
   // Scan chains are stitched in the layout flow; the outputs are tied off until then.
@@ -93,7 +101,7 @@ module kolyma_dba
     .SRAMS (SRAMS)
   ) u_tap (
     .tck         (tck),
-    .trst_n      (trst_n),
+    .trst_n      (tap_rst_n),
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),
@@ -288,11 +296,12 @@ module kolyma_dba
   ) u_overhead (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .test_enable      (scan_en),
     .mbist_clock      (mbist_clock),
     .mbist_enable     (mbist_enable),
     .mbist_bus        (mbist_bus),
     .burst_fail       (mbist_fail[BURST_SRAM]),
+    .map_start        (map_start),
+    .map_close        (map_close),
     .candidate_valid  (candidate_valid),
     .candidate        (candidate),
     .candidate_credit (candidate_credit),
@@ -348,7 +357,6 @@ module kolyma_dba
   kd_map_builder u_map (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_enable  (scan_en),
     .mbist_clock  (mbist_clock),
     .mbist_enable (mbist_enable),
     .mbist_bus    (mbist_bus),
