@@ -9,7 +9,7 @@ FLOW_RTL ?= rtl/kd_pkg.sv $(filter-out rtl/kd_pkg.sv,$(sort $(wildcard rtl/*.sv)
 FLOW_SIGNOFF ?= signoff/kolyma_dba.toml
 
 FLOW_HASH := $(FLOW_DIR)/hash
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/flow.sdc constraints/kolyma_dba.sdc
+FLOW_COMMON := flow/setup.tcl constraints/flow.sdc constraints/kolyma_dba.sdc
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FLOW_DIR)/reports
 
 .PHONY: synth floorplan grid scan place cts route layout-image floorplan-rules early flow-clean
@@ -27,23 +27,27 @@ floorplan-rules: $(FLOW_DIR)/reports/floorplan_rules.txt
 # Each stage hangs on a hash of what it reads. The hash file is rewritten
 # only when the hash changes, so a stage reruns when its inputs' content
 # changes and not when a file is merely touched or rebuilt alike.
+# A stage also hashes the sections of flow/settings.tcl that it reads, so
+# that a clock tree setting does not redo the floorplan.
 define stage_hash
 $(FLOW_HASH)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@{ echo '$(3)'; sha256sum $(2); \
+	   awk -v want='|KIT AND MACROS|$(4)|' '/^# [A-Z][A-Z ]+$$$$/ {keep = index(want, "|" substr($$$$0, 3) "|") > 0} keep' \
+	   flow/settings.tcl; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 FORCE:
 
 $(eval $(call stage_hash,synth,tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/kolyma_dba.sdc $(FLOW_RTL),$(FLOW_TOP) $(TENANTS)))
-$(eval $(call stage_hash,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)))
-$(eval $(call stage_hash,grid,$(FLOW_DIR)/2_floorplan.odb flow/grid.tcl $(FLOW_COMMON)))
-$(eval $(call stage_hash,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
-$(eval $(call stage_hash,place,$(FLOW_DIR)/4_scan.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl $(FLOW_COMMON)))
-$(eval $(call stage_hash,cts,$(FLOW_DIR)/5_place.odb flow/clock_tree.tcl $(FLOW_COMMON)))
-$(eval $(call stage_hash,route,$(FLOW_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON)))
-$(eval $(call stage_hash,image,$(FLOW_DIR)/5_place.def flow/image.tcl flow/settings.tcl))
-$(eval $(call stage_hash,rules,$(FLOW_DIR)/5_place.def scripts/floorplan_rules.tcl flow/settings.tcl))
+$(eval $(call stage_hash,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON),,FLOORPLAN|PINS))
+$(eval $(call stage_hash,grid,$(FLOW_DIR)/2_floorplan.odb flow/grid.tcl $(FLOW_COMMON),,GRID))
+$(eval $(call stage_hash,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/scan_swap.tcl $(FLOW_COMMON),,SCAN))
+$(eval $(call stage_hash,place,$(FLOW_DIR)/4_scan.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl $(FLOW_COMMON),,SCAN|PLACEMENT|ROUTING))
+$(eval $(call stage_hash,cts,$(FLOW_DIR)/5_place.odb flow/clock_tree.tcl $(FLOW_COMMON),,PLACEMENT|CLOCK TREE))
+$(eval $(call stage_hash,route,$(FLOW_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON),,PLACEMENT|ROUTING))
+$(eval $(call stage_hash,image,$(FLOW_DIR)/5_place.def flow/image.tcl))
+$(eval $(call stage_hash,rules,$(FLOW_DIR)/5_place.def scripts/floorplan_rules.tcl,,FLOORPLAN|PINS|SCAN|PLACEMENT))
 
 # SYNTHESIS
 $(FLOW_DIR)/1_synth.v: $(FLOW_HASH)/synth.sha

@@ -50,19 +50,29 @@ set sram_strap_spacing 2.0
 set sram_strap_pitch 20.0
 set stack_columns 2            ;# via columns from the rails up to TopMetal1
 
+# SCAN
+set scan_chains 8
+
 # PLACEMENT
 set place_density 0.65
 set signal_layers Metal2-Metal5
-set scan_chains 8
 set setup_margin 0.0
 set hold_margin 0.05
 
 # CLOCK TREE
 set trunk_buffer sg13g2_buf_16
 set trunk_step 1000.0          ;# between trunk buffers
+set row_height_margin 20.0     ;# trunk foot above the pin, root beside the fence
 set leaf_buffer sg13g2_buf_8
+set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set tree_skew 0.3
 set clock_skew_target 0.6
 set insertion_target 3.0
+set insertion_tolerance 0.3
+set trim_limit 4               ;# root buffers added to reach the insertion target
 
 # ROUTING
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
+set antenna_rounds 5
+set antenna_margin 30
