@@ -1,0 +1,257 @@
+// Burst table lookup that attaches guard and preamble words to each candidate.
+module kd_overhead_stage
+  import kd_pkg::*;
+#(
+  parameter int TENANTS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       mbist_clock,
+  input  logic                       mbist_enable,
+  input  mbist_bus_t                 mbist_bus,
+  output logic                       burst_fail,
+
+  input  logic                       map_start,
+  input  logic                       map_close,
+
+  input  logic                       candidate_valid [TENANTS],
+  input  candidate_t                 candidate [TENANTS],
+  output logic                       candidate_credit [TENANTS],
+
+  output logic                       head_valid,
+  output logic [$clog2(TENANTS)-1:0] head_tenant,
+  output offer_t                     head,
+  input  logic                       head_pop [TENANTS],
+
+  input  logic                       table_valid,
+  input  table_request_t             table_request,
+  output logic                       table_ready,
+  output logic                       table_rvalid,
+  output logic [63:0]                table_rdata
+);
+
+  localparam int TENANT_BITS = $clog2(TENANTS);
+  localparam int SLOT_BITS = $clog2(CANDIDATE_CREDITS);
+  localparam int FILL_BITS = $clog2(CANDIDATE_CREDITS + 1);
+  localparam int CREDIT_BITS = $clog2(HEAD_DEPTH + 1);
+  localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(CANDIDATE_CREDITS - 1);
+  localparam logic [FILL_BITS-1:0] BUFFER_FULL = FILL_BITS'(CANDIDATE_CREDITS);
+  localparam logic [CREDIT_BITS-1:0] HEAD_CREDITS = CREDIT_BITS'(HEAD_DEPTH);
+
+  typedef logic [TENANT_BITS-1:0] tenant_t;
+
+  // MAP WINDOW
+  // Candidates are taken from the cycle after map_start up to the close cycle.
+  logic accepting;
+  logic taking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepting <= 1'b0;
+    end else if (map_start) begin
+      accepting <= 1'b1;
+    end else if (map_close) begin
+      accepting <= 1'b0;
+    end
+  end
+
+  assign taking = accepting && !map_close;
+
+  // CANDIDATE BUFFERS AND HEAD CREDITS
+  candidate_t             buffer [TENANTS][CANDIDATE_CREDITS];
+  logic [SLOT_BITS-1:0]   write_slot [TENANTS];
+  logic [SLOT_BITS-1:0]   read_slot [TENANTS];
+  logic [FILL_BITS-1:0]   filled [TENANTS];
+  logic [CREDIT_BITS-1:0] head_credit [TENANTS];
+  candidate_t             oldest [TENANTS];
+  logic                   requesting [TENANTS];
+  logic                   write [TENANTS];
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      oldest[t] = buffer[t][read_slot[t]];
+      requesting[t] = filled[t] != '0 && head_credit[t] != '0;
+      write[t] = taking && candidate_valid[t];
+    end
+  end
+
+  // PORT ARBITRATION
+  // A ring access takes the port when no lookup asks for it, and has priority
+  // in the cycle after it has waited, so lookups cannot starve it.
+  logic    found_after;
+  logic    found_before;
+  tenant_t pick_after;
+  tenant_t pick_before;
+  tenant_t granted;
+  tenant_t rotate_last;
+  logic    table_waited;
+  logic    table_take;
+  logic    lookup;
+
+  always_comb begin
+    found_after = 1'b0;
+    found_before = 1'b0;
+    pick_after = '0;
+    pick_before = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      if (requesting[t] && !found_after && tenant_t'(t) > rotate_last) begin
+        found_after = 1'b1;
+        pick_after = tenant_t'(t);
+      end
+      if (requesting[t] && !found_before && tenant_t'(t) <= rotate_last) begin
+        found_before = 1'b1;
+        pick_before = tenant_t'(t);
+      end
+    end
+    granted = found_after ? pick_after : pick_before;
+
+    table_ready = table_waited || !(found_after || found_before);
+    table_take = table_valid && table_ready;
+    lookup = (found_after || found_before) && !table_take;
+  end
+
+  // BURST TABLE
+  logic        ram_select;
+  logic        ram_write;
+  logic [7:0]  ram_address;
+  logic [31:0] ram_read_data;
+
+  always_comb begin
+    ram_select = lookup || table_take;
+    ram_write = table_take && table_request.write;
+    ram_address = table_take ? table_request.index : oldest[granted].onu;
+  end
+
+  kd_sram_256x32 u_burst_ram (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .select       (ram_select),
+    .write        (ram_write),
+    .address      (ram_address),
+    .write_data   (table_request.data[31:0]),
+    .write_mask   (32'hFFFF_FFFF),
+    .read_data    (ram_read_data),
+    .mbist_clock  (mbist_clock),
+    .mbist_enable (mbist_enable),
+    .mbist_bus    (mbist_bus),
+    .fail         (burst_fail)
+  );
+
+  // BUFFER AND CREDIT UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TENANTS; t++) begin
+        for (int s = 0; s < CANDIDATE_CREDITS; s++) begin
+          buffer[t][s] <= '0;
+        end
+        write_slot[t] <= '0;
+        read_slot[t] <= '0;
+        filled[t] <= '0;
+        head_credit[t] <= HEAD_CREDITS;
+        candidate_credit[t] <= 1'b0;
+      end
+      rotate_last <= '0;
+      table_waited <= 1'b0;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (write[t]) begin
+          buffer[t][write_slot[t]] <= candidate[t];
+        end
+
+        // Flush at the close
+        if (map_close) begin
+          write_slot[t] <= '0;
+          read_slot[t] <= '0;
+          filled[t] <= '0;
+          head_credit[t] <= HEAD_CREDITS;
+        end else begin
+          if (write[t]) begin
+            write_slot[t] <= write_slot[t] == LAST_SLOT ? '0 : write_slot[t] + 1'b1;
+          end
+          if (lookup && granted == tenant_t'(t)) begin
+            read_slot[t] <= read_slot[t] == LAST_SLOT ? '0 : read_slot[t] + 1'b1;
+          end
+          filled[t] <= filled[t] + FILL_BITS'(write[t])
+                       - FILL_BITS'(lookup && granted == tenant_t'(t));
+          head_credit[t] <= head_credit[t] + CREDIT_BITS'(head_pop[t])
+                            - CREDIT_BITS'(lookup && granted == tenant_t'(t));
+        end
+
+        candidate_credit[t] <= lookup && granted == tenant_t'(t) && !map_close;
+      end
+
+      if (lookup) begin
+        rotate_last <= granted;
+      end
+      table_waited <= table_valid && !table_ready;
+    end
+  end
+
+  // LOOKUP PIPELINE
+  // Read data is valid two cycles after the read, and the offer leaves from a
+  // register in the cycle after that.
+  logic        lookup_valid [2];
+  tenant_t     lookup_tenant [2];
+  candidate_t  lookup_candidate [2];
+  logic        table_read;
+  logic [8:0]  overhead;
+  logic [1:0]  profile;
+
+  // Burst entry: profile [17:16], preamble [15:8], guard [7:0]
+  always_comb begin
+    overhead = {1'b0, ram_read_data[15:8]} + {1'b0, ram_read_data[7:0]};
+    profile = ram_read_data[17:16];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        lookup_valid[s] <= 1'b0;
+        lookup_tenant[s] <= '0;
+        lookup_candidate[s] <= '0;
+      end
+      table_read <= 1'b0;
+      table_rvalid <= 1'b0;
+      head_valid <= 1'b0;
+      head_tenant <= '0;
+      head <= '0;
+    end else begin
+      lookup_valid[0] <= lookup && !map_close;
+      lookup_valid[1] <= lookup_valid[0] && !map_close;
+      if (lookup) begin
+        lookup_tenant[0] <= granted;
+        lookup_candidate[0] <= oldest[granted];
+      end
+      if (lookup_valid[0]) begin
+        lookup_tenant[1] <= lookup_tenant[0];
+        lookup_candidate[1] <= lookup_candidate[0];
+      end
+
+      table_read <= table_take && !table_request.write;
+      table_rvalid <= table_read;
+
+      head_valid <= lookup_valid[1] && !map_close;
+      if (lookup_valid[1]) begin
+        head_tenant <= lookup_tenant[1];
+        head.candidate <= lookup_candidate[1];
+        head.overhead <= overhead;
+        head.profile <= profile;
+      end
+    end
+  end
+
+  assign table_rdata = {32'd0, ram_read_data};
+
+  // ASSERTIONS
+  // The checks sample rst_n only to disable themselves, which the linter
+  // reports as a reset used both ways.
+  /* verilator lint_off SYNCASYNCNET */
+  for (genvar t = 0; t < TENANTS; t++) begin : check_gen
+    buffer_never_written_full: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      write[t] |-> filled[t] != BUFFER_FULL
+    );
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
