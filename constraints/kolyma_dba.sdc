@@ -43,7 +43,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-set mbist_enable [get_pins u_mbist.enable_reg/Q]
+set mbist_enable [get_pins -of_objects [get_nets u_mbist.mbist_enable] -filter "direction == output"]
 switch $sdc_mode {
     func {
         # Functional mode: no test clock at the ring mux, no shift, no memory test.
@@ -119,14 +119,17 @@ set scan_inputs {scan_in[*]}
 if {$sdc_mode in {shift flow}} {
     lappend scan_inputs scan_en
 }
-if {$sdc_mode eq "flow"} {
-    lappend scan_inputs test_mode
-}
 set scan_inputs [get_ports $scan_inputs]
 set_input_delay {*}$core_edge -max $quarter $scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $scan_inputs
 set_output_delay {*}$core_edge -max $quarter [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+
+if {$sdc_mode eq "flow"} {
+    # test_mode is static: every sign-off mode holds it by case analysis, and
+    # it never changes while a clock runs.
+    set_false_path -from [get_ports test_mode]
+}
 
 # RESETS
 set raw_resets [get_ports {rst_n ring_rst_n}]
