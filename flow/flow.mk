@@ -5,7 +5,7 @@ endif
 FLOW_DIR ?= build/flow
 FLOW_TOP ?= kolyma_dba
 TENANTS ?= 8
-FLOW_RTL ?= rtl/kd_pkg.sv $(filter-out rtl/kd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SIGNOFF ?= signoff/kolyma_dba.toml
 
 FLOW_HASH := $(FLOW_DIR)/hash
