@@ -81,7 +81,7 @@ module kd_merge_arbiter
   logic        start_pending;
   logic [7:0]  poll_phase;
   logic [1:0]  settle_count;
-  logic [15:0] elapsed;       // cycles from frame_sync to the next cycle
+  logic [15:0] elapsed;       // cycles since frame_sync, one ahead
   logic [15:0] remaining;     // FRAME_WORDS - timeline
   logic [15:0] frame_total;   // FRAME_WORDS taken at map start
   logic [9:0]  entries;
@@ -92,8 +92,8 @@ module kd_merge_arbiter
   logic        close_now;
   logic        placing;
 
-  // A context lowers walk_idle one cycle after map_start, and the copy here
-  // lags one more, so walk_idle is not trusted in the first open cycles.
+  // The registered walk_idle copies can still show the last map in the first
+  // open cycles, so the walks count as done only from the fourth.
   always_comb begin
     sync_accepted = frame_sync_q && !report_hold_q;
     sync_waiting = sync_accepted || start_pending;
