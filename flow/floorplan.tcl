@@ -103,19 +103,50 @@ for {set tenant 0} {$tenant < $tenants} {incr tenant} {
     place_sram [dict get $contract_tables $tenant] $contract_x $y $orient
 }
 
-# MIDDLE BAND MACROS
-# The map pair sits at the east edge with its pins facing the builder across
-# the map channel. The burst table sits west of the south spine mouth, pins up
-# towards the overhead stage and the arbiter.
+# ARBITER FENCE
+# The merge arbiter's one-cycle loop takes a fence at the core centre, sized
+# from its own cell area. It keeps to the middle band, growing wider where
+# a square would not fit the band's height.
+set arbiter_cells {}
+set arbiter_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_arbiter.* [$inst getName]]} {
+        lappend arbiter_cells $inst
+        set master [$inst getMaster]
+        set arbiter_area [expr {$arbiter_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
 set band_bottom [expr {2 * $sram_height + $logic_channel + $band_gap}]
 set band_top [expr {$band_bottom + $middle_band}]
+set fence_area [expr {$arbiter_area / $arbiter_density}]
+set fence_height [expr {min(sqrt($fence_area), $middle_band - 2 * $soft_gap_limit)}]
+set fence_height [snap_up $fence_height $row_height]
+set fence_width [snap_up [expr {$fence_area / $fence_height}] $site_width]
+set centre_x [expr {($spine_west + $spine_east) / 2}]
+set centre_y [expr {($band_bottom + $band_top) / 2}]
+set fence [list [expr {$centre_x - $fence_width / 2}] [expr {$centre_y - $fence_height / 2}] \
+    [expr {$centre_x + $fence_width / 2}] [expr {$centre_y + $fence_height / 2}]]
+set region [odb::dbRegion_create $block arbiter_fence]
+odb::dbBox_create $region {*}[lmap value $fence {ord::microns_to_dbu $value}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region arbiter]
+foreach inst $arbiter_cells {
+    $group addInst $inst
+}
+puts [format "floorplan: arbiter fence %.1f x %.1f um, %d cells" $fence_width $fence_height [llength $arbiter_cells]]
+
+# MIDDLE BAND MACROS
+# The map pair sits at the east edge with its pins facing the builder across
+# the map channel. The burst table sits west of the arbiter's fence and of
+# the south spine mouth, pins up towards the overhead stage.
 set map_margin [expr {($middle_band - 2 * $map_height - $map_channel) / 2}]
 set map_x [expr {$core_width - $map_width}]
 set map_low_y [expr {$band_bottom + $map_margin}]
 set map_high_y [expr {$map_low_y + $map_height + $map_channel}]
 place_sram [dict get $map_tables 0] $map_x $map_low_y MX
 place_sram [dict get $map_tables 1] $map_x $map_high_y R0
-place_sram $burst_table [expr {$spine_west - $burst_width}] $map_low_y MX
+set burst_east [expr {min($spine_west, [lindex $fence 0] - $soft_gap_limit)}]
+place_sram $burst_table [expr {floor(($burst_east - $burst_width) / $site_width) * $site_width}] $map_low_y MX
 set map_channel_low [expr {$map_low_y + $map_height}]
 set map_channel_high $map_high_y
 
@@ -152,32 +183,6 @@ foreach a $macro_boxes {
     }
 }
 puts "floorplan: $soft_gaps soft blockages between macros"
-
-# ARBITER FENCE
-# The merge arbiter's one-cycle loop takes a fence at the core centre, sized
-# from its own cell area.
-set arbiter_cells {}
-set arbiter_area 0.0
-foreach inst [$block getInsts] {
-    if {[string match u_arbiter.* [$inst getName]]} {
-        lappend arbiter_cells $inst
-        set master [$inst getMaster]
-        set arbiter_area [expr {$arbiter_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-}
-set fence_side [snap_up [expr {sqrt($arbiter_area / $arbiter_density)}] $row_height]
-set centre_x [expr {($spine_west + $spine_east) / 2}]
-set centre_y [expr {($band_bottom + $band_top) / 2}]
-set fence [list [expr {$centre_x - $fence_side / 2}] [expr {$centre_y - $fence_side / 2}] \
-    [expr {$centre_x + $fence_side / 2}] [expr {$centre_y + $fence_side / 2}]]
-set region [odb::dbRegion_create $block arbiter_fence]
-odb::dbBox_create $region {*}[lmap value $fence {ord::microns_to_dbu $value}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region arbiter]
-foreach inst $arbiter_cells {
-    $group addInst $inst
-}
-puts [format "floorplan: arbiter fence %.1f um square, %d cells" $fence_side [llength $arbiter_cells]]
 
 # PINS
 # Framer links leave through the map channel at the east edge; ring, TAP,
