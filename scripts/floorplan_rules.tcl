@@ -161,8 +161,18 @@ rule keep_out_cells [expr {$blocked_share <= $soft_blockage_fill}] \
 # ARBITER FENCE
 set fenced 0
 set outside 0
+set covered_macros {}
 foreach region [$block getRegions] {
     set boxes [$region getBoundaries]
+    foreach fence $boxes {
+        foreach inst $macros {
+            set box [$inst getBBox]
+            if {[$box xMax] > [$fence xMin] && [$fence xMax] > [$box xMin]
+                && [$box yMax] > [$fence yMin] && [$fence yMax] > [$box yMin]} {
+                lappend covered_macros [$inst getName]
+            }
+        }
+    }
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
             incr fenced
@@ -181,6 +191,8 @@ foreach region [$block getRegions] {
     }
 }
 rule arbiter_fence [expr {$fenced > 0 && $outside == 0}] "$fenced fenced cells, $outside outside their fence"
+rule arbiter_fence_clear [expr {![llength $covered_macros]}] \
+    "[llength $covered_macros] macros under a fence [join $covered_macros { }]"
 
 # PIN SIDES
 proc pin_side {block bterm} {
