@@ -27,15 +27,20 @@ module kd_ring_node
   localparam logic [1:0] COMMAND_RESULT = 2'b11;
 
   // CROSSING HANDSHAKE
-  // Each side has a down flag, set by its own reset and held until the other
-  // side has acknowledged it, and an ack flag that answers the other side's
-  // down. A side that sees the other side down stops pushing and popping,
-  // clears its own FIFO pointers and raises ack. The side that was down clears
-  // its own pointers when it sees that ack, which can only happen after its
-  // reset is released, and lowers down in the same cycle. The other side then
-  // lowers ack. A side pushes or pops only while it sees neither flag of
-  // either side, so no pointer moves under a running reader or writer.
+  // Each side has a down flag, set by its own reset, and an ack flag that
+  // answers the other side's down. A side that sees the other side down stops
+  // pushing and popping, clears its own FIFO pointers and raises ack, and
+  // lowers ack once it sees down fall. The side that was down clears its own
+  // pointers when it sees that ack, which can only happen after its own reset
+  // is released, and lowers down one cycle later. That cycle is margin for the
+  // synchronizers, since a cleared pointer may cross a cycle later than a flag.
+  // When both sides were reset, seeing the other side down serves as well: the
+  // other side is stopped, and it clears its own pointers against our ack.
+  // A side runs while it sees no down flag and holds no ack of its own. It
+  // does not wait for the other ack to fall, since that ack only says that
+  // the other side is stopped with its pointers at zero.
   logic ring_down;
+  logic ring_cleared;
   logic ring_ack;
   logic ring_sees_core_down;
   logic ring_sees_core_ack;
@@ -43,6 +48,7 @@ module kd_ring_node
   logic ring_clear;
 
   logic core_down;
+  logic core_cleared;
   logic core_ack;
   logic core_sees_ring_down;
   logic core_sees_ring_ack;
@@ -61,15 +67,17 @@ module kd_ring_node
   always_ff @(posedge ring_clock or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_down <= 1'b1;
+      ring_cleared <= 1'b0;
       ring_ack <= 1'b0;
     end else begin
-      ring_down <= ring_down & ~ring_sees_core_ack;
+      ring_cleared <= ring_down & (ring_sees_core_ack | ring_sees_core_down);
+      ring_down <= ring_down & ~ring_cleared;
       ring_ack <= ring_sees_core_down;
     end
   end
 
   assign ring_clear = ring_sees_core_down | (ring_down & ring_sees_core_ack);
-  assign ring_up = ~(ring_down | ring_ack | ring_sees_core_down | ring_sees_core_ack);
+  assign ring_up = ~(ring_down | ring_ack | ring_sees_core_down);
 
   kd_sync #(
     .WIDTH (2)
@@ -83,15 +91,17 @@ module kd_ring_node
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_down <= 1'b1;
+      core_cleared <= 1'b0;
       core_ack <= 1'b0;
     end else begin
-      core_down <= core_down & ~core_sees_ring_ack;
+      core_cleared <= core_down & (core_sees_ring_ack | core_sees_ring_down);
+      core_down <= core_down & ~core_cleared;
       core_ack <= core_sees_ring_down;
     end
   end
 
   assign core_clear = core_sees_ring_down | (core_down & core_sees_ring_ack);
-  assign core_up = ~(core_down | core_ack | core_sees_ring_down | core_sees_ring_ack);
+  assign core_up = ~(core_down | core_ack | core_sees_ring_down);
 
   // REQUEST AND RESPONSE FIFOS
   logic                    request_push;
@@ -263,10 +273,15 @@ module kd_ring_node
         give_result <= 1'b0;
       end
 
+      // An acknowledged request is dropped if the crossing goes down before
+      // the last byte, even when it is back up by then.
       if (at_command) begin
         queue_write <= command_ack && in_byte[7:6] == COMMAND_WRITE;
         queue_read <= command_ack && in_byte[7:6] == COMMAND_READ;
         give_result <= command_ack && in_byte[7:6] == COMMAND_RESULT;
+      end else if (!ring_up) begin
+        queue_write <= 1'b0;
+        queue_read <= 1'b0;
       end
 
       if (at_address) begin
