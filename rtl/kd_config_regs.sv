@@ -91,7 +91,7 @@ module kd_config_regs
   assign tenant_field = current.address[11:8];
   assign group = current.address[7:4];
   assign slot = current.address[3:0];
-  assign register_space = window == WINDOW_REGISTERS && current.address[11:8] == 4'h0;
+  assign register_space = window == WINDOW_REGISTERS && tenant_field == 4'h0;
   assign tenant_valid = 32'(tenant_field) < TENANTS;
   assign context_window = (window == WINDOW_CONTRACT || window == WINDOW_REPORT) && tenant_valid;
   assign burst_window = window == WINDOW_BURST && tenant_field == 4'h0;

@@ -27,18 +27,14 @@ module kd_ring_node
   localparam logic [1:0] COMMAND_RESULT = 2'b11;
 
   // CROSSING HANDSHAKE
-  // Each side has a down flag, set by its own reset, and an ack flag that
-  // answers the other side's down. A side that sees the other side down stops
-  // pushing and popping, clears its own FIFO pointers and raises ack, and
-  // lowers ack once it sees down fall. The side that was down clears its own
-  // pointers when it sees that ack, which can only happen after its own reset
-  // is released, and lowers down one cycle later. That cycle is margin for the
-  // synchronizers, since a cleared pointer may cross a cycle later than a flag.
-  // When both sides were reset, seeing the other side down serves as well: the
-  // other side is stopped, and it clears its own pointers against our ack.
-  // A side runs while it sees no down flag and holds no ack of its own. It
-  // does not wait for the other ack to fall, since that ack only says that
-  // the other side is stopped with its pointers at zero.
+  // Each side raises down during its own reset and ack while it sees the other
+  // side down. On seeing the other side down, a side stops, clears its own FIFO
+  // pointers and acks. The side that was down clears its own pointers once it
+  // sees that ack (or, after a reset of both sides, the other side down), and
+  // lowers down a cycle later, which leaves room for a cleared pointer that
+  // crosses a cycle behind the flag. A side pushes and pops only while it sees
+  // no down and holds no ack. It does not wait for the other side's ack to
+  // fall, since that ack only says the other side is stopped at zero.
   logic ring_down;
   logic ring_cleared;
   logic ring_ack;
