@@ -1,0 +1,34 @@
+# Kolyma-DBA build: function checks, synthesis, layout and sign-off.
+
+TOP      := kolyma_dba
+BUILD    := build
+CONFIG   := signoff/$(TOP).toml
+THREADS  ?= 8
+
+.PHONY: all ci bench mutants coverage signoff clean
+
+all: ci
+
+# FUNCTION
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# SYNTHESIS AND LAYOUT (tool command lines live in tools/)
+include tools/tools.mk
+include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+ci: bench place early floorplan-rules
+
+# SIGN-OFF
+signoff: route
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff
