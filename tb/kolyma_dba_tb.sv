@@ -209,6 +209,7 @@ module kolyma_dba_tb;
   int          ready_low_longest;
   bit          offer_ready;
   longint      last_accept_cycle;
+  longint      first_accept_cycle;   // set by the driver when -1
 
   initial begin : report_driver
     rpt_valid = 0;
@@ -220,6 +221,7 @@ module kolyma_dba_tb;
     ready_low_longest = 0;
     offer_ready = 0;
     last_accept_cycle = -1;
+    first_accept_cycle = 0;
     forever begin
       @(posedge clk);
       #1;
@@ -227,7 +229,12 @@ module kolyma_dba_tb;
         void'(model.report_accepted(rpt_data));
         reports_accepted++;
         last_accept_cycle = clk_cycle;
-        void'(report_queue.pop_front());
+        if (first_accept_cycle < 0) begin
+          first_accept_cycle = clk_cycle;
+        end
+        if (report_queue.size() > 0 && report_queue[0] == rpt_data) begin
+          void'(report_queue.pop_front());
+        end
       end
       if (rpt_valid && !offer_ready && !core_down && !bist_running) begin
         reports_refused_cycles++;
@@ -1001,6 +1008,7 @@ module kolyma_dba_tb;
     model.tenants = tenants;
     if (quiet_polls) begin
       ring_write(REG_POLL_INTERVAL, 0);
+      ring_fence();
     end
     wait_core_up();
     note($sformatf("up with %0d tenants, report table clear took %0d cycles", tenants, clear_cycles));
@@ -1290,6 +1298,7 @@ module kolyma_dba_tb;
     ring_status_t status;
     real          release_time;
     bit           reset_started;
+    bit           streaming;
     bit           held;
     int           reply_length;
     int           cut_before;
@@ -1310,7 +1319,12 @@ module kolyma_dba_tb;
     report_gap_percent = 30;
 
     // rst_n
-    sink_random(40);
+    ring_try(8'h80, contract_address(0, 0), 64'h0, 1, status, value);
+    if (status != RING_ACK) begin
+      fail("read request before rst_n not taken");
+    end
+    ring_write(WINDOW_BURST + 240, burst_word(11, 12, 1));
+    sink_random(20);
     pulse_frame_sync();
     model.begin_map();
     expected = model.expected_entries();
@@ -1319,15 +1333,11 @@ module kolyma_dba_tb;
     end
     cut_before = maps_cut;
     queue_flood(4, 40);
-    ring_try(8'h80, contract_address(0, 0), 64'h0, 1, status, value);
-    if (status != RING_ACK) begin
-      fail("read request before rst_n not taken");
-    end
-    ring_write(WINDOW_BURST + 240, burst_word(11, 12, 1));
     reset_started = 0;
     fork
       begin
-        #(clk_period * random_range(0, 60) + $urandom_range(700) / 100.0);
+        #(clk_period * random_range(0, 20) + $urandom_range(700) / 100.0);
+        streaming = map_current.words.size() > 0;
         reset_started = 1;
         pulse_core_reset(clk_period * 150);
       end
@@ -1336,8 +1346,10 @@ module kolyma_dba_tb;
     while (!reset_started) begin
       wait_ring(1);
     end
+    report_queue.delete();
     send_report(1, 3, traffic_onu(1, 3, 12), 77);
     report_gap_percent = 0;
+    first_accept_cycle = -1;
     held = !rst_n;
     ring_try(8'h40, WINDOW_BURST + 242, burst_word(15, 16, 3), 1, status, value);
     if (held && !rst_n && status != RING_BUSY) begin
@@ -1355,11 +1367,13 @@ module kolyma_dba_tb;
     end
     wait_core_up();
     wait_clk(2);
-    if (last_accept_cycle != ready_cycle + 1) begin
+    if (first_accept_cycle != ready_cycle + 1) begin
       fail($sformatf("report waiting at the release taken in cycle %0d, rpt_ready rose in cycle %0d",
-                     last_accept_cycle, ready_cycle));
+                     first_accept_cycle, ready_cycle));
     end
-    if (maps_cut != cut_before + 1 || maps_received.size() != 0) begin
+    if (!streaming) begin
+      fail("the map had finished streaming before rst_n, so its loss was not tested");
+    end else if (maps_cut != cut_before + 1 || maps_received.size() != 0) begin
       fail("the map streaming at rst_n was not dropped");
     end
     maps_received.delete();
@@ -1398,6 +1412,7 @@ module kolyma_dba_tb;
     check_read(report_address(0, 4), "(cleared by rst_n)");
     check_read(report_address(1, 3), "(report taken in the first ready cycle)");
     ring_write(REG_POLL_INTERVAL, 0);
+    ring_fence();
     refresh_reports(12);
     map_round_quiet(MODE_ALL_PLACED);
 
@@ -1706,11 +1721,75 @@ module kolyma_dba_tb;
         model.write(WINDOW_BURST + slot, value);
         if (kind != 1) begin
           ring_write(REG_POLL_INTERVAL, 0);
+          ring_fence();
           config_ready = 1;
         end
       end
       note($sformatf("%s swept over 32 clk cycles of a ring write: %0d landed, %0d discarded", kind_name[kind],
                      landed[kind], dropped[kind]));
+    end
+
+    // sweep over a read request and its result crossing back
+    for (int kind = 0; kind < 3; kind++) begin
+      int delivered;
+      int lost;
+      delivered = 0;
+      lost = 0;
+      for (int offset = -6; offset < 26; offset++) begin
+        slot = 176 + $urandom_range(79);
+        wait_ring(random_range(0, 3));
+        request = new();
+        request.kind = RING_FRAME;
+        request.frame = make_frame(8'h00, 8'h80, WINDOW_BURST + slot, 64'h0);
+        request.length = 12;
+        request.strict = 0;
+        ring_requests.push_back(request);
+        while (!request.started) begin
+          wait_ring(1);
+        end
+        last_byte = request.sent + 12 * ring_period - 1.0;
+        delay = last_byte + offset * clk_period + $urandom_range(int'(clk_period * 100.0) - 1) / 100.0 - $realtime;
+        reset_done = 0;
+        fork
+          begin
+            #(delay);
+            minimum_reset(kind, later_release);
+            reset_done = 1;
+          end
+        join_none
+        while (!request.done || !reset_done) begin
+          wait_ring(1);
+        end
+        while ($realtime < later_release + 8.0 * ring_period) begin
+          wait_ring(1);
+        end
+
+        // a held result is either lost or the entry itself
+        probe = RING_BUSY;
+        for (int attempt = 0; attempt < 6 && probe != RING_ACK; attempt++) begin
+          ring_try(8'hC0, WINDOW_BURST + slot, 64'h0, 1, probe, data);
+          if (probe != RING_ACK) begin
+            wait_ring(8);
+          end
+        end
+        if (probe == RING_ACK) begin
+          delivered++;
+          if (data[31:0] != model.burst[slot]) begin
+            fail($sformatf("%s at offset %0d: read result across the reset gave %08h, burst entry %0d holds %08h",
+                           kind_name[kind], offset, data[31:0], slot, model.burst[slot]));
+          end
+        end else begin
+          lost++;
+        end
+        check_read(WINDOW_BURST + slot, "(read after a reset during a read)");
+        if (kind != 1) begin
+          ring_write(REG_POLL_INTERVAL, 0);
+          ring_fence();
+          config_ready = 1;
+        end
+      end
+      note($sformatf("%s swept over 32 clk cycles of a ring read: %0d results delivered, %0d lost", kind_name[kind],
+                     delivered, lost));
     end
 
     // trst_n at its minimum length, alone and with the others
@@ -1747,6 +1826,7 @@ module kolyma_dba_tb;
         ring_wait_up(later_release);
         if (round != 4) begin
           ring_write(REG_POLL_INTERVAL, 0);
+          ring_fence();
           config_ready = 1;
         end
       end
@@ -2038,6 +2118,7 @@ module kolyma_dba_tb;
     model.bist_clear();
     wait_ring(2);
     ring_write(REG_POLL_INTERVAL, 2);
+    ring_fence();
     wait_core_up();
     check_read(contract_address(0, 9), "(zero after memory BIST)");
     check_read(WINDOW_BURST + 9, "(zero after memory BIST)");
@@ -2194,6 +2275,7 @@ module kolyma_dba_tb;
         tenants = version[7:0];
         model.tenants = tenants;
         ring_write(REG_POLL_INTERVAL, 0);
+        ring_fence();
       end
     join
     pulse_frame_sync();
@@ -2237,6 +2319,7 @@ module kolyma_dba_tb;
       begin
         wait_ring(2);
         ring_write(REG_POLL_INTERVAL, 0);
+        ring_fence();
       end
     join
     pulse_frame_sync();
@@ -2409,6 +2492,7 @@ module kolyma_dba_tb;
     model.bist_clear();
     wait_ring(2);
     ring_write(REG_POLL_INTERVAL, 0);
+    ring_fence();
     wait_core_up();
     queue_burst_table(0, 31, 4, 16);
     for (int t = 0; t < tenants; t++) begin
@@ -2664,8 +2748,14 @@ module kolyma_dba_tb;
   // WATCHDOG AND RUN
   bit runs_go = 0;
 
+  // The resets fall at 1 ns, so that their asynchronous assertion acts before the first clock
+  // edge whatever state the simulation starts from.
   initial begin : main
     real   limit_us;
+    rst_n = 1;
+    ring_rst_n = 1;
+    trst_n = 1;
+    #1;
     rst_n = 0;
     ring_rst_n = 0;
     trst_n = 0;
