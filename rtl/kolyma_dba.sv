@@ -2,7 +2,7 @@
 module kolyma_dba
   import kd_pkg::*;
 #(
-  parameter int TENANTS = 8
+  parameter int TENANTS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
