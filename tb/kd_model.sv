@@ -105,9 +105,13 @@ package kd_model_pkg;
   // and the frame cannot bind, each tenant is rejected on its own credit
   // alone, so its outcomes follow from its walk order with the re-offer
   // ahead of the next candidate.
+  // On a poll map an idle provisioned Alloc-ID is a candidate of MIN_GRANT
+  // words, and an entry with peak 0 is never one.
   // Deficits are tracked where the outcome is known: a placed candidate, and
   // every candidate of a map that closed with all outcomes. Others are marked
-  // unknown, and a grant that then depends on them is carried as a range.
+  // unknown, and a grant that then depends on them is carried as a range. A
+  // ring contract write to a candidate of the last map may be overtaken by its
+  // write-back, so its deficit is unknown until the next map reads it.
   class kd_model;
     int tenants;
     int errors;
@@ -656,7 +660,7 @@ package kd_model_pkg;
         end else begin
           overhead = c.overhead;
           openings_of[c.tenant]++;
-          // An ONU without guard or preamble words has no rule; either form is taken.
+          // An ONU without guard or preamble words has no stated StartTime, so either form is taken.
           if (overhead == 0 && start_time == 16'hFFFF) begin
             openings_of[c.tenant]--;
           end else if (start_time != timeline + overhead) begin

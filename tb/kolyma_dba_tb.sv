@@ -141,7 +141,6 @@ module kolyma_dba_tb;
   int     clear_cycles;
   int     core_resets;         // assertions of rst_n by the bench
   bit     bist_running;
-  event   core_up_event;
   bit     check_clear_length;
 
   initial begin : edge_counters
@@ -178,7 +177,6 @@ module kolyma_dba_tb;
             fail($sformatf("rpt_ready rose %0d cycles after rst_n was released, expected the 256-cycle report table clear",
                            clear_cycles));
           end
-          ->core_up_event;
         end
       end
       if (core_down && (rpt_ready !== 1'b0 || map_valid !== 1'b0)) begin
@@ -208,7 +206,6 @@ module kolyma_dba_tb;
   int          ready_low_run;
   int          ready_low_longest;
   bit          offer_ready;
-  longint      last_accept_cycle;
   longint      first_accept_cycle;   // set by the driver when -1
 
   initial begin : report_driver
@@ -220,7 +217,6 @@ module kolyma_dba_tb;
     ready_low_run = 0;
     ready_low_longest = 0;
     offer_ready = 0;
-    last_accept_cycle = -1;
     first_accept_cycle = 0;
     forever begin
       @(posedge clk);
@@ -228,7 +224,6 @@ module kolyma_dba_tb;
       if (rpt_valid && offer_ready && rst_n) begin
         void'(model.report_accepted(rpt_data));
         reports_accepted++;
-        last_accept_cycle = clk_cycle;
         if (first_accept_cycle < 0) begin
           first_accept_cycle = clk_cycle;
         end
@@ -287,7 +282,6 @@ module kolyma_dba_tb;
   class kd_map_record;
     logic [63:0] words [$];
     longint      start_cycle;
-    longint      end_cycle;
   endclass
 
   kd_map_record maps_received [$];
@@ -301,7 +295,6 @@ module kolyma_dba_tb;
   int           stretch_high_min;
   int           stretch_high_max;
   int           sink_stall_cycles;
-  event         map_done_event;
 
   initial begin : map_sink
     bit          holding;
@@ -357,10 +350,8 @@ module kolyma_dba_tb;
       if (map_valid === 1'b1 && map_ready) begin
         map_current.words.push_back(map_data);
         if (map_last === 1'b1) begin
-          map_current.end_cycle = clk_cycle + 1;
           maps_received.push_back(map_current);
           map_current = new();
-          ->map_done_event;
         end
       end
       if (map_valid === 1'b1 && !map_ready) begin
@@ -892,7 +883,7 @@ module kolyma_dba_tb;
     tap_idle(1);
   endtask
 
-  // Shift from Run-Test/Idle and back; LSB first.
+  // Shift from Run-Test/Idle and back, LSB first.
   task automatic tap_scan(input bit instruction, input logic [63:0] data_in, input int length, output logic [63:0] data_out);
     bit out;
     bit enable;
@@ -1123,8 +1114,7 @@ module kolyma_dba_tb;
     check_read(address, what);
   endtask
 
-  // COMMON STIMULUS
-  // Traffic ONUs stay below 160; burst entries 160 to 255 hold scratch values for the ring tests.
+  // Traffic ONUs stay below 160. Burst entries 160 to 255 hold scratch values for the ring tests.
   function automatic int traffic_onu(int tenant, int index, int count);
     return (tenant * count + index) % 160;
   endfunction
@@ -1193,6 +1183,7 @@ module kolyma_dba_tb;
     int           maps;
     int           close;
     int           index;
+    longint       stream_delay;
     longint       started;
     longint       next_started;
     kd_map_record record;
@@ -1235,6 +1226,7 @@ module kolyma_dba_tb;
     // sustained maps
     sink_random(90);
     maps = 4;
+    stream_delay = 0;
     $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
     pulse_frame_sync();
     started = sync_cycle;
@@ -1244,6 +1236,9 @@ module kolyma_dba_tb;
       close = (map_current.start_cycle - started < model.cycle_budget) ? CLOSE_IN_BUDGET : CLOSE_UNKNOWN;
       note($sformatf("map %0d closed and streams %0d cycles after frame_sync", model.map_count,
                      map_current.start_cycle - started));
+      if (map_current.start_cycle - started > stream_delay) begin
+        stream_delay = map_current.start_cycle - started;
+      end
       if (m < maps - 1) begin
         repeat (120) begin
           int t;
@@ -1254,6 +1249,10 @@ module kolyma_dba_tb;
           end
         end
         wait_reports_drained();
+        if (maps_received.size() > 0) begin
+          fail($sformatf("workload map %0d finished streaming before the next frame_sync, so the map SRAMs were not both busy",
+                         model.map_count));
+        end
         pulse_frame_sync();
         next_started = sync_cycle;
       end
@@ -1280,8 +1279,9 @@ module kolyma_dba_tb;
     // figures over the ring
     ring_read(REG_MAX_MAP_CYCLES, longest);
     ring_read(REG_LAST_MAP_CYCLES, value);
-    if (longest[15:0] < value[15:0] || longest[15:0] == 0) begin
-      fail($sformatf("MAX_MAP_CYCLES %0d against LAST_MAP_CYCLES %0d", longest[15:0], value[15:0]));
+    if (longest[15:0] < value[15:0] || longest[15:0] == 0 || longest[15:0] > stream_delay) begin
+      fail($sformatf("MAX_MAP_CYCLES %0d against LAST_MAP_CYCLES %0d and streams starting at most %0d cycles after frame_sync",
+                     longest[15:0], value[15:0], stream_delay));
     end
     note($sformatf("longest map %0d cycles (MAX_MAP_CYCLES), last %0d, %0d stall cycles on map_ready",
                    longest[15:0], value[15:0], sink_stall_cycles));
@@ -1296,7 +1296,6 @@ module kolyma_dba_tb;
     logic [63:0]  words [$];
     logic [63:0]  value;
     ring_status_t status;
-    real          release_time;
     bit           reset_started;
     bit           streaming;
     bit           held;
@@ -1436,7 +1435,6 @@ module kolyma_dba_tb;
         ring_rst_n = 0;
         #(ring_period * 40);
         ring_rst_n = 1;
-        release_time = $realtime;
       end
     join_none
     ring_try(8'h40, WINDOW_BURST + 244, burst_word(23, 24, 2), 0, status, value);
@@ -2112,7 +2110,7 @@ module kolyma_dba_tb;
     mbist_wait(status, cycles);
     mbist_check_pass(status, "second run");
 
-    // BIST leaves zeros; rst_n is needed after it
+    // zeros after BIST, and rst_n before maps
     report_queue.delete();
     pulse_core_reset(200.0);
     model.bist_clear();
@@ -2259,7 +2257,6 @@ module kolyma_dba_tb;
     real          up_time;
     logic [63:0]  version;
     int           pulses;
-    longint       started;
 
     // frame_sync in the first cycle after rst_n and through the clear
     #(200.0 + $urandom_range(50));
@@ -2288,7 +2285,6 @@ module kolyma_dba_tb;
     provision_small(24);
     ring_fence();
     pulse_frame_sync();
-    started = sync_cycle;
     model.begin_map();
     wait_clk(random_range(40, 90));
     pulse_frame_sync();
@@ -2382,7 +2378,6 @@ module kolyma_dba_tb;
     int          overhead [4];
     int          index [4];
     int          room;
-    int          slice;
     logic [63:0] value;
     int          base_cycles [2];
     int          reject_cycles;
@@ -2434,7 +2429,10 @@ module kolyma_dba_tb;
     ring_fence();
     map_round(MODE_PER_TENANT, words);
 
-    // re-offer latency: one candidate at the end of the walk, whole and then rejected
+    // re-offer latency
+    // The ports do not show the reject, so a map of one candidate at the end of the walk is
+    // timed whole and then rejected. The difference in LAST_MAP_CYCLES is the time from the
+    // reject to the re-offer's turn at the arbiter.
     for (int t = 0; t < tenants; t++) begin
       for (int k = 0; k < 4; k++) begin
         send_report(t, index[k], 4 * t + k, 0);
