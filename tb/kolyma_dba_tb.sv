@@ -908,6 +908,49 @@ module kolyma_dba_tb;
     tap_clock(0, 0, out, enable);
   endtask
 
+  // A scan that stops in Pause after pause_at bits and resumes through Exit2.
+  task automatic tap_scan_paused(input bit instruction, input logic [63:0] data_in, input int length, input int pause_at,
+                                 output logic [63:0] data_out);
+    bit out;
+    bit enable;
+    data_out = '0;
+    tap_clock(1, 0, out, enable);
+    if (instruction) begin
+      tap_clock(1, 0, out, enable);
+    end
+    tap_clock(0, 0, out, enable);
+    tap_clock(0, 0, out, enable);
+    for (int n = 0; n < length; n++) begin
+      tap_clock(n == length - 1 || n == pause_at - 1, data_in[n], out, enable);
+      data_out[n] = out;
+      if (n == pause_at - 1) begin
+        tap_clock(0, 0, out, enable);
+        repeat (3) tap_clock(0, 0, out, enable);
+        if (enable !== 1'b0) begin
+          fail("tdo_en high in a Pause state");
+        end
+        tap_clock(1, 0, out, enable);
+        tap_clock(0, 0, out, enable);
+      end
+    end
+    tap_clock(1, 0, out, enable);
+    tap_clock(0, 0, out, enable);
+  endtask
+
+  // Capture and straight out through Exit1, shifting nothing.
+  task automatic tap_scan_empty(input bit instruction);
+    bit out;
+    bit enable;
+    tap_clock(1, 0, out, enable);
+    if (instruction) begin
+      tap_clock(1, 0, out, enable);
+    end
+    tap_clock(0, 0, out, enable);
+    tap_clock(1, 0, out, enable);
+    tap_clock(1, 0, out, enable);
+    tap_clock(0, 0, out, enable);
+  endtask
+
   task automatic tap_instruction(input logic [3:0] code);
     logic [63:0] captured;
     tap_scan(1, {60'h0, code}, 4, captured);
@@ -1881,6 +1924,11 @@ module kolyma_dba_tb;
     unused.push_back(16'h000F);
     unused.push_back(REG_SLICE_WORDS + tenants);
     unused.push_back(16'h0047);
+    unused.push_back(16'h0008);
+    unused.push_back(REG_SURPLUS + tenants);
+    unused.push_back(REG_ALLOC_BASE + tenants);
+    unused.push_back(16'h003F);
+    unused.push_back(16'h0050);
     unused.push_back(16'h0100);
     unused.push_back(WINDOW_CONTRACT + 256 * tenants);
     unused.push_back(16'h2100);
@@ -2052,6 +2100,26 @@ module kolyma_dba_tb;
     end
     tap_instruction(4'b0001);
     tap_check_idcode("selected by code 0001");
+    tap_scan_empty(1);
+    tap_scan_empty(0);
+    tap_check_idcode("after scans that shift nothing");
+    tap_scan_paused(0, 64'h0, 32, random_range(1, 31), value);
+    if (value[31:0] != 32'h14B4_4001) begin
+      fail($sformatf("IDCODE read with a pause reads %08h, expected 14B44001", value[31:0]));
+    end
+    tap_scan_paused(1, 64'hF, 4, 2, value);
+    if (value[3:0] != 4'b0001) begin
+      fail($sformatf("Capture-IR read with a pause gave %04b, expected 0001", value[3:0]));
+    end
+    begin
+      logic [63:0] pattern;
+      pattern = {$urandom, $urandom};
+      tap_scan_paused(0, pattern, 24, random_range(1, 23), value);
+      if (value[23:0] != {pattern[22:0], 1'b0}) begin
+        fail($sformatf("BYPASS with a pause gave %06h for %06h", value[23:0], pattern[23:0]));
+      end
+    end
+    tap_instruction(4'b0001);
     tap_instruction(4'b1111);
     tap_logic_reset();
     tap_check_idcode("after five TMS-high clocks");
@@ -2257,6 +2325,7 @@ module kolyma_dba_tb;
     real          up_time;
     logic [63:0]  version;
     int           pulses;
+    logic [63:0]  value;
 
     // frame_sync in the first cycle after rst_n and through the clear
     #(200.0 + $urandom_range(50));
@@ -2307,6 +2376,19 @@ module kolyma_dba_tb;
     check_read(REG_OVERRUNS, "(one early frame_sync)");
     check_read(REG_MAPS, "(after the overrun)");
     check_read(REG_LAST_MAP_ENTRIES, "(after the overrun)");
+
+    // every status register is cleared by a write of any value
+    for (logic [15:0] address = REG_MISSED_FRAMES; address <= REG_LAST_MAP_ENTRIES; address++) begin
+      ring_read(address, value);
+      if (value == 0 && address != REG_REPORTS_DROPPED) begin
+        fail($sformatf("status register %04h reads 0 before its clearing write, so the clear is not seen", address));
+      end
+      ring_write(address, {$urandom, $urandom});
+      ring_read(address, value);
+      if (value != 0) begin
+        fail($sformatf("status register %04h reads %0d after a write, expected 0", address, value));
+      end
+    end
 
     // again after a minimum rst_n in mid-run
     fork
