@@ -70,11 +70,17 @@ package kd_model_pkg;
     return {fields, map_hec(fields)};
   endfunction
 
-  function automatic logic [63:0] report_word(int tenant, int index, int onu, int occupancy, int age);
-    logic [63:0] word;
-    word = {4'h1, tenant[3:0], index[7:0], onu[7:0], occupancy[15:0], age[7:0], 8'h00, 8'h00};
+  function automatic logic [63:0] report_sealed(logic [63:0] word);
     word[7:0] = word[63:56] ^ word[55:48] ^ word[47:40] ^ word[39:32] ^ word[31:24] ^ word[23:16] ^ word[15:8];
     return word;
+  endfunction
+
+  function automatic logic [63:0] report_retyped(logic [63:0] word, logic [3:0] kind);
+    return report_sealed({kind, word[59:0]});
+  endfunction
+
+  function automatic logic [63:0] report_word(int tenant, int index, int onu, int occupancy, int age);
+    return report_sealed({4'h1, tenant[3:0], index[7:0], onu[7:0], occupancy[15:0], age[7:0], 8'h00, 8'h00});
   endfunction
 
   function automatic logic [63:0] contract_word(int assured, int peak, int weight, int deficit);

@@ -2021,11 +2021,14 @@ module kolyma_dba_tb;
 
     // dropped report words
     report_queue.push_back(report_word(0, 1, 2, 3, 4) ^ 64'h1);
-    report_queue.push_back({4'h2, report_word(0, 1, 2, 3, 4) & 60'hFFF_FFFF_FFFF_FF00} | 64'h0);
+    report_queue.push_back(report_retyped(report_word(0, 1, 2, 3, 4), 4'h2));
     report_queue.push_back(report_word(tenants, 1, 2, 3, 4));
-    report_queue.push_back(report_word(0, 1, 2, 3, 4) | 64'h0000_0000_0000_0100);
+    report_queue.push_back(report_sealed(report_word(0, 1, 2, 3, 4) | 64'h0000_0000_0000_0100));
     wait_reports_drained();
-    check_read(REG_REPORTS_DROPPED, "(four bad words)");
+    ring_read(REG_REPORTS_DROPPED, value);
+    if (value != 4 || model.reports_dropped != 4) begin
+      fail($sformatf("REPORTS_DROPPED %0d after four bad words", value));
+    end
     ring_write(REG_REPORTS_DROPPED, 64'h55);
     check_read(REG_REPORTS_DROPPED, "(after a clearing write)");
     ring_write(REG_MAX_MAP_CYCLES, 64'h0);
@@ -2221,6 +2224,7 @@ module kolyma_dba_tb;
     longint       next_started;
     int           close;
     int           refused;
+    logic [63:0]  value;
     logic [63:0]  words [$];
     power_up();
     provision_small(16);
@@ -2257,8 +2261,8 @@ module kolyma_dba_tb;
     queue_flood(2, 150);
     report_queue.push_back(report_word(0, 1, 9, 999, 0) ^ 64'h80);
     report_queue.push_back(report_word(tenants, 1, 9, 999, 0));
-    report_queue.push_back({4'h3, report_word(1, 1, 9, 999, 0) & 60'hFFF_FFFF_FFFF_FFFF});
-    report_queue.push_back(report_word(2, 1, 9, 999, 0) | 64'h0000_0000_0000_8000);
+    report_queue.push_back(report_retyped(report_word(1, 1, 9, 999, 0), 4'h3));
+    report_queue.push_back(report_sealed(report_word(2, 1, 9, 999, 0) | 64'h0000_0000_0000_8000));
     queue_flood(2, 150);
     report_gap_percent = 0;
     wait_reports_drained();
@@ -2276,7 +2280,10 @@ module kolyma_dba_tb;
     if (refused == 0) begin
       fail("a full-rate report burst during a walk never saw rpt_ready low");
     end
-    check_read(REG_REPORTS_DROPPED, "(four bad words in a burst)");
+    ring_read(REG_REPORTS_DROPPED, value);
+    if (value != 4 || model.reports_dropped != 4) begin
+      fail($sformatf("REPORTS_DROPPED %0d after four bad words in a burst", value));
+    end
     for (int i = 200; i <= 203; i++) begin
       check_read(report_address(2, i), "(last word of the burst)");
       check_read(report_address(5, i), "(last word of the burst)");
@@ -2485,7 +2492,8 @@ module kolyma_dba_tb;
         queue_write(contract_address(t, index[k]), contract_word(size[k], size[k], $urandom_range(65535), $urandom_range(99)));
         send_report(t, index[k], 4 * t + k, size[k]);
       end
-      room = random_range(16, 150);
+      // The third candidate costs at most 50 words, so it would fit this room if it went first.
+      room = random_range(60, 150);
       queue_write(REG_SLICE_WORDS + t, size[0] + overhead[0] + room + overhead[1]);
     end
     flush_writes();
@@ -2533,7 +2541,7 @@ module kolyma_dba_tb;
         set_register(REG_SLICE_WORDS, 4860);
       end
       ring_fence();
-      map_round(MODE_ALL_PLACED + (pass == 1), words);
+      map_round((pass == 1) ? MODE_PER_TENANT : MODE_ALL_PLACED, words);
       ring_read(REG_LAST_MAP_CYCLES, value);
       if (pass == 1) begin
         reject_cycles = value[15:0];
