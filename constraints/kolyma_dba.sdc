@@ -129,6 +129,9 @@ if {$sdc_mode eq "flow"} {
     # test_mode is static: every sign-off mode holds it by case analysis, and
     # it never changes while a clock runs.
     set_false_path -from [get_ports test_mode]
+    # scan_en moves only in test mode, when the ring registers run on clk, so
+    # its paths into the ring_clk branch of the mux never occur.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk_mux]
 }
 
 # RESETS
