@@ -3,8 +3,7 @@ set_routing_layers -signal $signal_layers
 
 # TRUNK PATH
 # clk enters at the southwest corner. The trunk climbs the west channel to
-# the middle band and runs east along it to a root at the core centre, just
-# west of the arbiter's fence. Buffers stand about one trunk step apart, so
+# the middle band and runs east along it to a root at the core centre. Buffers stand about one trunk step apart, so
 # the trunk costs a few large stages instead of many small ones.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -12,12 +11,7 @@ set core [$block getCoreArea]
 set centre_x [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 set centre_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set root_x $centre_x
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        set root_x [expr {min($root_x, [ord::dbu_to_microns [$box xMin]] - $row_height_margin)}]
-    }
-}
-set trunk_points [list [list $pin_x $row_height_margin] [list $pin_x $centre_y]]
+set trunk_points [list [list $pin_x $trunk_foot] [list $pin_x $centre_y]]
 set steps [expr {int(ceil(($root_x - $pin_x) / $trunk_step))}]
 for {set step 1} {$step <= $steps} {incr step} {
     lappend trunk_points [list [expr {$pin_x + ($root_x - $pin_x) * $step / $steps}] $centre_y]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
@@ -103,41 +104,101 @@ for {set tenant 0} {$tenant < $tenants} {incr tenant} {
     place_sram [dict get $contract_tables $tenant] $contract_x $y $orient
 }
 
-# ARBITER FENCE
-# The merge arbiter's one-cycle loop takes a fence at the core centre, sized
-# from its own cell area. It keeps to the middle band, growing wider where
-# a square would not fit the band's height.
+# LOGIC LABELS
+# Gates carry no path in their names, so each takes the unit of its nearest
+# registers: labels spread from every unit's own cells through gates, never
+# through registers, macros or wide nets, and a gate that two units reach
+# at the same depth stays unlabelled. The two tenants of a quarter share one
+# label, since they share one channel.
+set labels {}
+set depth {}
+set cells {}
+set queue {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set label ""
+    if {[regexp {^u_ctx_gen\\?\[(\d+)\\?\]\.} $name -> tenant]} {
+        set label q[expr {$tenant / 2}]
+    } elseif {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+        set label $unit
+    }
+    if {$label ne ""} {
+        set id [$inst getId]
+        dict set labels $id $label
+        dict set depth $id 0
+        dict set cells $id $inst
+        lappend queue $inst
+    }
+}
+set conflict -1
+for {set head 0} {$head < [llength $queue]} {incr head} {
+    set inst [lindex $queue $head]
+    set id [$inst getId]
+    set label [dict get $labels $id]
+    if {$label eq $conflict || [dict get $depth $id] >= $tenant_label_depth} continue
+    set next [expr {[dict get $depth $id] + 1}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > $tenant_net_limit} continue
+        foreach pin $pins {
+            set other [$pin getInst]
+            set master [$other getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            set other_id [$other getId]
+            if {![dict exists $labels $other_id]} {
+                dict set labels $other_id $label
+                dict set depth $other_id $next
+                dict set cells $other_id $other
+                lappend queue $other
+            } elseif {[dict get $depth $other_id] == $next && [dict get $labels $other_id] ne $label} {
+                dict set labels $other_id $conflict
+            }
+        }
+    }
+}
+
+# ARBITER REGION
+# The merge arbiter's one-cycle loop is drawn to the core centre by a region
+# sized from its own cell area, with the scan flops that replace its
+# registers. It keeps to the middle band, growing wider where a square
+# would not fit the band's height.
 set arbiter_cells {}
 set arbiter_area 0.0
-foreach inst [$block getInsts] {
-    if {[string match u_arbiter.* [$inst getName]]} {
+dict for {id label} $labels {
+    if {$label eq "u_arbiter"} {
+        set inst [dict get $cells $id]
         lappend arbiter_cells $inst
         set master [$inst getMaster]
+        if {[dict exists $scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        }
         set arbiter_area [expr {$arbiter_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
 }
 set band_bottom [expr {2 * $sram_height + $logic_channel + $band_gap}]
 set band_top [expr {$band_bottom + $middle_band}]
-set fence_area [expr {$arbiter_area / $arbiter_density}]
-set fence_height [expr {min(sqrt($fence_area), $middle_band - 2 * $soft_gap_limit)}]
-set fence_height [snap_up $fence_height $row_height]
-set fence_width [snap_up [expr {$fence_area / $fence_height}] $site_width]
+set region_area [expr {$arbiter_area / $arbiter_density}]
+set region_height [expr {min(sqrt($region_area), $middle_band - 2 * $soft_gap_limit)}]
+set region_height [snap_up $region_height $row_height]
+set region_width [snap_up [expr {$region_area / $region_height}] $site_width]
 set centre_x [expr {($spine_west + $spine_east) / 2}]
 set centre_y [expr {($band_bottom + $band_top) / 2}]
-set fence [list [expr {$centre_x - $fence_width / 2}] [expr {$centre_y - $fence_height / 2}] \
-    [expr {$centre_x + $fence_width / 2}] [expr {$centre_y + $fence_height / 2}]]
-set region [odb::dbRegion_create $block arbiter_fence]
-odb::dbBox_create $region {*}[lmap value $fence {ord::microns_to_dbu $value}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region arbiter]
+set arbiter_box [list [expr {$centre_x - $region_width / 2}] [expr {$centre_y - $region_height / 2}] \
+    [expr {$centre_x + $region_width / 2}] [expr {$centre_y + $region_height / 2}]]
+set region [odb::dbRegion_create $block arbiter_region]
+odb::dbBox_create $region {*}[lmap value $arbiter_box {ord::microns_to_dbu $value}]
+$region setRegionType INCLUSIVE
+set arbiter_group [odb::dbGroup_create $region arbiter]
 foreach inst $arbiter_cells {
-    $group addInst $inst
+    $arbiter_group addInst $inst
 }
-puts [format "floorplan: arbiter fence %.1f x %.1f um, %d cells" $fence_width $fence_height [llength $arbiter_cells]]
+puts [format "floorplan: arbiter region %.1f x %.1f um, %d cells" $region_width $region_height [llength $arbiter_cells]]
 
 # MIDDLE BAND MACROS
 # The map pair sits at the east edge with its pins facing the builder across
-# the map channel. The burst table sits west of the arbiter's fence and of
+# the map channel. The burst table sits west of the arbiter's region and of
 # the south spine mouth, pins up towards the overhead stage.
 set map_margin [expr {($middle_band - 2 * $map_height - $map_channel) / 2}]
 set map_x [expr {$core_width - $map_width}]
@@ -145,7 +206,7 @@ set map_low_y [expr {$band_bottom + $map_margin}]
 set map_high_y [expr {$map_low_y + $map_height + $map_channel}]
 place_sram [dict get $map_tables 0] $map_x $map_low_y MX
 place_sram [dict get $map_tables 1] $map_x $map_high_y R0
-set burst_east [expr {min($spine_west, [lindex $fence 0] - $soft_gap_limit)}]
+set burst_east [expr {min($spine_west, [lindex $arbiter_box 0] - $soft_gap_limit)}]
 place_sram $burst_table [expr {floor(($burst_east - $burst_width) / $site_width) * $site_width}] $map_low_y MX
 set map_channel_low [expr {$map_low_y + $map_height}]
 set map_channel_high $map_high_y
@@ -183,6 +244,50 @@ foreach a $macro_boxes {
     }
 }
 puts "floorplan: $soft_gaps soft blockages between macros"
+
+# PLACEMENT REGIONS
+# Every cell is given a place for the first global placement: each quarter's
+# tenants their channel (with the west channel beside it), the arbiter its
+# region, and all other logic, including gates that tenants share, the
+# middle band and the two spines. The macro rows block Metal1 to Metal4, so
+# a net across a row has no way over it and the placer, which does not see
+# that, would otherwise spread logic on both sides of a row.
+set band_boxes [list \
+    [list 0 $band_bottom [lindex $arbiter_box 0] $band_top] \
+    [list [lindex $arbiter_box 2] $band_bottom $core_width $band_top] \
+    [list [lindex $arbiter_box 0] $band_bottom [lindex $arbiter_box 2] [lindex $arbiter_box 1]] \
+    [list [lindex $arbiter_box 0] [lindex $arbiter_box 3] [lindex $arbiter_box 2] $band_top] \
+    [list $spine_west $band_top $spine_east $core_height] \
+    [list $spine_west 0 $spine_east $band_bottom]]
+set quarter_boxes [list \
+    [list 0 [expr {[dict get $row_y north_inner] + $sram_height}] $spine_west [dict get $row_y north_outer]] \
+    [list $spine_east [expr {[dict get $row_y north_inner] + $sram_height}] $core_width [dict get $row_y north_outer]] \
+    [list 0 $sram_height $spine_west [dict get $row_y south_inner]] \
+    [list $spine_east $sram_height $core_width [dict get $row_y south_inner]]]
+proc add_region {block name boxes} {
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    }
+    $region setRegionType INCLUSIVE
+    odb::dbGroup_create $region $name
+}
+set groups [dict create u_arbiter $arbiter_group band [add_region $block middle_band $band_boxes]]
+foreach box $quarter_boxes quarter {0 1 2 3} {
+    dict set groups q$quarter [add_region $block tenant_quarter_$quarter [list $box]]
+}
+set counts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    set id [$inst getId]
+    set label [expr {[dict exists $labels $id] ? [dict get $labels $id] : ""}]
+    if {![dict exists $groups $label]} {
+        set label band
+    }
+    [dict get $groups $label] addInst $inst
+    dict incr counts $label
+}
+puts "floorplan: cells by region [lsort -stride 2 $counts]"
 
 # PINS
 # Framer links leave through the map channel at the east edge; ring, TAP,

@@ -7,7 +7,18 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
+
+# REGIONS
+# Once the tenants sit in their channels and the arbiter at the centre, the
+# regions go, so that repair and legalization may put buffers anywhere;
+# kept, they let legalization move cells by up to 1.3 mm.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

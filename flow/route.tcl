@@ -8,7 +8,7 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 # GLOBAL ROUTING
-global_route -congestion_iterations $congestion_iterations \
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 

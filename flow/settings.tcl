@@ -30,8 +30,10 @@ set logic_channel 400.0        ;# two contexts and four collars
 set middle_band 590.0          ;# ring, arbiter, ingest, map builder
 set band_gap 20.0              ;# between an inner macro row and the middle band
 set map_channel 167.0          ;# map builder between the two map macros
-set arbiter_density 0.60       ;# fill of the merge arbiter's fence
+set arbiter_density 0.55       ;# fill of the merge arbiter's region
 set soft_gap_limit 40.0        ;# gaps narrower than this get soft blockages
+set tenant_label_depth 12      ;# gates between a tenant register and the gates that join it
+set tenant_net_limit 24        ;# wider nets (resets, enables, broadcasts) do not spread labels
 
 # PINS
 set pin_layer_side Metal3
@@ -62,7 +64,7 @@ set hold_margin 0.05
 # CLOCK TREE
 set trunk_buffer sg13g2_buf_16
 set trunk_step 1000.0          ;# between trunk buffers
-set row_height_margin 20.0     ;# trunk foot above the pin, root beside the fence
+set trunk_foot 20.0             ;# first trunk buffer above the clk pin
 set leaf_buffer sg13g2_buf_8
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set tree_skew 0.3
