@@ -1,6 +1,8 @@
 source flow/settings.tcl
 set utilization_limit 62.0
 set soft_blockage_fill 10.0    ;# percent of a soft blockage that repair may fill
+set placement_share 95.0       ;# percent of a unit's registers that must sit in its place
+set arbiter_reach 600.0        ;# from the core centre, east or west
 
 read_lef [kit_view lef sg13g2_tech.lef]
 read_lef [kit_view lef sg13g2_stdcell.lef]
@@ -158,41 +160,73 @@ set blocked_share [expr {$blocked_area > 0 ? 100.0 * $intruder_area / $blocked_a
 rule keep_out_cells [expr {$blocked_share <= $soft_blockage_fill}] \
     [format "cells cover %.1f%% of the soft blockages, limit %.0f%%" $blocked_share $soft_blockage_fill]
 
-# ARBITER FENCE
-set fenced 0
-set outside 0
-set covered_macros {}
-foreach region [$block getRegions] {
-    set boxes [$region getBoundaries]
-    foreach fence $boxes {
-        foreach inst $macros {
-            set box [$inst getBBox]
-            if {[$box xMax] > [$fence xMin] && [$fence xMax] > [$box xMin]
-                && [$box yMax] > [$fence yMin] && [$fence yMax] > [$box yMin]} {
-                lappend covered_macros [$inst getName]
-            }
+# TENANT AND ARBITER PLACEMENT
+# The placement regions are gone after global placement, so the rule holds
+# the registers themselves: each tenant's in the channel that its SRAM pins
+# face, the arbiter's in the middle band near the core centre.
+proc share_inside {insts x0 y0 x1 y1} {
+    set inside 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            incr inside
         }
     }
-    foreach group [$region getGroups] {
-        foreach inst [$group getInsts] {
-            incr fenced
-            set box [$inst getBBox]
-            set inside 0
-            foreach fence $boxes {
-                if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
-                    && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
-                    set inside 1
-                }
-            }
-            if {!$inside} {
-                incr outside
-            }
+    expr {[llength $insts] ? 100.0 * $inside / [llength $insts] : 0.0}
+}
+set registers {}
+set tenant_macros {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[regexp {^u_ctx_gen\\?\[(\d+)\\?\]\.} $name -> tenant]} {
+        if {[$master isBlock]} {
+            dict lappend tenant_macros $tenant $inst
+        } elseif {[string match sg13g2_*df* [$master getName]]} {
+            dict lappend registers $tenant $inst
         }
+    } elseif {[string match u_arbiter.* $name] && [string match sg13g2_*df* [$master getName]]} {
+        dict lappend registers arbiter $inst
     }
 }
-rule arbiter_fence [expr {$fenced > 0 && $outside == 0}] "$fenced fenced cells, $outside outside their fence"
-rule arbiter_fence_clear [expr {![llength $covered_macros]}] \
-    "[llength $covered_macros] macros under a fence [join $covered_macros { }]"
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel [ord::microns_to_dbu $logic_channel]
+set band_low [$core yMin]
+set band_high [$core yMax]
+dict for {tenant insts} $tenant_macros {
+    set x0 [$core xMax]
+    set x1 [$core xMin]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        if {[$box yMax] < $centre_y} {
+            set band_low [expr {max($band_low, [$box yMax])}]
+        } else {
+            set band_high [expr {min($band_high, [$box yMin])}]
+        }
+    }
+    if {$x0 < $centre_x} {
+        set x0 [$core xMin]
+    }
+    set box [[lindex $insts 0] getBBox]
+    if {[[lindex $insts 0] getOrient] eq "R0"} {
+        lassign [list [expr {[$box yMin] - $channel}] [$box yMin]] y0 y1
+    } else {
+        lassign [list [$box yMax] [expr {[$box yMax] + $channel}]] y0 y1
+    }
+    set share [share_inside [dict get $registers $tenant] $x0 $y0 $x1 $y1]
+    rule tenant_channel [expr {$share >= $placement_share}] \
+        [format "tenant %d: %.1f%% of %d registers in its channel (%.0f %.0f %.0f %.0f)" $tenant $share \
+            [llength [dict get $registers $tenant]] [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+set reach [ord::microns_to_dbu $arbiter_reach]
+set share [share_inside [dict get $registers arbiter] [expr {$centre_x - $reach}] $band_low \
+    [expr {$centre_x + $reach}] $band_high]
+rule arbiter_centre [expr {$share >= $placement_share}] \
+    [format "%.1f%% of %d arbiter registers in the middle band within %.0f um of the centre" \
+        $share [llength [dict get $registers arbiter]] $arbiter_reach]
 
 # PIN SIDES
 proc pin_side {block bterm} {
