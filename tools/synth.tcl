@@ -1,4 +1,5 @@
 # gatesyn tools/synth.tcl TOP TENANTS OUT_DIR SDC SOURCE...
+# TENANTS 'rtl' keeps the RTL's own value.
 lassign $argv top tenants out_dir sdc
 set sources [lrange $argv 4 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -46,7 +47,11 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top -parameter TENANTS=$tenants {*}$sources
+if {$tenants eq "rtl"} {
+    read_rtl -top $top {*}$sources
+} else {
+    read_rtl -top $top -parameter TENANTS=$tenants {*}$sources
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
