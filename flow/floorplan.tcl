@@ -31,9 +31,9 @@ foreach inst [$block getInsts] {
     }
 }
 set tenants [dict size $report_tables]
-if {$tenants != $planned_tenants || [dict size $contract_tables] != $tenants
+if {$tenants < 1 || $tenants > $tenant_slots || [dict size $contract_tables] != $tenants
     || $burst_table eq "" || [dict size $map_tables] != 2} {
-    error "floorplan: drawn for $planned_tenants tenants, one burst table and two map tables;\
+    error "floorplan: drawn for up to $tenant_slots tenants, one burst table and two map tables;\
            found $tenants report, [dict size $contract_tables] contract and [dict size $map_tables] map tables"
 }
 
@@ -71,7 +71,8 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # MACRO ROWS
 # Tenants 0 to 3 sit in the north quarters, 4 to 7 in the south; even tenants
 # face down (R0) and odd tenants face up (MX), so each channel sees the pins
-# of two pairs. West pairs put the report table at the west channel, east
+# of two pairs. With fewer than eight tenants the last slots stay empty, so
+# seven leave the southeast quarter one pair, above its channel. West pairs put the report table at the west channel, east
 # pairs at the core edge.
 set row_y [dict create \
     north_outer [expr {$core_height - $sram_height}] \

@@ -19,7 +19,7 @@ proc kit_view {kind file} {
 }
 
 set design_top kolyma_dba
-set planned_tenants 8
+set tenant_slots 8             ;# a pair in each half of each quarter
 
 # FLOORPLAN
 set site_name CoreSite

@@ -54,8 +54,9 @@ rule utilization [expr {$utilization <= $utilization_limit}] \
         $utilization $core_area $cell_area $macro_area $utilization_limit]
 
 # MACROS
-rule macro_count [expr {[llength $macros] == 2 * $planned_tenants + 3}] \
-    "[llength $macros] SRAMs for $planned_tenants tenants"
+set tenants [llength [lsearch -all -glob [lmap inst $macros {$inst getName}] *u_rpt_ram.*]]
+rule macro_count [expr {$tenants >= 1 && $tenants <= $tenant_slots && [llength $macros] == 2 * $tenants + 3}] \
+    "[llength $macros] SRAMs for $tenants tenants"
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
