@@ -15,3 +15,6 @@ SIGNOFF_RUN = signoff run
 
 # FLOORPLAN RULES
 CHECK_RUN = openroad -no_init -no_splash -exit
+
+# SIMULATION
+SIM_RUN = poppy sim --threads $(FLOW_THREADS) --build-threads $(FLOW_THREADS)
