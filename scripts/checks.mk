@@ -1,0 +1,52 @@
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+CHECK_DIR ?= build/checks
+CHECK_FLOW ?= build/flow
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach size,256x32 256x64 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+.PHONY: checks check-faults four-state four-state-fault
+
+checks: four-state
+
+check-faults: four-state-fault
+
+# A fault target runs a check on a bad input. It passes only when the check
+# fails with its own verdict line, so that a crash or a missing file does not
+# count as the expected failure.
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "$(3) passed on a bad input"; exit 1; fi
+	@grep -q '^$(3) FAIL' $(2) || { cat $(2); echo "$(3) did not fail with its own verdict"; exit 1; }
+	@grep '^$(3) FAIL' $(2)
+	@echo "$(3): failed on the bad input, as it must"
+endef
+
+# A check keeps its whole log, and its report starts at its title line.
+define run_check
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2).log 2>&1 || { sed -n '/^$(3)/,$$p' $(2).log | grep . || cat $(2).log; exit 1; }
+	@sed -n '/^$(3)/,$$p' $(2).log > $(2)
+	@cat $(2)
+endef
+
+# FOUR-STATE RESET
+# The RTL runs in the simulator from unknown, with small models of the two
+# kit cells that it instantiates and the kit's SRAM models.
+FOUR_STATE_DIR := $(CHECK_DIR)/four_state
+FOUR_STATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOUR_STATE_SOURCES := +define+FUNCTIONAL scripts/models/sg13g2_slgcp_1.v scripts/models/sg13g2_mux2_2.v $(SRAM_MODELS)
+
+four-state: $(FOUR_STATE_RTL) scripts/four_state_tb.sv
+	$(call run_check,$(SIM_RUN) $(FOUR_STATE_SOURCES) $(FOUR_STATE_RTL) scripts/four_state_tb.sv --top four_state_tb --seed 1,$(FOUR_STATE_DIR)/report.txt,)
+
+# The faulty copy of the RTL leaves map_last out of the map builder's reset.
+four-state-fault: $(FOUR_STATE_RTL) scripts/four_state_tb.sv tests/cases/four_state_map_last_reset.patch
+	rm -rf $(FOUR_STATE_DIR)/faulty
+	mkdir -p $(FOUR_STATE_DIR)/faulty
+	cp -r rtl $(FOUR_STATE_DIR)/faulty/
+	patch -s -p1 -d $(FOUR_STATE_DIR)/faulty < tests/cases/four_state_map_last_reset.patch
+	$(call expect_failure,$(SIM_RUN) $(FOUR_STATE_SOURCES) $(addprefix $(FOUR_STATE_DIR)/faulty/,$(FOUR_STATE_RTL)) scripts/four_state_tb.sv --top four_state_tb --seed 1,$(CHECK_DIR)/faults/four_state.txt,FOUR STATE)
