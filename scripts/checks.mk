@@ -8,11 +8,11 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,256x32 256x64 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
-.PHONY: checks check-faults utilization utilization-fault four-state four-state-fault
+.PHONY: checks check-faults utilization utilization-fault clock-skew clock-skew-fault four-state four-state-fault
 
-checks: utilization four-state
+checks: utilization clock-skew four-state
 
-check-faults: utilization-fault four-state-fault
+check-faults: utilization-fault clock-skew-fault four-state-fault
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
@@ -45,6 +45,16 @@ utilization: $(UTILIZATION_LAYOUT) scripts/utilization.tcl flow/settings.tcl
 
 utilization-fault: scripts/utilization.tcl tests/cases/utilization_overfull.def
 	$(call expect_failure,CHECK_IN=tests/cases/utilization_overfull.def UTILIZATION_BAR=60:64 $(CHECK_RUN) scripts/utilization.tcl,$(CHECK_DIR)/faults/utilization.txt,UTILIZATION)
+
+# CLOCK TREE
+CLOCK_LAYOUT ?= $(CHECK_FLOW)/6_cts.odb
+CLOCK_PARASITICS ?= placement
+
+clock-skew: $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constraints/kolyma_dba.sdc
+	$(call run_check,CHECK_IN=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/clock_skew.txt,Clock clk at)
+
+clock-skew-fault: $(CLOCK_LAYOUT) scripts/clock_skew.tcl tests/cases/clock_skew_detour.tcl
+	$(call expect_failure,CHECK_IN=$< CLOCK_EDIT=tests/cases/clock_skew_detour.tcl $(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/faults/clock_skew.txt,CLOCK SKEW)
 
 # FOUR-STATE RESET
 # The RTL runs in the simulator from unknown, with small models of the two
