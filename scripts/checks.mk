@@ -8,11 +8,11 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,256x32 256x64 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
-.PHONY: checks check-faults utilization utilization-fault clock-skew clock-skew-fault four-state four-state-fault
+.PHONY: checks check-faults utilization utilization-fault clock-skew clock-skew-fault electromigration electromigration-fault four-state four-state-fault
 
-checks: utilization clock-skew four-state
+checks: utilization clock-skew electromigration four-state
 
-check-faults: utilization-fault clock-skew-fault four-state-fault
+check-faults: utilization-fault clock-skew-fault electromigration-fault four-state-fault
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
@@ -55,6 +55,19 @@ clock-skew: $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constrai
 
 clock-skew-fault: $(CLOCK_LAYOUT) scripts/clock_skew.tcl tests/cases/clock_skew_detour.tcl
 	$(call expect_failure,CHECK_IN=$< CLOCK_EDIT=tests/cases/clock_skew_detour.tcl $(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/faults/clock_skew.txt,CLOCK SKEW)
+
+# SUPPLY ELECTROMIGRATION
+# Currents come from the ir check of a sign-off run, on the layout that it
+# was given.
+EM_RUN ?= build/signoff/kolyma_dba
+EM_LAYOUT ?= $(CHECK_FLOW)/final/kolyma_dba.def
+
+electromigration: scripts/electromigration.py
+	$(call run_check,python3 scripts/electromigration.py --def $(EM_LAYOUT) $(wildcard $(EM_RUN)/ir/*.current.csv),$(CHECK_DIR)/electromigration.txt,)
+
+electromigration-fault: scripts/electromigration.py
+	python3 scripts/electromigration.py --def tests/cases/em_grid.def tests/cases/em_good/VDD.current.csv
+	$(call expect_failure,python3 scripts/electromigration.py --def tests/cases/em_grid.def tests/cases/em_over/VDD.current.csv,$(CHECK_DIR)/faults/electromigration.txt,ELECTROMIGRATION)
 
 # FOUR-STATE RESET
 # The RTL runs in the simulator from unknown, with small models of the two
