@@ -2002,14 +2002,24 @@ module kolyma_dba_tb;
       check_read(WINDOW_BURST + $urandom_range(255), "(burst read-back)");
     end
 
-    // report table ONU window
-    for (int i = 0; i < 16; i++) begin
-      send_report(0, i, 0, random_range(100, 300));
+    // report table ONU window, in every tenant
+    for (int t = 1; t < tenants - 1; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        queue_write(contract_address(t, 60 * i + t), contract_word(0, 0, 0, 0));
+      end
+    end
+    flush_writes();
+    for (int t = 0; t < tenants; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        send_report(t, 60 * i + t, 0, random_range(100, 300));
+      end
     end
     wait_reports_drained();
-    for (int i = 0; i < 16; i++) begin
-      ring_write(report_address(0, i), {$urandom, $urandom});
-      check_read(report_address(0, i), "(report entry after an ONU write)");
+    for (int t = 0; t < tenants; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        ring_write(report_address(t, 60 * i + t), {$urandom, $urandom});
+        check_read(report_address(t, 60 * i + t), "(report entry after an ONU write)");
+      end
     end
 
     // a map from the loaded tables
