@@ -322,7 +322,8 @@ proc feeds_register {inst} {
     set q [$inst findITerm Q]
     if {[$q getNet] eq "NULL"} { return 0 }
     foreach {kind pin} [concat {*}[next_pins [$q getNet]]] {
-        if {$kind eq "iterm" && [[$pin getMTerm] getName] eq "D"} {
+        if {$kind eq "iterm" && [[$pin getMTerm] getName] eq "D"
+            && [string match sg13g2_*df* [[[$pin getInst] getMaster] getName]]} {
             return 1
         }
     }
