@@ -21,6 +21,15 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# HOLD AFTER ROUTING
+# Rerouting the repaired nets moves short scan paths by some tenths of a
+# nanosecond, so hold is repaired once more on the new routes.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_hold.rpt
 repair_antennas -iterations $antenna_rounds -ratio_margin $antenna_margin
 check_placement -verbose
 

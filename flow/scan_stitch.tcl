@@ -17,17 +17,29 @@ proc q_net {block inst} {
     return $net
 }
 
-# A flop whose Q goes straight into another flop's D may be a synchronizer's
-# first stage, which must not end a chain.
-proc feeds_register {inst} {
-    set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL"} { return 0 }
+# A flop whose Q reaches another flop's D, through nothing but buffers and
+# inverters, may be a synchronizer's first stage, which must not end a chain.
+proc reaches_register {net depth} {
+    if {$net eq "NULL" || $depth > 8} { return 0 }
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[[$iterm getMTerm] getName] eq "D" && [$master isSequential]} {
             return 1
+        }
+        if {[regexp {^sg13g2_(buf|dlygate|inv)_} [$master getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [reaches_register [$out getNet] [expr {$depth + 1}]]} {
+                    return 1
+                }
+            }
         }
     }
     return 0
+}
+proc feeds_register {inst} {
+    reaches_register [[$inst findITerm Q] getNet] 0
 }
 
 # Cells left driving nothing once a port is taken from them.
