@@ -8,11 +8,11 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,256x32 256x64 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
-.PHONY: checks check-faults utilization utilization-fault clock-skew clock-skew-fault electromigration electromigration-fault four-state four-state-fault
+.PHONY: checks check-faults utilization utilization-fault clock-skew clock-skew-fault electromigration electromigration-fault scan-shift scan-shift-fault four-state four-state-fault
 
-checks: utilization clock-skew electromigration four-state
+checks: utilization clock-skew electromigration scan-shift four-state
 
-check-faults: utilization-fault clock-skew-fault electromigration-fault four-state-fault
+check-faults: utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
@@ -68,6 +68,50 @@ electromigration: scripts/electromigration.py
 electromigration-fault: scripts/electromigration.py
 	python3 scripts/electromigration.py --def tests/cases/em_grid.def tests/cases/em_good/VDD.current.csv
 	$(call expect_failure,python3 scripts/electromigration.py --def tests/cases/em_grid.def tests/cases/em_over/VDD.current.csv,$(CHECK_DIR)/faults/electromigration.txt,ELECTROMIGRATION)
+
+# SCAN SHIFT
+# The netlist is written from the placed database, where the chains are
+# stitched, and simulated with cell models that Yosys builds from the kit's
+# Liberty. The clock gate has no function there and takes its own model.
+SCAN_DATABASE ?= $(CHECK_FLOW)/5_place.odb
+SCAN_REPORT ?= $(CHECK_FLOW)/reports/place.txt
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SCAN_SOURCES := $(SCAN_DIR)/cells.v scripts/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+VERILATOR_RUN = verilator --binary --timing -j $(FLOW_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	-DFUNCTIONAL --x-assign unique --x-initial unique --top-module scan_shift_tb
+
+$(SCAN_DIR)/netlist.v: $(SCAN_DATABASE) scripts/scan_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_IN=$< CHECK_OUT=$@ $(PNR_RUN) scripts/scan_netlist.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+$(SCAN_DIR)/cells.v: $(SCAN_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# The faulty copy feeds chain 3 from scan_in[4]; it must differ from the
+# netlist, or the fault would be tested on a good chain.
+$(SCAN_DIR)/rewired.v: $(SCAN_DIR)/netlist.v tests/cases/scan_rewire.sed
+	sed -f tests/cases/scan_rewire.sed $< > $@
+	@if cmp -s $< $@; then echo "scan_rewire.sed changed nothing in $<"; rm $@; exit 1; fi
+
+$(SCAN_DIR)/%/scan_shift: $(SCAN_DIR)/%.v $(SCAN_SOURCES) scripts/scan_shift_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR_RUN) -Mdir $(@D) -o scan_shift $(SCAN_SOURCES) $< scripts/scan_shift_tb.sv > $(@D)/build.log 2>&1 \
+		|| { tail -40 $(@D)/build.log; exit 1; }
+
+# The flow lists the chain lengths on one line of its placement report.
+scan_lengths = lengths=$$(sed -n 's/^scan_chains //p' $(SCAN_REPORT) | tr ' ' ,); \
+	test -n "$$lengths" || { echo "SCAN SHIFT FAIL: no scan_chains line in $(SCAN_REPORT)"; exit 1; };
+
+scan-shift: $(SCAN_DIR)/netlist/scan_shift $(SCAN_REPORT)
+	@mkdir -p $(SCAN_DIR)
+	@$(scan_lengths) $< +verilator+rand+reset+2 +verilator+seed+1 +chain_lengths=$$lengths > $(SCAN_DIR)/shift.txt 2>&1 \
+		|| { cat $(SCAN_DIR)/shift.txt; exit 1; }
+	@cat $(SCAN_DIR)/shift.txt
+
+scan-shift-fault: $(SCAN_DIR)/rewired/scan_shift $(SCAN_REPORT)
+	$(call expect_failure,$(scan_lengths) $< +verilator+rand+reset+2 +verilator+seed+1 +chain_lengths=$$lengths,$(CHECK_DIR)/faults/scan_shift.txt,SCAN SHIFT)
 
 # FOUR-STATE RESET
 # The RTL runs in the simulator from unknown, with small models of the two

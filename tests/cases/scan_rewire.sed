@@ -1,0 +1,1 @@
+s/\.A(scan_in\[3\])/.A(scan_in[4])/
