@@ -3,12 +3,13 @@ include tools/tools.mk
 endif
 
 CHECK_DIR ?= build/checks
-CHECK_FLOW ?= build/flow
+FLOW_DIR ?= build/flow
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,256x32 256x64 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
-.PHONY: checks check-faults utilization utilization-fault clock-skew clock-skew-fault electromigration electromigration-fault scan-shift scan-shift-fault four-state four-state-fault
+.PHONY: checks check-faults utilization clock-skew electromigration scan-shift four-state \
+	utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault
 
 checks: utilization clock-skew electromigration scan-shift four-state
 
@@ -37,7 +38,7 @@ endef
 # The specification's 62% within 2 points applies from RTL freeze, when the
 # core is sized again from the routed cell area. Until then the bar is set to
 # what the placer and the router can take.
-UTILIZATION_LAYOUT ?= $(CHECK_FLOW)/5_place.def
+UTILIZATION_LAYOUT ?= $(FLOW_DIR)/5_place.def
 UTILIZATION_BAR ?= 55:70
 
 utilization: $(UTILIZATION_LAYOUT) scripts/utilization.tcl flow/settings.tcl
@@ -47,7 +48,9 @@ utilization-fault: scripts/utilization.tcl tests/cases/utilization_overfull.def
 	$(call expect_failure,CHECK_IN=tests/cases/utilization_overfull.def UTILIZATION_BAR=60:64 $(CHECK_RUN) scripts/utilization.tcl,$(CHECK_DIR)/faults/utilization.txt,UTILIZATION)
 
 # CLOCK TREE
-CLOCK_LAYOUT ?= $(CHECK_FLOW)/6_cts.odb
+# CLOCK_PARASITICS is placement, global_routing or extracted, to suit the
+# database.
+CLOCK_LAYOUT ?= $(FLOW_DIR)/6_cts.odb
 CLOCK_PARASITICS ?= placement
 
 clock-skew: $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constraints/kolyma_dba.sdc
@@ -60,7 +63,7 @@ clock-skew-fault: $(CLOCK_LAYOUT) scripts/clock_skew.tcl tests/cases/clock_skew_
 # Currents come from the ir check of a sign-off run, on the layout that it
 # was given.
 EM_RUN ?= build/signoff/kolyma_dba
-EM_LAYOUT ?= $(CHECK_FLOW)/final/kolyma_dba.def
+EM_LAYOUT ?= $(FLOW_DIR)/final/kolyma_dba.def
 
 electromigration: scripts/electromigration.py
 	$(call run_check,python3 scripts/electromigration.py --def $(EM_LAYOUT) $(wildcard $(EM_RUN)/ir/*.current.csv),$(CHECK_DIR)/electromigration.txt,)
@@ -73,8 +76,8 @@ electromigration-fault: scripts/electromigration.py
 # The netlist is written from the placed database, where the chains are
 # stitched, and simulated with cell models that Yosys builds from the kit's
 # Liberty. The clock gate has no function there and takes its own model.
-SCAN_DATABASE ?= $(CHECK_FLOW)/5_place.odb
-SCAN_REPORT ?= $(CHECK_FLOW)/reports/place.txt
+SCAN_DATABASE ?= $(FLOW_DIR)/5_place.odb
+SCAN_REPORT ?= $(FLOW_DIR)/reports/place.txt
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SCAN_SOURCES := $(SCAN_DIR)/cells.v scripts/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
