@@ -92,7 +92,7 @@ $(SCAN_DIR)/cells.v: $(SCAN_LIBERTY)
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $@.log 2>&1 || { cat $@.log; exit 1; }
 
-# The faulty copy feeds chain 3 from scan_in[4]; it must differ from the
+# The faulty copy feeds chain 3 from scan_in[4]. It must differ from the
 # netlist, or the fault would be tested on a good chain.
 $(SCAN_DIR)/rewired.v: $(SCAN_DIR)/netlist.v tests/cases/scan_rewire.sed
 	sed -f tests/cases/scan_rewire.sed $< > $@

@@ -37,8 +37,10 @@ def kit_view(kind, name):
 
 
 # TECHNOLOGY LEF
+# Layers in stack order as (name, type, limit). A routing layer's limit is in
+# mA per um of width. The kit gives a cut layer's limit per cut (0.4 mA for
+# Via1), not per um2 as LEF has it elsewhere, and it is read so.
 def read_tech(path):
-    """Layers in stack order as (name, type, limit), the limit in mA/um or mA a cut."""
     layers = []
     current = None
     with open(path) as lef:
@@ -75,7 +77,6 @@ def cut_between(layers, lower, upper):
 
 # CELL AND MACRO LEF
 def read_masters(path):
-    """{master: {"class": CLASS, "size": (width, height), "pins": {pin: [(layer, x0, y0, x1, y1)]}}}."""
     masters = {}
     master = pin = layer = None
     in_port = False
@@ -141,7 +142,6 @@ def place_rect(rect, origin, orient, size):
 
 # DEF
 def def_statements(path, section):
-    """Statements of one DEF section, each as a list of words."""
     inside = False
     words = []
     with open(path) as layout:
@@ -174,7 +174,7 @@ def read_def(path, net, tech):
     if not units:
         raise CheckError(f"{path}: no UNITS DISTANCE MICRONS")
 
-    # Via definitions: cut layer, number of cuts and extent.
+    # VIA DEFINITIONS
     layer_kinds = {name: kind for name, kind, _ in tech}
     vias = {}
     for words in def_statements(path, "VIAS"):
@@ -201,7 +201,7 @@ def read_def(path, net, tech):
             count = len(cuts)
         vias[name] = (cut, count)
 
-    # Macros that the net reaches by pin name.
+    # COMPONENTS
     components = {}
     for words in def_statements(path, "COMPONENTS"):
         if words[0] != "-" or "+" not in words:
@@ -212,6 +212,7 @@ def read_def(path, net, tech):
                 x, y = float(words[index + 2]) / units, float(words[index + 3]) / units
                 components[name] = (master, (x, y), words[index + 5])
 
+    # SPECIAL NET
     wires = []
     placed_vias = []
     pin_names = set()

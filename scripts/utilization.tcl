@@ -49,7 +49,7 @@ set core [box_of [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 
 # INSTANCES
-# Fill and decap (CORE_SPACER) do not count; every other cell does.
+# Fill and decap (CORE_SPACER) are left out, every other cell counts.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
