@@ -41,8 +41,11 @@ endef
 UTILIZATION_LAYOUT ?= $(FLOW_DIR)/5_place.def
 UTILIZATION_BAR ?= 55:70
 
+# A database is read by the session that wrote it, a DEF by OpenROAD.
+UTILIZATION_RUN = $(if $(filter %.odb,$(UTILIZATION_LAYOUT)),$(PNR_RUN),$(CHECK_RUN))
+
 utilization: $(UTILIZATION_LAYOUT) scripts/utilization.tcl flow/settings.tcl
-	$(call run_check,CHECK_IN=$< UTILIZATION_BAR=$(UTILIZATION_BAR) $(CHECK_RUN) scripts/utilization.tcl,$(CHECK_DIR)/utilization.txt,Utilization of)
+	$(call run_check,CHECK_IN=$< UTILIZATION_BAR=$(UTILIZATION_BAR) $(UTILIZATION_RUN) scripts/utilization.tcl,$(CHECK_DIR)/utilization.txt,Utilization of)
 
 utilization-fault: scripts/utilization.tcl tests/cases/utilization_overfull.def
 	$(call expect_failure,CHECK_IN=tests/cases/utilization_overfull.def UTILIZATION_BAR=60:64 $(CHECK_RUN) scripts/utilization.tcl,$(CHECK_DIR)/faults/utilization.txt,UTILIZATION)
@@ -54,7 +57,8 @@ CLOCK_LAYOUT ?= $(FLOW_DIR)/6_cts.odb
 CLOCK_PARASITICS ?= placement
 
 clock-skew: $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constraints/kolyma_dba.sdc
-	$(call run_check,CHECK_IN=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/clock_skew.txt,Clock clk at)
+	$(call run_check,CHECK_IN=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) CHECK_SPEF=$(CHECK_DIR)/clock_skew.spef \
+		$(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/clock_skew.txt,Clock clk at)
 
 clock-skew-fault: $(CLOCK_LAYOUT) scripts/clock_skew.tcl tests/cases/clock_skew_detour.tcl
 	$(call expect_failure,CHECK_IN=$< CLOCK_EDIT=tests/cases/clock_skew_detour.tcl $(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/faults/clock_skew.txt,CLOCK SKEW)

@@ -29,7 +29,10 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     extracted {
+        # Extraction reaches the timer only through a SPEF file.
         extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+        write_spef $::env(CHECK_SPEF)
+        read_spef $::env(CHECK_SPEF)
     }
     default {
         puts "CLOCK SKEW FAIL: CLOCK_PARASITICS is '$parasitics', not placement, global_routing or extracted"
