@@ -1,1 +1,1 @@
-s/\.A(scan_in\[3\])/.A(scan_in[4])/
+s/(scan_in\[3\])/(scan_in[4])/
