@@ -2804,10 +2804,11 @@ module kolyma_dba_tb;
       queue_write(contract_address(0, i), contract_word(size, size, 0, 0));
       send_report(0, i, 9, size);
     end
+    // the other tenants walk the same index range as tenant 0
     for (int t = 1; t < tenants; t++) begin
       for (int i = 0; i < 20; i++) begin
         size = random_range(20, 40);
-        queue_write(contract_address(t, i), contract_word(size, size, 0, 0));
+        queue_write(contract_address(t, 60 + 2 * i), contract_word(size, size, 0, 0));
       end
     end
     flush_writes();
@@ -2826,7 +2827,7 @@ module kolyma_dba_tb;
     // every tenant busy
     for (int t = 1; t < tenants; t++) begin
       for (int i = 0; i < 20; i++) begin
-        send_report(t, i, 20 + 20 * (t - 1) + i, random_range(20, 40));
+        send_report(t, 60 + 2 * i, 20 + 20 * (t - 1) + i, random_range(20, 40));
       end
     end
     for (int limit = 4; limit <= 8; limit += 4) begin
