@@ -14,9 +14,9 @@ Results at seven tenants
 ============================  ==============  ==============  ==============
 Figure                        Placement       Clock tree      Global route
 ============================  ==============  ==============  ==============
-Cells (no macros)             101,687         not counted     108,594
+Cells (no macros)             101,687         not counted     108,218
 Utilization                   57.2%           not counted     59%
-Setup WNS / TNS (ns)          +0.41 / 0       +0.01 / 0       +0.02 / 0
+Setup WNS / TNS (ns)          +0.41 / 0       +0.01 / 0       -0.27 / -0.40
 Hold WNS (ns)                 -0.64 (ideal)   +0.05           +0.07
 Gcell edges over their tracks                                 0
 ============================  ==============  ==============  ==============
@@ -28,8 +28,12 @@ root buffer added to reach the target::
 
     clk registers 15805, mean insertion 3.007 ns, skew 0.388 ns (slow corner), 1 trim buffers
 
-The floorplan rules pass on the placed DEF, and the early sign-off run on it
-passes lock, sdc, exceptions and constrained in all three modes.
+The two endpoints that miss at global routing are in tenant 1's multiplier
+(``c3_high_product``). The run before the last grid change, with the same
+placement and tree, met at +0.02 ns: global routing and its repair move the
+result by about 0.3 ns between runs. The floorplan rules pass on the placed
+DEF, and the early sign-off run on it passes lock, sdc, exceptions and
+constrained in all three modes.
 
 Arbiter region over the burst table
 -----------------------------------
@@ -98,5 +102,6 @@ Not done or not checked
   picofarads, which no net meets; repair reports 640 such pins and puts a
   buffer at each. Sign-off's electrical check will flag them unless they are
   listed as macro pins.
-- The arbiter's one-cycle loop and the configuration read path met at
-  seven tenants with 0.02 ns to spare at global routing, before extraction.
+- Setup at global routing is within 0.3 ns of zero either way, before
+  extraction; the arbiter's one-cycle loop, the configuration read path and
+  the context multipliers hold the worst endpoints.
