@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/kolyma_dba.v"
+synth = "build/flow/1_synth.v"
 def = "build/flow/final/kolyma_dba.def"
 gds = "build/flow/final/kolyma_dba.gds"
 
@@ -36,6 +36,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched by the layout flow"
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM views limit A_DOUT to 0.064 pF, which the wire to its read register alone exceeds; the read register sits next to the pins"
 
 # POWER
 [power]
