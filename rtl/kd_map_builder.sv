@@ -69,6 +69,11 @@ module kd_map_builder
   logic [9:0] written;
   logic [9:0] map_size;
   logic       swap;
+  logic       close_with_entries;
+  logic       stream_done;
+  logic       streaming;
+  logic       swap_pending;
+  logic [9:0] pending_size;
   logic [9:0] unread;
   logic [8:0] read_address;
   logic       issue;
@@ -79,7 +84,13 @@ module kd_map_builder
 
   always_comb begin
     map_size = written + {9'd0, grant_taken};
-    swap = closing && map_size != 10'd0;
+    close_with_entries = closing && map_size != 10'd0;
+    stream_done = map_valid && map_ready && map_last;
+
+    // A map that closes while the map before it still streams keeps its bank
+    // until that stream has ended. The arbiter holds the next map meanwhile,
+    // since its entries would land in that bank.
+    swap = (swap_pending || close_with_entries) && !streaming;
     occupancy = {2'd0, map_valid} + {1'b0, skid_count} + {2'd0, read_pending[0]}
                 + {2'd0, read_pending[1]};
     issue = unread != 10'd0 && occupancy < 3'd4;
@@ -127,6 +138,9 @@ module kd_map_builder
       unread <= 10'd0;
       read_address <= 9'd0;
       builder_hold <= 1'b0;
+      streaming <= 1'b0;
+      swap_pending <= 1'b0;
+      pending_size <= 10'd0;
       for (int s = 0; s < 2; s++) begin
         read_pending[s] <= 1'b0;
         read_last[s] <= 1'b0;
@@ -141,7 +155,7 @@ module kd_map_builder
       // Swap and start the stream
       if (swap) begin
         write_bank <= !write_bank;
-        unread <= map_size;
+        unread <= swap_pending ? pending_size : map_size;
         read_address <= 9'd0;
       end else if (issue) begin
         unread <= unread - 10'd1;
@@ -154,10 +168,19 @@ module kd_map_builder
       read_last[1] <= read_last[0];
 
       if (swap) begin
-        builder_hold <= 1'b1;
-      end else if (map_valid && map_ready && map_last) begin
-        builder_hold <= 1'b0;
+        streaming <= 1'b1;
+      end else if (stream_done) begin
+        streaming <= 1'b0;
       end
+
+      if (swap) begin
+        swap_pending <= 1'b0;
+      end else if (close_with_entries) begin
+        swap_pending <= 1'b1;
+        pending_size <= map_size;
+      end
+
+      builder_hold <= !swap && (swap_pending || close_with_entries);
     end
   end
 
@@ -220,7 +243,7 @@ module kd_map_builder
   /* verilator lint_off SYNCASYNCNET */
   no_swap_while_streaming: assert property (
     @(posedge clk) disable iff (!rst_n)
-    swap |-> !builder_hold
+    swap |-> !streaming
   );
   /* verilator lint_on SYNCASYNCNET */
 
