@@ -171,9 +171,14 @@ Map link
 
 After the close, the map is streamed on ``map_*`` in the order in which its entries were
 placed, one entry a transfer, with ``map_last`` on the last entry. A map with no entry is not
-streamed. Entries of the next map are placed while the previous map streams. The arbiter places
-no entry of a map while the map before it is still streaming, so a framer that holds
-``map_ready`` low delays the next map but loses nothing.
+streamed. Entries of the next map are placed while the previous map streams, in the other map
+SRAM. A map that closes while the map before it is still streaming waits until that stream
+has ended, and only then starts its own stream. Until then the arbiter places no entry of the
+map after it, because that map would write the SRAM that is waiting. A framer that holds
+``map_ready`` low therefore delays later maps but loses nothing.
+
+The map's length, which the requirements hold to 4,000 cycles, runs from the ``frame_sync``
+that starts it to its close.
 
 Map entry (XGS-PON allocation structure):
 
@@ -200,16 +205,20 @@ index, so the Alloc-IDs assigned to a tenant must be contiguous.
 Table formats
 -------------
 
-=============  =====  ============================================================================
-Table          Width  Fields
-=============  =====  ============================================================================
-Report entry   32     occupancy [31:16], age [15:8], ONU [7:0]
-Contract entry 64     assured [63:48], peak [47:32], weight [31:16], deficit [15:0], words a frame
-Burst entry    32     reserved [31:18] (zero), profile [17:16], preamble [15:8], guard [7:0], words
-=============  =====  ============================================================================
+==============  =====  ============================================================================
+Table           Width  Fields
+==============  =====  ============================================================================
+Report entry    32     occupancy [31:16], age [15:8], ONU [7:0]
+Contract entry  64     assured [63:48], peak [47:32], weight [31:16], deficit [15:0], words a frame
+Burst entry     32     reserved [31:18] (zero), profile [17:16], preamble [15:8], guard [7:0], words
+==============  =====  ============================================================================
 
 There is one report table and one contract table a tenant, of 256 entries each, indexed by
-Alloc-ID index, and one burst table of 256 entries indexed by ONU.
+Alloc-ID index, and one burst table of 256 entries indexed by ONU. The ONU field of a report
+entry is loaded over the ring together with the contract of that Alloc-ID, and a report word
+from the framer writes it again. An Alloc-ID must not be provisioned (peak rate not 0) before
+its ONU field is loaded, because polls use it. The field holds whatever the SRAM held at power
+up, and zero after memory BIST.
 
 Register ring
 -------------
@@ -217,17 +226,21 @@ Register ring
 The ring is a daisy chain of nodes. Bytes move on ``ring_in`` and ``ring_out`` on rising edges
 of ``ring_clk``, with ``*_frame`` high for every byte of a frame. A frame is exactly 12 bytes.
 Bytes outside a frame are ignored. A frame cut short (``ring_in_frame`` low before the 12th
-byte) is forwarded as it came and not acted on. The node repeats every frame on ``ring_out`` two ``ring_clk`` cycles after it
+byte) is not acted on: nothing is queued and the read holding register keeps its data. Its bytes
+are forwarded with the changes to hop, command and data already made to the bytes that left
+before the cut was seen, so the master ignores the answer of a short frame. After the release
+of ``ring_rst_n`` the node takes a frame only after a cycle with ``ring_in_frame`` low, and the
+ring master leaves such a gap after a node reset. The node repeats every frame on ``ring_out`` two ``ring_clk`` cycles after it
 arrives, changed only as stated below. A new frame may follow the previous one with no gap.
 
 ====  ========  ============================================================================
 Byte  Field     Meaning
 ====  ========  ============================================================================
 0     hop       Frame is for this node when 0. The node forwards it with hop 8'hFF if it was
-              0, else with hop - 1
+                0, else with hop - 1
 1     command   Bits 7:6: 2'b00 none, 2'b01 write, 2'b10 read request, 2'b11 read result.
-              Bit 1, ack: set by the node that carried the command out. Bit 0, busy: set by
-              the node that could not take it. Bits 5:2 are zero
+                Bit 1, ack: set by the node that carried the command out. Bit 0, busy: set by
+                the node that could not take it. Bits 5:2 are zero
 2-3   address   Register or table word address, byte 2 most significant
 4-11  data      64-bit data, byte 4 most significant
 ====  ========  ============================================================================
@@ -245,7 +258,9 @@ For a frame with hop 0, the node acts on the command:
 The node sets busy and queues nothing when its request queue (four entries) is full, when a
 read request arrives while an earlier read has not been collected, while either side of the
 crossing is in reset, or until the crossing has been brought back up after a reset (see
-Resets). The ring master retries a busy frame.
+Resets). The ring master retries a busy frame. A reset on either side forgets a read that has
+not been collected, so a master whose read result stays busy across a node reset issues the
+read request again.
 
 A write or read of an address that no register or table uses is acknowledged, writes nothing
 and reads 0.
@@ -255,28 +270,36 @@ Registers
 
 Registers are 64 bits wide on the ring, and a register narrower than that reads its unused upper
 bits as 0 and ignores them on a write. Status counters saturate at their largest value, are read
-only, and are cleared by a write of any value.
+only, and are cleared by a write of any value. An event in the cycle of the clearing write
+counts after the clear. Addresses are hexadecimal.
 
-=========================  =====  ======  ========  ===================================================
-Name                       Addr   Bits    Reset     Function
-=========================  =====  ======  ========  ===================================================
-VERSION                    0000   32      see text  Read only: 16'h4B44 [31:16], 8'h01 [15:8], TENANTS [7:0]
-FRAME_WORDS                0001   16      38880     Upstream words in a frame
-MIN_GRANT                  0002   16      16        Least grant, and the size of a poll grant
-BURST_LIMIT                0003   8       4         Grants in a row from one tenant within a burst
-CYCLE_BUDGET               0004   16      3900      Cycles from frame_sync to the forced close
-POLL_INTERVAL              0005   8       8         Maps between polls of idle Alloc-IDs, 0 for none
-SLICE_WORDS[t]             0010+t 16      4860      Words of the frame for tenant t each map
-SURPLUS[t]                 0020+t 16      0         Surplus words shared out by weight in tenant t
-ALLOC_BASE[t]              0030+t 14      1024+256t Alloc-ID of index 0 of tenant t
-MISSED_FRAMES              0040   16      0         frame_sync pulses ignored
-OVERRUNS                   0041   16      0         Maps closed by a new frame_sync
-REPORTS_DROPPED            0042   16      0         Report words dropped by the checks
-LAST_MAP_CYCLES            0043   16      0         Length of the last map in cycles
-MAX_MAP_CYCLES             0044   16      0         Longest map since reset or the last write
-MAPS                       0045   16      0         Maps closed
-LAST_MAP_ENTRIES           0046   16      0         Entries of the last map
-=========================  =====  ======  ========  ===================================================
+FRAME_WORDS and SLICE_WORDS are taken when a map starts. The other configuration registers act
+at once, so a write while a map is built may apply to part of it, and which part is free.
+Write them between maps. POLL_INTERVAL is written before the first map after reset, because
+the poll maps follow the count of maps started. MIN_GRANT must be at least 1, FRAME_WORDS at
+most 65,534, and the ALLOC_BASE ranges of the tenants must neither overlap nor pass 16,383.
+
+================  ======  ====  =========  ========================================================
+Name              Addr    Bits  Reset      Function
+================  ======  ====  =========  ========================================================
+Name              Addr    Bits  Reset      Function
+VERSION           0000    32    see text   Read only: 16'h4B44 [31:16], 8'h01 [15:8], TENANTS [7:0]
+FRAME_WORDS       0001    16    38880      Upstream words in a frame
+MIN_GRANT         0002    16    16         Least grant, and the size of a poll grant
+BURST_LIMIT       0003    8     4          Grants in a row from one tenant within a burst
+CYCLE_BUDGET      0004    16    3900       Cycles from frame_sync to the forced close
+POLL_INTERVAL     0005    8     8          Maps between polls of idle Alloc-IDs, 0 for none
+SLICE_WORDS[t]    0010+t  16    4860       Words of the frame for tenant t each map
+SURPLUS[t]        0020+t  16    0          Surplus words shared out by weight in tenant t
+ALLOC_BASE[t]     0030+t  14    1024+256t  Alloc-ID of index 0 of tenant t
+MISSED_FRAMES     0040    16    0          frame_sync pulses ignored
+OVERRUNS          0041    16    0          Maps closed by a new frame_sync
+REPORTS_DROPPED   0042    16    0          Report words dropped by the checks
+LAST_MAP_CYCLES   0043    16    0          Length of the last map in cycles
+MAX_MAP_CYCLES    0044    16    0          Longest map since reset or the last write
+MAPS              0045    16    0          Maps closed
+LAST_MAP_ENTRIES  0046    16    0          Entries of the last map
+================  ======  ====  =========  ========================================================
 
 ALLOC_BASE[t] resets to 1024 + 256 t, truncated to 14 bits. Tables are reached through these
 windows (``t`` the tenant, ``i`` the index, ``o`` the ONU):
@@ -337,8 +360,10 @@ down r0) on all SRAMs at once, on ``clk``, through their BIST ports, first with 
 background and then with zeros. A fail bit is set when any read differs from the expected
 word. A run takes 10,244 cycles of ``clk`` from the synchronized start to done. While it
 runs, ``rpt_ready`` is low and ``frame_sync`` is ignored. A run leaves all tables with zeros,
-and ``rst_n`` must be applied after it and the contract and burst tables loaded again before
-maps are built.
+and ``rst_n`` must be applied after it and the contract, burst and ONU fields loaded again before
+maps are built. Start a run only with no map open or streaming, since the map SRAMs leave the
+functional port for the run. Read MBIST_STAT before applying ``rst_n``, which clears done, pass
+and the fail bits.
 
 Resets
 ------
@@ -350,8 +375,9 @@ clears. In test mode the synchronizers are bypassed.
 builder, configuration registers (to the values in Registers), memory BIST and the core side of
 the ring crossing. It does not change the contract and burst tables. While it is held and until
 the clear has ended, no port on ``clk`` accepts a transfer: ``rpt_ready`` and ``map_valid`` are
-low. After its release the context clears the report table of each tenant (256 cycles), during
-which ``rpt_ready`` stays low and ``frame_sync`` is ignored. A map being streamed is lost. Ring
+low. After its release the context clears the occupancy and age of every report entry (256
+cycles), during which ``rpt_ready`` stays low and ``frame_sync`` is ignored. The clear keeps the
+ONU field, and a ring write of an ONU field waits until the clear has ended. A map being streamed is lost. Ring
 requests that the core has not carried out when ``rst_n`` is asserted are discarded, including
 those that the node acknowledged in the three ``ring_clk`` cycles in which the assertion
 crosses to it. From then until the crossing is up again the node answers busy to frames for it,

@@ -632,7 +632,8 @@ module kd_tenant_context
 
     report_select = clearing || walk_issue || report_take || ring_report_take;
     report_write = clearing || report_take || (ring_report_take && table_request.write);
-    report_write_mask = ring_report_take ? 32'h0000_00FF : 32'hFFFF_FFFF;
+    // The clear keeps the ONU field, which the ring loads with the contracts.
+    report_write_mask = ring_report_take ? 32'h0000_00FF : (clearing ? 32'hFFFF_FF00 : 32'hFFFF_FFFF);
     if (clearing) begin
       report_address = clear_address;
       report_write_data = '0;

@@ -18,7 +18,7 @@ Cells (no macros)             101,687         not counted     108,218
 Utilization                   57.2%           not counted     59%
 Setup WNS / TNS (ns)          +0.41 / 0       +0.01 / 0       -0.27 / -0.40
 Hold WNS (ns)                 -0.64 (ideal)   +0.05           +0.07
-Gcell edges over their tracks                                 0
+Gcell edges over tracks                                       0
 ============================  ==============  ==============  ==============
 
 Synthesis gave 88,576 cells with 16,357 registers. The eight chains hold

@@ -2,6 +2,7 @@ package kd_model_pkg;
 
   localparam int MAX_TENANTS = 16;
   localparam int MAP_LIMIT = 512;
+  localparam int MBIST_RUN_CYCLES = 10244;  // clk cycles from the synchronized start to done
 
   // REGISTERS AND WINDOWS
   localparam logic [15:0] REG_VERSION          = 16'h0000;
@@ -219,8 +220,9 @@ package kd_model_pkg;
       maps_closed = 0;
       last_map_entries = 0;
       maps_started = 0;
+      // The clear keeps the ONU field
       for (int key = 0; key < MAX_TENANTS * 256; key++) begin
-        report[key] = '0;
+        report[key][31:8] = '0;
       end
     endfunction
 
