@@ -7,7 +7,10 @@ framer. Each case below is a fault of the plan, shown with a concrete failing ca
 with the change made to the plan.
 
 Findings 1 to 13 come from the review of the plan before design work. Cases S1 to S6 come from
-a second reading of the plan against its requirements. A case is serious when it loses or
+a second reading of the plan against its requirements. Cases R1 to R24 come from a review of
+the changed plan, after the tenant count was set to seven, by a reviewer who had only the
+requirements, the plan and the interface note. Cases T1 to T3 were found by the team in the
+trial runs. A case is serious when it loses or
 corrupts data at a port or misses a limit of the specification, and moderate when it costs
 throughput, margin or test coverage. The last column names the testbench run (``+test=NAME``),
 assertion or flow check where the case is checked. It records no result. Results are kept with
@@ -105,7 +108,8 @@ the runs.
        place.
      - moderate
      - The floorplan is drawn for 8. Another count has it redrawn and reviewed before the
-       trial placement.
+       trial placement. The first count set 7, and the floorplan was redrawn with the southeast
+       quarter holding one tenant; R1 to R24 are the review of the changed plan.
      - First cell count and the choice of ``TENANTS`` in runs/
    * - 12
      - The south row does not fit. Its macros and channel take 2,852 um against a 2,870 um
@@ -173,3 +177,123 @@ the runs.
      - A 14-bit ALLOC_BASE register a tenant, written over the ring. The map carries
        ``ALLOC_BASE[t] + index``, and the framer maps reports by the same rule.
      - ``ring_tables``, ``workload``
+   * - R1
+     - The tenant count was set to 7 from the first cell count, below the 8 that the requirements
+       plan. The drawn outline then runs at about 57% against 62%, and SLICE_WORDS resets to 4,860,
+       so seven slices leave 4,860 frame words unused.
+     - serious
+     - Kept: the requirements and the plan set the count from the first synthesis to come nearest
+       105,000 placed cells, and 7 does (first count record in the runs folder). The outline is
+       redrawn for seven tenants and resized for 62% at RTL freeze. The SLICE_WORDS reset value is
+       a default that software replaces; it is not changed.
+     - first cell count record, utilization script
+   * - R2
+     - The post-reset clear erased every ONU field while the contracts survived, so the first poll
+       map after a core reset sent every poll to ONU 0, and polls of one tenant were grouped as one
+       burst of ONU 0.
+     - serious
+     - The clear writes occupancy and age alone and keeps the ONU field, which the ring loads with
+       the contracts.
+     - ``reset_alone``, ``fairness_poll``
+   * - R3
+     - The interface said both that the next map is placed while the previous one streams and that
+       no entry is placed while the previous map streams. The design held the arbiter for the whole
+       stream, so the two map SRAMs were never active together.
+     - moderate
+     - The next map is placed while the previous one streams. A map that closes while the one
+       before it still streams keeps its SRAM until that stream ends, and only the map after it
+       waits.
+     - ``workload``, ``backpressure``
+   * - R4
+     - A frame_sync overrun while a reject, re-offer or outcome is in flight could let a stale
+       message into the next map, or fix a start index before the last outcome arrives.
+     - moderate
+     - The close flushes every candidate, re-offer and credit in one cycle seen by every unit, and
+       contexts drop re-offers in progress. No map parity bit was added.
+     - ``early_sync`` (overrun); a sweep of the overrun over each cycle of a re-offer is not yet in
+       the bench
+   * - R5
+     - A ring ONU write during the post-reset clear was acknowledged and then erased by the clear.
+     - moderate
+     - The clear keeps the ONU field, and a ring ONU write waits for the end of the clear.
+     - ``reset_alone``
+   * - R6
+     - After ``ring_rst_n``, with frames back to back, the node could take a data byte for a hop
+       byte and act on a false frame.
+     - moderate
+     - The node takes a frame only after a cycle with ``ring_in_frame`` low, and the master leaves
+       such a gap after a node reset.
+     - ``reset_alone``, ``reset_minimum``
+   * - R7
+     - A cut-short frame cannot be forwarded as it came, since its first bytes leave before the cut
+       is seen.
+     - moderate
+     - The interface states what leaves, and that nothing is queued or emptied.
+     - ``ring_tables``
+   * - R8
+     - A read lost to a reset left the master with a result that is busy for ever.
+     - moderate
+     - A reset forgets the pending read, and the master issues the read again.
+     - ``reset_alone``
+   * - R9
+     - When register writes during a map take effect was not stated, nor a counter clear against an
+       event.
+     - moderate
+     - FRAME_WORDS and SLICE_WORDS are taken at map start, the others act at once and are written
+       between maps, and an event in the clearing cycle counts after the clear.
+     - ``early_sync``, ``ring_tables``
+   * - R10
+     - Hold on ring-to-core and scan paths in shift may not be repaired by the flow if its SDC
+       removes them.
+     - moderate
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free and times the mux clocks on both
+       branches. Repair in shift is checked at sign-off.
+     - sign-off timing in mode shift (not yet run on a routed layout)
+   * - R11
+     - The IR limit is not shared with the chip level, and no voltage is given.
+     - moderate
+     - None: the locked limit is 1.6% at the workload's power for this flat block. The chip grid's
+       share is for chip integration.
+     - sign-off ir (not yet run)
+   * - R12
+     - The peak workload with both map SRAMs active could not occur while the arbiter waited for
+       the stream.
+     - moderate
+     - Fixed with R3; the workload run holds ``map_ready`` back so that streams overlap the next
+       map.
+     - ``workload``
+   * - R13
+     - The plan's cell estimate lacked the report queues (2,560 bits).
+     - moderate
+     - The first count replaced the estimate.
+     - first cell count record
+   * - R14 to R24
+     - Minor: reset-flop control of SRAM inputs at reset assertion (R14), the BIST run length in
+       the plan (R15), a density table (R16), the Gray bound of core-to-ring pointers under a 32 ns
+       bound (R17), register ranges and radix (R18), poll numbering (R19), TDO and ring port
+       reference edges (R20), the end point of the map budget (R21), re-offer room against the
+       frame (R22), the report cut-off wording (R23), BIST during a stream (R24).
+     - minor
+     - R15, R18, R19, R21, R24 are settled in the interface note. R22 and R23 are stated as the
+       interface has them. R14, R16, R17 and R20 are open.
+     - ``tap_mbist``, ``ring_tables``; the rest not covered
+   * - T1
+     - The arbiter held placement for the whole stream of the previous map (same as R3).
+     - moderate
+     - As R3.
+     - ``workload``
+   * - T2
+     - At global routing the configuration read path, from the request's tenant field through the
+       decode to the read result, missed by 1.10 ns, since table read data comes from every
+       quarter.
+     - moderate
+     - The select is a one-hot register set at decode.
+     - trial layout record
+   * - T3
+     - Burst continuation reaches about two grants a burst in the directed test (20 bursts for 40
+       grants to one ONU at BURST_LIMIT 4 and 8), because the burst lookup refills heads at the
+       rate at which the arbiter takes them, so head queues seldom hold more than two offers.
+     - moderate
+     - Open. The four head slots and credits of S2 are in place; a faster refill for the tenant the
+       arbiter stays on is the next step.
+     - ``burst_continuation`` (its bound, half the grants opening bursts, passes only just)
