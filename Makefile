@@ -22,6 +22,7 @@ coverage:
 # SYNTHESIS AND LAYOUT (tool command lines live in tools/)
 include tools/tools.mk
 include flow/flow.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
