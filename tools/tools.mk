@@ -18,3 +18,6 @@ CHECK_RUN = openroad -no_init -no_splash -exit
 
 # SIMULATION
 SIM_RUN = poppy sim --threads $(FLOW_THREADS) --build-threads $(FLOW_THREADS)
+
+# GDS MERGE
+GDS_RUN = $(or $(PYTHON_EXE),python3)
