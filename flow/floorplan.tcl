@@ -69,11 +69,11 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACRO ROWS
-# Tenants 0 to 3 sit in the north quarters, 4 to 7 in the south; even tenants
-# face down (R0) and odd tenants face up (MX), so each channel sees the pins
-# of two pairs. With fewer than eight tenants the last slots stay empty, so
-# seven leave the southeast quarter one pair, above its channel. West pairs put the report table at the west channel, east
-# pairs at the core edge.
+# Tenants 0 to 3 sit in the north quarters, 4 to 7 in the south, two to a
+# quarter. Of a pair the even tenant faces down (R0) and the odd one up (MX),
+# so each channel sees the pins of both. A tenant alone in its quarter takes
+# the outer row and leaves the inner row to the middle band. West pairs put
+# the report table at the west channel, east pairs at the core edge.
 set row_y [dict create \
     north_outer [expr {$core_height - $sram_height}] \
     north_inner [expr {$core_height - 2 * $sram_height - $logic_channel}] \
@@ -84,16 +84,21 @@ proc place_sram {inst x y orient} {
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
 }
+set lone_quarters {}
 for {set tenant 0} {$tenant < $tenants} {incr tenant} {
     set quarter [expr {$tenant / 2}]
     set half [expr {$quarter < 2 ? "north" : "south"}]
-    set facing_down [expr {$tenant % 2 == 0}]
-    if {$half eq "north"} {
-        set y [dict get $row_y [expr {$facing_down ? "north_outer" : "north_inner"}]]
+    set lone [expr {$tenant % 2 == 0 && $tenant + 1 == $tenants}]
+    if {$lone} {
+        lappend lone_quarters $quarter
+        set row ${half}_outer
+    } elseif {$half eq "north"} {
+        set row [expr {$tenant % 2 == 0 ? "north_outer" : "north_inner"}]
     } else {
-        set y [dict get $row_y [expr {$facing_down ? "south_inner" : "south_outer"}]]
+        set row [expr {$tenant % 2 == 0 ? "south_inner" : "south_outer"}]
     }
-    set orient [expr {$facing_down ? "R0" : "MX"}]
+    set y [dict get $row_y $row]
+    set orient [expr {$row in {north_outer south_inner} ? "R0" : "MX"}]
     if {$quarter % 2 == 0} {
         set report_x $west_channel
         set contract_x [expr {$west_channel + $report_width + $pair_gap}]
@@ -260,11 +265,27 @@ set band_boxes [list \
     [list [lindex $arbiter_box 0] [lindex $arbiter_box 3] [lindex $arbiter_box 2] $band_top] \
     [list $spine_west $band_top $spine_east $core_height] \
     [list $spine_west 0 $spine_east $band_bottom]]
+set north_low [expr {[dict get $row_y north_inner] + $sram_height}]
+set north_high [dict get $row_y north_outer]
+set south_low $sram_height
+set south_high [dict get $row_y south_inner]
 set quarter_boxes [list \
-    [list 0 [expr {[dict get $row_y north_inner] + $sram_height}] $spine_west [dict get $row_y north_outer]] \
-    [list $spine_east [expr {[dict get $row_y north_inner] + $sram_height}] $core_width [dict get $row_y north_outer]] \
-    [list 0 $sram_height $spine_west [dict get $row_y south_inner]] \
-    [list $spine_east $sram_height $core_width [dict get $row_y south_inner]]]
+    [list 0 $north_low $spine_west $north_high] \
+    [list $spine_east $north_low $core_width $north_high] \
+    [list 0 $south_low $spine_west $south_high] \
+    [list $spine_east $south_low $core_width $south_high]]
+
+# The empty inner row of a lone tenant's quarter, with its gap, joins the
+# middle band.
+foreach quarter $lone_quarters {
+    lassign [lindex $quarter_boxes $quarter] x0 y0 x1 y1
+    if {$quarter < 2} {
+        lappend band_boxes [list $x0 $band_top $x1 $north_low]
+    } else {
+        lappend band_boxes [list $x0 $south_high $x1 $band_bottom]
+    }
+}
+
 proc add_region {block name boxes} {
     set region [odb::dbRegion_create $block $name]
     foreach box $boxes {

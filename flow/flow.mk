@@ -4,7 +4,7 @@ endif
 
 FLOW_DIR ?= build/flow
 FLOW_TOP ?= kolyma_dba
-TENANTS ?= rtl
+TENANTS ?= 7
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SIGNOFF ?= signoff/kolyma_dba.toml
 

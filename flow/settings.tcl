@@ -19,14 +19,14 @@ proc kit_view {kind file} {
 }
 
 set design_top kolyma_dba
-set tenant_slots 8             ;# a pair in each half of each quarter
+set tenant_slots 8             ;# two rows in each quarter
 
 # FLOORPLAN
 set site_name CoreSite
 set west_channel 60.0          ;# clock trunk and west pins
 set pair_gap 20.0              ;# between a report and a contract macro
 set spine_min 365.0            ;# north-south head buses
-set logic_channel 400.0        ;# two contexts and four collars
+set logic_channel 352.0        ;# two contexts and four collars at about 65%
 set middle_band 590.0          ;# ring, arbiter, ingest, map builder
 set band_gap 20.0              ;# between an inner macro row and the middle band
 set map_channel 167.0          ;# map builder between the two map macros
