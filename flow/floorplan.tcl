@@ -251,6 +251,19 @@ foreach a $macro_boxes {
 }
 puts "floorplan: $soft_gaps soft blockages between macros"
 
+# SPINE THROATS
+# Beside the inner macro rows every wire between the middle band and a
+# north or south quarter passes through the spine or the west channel. The
+# spine is kept free of cells there, so that no pin takes Metal2 from those
+# wires. The blockages are soft, and repair may still put buffers in them.
+set throats [list \
+    [list $spine_west $band_top $spine_east [expr {[dict get $row_y north_inner] + $sram_height}]] \
+    [list $spine_west [dict get $row_y south_inner] $spine_east $band_bottom]]
+foreach box $throats {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
+    $blockage setSoft
+}
+
 # PLACEMENT REGIONS
 # Every cell is given a place for the first global placement: each quarter's
 # tenants their channel (with the west channel beside it), the arbiter its
