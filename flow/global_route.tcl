@@ -8,7 +8,7 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 # GLOBAL ROUTING
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 
@@ -23,13 +23,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# HOLD AFTER ROUTING
-# Rerouting the repaired nets moves short scan paths by some tenths of a
-# nanosecond, so hold is repaired once more on the new routes.
+# SECOND ROUND
+# Rerouting the repaired nets lengthens some of them and moves short scan
+# paths by some tenths of a nanosecond, so limits, setup and hold are
+# repaired once more on the new routes.
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_second.rpt
 repair_antennas -iterations $antenna_rounds -ratio_margin $antenna_margin
 check_placement -verbose
 
