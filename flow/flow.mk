@@ -12,15 +12,20 @@ FLOW_HASH := $(FLOW_DIR)/hash
 FLOW_COMMON := flow/setup.tcl constraints/flow.sdc constraints/kolyma_dba.sdc
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FLOW_DIR)/reports
 
-.PHONY: synth floorplan grid scan place cts route layout-image floorplan-rules early flow-clean
+.PHONY: synth floorplan grid scan place cts groute route final layout-image route-image floorplan-rules \
+	early flow-clean
+FLOW_FINAL := $(FLOW_DIR)/final
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 grid: $(FLOW_DIR)/3_grid.odb
 scan: $(FLOW_DIR)/4_scan.odb
 place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
-route: $(FLOW_DIR)/7_groute.odb
+groute: $(FLOW_DIR)/7_groute.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_FINAL)/$(FLOW_TOP).v
 layout-image: $(FLOW_DIR)/5_place.png
+route-image: $(FLOW_FINAL)/$(FLOW_TOP).png
 floorplan-rules: $(FLOW_DIR)/reports/floorplan_rules.txt
 
 # CONTENT HASHES
@@ -45,7 +50,8 @@ $(eval $(call stage_hash,grid,$(FLOW_DIR)/2_floorplan.odb flow/grid.tcl $(FLOW_C
 $(eval $(call stage_hash,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/scan_swap.tcl $(FLOW_COMMON),,SCAN))
 $(eval $(call stage_hash,place,$(FLOW_DIR)/4_scan.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl $(FLOW_COMMON),,SCAN|PLACEMENT|ROUTING))
 $(eval $(call stage_hash,cts,$(FLOW_DIR)/5_place.odb flow/clock_tree.tcl $(FLOW_COMMON),,PLACEMENT|CLOCK TREE))
-$(eval $(call stage_hash,route,$(FLOW_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON),,PLACEMENT|ROUTING))
+$(eval $(call stage_hash,groute,$(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON),,PLACEMENT|ROUTING))
+$(eval $(call stage_hash,route,$(FLOW_DIR)/7_groute.odb flow/detail_route.tcl $(FLOW_COMMON),,ROUTING|DETAILED ROUTING))
 $(eval $(call stage_hash,image,$(FLOW_DIR)/5_place.def flow/image.tcl))
 $(eval $(call stage_hash,rules,$(FLOW_DIR)/5_place.def scripts/floorplan_rules.tcl,,FLOORPLAN|PINS|SCAN|PLACEMENT))
 
@@ -67,14 +73,31 @@ $(eval $(call layout_stage,3_grid,$(FLOW_DIR)/2_floorplan.odb,grid,grid))
 $(eval $(call layout_stage,4_scan,$(FLOW_DIR)/3_grid.odb,scan,scan_swap))
 $(eval $(call layout_stage,5_place,$(FLOW_DIR)/4_scan.odb,place,place))
 $(eval $(call layout_stage,6_cts,$(FLOW_DIR)/5_place.odb,cts,clock_tree))
-$(eval $(call layout_stage,7_groute,$(FLOW_DIR)/6_cts.odb,route,route))
+$(eval $(call layout_stage,7_groute,$(FLOW_DIR)/6_cts.odb,groute,global_route))
+$(eval $(call layout_stage,8_route,$(FLOW_DIR)/7_groute.odb,route,detail_route))
 
 %.def: %.odb
 	$(FLOW_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1
 
+# FINAL VIEWS
+# The routed database as DEF for sign-off, the merged GDS and the netlist.
+$(FLOW_FINAL)/$(FLOW_TOP).def: $(FLOW_DIR)/8_route.odb flow/write_def.tcl
+	@mkdir -p $(@D)
+	$(FLOW_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1
+
+$(FLOW_FINAL)/$(FLOW_TOP).v: $(FLOW_DIR)/8_route.odb flow/write_netlist.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	$(FLOW_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1
+
+$(FLOW_FINAL)/$(FLOW_TOP).gds: $(FLOW_FINAL)/$(FLOW_TOP).def flow/merge_gds.py
+	$(GDS_RUN) flow/merge_gds.py $< $@ > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+
 # CHECKS AND PICTURES
 $(FLOW_DIR)/5_place.png: $(FLOW_HASH)/image.sha
 	FLOW_IN=$(FLOW_DIR)/5_place.def FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="Metal2 Metal4" $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
+
+$(FLOW_FINAL)/$(FLOW_TOP).png: $(FLOW_FINAL)/$(FLOW_TOP).def flow/image.tcl
+	FLOW_IN=$< FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="Metal5" $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
 
 $(FLOW_DIR)/reports/floorplan_rules.txt: $(FLOW_HASH)/rules.sha
 	@mkdir -p $(@D)
@@ -85,4 +108,5 @@ early: $(FLOW_DIR)/5_place.def
 	$(SIGNOFF_RUN) $(FLOW_SIGNOFF) --early $< --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/1_synth.v
+	rm -rf $(FLOW_DIR)/hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.log \
+		$(FLOW_DIR)/1_synth.v $(FLOW_FINAL)

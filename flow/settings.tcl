@@ -78,3 +78,6 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
 set antenna_rounds 5
 set antenna_margin 30
+
+# DETAILED ROUTING
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
