@@ -997,6 +997,18 @@ module kolyma_dba_tb;
     fail($sformatf("memory BIST not done after %0d clk cycles", cycles));
   endtask
 
+  // Counts the cycles of the next stretch of rpt_ready low, which starts within 2000 cycles.
+  task automatic mbist_hold_length(output int low_cycles);
+    low_cycles = 0;
+    for (int cycle = 0; cycle < 2000 && rpt_ready === 1'b1; cycle++) begin
+      wait_clk(1);
+    end
+    while (rpt_ready !== 1'b1 && low_cycles < 2 * MBIST_RUN_CYCLES) begin
+      wait_clk(1);
+      low_cycles++;
+    end
+  endtask
+
   task automatic mbist_check_pass(input logic [63:0] status, input string when);
     logic [63:0] fail_bits;
     fail_bits = status >> 2;
@@ -2088,6 +2100,8 @@ module kolyma_dba_tb;
     logic [63:0] value;
     logic [63:0] status;
     int          cycles;
+    int          hold_cycles;
+    bit          hold_measured;
     int          pulses;
     logic [63:0] words [$];
     power_up();
@@ -2182,7 +2196,14 @@ module kolyma_dba_tb;
     note($sformatf("memory BIST over %0d SRAMs done after about %0d clk cycles", mbist_length() - 2, cycles + 20));
     check_read(REG_MISSED_FRAMES, "(frame_sync during memory BIST)");
 
-    // a second start clears done and pass
+    // a second start clears done and pass, and rpt_ready shows the run length
+    hold_measured = 0;
+    fork
+      begin
+        mbist_hold_length(hold_cycles);
+        hold_measured = 1;
+      end
+    join_none
     mbist_start();
     mbist_status(status);
     if (status[1:0] != 2'b00) begin
@@ -2190,6 +2211,14 @@ module kolyma_dba_tb;
     end
     mbist_wait(status, cycles);
     mbist_check_pass(status, "second run");
+    while (!hold_measured) begin
+      wait_clk(1);
+    end
+    note($sformatf("rpt_ready low for %0d cycles over a run with no report waiting", hold_cycles));
+    if (hold_cycles < MBIST_RUN_CYCLES || hold_cycles > MBIST_RUN_CYCLES + 2) begin
+      fail($sformatf("rpt_ready low for %0d cycles over a memory BIST run, expected the run's %0d and at most 2 more",
+                     hold_cycles, MBIST_RUN_CYCLES));
+    end
 
     // zeros after BIST, and rst_n before maps
     report_queue.delete();
