@@ -186,7 +186,7 @@ module kolyma_dba_tb;
       if ($isunknown({rpt_ready, map_valid, map_last}) && clk_cycle > 2) begin
         fail($sformatf("unknown on rpt_ready %b map_valid %b map_last %b", rpt_ready, map_valid, map_last));
       end
-      if (scan_out !== 8'h00 && clk_cycle > 2) begin
+      if (test_mode === 1'b0 && scan_out !== 8'h00 && clk_cycle > 2) begin
         fail($sformatf("scan_out %h in functional use, expected 0", scan_out));
       end
     end
@@ -2093,6 +2093,102 @@ module kolyma_dba_tb;
       check_read(addresses[n], "(ONU written through a full queue)");
     end
     check_read(contract_address(0, 77), "(kept by rst_n)");
+    ring_on_clk();
+  endtask
+
+  // RING IN TEST MODE
+  // One frame driven on clk edges, with its repeat and the latency in clk cycles.
+  task automatic clk_ring_exchange(input frame_t frame, output ring_status_t status, output logic [63:0] data);
+    frame_t reply;
+    int     reply_length;
+    int     latency;
+    reply_length = 0;
+    latency = -1;
+    for (int n = 0; n < 12; n++) begin
+      reply[n] = 8'h00;
+    end
+    for (int step = 0; step < 20; step++) begin
+      ring_in_frame = step < 12;
+      ring_in = (step < 12) ? frame[step] : 8'h00;
+      wait_clk(1);
+      if (ring_out_frame === 1'b1 && reply_length < 12) begin
+        if (reply_length == 0) begin
+          latency = step + 1;
+        end
+        reply[reply_length] = ring_out;
+        reply_length++;
+      end
+    end
+    if (reply_length > 0 && latency != 2) begin
+      fail($sformatf("in test mode a ring frame came back %0d clk cycles after it was driven, expected 2", latency));
+    end
+    status = judge_reply(frame, reply, reply_length, 0.0, 0.0, 1, data);
+  endtask
+
+  task automatic clk_ring_command(input logic [7:0] command, input logic [15:0] address, input logic [63:0] value,
+                                  output logic [63:0] data);
+    ring_status_t status;
+    status = RING_BUSY;
+    for (int attempt = 0; attempt < 40 && status != RING_ACK; attempt++) begin
+      clk_ring_exchange(make_frame(8'h00, command, address, value), status, data);
+    end
+    if (status != RING_ACK) begin
+      fail($sformatf("in test mode ring command %02h for %04h answered busy 40 times", command, address));
+    end
+  endtask
+
+  // test_mode high with scan_en low: the ring node and its side of the crossing run on clk
+  // and the resets bypass their synchronizers. test_mode only changes while both resets are held.
+  task automatic ring_on_clk();
+    ring_status_t status;
+    logic [63:0]  data;
+    logic [63:0]  value;
+    real          up_time;
+    #(clk_period / 2.0);
+    rst_n = 0;
+    ring_rst_n = 0;
+    core_down = 1;
+    config_ready = 0;
+    core_resets++;
+    model.core_reset();
+    wait_ring(5);
+    test_mode = 1;
+    wait_clk(20);
+    ring_rst_n = 1;
+    rst_n = 1;
+    wait_clk(2);
+
+    value = 64'd1000 + $urandom_range(3000);
+    clk_ring_command(8'h40, REG_SLICE_WORDS + 1, value, data);
+    model.write(REG_SLICE_WORDS + 1, value);
+    clk_ring_exchange(make_frame(8'h05, 8'h80, REG_SLICE_WORDS + 1, 64'h0), status, data);
+    clk_ring_command(8'h80, REG_SLICE_WORDS + 1, 64'h0, data);
+    clk_ring_command(8'hC0, REG_SLICE_WORDS + 1, 64'h0, data);
+    if (data != value) begin
+      fail($sformatf("in test mode SLICE_WORDS[1] reads %0d over the ring, written %0d", data, value));
+    end
+    clk_ring_command(8'h80, REG_VERSION, 64'h0, data);
+    clk_ring_command(8'hC0, REG_VERSION, 64'h0, data);
+    if (data[31:8] != 24'h4B4401) begin
+      fail($sformatf("in test mode VERSION reads %016h", data));
+    end
+    wait_core_up();
+
+    // back to functional use
+    #(clk_period / 2.0);
+    rst_n = 0;
+    ring_rst_n = 0;
+    core_down = 1;
+    core_resets++;
+    model.core_reset();
+    wait_clk(4);
+    test_mode = 0;
+    wait_ring(5);
+    ring_rst_n = 1;
+    rst_n = 1;
+    ring_wait_up(up_time);
+    check_read(REG_SLICE_WORDS + 1, "(reset after test mode)");
+    wait_core_up();
   endtask
 
   // TAP AND MEMORY BIST
