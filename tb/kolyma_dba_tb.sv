@@ -2594,6 +2594,77 @@ module kolyma_dba_tb;
     map_round_quiet(MODE_ALL_PLACED);
     map_round_quiet(MODE_ALL_PLACED);
     check_read(contract_address(0, 20), "(deficit after a whole grant)");
+
+    // one tenant at a time
+    pulse_core_reset(200.0);
+    wait_ring(2);
+    ring_write(REG_POLL_INTERVAL, 0);
+    ring_fence();
+    wait_core_up();
+    for (int t = 0; t < tenants; t++) begin
+      late_walk_map(t);
+    end
+    for (int t = 0; t < tenants; t++) begin
+      frame_filled_map(t);
+    end
+  endtask
+
+  // Drops slow the walk of tenant t down, so it ends well after the walks of the others, and
+  // its last candidate comes after a long stretch with nothing open. That candidate is dropped
+  // too, and its deficit shows that it had an outcome.
+  task automatic late_walk_map(input int tenant);
+    logic [63:0] words [$];
+    int          late;
+    late = 250;
+    queue_write(REG_SLICE_WORDS + tenant, 200);
+    for (int i = 0; i < 40; i++) begin
+      queue_write(WINDOW_BURST + i, burst_word(random_range(2, 6), random_range(2, 6), $urandom_range(3)));
+      queue_write(contract_address(tenant, i), contract_word(40, 40, $urandom_range(65535), 3));
+    end
+    queue_write(WINDOW_BURST + late, burst_word(3, 3, 1));
+    queue_write(contract_address(tenant, late), contract_word(40, 40, $urandom_range(65535), 3));
+    flush_writes();
+    for (int i = 0; i < 40; i++) begin
+      send_report(tenant, i, i, 40);
+    end
+    send_report(tenant, late, late, 40);
+    wait_reports_drained();
+    ring_fence();
+    map_round(MODE_PER_TENANT, words);
+    check_read(contract_address(tenant, late), "(deficit of the last candidate of a late walk)");
+    check_read(contract_address(tenant, 39), "(deficit of a dropped candidate)");
+    for (int i = 0; i < 40; i++) begin
+      send_report(tenant, i, i, 0);
+    end
+    send_report(tenant, late, late, 0);
+    set_register(REG_SLICE_WORDS + tenant, 4860);
+    wait_reports_drained();
+  endtask
+
+  // The first placed candidate leaves less than MIN_GRANT of the frame, so the map closes with
+  // its outcome still on the way back to the context. Its deficit must still be written.
+  task automatic frame_filled_map(input int tenant);
+    logic [63:0] words [$];
+    for (int i = 100; i < 102; i++) begin
+      queue_write(WINDOW_BURST + i, burst_word(4, 6, 2));
+      queue_write(contract_address(tenant, i), contract_word(40, 40, $urandom_range(65535), 9));
+    end
+    queue_write(REG_FRAME_WORDS, 40 + 10 + model.min_grant - 1);
+    flush_writes();
+    send_report(tenant, 100, 100, 40);
+    send_report(tenant, 101, 101, 40);
+    wait_reports_drained();
+    ring_fence();
+    map_round(-1, words);
+    if (words.size() != 1) begin
+      fail($sformatf("tenant %0d: %0d entries in a frame with room for one, expected 1", tenant, words.size()));
+    end
+    check_read(contract_address(tenant, 100), "(deficit after a map closed on a full frame)");
+    check_read(contract_address(tenant, 101), "(deficit after a map closed on a full frame)");
+    send_report(tenant, 100, 100, 0);
+    send_report(tenant, 101, 101, 0);
+    set_register(REG_FRAME_WORDS, 38880);
+    wait_reports_drained();
   endtask
 
   // RE-OFFERS
