@@ -307,11 +307,11 @@ module kd_config_regs
 
   assign tenant = TENANT_BITS'(tenant_field);
 
-  // The read data comes from every quarter of the die, so the select is a
-  // one-hot register set at decode rather than the address decoded again.
+  // The read data comes from every quarter of the die. Each tenant drives zero
+  // outside its own valid cycle, so its bus is ORed in with no select, and only
+  // the ready strobe takes the one-hot select set at decode.
   logic table_hot [TENANTS];
   logic burst_hot;
-  logic upper_hot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,13 +319,11 @@ module kd_config_regs
         table_hot[t] <= 1'b0;
       end
       burst_hot <= 1'b0;
-      upper_hot <= 1'b0;
     end else if (state == STATE_EXECUTE) begin
       for (int t = 0; t < TENANTS; t++) begin
         table_hot[t] <= !burst_window && tenant == TENANT_BITS'(t);
       end
       burst_hot <= burst_window;
-      upper_hot <= !burst_window && window == WINDOW_CONTRACT;
     end
   end
 
@@ -335,9 +333,8 @@ module kd_config_regs
     table_data = burst_hot ? burst_table_rdata : 64'h0;
     for (int t = 0; t < TENANTS; t++) begin
       table_accepted = table_accepted | (table_hot[t] && context_table_ready[t]);
-      table_data_valid = table_data_valid | (table_hot[t] && context_table_rvalid[t]);
-      table_data[31:0] = table_data[31:0] | (table_hot[t] ? context_table_rdata[t][31:0] : 32'h0);
-      table_data[63:32] = table_data[63:32] | (table_hot[t] && upper_hot ? context_table_rdata[t][63:32] : 32'h0);
+      table_data_valid = table_data_valid | context_table_rvalid[t];
+      table_data = table_data | context_table_rdata[t];
     end
   end
 

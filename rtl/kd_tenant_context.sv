@@ -706,7 +706,9 @@ module kd_tenant_context
     end
   end
 
-  assign table_rdata = ring_read_contract ? contract_read : {32'd0, report_read};
+  // Read data is zero outside its valid cycle, so the registers can OR the
+  // buses of all tenants without a select of their own across the die.
+  assign table_rdata = !table_rvalid ? 64'd0 : (ring_read_contract ? contract_read : {32'd0, report_read});
 
   // ASSERTIONS
   // The checks sample rst_n only to disable themselves, which the linter
