@@ -42,6 +42,57 @@ reason = "scan flops are swapped in and the eight chains stitched by the layout 
 name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM views limit A_DOUT to 0.064 pF, which the wire to its read register alone exceeds; the read register sits next to the pins"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_tap.mbist_start", "u_ring.core_ack", "u_ring.core_down", "u_ring.ring_ack", "u_ring.ring_down", "u_ring.u_request_fifo.read_gray", "u_ring.u_request_fifo.write_gray", "u_ring.u_response_fifo.read_gray", "u_ring.u_response_fifo.write_gray"]
+reason = "BIST start and done, the crossing's down and acknowledge flags, and the Gray pointers of both FIFOs, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.release_stage"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.release_stage"]
+modes = ["func", "mbist"]
+reason = "ring reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset_sync.release_stage"]
+modes = ["func", "mbist"]
+reason = "TAP reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives the resets directly"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctx_gen[*].u_ctx.u_ctr_ram.u_collar.fail", "u_ctx_gen[*].u_ctx.u_rpt_ram.u_collar.fail", "u_map.u_map_ram_gen[*].u_map_ram.u_collar.fail", "u_overhead.u_burst_ram.u_collar.fail"]
+to = ["u_tap.data_shift"]
+reason = "BIST fail bits are held from done until the next start, and the TAP captures them only while its synchronized done is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_request_fifo.storage", "u_ring.u_response_fifo.storage"]
+to = ["u_config.current", "u_ring.read_taken", "u_ring.holding"]
+reason = "FIFO words, read only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries the chains, which shift only in test mode, where the ring domain runs on clk"
+
 # POWER
 [power]
 mode = "func"
