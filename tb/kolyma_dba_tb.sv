@@ -2761,6 +2761,50 @@ module kolyma_dba_tb;
     if (latency > 6) begin
       fail($sformatf("a reject and its re-offer lengthen the map by %0d cycles, expected at most 6", latency));
     end
+    reoffer_rejected_again();
+  endtask
+
+  // Tenant 0 offers an oversized candidate and then a small one, while tenant 1 places grants of
+  // 50 words in a frame of 250. When a grant of tenant 1 lands between the reject and the
+  // re-offer, the re-offer no longer fits and is dropped. Whatever the order, every candidate
+  // gets its outcome and the map must close long before its cycle budget. The reset puts the
+  // oversized candidate in the first slot of the context's candidate table.
+  task automatic reoffer_rejected_again();
+    logic [63:0] words [$];
+    logic [63:0] value;
+    pulse_core_reset(200.0);
+    wait_ring(2);
+    ring_write(REG_POLL_INTERVAL, 0);
+    ring_fence();
+    wait_core_up();
+    for (int onu = 200; onu < 206; onu++) begin
+      queue_write(WINDOW_BURST + onu, burst_word(4, 6, 1));
+    end
+    queue_write(contract_address(0, 0), contract_word(300, 300, 0, 0));
+    queue_write(contract_address(0, 1), contract_word(20, 20, 0, 0));
+    for (int i = 0; i < 4; i++) begin
+      queue_write(contract_address(1, i), contract_word(40, 40, 0, 0));
+    end
+    queue_write(REG_SLICE_WORDS, 210);
+    queue_write(REG_FRAME_WORDS, 250);
+    flush_writes();
+    send_report(0, 0, 200, 300);
+    send_report(0, 1, 201, 20);
+    for (int i = 0; i < 4; i++) begin
+      send_report(1, i, 202 + i, 40);
+    end
+    wait_reports_drained();
+    ring_fence();
+    map_round(-1, words);
+    ring_read(REG_LAST_MAP_CYCLES, value);
+    note($sformatf("six candidates with a re-offer rejected: %0d entries, map of %0d cycles", words.size(),
+                   value[15:0]));
+    if (value[15:0] >= model.cycle_budget) begin
+      fail($sformatf("map of six candidates ran for %0d cycles, into the cycle budget of %0d", value[15:0],
+                     model.cycle_budget));
+    end
+    check_read(contract_address(0, 0), "(deficit after a rejected re-offer)");
+    check_read(contract_address(0, 1), "(deficit of the candidate after a rejected re-offer)");
   endtask
 
   // FAIRNESS AND POLLS
