@@ -106,6 +106,14 @@ if {$sdc_mode eq "shift"} {
     set_input_delay {*}$ring_port_edge -min 0.0 $ring_inputs
     set_output_delay {*}$ring_port_edge -min 0.0 $ring_outputs
 }
+if {$sdc_mode eq "flow"} {
+    # The flow also times the ring ports against clk, as shift does through the
+    # ring clock mux, so that hold repair sees the shift paths as well.
+    set_input_delay {*}$core_edge -max $quarter -add_delay $ring_inputs
+    set_input_delay {*}$core_edge -min 0.0 -add_delay $ring_inputs
+    set_output_delay {*}$core_edge -max $quarter -add_delay $ring_outputs
+    set_output_delay {*}$core_edge -min 0.0 -add_delay $ring_outputs
+}
 
 # TEST ACCESS PORT
 set tap_edge [at_mean_arrival tck]
@@ -143,8 +151,14 @@ if {$sdc_mode eq "shift"} {
     # Reset release: both raw resets reach only the reset synchronizers of the
     # core and ring sides. Bounded at one core period, the shorter destination.
     set_max_delay 8.0 -ignore_clock_latency -from $raw_resets
-    # Reset release: the synchronizers resolve the release, so no hold check.
-    set_false_path -hold -from $raw_resets
+    if {$sdc_mode eq "flow"} {
+        # The flow keeps the removal check of the release against clk, as shift
+        # has it through the reset bypass, so that repair pads those paths too.
+        set_input_delay {*}$core_edge -min 0.0 $raw_resets
+    } else {
+        # Reset release: the synchronizers resolve the release, so no hold check.
+        set_false_path -hold -from $raw_resets
+    }
 }
 # The test access port is reset directly by trst_n, which is released while tck
 # is idle. Bounded at one tck period, with no hold check.
