@@ -254,15 +254,42 @@ puts "floorplan: $soft_gaps soft blockages between macros"
 # SPINE THROATS
 # Beside the inner macro rows every wire between the middle band and a
 # north or south quarter passes through the spine or the west channel. The
-# spine is kept free of cells there, so that no pin takes Metal2 from those
-# wires. The blockages are soft, and repair may still put buffers in them.
-set throats [list \
-    [list $spine_west $band_top $spine_east [expr {[dict get $row_y north_inner] + $sram_height}]] \
-    [list $spine_west [dict get $row_y south_inner] $spine_east $band_bottom]]
-foreach box $throats {
-    set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
-    $blockage setSoft
+# rows are taken out of these throats, so that no cell pin takes Metal2
+# there, and with no rails the grid drops no via stacks into them.
+set north_throat [list $band_top [expr {[dict get $row_y north_inner] + $sram_height}]]
+set south_throat [list [dict get $row_y south_inner] $band_bottom]
+set throats {}
+foreach span [list $north_throat $south_throat] {
+    lappend throats [list 0 [lindex $span 0] $west_channel [lindex $span 1]]
+    lappend throats [list $spine_west [lindex $span 0] $spine_east [lindex $span 1]]
 }
+set cut_sites 0
+foreach throat $throats {
+    lassign [lmap value $throat {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        set row_bottom [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {max(0, ($x0 - $row_x0) / $step)}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $row_x0 $row_bottom $orient HORIZONTAL $west_sites $step
+        }
+        set east_x [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $step)) * $step}]
+        set east_sites [expr {max(0, ($row_x1 - $east_x) / $step)}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_x $row_bottom $orient HORIZONTAL $east_sites $step
+        }
+        incr cut_sites [expr {($row_x1 - $row_x0) / $step - $west_sites - $east_sites}]
+    }
+}
+puts "floorplan: $cut_sites sites taken out of the spine throats"
 
 # PLACEMENT REGIONS
 # Every cell is given a place for the first global placement: each quarter's
