@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 # Timing is repaired on the routed estimate; the moved cells are then
 # legalized and their nets routed again.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 # paths by some tenths of a nanosecond, so limits, setup and hold are
 # repaired once more on the new routes.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -26,7 +26,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT

@@ -58,8 +58,10 @@ set scan_chains 8
 # PLACEMENT
 set place_density 0.65
 set signal_layers Metal2-Metal5
-set setup_margin 0.0
+set setup_margin 0.1            ;# sign-off's extraction read 0.3 ns worse on the longest nets
 set hold_margin 0.05
+set slew_margin 20              ;# percent, so that routed nets stay within the limits
+set cap_margin 20
 
 # CLOCK TREE
 set trunk_buffer sg13g2_buf_16
