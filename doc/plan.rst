@@ -288,14 +288,15 @@ Map-cycle budget
 
 The arbiter resolves one offer a cycle, so a map takes one cycle for each candidate and one for
 each re-offer. With each index a candidate that is ``TENANTS x 256`` cycles plus the
-rejections, about 2,300 at 8 tenants. The specification allows 4,000 cycles from the report
-cut-off, inside a frame of 15,625 cycles. The walks start after taking the queued reports (up to
-eight words), and the first offer reaches the arbiter some twenty cycles after ``frame_sync``,
-which is small against the margin.
+rejections, about 2,000 at 7 tenants (2,300 at 8). The specification allows 4,000 cycles from
+the report cut-off, inside a frame of 15,625 cycles. The walks start after taking the queued
+reports (up to eight words), and the first offer reaches the arbiter some twenty cycles after
+``frame_sync``, which is small against the margin.
 
-The worst case is not covered by that margin. If every candidate is rejected once, a map at 8
-tenants would need 4,096 cycles. CYCLE_BUDGET therefore forces the close 3,900 cycles after
-``frame_sync`` (its reset value), which leaves 100 cycles for the close to take effect. Each
+The worst case is not covered by that margin. If every candidate is rejected once, a map at 7
+tenants needs 3,584 cycles and one at 8 would need 4,096. CYCLE_BUDGET therefore forces the
+close 3,900 cycles after ``frame_sync`` (its reset value), which leaves 100 cycles for the close
+to take effect. Each
 map then closes within the specification's 4,000 cycles. The testbench prints the longest map
 of a run as ``FIGURE map_cycles``.
 
@@ -311,13 +312,13 @@ Placed cells are taken as synthesized cells times a ratio, 1.22 until the first 
 placement measures it. The count, the ratio used and the choice are recorded with the runs
 (runs/).
 
-- The first synthesis at ``TENANTS = 8`` gives *N cells, to be filled from that run*.
-- On the present estimate 8 tenants give about 109,000 placed cells and 7 about 99,000, so 8
-  would stay the nearest.
+- The first synthesis at ``TENANTS = 8`` gave 99,922 cells and at 7 gave 88,345. The trial
+  placement at eight measured a ratio of 1.16 to 1.24, so seven tenants, at about 106,000
+  placed cells, came nearest, and ``TENANTS`` is 7.
+- At seven tenants the layout places about 101,000 cells and routes about 109,000, with the
+  clock tree, repair and hold buffers.
 
-The floorplan below is drawn for 8 tenants. If the count sets another value, the floorplan is
-redrawn for it, and the redrawn plan goes through the design review, before the trial
-placement.
+The floorplan below is redrawn for 7 tenants from the one drawn for eight.
 
 Clocks and modes
 ----------------
@@ -465,8 +466,8 @@ Scan
 ~~~~
 
 - Full scan in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced to within one
-  flop. Shift runs at 25 MHz. Chain length is the flop count over eight, *to be filled from the
-  first synthesis*.
+  flop. Shift runs at 25 MHz. Chain length is the flop count over eight, about 2,040 flops at
+  seven tenants.
 - Scan flops come in at the floorplan by a swap, and the chains are stitched by location after
   the first global placement.
 - With ``test_mode`` high the ring registers shift on ``clk`` through ``kd_clock_mux`` and the
@@ -505,6 +506,9 @@ described in "Test access port" of *Kolyma-DBA interface*.
 Floorplan
 ---------
 
+The floorplan is drawn for ``TENANTS = 7``. The scripts find the macros by query and derive the
+rows from the count, so a count of 4 to 8 gets the same scheme.
+
 Macros
 ~~~~~~
 
@@ -519,14 +523,14 @@ Macros
      - Area (mm2)
    * - Report table, one a tenant
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 8
+     - 7
      - 416.64 x 118.78
-     - 8 x 0.0495
+     - 7 x 0.0495
    * - Contract table, one a tenant
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 8
+     - 7
      - 784.48 x 118.78
-     - 8 x 0.0932
+     - 7 x 0.0932
    * - ONU burst table
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 1
@@ -539,43 +543,31 @@ Macros
      - 2 x 0.1501
    * - Total
      -
-     - 19
+     - 17
      -
-     - 1.491
+     - 1.348
 
-The specification estimates 1.43 mm2 because it takes the 256x64 at 0.085 mm2. The PDK's macro
-is 0.093 mm2. All macros are single-port, so each unit that shares one gives its port priority,
-and *Kolyma-DBA interface* gives the outcome of each collision.
+The specification's 1.43 mm2 counts eight tenants and takes the 256x64 at 0.085 mm2, where the
+PDK's macro is 0.093 mm2. All macros are single-port, so each unit that shares one gives its
+port priority, and *Kolyma-DBA interface* gives the outcome of each collision.
 
 Outline
 ~~~~~~~
 
-With 1.49 mm2 of macros and the specification's 1.9 mm2 of cells at 62% utilization, the core
-needs 5.47 mm2, or 2,864 x 1,910 um at 1.5:1. The macro rows set the width and the stack of rows
-and bands sets the height, so we draw the outline from them:
+The core is sized from the trial layout at seven tenants. Placement gave 1.77 mm2 of cells.
+The clock tree, repair and hold buffers add about 5% by global routing, which gave 1.87 mm2,
+and utilization is judged on the routed layout. With 1.35 mm2 of macros that is 3.22 mm2, so
+62% needs a core of 5.19 mm2.
 
-.. code-block:: text
+The macro rows set the least width. A row holds, from west to east, the 60 um west channel, a
+report and a contract macro with a 20 um gap between them (1,221.12 um), the spine, and the
+mirrored pair with its report macro at the east edge. With a 365 um spine that is
+60 + 2 x 1,221.12 + 365 = 2,867.24 um, rounded up to 2,867.52 um (5,974 sites). The macros have
+no halo at the core edge.
 
-   north +--+------------------------+-------+------------------------+
-         |  | rpt0 | ctr0      (R0)  |       | ctr2      (R0) | rpt2  |
-         |  |  channel, ctx 0 and 1  | spine |  channel, ctx 2 and 3  |
-         |  | rpt1 | ctr1      (MX)  |   N   | ctr3      (MX) | rpt3  |
-   west  |  +------------------------+-------+------------------------+ east
-   ring  |  ring node, TAP,  | overhead stage, burst |  map pair and    | framer
-   TAP   |  MBIST controller | table, arbiter fence  |  builder         | links
-   scan  |  +------------------------+-------+------------------------+
-         |  | rpt4 | ctr4      (R0)  |       | ctr6      (R0) | rpt6  |
-         |  |  channel, ctx 4 and 5  | spine |  channel, ctx 6 and 7  |
-   clk ->|  | rpt5 | ctr5      (MX)  |   S   | ctr7      (MX) | rpt7  |
-   south +--+------------------------+-------+------------------------+
-
-The narrow strip along the west edge is the west channel.
-
-A row holds, from west to east, the 60 um west channel, a report and a contract macro with one
-20 um gap between them (1,221.12 um), the spine, and the mirrored pair with its report macro at
-the east edge. With a 365 um spine that is 60 + 2 x 1,221.12 + 365 = 2,867.24 um, which rounds
-up to 2,867.52 um (5,974 sites). The macros have no halo at the core edge, and gaps under 40 um
-get soft blockages.
+At that width 5.19 mm2 needs a core about 1,810 um tall. We take the height out of the two
+logic channels, which shrink from 400 to 352 um, and keep the middle band at 590 um, because it
+must hold the stacked map pair (2 x 191.34 + 167 = 549.68 um) with room above and below.
 
 .. list-table::
    :header-rows: 1
@@ -588,13 +580,13 @@ get soft blockages.
      - 118.78
      - R0
    * - North logic channel
-     - 400
+     - 352
      -
    * - North inner macro row
      - 118.78
      - MX
-   * - Gap
-     - 20
+   * - Gap, with the rounding to whole rows
+     - 21.50
      -
    * - Middle band
      - 590
@@ -602,75 +594,138 @@ get soft blockages.
    * - Gap
      - 20
      -
-   * - South inner macro row
+   * - South inner macro row (west quarter only)
      - 118.78
      - R0
    * - South logic channel
-     - 400
+     - 352
      -
    * - South outer macro row
      - 118.78
      - MX
-   * - Core height, 4 x 118.78 + 2 x 400 + 590 + 40
-     - 1,905.12
-     - 504 rows
+   * - Core height, 4 x 118.78 + 2 x 352 + 590 + 40, in whole rows
+     - 1,810.62
+     - 479 rows
 
-The core is 2,867.52 x 1,905.12 um (5.463 mm2, 1.505:1), and the die is the same rectangle.
-Cells and macros fill 62.1% of it. At the revised estimate of about 109,000 placed cells the
-same core would be at 63%. The core is sized again at RTL freeze from the routed cell area.
+The core is 2,867.52 x 1,810.62 um (5.192 mm2), and the die is the same rectangle. That is
+1.58:1 rather than the specification's 1.5:1. At the rows' width a 1.5:1 outline is 1,912 um
+tall and 57% full, which is the outline that was drawn for eight tenants. We hold the 62% and
+accept the longer outline, since the width cannot shrink below the rows.
 
-The macro signal pins lie along the bottom edge in R0. Each SRAM therefore faces its logic
-channel, R0 above the channel and MX below it. No bus crosses an SRAM. The SRAMs block Metal1
-to Metal4, and Metal5 runs east-west, so a north-south wire has no layer over them.
+.. code-block:: text
+
+   north +--+------------------------+-------+------------------------+
+         |  | rpt0 | ctr0      (R0)  |       | ctr2      (R0) | rpt2  |
+         |  |  channel, ctx 0 and 1  | spine |  channel, ctx 2 and 3  |
+         |  | rpt1 | ctr1      (MX)  |   N   | ctr3      (MX) | rpt3  |
+   west  |  +------------------------+ - - - +------------------------+ east
+   ring  |  ring node, TAP,  | overhead stage, burst |  map pair and    | framer
+   TAP   |  MBIST controller | table, arbiter fence  |  builder         | links
+   scan  |  +------------------------+ - - - +                        |
+         |  | rpt4 | ctr4      (R0)  |       |  ingest, map builder   |
+         |  |  channel, ctx 4 and 5  | spine |  channel, ctx 6        |
+   clk ->|  | rpt5 | ctr5      (MX)  |   S   | ctr6      (MX) | rpt6  |
+   south +--+------------------------+-------+------------------------+
+
+The narrow strip along the west edge is the west channel, and the dashed lines mark the spine
+throats beside the inner rows.
+
+- Tenants 0 and 1 sit in the northwest quarter, 2 and 3 in the northeast and 4 and 5 in the
+  southwest. The two rows of a quarter face each other across its channel, the even tenant R0
+  above it and the odd tenant MX below.
+- Tenant 6 is alone in the southeast quarter. It takes the outer row at the south edge, MX with
+  its pins up. The inner row is left empty, and that row with its 20 um gap (1,221.12 x
+  138.78 um, 0.17 mm2) joins the east end of the middle band, where the ingest and the map
+  builder are placed. A tenant that is alone in its quarter always takes the outer row.
+
+The macro signal pins lie along the bottom edge in R0, so each SRAM faces its logic channel.
+The SRAMs block Metal1 to Metal4, and Metal5 runs east-west, so no bus crosses an SRAM row.
+Gaps under 40 um between macros get soft blockages.
 
 Middle band
 ~~~~~~~~~~~
 
 The middle band carries the data path from west to east: ring node, TAP and MBIST controller at
-the west edge, the overhead stage and burst table beside the south spine mouth, the arbiter
-fence at the core centre, and ingest and map builder towards the east. The two map macros sit at the
-east edge one above the other, with their pins facing each other across a 167 um map channel
-that holds the builder. That leaves 20.16 um above and below the pair.
+the west edge, the overhead stage and burst table west of the arbiter fence, the arbiter fence
+at the core centre, and ingest and map builder towards the east. The burst table sits one
+40 um channel west of the fence, with its pins up towards the overhead stage. The two map
+macros sit at the east edge one above the other, with their pins facing each other across a
+167 um map channel that holds the builder. That leaves 20.16 um above and below the pair.
+
+The merge arbiter's fence is sized from the arbiter's own cell area, with the scan flops that
+replace its registers, at 55% fill. At seven tenants it is 825 x 510 um and holds about 12,000
+cells.
+
+Spine throats
+~~~~~~~~~~~~~
+
+Beside an inner row every wire between the middle band and the quarters on that side passes
+through the spine, the west channel or the 20 um gap of a macro pair. The first placement at
+seven tenants put 1,544 cells in the north throat, the configuration registers' read data
+registers among them, and global routing then found 2.1% of the die over what detailed routing
+can fill, worst in the north throat (147%). The spine and the west channel beside each inner
+row, with the gap next to the band, therefore hold no rows. No cell pin takes Metal2 there,
+and with no rails the grid drops no via stacks into the throats, so their Metal2 and Metal4
+tracks are left to the passing wires. Repair buffers go just outside.
 
 Densities
 ~~~~~~~~~
 
-We take 22 um2 of placed area for each synthesized cell (1.9 mm2 over 105,000 placed cells,
-times 1.22), and about 600 cells for a collar.
+Densities from the utilization script on the placed and on the routed layout of run 04. The
+script's channels start at the report macros, so the west channel counts with the spines.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 36 20
+   :widths: 34 14 14 14 24
 
    * - Region
      - Free area (mm2)
+     - Placed
+     - Routed
      - Contents
-     - Density
-   * - Logic channel, each of four
-     - 0.488
-     - Two contexts and four collars, 14,400 cells
-     - 65%
+   * - Northwest, northeast and southwest channels
+     - 0.430 each
+     - 63%
+     - 67%
+     - two contexts and four collars
+   * - Southeast channel
+     - 0.430
+     - 32%
+     - 33%
+     - one context and two collars
    * - Middle band, less its macros
-     - 1.342
-     - All other units, 24,400 cells (31,600 with the deeper queues)
-     - 40% (52%)
-   * - Map channel
+     - 1.461
+     - 45%
+     - 47%
+     - all other units
+   * - Map channel, within the band
      - 0.131
-     - Builder and two collars, 4,700 cells
-     - 79%
+     - 60%
+     - 64%
+     - map builder and two collars
+   * - Spines, west channel, gaps and most of the freed row
+     - 0.663
+     - 24%
+     - 25%
+     - buffers and shared logic
+   * - Core
+     - 5.192
+     - 60.0%
+     - 62.0%
+     - cells and macros
 
-The channels were first drawn at 280 um, where the same contents came to about 93% (see
-finding 7 of *Kolyma-DBA design review*). The map channel is the densest spot, and the
-builder's stream logic can sit west of the pair where the band is at about half density.
+The paired channels end near the 65% that finding 7 of *Kolyma-DBA design review* set. The
+southeast channel and the freed row leave room at the band's east end.
 
 Spines
 ~~~~~~
 
-Each spine is 365.28 um wide and carries the buses of four tenants between their channel and
-the middle band. North-south wires use Metal2 and Metal4 at 0.48 um, 761 tracks each, 1,522 in
-all. The top level gives each tenant 217 nets of its own (table read data is the largest group
-at 64), and the four tenants of a spine share 158 more (outcome, table request, MBIST bus,
-configuration and map control). That is about 1,030 signal nets, 68% of the tracks.
+Each spine is 365.28 um wide. North-south wires use Metal2 and Metal4 at 0.48 um, 761 tracks
+each, 1,522 in all. In the placed layout 1,262 signal nets cross the north inner row and 941
+the south one. The north figure is above the plan's 1,030 because the configuration registers
+take the 64-bit table read data of each tenant separately, which is 256 of those nets. The north
+spine carries most of them, and the west channel and the pair gaps take the rest. Tenant 6
+reaches the band through the freed row and not through the south spine.
 
 Pins
 ~~~~
@@ -719,27 +774,29 @@ about 4 ns on the trunk alone.
    * - Segment
      - Length (um)
      - Route
-   * - Pin to the middle band centre line
-     - 953
+   * - Pin to the core's centre line
+     - 905
      - north in the west channel, Metal4
    * - Centre line to the root
-     - 1,434
+     - 1,404
      - east along the middle band, Metal5
    * - Root to a channel centre line
-     - 634
+     - 610
      - north or south in a spine
    * - Along a channel to its far end
      - up to 1,221
      - east or west in the channel
 
-- The clock input buffer sits at the foot of the west channel, and ``sg13g2_buf_16`` repeaters
-  follow about 1 mm apart, two of them before the root. The root sits at the centre of the
-  middle band between the two spines (1,463.76, 952.56 um).
+- The clock input buffer sits at the foot of the west channel. ``sg13g2_buf_16`` repeaters
+  follow at the turn into the middle band and then about 700 um apart, the last of them at the
+  root. The root sits at the core centre (1,433.76, 905.31 um), in the middle band. Further
+  ``sg13g2_buf_16`` stages can be added at the root, up to four, when the mean insertion
+  falls short of the target by more than half a stage.
 - Trunk nets carry a non-default rule of double width and spacing, 0.40 um wide with 0.42 um
   spacing.
 - From the root the tree branches to the two spines and their four channels, and along the
-  middle band to the west and east units. The farthest sink is about 2,040 um from the root and
-  4,430 um from the pin.
+  middle band to the west and east units. The farthest sink is about 2,220 um from the root and
+  4,530 um from the pin.
 - ``ring_clk`` has a small tree of its own at the ring node behind ``kd_clock_mux``. In
   ``shift`` the mux passes ``clk``, and that branch is balanced with the core sinks so that
   capture hold between ring and core flops closes.
@@ -779,20 +836,23 @@ Power grid
      - 2 um at 20 um
    * - TopMetal1
      - vertical
-     - straps over the whole core
+     - straps over the whole core, with stacks of two cuts down to every rail
      - 6 um at 60 um
    * - TopMetal2
      - horizontal
      - straps over the whole core, one pair on each of the north and south edges
-     - 6 um at about 50 um
+     - 6 um at 49.85 um
 
-The Metal5 pitch leaves about 70% of the Metal5 tracks over the SRAM rows for signals. Few via
-columns drop from TopMetal1 to the rails, so that each stack blocks few Metal2 and Metal4
-tracks.
+The Metal5 pitch leaves about 70% of the Metal5 tracks over the SRAM rows for signals. Only two
+via columns drop from TopMetal1 to the rails, so that each stack blocks few Metal2 and Metal4
+tracks. The TopMetal2 pitch is the core height less one pair, divided into whole steps, so
+that the first pair lies on the south edge and the last on the north edge.
 
 The supply comes from six taps a rail on TopMetal2, three on the north edge and three on the
 south, at one sixth, one half and five sixths of the width (477.92, 1,433.76 and 2,389.60 um).
-The SRAM array supply joins the core supply.
+On the south edge VSS lies at y 0 to 6 um and VDD at 10 to 16 um. On the north edge VSS lies
+at 1,794.60 to 1,800.60 um and VDD at 1,804.60 to 1,810.60 um. The SRAM array supply joins the
+core supply.
 
 IR drop
 ~~~~~~~
@@ -843,6 +903,19 @@ can carry 33.6 mA, so a tap that feeds its edge strap both ways delivers up to 6
 taps about 400 mA a rail at 1.25 times the peak. That bounds the peak rail current near 320 mA.
 The workload's peak power is *to be filled from the workload run*.
 
+The rails and stacks carry most of the risk. A rail is fed by a stack at each TopMetal1 strap of
+its net, so a rail segment next to a stack carries the current of half a strap pitch of its row.
+In a trial analysis of the placed layout with every net toggling in 25% of the cycles
+(198 mW), the worst rail segment, in the arbiter fence, reached 99.8% of the limit and the
+worst stack 55% of its own. Straps 40 um apart would take a third off both, but in a trial
+layout they put TopMetal1 vias of a core stack and of the burst table's Metal5 straps side by
+side (seven router violations), so the straps stay 60 um apart until sign-off's currents show
+the need. The same trial with activity propagated from the inputs put rails in the map
+channel at 12 times the limit. There the check code's XOR trees sum the toggle rates of their
+inputs to several toggles a cycle, which no simulated workload gives, so we did not size the
+grid for it. Both trials are estimates. The check holds the grid to the currents of sign-off's
+own analysis on the workload's activity.
+
 The peak workload is a full remap with every tenant re-offering and both map SRAMs active. Its
 activity comes from the sustained testbench run (``workload``) over the map window.
 
@@ -855,16 +928,6 @@ Figures still to come
 
    * - Figure
      - From
-   * - Synthesized cells at ``TENANTS = 8``, and the ``TENANTS`` chosen
-     - first synthesis
-   * - Placed-to-synthesized ratio (1.22 until then)
-     - first trial placement
-   * - Scan flops and chain length
-     - first synthesis
-   * - Density by region
-     - trial placement, utilization script
-   * - Skew and insertion delay
-     - first clock tree
    * - Longest map (``FIGURE map_cycles``)
      - testbench run ``workload``
    * - Peak power and rail current
