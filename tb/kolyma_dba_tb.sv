@@ -2596,6 +2596,8 @@ module kolyma_dba_tb;
     check_read(contract_address(0, 20), "(deficit after a whole grant)");
 
     // one tenant at a time
+    // rst_n falls half a cycle away from the edge at which the core monitor samples rpt_ready.
+    #(clk_period / 2.0);
     pulse_core_reset(200.0);
     wait_ring(2);
     ring_write(REG_POLL_INTERVAL, 0);
@@ -2772,6 +2774,7 @@ module kolyma_dba_tb;
   task automatic reoffer_rejected_again();
     logic [63:0] words [$];
     logic [63:0] value;
+    #(clk_period / 2.0);
     pulse_core_reset(200.0);
     wait_ring(2);
     ring_write(REG_POLL_INTERVAL, 0);
@@ -3081,6 +3084,28 @@ module kolyma_dba_tb;
         fail($sformatf("tenant 0 opened %0d bursts for 40 grants to one ONU with other tenants busy, expected at most 20",
                        model.openings_of[0]));
       end
+    end
+
+    // every index of tenant 0 busy on one ONU, with no other tenant
+    #(clk_period / 2.0);
+    pulse_core_reset(200.0);
+    wait_ring(2);
+    ring_write(REG_POLL_INTERVAL, 0);
+    ring_fence();
+    wait_core_up();
+    queue_write(REG_SLICE_WORDS, 16000);
+    for (int i = 0; i < 256; i++) begin
+      size = random_range(16, 20);
+      queue_write(contract_address(0, i), contract_word(size, size, 0, 0));
+      send_report(0, i, 9, size);
+    end
+    flush_writes();
+    wait_reports_drained();
+    ring_fence();
+    map_round(MODE_ALL_PLACED, words);
+    if (words.size() != 256 || model.openings_of[0] != 1) begin
+      fail($sformatf("tenant 0 alone with 256 grants to one ONU: %0d entries in %0d bursts, expected 256 in 1",
+                     words.size(), model.openings_of[0]));
     end
   endtask
 
