@@ -83,3 +83,4 @@ set antenna_margin 30
 
 # DETAILED ROUTING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_scales {slow 1.12 fast 0.88}   ;# capacitance, as sign-off reads its corners
