@@ -4,10 +4,11 @@ Spine throats and the first detailed route
 Two changes followed run 03. Soft blockages keep cells out of the spine beside each inner macro
 row, where every wire between the middle band and a quarter has to pass, and the second repair
 round after global routing now repairs design rules and setup as well as hold. Run 04a took the
-same netlist as run 03 to global routing. Run 04b took the netlist of commit e1c0432 (the map
-builder builds the next map while the last one streams) through detailed routing and wrote the
-final DEF, GDS and netlist (``make route final``). Slacks are at the slow corner and hold at the
-fast corner; run 04b's routed figures come from the flow's own extraction.
+same netlist as run 03 to global routing. Run 04b took a new netlist through detailed routing
+and wrote the final DEF, GDS and netlist (``make route final``). It was synthesized from the RTL
+of commit e1c0432 (the map builder builds the next map while the last one streams) with a
+change to the tenant context that was not yet committed. Slacks are at the slow corner and
+hold at the fast corner. Run 04b's routed figures come from the flow's own extraction.
 
 .. image:: 04_spine_throats.png
    :width: 100%

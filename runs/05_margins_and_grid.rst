@@ -10,8 +10,8 @@ electromigration. Run 05b kept all of that except the hold margin (back to 0.05 
 strap pitch (back to 60 um), for the reasons below. Run 05c kept run 05b's placement, clock
 tree and global route, and added to the routing stage a repair on extracted wires with
 sign-off's corner scaling. All three used one netlist, synthesized from the RTL of commit
-62549e7, and went through ``make route final``. Sign-off ran ``--only slack,electrical`` on
-each final DEF.
+c8ac8ef (the RTL of the final layout), and went through ``make route final``. Sign-off ran
+``--only slack,electrical`` on each final DEF.
 
 .. image:: 05_margins_and_grid.png
    :width: 100%
@@ -68,7 +68,7 @@ What the changes did
   side by side. Run 05b went back to 60 um, where both earlier layouts routed clean. The
   rails' electromigration is left to sign-off's currents (see below).
 
-The setup miss of run 05b is the configuration read path again, at -1.035 ns in sign-off::
+The setup miss of run 05b is a configuration read path again, at -1.035 ns in sign-off::
 
     fail setup/func/slow_1p08V_125C: -1.0348 ns (at least 0), u_ctx_gen[5].u_ctx.table_rvalid$_DFF_PP0_/Q
       to u_config.result[9]$_DFFE_PP0P_/D; 4 of 35273 endpoints miss, by 1.961 ns in all
@@ -87,9 +87,9 @@ buffers) and routes the changed nets again. Sign-off then passed both groups::
     figures: period_ns=8 setup_slack_ns=0.078753 hold_slack_ns=0.070527
 
 The configuration read path still sets the margin (``u_ctx_gen[4].u_ctx.u_rpt_ram.read_data[6]``
-to ``u_config.result[6]``, +0.079 ns). Its one-hot select leaves ``u_config``, selects a
-tenant's read data next to that tenant and returns in one cycle, so it moves by tenths of a
-nanosecond between layouts.
+to ``u_config.result[6]``, +0.079 ns). Each tenant drives its table read data from registers
+next to its SRAMs, and the configuration registers OR the seven buses into ``result`` in the
+same cycle, so the path crosses the die and moves by tenths of a nanosecond between layouts.
 
 Electromigration trials
 -----------------------
