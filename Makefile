@@ -26,10 +26,10 @@ include tools/equivalence.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench place early floorplan-rules
+ci: bench mutants place early floorplan-rules equivalence
 
 # SIGN-OFF
-signoff: route
+signoff: final
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 clean:

@@ -99,3 +99,27 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# The six chip taps a rail on TopMetal2, at one sixth, one half and five sixths of the width.
+sources.VDD = [["TopMetal2", 477.92, 13.0], ["TopMetal2", 1433.76, 13.0], ["TopMetal2", 2389.6, 13.0], ["TopMetal2", 477.92, 1807.6], ["TopMetal2", 1433.76, 1807.6], ["TopMetal2", 2389.6, 1807.6]]
+sources.VSS = [["TopMetal2", 477.92, 3.0], ["TopMetal2", 1433.76, 3.0], ["TopMetal2", 2389.6, 3.0], ["TopMetal2", 477.92, 1797.6], ["TopMetal2", 1433.76, 1797.6], ["TopMetal2", 2389.6, 1797.6]]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "kd_config_regs"
+text = ["end else if (table_data_valid) begin"]
+reason = "table read data returns one or two cycles after the table takes the request, never in the same cycle"
+
+[[coverage.exclude]]
+module = "kd_config_regs"
+text = ["default: state <= STATE_IDLE;"]
+reason = "no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "kd_mbist_collar"
+text = ["end else if (check_read && mismatch) begin"]
+reason = "fault-free SRAM models never return a word that differs from the one written"
+
+[[coverage.exclude]]
+module = "kd_mbist_ctrl"
+text = ["end else if (draining) begin"]
+reason = "the controller clock runs only during a run or on a start while scan_en is low, so the idle fall-through needs scan_en high"
