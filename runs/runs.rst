@@ -12,7 +12,17 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 02a    global route              8          -0.24 / -3.7   not run     13% die    not run      115,491    64.5%        02_trial_layout.rst
 02b    global route, regions     8          -0.09 / -0.09  not run     none       not run      124,303    64.1%        02_trial_layout.rst
 02c    global route              7          -0.27 / -0.40  +0.07       none       not run      108,218    59%          02_trial_layout.rst
+03     global route              7          -1.01 / -7.51  +0.07       2.1% die   not run      102,449    62%          03_seven_tenants.rst
+04a    global route              7          +0.03 / 0      +0.06       0.7% die   not run      100,669    62%          04_spine_throats.rst
+04b    detailed route            7          -0.238 (s.o.)  -0.912 (s)  0.9% die   0            109,100    62.0%        04_spine_throats.rst
+05a    detailed route            7          -0.244 (s.o.)  +0.041      0.9% die   7            n/c        62.5%        05_margins_and_grid.rst
+05b    detailed route            7          -1.035 (s.o.)  +0.008      0.6% die   0            107,178    62.0%        05_margins_and_grid.rst
+05c    detailed route            7          +0.079 (s.o.)  +0.071      0.6% die   0            107,593    62.0%        05_margins_and_grid.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
-df21480 (run 02c).
+df21480 (run 02c); runs 03 to 05c on the flow up to 472f84e, with the RTL of c8ac8ef for 05c.
+"s.o." marks a slack from the sign-off command's slack group on the routed layout, "(s)" a hold
+miss in mode shift; the other slacks are the flow's own. Overflow is the share of the die that
+global routing puts above what detailed routing can fill; no gcell edge was over its real
+tracks from run 02b on.
