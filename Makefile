@@ -26,7 +26,10 @@ include tools/equivalence.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants place early floorplan-rules equivalence
+# The equivalence check is made in a second make run, so that it finds the
+# routed netlist that this run writes and proves it too.
+ci: bench mutants coverage final early floorplan-rules
+	$(MAKE) equivalence
 
 # SIGN-OFF
 signoff: final
