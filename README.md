@@ -45,10 +45,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesis and the
-layout flow through placement, the early sign-off run on the placed DEF, the floorplan and scan
-rules, and the equivalence check of the placed netlist against the RTL (through the
-synthesized netlist). Detailed routing (`make final`) is not yet part of CI.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and
+the layout flow through detailed routing to the final DEF, GDS and netlist, the early sign-off
+run on the placed DEF, the floorplan and scan rules, and the equivalence check of the placed
+and routed netlists against the RTL (through the synthesized netlist). It takes about a
+quarter of an hour on this machine.
 
 Other targets:
 
