@@ -194,6 +194,7 @@ module kd_overhead_stage
   tenant_t     lookup_tenant [2];
   candidate_t  lookup_candidate [2];
   logic        table_read;
+  logic        table_fetch;
   logic [8:0]  overhead;
   logic [1:0]  profile;
 
@@ -211,7 +212,9 @@ module kd_overhead_stage
         lookup_candidate[s] <= '0;
       end
       table_read <= 1'b0;
+      table_fetch <= 1'b0;
       table_rvalid <= 1'b0;
+      table_rdata <= 64'd0;
       head_valid <= 1'b0;
       head_tenant <= '0;
       head <= '0;
@@ -228,7 +231,11 @@ module kd_overhead_stage
       end
 
       table_read <= table_take && !table_request.write;
-      table_rvalid <= table_read;
+      table_fetch <= table_read;
+      table_rvalid <= table_fetch;
+      if (table_fetch) begin
+        table_rdata <= {32'd0, ram_read_data};
+      end
 
       head_valid <= lookup_valid[1] && !map_close;
       if (lookup_valid[1]) begin
@@ -240,7 +247,6 @@ module kd_overhead_stage
     end
   end
 
-  assign table_rdata = {32'd0, ram_read_data};
 
   // ASSERTIONS
   // The checks sample rst_n only to disable themselves, which the linter

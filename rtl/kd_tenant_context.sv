@@ -692,23 +692,34 @@ module kd_tenant_context
 
   assign table_ready = ring_report_take || ring_contract_take;
 
+  logic ring_read_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_read_first <= 1'b0;
       ring_read_contract_first <= 1'b0;
-      table_rvalid <= 1'b0;
+      ring_read_data <= 1'b0;
       ring_read_contract <= 1'b0;
     end else begin
       ring_read_first <= table_ready && !table_request.write;
       ring_read_contract_first <= ring_contract_take;
-      table_rvalid <= ring_read_first;
+      ring_read_data <= ring_read_first;
       ring_read_contract <= ring_read_contract_first;
     end
   end
 
-  // Read data is zero outside its valid cycle, so the registers can OR the
-  // buses of all tenants without a select of their own across the die.
-  assign table_rdata = !table_rvalid ? 64'd0 : (ring_read_contract ? contract_read : {32'd0, report_read});
+  // Read data is registered here, next to the SRAMs, and is zero outside its
+  // valid cycle, so the registers can OR the buses of all tenants across the
+  // die with a whole cycle for the wire and no select of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rvalid <= 1'b0;
+      table_rdata <= 64'd0;
+    end else begin
+      table_rvalid <= ring_read_data;
+      table_rdata <= !ring_read_data ? 64'd0 : (ring_read_contract ? contract_read : {32'd0, report_read});
+    end
+  end
 
   // ASSERTIONS
   // The checks sample rst_n only to disable themselves, which the linter
