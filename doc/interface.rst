@@ -49,6 +49,12 @@ steady while ``map_ready`` is low. The framer may raise and drop ``rpt_valid`` a
 ``rpt_data`` in any cycle. In functional use ``test_mode`` and ``scan_en`` are held at 0 and
 ``scan_out`` is 0.
 
+With ``test_mode`` high the ring domain runs on ``clk`` in place of ``ring_clk``, so the ring
+ports are sampled and driven on rising ``clk`` edges and a frame is repeated on ``ring_out``
+two ``clk`` cycles after it arrives. ``scan_out``
+carries the ends of the eight scan chains, which shift on ``clk`` while ``scan_en`` is high.
+With ``scan_en`` low the block works as in functional use, on the one clock.
+
 Report link
 -----------
 
@@ -282,7 +288,6 @@ most 65,534, and the ALLOC_BASE ranges of the tenants must neither overlap nor p
 ================  ======  ====  =========  ========================================================
 Name              Addr    Bits  Reset      Function
 ================  ======  ====  =========  ========================================================
-Name              Addr    Bits  Reset      Function
 VERSION           0000    32    see text   Read only: 16'h4B44 [31:16], 8'h01 [15:8], TENANTS [7:0]
 FRAME_WORDS       0001    16    38880      Upstream words in a frame
 MIN_GRANT         0002    16    16         Least grant, and the size of a poll grant
@@ -375,8 +380,11 @@ clears. In test mode the synchronizers are bypassed.
 builder, configuration registers (to the values in Registers), memory BIST and the core side of
 the ring crossing. It does not change the contract and burst tables. While it is held and until
 the clear has ended, no port on ``clk`` accepts a transfer: ``rpt_ready`` and ``map_valid`` are
-low. After its release the context clears the occupancy and age of every report entry (256
-cycles), during which ``rpt_ready`` stays low and ``frame_sync`` is ignored. The clear keeps the
+low. The release reaches the core on the second rising ``clk`` edge after ``rst_n`` rises.
+The context then clears the occupancy and age of every report entry (256 cycles), during which
+``rpt_ready`` stays low and ``frame_sync`` is ignored. Counting the first rising edge after the
+release as edge 1, ``frame_sync`` is sampled from edge 3 on (and counted in MISSED_FRAMES
+until the clear has ended), and ``rpt_ready`` is first high after edge 259. The clear keeps the
 ONU field, and a ring write of an ONU field waits until the clear has ended. A map being streamed is lost. Ring
 requests that the core has not carried out when ``rst_n`` is asserted are discarded, including
 those that the node acknowledged in the three ``ring_clk`` cycles in which the assertion
