@@ -107,7 +107,7 @@ sources.VSS = [["TopMetal2", 477.92, 3.0], ["TopMetal2", 1433.76, 3.0], ["TopMet
 [[coverage.exclude]]
 module = "kd_config_regs"
 text = ["end else if (table_data_valid) begin"]
-reason = "table read data returns one or two cycles after the table takes the request, never in the same cycle"
+reason = "table read data returns two or three cycles after the table takes the request, never in the same cycle"
 
 [[coverage.exclude]]
 module = "kd_config_regs"
