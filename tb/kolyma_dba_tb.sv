@@ -135,13 +135,15 @@ module kolyma_dba_tb;
 
   // CORE MONITOR
   // core_down runs from the assertion of rst_n to the first cycle with rpt_ready high again.
+  // Edges are counted from the first rising clk edge after rst_n rises, which is edge 1.
   bit     core_down;
-  longint release_cycle;
+  longint release_cycle;       // clk_cycle of edge 1
   longint ready_cycle;
-  int     clear_cycles;
+  int     clear_cycles;        // edge after which rpt_ready was first high
   int     core_resets;         // assertions of rst_n by the bench
   bit     bist_running;
-  bit     check_clear_length;
+  bit     release_exact;       // rst_n rose clear of a clk edge, with test_mode low
+  real    rise_time;
 
   initial begin : edge_counters
     clk_cycle = 0;
@@ -152,13 +154,28 @@ module kolyma_dba_tb;
     join_none
   end
 
+  initial begin : rise_log
+    rise_time = 0.0;
+    forever begin
+      @(posedge rst_n);
+      rise_time = $realtime;
+    end
+  end
+
+  function automatic longint release_edge_cycle();
+    real edge_time;
+    edge_time = $realtime - 1.0;
+    release_exact = (test_mode === 1'b0) && (rise_time < edge_time - 0.01 || rise_time > edge_time + 0.01);
+    return (rise_time > edge_time + 0.01) ? clk_cycle + 1 : clk_cycle;
+  endfunction
+
   initial begin : core_monitor
     core_down = 1;
     release_cycle = -1;
     ready_cycle = -1;
     clear_cycles = 0;
     bist_running = 0;
-    check_clear_length = 1;
+    release_exact = 0;
     forever begin
       @(posedge clk);
       #1;
@@ -167,14 +184,17 @@ module kolyma_dba_tb;
         release_cycle = -1;
       end else if (core_down) begin
         if (release_cycle < 0) begin
-          release_cycle = clk_cycle;
+          release_cycle = release_edge_cycle();
         end
         if (rpt_ready === 1'b1) begin
           core_down = 0;
           ready_cycle = clk_cycle;
-          clear_cycles = clk_cycle - release_cycle;
-          if (check_clear_length && (clear_cycles < 255 || clear_cycles > 300)) begin
-            fail($sformatf("rpt_ready rose %0d cycles after rst_n was released, expected the 256-cycle report table clear",
+          clear_cycles = clk_cycle - release_cycle + 1;
+          if (release_exact && clear_cycles != 259) begin
+            fail($sformatf("rpt_ready first high after edge %0d from the release of rst_n, expected after edge 259",
+                           clear_cycles));
+          end else if (!release_exact && (clear_cycles < 256 || clear_cycles > 260)) begin
+            fail($sformatf("rpt_ready first high after edge %0d from the release of rst_n, expected the 256-cycle clear",
                            clear_cycles));
           end
         end
@@ -1023,6 +1043,7 @@ module kolyma_dba_tb;
 
   task automatic pulse_core_reset(real low_ns);
     rst_n = 0;
+    release_cycle = -1;
     core_down = 1;
     config_ready = 0;
     core_resets++;
@@ -1057,7 +1078,7 @@ module kolyma_dba_tb;
       ring_fence();
     end
     wait_core_up();
-    note($sformatf("up with %0d tenants, report table clear took %0d cycles", tenants, clear_cycles));
+    note($sformatf("up with %0d tenants, rpt_ready high after edge %0d of the release", tenants, clear_cycles));
   endtask
 
   // MAPS
@@ -1579,6 +1600,44 @@ module kolyma_dba_tb;
       fail("trst_n disturbed the core side");
     end
     check_read(REG_SLICE_WORDS + 2, "(kept by trst_n)");
+
+    // release edges of rst_n
+    release_edges(2, 0);
+    release_edges(3, 1);
+  endtask
+
+  // rst_n is released a quarter cycle after a clk edge, with one frame_sync pulse sampled on
+  // sync_edge and a report waiting. Edge 1 is the first rising clk edge after the release.
+  task automatic release_edges(input int sync_edge, input int missed);
+    longint edge_one;
+    @(posedge clk);
+    #(clk_period / 4.0);
+    report_queue.delete();
+    report_gap_percent = 0;
+    send_report(2, 7, traffic_onu(2, 7, 12), 55);
+    first_accept_cycle = -1;
+    pulse_core_reset(clk_period * 20);
+    edge_one = -1;
+    for (int edge_count = 1; edge_count <= 262; edge_count++) begin
+      @(posedge clk);
+      #1;
+      if (edge_count == 1) begin
+        edge_one = clk_cycle;
+      end
+      frame_sync = (edge_count == sync_edge - 1);
+      if (edge_count <= 259 && rpt_ready !== (edge_count == 259)) begin
+        fail($sformatf("rpt_ready %b after edge %0d from the release of rst_n, expected first high after edge 259",
+                       rpt_ready, edge_count));
+      end
+    end
+    if (first_accept_cycle != edge_one + 259) begin
+      fail($sformatf("report waiting at the release of rst_n taken on edge %0d, expected edge 260",
+                     first_accept_cycle - edge_one + 1));
+    end
+    model.missed_frames += missed;
+    check_read(REG_MISSED_FRAMES, $sformatf("(frame_sync on edge %0d of the release)", sync_edge));
+    check_read(REG_MAPS, $sformatf("(frame_sync on edge %0d of the release)", sync_edge));
+    check_read(report_address(2, 7), "(report taken on edge 260)");
   endtask
 
   // RESETS AT THEIR MINIMUM LENGTH
@@ -2429,11 +2488,15 @@ module kolyma_dba_tb;
   endtask
 
   // EARLY FRAME SYNC
-  // The pulse in the first cycle after the release meets the core still held by its reset
-  // synchronizer, so it must be ignored but may go uncounted. The later ones are counted.
-  task automatic early_syncs_after_reset(output int pulses);
+  // The first pulse is sampled on edge 2 after the release, while the core is still held by
+  // its reset synchronizer, so it is neither acted on nor counted. The later ones are counted.
+  // Only a release that coincides with a clk edge leaves the count of the first one open.
+  task automatic early_syncs_after_reset(output int pulses, output bit exact);
     pulses = 0;
-    while (!rst_n) begin
+    #0.1;
+    wait (rst_n === 1'b1 && release_cycle >= 0);
+    exact = release_exact;
+    if (clk_cycle < release_cycle) begin
       wait_clk(1);
     end
     pulse_frame_sync();
@@ -2449,13 +2512,13 @@ module kolyma_dba_tb;
     end
   endtask
 
-  task automatic check_missed_frames(input string when);
+  task automatic check_missed_frames(input string when, input bit exact);
     logic [63:0] value;
     ring_read(REG_MISSED_FRAMES, value);
-    if (value == model.missed_frames + 1) begin
+    if (value == model.missed_frames + 1 && !exact) begin
       model.missed_frames++;
     end else if (value != model.missed_frames) begin
-      fail($sformatf("MISSED_FRAMES %0d %s, expected %0d pulses during the clear and perhaps the one in the first cycle",
+      fail($sformatf("MISSED_FRAMES %0d %s, expected the %0d pulses from edge 3 of the release to the end of the clear",
                      value, when, model.missed_frames));
     end
     note($sformatf("MISSED_FRAMES %0d %s", value, when));
@@ -2467,16 +2530,17 @@ module kolyma_dba_tb;
     real          up_time;
     logic [63:0]  version;
     int           pulses;
+    bit           exact;
     logic [63:0]  value;
 
-    // frame_sync in the first cycle after rst_n and through the clear
+    // frame_sync on edge 2 after rst_n and through the clear
     #(200.0 + $urandom_range(50));
     trst_n = 1;
     ring_rst_n = 1;
     #($urandom_range(30));
     rst_n = 1;
     fork
-      early_syncs_after_reset(pulses);
+      early_syncs_after_reset(pulses, exact);
       begin
         ring_wait_up(up_time);
         ring_read(REG_VERSION, version);
@@ -2490,7 +2554,7 @@ module kolyma_dba_tb;
     model.missed_frames += pulses;
     model.begin_map();
     finish_map(1, sync_cycle, words);
-    check_missed_frames("after power-up");
+    check_missed_frames("after power-up", exact);
 
     // a frame_sync while a map is open
     provision_small(24);
@@ -2535,7 +2599,7 @@ module kolyma_dba_tb;
     // again after a minimum rst_n in mid-run
     fork
       pulse_core_reset(128.0);
-      early_syncs_after_reset(pulses);
+      early_syncs_after_reset(pulses, exact);
       begin
         wait_ring(2);
         ring_write(REG_POLL_INTERVAL, 0);
@@ -2546,7 +2610,7 @@ module kolyma_dba_tb;
     model.missed_frames += pulses;
     model.begin_map();
     finish_map(1, sync_cycle, words);
-    check_missed_frames("after rst_n");
+    check_missed_frames("after rst_n", exact);
     refresh_reports(24);
     map_round_quiet(MODE_ALL_PLACED);
   endtask
