@@ -121,6 +121,10 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 set pairs [lsort -integer -index 1 $pairs]
 
 # STITCHING
+# Each chain leaves through an AND with test_mode, so that scan_out stays at
+# 0 in functional use, as the interface states.
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode_net [port_net $block test_mode]
 set lengths {}
 foreach order $chains pair $pairs {
     set index [lindex $pair 0]
@@ -129,10 +133,20 @@ foreach order $chains pair $pairs {
         [$flop findITerm SCD] connect $previous
         set previous [q_net $block $flop]
     }
+
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+    lassign [centre [lindex $order end]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
+
     set out [$block findBTerm "scan_out\[$index\]"]
     set tied [$out getNet]
     $out disconnect
-    $out connect $previous
+    $out connect $gated
     if {$tied ne "NULL"} {
         sweep_driver $block $tied
     }

@@ -286,8 +286,8 @@ foreach net [$block getNets] {
 rule routing_wires [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_signal"
 
 # SCAN CHAINS
-# Each chain is traced from scan_in to scan_out through Q, SCD and any
-# buffers that repair put between them.
+# Each chain is traced from scan_in to scan_out through Q, SCD, any buffers
+# that repair put between them, and the test_mode gate at its end.
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -302,7 +302,9 @@ proc next_pins {net {inverted 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|dlygate|inv)_} $master -> kind]} {
+        set kind ""
+        if {[regexp {^sg13g2_(buf|dlygate|inv)_} $master -> kind]
+            || [string match scan_out_gate_* [$inst getName]]} {
             set flip [expr {$kind eq "inv" ? !$inverted : $inverted}]
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
