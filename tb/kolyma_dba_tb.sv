@@ -2156,13 +2156,13 @@ module kolyma_dba_tb;
   endtask
 
   // RING IN TEST MODE
-  // One frame driven on clk edges, with its repeat and the latency in clk cycles.
+  // One frame driven on clk edges. Byte n is driven before edge n + 1 and must be on ring_out
+  // after edge n + 2, with ring_out_frame low before and after the repeat.
   task automatic clk_ring_exchange(input frame_t frame, output ring_status_t status, output logic [63:0] data);
     frame_t reply;
     int     reply_length;
-    int     latency;
+    bit     expect_frame;
     reply_length = 0;
-    latency = -1;
     for (int n = 0; n < 12; n++) begin
       reply[n] = 8'h00;
     end
@@ -2170,16 +2170,15 @@ module kolyma_dba_tb;
       ring_in_frame = step < 12;
       ring_in = (step < 12) ? frame[step] : 8'h00;
       wait_clk(1);
+      expect_frame = step >= 1 && step <= 12;
+      if (ring_out_frame !== expect_frame) begin
+        fail($sformatf("in test mode ring_out_frame %b on edge %0d after byte 0 was driven, expected the repeat on edges 2 to 13",
+                       ring_out_frame, step + 1));
+      end
       if (ring_out_frame === 1'b1 && reply_length < 12) begin
-        if (reply_length == 0) begin
-          latency = step + 1;
-        end
         reply[reply_length] = ring_out;
         reply_length++;
       end
-    end
-    if (reply_length > 0 && latency != 2) begin
-      fail($sformatf("in test mode a ring frame came back %0d clk cycles after it was driven, expected 2", latency));
     end
     status = judge_reply(frame, reply, reply_length, 0.0, 0.0, 1, data);
   endtask
