@@ -302,6 +302,7 @@ module kolyma_dba_tb;
   class kd_map_record;
     logic [63:0] words [$];
     longint      start_cycle;
+    longint      end_cycle;     // transfer of map_last
   endclass
 
   kd_map_record maps_received [$];
@@ -370,6 +371,7 @@ module kolyma_dba_tb;
       if (map_valid === 1'b1 && map_ready) begin
         map_current.words.push_back(map_data);
         if (map_last === 1'b1) begin
+          map_current.end_cycle = clk_cycle;
           maps_received.push_back(map_current);
           map_current = new();
         end
@@ -2415,6 +2417,8 @@ module kolyma_dba_tb;
     kd_map_record record;
     longint       started;
     longint       next_started;
+    longint       third_started;
+    longint       second_end;
     int           close;
     int           refused;
     logic [63:0]  value;
@@ -2423,6 +2427,8 @@ module kolyma_dba_tb;
     provision_small(16);
 
     // map_ready low in long stretches, with the next map built behind the stream
+    // Three maps go through both map SRAMs, and the third closes into the first SRAM while the
+    // second still streams from the other one.
     sink_stretches(20, 80, 2, 8);
     pulse_frame_sync();
     started = sync_cycle;
@@ -2437,13 +2443,30 @@ module kolyma_dba_tb;
     end
     void'(model.check_map(record.words, close));
     model.begin_map();
+    wait_stream_start(2, 20000);
+    pulse_frame_sync();
+    third_started = sync_cycle;
     wait_map_received(20000, record);
     if (record == null) begin
       return;
     end
     close = (record.start_cycle - next_started < model.cycle_budget) ? CLOSE_IN_BUDGET : CLOSE_EARLY;
     void'(model.check_map(record.words, close));
-    note($sformatf("%0d cycles of map_valid held against map_ready low", sink_stall_cycles));
+    second_end = record.end_cycle;
+    model.begin_map();
+    wait_map_received(20000, record);
+    if (record == null) begin
+      return;
+    end
+    ring_read(REG_LAST_MAP_CYCLES, value);
+    close = (value[15:0] < model.cycle_budget) ? CLOSE_IN_BUDGET : CLOSE_EARLY;
+    void'(model.check_map(record.words, close));
+    if (third_started + value[15:0] >= second_end) begin
+      fail($sformatf("third map closed %0d cycles after its frame_sync, after the stream before it ended %0d cycles after that frame_sync, so it never waited",
+                     value[15:0], second_end - third_started));
+    end
+    note($sformatf("%0d cycles of map_valid held against map_ready low, third map closed %0d cycles before the stream ahead of it ended",
+                   sink_stall_cycles, second_end - third_started - value[15:0]));
 
     // report bursts during a walk, with dropped words aimed at live entries
     sink_random(60);
