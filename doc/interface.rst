@@ -384,7 +384,9 @@ low. The release reaches the core on the second rising ``clk`` edge after ``rst_
 The context then clears the occupancy and age of every report entry (256 cycles), during which
 ``rpt_ready`` stays low and ``frame_sync`` is ignored. Counting the first rising edge after the
 release as edge 1, ``frame_sync`` is sampled from edge 3 on (and counted in MISSED_FRAMES
-until the clear has ended), and ``rpt_ready`` is first high after edge 259. The clear keeps the
+until the clear has ended), and ``rpt_ready`` is first high after edge 259. A ``frame_sync``
+sampled on edges 3 to 258 is counted in MISSED_FRAMES, and one sampled on edge 259 or later
+starts a map, although ``rpt_ready`` is still low on edge 259. The clear keeps the
 ONU field, and a ring write of an ONU field waits until the clear has ended. A map being streamed is lost. Ring
 requests that the core has not carried out when ``rst_n`` is asserted are discarded, including
 those that the node acknowledged in the three ``ring_clk`` cycles in which the assertion
