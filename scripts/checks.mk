@@ -50,14 +50,20 @@ utilization: $(UTILIZATION_LAYOUT) scripts/utilization.tcl flow/settings.tcl
 utilization-fault: scripts/utilization.tcl tests/cases/utilization_overfull.def
 	$(call expect_failure,CHECK_IN=tests/cases/utilization_overfull.def UTILIZATION_BAR=60:64 $(CHECK_RUN) scripts/utilization.tcl,$(CHECK_DIR)/faults/utilization.txt,UTILIZATION)
 
+# SIGN-OFF RUN
+# The run whose parasitics and supply currents the checks read.
+EM_RUN ?= build/signoff/kolyma_dba
+
 # CLOCK TREE
-# CLOCK_PARASITICS is placement, global_routing or extracted, to suit the
-# database.
-CLOCK_LAYOUT ?= $(FLOW_DIR)/6_cts.odb
-CLOCK_PARASITICS ?= placement
+# CLOCK_PARASITICS is placement, global_routing or spef, to suit the
+# database. The routed layout is judged with the slow-corner extraction of
+# the sign-off run (EM_RUN below), which differs from the flow's own.
+CLOCK_LAYOUT ?= $(FLOW_DIR)/8_route.odb
+CLOCK_PARASITICS ?= spef
+CLOCK_SPEF ?= $(EM_RUN)/parasitics/slow_1p08V_125C.spef
 
 clock-skew: $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constraints/kolyma_dba.sdc
-	$(call run_check,CHECK_IN=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) CHECK_SPEF=$(CHECK_DIR)/clock_skew.spef \
+	$(call run_check,CHECK_IN=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) \
 		$(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/clock_skew.txt,Clock clk at)
 
 clock-skew-fault: $(CLOCK_LAYOUT) scripts/clock_skew.tcl tests/cases/clock_skew_detour.tcl
@@ -66,7 +72,6 @@ clock-skew-fault: $(CLOCK_LAYOUT) scripts/clock_skew.tcl tests/cases/clock_skew_
 # SUPPLY ELECTROMIGRATION
 # Currents come from the ir check of a sign-off run, on the layout that it
 # was given.
-EM_RUN ?= build/signoff/kolyma_dba
 EM_LAYOUT ?= $(FLOW_DIR)/final/kolyma_dba.def
 
 electromigration: scripts/electromigration.py
@@ -80,7 +85,7 @@ electromigration-fault: scripts/electromigration.py
 # The netlist is written from the placed database, where the chains are
 # stitched, and simulated with cell models that Yosys builds from the kit's
 # Liberty. The clock gate has no function there and takes its own model.
-SCAN_DATABASE ?= $(FLOW_DIR)/5_place.odb
+SCAN_DATABASE ?= $(FLOW_DIR)/8_route.odb
 SCAN_REPORT ?= $(FLOW_DIR)/reports/place.txt
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -28,14 +28,13 @@ switch $parasitics {
     global_routing {
         estimate_parasitics -global_routing
     }
-    extracted {
-        # Extraction reaches the timer only through a SPEF file.
-        extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-        write_spef $::env(CHECK_SPEF)
-        read_spef $::env(CHECK_SPEF)
+    spef {
+        # The routed layout is read with the flow's slow-corner extraction,
+        # whose capacitance is scaled as sign-off scales it.
+        read_spef $::env(CLOCK_SPEF)
     }
     default {
-        puts "CLOCK SKEW FAIL: CLOCK_PARASITICS is '$parasitics', not placement, global_routing or extracted"
+        puts "CLOCK SKEW FAIL: CLOCK_PARASITICS is '$parasitics', not placement, global_routing or spef"
         exit 1
     }
 }
