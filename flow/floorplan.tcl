@@ -219,6 +219,46 @@ set map_channel_high $map_high_y
 
 cut_rows
 
+# WELL SPACING AT MACROS
+# A row whose N-well side faces a macro edge less than a row away leaves
+# too little P-well between its well and the SRAM's (NW.b1, 1.8 um). Such
+# rows are cut along the macro, with 2 um more on either end.
+set well_margin [ord::microns_to_dbu 2.0]
+set row_pitch [ord::microns_to_dbu $row_height]
+set well_cut_sites 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    set x0 [expr {[$macro xMin] - $well_margin}]
+    set x1 [expr {[$macro xMax] + $well_margin}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set orient [$row getOrient]
+        set below [expr {[$box yMax] <= [$macro yMin] && [$macro yMin] - [$box yMax] < $row_pitch && $orient eq "R0"}]
+        set above [expr {[$box yMin] >= [$macro yMax] && [$box yMin] - [$macro yMax] < $row_pitch && $orient eq "MX"}]
+        if {!$below && !$above} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        set row_bottom [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {max(0, ($x0 - $row_x0) / $step)}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_wa $site $row_x0 $row_bottom $orient HORIZONTAL $west_sites $step
+        }
+        set east_x [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $step)) * $step}]
+        set east_sites [expr {max(0, ($row_x1 - $east_x) / $step)}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_ea $site $east_x $row_bottom $orient HORIZONTAL $east_sites $step
+        }
+        incr well_cut_sites [expr {($row_x1 - $row_x0) / $step - $west_sites - $east_sites}]
+    }
+}
+puts "floorplan: $well_cut_sites sites taken out beside macro wells"
+
 # SOFT BLOCKAGES
 # Narrow gaps between macros would fill with cells that cannot be routed out.
 set macro_boxes {}
