@@ -35,11 +35,9 @@ define run_check
 endef
 
 # UTILIZATION
-# The specification's 62% within 2 points applies from RTL freeze, when the
-# core is sized again from the routed cell area. Until then the bar is set to
-# what the placer and the router can take.
+# The specification's 62%, within 2 points, of the placed core.
 UTILIZATION_LAYOUT ?= $(FLOW_DIR)/5_place.def
-UTILIZATION_BAR ?= 55:70
+UTILIZATION_BAR ?= 60:64
 
 # A database is read by the session that wrote it, a DEF by OpenROAD.
 UTILIZATION_RUN = $(if $(filter %.odb,$(UTILIZATION_LAYOUT)),$(PNR_RUN),$(CHECK_RUN))
