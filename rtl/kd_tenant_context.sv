@@ -155,6 +155,7 @@ module kd_tenant_context
   logic                c4_skip;
   logic                c4_poll;
   logic [15:0]         surplus_operand;
+  logic [15:0]         min_grant_operand;
 
   logic [15:0]         entitled;
   logic [15:0]         grant;
@@ -287,6 +288,17 @@ module kd_tenant_context
     .gated_clock (walk_clock)
   );
 
+  // MIN_GRANT COPY
+  // The register sits across the die from most tenants, so each keeps a copy
+  // next to its pipeline. A ring write reaches it one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      min_grant_operand <= 16'd16;
+    end else begin
+      min_grant_operand <= min_grant;
+    end
+  end
+
   // C0 TO C2, READS
   always_ff @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,8 +369,8 @@ module kd_tenant_context
       c4_base <= c3_base[15:0];
       c4_limit <= c3_limit;
       c4_limit_gap <= 17'(c3_limit) - c3_base;
-      c4_floor_gap <= 17'(min_grant) - c3_base;
-      c4_limit_low <= c3_limit < min_grant;
+      c4_floor_gap <= 17'(min_grant_operand) - c3_base;
+      c4_limit_low <= c3_limit < min_grant_operand;
       c4_skip <= c3_skip;
       c4_poll <= c3_poll;
     end
@@ -376,7 +388,7 @@ module kd_tenant_context
     below_floor = !c4_floor_gap[16] && c4_share < c4_floor_gap[15:0];
 
     if (c4_poll) begin
-      grant = min_grant;
+      grant = min_grant_operand;
     end else if (below_limit) begin
       grant = entitled[15:0];
     end else begin
@@ -471,8 +483,8 @@ module kd_tenant_context
   // A first reject whose reduced offer is too small is dropped here. Its
   // deficit is still written after a close, as for any other outcome seen in
   // the close cycle, but the arbiter hears nothing of it then.
-  assign second_offer = second_valid && !second_final && second_size >= min_grant;
-  assign second_drop = second_valid && !second_final && second_size < min_grant;
+  assign second_offer = second_valid && !second_final && second_size >= min_grant_operand;
+  assign second_drop = second_valid && !second_final && second_size < min_grant_operand;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
