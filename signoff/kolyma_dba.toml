@@ -87,12 +87,6 @@ from = ["u_ring.u_request_fifo.storage", "u_ring.u_response_fifo.storage"]
 to = ["u_config.current", "u_ring.read_taken", "u_ring.holding"]
 reason = "FIFO words, read only when the synchronized write pointer shows them written"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "scan_out carries the chains, which shift only in test mode, where the ring domain runs on clk"
-
 # POWER
 [power]
 mode = "func"
