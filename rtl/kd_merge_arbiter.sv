@@ -58,7 +58,7 @@ module kd_merge_arbiter
   // INPUT REGISTERS
   logic frame_sync_q;
   logic report_hold_q;
-  logic walk_idle_q [TENANTS];
+  logic [TENANTS-1:0] walk_idle_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,8 +157,8 @@ module kd_merge_arbiter
   head_entry_t           queue [TENANTS][HEAD_DEPTH];
   logic [COUNT_BITS-1:0] queued [TENANTS];
   logic [15:0]           credit [TENANTS];
-  logic                  waiting [TENANTS];    // rejected, re-offer or drop to come
-  logic                  reoffered [TENANTS];  // queue[t][0] holds the re-offer
+  logic [TENANTS-1:0]    waiting;              // rejected, re-offer or drop to come
+  logic [TENANTS-1:0]    reoffered;            // queue[t][0] holds the re-offer
 
   // LAST PLACED GRANT
   logic [7:0] last_onu;
