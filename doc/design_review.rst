@@ -248,13 +248,13 @@ the runs.
      - moderate
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free and times the mux clocks on both
        branches. Repair in shift is checked at sign-off.
-     - sign-off timing in mode shift (not yet run on a routed layout)
+     - sign-off timing in mode shift on the routed layouts of runs 05c and 06
    * - R11
      - The IR limit is not shared with the chip level, and no voltage is given.
      - moderate
      - None: the locked limit is 1.6% at the workload's power for this flat block. The chip grid's
        share is for chip integration.
-     - sign-off ir (not yet run)
+     - sign-off ir on the routed layout of run 06
    * - R12
      - The peak workload with both map SRAMs active could not occur while the arbiter waited for
        the stream.
