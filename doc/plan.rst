@@ -469,7 +469,8 @@ Scan
   flop. Shift runs at 25 MHz. Chain length is the flop count over eight, about 2,040 flops at
   seven tenants.
 - Scan flops come in at the floorplan by a swap, and the chains are stitched by location after
-  the first global placement.
+  the first global placement. Each chain leaves through an AND gate with ``test_mode``, so
+  that ``scan_out`` stays at 0 in functional use.
 - With ``test_mode`` high the ring registers shift on ``clk`` through ``kd_clock_mux`` and the
   reset synchronizers are bypassed, so the reset pins are driven from the ports.
 - The TAP and its registers stay out of the chains, because the test access port must keep
