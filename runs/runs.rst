@@ -18,6 +18,9 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 05a    detailed route            7          -0.244 (s.o.)  +0.041      0.9% die   7            n/c        62.5%        05_margins_and_grid.rst
 05b    detailed route            7          -1.035 (s.o.)  +0.008      0.6% die   0            107,178    62.0%        05_margins_and_grid.rst
 05c    detailed route            7          +0.079 (s.o.)  +0.071      0.6% die   0            107,593    62.0%        05_margins_and_grid.rst
+06a    whole sign-off            7          +0.079 (s.o.)  +0.071      0.6% die   0 (8 DRC)    107,593    62.0%        06_first_full_signoff.rst
+06b    whole sign-off            7          -0.020 (s.o.)  +0.047      not read   0            n/c        n/c          06_first_full_signoff.rst
+06c    whole sign-off            7          -0.068 (s.o.)  +0.068      see note   0            109,048    61.0%        06_first_full_signoff.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -26,3 +29,10 @@ df21480 (run 02c); runs 03 to 05c on the flow up to 472f84e, with the RTL of c8a
 miss in mode shift; the other slacks are the flow's own. Overflow is the share of the die that
 global routing puts above what detailed routing can fill; no gcell edge was over its real
 tracks from run 02b on.
+
+Runs 06a to 06c are whole runs of the sign-off command: 06a on the layout of run 05c, 06b on
+the flow and RTL of 761cca6 and bd1b11b, 06c on the frozen RTL of a2e9765 with the flow of the
+same commit. "(8 DRC)" marks the DRC misses that the command found where the router saw none.
+In run 06c global routing ended with 10,624 tracks over the adjusted capacity on 5,893 gcell
+edges, a figure not comparable with the die shares above. Run 06c's utilization is that of the
+placed core, as the utilization check reads it.

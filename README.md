@@ -7,37 +7,44 @@ Contracts and the ONU burst table are loaded over an 8-bit register ring, and a 
 port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven tenants and
 17 SRAMs.
 
-![Routed layout, Metal5](runs/05_margins_and_grid.png)
+![Routed layout, Metal5](runs/06_first_full_signoff.png)
 
-The design is **not signed off**. The RTL passes its testbench, mutant and coverage checks, and
-the full-size layout is routed with no router violation; the sign-off command's timing and
-electrical groups pass on it. The whole sign-off run (DRC, LVS, power, IR drop, gate simulation
-and the rest) has not been made yet, and RTL freeze is not declared.
+The design is **not signed off**. RTL freeze is declared at commit a2e9765. On that RTL the
+whole sign-off run (run 06c in runs/) passes every check but two: one setup path misses by
+0.068 ns in modes func and mbist, and the ring registers' clock skew to the port registers in
+mode shift is 1.331 ns against 1.2 ns. Of the project's own checks, the clock skew (0.652 ns
+against 0.6 ns) misses. These misses, and the global route's overflow, stand in
+signoff/pending with their causes.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Map length (FIGURE map_cycles) | at most 4,000 cycles | 1,823 | bench, c8ac8ef |
-| Testbench runs | all pass | 12 of 12 | bench, 2bc12e9 |
-| Mutants (general, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | mutants, 2bc12e9 |
-| Coverage (lines, branches) | 90%, 90% | 99.56%, 99.29% | coverage, 2bc12e9 |
-| Placed cells | about 105,000 | 101,891 placed, 107,593 routed | 05c, 472f84e |
-| Setup, all modes, slow corner | 0 ns or better | +0.079 ns (sign-off slack group) | 05c, 472f84e |
-| Hold, all modes and corners | 0 ns or better | +0.071 ns (sign-off slack group) | 05c, 472f84e |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (sign-off electrical group) | 05c, 472f84e |
-| Router violations, antennas | none | 0, 0 | 05c, 472f84e |
-| Core skew | at most 0.6 ns | 0.347 ns | 05c, 472f84e |
-| Insertion delay | 3.0 ns within 0.3 ns | 3.065 ns | 05c, 472f84e |
-| Utilization | 62% | 62.0% | 05c, 472f84e |
-| Equivalence, RTL to routed netlist | proved | proved in two steps | equivalence, 1390ad3 |
-| IR drop | 1.6% at the workload's power | not yet run | |
-| Electromigration | 35% of the LEF DC limit at 1.25x | not yet run on sign-off currents | |
-| DRC, LVS | clean | not yet run | |
+| Map length (FIGURE map_cycles) | at most 4,000 cycles | 1,823 | 06c, a2e9765 |
+| Testbench runs, RTL and final netlist | all pass | 12 of 12, and 24 of 24 gate runs | 06c, a2e9765 |
+| Mutants (general, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 06c, a2e9765 |
+| Coverage (lines, branches) | 90%, 90% | 100%, 100% (1,383 lines, 561 branches) | 06c, a2e9765 |
+| Placed cells | about 105,000 | 102,675 placed, 109,048 routed | 06c, a2e9765 |
+| Setup, all modes, slow corner | 0 ns or better | -0.068 ns, one endpoint (func, mbist) | 06c, a2e9765 |
+| Hold, all modes and corners | 0 ns or better | +0.068 ns | 06c, a2e9765 |
+| Port register skew | 1.2 ns | 1.331 ns in shift, met in func and mbist | 06c, a2e9765 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | 06c, a2e9765 |
+| Router violations, antennas | none | 0, 0 | 06c, a2e9765 |
+| Core skew (own check) | at most 0.6 ns | 0.652 ns | 06c, a2e9765 |
+| Insertion delay (own check) | 3.0 ns within 0.3 ns | 2.949 ns | 06c, a2e9765 |
+| Utilization (own check) | 62% | 61.0% placed | 06c, a2e9765 |
+| Power, workload | no limit | 184.8 mW | 06c, a2e9765 |
+| IR drop | 1.6% at the workload's power | 0.56% (VDD), 0.56% (VSS) | 06c, a2e9765 |
+| Electromigration (own check) | 35% of the LEF DC limit at 1.25x | at most 64.0% of that bar (TopMetal2) | 06c, a2e9765 |
+| DRC, LVS | clean | clean, clean | 06c, a2e9765 |
+| Equivalence, RTL to routed netlist | proved | proved (equivalence, and sign-off's equiv and rtl) | 06c, a2e9765 |
+| Scan shift, four-state (own checks) | pass | pass | 06c, a2e9765 |
 
 The tenant count is 7, not the planned 8: the first cell count set it (runs/01_first_count.rst),
-so the block holds 17 SRAMs. Skew and insertion come from the flow's clock report at the slow
-corner. The runs folder holds the table of runs and a record of each run that decided something.
+so the block holds 17 SRAMs. Skew and insertion come from the project's clock check at the
+slow corner with the sign-off run's extraction, and electromigration from its check on the
+sign-off run's supply currents. The runs folder holds the table of runs and a record of each
+run that decided something, with the outline that 62% utilization gives at freeze.
 
 ## Using the repository
 
@@ -61,7 +68,7 @@ Other targets:
 | `make floorplan-rules` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks`, `make check-faults` | the project's own checks, and each one on its bad input |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks and their fault cases on its results |
 
 ## Tools
 
