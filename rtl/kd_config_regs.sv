@@ -338,7 +338,15 @@ module kd_config_regs
     end
   end
 
-  // One request register is shared by every table port.
+  // One request register is shared by every table port. It is loaded as the
+  // request is taken, a cycle ahead of the valids, so that every table port
+  // can register it once more beside its SRAMs.
+  logic [3:0] request_window;
+  logic       request_burst;
+
+  assign request_window = request.address[15:12];
+  assign request_burst = request_window == WINDOW_BURST && request.address[11:8] == 4'h0;
+
   logic           context_valid [TENANTS];
   table_select_t  table_select;
   table_request_t table_request;
@@ -353,15 +361,18 @@ module kd_config_regs
       table_select <= TABLE_CONTRACT;
       table_request <= '0;
     end else begin
+      if (request_pop) begin
+        table_select <= request_burst ? TABLE_BURST : (request_window == WINDOW_CONTRACT ? TABLE_CONTRACT : TABLE_REPORT_ONU);
+        table_request.write <= request.write;
+        table_request.index <= request.address[7:0];
+        table_request.data <= request_window == WINDOW_CONTRACT ? request.data : {32'h0, request.data[31:0]};
+      end
+
       if (state == STATE_EXECUTE) begin
         for (int t = 0; t < TENANTS; t++) begin
           context_valid[t] <= context_window && tenant == TENANT_BITS'(t);
         end
         burst_valid <= burst_window;
-        table_select <= burst_window ? TABLE_BURST : (window == WINDOW_CONTRACT ? TABLE_CONTRACT : TABLE_REPORT_ONU);
-        table_request.write <= current.write;
-        table_request.index <= current.address[7:0];
-        table_request.data <= window == WINDOW_CONTRACT ? current.data : {32'h0, current.data[31:0]};
       end else if (state == STATE_TABLE && table_accepted) begin
         for (int t = 0; t < TENANTS; t++) begin
           context_valid[t] <= 1'b0;

@@ -627,6 +627,23 @@ module kd_tenant_context
   // the last map as the end of this one.
   assign walk_idle = walk_idle_state && !map_start;
 
+  // RING REQUEST COPY
+  // The request bus reaches every tenant from the configuration registers
+  // across the die. It is loaded one cycle ahead of table_valid, so each
+  // tenant works from its own copy, placed in its quarter.
+  table_select_t  ring_select;
+  table_request_t ring_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_select <= TABLE_CONTRACT;
+      ring_request <= '0;
+    end else begin
+      ring_select <= table_select;
+      ring_request <= table_request;
+    end
+  end
+
   // REPORT TABLE PORT
   // Priority: clear, walk read, ring access that waited last cycle, report
   // write, ring access. The walk is bounded by 256 reads and its replays, and
@@ -637,13 +654,13 @@ module kd_tenant_context
   logic report_take;
 
   always_comb begin
-    ring_report_request = table_valid && table_select == TABLE_REPORT_ONU;
+    ring_report_request = table_valid && ring_select == TABLE_REPORT_ONU;
     report_take = !clearing && !walk_issue && queue_valid && !(ring_report_waited && ring_report_request);
     ring_report_take = !clearing && !walk_issue && ring_report_request && !report_take;
     queue_pop = report_take;
 
     report_select = clearing || walk_issue || report_take || ring_report_take;
-    report_write = clearing || report_take || (ring_report_take && table_request.write);
+    report_write = clearing || report_take || (ring_report_take && ring_request.write);
     // The clear keeps the ONU field, which the ring loads with the contracts.
     report_write_mask = ring_report_take ? 32'h0000_00FF : (clearing ? 32'hFFFF_FF00 : 32'hFFFF_FFFF);
     if (clearing) begin
@@ -656,8 +673,8 @@ module kd_tenant_context
       report_address = queue_data.index;
       report_write_data = queue_data.entry;
     end else begin
-      report_address = table_request.index;
-      report_write_data = {24'd0, table_request.data[7:0]};
+      report_address = ring_request.index;
+      report_write_data = {24'd0, ring_request.data[7:0]};
     end
   end
 
@@ -677,22 +694,22 @@ module kd_tenant_context
   logic ring_contract_take;
 
   always_comb begin
-    ring_contract_request = table_valid && table_select == TABLE_CONTRACT;
+    ring_contract_request = table_valid && ring_select == TABLE_CONTRACT;
     ring_contract_take = !walk_issue && !writeback_request && ring_contract_request;
 
     contract_select = walk_issue || writeback_take || ring_contract_take;
-    contract_write = writeback_take || (ring_contract_take && table_request.write);
+    contract_write = writeback_take || (ring_contract_take && ring_request.write);
     if (walk_issue) begin
       contract_address = walk_index;
-      contract_write_data = table_request.data;
+      contract_write_data = ring_request.data;
       contract_write_mask = 64'hFFFF_FFFF_FFFF_FFFF;
     end else if (writeback_request) begin
       contract_address = slot_index[retire_slot];
       contract_write_data = {48'd0, slot_size[retire_slot]};
       contract_write_mask = 64'h0000_0000_0000_FFFF;
     end else begin
-      contract_address = table_request.index;
-      contract_write_data = table_request.data;
+      contract_address = ring_request.index;
+      contract_write_data = ring_request.data;
       contract_write_mask = 64'hFFFF_FFFF_FFFF_FFFF;
     end
   end
@@ -713,7 +730,7 @@ module kd_tenant_context
       ring_read_data <= 1'b0;
       ring_read_contract <= 1'b0;
     end else begin
-      ring_read_first <= table_ready && !table_request.write;
+      ring_read_first <= table_ready && !ring_request.write;
       ring_read_contract_first <= ring_contract_take;
       ring_read_data <= ring_read_first;
       ring_read_contract <= ring_read_contract_first;
@@ -755,6 +772,11 @@ module kd_tenant_context
     @(posedge clk) disable iff (!rst_n)
     credits <= 3'(CANDIDATE_CREDITS)
   );
+  ring_request_current: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    table_valid |-> ring_request == table_request && ring_select == table_select
+  );
+
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
