@@ -24,6 +24,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 # The equivalence check is made in a second make run, so that it finds the
