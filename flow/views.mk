@@ -16,7 +16,7 @@ VIEWS_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP)_$(mode).sdc)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/model/func.sdc
 VIEWS_COMMON := flow/settings.tcl flow/view_corners.tcl
 
-.PHONY: views views-commit
+.PHONY: views views-commit check-views check-views-fault
 
 # HAND-OFF VIEWS
 # Everything comes from the routed database. The LEF and the Liberty files
@@ -72,3 +72,44 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner))))
 $(VIEWS_DIR)/$(FLOW_TOP)_%.sdc: $(VIEWS_DATABASE) constraints/%.sdc constraints/kolyma_dba.sdc \
 		flow/write_chip_sdc.tcl $(VIEWS_COMMON)
 	$(call views_session,VIEWS_MODE=$* FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_chip_sdc.tcl,$@)
+
+# CHECK
+# The LEF against the final DEF, and each Liberty file against flat timing of
+# the routed database at its corner, with the same SDC and extraction.
+VIEWS_CHECK_LEF ?= $(VIEWS_LEF)
+VIEWS_CHECK_SLOW ?= $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib
+VIEWS_FLAT := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
+
+$(VIEWS_CHECK_DIR)/flat_%.tsv: $(VIEWS_DATABASE) $(VIEWS_DIR)/$(FLOW_TOP)_%.spef $(VIEWS_MODEL_SDC) \
+		scripts/views_timing.tcl $(VIEWS_COMMON)
+	$(call views_session,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_SPEF=$(VIEWS_DIR)/$(FLOW_TOP)_$*.spef \
+		CHECK_IN=$(VIEWS_DATABASE) CHECK_OUT=$@ $(PNR_RUN) scripts/views_timing.tcl,$@)
+
+views_check = python3 scripts/check_views.py --lef $(1) --def $(FLOW_FINAL)/$(FLOW_TOP).def \
+	--config $(FLOW_SIGNOFF) --sdc $(VIEWS_DIR)/$(FLOW_TOP)_func.sdc \
+	--corner slow $(2) $(VIEWS_CHECK_DIR)/flat_slow.tsv \
+	$(foreach corner,typical fast,--corner $(corner) $(VIEWS_DIR)/$(FLOW_TOP)_$(corner).lib $(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
+
+VIEWS_CHECK_INPUTS := $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_FLAT) $(VIEWS_DIR)/$(FLOW_TOP)_func.sdc \
+	$(FLOW_FINAL)/$(FLOW_TOP).def scripts/check_views.py
+
+check-views: $(VIEWS_CHECK_INPUTS)
+	$(call run_check,$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_SLOW)),$(VIEWS_CHECK_DIR)/report.txt,Views of)
+
+# The faulty copies move one pin of the LEF and change one setup arc of the
+# slow Liberty. Each must differ from its view, and the check must fail on it.
+VIEWS_FAULT_DIR := $(VIEWS_CHECK_DIR)/faults
+
+$(VIEWS_FAULT_DIR)/pin_moved.lef: $(VIEWS_LEF) tests/cases/views_pin_moved.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/views_pin_moved.sed $< > $@
+	@if cmp -s $< $@; then echo "views_pin_moved.sed changed nothing in $<"; rm $@; exit 1; fi
+
+$(VIEWS_FAULT_DIR)/arc_changed_slow.lib: $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib tests/cases/views_arc_changed.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/views_arc_changed.sed $< > $@
+	@if cmp -s $< $@; then echo "views_arc_changed.sed changed nothing in $<"; rm $@; exit 1; fi
+
+check-views-fault: $(VIEWS_CHECK_INPUTS) $(VIEWS_FAULT_DIR)/pin_moved.lef $(VIEWS_FAULT_DIR)/arc_changed_slow.lib
+	$(call expect_failure,$(call views_check,$(VIEWS_FAULT_DIR)/pin_moved.lef,$(VIEWS_CHECK_SLOW)),$(VIEWS_FAULT_DIR)/pin_moved.txt,VIEWS)
+	$(call expect_failure,$(call views_check,$(VIEWS_LEF),$(VIEWS_FAULT_DIR)/arc_changed_slow.lib),$(VIEWS_FAULT_DIR)/arc_changed.txt,VIEWS)
