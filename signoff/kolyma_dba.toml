@@ -117,3 +117,13 @@ reason = "fault-free SRAM models never return a word that differs from the one w
 module = "kd_mbist_ctrl"
 text = ["end else if (draining) begin"]
 reason = "the controller clock runs only during a run or on a start while scan_en is low, so the idle fall-through needs scan_en high"
+
+# HAND-OFF VIEWS
+# Written from the routed database by make views, copied here by make views-commit.
+[[rebuilt]]
+committed = "views/kolyma_dba.lef"
+built = "build/views/kolyma_dba.lef"
+
+[[rebuilt]]
+committed = "views/kolyma_dba_*.lib"
+built = "build/views/kolyma_dba_*.lib"

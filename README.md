@@ -69,6 +69,46 @@ Other targets:
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks`, `make check-faults` | the project's own checks, and each one on its bad input |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks and their fault cases on its results |
+| `make views` | the hand-off views from the routed database (below) |
+| `make views-commit` | copies the built LEF and Liberty files into views/ |
+| `make check-views`, `make check-views-fault` | the views against the final DEF and flat timing, and the check on a moved pin and a changed arc |
+
+## Hand-off views
+
+`make views` writes the views that the chip reads from the routed database, into build/views
+beside the final GDS and netlist of `make final`:
+
+| View | File | Committed |
+|---|---|---|
+| Abstract | `kolyma_dba.lef` | views/ |
+| Timing models, mode func | `kolyma_dba_slow.lib`, `_typical.lib`, `_fast.lib` | views/ |
+| Parasitics, the flow's own extraction | `kolyma_dba_slow.spef`, `_typical.spef`, `_fast.spef` | no |
+| Constraints as the chip reads them | `kolyma_dba_func.sdc`, `_shift.sdc`, `_mbist.sdc` | no |
+
+The abstract has the die as its outline and every signal pin at its DEF place and layer. Its
+supply pins are the six taps a rail on TopMetal2 that sign-off feeds, and every layer from
+Metal1 to TopMetal2 is obstructed over the die, with the taps cut out on TopMetal2.
+
+Each timing model is written in a session of its own, with only its corner's cell and SRAM
+libraries and its corner's extraction loaded, from the func SDC less its set_driving_cell
+lines. Three points matter to the chip:
+
+- The clock pins' min and max clock tree paths carry the mean early and late arrival at the
+  block's registers, which is where the port budgets count from. The model writer gives the
+  least and greatest arrival over all sinks, SRAMs included, so flow/timing_model.py moves
+  the tables onto the means.
+- Every arc carries the block's 5% derates. The writer leaves them out of the clock-to-output
+  delays, which are scaled to match, so the chip must not derate the block's cell again.
+- The raw resets appear as recovery checks against their clocks. Their SDC bound
+  (set_max_delay -ignore_clock_latency) is not in the models but stands in the chip SDC.
+
+The chip SDCs keep the clocks, port delays, loads, drivers and the exceptions on ports and
+clocks. Derates and the case analysis on the MBIST enable register are left out, so the func and
+mbist files differ only in their header.
+
+Each new routed database needs `make views views-commit` and a commit of views/. Sign-off's
+rebuilt check then holds the committed views to the built ones, and `make check-views` holds
+the built ones to the DEF and to flat timing at each corner.
 
 ## Tools
 
