@@ -35,10 +35,10 @@ ci: bench mutants coverage final early floorplan-rules
 # SIGN-OFF
 # The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
-signoff: final
+signoff: final views
 	status=0; signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) checks check-faults EM_RUN=$(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views
