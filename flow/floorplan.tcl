@@ -259,6 +259,22 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $well_cut_sites sites taken out beside macro wells"
 
+# DIE EDGE ROWS
+# The outer rail of a row on the die edge, and the via stacks that the grid
+# drops onto it, would stand half outside the die, where the abstract and
+# the chip read the block's boundary. Rows on the top and bottom edges are
+# left out.
+set die_top [[$block getDieArea] yMax]
+set edge_sites 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+        incr edge_sites [$row getSiteCount]
+        odb::dbRow_destroy $row
+    }
+}
+puts "floorplan: $edge_sites sites taken out on the die edges"
+
 # SOFT BLOCKAGES
 # Narrow gaps between macros would fill with cells that cannot be routed out.
 set macro_boxes {}
@@ -294,14 +310,29 @@ puts "floorplan: $soft_gaps soft blockages between macros"
 # SPINE THROATS
 # Beside the inner macro rows every wire between the middle band and a
 # north or south quarter passes through the spine or the west channel. The
-# rows are taken out of these throats, so that no cell pin takes Metal2
-# there, and with no rails the grid drops no via stacks into them.
-set north_throat [list $band_top [expr {[dict get $row_y north_inner] + $sram_height}]]
-set south_throat [list [dict get $row_y south_inner] $band_bottom]
+# rows are taken out of these throats, and a margin beyond their mouths
+# where the wires fan out, so that no cell pin takes Metal2 there, and with
+# no rails the grid drops no via stacks into them. The gaps between the two
+# macros of a tenant pass wires alone and lose their rows too, including
+# the rows that straddle the macros' edges, whose via stacks would stand
+# too close to the SRAM straps.
+set north_throat [list [expr {$band_top - $throat_margin}] [expr {[dict get $row_y north_inner] + $sram_height + $throat_margin}]]
+set south_throat [list [expr {[dict get $row_y south_inner] - $throat_margin}] [expr {$band_bottom + $throat_margin}]]
 set throats {}
 foreach span [list $north_throat $south_throat] {
     lappend throats [list 0 [lindex $span 0] $west_channel [lindex $span 1]]
     lappend throats [list $spine_west [lindex $span 0] $spine_east [lindex $span 1]]
+}
+foreach row_name [dict keys $row_y] {
+    set low [dict get $row_y $row_name]
+    set high [expr {$low + $sram_height}]
+    foreach gap_west [list [expr {$west_channel + $report_width}] [expr {$spine_east + $contract_width}]] {
+        foreach box $macro_boxes {
+            if {[$box xMax] == [ord::microns_to_dbu $gap_west] && [$box yMin] == [ord::microns_to_dbu $low]} {
+                lappend throats [list $gap_west [expr {$low - $row_height}] [expr {$gap_west + $pair_gap}] [expr {$high + $row_height}]]
+            }
+        }
+    }
 }
 set cut_sites 0
 foreach throat $throats {

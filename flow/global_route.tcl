@@ -7,6 +7,36 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PIN ACCESS
+# Cell pins take Metal2 tracks where there are rows and nowhere else, so the
+# throats and the gaps between macros keep their whole Metal2 capacity. Rows
+# of equal extent that stack without a gap are taken as one region.
+set spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend spans "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
+}
+set pin_regions 0
+dict for {extent heights} $spans {
+    lassign $extent x0 x1
+    set heights [lsort -integer -index 0 $heights]
+    lassign [lindex $heights 0] y0 y1
+    foreach height [lrange $heights 1 end] {
+        lassign $height low high
+        if {$low > $y1} {
+            set_global_routing_region_adjustment [lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}] \
+                -layer Metal2 -adjustment $pin_access_share
+            incr pin_regions
+            set y0 $low
+        }
+        set y1 [expr {max($y1, $high)}]
+    }
+    set_global_routing_region_adjustment [lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}] \
+        -layer Metal2 -adjustment $pin_access_share
+    incr pin_regions
+}
+puts "global route: Metal2 pin access taken out over $pin_regions row regions"
+
 # GLOBAL ROUTING
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $report_dir/congestion.rpt

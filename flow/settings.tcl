@@ -23,12 +23,13 @@ set tenant_slots 8             ;# two rows in each quarter
 
 # FLOORPLAN
 set site_name CoreSite
-set west_channel 60.0          ;# clock trunk and west pins
-set pair_gap 20.0              ;# between a report and a contract macro
+set west_channel 80.0          ;# clock trunk, west pins and the wires past the inner rows
+set pair_gap 30.0              ;# between a report and a contract macro, wires only
 set spine_min 365.0            ;# north-south head buses
 set logic_channel 352.0        ;# two contexts and four collars at about 65%
 set middle_band 590.0          ;# ring, arbiter, ingest, map builder
 set band_gap 20.0              ;# between an inner macro row and the middle band
+set throat_margin 15.0         ;# rows left out beyond each spine throat's mouths
 set map_channel 167.0          ;# map builder between the two map macros
 set arbiter_density 0.55       ;# fill of the merge arbiter's region
 set soft_gap_limit 40.0        ;# gaps narrower than this get soft blockages
@@ -74,9 +75,14 @@ set clock_skew_target 0.6
 set insertion_target 3.0
 set insertion_tolerance 0.3
 set trim_limit 4               ;# root buffers added to reach the insertion target
+set balance_buffer sg13g2_buf_4
+set balance_stage 0.13          ;# ns, a balance buffer at the slow corner
+set balance_limit 16           ;# buffers ahead of one region's buffer
+set ring_tap_reach 400.0       ;# um from the ring clock mux to its clk tap
 
 # ROUTING
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}   ;# detailed routing's own margin
+set pin_access_share 0.52      ;# Metal2 over rows, from 7.3 pins a gcell of 14 tracks
 set congestion_iterations 50
 set antenna_rounds 5
 set antenna_margin 30
