@@ -12,9 +12,10 @@ FLOW_HASH := $(FLOW_DIR)/hash
 FLOW_COMMON := flow/setup.tcl constraints/flow.sdc constraints/kolyma_dba.sdc
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FLOW_DIR)/reports
 
-.PHONY: synth floorplan grid scan place cts groute route final layout-image route-image floorplan-rules \
-	early flow-clean
+.PHONY: synth floorplan grid scan place cts groute route eco final layout-image route-image floorplan-rules \
+	floorplan-rules-fault early flow-clean
 FLOW_FINAL := $(FLOW_DIR)/final
+FLOW_ROUTED := $(FLOW_DIR)/9_eco.odb
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 grid: $(FLOW_DIR)/3_grid.odb
@@ -23,6 +24,7 @@ place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb
 route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
 final: $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_FINAL)/$(FLOW_TOP).v
 layout-image: $(FLOW_DIR)/5_place.png
 route-image: $(FLOW_FINAL)/$(FLOW_TOP).png
@@ -51,9 +53,10 @@ $(eval $(call stage_hash,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/scan_swa
 $(eval $(call stage_hash,place,$(FLOW_DIR)/4_scan.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl $(FLOW_COMMON),,SCAN|PLACEMENT|ROUTING))
 $(eval $(call stage_hash,cts,$(FLOW_DIR)/5_place.odb flow/clock_tree.tcl $(FLOW_COMMON),,PLACEMENT|CLOCK TREE))
 $(eval $(call stage_hash,groute,$(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON),,PLACEMENT|ROUTING))
-$(eval $(call stage_hash,route,$(FLOW_DIR)/7_groute.odb flow/detail_route.tcl $(FLOW_COMMON),,ROUTING|DETAILED ROUTING))
+$(eval $(call stage_hash,route,$(FLOW_DIR)/7_groute.odb flow/detail_route.tcl flow/extraction.tcl $(FLOW_COMMON),,ROUTING|DETAILED ROUTING))
+$(eval $(call stage_hash,eco,$(FLOW_DIR)/8_route.odb flow/eco.tcl flow/extraction.tcl $(FLOW_COMMON),,PLACEMENT|ROUTING|DETAILED ROUTING))
 $(eval $(call stage_hash,image,$(FLOW_DIR)/5_place.def flow/image.tcl))
-$(eval $(call stage_hash,rules,$(FLOW_DIR)/5_place.def scripts/floorplan_rules.tcl,,FLOORPLAN|PINS|SCAN|PLACEMENT))
+$(eval $(call stage_hash,rules,$(FLOW_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.tcl,,FLOORPLAN|PINS|SCAN|PLACEMENT))
 
 # SYNTHESIS
 $(FLOW_DIR)/1_synth.v: $(FLOW_HASH)/synth.sha
@@ -75,17 +78,19 @@ $(eval $(call layout_stage,5_place,$(FLOW_DIR)/4_scan.odb,place,place))
 $(eval $(call layout_stage,6_cts,$(FLOW_DIR)/5_place.odb,cts,clock_tree))
 $(eval $(call layout_stage,7_groute,$(FLOW_DIR)/6_cts.odb,groute,global_route))
 $(eval $(call layout_stage,8_route,$(FLOW_DIR)/7_groute.odb,route,detail_route))
+$(eval $(call layout_stage,9_eco,$(FLOW_DIR)/8_route.odb,eco,eco))
 
 %.def: %.odb
 	$(FLOW_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1
 
 # FINAL VIEWS
-# The routed database as DEF for sign-off, the merged GDS and the netlist.
-$(FLOW_FINAL)/$(FLOW_TOP).def: $(FLOW_DIR)/8_route.odb flow/write_def.tcl
+# The database after the ECO stage as DEF for sign-off, the merged GDS and
+# the netlist.
+$(FLOW_FINAL)/$(FLOW_TOP).def: $(FLOW_ROUTED) flow/write_def.tcl
 	@mkdir -p $(@D)
 	$(FLOW_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1
 
-$(FLOW_FINAL)/$(FLOW_TOP).v: $(FLOW_DIR)/8_route.odb flow/write_netlist.tcl flow/settings.tcl
+$(FLOW_FINAL)/$(FLOW_TOP).v: $(FLOW_ROUTED) flow/write_netlist.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	$(FLOW_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1
 
@@ -99,10 +104,24 @@ $(FLOW_DIR)/5_place.png: $(FLOW_HASH)/image.sha
 $(FLOW_FINAL)/$(FLOW_TOP).png: $(FLOW_FINAL)/$(FLOW_TOP).def flow/image.tcl
 	FLOW_IN=$< FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="Metal5" $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
 
+# The rules read the routed layout, since the supply and clock wire rules
+# judge wires.
 $(FLOW_DIR)/reports/floorplan_rules.txt: $(FLOW_HASH)/rules.sha
 	@mkdir -p $(@D)
-	FLOW_IN=$(FLOW_DIR)/5_place.def $(CHECK_RUN) scripts/floorplan_rules.tcl > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
+	FLOW_IN=$(FLOW_FINAL)/$(FLOW_TOP).def $(CHECK_RUN) scripts/floorplan_rules.tcl > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
+
+# The faulty case adds a supply shape outside the die and a clock wire over
+# a macro, and both rules must fail on it.
+floorplan-rules-fault: $(FLOW_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.tcl tests/cases/floorplan_rules_faults.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	@if FLOW_IN=$< RULES_EDIT=tests/cases/floorplan_rules_faults.tcl $(CHECK_RUN) scripts/floorplan_rules.tcl \
+		> $(FLOW_DIR)/reports/floorplan_rules_fault.txt 2>&1; then \
+		cat $(FLOW_DIR)/reports/floorplan_rules_fault.txt; echo "floorplan rules passed on a bad input"; exit 1; fi
+	@for rule in supply_inside clock_wires; do \
+		grep "^FAIL $$rule:" $(FLOW_DIR)/reports/floorplan_rules_fault.txt || \
+		{ tail -20 $(FLOW_DIR)/reports/floorplan_rules_fault.txt; echo "rule $$rule did not fail on the bad input"; exit 1; }; done
+	@echo "floorplan rules: failed on the bad input, as they must"
 
 early: $(FLOW_DIR)/5_place.def
 	$(SIGNOFF_RUN) $(FLOW_SIGNOFF) --early $< --out $(FLOW_DIR)/early -j $(FLOW_THREADS)

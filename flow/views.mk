@@ -3,7 +3,7 @@ include tools/tools.mk
 endif
 
 VIEWS_DIR ?= build/views
-VIEWS_DATABASE ?= $(FLOW_DIR)/8_route.odb
+VIEWS_DATABASE ?= $(FLOW_ROUTED)
 VIEWS_COMMITTED ?= views
 VIEWS_CHECK_DIR ?= build/checks/views
 VIEW_CORNERS := slow typical fast

@@ -8,12 +8,13 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,256x32 256x64 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
-.PHONY: checks check-faults utilization clock-skew electromigration scan-shift four-state \
+.PHONY: checks check-faults utilization clock-skew clock-skew-slow clock-skew-fast electromigration scan-shift four-state \
 	utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault
 
 checks: utilization clock-skew electromigration scan-shift four-state
 
-check-faults: utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault
+check-faults: utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
+	floorplan-rules-fault
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
@@ -56,13 +57,16 @@ EM_RUN ?= build/signoff/kolyma_dba
 # CLOCK_PARASITICS is placement, global_routing or spef, to suit the
 # database. The routed layout is judged with the slow-corner extraction of
 # the sign-off run (EM_RUN below), which differs from the flow's own.
-CLOCK_LAYOUT ?= $(FLOW_DIR)/8_route.odb
+CLOCK_LAYOUT ?= $(FLOW_DIR)/9_eco.odb
 CLOCK_PARASITICS ?= spef
-CLOCK_SPEF ?= $(EM_RUN)/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF_slow ?= $(EM_RUN)/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF_fast ?= $(EM_RUN)/parasitics/fast_1p32V_m40C.spef
 
-clock-skew: $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constraints/kolyma_dba.sdc
-	$(call run_check,CHECK_IN=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) \
-		$(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/clock_skew.txt,Clock clk at)
+clock-skew: clock-skew-slow clock-skew-fast
+
+clock-skew-%: $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constraints/kolyma_dba.sdc
+	$(call run_check,CHECK_IN=$< CLOCK_CORNER=$* CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF_$*) \
+		$(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/clock_skew_$*.txt,Clock clk at)
 
 clock-skew-fault: $(CLOCK_LAYOUT) scripts/clock_skew.tcl tests/cases/clock_skew_detour.tcl
 	$(call expect_failure,CHECK_IN=$< CLOCK_EDIT=tests/cases/clock_skew_detour.tcl $(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/faults/clock_skew.txt,CLOCK SKEW)
@@ -83,7 +87,7 @@ electromigration-fault: scripts/electromigration.py
 # The netlist is written from the placed database, where the chains are
 # stitched, and simulated with cell models that Yosys builds from the kit's
 # Liberty. The clock gate has no function there and takes its own model.
-SCAN_DATABASE ?= $(FLOW_DIR)/8_route.odb
+SCAN_DATABASE ?= $(FLOW_DIR)/9_eco.odb
 SCAN_REPORT ?= $(FLOW_DIR)/reports/place.txt
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

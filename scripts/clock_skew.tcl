@@ -3,10 +3,27 @@ set skew_limit 0.6              ;# ns
 set insertion_low 2.7           ;# ns, 3.0 within 0.3
 set insertion_high 3.3
 
-# SLOW CORNER
-read_liberty [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach master $sram_masters {
-    read_liberty [kit_view lib ${master}_slow_1p08V_125C.lib]
+# CORNER
+# Skew is judged at both corners. The insertion target is the slow
+# corner's, where the framers' figure is given.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+switch $corner {
+    slow {
+        read_liberty [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+        foreach master $sram_masters {
+            read_liberty [kit_view lib ${master}_slow_1p08V_125C.lib]
+        }
+    }
+    fast {
+        read_liberty [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+        foreach master $sram_masters {
+            read_liberty [kit_view lib ${master}_fast_1p32V_m55C.lib]
+        }
+    }
+    default {
+        puts "CLOCK SKEW FAIL: CLOCK_CORNER is '$corner', not slow or fast"
+        exit 1
+    }
 }
 set layout $::env(CHECK_IN)
 read_db $layout
@@ -29,8 +46,6 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     spef {
-        # The routed layout is read with the flow's slow-corner extraction,
-        # whose capacitance is scaled as sign-off scales it.
         read_spef $::env(CLOCK_SPEF)
     }
     default {
@@ -87,14 +102,14 @@ foreach entry $arrivals {
 set mean [expr {$total / [llength $arrivals]}]
 set skew [expr {$latest - $earliest}]
 
-puts "Clock clk at the slow corner, $parasitics parasitics, $layout"
+puts "Clock clk at the $corner corner, $parasitics parasitics, $layout"
 puts ""
 puts [format "%-24s %10s %16s" Figure Measured Target]
 puts [format "%-24s %10d %16s" "Register clock pins" [llength $arrivals] ""]
 if {$other_clock} {
     puts [format "%-24s %10d %16s" "On other clocks in func" $other_clock "not judged"]
 }
-puts [format "%-24s %8.3f ns %16s" "Mean insertion delay" $mean "2.700 to 3.300"]
+puts [format "%-24s %8.3f ns %16s" "Mean insertion delay" $mean [expr {$corner eq "slow" ? "2.700 to 3.300" : "not judged"}]]
 puts [format "%-24s %8.3f ns %16s" "Skew (latest - earliest)" $skew "0.600 at most"]
 puts [format "%-24s %8.3f ns  %s" "Earliest" $earliest $earliest_pin]
 puts [format "%-24s %8.3f ns  %s" "Latest" $latest $latest_pin]
@@ -108,7 +123,7 @@ set failures {}
 if {$skew > $skew_limit} {
     lappend failures [format "skew %.3f ns over %.1f ns" $skew $skew_limit]
 }
-if {$mean < $insertion_low || $mean > $insertion_high} {
+if {$corner eq "slow" && ($mean < $insertion_low || $mean > $insertion_high)} {
     lappend failures [format "mean insertion %.3f ns outside %.1f to %.1f ns" $mean $insertion_low $insertion_high]
 }
 if {[llength $failures]} {

@@ -45,7 +45,9 @@ proc box_of {box} {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-set core [box_of [$block getCoreArea]]
+# The core is drawn as large as the die, but a DEF carries only the die and
+# the rows, and the rows leave out the die edges.
+set core [box_of [$block getDieArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 
 # INSTANCES
