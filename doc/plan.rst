@@ -147,21 +147,41 @@ Each candidate takes a tag in the candidate table, which keeps what the outcome 
 outcome writes the new deficit back through the bit mask of the contract SRAM, so the other
 fields of the entry are not touched.
 
+A waiting write-back takes the contract port ahead of the walk. When the walk had the port
+first, it filled the candidate table, flushed, and read its last indices again for each slot
+that a write-back freed, which held a busy tenant to about one candidate in six cycles. Each
+candidate needs one read and one write-back, so over a long run a tenant walks at most one
+candidate every two cycles, and the candidate table covers the bursts in between.
+
 Overhead stage
 ~~~~~~~~~~~~~~
 
-The overhead stage reads one burst table entry a cycle. It grants the read round-robin among
-the tenants that have a candidate in their buffer and a free entry in their head queue at the
-arbiter, and it attaches the ONU's guard and preamble words and burst profile to the
-candidate. Contexts and this stage talk by registered valid and credit, because the wires
-between the channels and the middle band are long.
+The overhead stage reads one burst table entry a cycle. It grants the read among the tenants
+that have a candidate in their buffer and a free entry in their head queue at the arbiter, and
+it attaches the ONU's guard and preamble words and burst profile to the candidate. Contexts
+and this stage talk by registered valid and credit, because the wires between the channels and
+the middle band are long.
 
 A freed head entry takes three cycles to come back loaded: the credit reaches the overhead
-stage, the burst table is read, and the result is registered into the queue. A tenant that is
-picked in each cycle thus needs the entry in use plus three on the way, and its head queue has
-four entries. The candidate credits between context and overhead stage go round a loop of the
-same length, so there are four of them too. With these depths one tenant can be refilled in
-each cycle, which is what lets the arbiter continue an ONU burst.
+stage, the burst table is read, and the result is registered into the queue. The stage takes
+the arbiter's registered pop as a free entry in the cycle it arrives, and the queue is loaded
+from the burst table's read register, with only the guard and preamble add and the arbiter's
+cost add in between. A tenant that is picked in each cycle thus needs the entry in use plus
+three on the way, and its head queue has four entries. The candidate credits between context
+and overhead stage go round a loop of the same length while the walk runs, so there are four of
+them too.
+
+The lookup and the arbiter both handle one offer a cycle, so the arbiter places offers in about
+the order in which they were looked up, and a head queue seldom holds more than one. A burst at
+the arbiter therefore needs a run of lookups for one tenant. The read is granted round-robin,
+but the stage stays on the tenant it served last while that tenant's next buffered candidate
+has the same ONU, up to BURST_LIMIT lookups in a row, as the arbiter does with its grants.
+
+A tenant that waits for its turn with a full buffer has stopped its walk. When a run of four
+lookups has emptied the buffer, the walk, started again by the first returned credit, delivers
+the next candidate four cycles later. Such a run waits up to four cycles in all for it, with the
+read port idle, because an offer of another tenant in between would end the burst at the
+arbiter. This happens only when BURST_LIMIT is above four.
 
 Merge arbiter
 ~~~~~~~~~~~~~
@@ -256,9 +276,8 @@ Queue and table depths
      - context
      - At full rate a tenant holds about 12 tags: four candidates under the buffer credits,
        four under the head queue credits, one waiting for its re-offer and about three outcomes
-       on their way back. The other four cover deficit write-backs that wait for a free port
-       cycle. A full table stops the walk, which frees the port, so it costs cycles and loses
-       no candidate.
+       on their way back. The other four cover deficit write-backs still waiting for the
+       port. A full table stops the walk, so it costs cycles and loses no candidate.
    * - Candidate buffer
      - 4 a tenant
      - overhead stage
@@ -291,7 +310,9 @@ each re-offer. With each index a candidate that is ``TENANTS x 256`` cycles plus
 rejections, about 2,000 at 7 tenants (2,300 at 8). The specification allows 4,000 cycles from
 the report cut-off, inside a frame of 15,625 cycles. The walks start after taking the queued
 reports (up to eight words), and the first offer reaches the arbiter some twenty cycles after
-``frame_sync``, which is small against the margin.
+``frame_sync``, which is small against the margin. With BURST_LIMIT above four, a lookup run
+may wait up to four cycles for its tenant's next candidate (see `Overhead stage`_). Such a run
+has looked up at least four candidates, so the waits add at most one cycle for each of them.
 
 The worst case is not covered by that margin. If every candidate is rejected once, a map at 7
 tenants needs 3,584 cycles and one at 8 would need 4,096. CYCLE_BUDGET therefore forces the

@@ -13,6 +13,7 @@ module kd_overhead_stage
 
   input  logic                       map_start,
   input  logic                       map_close,
+  input  logic [7:0]                 burst_limit,
 
   input  logic                       candidate_valid [TENANTS],
   input  candidate_t                 candidate [TENANTS],
@@ -37,6 +38,11 @@ module kd_overhead_stage
   localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(CANDIDATE_CREDITS - 1);
   localparam logic [FILL_BITS-1:0] BUFFER_FULL = FILL_BITS'(CANDIDATE_CREDITS);
   localparam logic [CREDIT_BITS-1:0] HEAD_CREDITS = CREDIT_BITS'(HEAD_DEPTH);
+
+  // The walk of a tenant that waited with a full buffer starts again on the
+  // first credit back, and its next candidate reaches the buffer four cycles
+  // after a lookup run has emptied it.
+  localparam logic [2:0] REFILL_WAIT = 3'd4;
 
   typedef logic [TENANT_BITS-1:0] tenant_t;
 
@@ -67,10 +73,13 @@ module kd_overhead_stage
   logic                   requesting [TENANTS];
   logic                   write [TENANTS];
 
+  // A head slot freed in the last cycle is used at once, from the arbiter's
+  // registered head_pop. Waiting for the count would add a cycle to the
+  // refill loop, and four head slots would then no longer cover it.
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       oldest[t] = buffer[t][read_slot[t]];
-      requesting[t] = filled[t] != '0 && head_credit[t] != '0;
+      requesting[t] = filled[t] != '0 && (head_credit[t] != '0 || head_pop[t]);
       write[t] = taking && candidate_valid[t];
     end
   end
@@ -78,15 +87,22 @@ module kd_overhead_stage
   // PORT ARBITRATION
   // A ring access takes the port when no lookup asks for it, and has priority
   // in the cycle after it has waited, so lookups cannot starve it.
-  logic    found_after;
-  logic    found_before;
-  tenant_t pick_after;
-  tenant_t pick_before;
-  tenant_t granted;
-  tenant_t rotate_last;
-  logic    table_waited;
-  logic    table_take;
-  logic    lookup;
+  logic       found_after;
+  logic       found_before;
+  tenant_t    pick_after;
+  tenant_t    pick_before;
+  tenant_t    granted;
+  tenant_t    rotate_last;
+  logic [7:0] rotate_onu;      // ONU of the last lookup
+  logic [7:0] refill_run;      // lookups in a row for rotate_last and its ONU
+  logic       refill_allowed;  // refill_run below BURST_LIMIT
+  logic [2:0] refill_wait;     // cycles waited in this run
+  logic       same_next;
+  logic       refill_stay;
+  logic       refill_hold;
+  logic       table_waited;
+  logic       table_take;
+  logic       lookup;
 
   always_comb begin
     found_after = 1'b0;
@@ -103,11 +119,29 @@ module kd_overhead_stage
         pick_before = tenant_t'(t);
       end
     end
-    granted = found_after ? pick_after : pick_before;
+
+    // Burst refill
+    // The lookup stays on the tenant it served last while that tenant's next
+    // candidate has the same ONU, up to BURST_LIMIT lookups in a row. The
+    // arbiter places offers in about lookup order, so it then finds the next
+    // offer of the burst in the head queue. A run that has emptied a whole
+    // buffer waits up to REFILL_WAIT cycles in all for the next candidates,
+    // because an offer of another tenant in between would end the burst.
+    same_next = oldest[rotate_last].onu == rotate_onu;
+    refill_stay = refill_allowed && requesting[rotate_last] && same_next;
+    refill_hold = refill_allowed && refill_run >= 8'(CANDIDATE_CREDITS) && filled[rotate_last] == '0
+                  && refill_wait != REFILL_WAIT;
+    if (refill_stay) begin
+      granted = rotate_last;
+    end else if (found_after) begin
+      granted = pick_after;
+    end else begin
+      granted = pick_before;
+    end
 
     table_ready = table_waited || !(found_after || found_before);
     table_take = table_valid && table_ready;
-    lookup = (found_after || found_before) && !table_take;
+    lookup = (found_after || found_before) && !table_take && !refill_hold;
   end
 
   // BURST TABLE
@@ -151,6 +185,10 @@ module kd_overhead_stage
         candidate_credit[t] <= 1'b0;
       end
       rotate_last <= '0;
+      rotate_onu <= '0;
+      refill_run <= '0;
+      refill_allowed <= 1'b0;
+      refill_wait <= '0;
       table_waited <= 1'b0;
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
@@ -182,26 +220,50 @@ module kd_overhead_stage
 
       if (lookup) begin
         rotate_last <= granted;
+        rotate_onu <= oldest[granted].onu;
+      end
+
+      // Lookup run, ended at BURST_LIMIT as the arbiter ends its run
+      if (map_close) begin
+        refill_run <= '0;
+        refill_allowed <= 1'b0;
+      end else if (lookup) begin
+        if (refill_stay) begin
+          refill_run <= refill_run + 8'd1;
+          refill_allowed <= {1'b0, refill_run} + 9'd1 < {1'b0, burst_limit};
+        end else begin
+          refill_run <= 8'd1;
+          refill_allowed <= burst_limit > 8'd1;
+        end
+      end
+
+      // One wait a run, and a run that waits has four lookups or more
+      if (lookup && !refill_stay) begin
+        refill_wait <= '0;
+      end else if (refill_hold) begin
+        refill_wait <= refill_wait + 3'd1;
       end
       table_waited <= table_valid && !table_ready;
     end
   end
 
   // LOOKUP PIPELINE
-  // Read data is valid two cycles after the read, and the offer leaves from a
-  // register in the cycle after that.
+  // Read data is valid two cycles after the read. The offer goes to the head
+  // queues from the read register with only the overhead add in between, so
+  // a freed head slot is loaded again three cycles after its pop.
   logic        lookup_valid [2];
   tenant_t     lookup_tenant [2];
   candidate_t  lookup_candidate [2];
   logic        table_read;
   logic        table_fetch;
-  logic [8:0]  overhead;
-  logic [1:0]  profile;
 
   // Burst entry: profile [17:16], preamble [15:8], guard [7:0]
   always_comb begin
-    overhead = {1'b0, ram_read_data[15:8]} + {1'b0, ram_read_data[7:0]};
-    profile = ram_read_data[17:16];
+    head_valid = lookup_valid[1];
+    head_tenant = lookup_tenant[1];
+    head.candidate = lookup_candidate[1];
+    head.overhead = {1'b0, ram_read_data[15:8]} + {1'b0, ram_read_data[7:0]};
+    head.profile = ram_read_data[17:16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -215,9 +277,6 @@ module kd_overhead_stage
       table_fetch <= 1'b0;
       table_rvalid <= 1'b0;
       table_rdata <= 64'd0;
-      head_valid <= 1'b0;
-      head_tenant <= '0;
-      head <= '0;
     end else begin
       lookup_valid[0] <= lookup && !map_close;
       lookup_valid[1] <= lookup_valid[0] && !map_close;
@@ -236,17 +295,8 @@ module kd_overhead_stage
       if (table_fetch) begin
         table_rdata <= {32'd0, ram_read_data};
       end
-
-      head_valid <= lookup_valid[1] && !map_close;
-      if (lookup_valid[1]) begin
-        head_tenant <= lookup_tenant[1];
-        head.candidate <= lookup_candidate[1];
-        head.overhead <= overhead;
-        head.profile <= profile;
-      end
     end
   end
-
 
   // ASSERTIONS
   // The checks sample rst_n only to disable themselves, which the linter

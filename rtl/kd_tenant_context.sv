@@ -223,7 +223,8 @@ module kd_tenant_context
   always_comb begin
     drain_done = !queue_valid || drain_count == 4'(DRAIN_LIMIT);
     walk_ready = drain_done && !settling && table_empty && !clearing;
-    walk_issue = walk_state == WALK_RUN && !walk_offset[8] && credits != 3'd0 && !table_full && !clearing;
+    walk_issue = walk_state == WALK_RUN && !walk_offset[8] && credits != 3'd0 && !table_full && !clearing
+                 && !writeback_request;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -523,7 +524,7 @@ module kd_tenant_context
     settle_done = settling && !first_valid && !second_valid
                   && (pending_pointer == alloc_pointer || !slot_resolved[pending_slot]);
     writeback_request = slot_busy[retire_slot] && slot_resolved[retire_slot] && slot_write[retire_slot];
-    writeback_take = writeback_request && !walk_issue;
+    writeback_take = writeback_request;
     retire = slot_busy[retire_slot] && slot_resolved[retire_slot] && (!slot_write[retire_slot] || writeback_take);
   end
 
@@ -670,9 +671,11 @@ module kd_tenant_context
   end
 
   // CONTRACT TABLE PORT
-  // Priority: walk read, deficit write-back, ring access. Write-backs wait
-  // for a cycle without a walk read, and a full candidate table stops the
-  // walk, so they always get through. The ring waits at most for one walk.
+  // Priority: deficit write-back, walk read, ring access. A waiting
+  // write-back goes ahead of the walk, because a walk that keeps the port
+  // fills the candidate table, then flushes and reads its last indices again
+  // for every slot that a write-back frees. The ring waits at most for one
+  // walk and its write-backs.
   logic ring_contract_request;
   logic ring_contract_take;
 

@@ -302,6 +302,7 @@ module kolyma_dba
     .burst_fail       (mbist_fail[BURST_SRAM]),
     .map_start        (map_start),
     .map_close        (map_close),
+    .burst_limit      (burst_limit),
     .candidate_valid  (candidate_valid),
     .candidate        (candidate),
     .candidate_credit (candidate_credit),
