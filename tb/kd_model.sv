@@ -513,8 +513,9 @@ package kd_model_pkg;
       end
       bound = 0;
       widest = 0;
+      // Walk order matters only to a tenant with two candidates or more that cannot all be placed.
       for (int t = 0; t < tenants; t++) begin
-        if (!start_known[t] && count[t] > 0) begin
+        if (!start_known[t] && count[t] > 1 && cost[t] > slice_words[t]) begin
           return;
         end
         bound += smaller(cost[t], slice_words[t]);

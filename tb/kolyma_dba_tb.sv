@@ -212,6 +212,60 @@ module kolyma_dba_tb;
     end
   end
 
+  // PORT EDGES
+  // Every output moves only on the edge that the interface gives it, or when a reset is
+  // asserted. An output that follows an input within the cycle moves 1 ns after the edge.
+  real clk_rise;
+  real ring_rise;
+  real tck_fall;
+  real core_reset_fall;
+  real ring_reset_fall;
+  real tap_reset_fall;
+  int  edge_faults;
+
+  initial begin
+    clk_rise = -1.0;
+    ring_rise = -1.0;
+    tck_fall = -1.0;
+    core_reset_fall = -1.0;
+    ring_reset_fall = -1.0;
+    tap_reset_fall = -1.0;
+    edge_faults = 0;
+  end
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge ring_clk) ring_rise = $realtime;
+  always @(negedge tck) tck_fall = $realtime;
+  always @(negedge rst_n) core_reset_fall = $realtime;
+  always @(negedge ring_rst_n) ring_reset_fall = $realtime;
+  always @(negedge trst_n) tap_reset_fall = $realtime;
+
+  function void edge_fault(string ports, string edge_name);
+    edge_faults++;
+    if (edge_faults <= 8) begin
+      fail($sformatf("%s moved at %0.3f ns, off %s", ports, $realtime, edge_name));
+    end
+  endfunction
+
+  always @(tdo or tdo_en) begin
+    if ($realtime > 1.0 && $realtime != tck_fall && $realtime != tap_reset_fall) begin
+      edge_fault("tdo or tdo_en", "a falling tck edge");
+    end
+  end
+
+  always @(ring_out or ring_out_frame) begin
+    if ($realtime > 1.0 && $realtime != ring_reset_fall
+        && $realtime != ((test_mode === 1'b1) ? clk_rise : ring_rise)) begin
+      edge_fault("ring_out or ring_out_frame", (test_mode === 1'b1) ? "a rising clk edge" : "a rising ring_clk edge");
+    end
+  end
+
+  always @(rpt_ready or map_valid or map_data or map_last or scan_out) begin
+    if ($realtime > 1.0 && $realtime != clk_rise && $realtime != core_reset_fall) begin
+      edge_fault("rpt_ready, map_valid, map_data, map_last or scan_out", "a rising clk edge");
+    end
+  end
+
   task automatic wait_core_up();
     while (core_down) begin
       wait_clk(1);
@@ -1267,6 +1321,8 @@ module kolyma_dba_tb;
     kd_map_record record;
     logic [63:0]  value;
     logic [63:0]  longest;
+    int           grants;
+    int           bursts;
     power_up();
 
     // tables
@@ -1305,6 +1361,8 @@ module kolyma_dba_tb;
     sink_random(90);
     maps = 4;
     stream_delay = 0;
+    grants = 0;
+    bursts = 0;
     $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
     pulse_frame_sync();
     started = sync_cycle;
@@ -1343,6 +1401,10 @@ module kolyma_dba_tb;
       end
       void'(model.check_map(record.words, close));
       for (int t = 0; t < tenants; t++) begin
+        grants += model.entries_of[t];
+        bursts += model.openings_of[t];
+      end
+      for (int t = 0; t < tenants; t++) begin
         if (model.reoffers[t] == 0) begin
           fail($sformatf("workload map %0d: tenant %0d placed no re-offer", model.map_count, t));
         end
@@ -1364,6 +1426,12 @@ module kolyma_dba_tb;
     note($sformatf("longest map %0d cycles (MAX_MAP_CYCLES), last %0d, %0d stall cycles on map_ready",
                    longest[15:0], value[15:0], sink_stall_cycles));
     $display("FIGURE map_cycles %0d", longest[15:0]);
+    note($sformatf("%0d grants in %0d bursts over %0d maps", grants, bursts, maps));
+    if (bursts == 0) begin
+      fail("workload maps opened no burst");
+    end else begin
+      $display("FIGURE grants_per_burst %0.2f", real'(grants) / real'(bursts));
+    end
     check_read(REG_MAPS, "(MAPS)");
   endtask
 
@@ -2635,6 +2703,90 @@ module kolyma_dba_tb;
     check_missed_frames("after rst_n", exact);
     refresh_reports(24);
     map_round_quiet(MODE_ALL_PLACED);
+    overrun_sweep(48);
+  endtask
+
+  // OVERRUN OVER A RE-OFFER
+  // Tenants 0 and 1 each hold one candidate that is rejected on its slice and placed as a
+  // re-offer. The overrun lands 1 to last_offset cycles after the frame_sync, which spans
+  // the walk read, the reject, the re-offer and the deficit write-back. With one candidate
+  // a tenant the map that the overrun starts is predicted exactly. rst_n before each offset
+  // puts the walks back at index 0, so every offset meets the same sequence.
+  task automatic overrun_sweep(input int last_offset);
+    kd_map_record record;
+    logic [63:0]  words [$];
+    int           first_seen;
+    int           last_missing;
+    bit           reoffer_seen;
+    first_seen = -1;
+    last_missing = -1;
+    for (int offset = 1; offset <= last_offset; offset++) begin
+      #(clk_period / 2.0);
+      pulse_core_reset(200.0);
+      wait_ring(2);
+      queue_write(REG_POLL_INTERVAL, 0);
+      queue_write(REG_SLICE_WORDS, 150);
+      queue_write(REG_SLICE_WORDS + 1, 120);
+      if (offset == 1) begin
+        queue_write(WINDOW_BURST + 210, burst_word(4, 6, 1));
+        queue_write(WINDOW_BURST + 211, burst_word(3, 5, 2));
+        queue_write(contract_address(0, 0), contract_word(300, 300, 0, 0));
+        queue_write(contract_address(1, 0), contract_word(200, 200, 0, 0));
+      end
+      flush_writes();
+      ring_fence();
+      wait_core_up();
+      send_report(0, 0, 210, 300);
+      send_report(1, 0, 211, 200);
+      wait_reports_drained();
+
+      // map cut short
+      pulse_frame_sync();
+      model.begin_map();
+      if (model.mode != MODE_PER_TENANT || model.expected_entries() != 2) begin
+        fail($sformatf("overrun at offset %0d: the map before it is not two re-offers predicted per tenant", offset));
+      end
+      wait_clk(offset - 1);
+      pulse_frame_sync();
+      model.overruns++;
+      wait_clk(150);
+      words.delete();
+      if (maps_received.size() > 0) begin
+        record = maps_received.pop_front();
+        words = record.words;
+      end
+      if (maps_received.size() > 0 || map_current.words.size() > 0) begin
+        fail($sformatf("overrun at offset %0d: a second stream began within 150 cycles of the overrun", offset));
+      end
+      void'(model.check_map(words, CLOSE_EARLY));
+      reoffer_seen = model.reoffers[0] > 0;
+      if (reoffer_seen && first_seen < 0) begin
+        first_seen = offset;
+      end else if (!reoffer_seen) begin
+        last_missing = offset;
+      end
+
+      // map started by the overrun
+      model.begin_map();
+      if (model.mode != MODE_PER_TENANT) begin
+        fail($sformatf("overrun at offset %0d: the map after it is not predicted per tenant", offset));
+      end
+      wait_map_received(8000, record);
+      if (record == null) begin
+        return;
+      end
+      void'(model.check_map(record.words, CLOSE_IN_BUDGET));
+      check_read(contract_address(0, 0), $sformatf("(deficit after an overrun at offset %0d)", offset));
+      check_read(contract_address(1, 0), $sformatf("(deficit after an overrun at offset %0d)", offset));
+      check_read(REG_OVERRUNS, $sformatf("(overrun at offset %0d)", offset));
+      check_read(REG_MAPS, $sformatf("(overrun at offset %0d)", offset));
+    end
+    note($sformatf("overrun swept over offsets 1 to %0d: tenant 0's re-offer first in the cut map at offset %0d, last missing at %0d",
+                   last_offset, first_seen, last_missing));
+    if (first_seen <= 1 || last_missing >= last_offset - 8 || last_missing > first_seen) begin
+      fail($sformatf("overrun sweep did not span the re-offer: first placed at offset %0d, last missing at %0d of 1 to %0d",
+                     first_seen, last_missing, last_offset));
+    end
   endtask
 
   // EVERY CANDIDATE REJECTED
