@@ -3318,9 +3318,10 @@ module kolyma_dba_tb;
       longest = tenant_run_check(words, 0);
       note($sformatf("BURST_LIMIT %0d: tenant 0 opened %0d bursts for 40 grants, longest run %0d", limit,
                      model.openings_of[0], longest));
-      if (model.openings_of[0] > 20) begin
-        fail($sformatf("tenant 0 opened %0d bursts for 40 grants to one ONU with other tenants busy, expected at most 20",
-                       model.openings_of[0]));
+      // A tenant that stays busy on one ONU fills every burst up to BURST_LIMIT grants.
+      if (model.entries_of[0] != 40 || model.openings_of[0] != (40 + limit - 1) / limit) begin
+        fail($sformatf("tenant 0 opened %0d bursts for %0d grants to one ONU at BURST_LIMIT %0d with other tenants busy, expected %0d for 40",
+                       model.openings_of[0], model.entries_of[0], limit, (40 + limit - 1) / limit));
       end
     end
 
