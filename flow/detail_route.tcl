@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $signal_layers
 
 source [file join [file dirname [info script]] extraction.tcl]
+define_process_corner -ext_model_index 0 X
 set spef [file rootname $::env(FLOW_OUT)].spef
 
 # FILL

@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
+define_process_corner -ext_model_index 0 X
 set_routing_layers -signal $signal_layers
 set spef [file rootname $::env(FLOW_OUT)].spef
 

@@ -53,8 +53,8 @@ $(eval $(call stage_hash,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/scan_swa
 $(eval $(call stage_hash,place,$(FLOW_DIR)/4_scan.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl $(FLOW_COMMON),,SCAN|PLACEMENT|ROUTING))
 $(eval $(call stage_hash,cts,$(FLOW_DIR)/5_place.odb flow/clock_tree.tcl $(FLOW_COMMON),,PLACEMENT|CLOCK TREE))
 $(eval $(call stage_hash,groute,$(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON),,PLACEMENT|ROUTING))
-$(eval $(call stage_hash,route,$(FLOW_DIR)/7_groute.odb flow/detail_route.tcl flow/extraction.tcl $(FLOW_COMMON),,ROUTING|DETAILED ROUTING))
-$(eval $(call stage_hash,eco,$(FLOW_DIR)/8_route.odb flow/eco.tcl flow/extraction.tcl $(FLOW_COMMON),,PLACEMENT|ROUTING|DETAILED ROUTING))
+$(eval $(call stage_hash,route,$(FLOW_DIR)/7_groute.odb flow/detail_route.tcl flow/extraction.tcl $(FLOW_COMMON),,ROUTING|DETAILED ROUTING|EXTRACTION))
+$(eval $(call stage_hash,eco,$(FLOW_DIR)/8_route.odb flow/eco.tcl flow/extraction.tcl $(FLOW_COMMON),,PLACEMENT|ROUTING|DETAILED ROUTING|EXTRACTION))
 $(eval $(call stage_hash,image,$(FLOW_DIR)/5_place.def flow/image.tcl))
 $(eval $(call stage_hash,rules,$(FLOW_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.tcl,,FLOORPLAN|PINS|SCAN|PLACEMENT))
 
@@ -127,5 +127,5 @@ early: $(FLOW_DIR)/5_place.def
 	$(SIGNOFF_RUN) $(FLOW_SIGNOFF) --early $< --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.log \
+	rm -rf $(FLOW_DIR)/hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.rules $(FLOW_DIR)/*.log \
 		$(FLOW_DIR)/1_synth.v $(FLOW_FINAL)

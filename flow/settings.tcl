@@ -89,4 +89,17 @@ set antenna_margin 30
 
 # DETAILED ROUTING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# EXTRACTION
+# Layer scales are fitted by make extraction-fit, net by net against
+# sign-off's extraction of one routed layout.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_context 0       ;# metal layers above and below that count
 set extraction_scales {slow 1.12 fast 0.88}   ;# capacitance, as sign-off reads its corners
+set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohms a cut, the technology LEF's
+set layer_scales {
+    Metal2 {1.004 1.123}
+    Metal3 {1.010 1.075}
+    Metal4 {1.002 1.174}
+    Metal5 {1.002 1.058}
+}                              ;# resistance and capacitance on the rules

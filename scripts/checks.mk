@@ -9,12 +9,13 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 	$(foreach size,256x32 256x64 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
 .PHONY: checks check-faults utilization clock-skew clock-skew-slow clock-skew-fast electromigration scan-shift four-state \
-	utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault
+	timing-correlation utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
+	timing-correlation-fault extraction-fit
 
-checks: utilization clock-skew electromigration scan-shift four-state
+checks: utilization clock-skew electromigration scan-shift four-state timing-correlation
 
 check-faults: utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
-	floorplan-rules-fault
+	floorplan-rules-fault timing-correlation-fault
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
@@ -144,3 +145,55 @@ four-state-fault: $(FOUR_STATE_RTL) scripts/four_state_tb.sv tests/cases/four_st
 	cp -r rtl $(FOUR_STATE_DIR)/faulty/
 	patch -s -p1 -d $(FOUR_STATE_DIR)/faulty < tests/cases/four_state_map_last_reset.patch
 	$(call expect_failure,$(SIM_RUN) $(FOUR_STATE_SOURCES) $(addprefix $(FOUR_STATE_DIR)/faulty/,$(FOUR_STATE_RTL)) scripts/four_state_tb.sv --top four_state_tb --seed 1,$(CHECK_DIR)/faults/four_state.txt,FOUR STATE)
+
+# TIMING CORRELATION
+# The flow's extraction and timing, one mode and corner a session, against
+# the slack of a sign-off run on the same layout. The run must hold the
+# parasitics and slack checks, and its layout must be the one routed in
+# CORRELATION_LAYOUT.
+CORRELATION_RUN ?= $(EM_RUN)
+CORRELATION_LAYOUT ?= $(FLOW_ROUTED)
+CORRELATION_BAR ?= 0.020
+CORRELATION_DIR := $(CHECK_DIR)/timing_correlation
+CORRELATION_MODES := func shift mbist
+CORRELATION_CORNERS := slow fast
+CORRELATION_TIMING = $(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),$(1)/$(mode)_$(corner).tsv))
+CORRELATION_TABLE = python3 scripts/timing_correlation.py --signoff $(CORRELATION_RUN) --bar $(CORRELATION_BAR) \
+	--modes "$(CORRELATION_MODES)" --corners "$(CORRELATION_CORNERS)"
+
+$(CORRELATION_DIR)/%/flow.spef: $(CORRELATION_LAYOUT) scripts/correlation_extraction.tcl flow/settings.tcl flow/extraction.tcl
+	@mkdir -p $(@D)
+	CHECK_IN=$< CHECK_OUT=$@ CORRELATION_EDIT=$(CORRELATION_EDIT_$*) FLOW_THREADS=$(FLOW_THREADS) \
+		$(PNR_RUN) scripts/correlation_extraction.tcl > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+
+.PRECIOUS: $(CORRELATION_DIR)/%/flow.spef
+
+define correlation_timing
+$(CORRELATION_DIR)/%/$(1)_$(2).tsv: $(CORRELATION_LAYOUT) $(CORRELATION_DIR)/%/flow.spef scripts/timing_correlation.tcl \
+		constraints/$(1).sdc constraints/kolyma_dba.sdc
+	CHECK_IN=$$< CHECK_OUT=$$@ CORRELATION_MODE=$(1) CORRELATION_CORNER=$(2) CORRELATION_SPEF=$$(@D)/flow_$(2).spef \
+		FLOW_THREADS=$(FLOW_THREADS) $(PNR_RUN) scripts/timing_correlation.tcl > $$@.log 2>&1 || { cat $$@.log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),$(eval $(call correlation_timing,$(mode),$(corner)))))
+
+timing-correlation: $(call CORRELATION_TIMING,$(CORRELATION_DIR)/flow) scripts/timing_correlation.py
+	$(call run_check,$(CORRELATION_TABLE) --flow $(CORRELATION_DIR)/flow,$(CHECK_DIR)/timing_correlation.txt,Timing correlation of)
+
+# The faulty extraction takes the platform's via resistance of 2 ohms a cut,
+# a tenth of the technology LEF's.
+CORRELATION_EDIT_platform_vias := tests/cases/correlation_platform_vias.tcl
+
+timing-correlation-fault: $(call CORRELATION_TIMING,$(CORRELATION_DIR)/platform_vias) scripts/timing_correlation.py
+	$(call expect_failure,$(CORRELATION_TABLE) --flow $(CORRELATION_DIR)/platform_vias,$(CHECK_DIR)/faults/timing_correlation.txt,TIMING CORRELATION)
+
+# EXTRACTION FIT
+# Fits the layer scales of flow/settings.tcl afresh: the flow's extraction
+# with the scales left out, net by net against the slow-corner SPEF of the
+# sign-off run, over the routed DEF that the run read.
+CORRELATION_EDIT_unit := scripts/extraction_unit.tcl
+CORRELATION_DEF ?= $(FLOW_DIR)/final/kolyma_dba.def
+
+extraction-fit: $(CORRELATION_DIR)/unit/flow.spef scripts/extraction_fit.py
+	python3 scripts/extraction_fit.py --signoff $(CORRELATION_RUN)/parasitics/slow_1p08V_125C.spef \
+		--flow $(CORRELATION_DIR)/unit/flow_slow.spef --def $(CORRELATION_DEF) \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
