@@ -581,11 +581,14 @@ The clock tree, repair and hold buffers add about 5% by global routing, which ga
 and utilization is judged on the routed layout. With 1.35 mm2 of macros that is 3.22 mm2, so
 62% needs a core of 5.19 mm2.
 
-The macro rows set the least width. A row holds, from west to east, the 60 um west channel, a
-report and a contract macro with a 20 um gap between them (1,221.12 um), the spine, and the
+The macro rows set the least width. A row holds, from west to east, the 80 um west channel, a
+report and a contract macro with a 30 um gap between them (1,231.12 um), the spine, and the
 mirrored pair with its report macro at the east edge. With a 365 um spine that is
-60 + 2 x 1,221.12 + 365 = 2,867.24 um, rounded up to 2,867.52 um (5,974 sites). The macros have
-no halo at the core edge.
+80 + 2 x 1,231.12 + 365 = 2,907.24 um, rounded up to 2,907.36 um (6,057 sites). The macros have
+no halo at the core edge. The west channel and the gaps were first drawn at 60 and 20 um
+(2,867.52 um in all). Run 07 widened them by what the locked outline of 5.277 mm2 still allowed,
+because every wire between the band and a north or south quarter passes one of them (see
+Routing capacity below).
 
 At that width 5.19 mm2 needs a core about 1,810 um tall. We take the height out of the two
 logic channels, which shrink from 400 to 352 um, and keep the middle band at 590 um, because it
@@ -629,8 +632,8 @@ must hold the stacked map pair (2 x 191.34 + 167 = 549.68 um) with room above an
      - 1,810.62
      - 479 rows
 
-The core is 2,867.52 x 1,810.62 um (5.192 mm2), and the die is the same rectangle. That is
-1.58:1 rather than the specification's 1.5:1. At the rows' width a 1.5:1 outline is 1,912 um
+The core is 2,907.36 x 1,810.62 um (5.264 mm2), and the die is the same rectangle. That is
+1.61:1 rather than the specification's 1.5:1. At the rows' width a 1.5:1 outline is 1,912 um
 tall and 57% full, which is the outline that was drawn for eight tenants. We hold the 62% and
 accept the longer outline, since the width cannot shrink below the rows.
 
@@ -656,7 +659,7 @@ throats beside the inner rows.
   southwest. The two rows of a quarter face each other across its channel, the even tenant R0
   above it and the odd tenant MX below.
 - Tenant 6 is alone in the southeast quarter. It takes the outer row at the south edge, MX with
-  its pins up. The inner row is left empty, and that row with its 20 um gap (1,221.12 x
+  its pins up. The inner row is left empty, and that row with its 20 um gap (1,231.12 x
   138.78 um, 0.17 mm2) joins the east end of the middle band, where the ingest and the map
   builder are placed. A tenant that is alone in its quarter always takes the outer row.
 
@@ -682,13 +685,53 @@ Spine throats
 ~~~~~~~~~~~~~
 
 Beside an inner row every wire between the middle band and the quarters on that side passes
-through the spine, the west channel or the 20 um gap of a macro pair. The first placement at
+through the spine, the west channel or the gap of a macro pair. The first placement at
 seven tenants put 1,544 cells in the north throat, the configuration registers' read data
 registers among them, and global routing then found 2.1% of the die over what detailed routing
 can fill, worst in the north throat (147%). The spine and the west channel beside each inner
-row, with the gap next to the band, therefore hold no rows. No cell pin takes Metal2 there,
-and with no rails the grid drops no via stacks into the throats, so their Metal2 and Metal4
-tracks are left to the passing wires. Repair buffers go just outside.
+row, with the gap next to the band and 15 um beyond each mouth, therefore hold no rows, and
+neither do the gaps of the macro pairs. No cell pin takes Metal2 there, and with no rails the
+grid drops no via stacks into the throats, so their Metal2 and Metal4 tracks are left to the
+passing wires. Repair buffers go just outside. Rows on the die's north and south edges are left
+out too, so that no rail or via stack stands past the die.
+
+Routing capacity
+~~~~~~~~~~~~~~~~
+
+The global router sees the supply straps, the SRAM grids and the trunk's wide rule in the
+database and takes their tracks itself. What it does not see is pin access and the room that
+detailed routing needs beside each wire, so the adjustments cover those two alone.
+
+- Every layer keeps 15% for detailed routing.
+- On Metal2 each signal pin of a cell is reached by a via from Metal1, and that via takes one
+  Metal2 track out of use across its gcell. The placed layout of run 06 holds 7.3 pins in each
+  gcell that holds any (scripts/routing_capacity.tcl), against 14 Metal2 tracks a gcell, so pin
+  access takes 52% of Metal2 over the rows. The global routing stage cuts that share over every
+  stack of rows, and nowhere else.
+
+Run 06c had taken 65% of Metal2 and 50% of Metal3 everywhere, the throats included, and ended
+global routing with 10,624 tracks over that capacity, almost all of it on wires crossing the
+north inner row. The congestion map of run 07 is in the runs folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step, run 07
+     - Overflow (tracks)
+     - Gcell edges
+   * - Run 06c, blanket adjustments
+     - 10,624
+     - 5,893
+   * - Derived adjustments, pin access over rows
+     - 5,009
+     - 2,764
+   * - Throats 15 um past their mouths, gap rows taken out
+     - 2,137
+     - 1,413
+   * - West channel 80 um, pair gaps 30 um
+     - 585
+     - 452
 
 Densities
 ~~~~~~~~~
@@ -811,20 +854,32 @@ about 4 ns on the trunk alone.
 
 - The clock input buffer sits at the foot of the west channel. ``sg13g2_buf_16`` repeaters
   follow at the turn into the middle band and then about 700 um apart, the last of them at the
-  root. The root sits at the core centre (1,433.76, 905.31 um), in the middle band. Further
+  root. The root sits at the core centre (1,453.68, 905.31 um), in the middle band. Further
   ``sg13g2_buf_16`` stages can be added at the root, up to four, when the mean insertion
   falls short of the target by more than half a stage.
 - Trunk nets carry a non-default rule of double width and spacing, 0.40 um wide with 0.42 um
   spacing.
-- From the root the tree branches to the two spines and their four channels, and along the
-  middle band to the west and east units. The farthest sink is about 2,220 um from the root and
-  4,530 um from the pin.
+- Below the root each region has a tree of its own, so that no tree net crosses an SRAM row.
+  The root net feeds one ``sg13g2_buf_16`` for the north channel and one for the south
+  channel, each straight above or below the root in the spine, and one for each half of the
+  middle band at the centroid of its sinks. Each region's tree is built over its own sinks, with
+  the SRAM clock pins that face that region. The floorplan rules fail on any clock wire below
+  the trunk that runs over a macro.
+- The regions' trees come out with different depths. Buffers (``sg13g2_buf_4``, about 0.13 ns
+  at the slow corner) go in ahead of the earlier regions' buffers until each region's mean is
+  within half a stage of the latest one's. The trunk is then lengthened at the root until the
+  mean insertion reaches its target.
+- The MBIST gate clocks a collar beside every SRAM. It moves to the root, a trunk buffer beside
+  it drives its net, and that net is split by region like the root net, with each region's
+  collars balanced like a region.
 - ``ring_clk`` has a small tree of its own at the ring node behind ``kd_clock_mux``. In
-  ``shift`` the mux passes ``clk``, and that branch is balanced with the core sinks so that
-  capture hold between ring and core flops closes.
+  ``shift`` the mux passes ``clk``. Its ``clk`` input is taken from the trunk near the ring node
+  (about 0.49 ns), with buffers ahead of it until the ring registers reach the core mean, so
+  that the port registers of both sides arrive together.
 - ``tck`` has a small tree at the TAP.
+- The stage report lists the ten earliest and ten latest registers with their region.
 
-Targets, at the slow corner, measured by our own script:
+Targets, measured by our own script with sign-off's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -832,10 +887,36 @@ Targets, at the slow corner, measured by our own script:
 
    * - Figure
      - Target
-   * - Skew, ``clk``
+   * - Skew, ``clk``, at the slow and the fast corner
      - at most 0.6 ns
-   * - Mean insertion delay, ``clk``
+   * - Mean insertion delay, ``clk``, at the slow corner
      - 3.0 ns within 0.3 ns, to match the framers
+
+Extraction and repair
+---------------------
+
+The flow extracts the routed layout itself and repairs on that extraction, so its extraction
+must read as sign-off's does. On run 06c's layout the two were compared over the 200 worst
+endpoints of each mode at both corners, and net by net over all 109,970 nets.
+
+- The database held 2 ohms a via cut, where the technology LEF and sign-off give 20 on Via1
+  to Via4. The flow's nets had 26% of sign-off's resistance.
+- The flow's extraction counts cell pins and SRAM obstructions next to a wire as metal, which
+  sign-off's does not, so pin access and Metal5 over the SRAMs read heavier.
+
+The flow now sets the LEF's via resistance, extracts with no context layers, and scales each
+layer's capacitance (Metal2 1.123, Metal3 1.075, Metal4 1.174, Metal5 1.058) in a copy of the
+rules, with the corner units 1.12 (slow) and 0.88 (fast) as before. The median difference is
+then within 20 ps on every mode and corner, and the worst slack reads -0.071 ns against
+sign-off's -0.068 ns. ``make timing-correlation`` repeats the comparison on each sign-off run.
+
+The 90th percentile of the difference on slow setup is still 80 ps, so the repair margins
+stay above it: setup 0.1 ns and hold 0.05 ns at every stage from the clock tree on.
+
+The ECO stage runs after detailed routing. It reads the routed layout with that extraction,
+repairs slew, capacitance, setup and hold, routes the touched nets again, fills and extracts
+once more, and reports the figures before and after with the cells it added, resized or
+removed.
 
 Power grid
 ----------
