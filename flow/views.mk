@@ -43,7 +43,7 @@ $(VIEWS_LEF): $(VIEWS_DIR)/raw/$(FLOW_TOP).lef flow/abstract_lef.py $(FLOW_SIGNO
 
 # PARASITICS
 # One extraction gives the three corners' files.
-$(VIEWS_SPEF) &: $(VIEWS_DATABASE) flow/write_spef.tcl $(VIEWS_COMMON)
+$(VIEWS_SPEF) &: $(VIEWS_DATABASE) flow/write_spef.tcl flow/extraction.tcl $(VIEWS_COMMON)
 	@mkdir -p $(VIEWS_DIR)
 	FLOW_IN=$< FLOW_OUT=$(VIEWS_DIR)/$(FLOW_TOP).spef $(PNR_RUN) flow/write_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/spef.log; rm -f $(VIEWS_SPEF); exit 1; }

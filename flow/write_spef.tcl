@@ -1,24 +1,22 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] view_corners.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 read_db $::env(FLOW_IN)
 
 # EXTRACTION
-# The routing stage's extraction: the platform's rules, one run, and a copy
-# for each corner whose capacitance unit carries the corner's scale.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The routing stage's extraction, one run, with a copy for each corner whose
+# capacitance unit carries the corner's scale. The unscaled run is the
+# typical corner's.
+define_process_corner -ext_model_index 0 X
 set prefix [file rootname $::env(FLOW_OUT)]
-set nominal $prefix.nominal.spef
-write_spef $nominal
-
-set file [open $nominal r]
-set text [read $file]
-close $file
-file delete $nominal
-if {![regexp {\*C_UNIT 1 PF} $text]} {
-    error "$nominal has no '*C_UNIT 1 PF' line to scale"
+set copies [write_extraction $prefix.nominal.spef]
+file rename -force $prefix.nominal.spef ${prefix}_typical.spef
+file delete $prefix.nominal.rules
+dict for {corner copy} $copies {
+    file rename -force $copy ${prefix}_$corner.spef
 }
-dict for {corner views} $view_corners {
-    set file [open ${prefix}_$corner.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $views scale] PF"]
-    close $file
+foreach corner [dict keys $view_corners] {
+    if {![file exists ${prefix}_$corner.spef]} {
+        error "no extraction written for the $corner corner"
+    }
 }
