@@ -210,8 +210,8 @@ the runs.
      - moderate
      - The close flushes every candidate, re-offer and credit in one cycle seen by every unit, and
        contexts drop re-offers in progress. No map parity bit was added.
-     - ``early_sync`` (overrun); a sweep of the overrun over each cycle of a re-offer is not yet in
-       the bench
+     - ``early_sync``: a second ``frame_sync`` swept from 1 to 48 cycles after the first, over a
+       reject and re-offer of tenants 0 and 1, with the cut map and the next map predicted
    * - R5
      - A ring ONU write during the post-reset clear was acknowledged and then erased by the clear.
      - moderate
@@ -275,8 +275,15 @@ the runs.
        frame (R22), the report cut-off wording (R23), BIST during a stream (R24).
      - minor
      - R15, R18, R19, R21, R24 are settled in the interface note. R22 and R23 are stated as the
-       interface has them. R14, R16, R17 and R20 are open.
-     - ``tap_mbist``, ``ring_tables``; the rest not covered
+       interface has them. R16 is the plan's density table. R17 is closed by the constraint: the
+       core-to-ring bound is one source period, 8 ns, not 32 ns, and a pointer moves at most once
+       a read round trip. R20 is checked in the RTL bench: ``tdo`` and ``tdo_en`` move only on
+       falling ``tck`` edges, ring outputs only on rising ``ring_clk`` edges (``clk`` in test
+       mode) and framer outputs only on rising ``clk`` edges. R14 is open: the SRAM enables come
+       from flops that ``rst_n`` clears while ``A_CLK`` runs, and neither the zero-delay bench nor
+       the kit's SRAM model can show a setup or hold break at the macro pins.
+     - ``tap_mbist``, ``ring_tables``; R20 by the output edge check in every run; R17 by
+       sign-off's crossings and timing; R14 not covered
    * - T1
      - The arbiter held placement for the whole stream of the previous map (same as R3).
      - moderate
@@ -294,6 +301,10 @@ the runs.
        grants to one ONU at BURST_LIMIT 4 and 8), because the burst lookup refills heads at the
        rate at which the arbiter takes them, so head queues seldom hold more than two offers.
      - moderate
-     - Open. The four head slots and credits of S2 are in place; a faster refill for the tenant the
-       arbiter stays on is the next step.
-     - ``burst_continuation`` (its bound, half the grants opening bursts, passes only just)
+     - The burst lookup stays on the tenant it served last while that tenant's next candidate has
+       the same ONU, up to BURST_LIMIT lookups, the head queues load from the table's read
+       register (a 3-cycle refill loop), and a waiting deficit write-back goes ahead of the walk
+       read. Tenant 0's 40 grants now open 10 bursts at BURST_LIMIT 4 and 5 at 8, and the
+       workload places 2.79 grants a burst. The change was reviewed as cases U1 onwards.
+     - ``burst_continuation``, with the exact bound (10 and 5 bursts); ``FIGURE grants_per_burst``
+       in ``workload``
