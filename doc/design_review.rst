@@ -10,11 +10,12 @@ Findings 1 to 13 come from the review of the plan before design work. Cases S1 t
 a second reading of the plan against its requirements. Cases R1 to R24 come from a review of
 the changed plan, after the tenant count was set to seven, by a reviewer who had only the
 requirements, the plan and the interface note. Cases T1 to T3 were found by the team in the
-trial runs. A case is serious when it loses or
-corrupts data at a port or misses a limit of the specification, and moderate when it costs
-throughput, margin or test coverage. The last column names the testbench run (``+test=NAME``),
-assertion or flow check where the case is checked. It records no result. Results are kept with
-the runs.
+trial runs. Cases U1 and U2 come from a review of the burst refill change that answers T3, by a
+reviewer who had no part in it and read the change with the interface note, the plan and the
+testbench. A case is serious when it loses or corrupts data at a port or misses a limit of the
+specification, and moderate when it costs throughput, margin or test coverage. The last column
+names the testbench run (``+test=NAME``), assertion or flow check where the case is checked. It
+records no result. Results are kept with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +298,28 @@ the runs.
      - Open. The four head slots and credits of S2 are in place; a faster refill for the tenant the
        arbiter stays on is the next step.
      - ``burst_continuation`` (its bound, half the grants opening bursts, passes only just)
+   * - U1
+     - After a run of four lookups has emptied a tenant's buffer, the overhead stage holds the
+       read port for up to four cycles whether or not a candidate of the same ONU follows. With
+       four consecutive indices to each ONU, BURST_LIMIT 8 and all seven tenants busy, every run
+       of four is followed by four idle cycles and then a candidate of another ONU. A map of
+       1,792 candidates (SLICE_WORDS 600) took 3,611 cycles against 1,869 at BURST_LIMIT 4, with
+       the same 37 bursts. At eight tenants the same map was forced closed at 3,900 cycles, where
+       it took 2,086 with the wait removed.
+     - moderate
+     - Open. The stage should wait only when the context signals that a candidate of the same
+       ONU is on its way, for instance by a bit sent with each candidate when the walk's next
+       read has the same ONU. A BURST_LIMIT of four or less has no waits.
+     - Not covered. ``burst_continuation`` gives tenant 0 one ONU for all 40 grants, and
+       ``workload`` puts three indices on each ONU, so no wait goes unused in either.
+   * - U2
+     - The map-cycle budget of the plan counts the refill waits as at most one cycle a
+       candidate, but keeps the totals of about 2,000 cycles at seven tenants and 2,300 at
+       eight, and names only a map with every candidate rejected as needing the forced close.
+       With the waits the lookup port alone may need 2 x 1,792 = 3,584 cycles at seven tenants
+       and 2 x 2,048 = 4,096 at eight, with no reject. The case of U1 reached 3,611 cycles.
+     - moderate
+     - Open. The budget should give this sum, and state that at eight tenants a map with
+       BURST_LIMIT above four can be closed by CYCLE_BUDGET without any reject. The fix of U1
+       leaves only the waits that are followed by a candidate of the burst.
+     - ``workload`` prints the longest map as ``FIGURE map_cycles``, far below the bound.
