@@ -9,13 +9,13 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 	$(foreach size,256x32 256x64 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
 .PHONY: checks check-faults utilization clock-skew clock-skew-slow clock-skew-fast electromigration scan-shift four-state \
-	timing-correlation utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
-	timing-correlation-fault extraction-fit
+	mbist-fault timing-correlation utilization-fault clock-skew-fault electromigration-fault scan-shift-fault \
+	four-state-fault mbist-fault-fault timing-correlation-fault extraction-fit
 
-checks: utilization clock-skew electromigration scan-shift four-state timing-correlation
+checks: utilization clock-skew electromigration scan-shift four-state mbist-fault timing-correlation
 
 check-faults: utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
-	floorplan-rules-fault timing-correlation-fault
+	mbist-fault-fault floorplan-rules-fault timing-correlation-fault
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
@@ -145,6 +145,26 @@ four-state-fault: $(FOUR_STATE_RTL) scripts/four_state_tb.sv tests/cases/four_st
 	cp -r rtl $(FOUR_STATE_DIR)/faulty/
 	patch -s -p1 -d $(FOUR_STATE_DIR)/faulty < tests/cases/four_state_map_last_reset.patch
 	$(call expect_failure,$(SIM_RUN) $(FOUR_STATE_SOURCES) $(addprefix $(FOUR_STATE_DIR)/faulty/,$(FOUR_STATE_RTL)) scripts/four_state_tb.sv --top four_state_tb --seed 1,$(CHECK_DIR)/faults/four_state.txt,FOUR STATE)
+
+# MEMORY BIST FAULTS
+# BIST runs through the TAP on the same sources as the four-state check,
+# once fault-free and once with a stuck-at bit planted in an SRAM model of
+# each size.
+MBIST_FAULT_DIR := $(CHECK_DIR)/mbist_fault
+MBIST_FAULT_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(addprefix $(1),$(FOUR_STATE_RTL)) scripts/mbist_fault_tb.sv \
+	--top mbist_fault_tb --seed 1
+
+mbist-fault: $(FOUR_STATE_RTL) scripts/mbist_fault_tb.sv
+	$(call run_check,$(call MBIST_FAULT_RUN,),$(MBIST_FAULT_DIR)/report.txt,Memory BIST fault runs)
+
+# The faulty copy of the RTL holds the armed flag of every collar at 0, so
+# each clock of a run clears the fail bit.
+mbist-fault-fault: $(FOUR_STATE_RTL) scripts/mbist_fault_tb.sv tests/cases/mbist_collar_armed.patch
+	rm -rf $(MBIST_FAULT_DIR)/faulty
+	mkdir -p $(MBIST_FAULT_DIR)/faulty
+	cp -r rtl $(MBIST_FAULT_DIR)/faulty/
+	patch -s -p1 -d $(MBIST_FAULT_DIR)/faulty < tests/cases/mbist_collar_armed.patch
+	$(call expect_failure,$(call MBIST_FAULT_RUN,$(MBIST_FAULT_DIR)/faulty/),$(CHECK_DIR)/faults/mbist_fault.txt,MBIST FAULT)
 
 # TIMING CORRELATION
 # The flow's extraction and timing, one mode and corner a session, against
