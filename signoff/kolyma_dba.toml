@@ -84,8 +84,8 @@ reason = "BIST fail bits are held from done until the next start, and the TAP ca
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_request_fifo.storage", "u_ring.u_response_fifo.storage"]
-to = ["u_config.current", "u_ring.read_taken", "u_ring.holding"]
-reason = "FIFO words, read only when the synchronized write pointer shows them written"
+to = ["u_config.current", "u_config.table_request", "u_config.table_select", "u_ring.read_taken", "u_ring.holding"]
+reason = "FIFO words, read only when the synchronized write pointer shows them written; the table request and select load from the request word in the same pop as the current request"
 
 # POWER
 [power]
