@@ -12,7 +12,7 @@ FLOW_HASH := $(FLOW_DIR)/hash
 FLOW_COMMON := flow/setup.tcl constraints/flow.sdc constraints/kolyma_dba.sdc
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FLOW_DIR)/reports
 
-.PHONY: synth floorplan grid scan place cts groute route eco final layout-image route-image floorplan-rules \
+.PHONY: synth floorplan grid scan place cts groute route eco final layout-image route-image supply-image floorplan-rules \
 	floorplan-rules-fault early flow-clean
 FLOW_FINAL := $(FLOW_DIR)/final
 FLOW_ROUTED := $(FLOW_DIR)/9_eco.odb
@@ -28,6 +28,7 @@ eco: $(FLOW_DIR)/9_eco.odb
 final: $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_FINAL)/$(FLOW_TOP).v
 layout-image: $(FLOW_DIR)/5_place.png
 route-image: $(FLOW_FINAL)/$(FLOW_TOP).png
+supply-image: $(FLOW_FINAL)/$(FLOW_TOP)_supply.png
 floorplan-rules: $(FLOW_DIR)/reports/floorplan_rules.txt
 
 # CONTENT HASHES
@@ -103,6 +104,9 @@ $(FLOW_DIR)/5_place.png: $(FLOW_HASH)/image.sha
 
 $(FLOW_FINAL)/$(FLOW_TOP).png: $(FLOW_FINAL)/$(FLOW_TOP).def flow/image.tcl
 	FLOW_IN=$< FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="Metal5" $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
+
+$(FLOW_FINAL)/$(FLOW_TOP)_supply.png: $(FLOW_FINAL)/$(FLOW_TOP).def flow/image.tcl
+	FLOW_IN=$< FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="TopMetal1 TopMetal2" FLOW_IMAGE_SUPPLY=1 $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
 
 # The rules read the routed layout, since the supply and clock wire rules
 # judge wires.

@@ -12,5 +12,7 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
     lappend options -display_option [list Layers/$layer [expr {$layer in $::env(FLOW_IMAGE_LAYERS)}]]
 }
-lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+# Supply nets are drawn only in the picture of the top supply layers.
+set supply [expr {[info exists ::env(FLOW_IMAGE_SUPPLY)] && $::env(FLOW_IMAGE_SUPPLY)}]
+lappend options -display_option [list Nets/Power $supply] -display_option [list Nets/Ground $supply]
 save_image -width 1600 {*}$options $::env(FLOW_IMAGE)
