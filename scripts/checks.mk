@@ -65,9 +65,13 @@ CLOCK_SPEF_fast ?= $(EM_RUN)/parasitics/fast_1p32V_m40C.spef
 
 clock-skew: clock-skew-slow clock-skew-fast
 
-clock-skew-%: $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constraints/kolyma_dba.sdc
-	$(call run_check,CHECK_IN=$< CLOCK_CORNER=$* CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF_$*) \
-		$(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/clock_skew_$*.txt,Clock clk at)
+# Phony targets take no pattern rule, so each corner gets its own.
+define clock_skew_corner
+clock-skew-$(1): $(CLOCK_LAYOUT) scripts/clock_skew.tcl constraints/func.sdc constraints/kolyma_dba.sdc
+	$$(call run_check,CHECK_IN=$$< CLOCK_CORNER=$(1) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF_$(1)) \
+		$(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/clock_skew_$(1).txt,Clock clk at)
+endef
+$(foreach corner,slow fast,$(eval $(call clock_skew_corner,$(corner))))
 
 clock-skew-fault: $(CLOCK_LAYOUT) scripts/clock_skew.tcl tests/cases/clock_skew_detour.tcl
 	$(call expect_failure,CHECK_IN=$< CLOCK_EDIT=tests/cases/clock_skew_detour.tcl $(PNR_RUN) scripts/clock_skew.tcl,$(CHECK_DIR)/faults/clock_skew.txt,CLOCK SKEW)
