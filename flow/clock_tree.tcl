@@ -302,7 +302,9 @@ lappend trunk_cells {*}[dict values $balance_heads] {*}$balance_cells
 # INSERTION TRIM
 # The tree's depth follows the register count, so the trunk is lengthened at
 # the root, one buffer at a time, until the mean insertion at the slow corner
-# comes within half a stage of the target.
+# comes within half a stage of the target. The placement estimate reads the
+# tree later than the extraction of the routed layout does, so the trim aims
+# that much higher.
 proc clock_figures {} {
     set arrivals [dict get [::clock_arrival::sinks clk] slow]
     set latencies [dict values $arrivals]
@@ -312,7 +314,8 @@ proc clock_figures {} {
 lassign [clock_figures] registers mean skew
 set trims 0
 set stage_delay 0.0
-while {$trims < $trim_limit && $mean + $stage_delay / 2 < $insertion_target} {
+set trim_target [expr {$insertion_target + $insertion_estimate_offset}]
+while {$trims < $trim_limit && $mean + $stage_delay / 2 < $trim_target} {
     set cell [insert_buffer -buffer_cell $trunk_buffer -net $root_net -location [list $root_x $centre_y] \
         -buffer_name clock_trim_$trims -net_name clock_trim_$trims]
     set inst [$block findInst [get_full_name $cell]]
@@ -399,8 +402,10 @@ set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 
 # TREE FIGURES
 set report [open $report_dir/clock_tree.txt w]
-puts $report [format "clk registers %d, mean insertion %.3f ns, skew %.3f ns (slow corner), %d trim buffers" \
+puts $report [format "clk registers %d, mean insertion %.3f ns, skew %.3f ns (slow corner, placement estimate), %d trim buffers" \
     $registers $mean $skew $trims]
+puts $report [format "trim target %.2f ns: the insertion target and %.2f ns by which the estimate reads above the routed extraction" \
+    $trim_target $insertion_estimate_offset]
 puts $report [format "targets: insertion %.1f +- %.1f ns, skew at most %.1f ns" \
     $insertion_target $insertion_tolerance $clock_skew_target]
 

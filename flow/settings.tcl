@@ -74,7 +74,8 @@ set tree_skew 0.3
 set clock_skew_target 0.6
 set insertion_target 3.0
 set insertion_tolerance 0.3
-set trim_limit 4               ;# root buffers added to reach the insertion target
+set trim_limit 8               ;# root buffers added to reach the insertion target
+set insertion_estimate_offset 0.34   ;# ns the placement estimate reads above sign-off's extraction (run 07b: 2.978 against 2.636)
 set balance_buffer sg13g2_buf_4
 set balance_stage 0.13          ;# ns, a balance buffer at the slow corner
 set balance_limit 16           ;# buffers ahead of one region's buffer
