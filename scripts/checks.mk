@@ -10,12 +10,12 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 
 .PHONY: checks check-faults utilization clock-skew clock-skew-slow clock-skew-fast electromigration scan-shift four-state \
 	mbist-fault timing-correlation utilization-fault clock-skew-fault electromigration-fault scan-shift-fault \
-	four-state-fault mbist-fault-fault timing-correlation-fault extraction-fit
+	four-state-fault mbist-fault-fault timing-correlation-fault extraction-fit power-report power-report-fault
 
 checks: utilization clock-skew electromigration scan-shift four-state mbist-fault timing-correlation
 
 check-faults: utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
-	mbist-fault-fault floorplan-rules-fault timing-correlation-fault
+	mbist-fault-fault floorplan-rules-fault timing-correlation-fault power-report-fault
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
@@ -83,6 +83,19 @@ electromigration: scripts/electromigration.py
 electromigration-fault: scripts/electromigration.py
 	python3 scripts/electromigration.py --def tests/cases/em_grid.def tests/cases/em_good/VDD.current.csv
 	$(call expect_failure,python3 scripts/electromigration.py --def tests/cases/em_grid.def tests/cases/em_over/VDD.current.csv,$(CHECK_DIR)/faults/electromigration.txt,ELECTROMIGRATION)
+
+# POWER INTEGRITY REPORT
+# The tables of the power integrity note, from the power and ir checks of the
+# same sign-off run and layout as the electromigration check. POWER_LABEL
+# names the run and commit in the title.
+POWER_LABEL ?= $(EM_RUN)
+
+power-report: scripts/power_integrity.py scripts/electromigration.py
+	$(call run_check,python3 scripts/power_integrity.py $(EM_RUN) --def $(EM_LAYOUT) --label "$(POWER_LABEL)",$(CHECK_DIR)/power_integrity.txt,Power integrity of)
+
+# The bad input is a folder with currents but no report of a sign-off run.
+power-report-fault: scripts/power_integrity.py
+	$(call expect_failure,python3 scripts/power_integrity.py tests/cases/em_good --def tests/cases/em_grid.def,$(CHECK_DIR)/faults/power_integrity.txt,POWER INTEGRITY)
 
 # SCAN SHIFT
 # The netlist is written from the placed database, where the chains are
