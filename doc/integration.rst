@@ -1,0 +1,490 @@
+Kolyma-DBA integration notes
+============================
+
+Kolyma-DBA (``kolyma_dba``) is one flat hard block in IHP SG13G2. Its core clock ``clk`` runs
+at 125 MHz (8 ns), the register ring clock ``ring_clk`` at 32 ns and the test clock ``tck`` at
+50 ns, and it is timed in three modes (``func``, ``shift`` and ``mbist``). It holds seven
+tenants, 17 SRAMs and about 110,000 routed cells. These notes give what the chip needs to place,
+clock, supply and test the block. Ports, registers and their behaviour are specified in
+*Kolyma-DBA interface*, and the block's own floorplan and clocking in *Kolyma-DBA plan*.
+
+Unless a figure names another run, it comes from the routed layout of run 07b (database
+``9_eco.odb``, the final DEF and the views built from that database) and was read at commit
+a8158ad.
+
+Outline and keep-outs
+---------------------
+
+The die is the block's outline, a rectangle of 2,907.36 x 1,810.62 um (5.264 mm2) with its
+origin at the southwest corner. Core and die coincide. The abstract adds no halo, so any
+spacing between the block and the chip's cells is the chip's to set.
+
+- The abstract obstructs every layer from Metal1 to TopMetal2 over the whole die. The chip must
+  not route over the block on any of these layers. On TopMetal2 the obstruction is cut open
+  only at the twelve supply taps (see Supply).
+- Signal pins lie on the die edge itself, so a chip wire reaches each pin from outside the die,
+  on the pin's layer.
+
+Pins
+----
+
+All 180 signal pins lie on three edges. The east and west pins are Metal3 rectangles of
+0.72 x 0.20 um, reaching 0.72 um into the die, at a pitch of at least 0.84 um. The ``clk`` pin
+is a Metal4 rectangle of 0.60 x 1.00 um on the south edge. The positions below were read from
+the final DEF of run 07b, and every signal pin of the committed abstract has the same layer
+and rectangle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 8 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``rpt_data[63:0]``
+     - east
+     - Metal3
+     - 64
+     - y 824.04 to 987.00
+   * - ``rpt_valid``, ``rpt_ready``, ``frame_sync``
+     - east
+     - Metal3
+     - 3
+     - y 821.52 to 823.20
+   * - ``map_data[63:0]``
+     - east
+     - Metal3
+     - 64
+     - y 864.36 to 960.12
+   * - ``map_valid``, ``map_ready``, ``map_last``
+     - east
+     - Metal3
+     - 3
+     - y 913.08 to 919.80
+   * - ``ring_in[7:0]``, ``ring_in_frame``, ``ring_out[7:0]``, ``ring_out_frame``
+     - west
+     - Metal3
+     - 18
+     - y 834.96 to 877.80
+   * - ``ring_clk``, ``ring_rst_n``
+     - west
+     - Metal3
+     - 2
+     - y 950.04 and 946.68
+   * - ``rst_n``, ``test_mode``
+     - west
+     - Metal3
+     - 2
+     - y 960.12 and 960.96
+   * - ``scan_en``, ``scan_out[7:0]``
+     - west
+     - Metal3
+     - 9
+     - y 866.04, and 879.48 to 885.36
+   * - ``scan_in[7:0]``
+     - west
+     - Metal3
+     - 8
+     - y 1,188.60 to 1,199.52
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - west
+     - Metal3
+     - 6
+     - y 986.16 to 1,021.44
+   * - ``clk``
+     - south
+     - Metal4
+     - 1
+     - x 39.70 to 40.30, y 0 to 1.00
+
+In total 134 pins sit on the east edge (y 821.52 to 987.00, facing the framer), 45 on the west
+edge (y 834.96 to 1,199.52) and one on the south edge. The ``clk`` pin lies 40 um from the
+corner, in the middle of the west channel since run 07 widened it to 80 um, where *Kolyma-DBA
+plan*, "Pins", still gives 30 um. The east pins of the two framer links
+interleave within their span, so the chip's framer wiring should approach that span as one bus.
+The supply pins are listed under Supply.
+
+Clock
+-----
+
+``clk`` enters at the south edge, 40 um from the southwest corner, at the foot of the block's
+80 um west channel. From the pin the block's trunk runs 905 um north on Metal4 and 1,404 um
+east on Metal5 to the tree's root at the core centre, with ``sg13g2_buf_16`` repeaters about
+700 um apart. The chip's tree therefore ends at that pin and must leave the rest to the block.
+``ring_clk`` and ``tck`` enter on the west edge and each drives a small tree of its own.
+
+The timing models give each clock pin a min and a max clock tree path. Both sit at the mean
+arrival at the block's registers (early and late, with the block's 5% derate), which is where
+the port budgets count from. The values below are the first table entry, at zero input slew on
+the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - ``clk`` rise, min / max (ns)
+     - ``clk`` fall, min / max (ns)
+     - ``ring_clk`` rise, min / max (ns)
+     - ``ring_clk`` fall, min / max (ns)
+     - ``tck`` rise, min / max (ns)
+     - ``tck`` fall, min / max (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.470 / 2.730
+     - 2.400 / 2.653
+     - 0.895 / 0.990
+     - 0.950 / 1.050
+     - 0.766 / 0.846
+     - 0.768 / 0.849
+   * - typical, 1.20 V, 25 C
+     - 1.562 / 1.726
+     - 1.535 / 1.697
+     - 0.559 / 0.617
+     - 0.601 / 0.665
+     - 0.493 / 0.545
+     - 0.499 / 0.551
+   * - fast, 1.32 V, -40 C
+     - 1.055 / 1.166
+     - 1.039 / 1.149
+     - 0.372 / 0.411
+     - 0.398 / 0.440
+     - 0.334 / 0.369
+     - 0.339 / 0.375
+
+The tables grow with the slew at the pin. At 0.33 ns of input slew the slow ``clk`` entries are
+0.147 ns later than at zero. The two ``tck`` registers on the falling edge (``tdo`` and
+``tdo_en``) have negative-unate paths of their own in the models, 0.02 ns later than the ones
+above.
+
+The chip's tree should treat the ``clk`` pin as a sink with these paths already inside it, and
+balance so that the pin's arrival plus the block's mean insertion equals the arrival at the
+framers' registers. Counted from the chip's common clock point, the pin must then be reached
+about 2.6 ns (slow corner, without derate) earlier than the framers' registers. Any offset
+between the framers' registers and the block's mean arrival comes straight out of the framer
+budgets below, in setup on one side and out of the 0 ns hold margin on the other.
+
+The block's tree was built to a mean insertion of 3.0 ns within 0.3 ns at the slow corner, the
+framers' figure given in *Kolyma-DBA plan*, "Clock tree". The clock stage of run 07b reported a
+mean of 2.978 ns, with the flow's SDC (which puts an ``sg13g2_buf_8`` in front of the pin) and
+the stage's own parasitics. The slow model leaves the driver out, uses the routed extraction
+and gives 2.600 ns without the derate. We have not traced the difference between the two. The
+chip should balance to the models, not to the 3.0 ns target.
+
+Port budgets
+------------
+
+Every port delay counts from the mean arrival of its clock at the block's port registers, which
+the models put at the pin's clock tree path. An input budget is the time that the chip may spend
+before the block's pin (launch at the framer and the wire). An output budget is the time that the
+chip needs after the pin (the wire and the capture register's setup). Minimum delays are 0 ns on
+every port. Setup uncertainty is 0.24 ns and hold uncertainty 0.05 ns on every clock. The
+block's SDC drives inputs with ``sg13g2_buf_2``, the clock inputs with ``sg13g2_buf_8``, and
+loads every output with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 14 14 14
+
+   * - Ports
+     - Reference
+     - ``func``, ``mbist`` (ns)
+     - ``shift`` (ns)
+     - Direction
+   * - ``rpt_valid``, ``rpt_data[63:0]``, ``frame_sync``, ``map_ready``
+     - ``clk`` rise
+     - 3.6
+     - 10.0
+     - input
+   * - ``rpt_ready``, ``map_valid``, ``map_data[63:0]``, ``map_last``
+     - ``clk`` rise
+     - 3.2
+     - 10.0
+     - output
+   * - ``ring_in[7:0]``, ``ring_in_frame``
+     - ``ring_clk`` rise (``clk`` in ``shift``)
+     - 14.4
+     - 10.0
+     - input
+   * - ``ring_out[7:0]``, ``ring_out_frame``
+     - ``ring_clk`` rise (``clk`` in ``shift``)
+     - 14.4
+     - 10.0
+     - output
+   * - ``tms``, ``tdi``
+     - ``tck`` rise
+     - 25.0
+     - 25.0
+     - input
+   * - ``tdo``, ``tdo_en``
+     - ``tck`` fall
+     - 25.0
+     - 25.0
+     - output
+   * - ``scan_in[7:0]``
+     - ``clk`` rise
+     - 2.0
+     - 10.0
+     - input
+   * - ``scan_out[7:0]``
+     - ``clk`` rise
+     - 2.0
+     - 10.0
+     - output
+   * - ``scan_en``
+     - ``clk`` rise
+     - held at 0
+     - 10.0
+     - input
+   * - ``rst_n``, ``ring_rst_n``
+     - ``clk`` rise in ``shift``
+     - 8.0 to the reset synchronizers
+     - 10.0
+     - input
+   * - ``trst_n``
+     -
+     - 50.0 to the TAP
+     - 50.0 to the TAP
+     - input
+   * - ``test_mode``
+     -
+     - held at 0
+     - held at 1
+     - input
+
+- The framer budgets leave the block 4.16 ns for an input path (8 ns less 3.6 ns and the
+  uncertainty) and 4.56 ns for an output path. The framer registers on the chip must work
+  within the rest.
+- In ``shift`` every clocked port, the ring ports included, falls to a quarter of the 40 ns
+  period, because the ring registers run on ``clk`` there.
+- The reset budgets are maximum delays that ignore clock latency, with no hold check, in every
+  mode where the synchronizers are in use. ``trst_n`` keeps its bound in ``shift`` too. In
+  ``shift`` the synchronizers of ``rst_n`` and ``ring_rst_n`` are bypassed, so those two are
+  timed as ordinary inputs on ``clk``.
+- The timing models are written for ``func`` and carry the block's 5% derates on every arc,
+  so the chip must not derate the block's cell again. The chip SDCs of all three modes come
+  from ``make views`` (see Views and corners) and leave out the derates and the case analysis
+  on the block's MBIST enable register.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, and the SRAM array supply joins the core supply
+inside. Each rail is fed by six taps on TopMetal2, three on the south edge strap of its net and
+three on the north edge strap, at one sixth, one half and five sixths of the die's width. Each
+tap is a 6 x 6 um square on its 6 um strap in the abstract. These are the points that sign-off
+feeds (the ``[power]`` sources of the sign-off configuration). *Kolyma-DBA plan*, "Power grid",
+still gives the x positions of the 2,867.52 um outline that preceded run 07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 34 20 20
+
+   * - Rail
+     - Edge
+     - Centres, x (um)
+     - Centre y (um)
+     - Tap (um)
+   * - VSS
+     - south
+     - 484.56, 1,453.68, 2,422.80
+     - 3.00
+     - 6 x 6
+   * - VDD
+     - south
+     - 484.56, 1,453.68, 2,422.80
+     - 13.00
+     - 6 x 6
+   * - VSS
+     - north
+     - 484.56, 1,453.68, 2,422.80
+     - 1,797.60
+     - 6 x 6
+   * - VDD
+     - north
+     - 484.56, 1,453.68, 2,422.80
+     - 1,807.60
+     - 6 x 6
+
+Each tap sits on its edge strap between two TopMetal1 straps of its net, 7 to 53 um away on
+either side, and the strap carries its current both ways to the TopVia2 arrays (nine cuts each)
+on those straps. Each tap delivers 20 to 25 mA at the workload of run 07b. *Kolyma-DBA power
+integrity*, "Taps", gives the figures tap by tap.
+
+Note that, as the abstract stands, only the three VSS taps on the south edge lie on the die
+edge. The south VDD taps (y 10 to 16 um) are closed off towards the edge by the VSS strap's
+obstruction, the north VSS taps likewise by the VDD strap's, and the north VDD taps are
+separated from the edge by a 0.02 um strip of obstruction (y 1,810.60 to 1,810.62). TopMetal2
+is the top routing layer and TopMetal1 is obstructed over the whole die, so a chip wire cannot
+reach nine of the twelve taps without crossing another net's tap or an obstruction. The
+abstract, or the block's edge straps, must change before the chip can join all twelve. Until
+then the chip should plan its supply connection with us rather than from the abstract alone.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The specification allows 2% static drop on each rail at 1.25 times the peak power. The drop is
+linear in current, so sign-off holds the block to 1.6% at the workload's own power, the locked
+IR limit of this flat block. The drop counts from the TopMetal2 taps down to the cells.
+
+- At its limit the block takes the whole 2% at 1.25 times the peak, so the limit alone leaves
+  none of a 2% chip budget to the chip's grid above the taps.
+- Measured on run 07b (commit a8158ad), the block drops 0.558% (VDD, 6.70 mV) and 0.563%
+  (VSS, 6.76 mV) at the workload's 159.0 mW, which is at most 0.704% at 1.25 times the
+  workload. That leaves the chip's grid about 1.3% of a 2% budget at 1.25 times the peak, as
+  long as the block's layout and workload do not change.
+- The chip grid's share, from the pads to the taps, is the chip's to set. A chip that holds its
+  cells to 2% from the pads must either budget the block at its measured drop and hold that
+  figure on each new layout, or ask for a lower locked limit on the block.
+
+The figures and the analysis behind them are in *Kolyma-DBA power integrity*.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in the domain it
+clears. In test mode the synchronizers are bypassed and the resets reach the registers straight
+from the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 24 36
+
+   * - Reset
+     - Clears
+     - Least low time
+     - After the release
+   * - ``rst_n``
+     - core domain, the core side of the ring crossing, memory BIST
+     - 16 cycles of ``clk`` and 4 of ``ring_clk`` (128 ns)
+     - reaches the core on the second rising ``clk`` edge, then clears the report tables for
+       256 cycles
+   * - ``ring_rst_n``
+     - ring node, the ring side of the crossing
+     - 4 cycles of ``ring_clk`` and 16 of ``clk`` (128 ns)
+     - the node forwards frames and answers busy until the crossing is up
+   * - ``trst_n``
+     - test access port, to Test-Logic-Reset
+     - 2 cycles of ``tck`` (100 ns)
+     - the TAP leaves reset on the second rising ``tck`` edge
+
+The lengths are counted in cycles of running clocks, because the crossing's handshake needs
+both clocks while a reset is held. A shorter pulse is not supported.
+
+- ``rst_n`` and ``ring_rst_n`` need no order between them. After either one the crossing comes
+  back up through its own handshake, within 8 cycles of the slower clock after the later
+  release.
+- After the release of ``rst_n``, counting the first rising ``clk`` edge after the release as
+  edge 1, ``frame_sync`` starts a map from edge 259 on, and ``rpt_ready`` is first high after
+  edge 259. A ``frame_sync`` on edges 3 to 258 is ignored and counted as missed.
+- After the release of ``ring_rst_n`` the node takes a frame only after a cycle with
+  ``ring_in_frame`` low, so the ring master leaves such a gap.
+- ``trst_n`` does not stop a memory BIST run.
+- After a memory BIST run, read MBIST_STAT first, then apply ``rst_n`` and load the contract,
+  burst and ONU fields again before maps are built, because the run leaves every table at zero.
+
+The details and the outcome of requests caught by a reset are in *Kolyma-DBA interface*,
+"Resets".
+
+Test access
+-----------
+
+- Full scan in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 2,174 or 2,175 flops
+  each in run 07b (placement report). Shift runs on ``clk`` at 25 MHz (mode ``shift``, 40 ns)
+  while ``scan_en`` is high.
+- ``test_mode`` is static. High, it runs the ring registers on ``clk`` through the ring clock mux
+  and bypasses the reset synchronizers, so the tester drives the resets. Low, it holds
+  ``scan_out`` at 0. The chip holds ``test_mode`` and ``scan_en`` at 0 in functional use.
+- The test access port follows IEEE 1149.1 with a 4-bit instruction register (IDCODE
+  32'h14B4_4001, MBIST_CTRL, MBIST_STAT and BYPASS). ``tdo`` is launched on the falling edge of
+  ``tck``, and ``tdo_en`` is high while ``tdo`` carries data, so the chip can share its TDO line
+  or chain the block behind its own TAP. The block has no boundary register.
+- Memory BIST runs March C- on all 17 SRAMs at once, on ``clk`` at 125 MHz, started by
+  Update-DR of MBIST_CTRL. A run takes 10,244 ``clk`` cycles, and MBIST_STAT returns done, pass
+  and one fail bit for each SRAM.
+- The TAP and its registers are outside the scan chains, so the TAP keeps working during scan.
+
+Antennas
+--------
+
+The block's own routing ends with no antenna violation in the router's check of run 07b, after
+its ECO stage. For nets that cross the block's edge the chip must check the whole net, its own
+wire and the block's part together.
+
+The committed abstract carries antenna figures for every signal pin. Each input has its gate
+area (ANTENNAGATEAREA) and the largest area ratios that the block's side of the net reaches
+(ANTENNAMAXAREACAR, ANTENNAMAXSIDEAREACAR, ANTENNAMAXCUTCAR). Each output has its diffusion
+area (ANTENNADIFFAREA), and most pins have the partial metal area of the block's wire. Two
+inputs, ``frame_sync`` and ``tck``, already carry an antenna diode inside the block
+(ANTENNADIFFAREA 2.0154 um2), which the block's own antenna repair inserted.
+
+- The chip's antenna check and repair must read these figures from the abstract. A chip flow
+  that abstracts the block afresh, or reads a LEF without them, sees no gate behind the pins.
+- The kit's antenna deck counts a driver's diffusion that only a higher metal joins, so it
+  passes nets that a stricter copy of the deck flags in the chip's GDS. We therefore ask the
+  chip to place a diode (``sg13g2_antennanp``) at its side of every block input, next to the
+  pin, and next to every chip gate that a block output drives, and to run the stricter deck on
+  the chip's GDS. We have not run that deck on the block's edge nets.
+
+Views and corners
+-----------------
+
+Every view is written from the routed database. The LEF and the Liberty files are committed,
+and sign-off's rebuilt check holds the committed ones to those built from the database. The
+other views are built only and are handed over from the build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 18 24
+
+   * - View
+     - Files
+     - Target
+     - Committed
+   * - Abstract
+     - ``kolyma_dba.lef``
+     - ``make views``, then ``make views-commit``
+     - yes, in views/
+   * - Timing models, mode ``func``
+     - ``kolyma_dba_slow.lib``, ``kolyma_dba_typical.lib``, ``kolyma_dba_fast.lib``
+     - ``make views``, then ``make views-commit``
+     - yes, in views/
+   * - Parasitics
+     - ``kolyma_dba_slow.spef``, ``kolyma_dba_typical.spef``, ``kolyma_dba_fast.spef``
+     - ``make views``
+     - no, build/views
+   * - Chip constraints
+     - ``kolyma_dba_func.sdc``, ``kolyma_dba_shift.sdc``, ``kolyma_dba_mbist.sdc``
+     - ``make views``
+     - no, build/views
+   * - Layout and netlist
+     - ``kolyma_dba.gds``, ``kolyma_dba.def``, ``kolyma_dba.v``
+     - ``make final``
+     - no, build/flow/final
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+
+- The slow and fast parasitics carry the routing stage's fitted capacitance scales, and the
+  typical ones none.
+- ``make check-views`` holds the built LEF to the final DEF and each built Liberty file to flat
+  timing of the routed database at its corner. ``make check-views-fault`` runs the same check
+  on a moved pin and on a changed arc, where it must fail.
+- Each new routed database needs ``make views views-commit`` and a commit of views/. The
+  committed abstract and models at commit a8158ad are byte for byte those built from run 07b's
+  database.
