@@ -274,8 +274,7 @@ The block has one supply pair, VDD and VSS, and the SRAM array supply joins the 
 inside. Each rail is fed by six taps on TopMetal2, three on the south edge strap of its net and
 three on the north edge strap, at one sixth, one half and five sixths of the die's width. Each
 tap is a 6 x 6 um square on its 6 um strap in the abstract. These are the points that sign-off
-feeds (the ``[power]`` sources of the sign-off configuration). *Kolyma-DBA plan*, "Power grid",
-still gives the x positions of the 2,867.52 um outline that preceded run 07.
+feeds (the ``[power]`` sources of the sign-off configuration).
 
 .. list-table::
    :header-rows: 1
@@ -312,14 +311,13 @@ either side, and the strap carries its current both ways to the TopVia2 arrays (
 on those straps. Each tap delivers 20 to 25 mA at the workload of run 07b. *Kolyma-DBA power
 integrity*, "Taps", gives the figures tap by tap.
 
-Note that, as the abstract stands, only the three VSS taps on the south edge lie on the die
-edge. The south VDD taps (y 10 to 16 um) are closed off towards the edge by the VSS strap's
-obstruction, the north VSS taps likewise by the VDD strap's, and the north VDD taps are
-separated from the edge by a 0.02 um strip of obstruction (y 1,810.60 to 1,810.62). TopMetal2
-is the top routing layer and TopMetal1 is obstructed over the whole die, so a chip wire cannot
-reach nine of the twelve taps without crossing another net's tap or an obstruction. The
-abstract, or the block's edge straps, must change before the chip can join all twelve. Until
-then the chip should plan its supply connection with us rather than from the abstract alone.
+The taps are meant to be met from above, by the chip's pad openings or bumps on TopMetal2 at
+the tap places, which is how sign-off feeds them. A chip wire on TopMetal2 can reach only the
+three VSS taps on the south edge from outside the die. The south VDD taps (y 10 to 16 um) are
+closed off towards the edge by the VSS strap's obstruction, the north VSS taps likewise by the
+VDD strap's, and the north VDD taps by a 0.02 um strip of obstruction (y 1,810.60 to
+1,810.62). A chip that must feed the block by wires on TopMetal2 needs a change of the
+abstract or of the block's edge straps first.
 
 IR drop budget
 ~~~~~~~~~~~~~~

@@ -818,7 +818,7 @@ Pins
      - Metal4
      - ``clk``
      - 1
-     - west channel, 30 um from the corner
+     - west channel, 40 um from the corner
 
 The framer pins are about 1.25 um apart in the map channel, where the builder's stream registers
 sit. The report path runs some 800 um west to the ingest, within the 4.16 ns that the 3.6 ns
@@ -855,8 +855,9 @@ about 4 ns on the trunk alone.
 - The clock input buffer sits at the foot of the west channel. ``sg13g2_buf_16`` repeaters
   follow at the turn into the middle band and then about 700 um apart, the last of them at the
   root. The root sits at the core centre (1,453.68, 905.31 um), in the middle band. Further
-  ``sg13g2_buf_16`` stages can be added at the root, up to four, when the mean insertion
-  falls short of the target by more than half a stage.
+  ``sg13g2_buf_16`` stages are added at the root, up to eight, until the mean insertion of
+  the placement estimate comes within half a stage of the target plus 0.34 ns, by which that
+  estimate read the tree above sign-off's extraction of run 07b's routed layout.
 - Trunk nets carry a non-default rule of double width and spacing, 0.40 um wide with 0.42 um
   spacing.
 - Below the root each region has a tree of its own, so that no tree net crosses an SRAM row.
@@ -952,7 +953,7 @@ tracks. The TopMetal2 pitch is the core height less one pair, divided into whole
 that the first pair lies on the south edge and the last on the north edge.
 
 The supply comes from six taps a rail on TopMetal2, three on the north edge and three on the
-south, at one sixth, one half and five sixths of the width (477.92, 1,433.76 and 2,389.60 um).
+south, at one sixth, one half and five sixths of the width (484.56, 1,453.68 and 2,422.80 um).
 On the south edge VSS lies at y 0 to 6 um and VDD at 10 to 16 um. On the north edge VSS lies
 at 1,794.60 to 1,800.60 um and VDD at 1,804.60 to 1,810.60 um. The SRAM array supply joins the
 core supply.
