@@ -35,8 +35,9 @@ ci: bench mutants coverage final early floorplan-rules
 # SIGN-OFF
 # The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
+# RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff: final views
-	status=0; signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	status=0; signoff run $(CONFIG) -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) checks check-faults EM_RUN=$(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status
 
