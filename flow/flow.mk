@@ -12,7 +12,7 @@ FLOW_HASH := $(FLOW_DIR)/hash
 FLOW_COMMON := flow/setup.tcl constraints/flow.sdc constraints/kolyma_dba.sdc
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FLOW_DIR)/reports
 
-.PHONY: synth floorplan grid scan place cts groute route eco final layout-image route-image supply-image floorplan-rules \
+.PHONY: synth floorplan grid scan place cts groute route eco final layout-image route-image supply-image congestion-image floorplan-rules \
 	floorplan-rules-fault early flow-clean
 FLOW_FINAL := $(FLOW_DIR)/final
 FLOW_ROUTED := $(FLOW_DIR)/9_eco.odb
@@ -29,6 +29,7 @@ final: $(FLOW_FINAL)/$(FLOW_TOP).def $(FLOW_FINAL)/$(FLOW_TOP).gds $(FLOW_FINAL)
 layout-image: $(FLOW_DIR)/5_place.png
 route-image: $(FLOW_FINAL)/$(FLOW_TOP).png
 supply-image: $(FLOW_FINAL)/$(FLOW_TOP)_supply.png
+congestion-image: $(FLOW_DIR)/reports/congestion.png
 floorplan-rules: $(FLOW_DIR)/reports/floorplan_rules.txt
 
 # CONTENT HASHES
@@ -104,6 +105,12 @@ $(FLOW_DIR)/5_place.png: $(FLOW_HASH)/image.sha
 
 $(FLOW_FINAL)/$(FLOW_TOP).png: $(FLOW_FINAL)/$(FLOW_TOP).def flow/image.tcl
 	FLOW_IN=$< FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="Metal5" $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
+
+# Global routing's overflow after its last round, over the macros.
+SRAM_LEFS = $(foreach size,256x32 256x64 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+$(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/7_groute.odb $(FLOW_FINAL)/$(FLOW_TOP).def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(FLOW_DIR)/reports/congestion_second.rpt $(FLOW_FINAL)/$(FLOW_TOP).def $@ \
+		--width 900 $(addprefix --lef ,$(SRAM_LEFS))
 
 $(FLOW_FINAL)/$(FLOW_TOP)_supply.png: $(FLOW_FINAL)/$(FLOW_TOP).def flow/image.tcl
 	FLOW_IN=$< FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="TopMetal1 TopMetal2" FLOW_IMAGE_SUPPLY=1 $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the global router's congestion report as a PNG over the macro outlines of a DEF."""
 import argparse
 import re
 import struct
