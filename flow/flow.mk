@@ -113,7 +113,7 @@ $(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/7_groute.odb $(FLOW_FINAL)/$(FLO
 		--width 900 $(addprefix --lef ,$(SRAM_LEFS))
 
 $(FLOW_FINAL)/$(FLOW_TOP)_supply.png: $(FLOW_FINAL)/$(FLOW_TOP).def flow/image.tcl
-	FLOW_IN=$< FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="TopMetal1 TopMetal2" FLOW_IMAGE_SUPPLY=1 $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
+	FLOW_IN=$< FLOW_IMAGE=$@ FLOW_IMAGE_LAYERS="TopMetal1 TopMetal2" FLOW_IMAGE_SUPPLY=1 FLOW_IMAGE_WIDTH=900 $(IMAGE_RUN) flow/image.tcl > $@.log 2>&1
 
 # The rules read the routed layout, since the supply and clock wire rules
 # judge wires.

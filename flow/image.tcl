@@ -15,4 +15,5 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 
 # Supply nets are drawn only in the picture of the top supply layers.
 set supply [expr {[info exists ::env(FLOW_IMAGE_SUPPLY)] && $::env(FLOW_IMAGE_SUPPLY)}]
 lappend options -display_option [list Nets/Power $supply] -display_option [list Nets/Ground $supply]
-save_image -width 1600 {*}$options $::env(FLOW_IMAGE)
+set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(FLOW_IMAGE)
