@@ -42,6 +42,11 @@ reason = "scan flops are swapped in and the eight chains stitched by the layout 
 name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM views limit A_DOUT to 0.064 pF, which the wire to its read register alone exceeds; the read register sits next to the pins"
 
+# REGISTERS THAT THE RTL CHECK CANNOT PAIR
+[[retimed]]
+registers = ["u_overhead.*", "u_arbiter.*"]
+reason = "the head queues load straight from the burst lookup's read stage, so the RTL names those registers after the overhead stage's head port (head, head_tenant) where synthesis keeps u_overhead.lookup_candidate and lookup_tenant; unpaired, together with the arbiter's queue arrays, they leave the arbiter's next states undecided in the check; the equivalence proof (and sign-off's equiv) shows the netlist equal to the RTL register by register"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
