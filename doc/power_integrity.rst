@@ -7,10 +7,13 @@ plan*, "Power grid". Each rail is fed by six taps on the TopMetal2 edge straps, 
 south edge and three on the north edge. This note gives the block's power, static drop and
 supply electromigration on the workload, and the current at each tap.
 
-Every figure below comes from run 07b, read at commit a8158ad: the power and ir checks of the
-sign-off command (version 1.6d) on run 07b's routed layout, and the project's electromigration
-bar applied to the currents of that ir check. The tables at the end are the output of ``make
-power-report`` on that run.
+The figures in the text and the tables of the next sections come from run 07b, read at commit
+a8158ad: the power and ir checks of the sign-off command (version 1.6d) on run 07b's routed
+layout, and the project's electromigration bar applied to the currents of that ir check. The
+generated tables at the end are the output of ``make power-report`` on run 07c (commit 1eb4dad),
+the whole sign-off run from a clean checkout, whose layout differs from run 07b's by the clock
+trim. Its power is 159.05 mW (159.04 mW in run 07b) and its worst drop 0.540% on VDD and
+0.543% on VSS (0.558% and 0.563%); the text was not rewritten for these small changes.
 
 Analysis
 --------
@@ -219,37 +222,38 @@ script fails with a message on a missing file or a line that it cannot read.
 
 ::
 
-   Power integrity of run 07b, commit a8158ad
+   Power integrity of run 07c, commit 1eb4dad
 
-   Sign-off 1.6d run in build/signoff/pi (power pass, ir pass), layout build/flow/final/kolyma_dba.def
+   Sign-off 1.6d run in build/signoff/kolyma_dba (power pass, ir pass), layout
+   build/flow/final/kolyma_dba.def
 
    Workload
 
    Mode  Bench run      From (ns)  To (ns)  Length (us)                Pins annotated
    ----  -------------  ---------  -------  -----------  ----------------------------
-   func  test=workload    739,212  803,573       64.361  398,563 of 398,563 (100.00%)
+   func  test=workload    739,212  803,573       64.361  398,272 of 398,272 (100.00%)
 
    Power (mW), at the workload and at 1.25 times it
 
    Part           Workload   1.25x
    -------------  --------  ------
-   internal         132.17  165.22
-   switching         26.84   33.54
+   internal         132.25  165.31
+   switching         26.77   33.46
    leakage            0.03    0.03
-   clock             33.72   42.15
-   sequential        81.47  101.84
-   combinational      9.39   11.74
+   clock             33.83   42.29
+   sequential        81.49  101.86
+   combinational      9.28   11.60
    macro             34.45   43.06
-   total            159.04  198.79
+   total            159.05  198.81
    Internal, switching and leakage add up to the total. Clock, sequential, combinational and macro
    split it again.
 
    Static drop, supply 1.20 V, counted from the taps
 
    Rail  Worst (mV)  Workload (%)  Limit (%)  1.25x (%)  Spec (%)  Of limit  Worst cell (um)
-   ----  ----------  ------------  ---------  ---------  --------  --------  -----------------------------------
-   VDD         6.70         0.558       1.60      0.698      2.00       35%  clock_trim_128576 (1457.04, 910.47)
-   VSS         6.76         0.563       1.60      0.704      2.00       35%  remap27611 (1451.77, 906.89)
+   ----  ----------  ------------  ---------  ---------  --------  --------  ------------------------------
+   VDD         6.48         0.540       1.60      0.676      2.00       34%  rebuffer8306 (1450.19, 888.63)
+   VSS         6.51         0.543       1.60      0.678      2.00       34%  remap32334 (1466.51, 892.33)
    The locked limit is 1.6% at the workload, the specification's 2.0% at 1.25 times the peak scaled
    down by 1.25, since the drop is linear in current.
 
@@ -278,46 +282,46 @@ script fails with a message on a missing file or a line that it cannot read.
 
    Layer      Judged  Rank  Place (um)                             Size  Workload   1.25x  Density    Bar  Of bar
    ---------  ------  ----  ----------------------------------  -------  --------  ------  -------  -----  ------
-   Metal1     496009     1  2740.09 850.50 to 2740.13 850.50    0.44 um     0.058   0.073    0.165  0.350   47.2%
-                         2  2739.82 850.50 to 2740.09 850.50    0.44 um     0.058   0.073    0.165  0.350   47.2%
-                         3  2818.56 858.06 to 2822.21 858.06    0.44 um     0.056   0.070    0.158  0.350   45.2%
-                         4  2816.31 858.06 to 2818.56 858.06    0.44 um     0.056   0.070    0.158  0.350   45.2%
-                         5  2816.05 858.06 to 2816.31 858.06    0.44 um     0.056   0.070    0.158  0.350   45.2%
-                         6  2814.81 858.06 to 2815.07 858.06    0.44 um     0.056   0.070    0.158  0.350   45.2%
-                         7  2812.03 858.06 to 2813.22 858.06    0.44 um     0.056   0.070    0.158  0.350   45.2%
-                         8  2811.77 858.06 to 2812.03 858.06    0.44 um     0.056   0.070    0.158  0.350   45.2%
-                         9  2626.27 1636.74 to 2626.57 1636.74  0.44 um     0.051   0.064    0.146  0.350   41.8%
-                        10  2626.01 1636.74 to 2626.27 1636.74  0.44 um     0.051   0.064    0.146  0.350   41.8%
-   Via1         8028     1  2860.00 850.50                       2 cuts     0.040   0.049    0.025  0.140   17.7%
-                         2  2860.00 858.06                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+   Metal1     493313     1  1478.26 888.30 to 1478.52 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
+                         2  1476.64 888.30 to 1477.24 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
+                         3  1476.38 888.30 to 1476.64 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
+                         4  1474.78 888.30 to 1474.98 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
+                         5  1474.52 888.30 to 1474.78 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
+                         6  2739.03 850.50 to 2740.13 850.50    0.44 um     0.055   0.069    0.157  0.350   44.9%
+                         7  2818.56 858.06 to 2822.69 858.06    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         8  2816.31 858.06 to 2818.56 858.06    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         9  2816.05 858.06 to 2816.31 858.06    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                        10  2814.81 858.06 to 2815.07 858.06    0.44 um     0.055   0.069    0.157  0.350   44.8%
+   Via1         8028     1  2860.00 858.06                       2 cuts     0.040   0.049    0.025  0.140   17.6%
+                         2  2860.00 850.50                       2 cuts     0.038   0.048    0.024  0.140   17.2%
                          3  2800.00 850.50                       2 cuts     0.037   0.046    0.023  0.140   16.4%
-                         4  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         5  2800.00 835.38                       2 cuts     0.035   0.043    0.022  0.140   15.4%
-                         6  2740.00 850.50                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         7  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.2%
-                         8  2680.00 850.50                       2 cuts     0.033   0.041    0.021  0.140   14.7%
-                         9  2800.00 858.06                       2 cuts     0.032   0.041    0.020  0.140   14.5%
-                        10  40.00 18.90                          2 cuts     0.032   0.040    0.020  0.140   14.4%
-   Via2         8028     1  2860.00 850.50                       2 cuts     0.040   0.049    0.025  0.140   17.7%
-                         2  2860.00 858.06                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2800.00 858.06                       2 cuts     0.036   0.045    0.023  0.140   16.2%
+                         5  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
+                         6  2740.00 858.06                       2 cuts     0.035   0.044    0.022  0.140   15.5%
+                         7  2800.00 835.38                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         8  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         9  1420.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+                        10  1480.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+   Via2         8028     1  2860.00 858.06                       2 cuts     0.040   0.049    0.025  0.140   17.6%
+                         2  2860.00 850.50                       2 cuts     0.038   0.048    0.024  0.140   17.2%
                          3  2800.00 850.50                       2 cuts     0.037   0.046    0.023  0.140   16.4%
-                         4  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         5  2800.00 835.38                       2 cuts     0.035   0.043    0.022  0.140   15.4%
-                         6  2740.00 850.50                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         7  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.2%
-                         8  2680.00 850.50                       2 cuts     0.033   0.041    0.021  0.140   14.7%
-                         9  2800.00 858.06                       2 cuts     0.032   0.041    0.020  0.140   14.5%
-                        10  40.00 18.90                          2 cuts     0.032   0.040    0.020  0.140   14.4%
-   Via3         8028     1  2860.00 850.50                       2 cuts     0.040   0.049    0.025  0.140   17.7%
-                         2  2860.00 858.06                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2800.00 858.06                       2 cuts     0.036   0.045    0.023  0.140   16.2%
+                         5  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
+                         6  2740.00 858.06                       2 cuts     0.035   0.044    0.022  0.140   15.5%
+                         7  2800.00 835.38                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         8  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         9  1420.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+                        10  1480.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+   Via3         8028     1  2860.00 858.06                       2 cuts     0.040   0.049    0.025  0.140   17.6%
+                         2  2860.00 850.50                       2 cuts     0.038   0.048    0.024  0.140   17.2%
                          3  2800.00 850.50                       2 cuts     0.037   0.046    0.023  0.140   16.4%
-                         4  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         5  2800.00 835.38                       2 cuts     0.035   0.043    0.022  0.140   15.4%
-                         6  2740.00 850.50                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         7  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.2%
-                         8  2680.00 850.50                       2 cuts     0.033   0.041    0.021  0.140   14.7%
-                         9  2800.00 858.06                       2 cuts     0.032   0.041    0.020  0.140   14.5%
-                        10  40.00 18.90                          2 cuts     0.032   0.040    0.020  0.140   14.4%
+                         4  2800.00 858.06                       2 cuts     0.036   0.045    0.023  0.140   16.2%
+                         5  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
+                         6  2740.00 858.06                       2 cuts     0.035   0.044    0.022  0.140   15.5%
+                         7  2800.00 835.38                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         8  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         9  1420.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+                        10  1480.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
    Metal4       5880     1  2443.82 1773.96 to 2443.82 1780.84  2.81 um     0.498   0.622    0.221  0.700   31.6%
                          2  2443.82 29.00 to 2443.82 36.66      2.81 um     0.482   0.602    0.214  0.700   30.6%
                          3  2432.57 1773.96 to 2432.57 1780.84  2.81 um     0.437   0.546    0.194  0.700   27.8%
@@ -328,32 +332,32 @@ script fails with a message on a missing file or a line that it cannot read.
                          8  2455.05 1773.96 to 2455.05 1780.84  2.81 um     0.365   0.456    0.162  0.700   23.2%
                          9  2455.05 29.00 to 2455.05 36.66      2.81 um     0.356   0.445    0.158  0.700   22.6%
                         10  2376.38 1773.96 to 2376.38 1780.84  2.81 um     0.356   0.445    0.158  0.700   22.6%
-   Via4        13908     1  2860.00 850.50                       2 cuts     0.040   0.049    0.025  0.140   17.7%
-                         2  2860.00 858.06                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+   Via4        13908     1  2860.00 858.06                       2 cuts     0.040   0.049    0.025  0.140   17.6%
+                         2  2860.00 850.50                       2 cuts     0.038   0.048    0.024  0.140   17.2%
                          3  2800.00 850.50                       2 cuts     0.037   0.046    0.023  0.140   16.4%
-                         4  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         5  2800.00 835.38                       2 cuts     0.035   0.043    0.022  0.140   15.4%
-                         6  2740.00 850.50                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         7  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.2%
-                         8  2680.00 850.50                       2 cuts     0.033   0.041    0.021  0.140   14.7%
-                         9  2800.00 858.06                       2 cuts     0.032   0.041    0.020  0.140   14.5%
-                        10  40.00 18.90                          2 cuts     0.032   0.040    0.020  0.140   14.4%
+                         4  2800.00 858.06                       2 cuts     0.036   0.045    0.023  0.140   16.2%
+                         5  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
+                         6  2740.00 858.06                       2 cuts     0.035   0.044    0.022  0.140   15.5%
+                         7  2800.00 835.38                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         8  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         9  1420.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+                        10  1480.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
    Metal5       7695     1  2440.42 1780.84 to 2443.82 1780.84  2.00 um     0.459   0.574    0.287  0.700   41.0%
                          2  2432.57 1780.84 to 2437.90 1780.84  2.00 um     0.458   0.573    0.286  0.700   40.9%
                          3  2432.57 29.00 to 2437.90 29.00      2.00 um     0.451   0.564    0.282  0.700   40.3%
                          4  2440.42 29.00 to 2443.82 29.00      2.00 um     0.449   0.561    0.281  0.700   40.1%
                          5  2432.57 1800.84 to 2437.90 1800.84  2.00 um     0.443   0.554    0.277  0.700   39.6%
-                         6  2432.57 9.00 to 2437.90 9.00        2.00 um     0.431   0.538    0.269  0.700   38.4%
+                         6  2432.57 9.00 to 2437.90 9.00        2.00 um     0.431   0.538    0.269  0.700   38.5%
                          7  2440.42 1800.84 to 2443.82 1800.84  2.00 um     0.403   0.504    0.252  0.700   36.0%
                          8  2440.42 9.00 to 2443.82 9.00        2.00 um     0.389   0.487    0.243  0.700   34.8%
                          9  462.10 29.00 to 468.50 29.00        2.00 um     0.299   0.374    0.187  0.700   26.7%
                         10  462.10 9.00 to 468.50 9.00          2.00 um     0.293   0.367    0.183  0.700   26.2%
    TopVia1      9170     1  2440.00 1780.84                      6 cuts     0.917   1.147    0.191  0.490   39.0%
-                         2  2440.00 29.00                        6 cuts     0.900   1.125    0.187  0.490   38.3%
+                         2  2440.00 29.00                        6 cuts     0.900   1.125    0.188  0.490   38.3%
                          3  2440.00 1800.84                      6 cuts     0.846   1.058    0.176  0.490   36.0%
                          4  2440.00 9.00                         6 cuts     0.820   1.025    0.171  0.490   34.9%
-                         5  460.00 29.00                         6 cuts     0.760   0.950    0.158  0.490   32.3%
-                         6  460.00 1780.84                       6 cuts     0.746   0.932    0.155  0.490   31.7%
+                         5  460.00 29.00                         6 cuts     0.760   0.951    0.158  0.490   32.3%
+                         6  460.00 1780.84                       6 cuts     0.746   0.933    0.155  0.490   31.7%
                          7  460.00 9.00                          6 cuts     0.708   0.885    0.147  0.490   30.1%
                          8  460.00 1800.84                       6 cuts     0.703   0.879    0.147  0.490   29.9%
                          9  2380.00 1780.84                      6 cuts     0.659   0.824    0.137  0.490   28.0%
@@ -362,24 +366,24 @@ script fails with a message on a missing file or a line that it cannot read.
                          2  1480.00 1757.75 to 1480.00 1807.60  6.00 um     4.066   5.082    0.847  5.250   16.1%
                          3  520.00 1757.75 to 520.00 1807.60    6.00 um     3.974   4.968    0.828  5.250   15.8%
                          4  1480.00 13.00 to 1480.00 62.85      6.00 um     3.955   4.944    0.824  5.250   15.7%
-                         5  520.00 13.00 to 520.00 62.85        6.00 um     3.905   4.881    0.814  5.250   15.5%
+                         5  520.00 13.00 to 520.00 62.85        6.00 um     3.906   4.883    0.814  5.250   15.5%
                          6  2440.00 13.00 to 2440.00 62.85      6.00 um     3.695   4.619    0.770  5.250   14.7%
                          7  1420.00 1757.75 to 1420.00 1807.60  6.00 um     3.502   4.377    0.730  5.250   13.9%
                          8  460.00 1757.75 to 460.00 1807.60    6.00 um     3.467   4.334    0.722  5.250   13.8%
-                         9  1420.00 13.00 to 1420.00 62.85      6.00 um     3.403   4.254    0.709  5.250   13.5%
-                        10  460.00 13.00 to 460.00 62.85        6.00 um     3.391   4.239    0.706  5.250   13.5%
+                         9  1420.00 13.00 to 1420.00 62.85      6.00 um     3.404   4.255    0.709  5.250   13.5%
+                        10  460.00 13.00 to 460.00 62.85        6.00 um     3.392   4.240    0.707  5.250   13.5%
    TopVia2      1779     1  2440.00 1807.60                      9 cuts     5.987   7.484    0.832  3.500   23.8%
                          2  2440.00 13.00                        9 cuts     5.415   6.769    0.752  3.500   21.5%
-                         3  460.00 1807.60                       9 cuts     4.916   6.145    0.683  3.500   19.5%
-                         4  460.00 13.00                         9 cuts     4.859   6.074    0.675  3.500   19.3%
+                         3  460.00 1807.60                       9 cuts     4.917   6.146    0.683  3.500   19.5%
+                         4  460.00 13.00                         9 cuts     4.860   6.075    0.675  3.500   19.3%
                          5  2380.00 1807.60                      9 cuts     4.324   5.405    0.601  3.500   17.2%
                          6  1480.00 1807.60                      9 cuts     4.118   5.148    0.572  3.500   16.3%
-                         7  1480.00 13.00                        9 cuts     3.984   4.980    0.553  3.500   15.8%
+                         7  1480.00 13.00                        9 cuts     3.985   4.981    0.553  3.500   15.8%
                          8  520.00 1807.60                       9 cuts     3.974   4.968    0.552  3.500   15.8%
-                         9  520.00 13.00                         9 cuts     3.905   4.881    0.542  3.500   15.5%
+                         9  520.00 13.00                         9 cuts     3.906   4.883    0.542  3.500   15.5%
                         10  2380.00 13.00                        9 cuts     3.905   4.881    0.542  3.500   15.5%
    TopMetal2   10730     1  2422.80 1807.60 to 2435.00 1807.60  6.00 um    14.260  17.825    2.971  5.600   53.1%
-                         2  2422.80 13.00 to 2435.00 13.00      6.00 um    12.520  15.650    2.608  5.600   46.6%
+                         2  2422.80 13.00 to 2435.00 13.00      6.00 um    12.510  15.637    2.606  5.600   46.5%
                          3  475.00 1807.60 to 484.56 1807.60    6.00 um    11.600  14.500    2.417  5.600   43.2%
                          4  465.00 1807.60 to 475.00 1807.60    6.00 um    11.600  14.500    2.417  5.600   43.2%
                          5  455.00 1807.60 to 465.00 1807.60    6.00 um    11.600  14.500    2.417  5.600   43.2%
@@ -390,52 +394,52 @@ script fails with a message on a missing file or a line that it cannot read.
                         10  495.00 1807.60 to 505.00 1807.60    6.00 um    11.300  14.125    2.354  5.600   42.0%
    Currents in mA. Density and bar at 1.25 times the workload, in mA/um of width for straps and in mA a
    cut for vias. A strap appears once for each segment of the solver's mesh.
-   Metal1: 69313 segments inside standard cells, not judged
+   Metal1: 68120 segments inside standard cells, not judged
 
    Worst straps and vias of VSS, 10 a layer
 
    Layer      Judged  Rank  Place (um)                             Size  Workload   1.25x  Density    Bar  Of bar
    ---------  ------  ----  ----------------------------------  -------  --------  ------  -------  -----  ------
-   Metal1     477458     1  2849.34 854.28 to 2850.11 854.28    0.44 um     0.071   0.088    0.200  0.350   57.3%
-                         2  2852.32 854.28 to 2852.37 854.28    0.44 um     0.065   0.082    0.185  0.350   52.9%
-                         3  2852.05 854.28 to 2852.32 854.28    0.44 um     0.065   0.082    0.185  0.350   52.9%
-                         4  2855.72 854.28 to 2856.91 854.28    0.44 um     0.064   0.080    0.182  0.350   52.1%
-                         5  2855.18 854.28 to 2855.72 854.28    0.44 um     0.064   0.080    0.182  0.350   52.1%
-                         6  1469.21 907.20 to 1469.47 907.20    0.44 um     0.064   0.079    0.181  0.350   51.6%
-                         7  2803.87 854.28 to 2805.49 854.28    0.44 um     0.063   0.079    0.179  0.350   51.1%
-                         8  2803.61 854.28 to 2803.87 854.28    0.44 um     0.063   0.079    0.179  0.350   51.1%
-                         9  2857.16 854.28 to 2857.25 854.28    0.44 um     0.060   0.075    0.170  0.350   48.7%
-                        10  2856.91 854.28 to 2857.16 854.28    0.44 um     0.060   0.075    0.170  0.350   48.7%
-   Via1         8134     1  2850.00 854.28                       2 cuts     0.042   0.053    0.026  0.140   18.8%
-                         2  1470.00 907.20                       2 cuts     0.041   0.052    0.026  0.140   18.5%
-                         3  2850.00 846.72                       2 cuts     0.041   0.051    0.025  0.140   18.2%
-                         4  2850.00 831.60                       2 cuts     0.038   0.048    0.024  0.140   17.1%
-                         5  2790.00 854.28                       2 cuts     0.038   0.048    0.024  0.140   17.1%
-                         6  2850.00 839.16                       2 cuts     0.036   0.044    0.022  0.140   15.9%
-                         7  2790.00 839.16                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         8  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         9  2790.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-                        10  2790.00 846.72                       2 cuts     0.033   0.041    0.021  0.140   14.8%
-   Via2         8134     1  2850.00 854.28                       2 cuts     0.042   0.053    0.026  0.140   18.8%
-                         2  1470.00 907.20                       2 cuts     0.041   0.052    0.026  0.140   18.5%
-                         3  2850.00 846.72                       2 cuts     0.041   0.051    0.025  0.140   18.2%
-                         4  2850.00 831.60                       2 cuts     0.038   0.048    0.024  0.140   17.1%
-                         5  2790.00 854.28                       2 cuts     0.038   0.048    0.024  0.140   17.1%
-                         6  2850.00 839.16                       2 cuts     0.036   0.044    0.022  0.140   15.9%
-                         7  2790.00 839.16                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         8  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         9  2790.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-                        10  2790.00 846.72                       2 cuts     0.033   0.041    0.021  0.140   14.8%
-   Via3         8134     1  2850.00 854.28                       2 cuts     0.042   0.053    0.026  0.140   18.8%
-                         2  1470.00 907.20                       2 cuts     0.041   0.052    0.026  0.140   18.5%
-                         3  2850.00 846.72                       2 cuts     0.041   0.051    0.025  0.140   18.2%
-                         4  2850.00 831.60                       2 cuts     0.038   0.048    0.024  0.140   17.1%
-                         5  2790.00 854.28                       2 cuts     0.038   0.048    0.024  0.140   17.1%
-                         6  2850.00 839.16                       2 cuts     0.036   0.044    0.022  0.140   15.9%
-                         7  2790.00 839.16                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         8  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         9  2790.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-                        10  2790.00 846.72                       2 cuts     0.033   0.041    0.021  0.140   14.8%
+   Metal1     474570     1  2852.36 854.28 to 2852.48 854.28    0.44 um     0.065   0.082    0.185  0.350   53.0%
+                         2  2803.87 854.28 to 2805.49 854.28    0.44 um     0.062   0.077    0.176  0.350   50.2%
+                         3  2803.61 854.28 to 2803.87 854.28    0.44 um     0.062   0.077    0.176  0.350   50.2%
+                         4  2789.95 831.60 to 2790.61 831.60    0.44 um     0.061   0.076    0.173  0.350   49.5%
+                         5  2854.68 854.28 to 2855.41 854.28    0.44 um     0.061   0.076    0.173  0.350   49.5%
+                         6  2854.43 854.28 to 2854.68 854.28    0.44 um     0.061   0.076    0.173  0.350   49.5%
+                         7  2732.35 854.28 to 2733.07 854.28    0.44 um     0.057   0.071    0.162  0.350   46.3%
+                         8  2732.09 854.28 to 2732.35 854.28    0.44 um     0.057   0.071    0.162  0.350   46.3%
+                         9  2820.67 854.28 to 2822.21 854.28    0.44 um     0.056   0.071    0.160  0.350   45.8%
+                        10  2820.41 854.28 to 2820.67 854.28    0.44 um     0.056   0.071    0.160  0.350   45.8%
+   Via1         8134     1  2850.00 854.28                       2 cuts     0.042   0.052    0.026  0.140   18.6%
+                         2  2850.00 846.72                       2 cuts     0.039   0.049    0.025  0.140   17.5%
+                         3  2790.00 854.28                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2850.00 839.16                       2 cuts     0.036   0.046    0.023  0.140   16.3%
+                         5  1470.00 892.08                       2 cuts     0.036   0.044    0.022  0.140   15.9%
+                         6  2790.00 839.16                       2 cuts     0.035   0.044    0.022  0.140   15.5%
+                         7  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
+                         8  1410.00 892.08                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         9  2850.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                        10  2790.00 831.60                       2 cuts     0.033   0.041    0.021  0.140   14.7%
+   Via2         8134     1  2850.00 854.28                       2 cuts     0.042   0.052    0.026  0.140   18.6%
+                         2  2850.00 846.72                       2 cuts     0.039   0.049    0.025  0.140   17.5%
+                         3  2790.00 854.28                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2850.00 839.16                       2 cuts     0.036   0.046    0.023  0.140   16.3%
+                         5  1470.00 892.08                       2 cuts     0.036   0.044    0.022  0.140   15.9%
+                         6  2790.00 839.16                       2 cuts     0.035   0.044    0.022  0.140   15.5%
+                         7  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
+                         8  1410.00 892.08                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         9  2850.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                        10  2790.00 831.60                       2 cuts     0.033   0.041    0.021  0.140   14.7%
+   Via3         8134     1  2850.00 854.28                       2 cuts     0.042   0.052    0.026  0.140   18.6%
+                         2  2850.00 846.72                       2 cuts     0.039   0.049    0.025  0.140   17.5%
+                         3  2790.00 854.28                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2850.00 839.16                       2 cuts     0.036   0.046    0.023  0.140   16.3%
+                         5  1470.00 892.08                       2 cuts     0.036   0.044    0.022  0.140   15.9%
+                         6  2790.00 839.16                       2 cuts     0.035   0.044    0.022  0.140   15.5%
+                         7  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
+                         8  1410.00 892.08                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         9  2850.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                        10  2790.00 831.60                       2 cuts     0.033   0.041    0.021  0.140   14.7%
    Metal4       5944     1  2426.95 1751.23 to 2426.95 1756.84  2.81 um     0.583   0.728    0.259  0.700   37.0%
                          2  2438.20 1751.23 to 2438.20 1756.84  2.81 um     0.483   0.603    0.215  0.700   30.7%
                          3  2426.95 1756.84 to 2426.95 1776.84  2.81 um     0.440   0.550    0.196  0.700   28.0%
@@ -446,16 +450,16 @@ script fails with a message on a missing file or a line that it cannot read.
                          8  2502.01 1751.23 to 2502.01 1756.84  2.81 um     0.391   0.489    0.174  0.700   24.9%
                          9  2370.76 1751.23 to 2370.76 1756.84  2.81 um     0.387   0.483    0.172  0.700   24.6%
                         10  2438.20 1756.84 to 2438.20 1776.84  2.81 um     0.377   0.471    0.168  0.700   24.0%
-   Via4        14078     1  2850.00 854.28                       2 cuts     0.042   0.053    0.026  0.140   18.8%
-                         2  1470.00 907.20                       2 cuts     0.041   0.052    0.026  0.140   18.5%
-                         3  2850.00 846.72                       2 cuts     0.041   0.051    0.025  0.140   18.2%
-                         4  2850.00 831.60                       2 cuts     0.038   0.048    0.024  0.140   17.1%
-                         5  2790.00 854.28                       2 cuts     0.038   0.048    0.024  0.140   17.1%
-                         6  2850.00 839.16                       2 cuts     0.036   0.044    0.022  0.140   15.9%
-                         7  2790.00 839.16                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         8  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         9  2790.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-                        10  2790.00 846.72                       2 cuts     0.033   0.041    0.021  0.140   14.8%
+   Via4        14078     1  2850.00 854.28                       2 cuts     0.042   0.052    0.026  0.140   18.6%
+                         2  2850.00 846.72                       2 cuts     0.039   0.049    0.025  0.140   17.5%
+                         3  2790.00 854.28                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2850.00 839.16                       2 cuts     0.036   0.046    0.023  0.140   16.3%
+                         5  1470.00 892.08                       2 cuts     0.036   0.044    0.022  0.140   15.9%
+                         6  2790.00 839.16                       2 cuts     0.035   0.044    0.022  0.140   15.5%
+                         7  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
+                         8  1410.00 892.08                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         9  2850.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                        10  2790.00 831.60                       2 cuts     0.033   0.041    0.021  0.140   14.7%
    Metal5       7702     1  2490.42 1776.84 to 2502.01 1776.84  2.00 um     0.376   0.470    0.235  0.700   33.6%
                          2  2432.10 1776.84 to 2438.20 1776.84  2.00 um     0.359   0.448    0.224  0.700   32.0%
                          3  2415.72 5.00 to 2426.95 5.00        2.00 um     0.357   0.447    0.223  0.700   31.9%
@@ -465,7 +469,7 @@ script fails with a message on a missing file or a line that it cannot read.
                          7  2415.72 1776.84 to 2426.95 1776.84  2.00 um     0.344   0.430    0.215  0.700   30.7%
                          8  2432.10 1796.84 to 2438.20 1796.84  2.00 um     0.337   0.422    0.211  0.700   30.1%
                          9  2490.42 5.00 to 2502.01 5.00        2.00 um     0.322   0.403    0.201  0.700   28.8%
-                        10  440.39 5.00 to 447.90 5.00          2.00 um     0.316   0.396    0.198  0.700   28.3%
+                        10  440.39 5.00 to 447.90 5.00          2.00 um     0.317   0.396    0.198  0.700   28.3%
    TopVia1      9276     1  2430.00 5.00                         6 cuts     0.947   1.183    0.197  0.490   40.3%
                          2  2430.00 1776.84                      6 cuts     0.945   1.181    0.197  0.490   40.2%
                          3  2430.00 1796.84                      6 cuts     0.887   1.109    0.185  0.490   37.7%
@@ -481,19 +485,19 @@ script fails with a message on a missing file or a line that it cannot read.
                          3  510.00 1747.75 to 510.00 1797.60    6.00 um     4.358   5.447    0.908  5.250   17.3%
                          4  2430.00 3.00 to 2430.00 52.85       6.00 um     4.343   5.429    0.905  5.250   17.2%
                          5  1470.00 3.00 to 1470.00 52.85       6.00 um     4.295   5.369    0.895  5.250   17.0%
-                         6  510.00 3.00 to 510.00 52.85         6.00 um     4.259   5.324    0.887  5.250   16.9%
-                         7  450.00 3.00 to 450.00 52.85         6.00 um     3.487   4.359    0.726  5.250   13.8%
-                         8  1410.00 1747.75 to 1410.00 1797.60  6.00 um     3.211   4.014    0.669  5.250   12.7%
+                         6  510.00 3.00 to 510.00 52.85         6.00 um     4.260   5.325    0.887  5.250   16.9%
+                         7  450.00 3.00 to 450.00 52.85         6.00 um     3.488   4.360    0.727  5.250   13.8%
+                         8  1410.00 1747.75 to 1410.00 1797.60  6.00 um     3.210   4.013    0.669  5.250   12.7%
                          9  450.00 1747.75 to 450.00 1797.60    6.00 um     3.207   4.009    0.668  5.250   12.7%
                         10  1410.00 3.00 to 1410.00 52.85       6.00 um     3.108   3.885    0.648  5.250   12.3%
-   TopVia2      1776     1  2430.00 1797.60                      9 cuts     6.293   7.866    0.874  3.500   25.0%
+   TopVia2      1776     1  2430.00 1797.60                      9 cuts     6.294   7.868    0.874  3.500   25.0%
                          2  2430.00 3.00                         9 cuts     5.290   6.612    0.735  3.500   21.0%
                          3  450.00 1797.60                       9 cuts     4.554   5.693    0.633  3.500   18.1%
                          4  1470.00 1797.60                      9 cuts     4.513   5.641    0.627  3.500   17.9%
                          5  510.00 1797.60                       9 cuts     4.358   5.447    0.605  3.500   17.3%
                          6  1470.00 3.00                         9 cuts     4.307   5.384    0.598  3.500   17.1%
-                         7  510.00 3.00                          9 cuts     4.259   5.324    0.592  3.500   16.9%
-                         8  450.00 3.00                          9 cuts     4.241   5.301    0.589  3.500   16.8%
+                         7  510.00 3.00                          9 cuts     4.260   5.325    0.592  3.500   16.9%
+                         8  450.00 3.00                          9 cuts     4.242   5.303    0.589  3.500   16.8%
                          9  2370.00 1797.60                      9 cuts     3.970   4.962    0.551  3.500   15.8%
                         10  2490.00 1797.60                      9 cuts     3.509   4.386    0.487  3.500   13.9%
    TopMetal2   10730     1  2422.80 1797.60 to 2430.00 1797.60  6.00 um    15.150  18.938    3.156  5.600   56.4%
@@ -508,24 +512,24 @@ script fails with a message on a missing file or a line that it cannot read.
                         10  465.00 1797.60 to 475.00 1797.60    6.00 um    10.830  13.538    2.256  5.600   40.3%
    Currents in mA. Density and bar at 1.25 times the workload, in mA/um of width for straps and in mA a
    cut for vias. A strap appears once for each segment of the solver's mesh.
-   Metal1: 66658 segments inside standard cells, not judged
+   Metal1: 65381 segments inside standard cells, not judged
 
    Taps
 
    Rail  Layer       x (um)   y (um)  Strap (um)  Workload (mA)  1.25x (mA)   Share  Nearest vias down, each side
    ----  ---------  -------  -------  ----------  -------------  ----------  ------  -----------------------------------------------------
-   VDD   TopMetal2   484.56    13.00        6.00          22.56       28.20   17.0%  TopVia2: west 24.56 um, 9 cuts, east 35.44 um, 9 cuts
+   VDD   TopMetal2   484.56    13.00        6.00          22.57       28.21   17.0%  TopVia2: west 24.56 um, 9 cuts, east 35.44 um, 9 cuts
    VDD   TopMetal2  1453.68    13.00        6.00          20.04       25.05   15.1%  TopVia2: west 33.68 um, 9 cuts, east 26.32 um, 9 cuts
-   VDD   TopMetal2  2422.80    13.00        6.00          21.80       27.24   16.4%  TopVia2: west 42.80 um, 9 cuts, east 17.20 um, 9 cuts
+   VDD   TopMetal2  2422.80    13.00        6.00          21.78       27.23   16.4%  TopVia2: west 42.80 um, 9 cuts, east 17.20 um, 9 cuts
    VDD   TopMetal2   484.56  1807.60        6.00          22.90       28.62   17.3%  TopVia2: west 24.56 um, 9 cuts, east 35.44 um, 9 cuts
-   VDD   TopMetal2  1453.68  1807.60        6.00          20.76       25.95   15.7%  TopVia2: west 33.68 um, 9 cuts, east 26.32 um, 9 cuts
+   VDD   TopMetal2  1453.68  1807.60        6.00          20.75       25.94   15.7%  TopVia2: west 33.68 um, 9 cuts, east 26.32 um, 9 cuts
    VDD   TopMetal2  2422.80  1807.60        6.00          24.48       30.60   18.5%  TopVia2: west 42.80 um, 9 cuts, east 17.20 um, 9 cuts
-   VDD   all                                             132.54      165.67  100.0%
+   VDD   all                                             132.53      165.66  100.0%
    VSS   TopMetal2   484.56     3.00        6.00          22.30       27.88   16.8%  TopVia2: west 34.56 um, 9 cuts, east 25.44 um, 9 cuts
    VSS   TopMetal2  1453.68     3.00        6.00          20.18       25.23   15.2%  TopVia2: west 43.68 um, 9 cuts, east 16.32 um, 9 cuts
    VSS   TopMetal2  2422.80     3.00        6.00          21.14       26.43   16.0%  TopVia2: west 52.80 um, 9 cuts, east 7.20 um, 9 cuts
    VSS   TopMetal2   484.56  1797.60        6.00          23.19       28.99   17.5%  TopVia2: west 34.56 um, 9 cuts, east 25.44 um, 9 cuts
-   VSS   TopMetal2  1453.68  1797.60        6.00          21.08       26.34   15.9%  TopVia2: west 43.68 um, 9 cuts, east 16.32 um, 9 cuts
+   VSS   TopMetal2  1453.68  1797.60        6.00          21.08       26.35   15.9%  TopVia2: west 43.68 um, 9 cuts, east 16.32 um, 9 cuts
    VSS   TopMetal2  2422.80  1797.60        6.00          24.65       30.82   18.6%  TopVia2: west 52.80 um, 9 cuts, east 7.20 um, 9 cuts
    VSS   all                                             132.54      165.68  100.0%
    A tap's current is the sum over the strap segments that end on its node.

@@ -23,7 +23,7 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 06c    whole sign-off            7          -0.068 (s.o.)  +0.068      see note   0            109,048    61.0%        06_first_full_signoff.rst
 07a    detailed route, ECO       7          +0.237         +0.075      585 tr.    0            n/c        62.6%        07_closure.rst
 07b    slack, clocks, crossings  7          met (s.o.)     met (s.o.)  2,264 tr.  0            n/c        62%          07_closure.rst
-07c    whole sign-off            7          @SETUP@        @HOLD@      1,980 tr.  0            @CELLS@    @UTIL@       07_closure.rst
+07c    whole sign-off            7          +0.213 (s.o.)  +0.050      1,980 tr.  0            108,188    62.6%        07_closure.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -42,7 +42,7 @@ placed core, as the utilization check reads it.
 
 Runs 07a to 07c: 07a on the flow of 2639214 with the RTL of 684910e, 07b on the flow and RTL
 of 2ed0ec0 (its whole run was stopped after crossings failed, with slack and clocks passed),
-07c from a clean checkout of eb2dc36 by ``make signoff RECORD=--record``. From run 07a the
+07c from a clean checkout of 1eb4dad by ``make signoff RECORD=--record``. From run 07a the
 overflow is in tracks over the derived capacity, "tr." (see the plan's Routing capacity), and
 07a's slacks are the flow's own after the ECO stage, with the extraction of that time.
 

@@ -7,44 +7,56 @@ Contracts and the ONU burst table are loaded over an 8-bit register ring, and a 
 port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven tenants and
 17 SRAMs.
 
-![Routed layout, Metal5](runs/06_first_full_signoff.png)
+![Routed layout: SRAMs, placed cells and the TopMetal1 and TopMetal2 supply straps](runs/07_layout.png)
 
-The design is **not signed off**. RTL freeze is declared at commit a2e9765. On that RTL the
-whole sign-off run (run 06c in runs/) passes every check but two: one setup path misses by
-0.068 ns in modes func and mbist, and the ring registers' clock skew to the port registers in
-mode shift is 1.331 ns against 1.2 ns. Of the project's own checks, the clock skew (0.652 ns
-against 0.6 ns) misses. These misses, and the global route's overflow, stand in
-signoff/pending with their causes.
+The design is **not signed off**. The whole sign-off run made by `make signoff` from a clean
+checkout of commit 1eb4dad (run 07c in runs/) passes 29 of its 30 checks, every timing, clock,
+electrical, power, IR, LVS, equivalence and RTL check among them, and fails DRC on 34 NW.b1
+markers where the spine's rows meet two SRAMs whose edges fell off the site grid when the pair
+gaps were widened. The project's own checks all pass on that run. Global routing still ends
+with 1,980 tracks over the derived capacity, all on edges with free tracks, after three
+attempts. Both stand in signoff/pending with their causes, and no release run was made. RTL
+freeze was declared at a2e9765, and the RTL has changed twice since, each time for a reason
+given in runs/07_closure.rst.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Map length (FIGURE map_cycles) | at most 4,000 cycles | 1,823 | 06c, a2e9765 |
-| Testbench runs, RTL and final netlist | all pass | 12 of 12, and 24 of 24 gate runs | 06c, a2e9765 |
-| Mutants (general, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 06c, a2e9765 |
-| Coverage (lines, branches) | 90%, 90% | 100%, 100% (1,383 lines, 561 branches) | 06c, a2e9765 |
-| Placed cells | about 105,000 | 102,675 placed, 109,048 routed | 06c, a2e9765 |
-| Setup, all modes, slow corner | 0 ns or better | -0.068 ns, one endpoint (func, mbist) | 06c, a2e9765 |
-| Hold, all modes and corners | 0 ns or better | +0.068 ns | 06c, a2e9765 |
-| Port register skew | 1.2 ns | 1.331 ns in shift, met in func and mbist | 06c, a2e9765 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | 06c, a2e9765 |
-| Router violations, antennas | none | 0, 0 | 06c, a2e9765 |
-| Core skew (own check) | at most 0.6 ns | 0.652 ns | 06c, a2e9765 |
-| Insertion delay (own check) | 3.0 ns within 0.3 ns | 2.949 ns | 06c, a2e9765 |
-| Utilization (own check) | 62% | 61.0% placed | 06c, a2e9765 |
-| Power, workload | no limit | 184.8 mW | 06c, a2e9765 |
-| IR drop | 1.6% at the workload's power | 0.56% (VDD), 0.56% (VSS) | 06c, a2e9765 |
-| Electromigration (own check) | 35% of the LEF DC limit at 1.25x | at most 64.0% of that bar (TopMetal2) | 06c, a2e9765 |
-| DRC, LVS | clean | clean, clean | 06c, a2e9765 |
-| Equivalence, RTL to routed netlist | proved | proved (equivalence, and sign-off's equiv and rtl) | 06c, a2e9765 |
-| Scan shift, four-state (own checks) | pass | pass | 06c, a2e9765 |
+Figures from run 07c, the whole sign-off run made by `make signoff` from a clean checkout of
+commit 1eb4dad (runs/07_closure.rst).
+
+| Target | Specification | Measured |
+|---|---|---|
+| Map length (FIGURE map_cycles) | at most 4,000 cycles | 1,844 |
+| Burst continuation (FIGURE grants_per_burst) | to BURST_LIMIT | 2.79 grants a burst in the workload |
+| Testbench runs, RTL and final netlist | all pass | 12 of 12, and 24 of 24 gate runs |
+| Mutants (general, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 |
+| Coverage (lines, branches) | 90%, 90% | 100%, 100% |
+| Cells | about 105,000 | 108,188 placed, 83,722 logic cells synthesized |
+| Setup, all modes and corners | 0 ns or better | +0.213 ns (func and mbist, slow corner) |
+| Hold, all modes and corners | 0 ns or better | +0.050 ns (func and mbist, fast corner) |
+| Port register skew | 1.2 ns | met in every mode |
+| Slew, capacitance, fanout | Liberty and SDC limits | met |
+| Router violations, antennas | none | 0, 0 |
+| Core skew (own check) | at most 0.6 ns | 0.356 ns slow, 0.176 ns fast |
+| Insertion delay (own check, slow corner) | 3.0 ns within 0.3 ns | 3.019 ns |
+| Utilization (own check) | 62% within 2 points | 60.8% placed, 62.6% routed |
+| Die area (goal) | at most 5.277 mm2 | 5.264 mm2 (2,907.36 x 1,810.62 um) |
+| Global routing overflow (own figure) | none at the derived capacity | 1,980 tracks on 1,114 gcell edges, all with free tracks (pending) |
+| Power, workload | no limit | 159.0 mW |
+| IR drop | 1.6% at the workload's power | 0.540% (VDD), 0.543% (VSS) |
+| Electromigration (own check) | 35% of the LEF DC limit at 1.25x | at most 56.4% of that bar (TopMetal2) |
+| DRC, LVS | clean | 34 NW.b1 markers (pending), LVS clean |
+| Equivalence, RTL to routed netlist | proved | proved (equivalence, and sign-off's equiv and rtl) |
+| Scan shift, four-state, MBIST fault (own checks) | pass | pass, pass, pass |
+| Flow against sign-off timing (own check) | median within 20 ps | pass: largest median +0.012 ns (shift, slow setup) |
 
 The tenant count is 7, not the planned 8: the first cell count set it (runs/01_first_count.rst),
 so the block holds 17 SRAMs. Skew and insertion come from the project's clock check at the
-slow corner with the sign-off run's extraction, and electromigration from its check on the
-sign-off run's supply currents. The runs folder holds the table of runs and a record of each
-run that decided something, with the outline that 62% utilization gives at freeze.
+slow and the fast corner with the sign-off run's extraction, and electromigration from its
+check on the sign-off run's supply currents. The RTL changed after the freeze at a2e9765, each
+time for a reason named in runs/07_closure.rst: the table request copy (setup of run 06c) and
+the burst refill (review case T3). The burst refill's review left two moderate cases open (U1
+and U2 in doc/design_review.rst).
 
 ## Using the repository
 
@@ -72,6 +84,10 @@ Other targets:
 | `make views` | the hand-off views from the routed database (below) |
 | `make views-commit` | copies the built LEF and Liberty files into views/ |
 | `make check-views`, `make check-views-fault` | the views against the final DEF and flat timing, and the check on a moved pin and a changed arc |
+| `make eco` | the ECO stage on the routed database: repair on the extracted wires and incremental routing, with a report of what changed |
+| `make timing-correlation`, `make extraction-fit` | the flow's slack against a sign-off run on the same layout, and the extraction's layer scales fitted again |
+| `make power-report` | the tables of the power integrity note from a sign-off run |
+| `make route-image`, `supply-image`, `congestion-image` | pictures of the routed layout, of its supply straps, and of global routing's overflow |
 
 ## Hand-off views
 
@@ -123,3 +139,5 @@ timing across a hierarchy is needed.
 - doc/plan.rst: the specification's plan, with floorplan and clocking
 - doc/interface.rst: ports, registers, formats and the outcome of every collision
 - doc/design_review.rst: the review findings and the test or run that covers each
+- doc/integration.rst: what the chip needs from the block: pins, clock, budgets, supply, resets, test and views
+- doc/power_integrity.rst: power, static drop, electromigration and taps, with what was not checked
