@@ -15,7 +15,7 @@ a8158ad.
 Outline and keep-outs
 ---------------------
 
-The die is the block's outline, a rectangle of 2,907.36 x 1,810.62 um (5.264 mm2) with its
+The die is the block's outline, a rectangle of 2,906.40 x 1,810.62 um (5.262 mm2) with its
 origin at the southwest corner. Core and die coincide. The abstract adds no halo, so any
 spacing between the block and the chip's cells is the chip's to set.
 
@@ -101,7 +101,7 @@ and rectangle.
 
 In total 134 pins sit on the east edge (y 821.52 to 987.00, facing the framer), 45 on the west
 edge (y 834.96 to 1,199.52) and one on the south edge. The ``clk`` pin lies 40 um from the
-corner, in the middle of the west channel since run 07 widened it to 80 um, where *Kolyma-DBA
+corner, in the middle of the west channel since run 07 widened it to about 80 um, where *Kolyma-DBA
 plan*, "Pins", still gives 30 um. The east pins of the two framer links
 interleave within their span, so the chip's framer wiring should approach that span as one bus.
 The supply pins are listed under Supply.
@@ -110,7 +110,7 @@ Clock
 -----
 
 ``clk`` enters at the south edge, 40 um from the southwest corner, at the foot of the block's
-80 um west channel. From the pin the block's trunk runs 905 um north on Metal4 and 1,404 um
+79.68 um west channel. From the pin the block's trunk runs 905 um north on Metal4 and 1,404 um
 east on Metal5 to the tree's root at the core centre, with ``sg13g2_buf_16`` repeaters about
 700 um apart. The chip's tree therefore ends at that pin and must leave the rest to the block.
 ``ring_clk`` and ``tck`` enter on the west edge and each drives a small tree of its own.
@@ -287,22 +287,22 @@ feeds (the ``[power]`` sources of the sign-off configuration).
      - Tap (um)
    * - VSS
      - south
-     - 484.56, 1,453.68, 2,422.80
+     - 484.40, 1,453.20, 2,422.00
      - 3.00
      - 6 x 6
    * - VDD
      - south
-     - 484.56, 1,453.68, 2,422.80
+     - 484.40, 1,453.20, 2,422.00
      - 13.00
      - 6 x 6
    * - VSS
      - north
-     - 484.56, 1,453.68, 2,422.80
+     - 484.40, 1,453.20, 2,422.00
      - 1,797.60
      - 6 x 6
    * - VDD
      - north
-     - 484.56, 1,453.68, 2,422.80
+     - 484.40, 1,453.20, 2,422.00
      - 1,807.60
      - 6 x 6
 

@@ -581,14 +581,17 @@ The clock tree, repair and hold buffers add about 5% by global routing, which ga
 and utilization is judged on the routed layout. With 1.35 mm2 of macros that is 3.22 mm2, so
 62% needs a core of 5.19 mm2.
 
-The macro rows set the least width. A row holds, from west to east, the 80 um west channel, a
-report and a contract macro with a 30 um gap between them (1,231.12 um), the spine, and the
+The macro rows set the least width. A row holds, from west to east, the 79.68 um west channel,
+a report and a contract macro with a 29.6 um gap between them (1,230.72 um), the spine, and the
 mirrored pair with its report macro at the east edge. With a 365 um spine that is
-80 + 2 x 1,231.12 + 365 = 2,907.24 um, rounded up to 2,907.36 um (6,057 sites). The macros have
+79.68 + 2 x 1,230.72 + 365 = 2,906.12 um, rounded up to 2,906.40 um (6,055 sites). The macros have
 no halo at the core edge. The west channel and the gaps were first drawn at 60 and 20 um
 (2,867.52 um in all). Run 07 widened them by what the locked outline of 5.277 mm2 still allowed,
 because every wire between the band and a north or south quarter passes one of them (see
-Routing capacity below).
+Routing capacity below). At 80 and 30 um the macro pairs were 1,231.12 um wide, not a whole
+number of 0.48 um sites, so the spine's rows stopped 1.76 um short of the east contract macros
+and left too little P-well beside the SRAMs' N-well (34 NW.b1 markers in run 07c). Run 08 puts
+every macro edge that faces a row on the site grid, so those rows abut the macros.
 
 At that width 5.19 mm2 needs a core about 1,810 um tall. We take the height out of the two
 logic channels, which shrink from 400 to 352 um, and keep the middle band at 590 um, because it
@@ -632,7 +635,7 @@ must hold the stacked map pair (2 x 191.34 + 167 = 549.68 um) with room above an
      - 1,810.62
      - 479 rows
 
-The core is 2,907.36 x 1,810.62 um (5.264 mm2), and the die is the same rectangle. That is
+The core is 2,906.40 x 1,810.62 um (5.262 mm2), and the die is the same rectangle. That is
 1.61:1 rather than the specification's 1.5:1. At the rows' width a 1.5:1 outline is 1,912 um
 tall and 57% full, which is the outline that was drawn for eight tenants. We hold the 62% and
 accept the longer outline, since the width cannot shrink below the rows.
@@ -717,7 +720,7 @@ north inner row. The congestion map of run 07 is in the runs folder.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Step, run 07
+   * - Step, runs 07 and 08
      - Overflow (tracks)
      - Gcell edges
    * - Run 06c, blanket adjustments
@@ -732,6 +735,12 @@ north inner row. The congestion map of run 07 is in the runs folder.
    * - West channel 80 um, pair gaps 30 um
      - 585
      - 452
+   * - The same floorplan with the burst refill RTL, run 07c
+     - 1,980
+     - 1,114
+   * - Macros on the site grid (west channel 79.68 um, pair gaps 29.6 um), run 08a
+     - 1,789
+     - 876
 
 Densities
 ~~~~~~~~~
@@ -953,7 +962,7 @@ tracks. The TopMetal2 pitch is the core height less one pair, divided into whole
 that the first pair lies on the south edge and the last on the north edge.
 
 The supply comes from six taps a rail on TopMetal2, three on the north edge and three on the
-south, at one sixth, one half and five sixths of the width (484.56, 1,453.68 and 2,422.80 um).
+south, at one sixth, one half and five sixths of the width (484.40, 1,453.20 and 2,422.00 um).
 On the south edge VSS lies at y 0 to 6 um and VDD at 10 to 16 um. On the north edge VSS lies
 at 1,794.60 to 1,800.60 um and VDD at 1,804.60 to 1,810.60 um. The SRAM array supply joins the
 core supply.

@@ -222,8 +222,11 @@ cut_rows
 # WELL SPACING AT MACROS
 # A row whose N-well side faces a macro edge less than a row away leaves
 # too little P-well between its well and the SRAM's (NW.b1, 1.8 um). Such
-# rows are cut along the macro, with 2 um more on either end.
-set well_margin [ord::microns_to_dbu 2.0]
+# rows are cut along the macro, and 2.4 um beyond either end: a cell's
+# N-well reaches 0.24 um past its site, and in run 07c a row that stopped
+# 2 um short of a macro corner left 1.76 um of P-well there. Rows beside a
+# macro's side edge abut it, since the macros stand on the site grid.
+set well_margin [ord::microns_to_dbu 2.4]
 set row_pitch [ord::microns_to_dbu $row_height]
 set well_cut_sites 0
 foreach inst [$block getInsts] {

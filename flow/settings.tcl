@@ -23,8 +23,10 @@ set tenant_slots 8             ;# two rows in each quarter
 
 # FLOORPLAN
 set site_name CoreSite
-set west_channel 80.0          ;# clock trunk, west pins and the wires past the inner rows
-set pair_gap 30.0              ;# between a report and a contract macro, wires only
+set west_channel 79.68         ;# clock trunk, west pins and the wires past the inner rows
+                               ;# (a whole number of sites, so the rows abut the macros)
+set pair_gap 29.6              ;# between a report and a contract macro, wires only
+                               ;# (with the two macros, a whole number of sites)
 set spine_min 365.0            ;# north-south head buses
 set logic_channel 352.0        ;# two contexts and four collars at about 65%
 set middle_band 590.0          ;# ring, arbiter, ingest, map builder

@@ -99,8 +99,8 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # The six chip taps a rail on TopMetal2, at one sixth, one half and five sixths of the width.
-sources.VDD = [["TopMetal2", 484.56, 13.0], ["TopMetal2", 1453.68, 13.0], ["TopMetal2", 2422.8, 13.0], ["TopMetal2", 484.56, 1807.6], ["TopMetal2", 1453.68, 1807.6], ["TopMetal2", 2422.8, 1807.6]]
-sources.VSS = [["TopMetal2", 484.56, 3.0], ["TopMetal2", 1453.68, 3.0], ["TopMetal2", 2422.8, 3.0], ["TopMetal2", 484.56, 1797.6], ["TopMetal2", 1453.68, 1797.6], ["TopMetal2", 2422.8, 1797.6]]
+sources.VDD = [["TopMetal2", 484.4, 13.0], ["TopMetal2", 1453.2, 13.0], ["TopMetal2", 2422.0, 13.0], ["TopMetal2", 484.4, 1807.6], ["TopMetal2", 1453.2, 1807.6], ["TopMetal2", 2422.0, 1807.6]]
+sources.VSS = [["TopMetal2", 484.4, 3.0], ["TopMetal2", 1453.2, 3.0], ["TopMetal2", 2422.0, 3.0], ["TopMetal2", 484.4, 1797.6], ["TopMetal2", 1453.2, 1797.6], ["TopMetal2", 2422.0, 1797.6]]
 
 # COVERAGE
 [[coverage.exclude]]
