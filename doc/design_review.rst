@@ -330,7 +330,10 @@ records no result. Results are kept with the runs.
        With the waits the lookup port alone may need 2 x 1,792 = 3,584 cycles at seven tenants
        and 2 x 2,048 = 4,096 at eight, with no reject. The case of U1 reached 3,611 cycles.
      - moderate
-     - Open. The budget should give this sum, and state that at eight tenants a map with
-       BURST_LIMIT above four can be closed by CYCLE_BUDGET without any reject. The fix of U1
-       leaves only the waits that are followed by a candidate of the burst.
-     - ``workload`` prints the longest map as ``FIGURE map_cycles``, far below the bound.
+     - Closed in the plan's text. *Kolyma-DBA plan*, "Map-cycle budget", now gives the lookup
+       port's sum with the waits (3,584 cycles at seven tenants, 4,096 at eight, with no
+       reject) and states that at eight tenants a map with BURST_LIMIT above four can reach
+       CYCLE_BUDGET through the waits alone. The fix of U1 would leave only the waits that a
+       candidate of the burst follows; U1 stays open.
+     - ``workload`` prints the longest map as ``FIGURE map_cycles``, far below the bound. No
+       test reaches CYCLE_BUDGET through the waits.

@@ -310,16 +310,24 @@ each re-offer. With each index a candidate that is ``TENANTS x 256`` cycles plus
 rejections, about 2,000 at 7 tenants (2,300 at 8). The specification allows 4,000 cycles from
 the report cut-off, inside a frame of 15,625 cycles. The walks start after taking the queued
 reports (up to eight words), and the first offer reaches the arbiter some twenty cycles after
-``frame_sync``, which is small against the margin. With BURST_LIMIT above four, a lookup run
-may wait up to four cycles for its tenant's next candidate (see `Overhead stage`_). Such a run
-has looked up at least four candidates, so the waits add at most one cycle for each of them.
+``frame_sync``, which is small against the margin.
 
-The worst case is not covered by that margin. If every candidate is rejected once, a map at 7
+With BURST_LIMIT above four, a lookup run may wait up to four cycles for its tenant's next
+candidate (see `Overhead stage`_). Such a run has looked up at least four candidates, so the
+waits add at most one cycle for each of them, and the lookup port alone may need twice the
+candidates: 2 x 1,792 = 3,584 cycles at 7 tenants and 2 x 2,048 = 4,096 at 8, with no reject at
+all. The review case U1 in *Kolyma-DBA design review* reached 3,611 cycles at 7 tenants with
+four consecutive indices to each ONU and BURST_LIMIT 8. The waits and the rejections overlap in
+time only in part, so a map may need up to their sum.
+
+The worst cases are not covered by the margin. If every candidate is rejected once, a map at 7
 tenants needs 3,584 cycles and one at 8 would need 4,096. CYCLE_BUDGET therefore forces the
 close 3,900 cycles after ``frame_sync`` (its reset value), which leaves 100 cycles for the close
-to take effect. Each
-map then closes within the specification's 4,000 cycles. The testbench prints the longest map
-of a run as ``FIGURE map_cycles``.
+to take effect, and each map then closes within the specification's 4,000 cycles. At 8 tenants
+with BURST_LIMIT above four, a map can reach CYCLE_BUDGET through the waits alone, with no
+reject. The forced close then ends it in the same way, and the candidates not yet looked up
+get no grant in that frame. With BURST_LIMIT at four or less no run waits, and the budget
+above stands. The testbench prints the longest map of a run as ``FIGURE map_cycles``.
 
 A framer that holds ``map_ready`` low delays the next map, because the arbiter waits for the
 stream to end. In normal use the previous stream ended some 11,000 cycles earlier.
