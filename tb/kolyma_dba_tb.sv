@@ -154,9 +154,12 @@ module kolyma_dba_tb;
     join_none
   end
 
+  // rise_time is negative from each assertion of rst_n until rise_log sees the release.
   initial begin : rise_log
     rise_time = 0.0;
     forever begin
+      @(negedge rst_n);
+      rise_time = -1.0;
       @(posedge rst_n);
       rise_time = $realtime;
     end
@@ -165,6 +168,12 @@ module kolyma_dba_tb;
   function automatic longint release_edge_cycle();
     real edge_time;
     edge_time = $realtime - 1.0;
+
+    // rst_n can rise in the time step of this sample, 1 ns after the edge, before rise_log
+    // has run. Taking the old rise time then would count the edge before the release as edge 1.
+    if (rise_time < 0.0) begin
+      rise_time = $realtime;
+    end
     release_exact = (test_mode === 1'b0) && (rise_time < edge_time - 0.01 || rise_time > edge_time + 0.01);
     return (rise_time > edge_time + 0.01) ? clk_cycle + 1 : clk_cycle;
   endfunction
