@@ -208,9 +208,18 @@ module kolyma_dba_tb;
           end
         end
       end
-      if (core_down && (rpt_ready !== 1'b0 || map_valid !== 1'b0)) begin
-        fail($sformatf("rpt_ready %b map_valid %b during reset or the report table clear, expected both low",
-                       rpt_ready, map_valid));
+      // rst_n can fall in this sample's own time step, before its asynchronous clear has
+      // reached the outputs, so they are read half a nanosecond later.
+      if (core_down) begin
+        fork
+          begin
+            #0.5;
+            if (rpt_ready !== 1'b0 || map_valid !== 1'b0) begin
+              fail($sformatf("rpt_ready %b map_valid %b during reset or the report table clear, expected both low",
+                             rpt_ready, map_valid));
+            end
+          end
+        join_none
       end
       if ($isunknown({rpt_ready, map_valid, map_last}) && clk_cycle > 2) begin
         fail($sformatf("unknown on rpt_ready %b map_valid %b map_last %b", rpt_ready, map_valid, map_last));
@@ -482,9 +491,17 @@ module kolyma_dba_tb;
     forever begin
       @(posedge ring_clk);
       #1;
-      if (ring_rst_n === 1'b0 && (ring_out_frame !== 1'b0 || ring_out !== 8'h00)) begin
-        fail($sformatf("ring_out_frame %b ring_out %h while ring_rst_n is held, expected both low",
-                       ring_out_frame, ring_out));
+      // Read half a nanosecond later, as for rst_n in the core monitor.
+      if (ring_rst_n === 1'b0) begin
+        fork
+          begin
+            #0.5;
+            if (ring_out_frame !== 1'b0 || ring_out !== 8'h00) begin
+              fail($sformatf("ring_out_frame %b ring_out %h while ring_rst_n is held, expected both low",
+                             ring_out_frame, ring_out));
+            end
+          end
+        join_none
       end
       if (ring_out_frame === 1'b1) begin
         if (ring_current.bytes.size() == 0) begin
