@@ -381,6 +381,12 @@ both clocks while a reset is held. A shorter pulse is not supported.
 - ``trst_n`` does not stop a memory BIST run.
 - After a memory BIST run, read MBIST_STAT first, then apply ``rst_n`` and load the contract,
   burst and ONU fields again before maps are built, because the run leaves every table at zero.
+- At power-up the contract, burst and report tables hold whatever their SRAMs hold, and
+  ``rst_n`` does not clear the contract and burst tables. Before the first ``frame_sync`` that
+  can start a map, software writes every contract entry (peak 0 for an unused index) and the
+  burst entries it uses, or runs memory BIST and applies ``rst_n``. Otherwise a map may carry
+  grants to indices whose power-up peak is not 0, and the first map after ``rst_n`` is a poll
+  map unless POLL_INTERVAL was written first.
 
 The details and the outcome of requests caught by a reset are in *Kolyma-DBA interface*,
 "Resets".

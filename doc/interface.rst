@@ -224,7 +224,9 @@ Alloc-ID index, and one burst table of 256 entries indexed by ONU. The ONU field
 entry is loaded over the ring together with the contract of that Alloc-ID, and a report word
 from the framer writes it again. An Alloc-ID must not be provisioned (peak rate not 0) before
 its ONU field is loaded, because polls use it. The field holds whatever the SRAM held at power
-up, and zero after memory BIST.
+up, and zero after memory BIST. The contract and burst tables likewise hold power-up data until
+they are written, and ``rst_n`` leaves them as they are, so every contract entry (peak 0 where
+unused) is written, or memory BIST is run and ``rst_n`` applied, before the first map.
 
 Register ring
 -------------
