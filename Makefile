@@ -25,6 +25,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include flow/views.mk
+include tests/formal/proofs.mk
 
 # CONTINUOUS INTEGRATION
 # The equivalence check is made in a second make run, so that it finds the
