@@ -8,9 +8,9 @@ tenants, 17 SRAMs and about 110,000 routed cells. These notes give what the chip
 clock, supply and test the block. Ports, registers and their behaviour are specified in
 *Kolyma-DBA interface*, and the block's own floorplan and clocking in *Kolyma-DBA plan*.
 
-Unless a figure names another run, it comes from the routed layout of run 07b (database
-``9_eco.odb``, the final DEF and the views built from that database) and was read at commit
-a8158ad.
+Unless a figure names another run, it comes from the routed layout of run 08b, the sign-off
+run of release 1.0 (database ``9_eco.odb``, the final DEF and the views built from that
+database), and was read at commit 7b7f913.
 
 Outline and keep-outs
 ---------------------
@@ -31,7 +31,7 @@ Pins
 All 180 signal pins lie on three edges. The east and west pins are Metal3 rectangles of
 0.72 x 0.20 um, reaching 0.72 um into the die, at a pitch of at least 0.84 um. The ``clk`` pin
 is a Metal4 rectangle of 0.60 x 1.00 um on the south edge. The positions below were read from
-the final DEF of run 07b, and every signal pin of the committed abstract has the same layer
+the final DEF of run 08b, and every signal pin of the committed abstract has the same layer
 and rectangle.
 
 .. list-table::
@@ -47,42 +47,42 @@ and rectangle.
      - east
      - Metal3
      - 64
-     - y 824.04 to 987.00
+     - y 822.36 to 987.00
    * - ``rpt_valid``, ``rpt_ready``, ``frame_sync``
      - east
      - Metal3
      - 3
-     - y 821.52 to 823.20
+     - y 821.52 to 837.48
    * - ``map_data[63:0]``
      - east
      - Metal3
      - 64
-     - y 864.36 to 960.12
+     - y 859.32 to 959.28
    * - ``map_valid``, ``map_ready``, ``map_last``
      - east
      - Metal3
      - 3
-     - y 913.08 to 919.80
+     - y 911.40 to 918.96
    * - ``ring_in[7:0]``, ``ring_in_frame``, ``ring_out[7:0]``, ``ring_out_frame``
      - west
      - Metal3
      - 18
-     - y 834.96 to 877.80
+     - y 827.40 to 864.36
    * - ``ring_clk``, ``ring_rst_n``
      - west
      - Metal3
      - 2
-     - y 950.04 and 946.68
+     - y 933.24 and 930.72
    * - ``rst_n``, ``test_mode``
      - west
      - Metal3
      - 2
-     - y 960.12 and 960.96
+     - y 943.32 and 948.36
    * - ``scan_en``, ``scan_out[7:0]``
      - west
      - Metal3
      - 9
-     - y 866.04, and 879.48 to 885.36
+     - y 866.88, and 887.04 to 892.92
    * - ``scan_in[7:0]``
      - west
      - Metal3
@@ -92,27 +92,27 @@ and rectangle.
      - west
      - Metal3
      - 6
-     - y 986.16 to 1,021.44
+     - y 986.16 to 1,020.60
    * - ``clk``
      - south
      - Metal4
      - 1
-     - x 39.70 to 40.30, y 0 to 1.00
+     - x 39.54 to 40.14, y 0 to 1.00
 
 In total 134 pins sit on the east edge (y 821.52 to 987.00, facing the framer), 45 on the west
-edge (y 834.96 to 1,199.52) and one on the south edge. The ``clk`` pin lies 40 um from the
-corner, in the middle of the west channel since run 07 widened it to about 80 um, where *Kolyma-DBA
-plan*, "Pins", still gives 30 um. The east pins of the two framer links
+edge (y 827.40 to 1,199.52) and one on the south edge. The ``clk`` pin lies 39.84 um from the
+corner, in the middle of the 79.68 um west channel, where *Kolyma-DBA plan*, "Pins", still
+gives 30 um. The east pins of the two framer links
 interleave within their span, so the chip's framer wiring should approach that span as one bus.
 The supply pins are listed under Supply.
 
 Clock
 -----
 
-``clk`` enters at the south edge, 40 um from the southwest corner, at the foot of the block's
-79.68 um west channel. From the pin the block's trunk runs 905 um north on Metal4 and 1,404 um
-east on Metal5 to the tree's root at the core centre, with ``sg13g2_buf_16`` repeaters about
-700 um apart. The chip's tree therefore ends at that pin and must leave the rest to the block.
+``clk`` enters at the south edge, 39.84 um from the southwest corner, at the foot of the block's
+79.68 um west channel. From the pin the block's trunk runs 905 um north on Metal4 and 1,416 um
+east on Metal5 to the tree's root at the core centre, with ``sg13g2_buf_16`` repeaters 700 to
+880 um apart. The chip's tree therefore ends at that pin and must leave the rest to the block.
 ``ring_clk`` and ``tck`` enter on the west edge and each drives a small tree of its own.
 
 The timing models give each clock pin a min and a max clock tree path. Both sit at the mean
@@ -132,26 +132,26 @@ the pin.
      - ``tck`` rise, min / max (ns)
      - ``tck`` fall, min / max (ns)
    * - slow, 1.08 V, 125 C
-     - 2.470 / 2.730
-     - 2.400 / 2.653
-     - 0.895 / 0.990
-     - 0.950 / 1.050
-     - 0.766 / 0.846
-     - 0.768 / 0.849
+     - 2.872 / 3.175
+     - 2.875 / 3.177
+     - 1.083 / 1.197
+     - 1.118 / 1.236
+     - 0.821 / 0.907
+     - 0.794 / 0.878
    * - typical, 1.20 V, 25 C
-     - 1.562 / 1.726
-     - 1.535 / 1.697
-     - 0.559 / 0.617
-     - 0.601 / 0.665
-     - 0.493 / 0.545
-     - 0.499 / 0.551
+     - 1.824 / 2.016
+     - 1.848 / 2.042
+     - 0.677 / 0.749
+     - 0.706 / 0.780
+     - 0.532 / 0.588
+     - 0.517 / 0.571
    * - fast, 1.32 V, -40 C
-     - 1.055 / 1.166
-     - 1.039 / 1.149
-     - 0.372 / 0.411
-     - 0.398 / 0.440
-     - 0.334 / 0.369
-     - 0.339 / 0.375
+     - 1.246 / 1.377
+     - 1.258 / 1.390
+     - 0.448 / 0.495
+     - 0.469 / 0.518
+     - 0.359 / 0.396
+     - 0.354 / 0.392
 
 The tables grow with the slew at the pin. At 0.33 ns of input slew the slow ``clk`` entries are
 0.147 ns later than at zero. The two ``tck`` registers on the falling edge (``tdo`` and
@@ -161,16 +161,17 @@ above.
 The chip's tree should treat the ``clk`` pin as a sink with these paths already inside it, and
 balance so that the pin's arrival plus the block's mean insertion equals the arrival at the
 framers' registers. Counted from the chip's common clock point, the pin must then be reached
-about 2.6 ns (slow corner, without derate) earlier than the framers' registers. Any offset
+about 3.0 ns (slow corner, without derate) earlier than the framers' registers. Any offset
 between the framers' registers and the block's mean arrival comes straight out of the framer
 budgets below, in setup on one side and out of the 0 ns hold margin on the other.
 
 The block's tree was built to a mean insertion of 3.0 ns within 0.3 ns at the slow corner, the
-framers' figure given in *Kolyma-DBA plan*, "Clock tree". The clock stage of run 07b reported a
-mean of 2.978 ns, with the flow's SDC (which puts an ``sg13g2_buf_8`` in front of the pin) and
-the stage's own parasitics. The slow model leaves the driver out, uses the routed extraction
-and gives 2.600 ns without the derate. We have not traced the difference between the two. The
-chip should balance to the models, not to the 3.0 ns target.
+framers' figure given in *Kolyma-DBA plan*, "Clock tree". The clock stage trims the root to
+3.34 ns on its placement estimate, which reads about 0.34 ns above the routed extraction. On the
+routed layout of run 08b the project's clock check and sign-off both read a mean of 3.052 ns at
+the slow corner, with the SDC's ``sg13g2_buf_8`` in front of the pin. The slow model leaves that
+driver out and gives 3.023 ns without the derate. The chip should balance to the models, not to
+the 3.0 ns target.
 
 Port budgets
 ------------
@@ -306,9 +307,9 @@ feeds (the ``[power]`` sources of the sign-off configuration).
      - 1,807.60
      - 6 x 6
 
-Each tap sits on its edge strap between two TopMetal1 straps of its net, 7 to 53 um away on
+Each tap sits on its edge strap between two TopMetal1 straps of its net, 8 to 52 um away on
 either side, and the strap carries its current both ways to the TopVia2 arrays (nine cuts each)
-on those straps. Each tap delivers 20 to 25 mA at the workload of run 07b. *Kolyma-DBA power
+on those straps. Each tap delivers 20 to 25 mA at the workload of run 08b. *Kolyma-DBA power
 integrity*, "Taps", gives the figures tap by tap.
 
 The taps are meant to be met from above, by the chip's pad openings or bumps on TopMetal2 at
@@ -328,8 +329,8 @@ IR limit of this flat block. The drop counts from the TopMetal2 taps down to the
 
 - At its limit the block takes the whole 2% at 1.25 times the peak, so the limit alone leaves
   none of a 2% chip budget to the chip's grid above the taps.
-- Measured on run 07b (commit a8158ad), the block drops 0.558% (VDD, 6.70 mV) and 0.563%
-  (VSS, 6.76 mV) at the workload's 159.0 mW, which is at most 0.704% at 1.25 times the
+- Measured on run 08b (commit 7b7f913), the block drops 0.582% (VDD, 6.98 mV) and 0.583%
+  (VSS, 7.00 mV) at the workload's 160.8 mW, which is at most 0.729% at 1.25 times the
   workload. That leaves the chip's grid about 1.3% of a 2% budget at 1.25 times the peak, as
   long as the block's layout and workload do not change.
 - The chip grid's share, from the pads to the taps, is the chip's to set. A chip that holds its
@@ -395,7 +396,7 @@ Test access
 -----------
 
 - Full scan in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 2,174 or 2,175 flops
-  each in run 07b (placement report). Shift runs on ``clk`` at 25 MHz (mode ``shift``, 40 ns)
+  each in run 08b (placement report). Shift runs on ``clk`` at 25 MHz (mode ``shift``, 40 ns)
   while ``scan_en`` is high.
 - ``test_mode`` is static. High, it runs the ring registers on ``clk`` through the ring clock mux
   and bypasses the reset synchronizers, so the tester drives the resets. Low, it holds
@@ -412,7 +413,7 @@ Test access
 Antennas
 --------
 
-The block's own routing ends with no antenna violation in the router's check of run 07b, after
+The block's own routing ends with no antenna violation in the router's check of run 08b, after
 its ECO stage. For nets that cross the block's edge the chip must check the whole net, its own
 wire and the block's part together.
 
@@ -490,5 +491,5 @@ other views are built only and are handed over from the build folder.
   timing of the routed database at its corner. ``make check-views-fault`` runs the same check
   on a moved pin and on a changed arc, where it must fail.
 - Each new routed database needs ``make views views-commit`` and a commit of views/. The
-  committed abstract and models at commit a8158ad are byte for byte those built from run 07b's
+  committed abstract and models at commit 7b7f913 are byte for byte those built from run 08b's
   database.

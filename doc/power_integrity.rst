@@ -7,13 +7,11 @@ plan*, "Power grid". Each rail is fed by six taps on the TopMetal2 edge straps, 
 south edge and three on the north edge. This note gives the block's power, static drop and
 supply electromigration on the workload, and the current at each tap.
 
-The figures in the text and the tables of the next sections come from run 07b, read at commit
-a8158ad: the power and ir checks of the sign-off command (version 1.6d) on run 07b's routed
-layout, and the project's electromigration bar applied to the currents of that ir check. The
-generated tables at the end are the output of ``make power-report`` on run 07c (commit 1eb4dad),
-the whole sign-off run from a clean checkout, whose layout differs from run 07b's by the clock
-trim. Its power is 159.05 mW (159.04 mW in run 07b) and its worst drop 0.540% on VDD and
-0.543% on VSS (0.558% and 0.563%); the text was not rewritten for these small changes.
+The figures in the text and the tables at the end come from run 08b, the whole sign-off run made
+by ``make signoff`` from a clean checkout of commit 7b7f913, which is release 1.0: the power and
+ir checks of the sign-off command (version 1.6d) on its routed layout, and the project's
+electromigration bar applied to the currents of that ir check. The release run judged the same
+results again and read the same power and drop.
 
 Analysis
 --------
@@ -43,14 +41,14 @@ run (``workload``) over its map window, which the bench reports as the figures
    :widths: 40 60
 
    * - Item
-     - Run 07b, commit a8158ad
+     - Run 08b, commit 7b7f913
    * - Window
      - 739,212 to 803,573 ns (64.361 us)
    * - Maps in the window
      - four maps of 1,791 or 1,792 candidates and 284 to 286 entries each, every one closed
        complete with a timeline of 24,500 words
    * - Pins annotated
-     - 398,563 of 398,563 (100%, the check asks for 95%)
+     - 402,218 of 402,218 (100%, the check asks for 95%)
    * - Clocks
      - ``clk`` 8 ns, ``ring_clk`` 32 ns, ``tck`` 50 ns, as signed off in mode ``func``
 
@@ -62,13 +60,16 @@ design review* asks.
 Power
 -----
 
-The block draws 159.0 mW on the workload in run 07b, and 198.8 mW at 1.25 times it. Internal
-power is 132.2 mW of the total and switching power 26.8 mW. By kind, the sequential cells take
-81.5 mW, the SRAMs 34.4 mW and the clock network 33.7 mW. Leakage is 0.03 mW at 25 C. Run 06c
-read 184.8 mW on its own layout. We have not traced the difference between the two layouts.
+The block draws 160.8 mW on the workload in run 08b, and 201.0 mW at 1.25 times it. Internal
+power is 133.4 mW of the total and switching power 27.4 mW. By kind, the sequential cells take
+81.5 mW, the clock network 35.7 mW, the SRAMs 34.4 mW and the other logic 9.2 mW. Leakage is
+0.03 mW at 25 C. Run 06c read 184.8 mW on its own layout. Rebuilt and read again, it differs
+from run 08b almost wholly in the tenant contexts' report and contract SRAMs (53.0 against
+34.4 mW), whose memory enable is high for 76% of the window in run 06c and 46% in run 08b. The
+clock tree's power is the same in both (run 08 record in the runs folder).
 
-The rail current is 132.5 mA on each rail at the workload (the sum of the tap currents, which
-matches 159.0 mW at 1.20 V), and 165.7 mA at 1.25 times it. *Kolyma-DBA plan*,
+The rail current is 134.0 mA on each rail at the workload (the sum of the tap currents, which
+matches 160.8 mW at 1.20 V), and 167.5 mA at 1.25 times it. *Kolyma-DBA plan*,
 "Electromigration", bounds the peak rail current near 320 mA.
 
 Static drop
@@ -87,15 +88,15 @@ linear in current, so the locked limit is 1.6% at the workload's own power.
      - Of the 1.6% limit
      - Worst cell (um)
    * - VDD
-     - 6.70 mV, 0.558%
-     - 0.698%
-     - 35%
-     - ``clock_trim_128576`` (1,457.04, 910.47)
+     - 6.98 mV, 0.582%
+     - 0.727%
+     - 36%
+     - ``rebuffer19734`` (1,450.19, 911.31)
    * - VSS
-     - 6.76 mV, 0.563%
-     - 0.704%
-     - 35%
-     - ``remap27611`` (1,451.77, 906.89)
+     - 7.00 mV, 0.583%
+     - 0.729%
+     - 36%
+     - ``clock_trim_727497`` (1,451.28, 907.59)
 
 Both worst cells sit at the core centre, in the middle band beside the clock root, about 900 um
 from the nearest edge strap and so from the taps. The drop counts from the taps. The chip grid
@@ -123,7 +124,7 @@ The cut layers take the same factor on the value that the LEF gives them. Supply
 inside standard cells (Metal1 between a cell's own nodes) are counted but not judged, because
 the kit has set the cells' own limits.
 
-The worst segment of each layer, from the tables at the end (run 07b, commit a8158ad):
+The worst segment of each layer, from the tables at the end (run 08b, commit 7b7f913):
 
 .. list-table::
    :header-rows: 1
@@ -134,44 +135,45 @@ The worst segment of each layer, from the tables at the end (run 07b, commit a81
      - VSS, of the bar
      - Where
    * - Metal1
-     - 47.2%
-     - 57.3%
-     - rail segments beside a stack, in the map channel at the east edge
+     - 44.8%
+     - 47.8%
+     - rail segments beside a stack, in the map channel at the east edge (VDD) and beside
+       the clock root at the core centre (VSS)
    * - Via1 to Via3
-     - 17.7%
-     - 18.8%
-     - stacks to the rails, in the map channel
+     - 19.9%
+     - 20.1%
+     - stacks to the rails in the middle band, near the core centre
    * - Metal4
-     - 31.6%
-     - 37.0%
-     - SRAM supply pins of the outer macro rows, near the taps at x 2,422.80
+     - 32.7%
+     - 36.8%
+     - SRAM supply pins of the outer macro rows, near the taps at x 2,422.00
    * - Via4
-     - 17.7%
-     - 18.8%
-     - stacks to the rails, in the map channel
+     - 19.9%
+     - 20.1%
+     - stacks to the rails in the middle band, near the core centre
    * - Metal5
-     - 41.0%
-     - 33.6%
-     - SRAM straps of the outer macro rows, within 80 um of the taps at x 2,422.80
+     - 42.6%
+     - 36.8%
+     - SRAM straps of the outer macro rows, within 25 um of the taps at x 2,422.00
    * - TopVia1
-     - 39.0%
-     - 40.3%
+     - 39.3%
+     - 40.2%
      - vias of those SRAM straps
    * - TopMetal1
-     - 16.8%
-     - 17.7%
-     - a strap between its edge strap and the next TopMetal2 strap, beside a tap
+     - 16.7%
+     - 17.8%
+     - a strap between its edge strap and the next TopMetal2 strap
    * - TopVia2
      - 23.8%
      - 25.0%
-     - the via 7.20 um (VSS) or 17.20 um (VDD) east of the tap at x 2,422.80
+     - the via 8.00 um (VSS) or 18.00 um (VDD) east of the tap at x 2,422.00
    * - TopMetal2
-     - 53.1%
-     - 56.4%
+     - 53.0%
+     - 56.2%
      - the edge strap between that tap and that via
 
-Every strap and via is under its bar. The highest share is 57.3% of the bar (VSS rail in the map
-channel), where run 06c's check had read 64.0% on TopMetal2. Metal2 and Metal3 carry no supply
+Every strap and via is under its bar. The highest share is 56.2% of the bar (the VSS edge strap
+beside the north tap at x 2,422.00), where run 06c's check had read 64.0% on TopMetal2. Metal2 and Metal3 carry no supply
 segment of their own. The stacks pass them as vias only.
 
 Taps
@@ -179,9 +181,9 @@ Taps
 
 Each tap sits on its 6 um TopMetal2 edge strap between two TopMetal1 straps of its net. The
 strap carries the tap's current both ways to the TopVia2 arrays of those straps, each of nine
-cuts, between 7.20 and 52.80 um away. In run 07b each tap delivers 20.0 to 24.7 mA at the
-workload (15% to 19% of its rail), and at most 30.8 mA at 1.25 times it. The most loaded taps are
-the north ones at x 2,422.80. The strap beside a tap carries at most
+cuts, between 8.00 and 52.00 um away. In run 08b each tap delivers 20.3 to 24.8 mA at the
+workload (15% to 19% of its rail), and at most 31.0 mA at 1.25 times it. The most loaded taps are
+the north ones at x 2,422.00. The strap beside a tap carries at most
 18.9 mA at 1.25 times the workload, against the 33.6 mA that a 6 um TopMetal2 strap may carry.
 
 *Kolyma-DBA integration notes*, "Supply", gives the taps as the chip sees them in the abstract.
@@ -193,7 +195,7 @@ Not checked
   or time-based drop analysis was run, and no decoupling capacitance was sized or counted.
 - Signal electromigration. Only the VDD and VSS grids are judged. Clock and signal nets, and
   their average, RMS and peak currents, were not analysed.
-- Supply segments inside standard cells (69,313 on VDD and 66,658 on VSS in run 07b), which
+- Supply segments inside standard cells (68,767 on VDD and 65,247 on VSS in run 08b), which
   are left to the kit's cell limits.
 - Other corners. Power and drop are at the typical corner only. Leakage at 125 C, and the slow
   corner's drop, were not computed.

@@ -24,6 +24,9 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 07a    detailed route, ECO       7          +0.237         +0.075      585 tr.    0            n/c        62.6%        07_closure.rst
 07b    slack, clocks, crossings  7          met (s.o.)     met (s.o.)  2,264 tr.  0            n/c        62%          07_closure.rst
 07c    whole sign-off            7          +0.213 (s.o.)  +0.050      1,980 tr.  0            108,188    62.6%        07_closure.rst
+08a    detailed route, ECO       7          +0.160         +0.074      1,789 tr.  0            n/c        n/c          08_release.rst
+08b    whole sign-off            7          +0.206 (s.o.)  +0.074      1,789 tr.  0            110,204    62.8%        08_release.rst
+08c    release run               7          +0.206 (s.o.)  +0.074      1,789 tr.  0            110,204    62.8%        08_release.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -46,3 +49,7 @@ of 2ed0ec0 (its whole run was stopped after crossings failed, with slack and clo
 overflow is in tracks over the derived capacity, "tr." (see the plan's Routing capacity), and
 07a's slacks are the flow's own after the ECO stage, with the extraction of that time.
 
+Runs 08a to 08c: 08a is the flow alone on the floorplan of 7b7f913 in a working copy, with the
+flow's own slacks after the ECO stage. 08b is ``make signoff RECORD=--record`` from a clean
+checkout of 7b7f913, and 08c the release run (``signoff run --release``) on 08b's results,
+which is release 1.0.

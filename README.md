@@ -7,22 +7,45 @@ Contracts and the ONU burst table are loaded over an 8-bit register ring, and a 
 port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven tenants and
 17 SRAMs.
 
-![Routed layout: SRAMs, placed cells and the TopMetal1 and TopMetal2 supply straps](runs/07_layout.png)
+![Routed layout of release 1.0: SRAMs, placed cells and the TopMetal1 and TopMetal2 supply straps](runs/08_layout.png)
 
-The design is **not signed off**. The whole sign-off run made by `make signoff` from a clean
-checkout of commit 1eb4dad (run 07c in runs/) passes 29 of its 30 checks, every timing, clock,
-electrical, power, IR, LVS, equivalence and RTL check among them, and fails DRC on 34 NW.b1
-markers where the spine's rows meet two SRAMs whose edges fell off the site grid when the pair
-gaps were widened. The project's own checks all pass on that run. Global routing still ends
-with 1,980 tracks over the derived capacity, all on edges with free tracks, after three
-attempts. Both stand in signoff/pending with their causes, and no release run was made. RTL
-freeze was declared at a2e9765, and the RTL has changed twice since, each time for a reason
-given in runs/07_closure.rst.
+## Release 1.0
+
+Release 1.0 is commit 7b7f913. `make signoff` from a clean checkout of that commit (run 08b in
+runs/) ends with **SIGNOFF PASS**: all 30 checks of the sign-off command pass in the modes
+func, shift and mbist at the slow, typical and fast corners, and four are not applicable
+(frozen, levels, faults, record). The release run, `signoff run --release` on the same results
+(run 08c), RELEASE_VERDICT. The block is signed off.
+
+The project's own checks pass on that run (utilization, clock skew and insertion,
+electromigration, floorplan rules, scan shift, four-state, MBIST fault, views), with one
+exception: the timing correlation check fails on one of its twelve rows (the flow reads the
+reset tree in mode shift 34 ps slower than sign-off, where that mode has 5 ns of slack), so
+`make signoff` itself exits with an error. Every fault case of the project's checks failed on
+its bad input. runs/08_release.rst holds the record, with what remains open.
+
+Open at the release:
+
+- Global routing ends with 1,789 tracks over the derived capacity, every edge with free tracks,
+  after three attempts at its cause. Detailed routing is clean. It stands in signoff/pending.
+- The timing correlation miss above.
+- Mutants stand at 26 of 30, exactly at the bar. Of the survivors, the `ring_ack` reset and the
+  re-offer load are proved equivalent (`make mutant-proofs`), the response FIFO pointer bit and
+  a slot write flag are not, and the BIST collar's armed flag is caught only by the project's
+  MBIST fault check.
+- Review case U1 (refill waits that no candidate of the burst follows, at BURST_LIMIT above
+  four) is open. R14 is open. See doc/design_review.rst.
+- Nine of the twelve supply taps can be met only from above in the abstract.
+- Dynamic drop, signal electromigration and the stricter antenna deck were not run.
+
+Commits after 7b7f913 change no design, constraint or flow file. They fix two testbench races
+found with other seeds, add the mutant proofs, and bring the documents and records to the
+release run.
 
 ## Targets and results
 
-Figures from run 07c, the whole sign-off run made by `make signoff` from a clean checkout of
-commit 1eb4dad (runs/07_closure.rst).
+Figures from run 08b, `make signoff` from a clean checkout of commit 7b7f913, and its release
+run 08c (runs/08_release.rst).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -31,32 +54,31 @@ commit 1eb4dad (runs/07_closure.rst).
 | Testbench runs, RTL and final netlist | all pass | 12 of 12, and 24 of 24 gate runs |
 | Mutants (general, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 |
 | Coverage (lines, branches) | 90%, 90% | 100%, 100% |
-| Cells | about 105,000 | 108,188 placed, 83,722 logic cells synthesized |
-| Setup, all modes and corners | 0 ns or better | +0.213 ns (func and mbist, slow corner) |
-| Hold, all modes and corners | 0 ns or better | +0.050 ns (func and mbist, fast corner) |
+| Cells | about 105,000 | 110,204 placed, 83,722 logic cells synthesized |
+| Setup, all modes and corners | 0 ns or better | +0.206 ns (func and mbist, slow corner) |
+| Hold, all modes and corners | 0 ns or better | +0.074 ns (all modes, fast corner) |
 | Port register skew | 1.2 ns | met in every mode |
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
 | Router violations, antennas | none | 0, 0 |
-| Core skew (own check) | at most 0.6 ns | 0.356 ns slow, 0.176 ns fast |
-| Insertion delay (own check, slow corner) | 3.0 ns within 0.3 ns | 3.019 ns |
-| Utilization (own check) | 62% within 2 points | 60.8% placed, 62.6% routed |
-| Die area (goal) | at most 5.277 mm2 | 5.264 mm2 (2,907.36 x 1,810.62 um) |
-| Global routing overflow (own figure) | none at the derived capacity | 1,980 tracks on 1,114 gcell edges, all with free tracks (pending) |
-| Power, workload | no limit | 159.0 mW |
-| IR drop | 1.6% at the workload's power | 0.540% (VDD), 0.543% (VSS) |
-| Electromigration (own check) | 35% of the LEF DC limit at 1.25x | at most 56.4% of that bar (TopMetal2) |
-| DRC, LVS | clean | 34 NW.b1 markers (pending), LVS clean |
+| Core skew (own check) | at most 0.6 ns | 0.446 ns slow, 0.180 ns fast |
+| Insertion delay (own check, slow corner) | 3.0 ns within 0.3 ns | 3.052 ns |
+| Utilization (own check) | 62% within 2 points | 60.7% placed, 62.8% routed |
+| Die area (goal) | at most 5.277 mm2 | 5.262 mm2 (2,906.40 x 1,810.62 um) |
+| Global routing overflow (own figure) | none at the derived capacity | 1,789 tracks on 876 gcell edges, all with free tracks (pending) |
+| Power, workload | no limit | 160.8 mW |
+| IR drop | 1.6% at the workload's power | 0.582% (VDD), 0.583% (VSS) |
+| Electromigration (own check) | 35% of the LEF DC limit at 1.25x | at most 56.2% of that bar (TopMetal2) |
+| DRC, LVS | clean | clean, clean |
 | Equivalence, RTL to routed netlist | proved | proved (equivalence, and sign-off's equiv and rtl) |
 | Scan shift, four-state, MBIST fault (own checks) | pass | pass, pass, pass |
-| Flow against sign-off timing (own check) | median within 20 ps | pass: largest median +0.012 ns (shift, slow setup) |
+| Flow against sign-off timing (own check) | median within 20 ps | fails: shift, slow setup, median -0.034 ns; the other 11 rows pass |
 
 The tenant count is 7, not the planned 8: the first cell count set it (runs/01_first_count.rst),
 so the block holds 17 SRAMs. Skew and insertion come from the project's clock check at the
 slow and the fast corner with the sign-off run's extraction, and electromigration from its
-check on the sign-off run's supply currents. The RTL changed after the freeze at a2e9765, each
-time for a reason named in runs/07_closure.rst: the table request copy (setup of run 06c) and
-the burst refill (review case T3). The burst refill's review left two moderate cases open (U1
-and U2 in doc/design_review.rst).
+check on the sign-off run's supply currents. The RTL changed twice after the freeze at a2e9765,
+each time for a reason named in runs/07_closure.rst: the table request copy (setup of run 06c)
+and the burst refill (review case T3).
 
 ## Using the repository
 
@@ -87,6 +109,7 @@ Other targets:
 | `make eco` | the ECO stage on the routed database: repair on the extracted wires and incremental routing, with a report of what changed |
 | `make timing-correlation`, `make extraction-fit` | the flow's slack against a sign-off run on the same layout, and the extraction's layer scales fitted again |
 | `make power-report` | the tables of the power integrity note from a sign-off run |
+| `make mutant-proofs`, `make mutant-proofs-fault` | equivalence proofs of surviving mutants, and each proof harness on a mutation that must give a counterexample |
 | `make route-image`, `supply-image`, `congestion-image` | pictures of the routed layout, of its supply straps, and of global routing's overflow |
 
 ## Hand-off views
@@ -131,7 +154,7 @@ the built ones to the DEF and to flat timing at each corner.
 The project needs the machine's `signoff` command (version 1.6d) for sign-off, the team's
 synthesis, layout, simulation and equivalence tools (tools/README.rst names them, with
 versions and the step each runs), OpenROAD for pictures, Yosys and Verilator for the scan
-shift check, and the IHP SG13G2 kit in `$PDK_ROOT`. The block is one flat level, so no flat
+shift check, SymbiYosys with Yices for the mutant proofs, and the IHP SG13G2 kit in `$PDK_ROOT`. The block is one flat level, so no flat
 timing across a hierarchy is needed.
 
 ## Documents
