@@ -212,8 +212,9 @@ Not checked
 Tables
 ------
 
-The block below is the output of ``make power-report`` (scripts/power_integrity.py) for run 07b,
-read at commit a8158ad. To regenerate it from another sign-off run, run::
+The block below is the output of ``make power-report`` (scripts/power_integrity.py) for the
+release run 08c on the results of run 08b, read at commit 7b7f913. Its figures equal run 08b's
+line for line. To regenerate it from another sign-off run, run::
 
    make power-report EM_RUN=<run folder> EM_LAYOUT=<its routed DEF> POWER_LABEL="run <name>, commit <hash>"
 
@@ -224,38 +225,38 @@ script fails with a message on a missing file or a line that it cannot read.
 
 ::
 
-   Power integrity of run 07c, commit 1eb4dad
+   Power integrity of release run 08c (release 1.0), commit 7b7f913
 
-   Sign-off 1.6d run in build/signoff/kolyma_dba (power pass, ir pass), layout
+   Sign-off 1.6d run in build/signoff/release (power pass, ir pass), layout
    build/flow/final/kolyma_dba.def
 
    Workload
 
    Mode  Bench run      From (ns)  To (ns)  Length (us)                Pins annotated
    ----  -------------  ---------  -------  -----------  ----------------------------
-   func  test=workload    739,212  803,573       64.361  398,272 of 398,272 (100.00%)
+   func  test=workload    739,212  803,573       64.361  402,218 of 402,218 (100.00%)
 
    Power (mW), at the workload and at 1.25 times it
 
    Part           Workload   1.25x
    -------------  --------  ------
-   internal         132.25  165.31
-   switching         26.77   33.46
+   internal         133.35  166.69
+   switching         27.43   34.29
    leakage            0.03    0.03
-   clock             33.83   42.29
+   clock             35.70   44.62
    sequential        81.49  101.86
-   combinational      9.28   11.60
-   macro             34.45   43.06
-   total            159.05  198.81
+   combinational      9.18   11.47
+   macro             34.44   43.05
+   total            160.81  201.01
    Internal, switching and leakage add up to the total. Clock, sequential, combinational and macro
    split it again.
 
    Static drop, supply 1.20 V, counted from the taps
 
    Rail  Worst (mV)  Workload (%)  Limit (%)  1.25x (%)  Spec (%)  Of limit  Worst cell (um)
-   ----  ----------  ------------  ---------  ---------  --------  --------  ------------------------------
-   VDD         6.48         0.540       1.60      0.676      2.00       34%  rebuffer8306 (1450.19, 888.63)
-   VSS         6.51         0.543       1.60      0.678      2.00       34%  remap32334 (1466.51, 892.33)
+   ----  ----------  ------------  ---------  ---------  --------  --------  -----------------------------------
+   VDD         6.98         0.582       1.60      0.727      2.00       36%  rebuffer19734 (1450.19, 911.31)
+   VSS         7.00         0.583       1.60      0.729      2.00       36%  clock_trim_727497 (1451.28, 907.59)
    The locked limit is 1.6% at the workload, the specification's 2.0% at 1.25 times the peak scaled
    down by 1.25, since the drop is linear in current.
 
@@ -284,256 +285,256 @@ script fails with a message on a missing file or a line that it cannot read.
 
    Layer      Judged  Rank  Place (um)                             Size  Workload   1.25x  Density    Bar  Of bar
    ---------  ------  ----  ----------------------------------  -------  --------  ------  -------  -----  ------
-   Metal1     493313     1  1478.26 888.30 to 1478.52 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
-                         2  1476.64 888.30 to 1477.24 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
-                         3  1476.38 888.30 to 1476.64 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
-                         4  1474.78 888.30 to 1474.98 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
-                         5  1474.52 888.30 to 1474.78 888.30    0.44 um     0.066   0.082    0.187  0.350   53.4%
-                         6  2739.03 850.50 to 2740.13 850.50    0.44 um     0.055   0.069    0.157  0.350   44.9%
-                         7  2818.56 858.06 to 2822.69 858.06    0.44 um     0.055   0.069    0.157  0.350   44.8%
-                         8  2816.31 858.06 to 2818.56 858.06    0.44 um     0.055   0.069    0.157  0.350   44.8%
-                         9  2816.05 858.06 to 2816.31 858.06    0.44 um     0.055   0.069    0.157  0.350   44.8%
-                        10  2814.81 858.06 to 2815.07 858.06    0.44 um     0.055   0.069    0.157  0.350   44.8%
-   Via1         8028     1  2860.00 858.06                       2 cuts     0.040   0.049    0.025  0.140   17.6%
-                         2  2860.00 850.50                       2 cuts     0.038   0.048    0.024  0.140   17.2%
-                         3  2800.00 850.50                       2 cuts     0.037   0.046    0.023  0.140   16.4%
-                         4  2800.00 858.06                       2 cuts     0.036   0.045    0.023  0.140   16.2%
-                         5  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
-                         6  2740.00 858.06                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         7  2800.00 835.38                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         8  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         9  1420.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-                        10  1480.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-   Via2         8028     1  2860.00 858.06                       2 cuts     0.040   0.049    0.025  0.140   17.6%
-                         2  2860.00 850.50                       2 cuts     0.038   0.048    0.024  0.140   17.2%
-                         3  2800.00 850.50                       2 cuts     0.037   0.046    0.023  0.140   16.4%
-                         4  2800.00 858.06                       2 cuts     0.036   0.045    0.023  0.140   16.2%
-                         5  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
-                         6  2740.00 858.06                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         7  2800.00 835.38                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         8  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         9  1420.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-                        10  1480.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-   Via3         8028     1  2860.00 858.06                       2 cuts     0.040   0.049    0.025  0.140   17.6%
-                         2  2860.00 850.50                       2 cuts     0.038   0.048    0.024  0.140   17.2%
-                         3  2800.00 850.50                       2 cuts     0.037   0.046    0.023  0.140   16.4%
-                         4  2800.00 858.06                       2 cuts     0.036   0.045    0.023  0.140   16.2%
-                         5  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
-                         6  2740.00 858.06                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         7  2800.00 835.38                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         8  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         9  1420.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-                        10  1480.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-   Metal4       5880     1  2443.82 1773.96 to 2443.82 1780.84  2.81 um     0.498   0.622    0.221  0.700   31.6%
-                         2  2443.82 29.00 to 2443.82 36.66      2.81 um     0.482   0.602    0.214  0.700   30.6%
-                         3  2432.57 1773.96 to 2432.57 1780.84  2.81 um     0.437   0.546    0.194  0.700   27.8%
-                         4  2432.57 29.00 to 2432.57 36.66      2.81 um     0.424   0.530    0.189  0.700   26.9%
-                         5  457.25 29.00 to 457.25 36.66        2.81 um     0.401   0.502    0.179  0.700   25.5%
-                         6  457.25 1773.96 to 457.25 1780.84    2.81 um     0.401   0.501    0.178  0.700   25.5%
-                         7  2496.39 1773.96 to 2496.39 1780.84  2.81 um     0.393   0.492    0.175  0.700   25.0%
-                         8  2455.05 1773.96 to 2455.05 1780.84  2.81 um     0.365   0.456    0.162  0.700   23.2%
-                         9  2455.05 29.00 to 2455.05 36.66      2.81 um     0.356   0.445    0.158  0.700   22.6%
-                        10  2376.38 1773.96 to 2376.38 1780.84  2.81 um     0.356   0.445    0.158  0.700   22.6%
-   Via4        13908     1  2860.00 858.06                       2 cuts     0.040   0.049    0.025  0.140   17.6%
-                         2  2860.00 850.50                       2 cuts     0.038   0.048    0.024  0.140   17.2%
-                         3  2800.00 850.50                       2 cuts     0.037   0.046    0.023  0.140   16.4%
-                         4  2800.00 858.06                       2 cuts     0.036   0.045    0.023  0.140   16.2%
-                         5  2860.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
-                         6  2740.00 858.06                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         7  2800.00 835.38                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         8  2860.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         9  1420.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-                        10  1480.00 888.30                       2 cuts     0.034   0.042    0.021  0.140   15.0%
-   Metal5       7695     1  2440.42 1780.84 to 2443.82 1780.84  2.00 um     0.459   0.574    0.287  0.700   41.0%
-                         2  2432.57 1780.84 to 2437.90 1780.84  2.00 um     0.458   0.573    0.286  0.700   40.9%
-                         3  2432.57 29.00 to 2437.90 29.00      2.00 um     0.451   0.564    0.282  0.700   40.3%
-                         4  2440.42 29.00 to 2443.82 29.00      2.00 um     0.449   0.561    0.281  0.700   40.1%
-                         5  2432.57 1800.84 to 2437.90 1800.84  2.00 um     0.443   0.554    0.277  0.700   39.6%
-                         6  2432.57 9.00 to 2437.90 9.00        2.00 um     0.431   0.538    0.269  0.700   38.5%
-                         7  2440.42 1800.84 to 2443.82 1800.84  2.00 um     0.403   0.504    0.252  0.700   36.0%
-                         8  2440.42 9.00 to 2443.82 9.00        2.00 um     0.389   0.487    0.243  0.700   34.8%
-                         9  462.10 29.00 to 468.50 29.00        2.00 um     0.299   0.374    0.187  0.700   26.7%
-                        10  462.10 9.00 to 468.50 9.00          2.00 um     0.293   0.367    0.183  0.700   26.2%
-   TopVia1      9170     1  2440.00 1780.84                      6 cuts     0.917   1.147    0.191  0.490   39.0%
-                         2  2440.00 29.00                        6 cuts     0.900   1.125    0.188  0.490   38.3%
-                         3  2440.00 1800.84                      6 cuts     0.846   1.058    0.176  0.490   36.0%
-                         4  2440.00 9.00                         6 cuts     0.820   1.025    0.171  0.490   34.9%
-                         5  460.00 29.00                         6 cuts     0.760   0.951    0.158  0.490   32.3%
-                         6  460.00 1780.84                       6 cuts     0.746   0.933    0.155  0.490   31.7%
-                         7  460.00 9.00                          6 cuts     0.708   0.885    0.147  0.490   30.1%
-                         8  460.00 1800.84                       6 cuts     0.703   0.879    0.147  0.490   29.9%
-                         9  2380.00 1780.84                      6 cuts     0.659   0.824    0.137  0.490   28.0%
-                        10  2380.00 29.00                        6 cuts     0.648   0.810    0.135  0.490   27.6%
-   TopMetal1    9000     1  2440.00 1757.75 to 2440.00 1807.60  6.00 um     4.223   5.279    0.880  5.250   16.8%
-                         2  1480.00 1757.75 to 1480.00 1807.60  6.00 um     4.066   5.082    0.847  5.250   16.1%
-                         3  520.00 1757.75 to 520.00 1807.60    6.00 um     3.974   4.968    0.828  5.250   15.8%
-                         4  1480.00 13.00 to 1480.00 62.85      6.00 um     3.955   4.944    0.824  5.250   15.7%
-                         5  520.00 13.00 to 520.00 62.85        6.00 um     3.906   4.883    0.814  5.250   15.5%
-                         6  2440.00 13.00 to 2440.00 62.85      6.00 um     3.695   4.619    0.770  5.250   14.7%
-                         7  1420.00 1757.75 to 1420.00 1807.60  6.00 um     3.502   4.377    0.730  5.250   13.9%
-                         8  460.00 1757.75 to 460.00 1807.60    6.00 um     3.467   4.334    0.722  5.250   13.8%
-                         9  1420.00 13.00 to 1420.00 62.85      6.00 um     3.404   4.255    0.709  5.250   13.5%
-                        10  460.00 13.00 to 460.00 62.85        6.00 um     3.392   4.240    0.707  5.250   13.5%
-   TopVia2      1779     1  2440.00 1807.60                      9 cuts     5.987   7.484    0.832  3.500   23.8%
-                         2  2440.00 13.00                        9 cuts     5.415   6.769    0.752  3.500   21.5%
-                         3  460.00 1807.60                       9 cuts     4.917   6.146    0.683  3.500   19.5%
-                         4  460.00 13.00                         9 cuts     4.860   6.075    0.675  3.500   19.3%
-                         5  2380.00 1807.60                      9 cuts     4.324   5.405    0.601  3.500   17.2%
-                         6  1480.00 1807.60                      9 cuts     4.118   5.148    0.572  3.500   16.3%
-                         7  1480.00 13.00                        9 cuts     3.985   4.981    0.553  3.500   15.8%
-                         8  520.00 1807.60                       9 cuts     3.974   4.968    0.552  3.500   15.8%
-                         9  520.00 13.00                         9 cuts     3.906   4.883    0.542  3.500   15.5%
-                        10  2380.00 13.00                        9 cuts     3.905   4.881    0.542  3.500   15.5%
-   TopMetal2   10730     1  2422.80 1807.60 to 2435.00 1807.60  6.00 um    14.260  17.825    2.971  5.600   53.1%
-                         2  2422.80 13.00 to 2435.00 13.00      6.00 um    12.510  15.637    2.606  5.600   46.5%
-                         3  475.00 1807.60 to 484.56 1807.60    6.00 um    11.600  14.500    2.417  5.600   43.2%
-                         4  465.00 1807.60 to 475.00 1807.60    6.00 um    11.600  14.500    2.417  5.600   43.2%
-                         5  455.00 1807.60 to 465.00 1807.60    6.00 um    11.600  14.500    2.417  5.600   43.2%
-                         6  475.00 13.00 to 484.56 13.00        6.00 um    11.440  14.300    2.383  5.600   42.6%
-                         7  465.00 13.00 to 475.00 13.00        6.00 um    11.440  14.300    2.383  5.600   42.6%
-                         8  455.00 13.00 to 465.00 13.00        6.00 um    11.440  14.300    2.383  5.600   42.6%
-                         9  505.00 1807.60 to 515.00 1807.60    6.00 um    11.300  14.125    2.354  5.600   42.0%
-                        10  495.00 1807.60 to 505.00 1807.60    6.00 um    11.300  14.125    2.354  5.600   42.0%
+   Metal1     494157     1  2812.86 865.62 to 2812.93 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         2  2812.60 865.62 to 2812.86 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         3  2808.35 865.62 to 2811.01 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         4  2808.09 865.62 to 2808.35 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         5  2805.47 865.62 to 2805.92 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         6  2805.21 865.62 to 2805.47 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         7  2803.02 865.62 to 2803.62 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         8  2802.76 865.62 to 2803.02 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                         9  2798.22 865.62 to 2800.50 865.62    0.44 um     0.055   0.069    0.157  0.350   44.8%
+                        10  2621.46 835.38 to 2621.91 835.38    0.44 um     0.054   0.068    0.154  0.350   44.0%
+   Via1         8028     1  1480.00 910.98                       2 cuts     0.045   0.056    0.028  0.140   19.9%
+                         2  2860.00 865.62                       2 cuts     0.041   0.051    0.026  0.140   18.3%
+                         3  2800.00 865.62                       2 cuts     0.036   0.045    0.023  0.140   16.2%
+                         4  2860.00 835.38                       2 cuts     0.036   0.045    0.022  0.140   16.0%
+                         5  2800.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
+                         6  2860.00 850.50                       2 cuts     0.035   0.044    0.022  0.140   15.6%
+                         7  2080.00 669.06                       2 cuts     0.033   0.042    0.021  0.140   14.9%
+                         8  2860.00 858.06                       2 cuts     0.033   0.042    0.021  0.140   14.9%
+                         9  2740.00 835.38                       2 cuts     0.033   0.041    0.021  0.140   14.7%
+                        10  2860.00 895.86                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+   Via2         8028     1  1480.00 910.98                       2 cuts     0.045   0.056    0.028  0.140   19.9%
+                         2  2860.00 865.62                       2 cuts     0.041   0.051    0.026  0.140   18.3%
+                         3  2800.00 865.62                       2 cuts     0.036   0.045    0.023  0.140   16.2%
+                         4  2860.00 835.38                       2 cuts     0.036   0.045    0.022  0.140   16.0%
+                         5  2800.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
+                         6  2860.00 850.50                       2 cuts     0.035   0.044    0.022  0.140   15.6%
+                         7  2080.00 669.06                       2 cuts     0.033   0.042    0.021  0.140   14.9%
+                         8  2860.00 858.06                       2 cuts     0.033   0.042    0.021  0.140   14.9%
+                         9  2740.00 835.38                       2 cuts     0.033   0.041    0.021  0.140   14.7%
+                        10  2860.00 895.86                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+   Via3         8028     1  1480.00 910.98                       2 cuts     0.045   0.056    0.028  0.140   19.9%
+                         2  2860.00 865.62                       2 cuts     0.041   0.051    0.026  0.140   18.3%
+                         3  2800.00 865.62                       2 cuts     0.036   0.045    0.023  0.140   16.2%
+                         4  2860.00 835.38                       2 cuts     0.036   0.045    0.022  0.140   16.0%
+                         5  2800.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
+                         6  2860.00 850.50                       2 cuts     0.035   0.044    0.022  0.140   15.6%
+                         7  2080.00 669.06                       2 cuts     0.033   0.042    0.021  0.140   14.9%
+                         8  2860.00 858.06                       2 cuts     0.033   0.042    0.021  0.140   14.9%
+                         9  2740.00 835.38                       2 cuts     0.033   0.041    0.021  0.140   14.7%
+                        10  2860.00 895.86                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+   Metal4       5880     1  2443.26 1773.96 to 2443.26 1780.84  2.81 um     0.515   0.644    0.229  0.700   32.7%
+                         2  2443.26 29.00 to 2443.26 36.66      2.81 um     0.498   0.622    0.221  0.700   31.6%
+                         3  2432.01 1773.96 to 2432.01 1780.84  2.81 um     0.431   0.539    0.192  0.700   27.4%
+                         4  2432.01 29.00 to 2432.01 36.66      2.81 um     0.417   0.522    0.186  0.700   26.5%
+                         5  456.94 29.00 to 456.94 36.66        2.81 um     0.404   0.505    0.180  0.700   25.7%
+                         6  456.94 1773.96 to 456.94 1780.84    2.81 um     0.402   0.503    0.179  0.700   25.6%
+                         7  2454.49 1773.96 to 2454.49 1780.84  2.81 um     0.378   0.472    0.168  0.700   24.0%
+                         8  2495.43 1773.96 to 2495.43 1780.84  2.81 um     0.375   0.469    0.167  0.700   23.8%
+                         9  2454.49 29.00 to 2454.49 36.66      2.81 um     0.368   0.460    0.164  0.700   23.4%
+                        10  2375.82 1773.96 to 2375.82 1780.84  2.81 um     0.358   0.448    0.159  0.700   22.8%
+   Via4        13908     1  1480.00 910.98                       2 cuts     0.045   0.056    0.028  0.140   19.9%
+                         2  2860.00 865.62                       2 cuts     0.041   0.051    0.026  0.140   18.3%
+                         3  2800.00 865.62                       2 cuts     0.036   0.045    0.023  0.140   16.2%
+                         4  2860.00 835.38                       2 cuts     0.036   0.045    0.022  0.140   16.0%
+                         5  2800.00 835.38                       2 cuts     0.035   0.044    0.022  0.140   15.7%
+                         6  2860.00 850.50                       2 cuts     0.035   0.044    0.022  0.140   15.6%
+                         7  2080.00 669.06                       2 cuts     0.033   0.042    0.021  0.140   14.9%
+                         8  2860.00 858.06                       2 cuts     0.033   0.042    0.021  0.140   14.9%
+                         9  2740.00 835.38                       2 cuts     0.033   0.041    0.021  0.140   14.7%
+                        10  2860.00 895.86                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+   Metal5       7669     1  2440.42 1780.84 to 2443.26 1780.84  2.00 um     0.477   0.597    0.298  0.700   42.6%
+                         2  2440.42 29.00 to 2443.26 29.00      2.00 um     0.465   0.582    0.291  0.700   41.5%
+                         3  2432.01 1780.84 to 2437.90 1780.84  2.00 um     0.448   0.560    0.280  0.700   40.0%
+                         4  2432.01 29.00 to 2437.90 29.00      2.00 um     0.440   0.549    0.275  0.700   39.2%
+                         5  2432.01 1800.84 to 2437.90 1800.84  2.00 um     0.436   0.545    0.273  0.700   38.9%
+                         6  2432.01 9.00 to 2437.90 9.00        2.00 um     0.423   0.528    0.264  0.700   37.7%
+                         7  2440.42 1800.84 to 2443.26 1800.84  2.00 um     0.416   0.520    0.260  0.700   37.1%
+                         8  2440.42 9.00 to 2443.26 9.00        2.00 um     0.400   0.500    0.250  0.700   35.7%
+                         9  462.10 29.00 to 468.18 29.00        2.00 um     0.308   0.385    0.193  0.700   27.5%
+                        10  462.10 9.00 to 468.18 9.00          2.00 um     0.301   0.376    0.188  0.700   26.8%
+   TopVia1      9170     1  2440.00 1780.84                      6 cuts     0.925   1.156    0.193  0.490   39.3%
+                         2  2440.00 29.00                        6 cuts     0.905   1.131    0.189  0.490   38.5%
+                         3  2440.00 1800.84                      6 cuts     0.852   1.064    0.177  0.490   36.2%
+                         4  2440.00 9.00                         6 cuts     0.823   1.028    0.171  0.490   35.0%
+                         5  460.00 29.00                         6 cuts     0.771   0.964    0.161  0.490   32.8%
+                         6  460.00 1780.84                       6 cuts     0.754   0.943    0.157  0.490   32.1%
+                         7  460.00 9.00                          6 cuts     0.718   0.897    0.150  0.490   30.5%
+                         8  460.00 1800.84                       6 cuts     0.711   0.889    0.148  0.490   30.2%
+                         9  2380.00 1780.84                      6 cuts     0.676   0.845    0.141  0.490   28.8%
+                        10  2380.00 29.00                        6 cuts     0.662   0.827    0.138  0.490   28.1%
+   TopMetal1    9000     1  2440.00 1757.75 to 2440.00 1807.60  6.00 um     4.216   5.270    0.878  5.250   16.7%
+                         2  1480.00 1757.75 to 1480.00 1807.60  6.00 um     4.109   5.136    0.856  5.250   16.3%
+                         3  520.00 1757.75 to 520.00 1807.60    6.00 um     4.009   5.011    0.835  5.250   15.9%
+                         4  1480.00 13.00 to 1480.00 62.85      6.00 um     3.999   4.999    0.833  5.250   15.9%
+                         5  520.00 13.00 to 520.00 62.85        6.00 um     3.951   4.939    0.823  5.250   15.7%
+                         6  2440.00 13.00 to 2440.00 62.85      6.00 um     3.711   4.639    0.773  5.250   14.7%
+                         7  1420.00 1757.75 to 1420.00 1807.60  6.00 um     3.566   4.458    0.743  5.250   14.2%
+                         8  460.00 1757.75 to 460.00 1807.60    6.00 um     3.507   4.384    0.731  5.250   13.9%
+                         9  1420.00 13.00 to 1420.00 62.85      6.00 um     3.470   4.338    0.723  5.250   13.8%
+                        10  460.00 13.00 to 460.00 62.85        6.00 um     3.441   4.301    0.717  5.250   13.7%
+   TopVia2      1779     1  2440.00 1807.60                      9 cuts     5.993   7.491    0.832  3.500   23.8%
+                         2  2440.00 13.00                        9 cuts     5.439   6.799    0.755  3.500   21.6%
+                         3  460.00 1807.60                       9 cuts     4.973   6.216    0.691  3.500   19.7%
+                         4  460.00 13.00                         9 cuts     4.929   6.161    0.685  3.500   19.6%
+                         5  2380.00 1807.60                      9 cuts     4.396   5.495    0.611  3.500   17.4%
+                         6  1480.00 1807.60                      9 cuts     4.160   5.200    0.578  3.500   16.5%
+                         7  1480.00 13.00                        9 cuts     4.028   5.035    0.559  3.500   16.0%
+                         8  520.00 1807.60                       9 cuts     4.009   5.011    0.557  3.500   15.9%
+                         9  2380.00 13.00                        9 cuts     3.984   4.980    0.553  3.500   15.8%
+                        10  520.00 13.00                         9 cuts     3.951   4.939    0.549  3.500   15.7%
+   TopMetal2   10730     1  2422.00 1807.60 to 2435.00 1807.60  6.00 um    14.240  17.800    2.967  5.600   53.0%
+                         2  2422.00 13.00 to 2435.00 13.00      6.00 um    12.570  15.712    2.619  5.600   46.8%
+                         3  475.00 1807.60 to 484.40 1807.60    6.00 um    11.730  14.663    2.444  5.600   43.6%
+                         4  465.00 1807.60 to 475.00 1807.60    6.00 um    11.730  14.663    2.444  5.600   43.6%
+                         5  455.00 1807.60 to 465.00 1807.60    6.00 um    11.730  14.663    2.444  5.600   43.6%
+                         6  475.00 13.00 to 484.40 13.00        6.00 um    11.600  14.500    2.417  5.600   43.2%
+                         7  465.00 13.00 to 475.00 13.00        6.00 um    11.600  14.500    2.417  5.600   43.2%
+                         8  455.00 13.00 to 465.00 13.00        6.00 um    11.600  14.500    2.417  5.600   43.2%
+                         9  505.00 1807.60 to 515.00 1807.60    6.00 um    11.390  14.238    2.373  5.600   42.4%
+                        10  495.00 1807.60 to 505.00 1807.60    6.00 um    11.390  14.238    2.373  5.600   42.4%
    Currents in mA. Density and bar at 1.25 times the workload, in mA/um of width for straps and in mA a
    cut for vias. A strap appears once for each segment of the solver's mesh.
-   Metal1: 68120 segments inside standard cells, not judged
+   Metal1: 68767 segments inside standard cells, not judged
 
    Worst straps and vias of VSS, 10 a layer
 
    Layer      Judged  Rank  Place (um)                             Size  Workload   1.25x  Density    Bar  Of bar
    ---------  ------  ----  ----------------------------------  -------  --------  ------  -------  -----  ------
-   Metal1     474570     1  2852.36 854.28 to 2852.48 854.28    0.44 um     0.065   0.082    0.185  0.350   53.0%
-                         2  2803.87 854.28 to 2805.49 854.28    0.44 um     0.062   0.077    0.176  0.350   50.2%
-                         3  2803.61 854.28 to 2803.87 854.28    0.44 um     0.062   0.077    0.176  0.350   50.2%
-                         4  2789.95 831.60 to 2790.61 831.60    0.44 um     0.061   0.076    0.173  0.350   49.5%
-                         5  2854.68 854.28 to 2855.41 854.28    0.44 um     0.061   0.076    0.173  0.350   49.5%
-                         6  2854.43 854.28 to 2854.68 854.28    0.44 um     0.061   0.076    0.173  0.350   49.5%
-                         7  2732.35 854.28 to 2733.07 854.28    0.44 um     0.057   0.071    0.162  0.350   46.3%
-                         8  2732.09 854.28 to 2732.35 854.28    0.44 um     0.057   0.071    0.162  0.350   46.3%
-                         9  2820.67 854.28 to 2822.21 854.28    0.44 um     0.056   0.071    0.160  0.350   45.8%
-                        10  2820.41 854.28 to 2820.67 854.28    0.44 um     0.056   0.071    0.160  0.350   45.8%
-   Via1         8134     1  2850.00 854.28                       2 cuts     0.042   0.052    0.026  0.140   18.6%
-                         2  2850.00 846.72                       2 cuts     0.039   0.049    0.025  0.140   17.5%
-                         3  2790.00 854.28                       2 cuts     0.038   0.047    0.024  0.140   16.9%
-                         4  2850.00 839.16                       2 cuts     0.036   0.046    0.023  0.140   16.3%
-                         5  1470.00 892.08                       2 cuts     0.036   0.044    0.022  0.140   15.9%
-                         6  2790.00 839.16                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         7  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         8  1410.00 892.08                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         9  2850.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                        10  2790.00 831.60                       2 cuts     0.033   0.041    0.021  0.140   14.7%
-   Via2         8134     1  2850.00 854.28                       2 cuts     0.042   0.052    0.026  0.140   18.6%
-                         2  2850.00 846.72                       2 cuts     0.039   0.049    0.025  0.140   17.5%
-                         3  2790.00 854.28                       2 cuts     0.038   0.047    0.024  0.140   16.9%
-                         4  2850.00 839.16                       2 cuts     0.036   0.046    0.023  0.140   16.3%
-                         5  1470.00 892.08                       2 cuts     0.036   0.044    0.022  0.140   15.9%
-                         6  2790.00 839.16                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         7  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         8  1410.00 892.08                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         9  2850.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                        10  2790.00 831.60                       2 cuts     0.033   0.041    0.021  0.140   14.7%
-   Via3         8134     1  2850.00 854.28                       2 cuts     0.042   0.052    0.026  0.140   18.6%
-                         2  2850.00 846.72                       2 cuts     0.039   0.049    0.025  0.140   17.5%
-                         3  2790.00 854.28                       2 cuts     0.038   0.047    0.024  0.140   16.9%
-                         4  2850.00 839.16                       2 cuts     0.036   0.046    0.023  0.140   16.3%
-                         5  1470.00 892.08                       2 cuts     0.036   0.044    0.022  0.140   15.9%
-                         6  2790.00 839.16                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         7  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         8  1410.00 892.08                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         9  2850.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                        10  2790.00 831.60                       2 cuts     0.033   0.041    0.021  0.140   14.7%
-   Metal4       5944     1  2426.95 1751.23 to 2426.95 1756.84  2.81 um     0.583   0.728    0.259  0.700   37.0%
-                         2  2438.20 1751.23 to 2438.20 1756.84  2.81 um     0.483   0.603    0.215  0.700   30.7%
-                         3  2426.95 1756.84 to 2426.95 1776.84  2.81 um     0.440   0.550    0.196  0.700   28.0%
-                         4  2415.72 1751.23 to 2415.72 1756.84  2.81 um     0.395   0.493    0.175  0.700   25.1%
-                         5  2449.43 1751.23 to 2449.43 1756.84  2.81 um     0.394   0.493    0.175  0.700   25.1%
-                         6  2426.95 45.00 to 2426.95 59.39      2.81 um     0.393   0.491    0.175  0.700   25.0%
-                         7  451.63 1751.23 to 451.63 1756.84    2.81 um     0.393   0.491    0.175  0.700   25.0%
-                         8  2502.01 1751.23 to 2502.01 1756.84  2.81 um     0.391   0.489    0.174  0.700   24.9%
-                         9  2370.76 1751.23 to 2370.76 1756.84  2.81 um     0.387   0.483    0.172  0.700   24.6%
-                        10  2438.20 1756.84 to 2438.20 1776.84  2.81 um     0.377   0.471    0.168  0.700   24.0%
-   Via4        14078     1  2850.00 854.28                       2 cuts     0.042   0.052    0.026  0.140   18.6%
-                         2  2850.00 846.72                       2 cuts     0.039   0.049    0.025  0.140   17.5%
-                         3  2790.00 854.28                       2 cuts     0.038   0.047    0.024  0.140   16.9%
-                         4  2850.00 839.16                       2 cuts     0.036   0.046    0.023  0.140   16.3%
-                         5  1470.00 892.08                       2 cuts     0.036   0.044    0.022  0.140   15.9%
-                         6  2790.00 839.16                       2 cuts     0.035   0.044    0.022  0.140   15.5%
-                         7  2730.00 854.28                       2 cuts     0.034   0.043    0.021  0.140   15.3%
-                         8  1410.00 892.08                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                         9  2850.00 831.60                       2 cuts     0.034   0.042    0.021  0.140   15.1%
-                        10  2790.00 831.60                       2 cuts     0.033   0.041    0.021  0.140   14.7%
-   Metal5       7702     1  2490.42 1776.84 to 2502.01 1776.84  2.00 um     0.376   0.470    0.235  0.700   33.6%
-                         2  2432.10 1776.84 to 2438.20 1776.84  2.00 um     0.359   0.448    0.224  0.700   32.0%
-                         3  2415.72 5.00 to 2426.95 5.00        2.00 um     0.357   0.447    0.223  0.700   31.9%
-                         4  2432.10 5.00 to 2438.20 5.00        2.00 um     0.357   0.446    0.223  0.700   31.9%
-                         5  2415.72 1796.84 to 2426.95 1796.84  2.00 um     0.352   0.440    0.220  0.700   31.4%
-                         6  2490.42 1796.84 to 2502.01 1796.84  2.00 um     0.346   0.432    0.216  0.700   30.9%
-                         7  2415.72 1776.84 to 2426.95 1776.84  2.00 um     0.344   0.430    0.215  0.700   30.7%
-                         8  2432.10 1796.84 to 2438.20 1796.84  2.00 um     0.337   0.422    0.211  0.700   30.1%
-                         9  2490.42 5.00 to 2502.01 5.00        2.00 um     0.322   0.403    0.201  0.700   28.8%
-                        10  440.39 5.00 to 447.90 5.00          2.00 um     0.317   0.396    0.198  0.700   28.3%
-   TopVia1      9276     1  2430.00 5.00                         6 cuts     0.947   1.183    0.197  0.490   40.3%
-                         2  2430.00 1776.84                      6 cuts     0.945   1.181    0.197  0.490   40.2%
-                         3  2430.00 1796.84                      6 cuts     0.887   1.109    0.185  0.490   37.7%
-                         4  450.00 5.00                          6 cuts     0.754   0.942    0.157  0.490   32.0%
-                         5  450.00 1776.84                       6 cuts     0.688   0.860    0.143  0.490   29.3%
-                         6  450.00 1796.84                       6 cuts     0.659   0.824    0.137  0.490   28.0%
-                         7  2370.00 5.00                         6 cuts     0.606   0.757    0.126  0.490   25.7%
-                         8  2430.00 65.00                        6 cuts     0.601   0.751    0.125  0.490   25.5%
-                         9  570.00 5.00                          6 cuts     0.600   0.750    0.125  0.490   25.5%
-                        10  2370.00 1776.84                      6 cuts     0.592   0.740    0.123  0.490   25.2%
-   TopMetal1    9074     1  2430.00 1747.75 to 2430.00 1797.60  6.00 um     4.462   5.577    0.930  5.250   17.7%
-                         2  1470.00 1747.75 to 1470.00 1797.60  6.00 um     4.426   5.533    0.922  5.250   17.6%
-                         3  510.00 1747.75 to 510.00 1797.60    6.00 um     4.358   5.447    0.908  5.250   17.3%
-                         4  2430.00 3.00 to 2430.00 52.85       6.00 um     4.343   5.429    0.905  5.250   17.2%
-                         5  1470.00 3.00 to 1470.00 52.85       6.00 um     4.295   5.369    0.895  5.250   17.0%
-                         6  510.00 3.00 to 510.00 52.85         6.00 um     4.260   5.325    0.887  5.250   16.9%
-                         7  450.00 3.00 to 450.00 52.85         6.00 um     3.488   4.360    0.727  5.250   13.8%
-                         8  1410.00 1747.75 to 1410.00 1797.60  6.00 um     3.210   4.013    0.669  5.250   12.7%
-                         9  450.00 1747.75 to 450.00 1797.60    6.00 um     3.207   4.009    0.668  5.250   12.7%
-                        10  1410.00 3.00 to 1410.00 52.85       6.00 um     3.108   3.885    0.648  5.250   12.3%
-   TopVia2      1776     1  2430.00 1797.60                      9 cuts     6.294   7.868    0.874  3.500   25.0%
-                         2  2430.00 3.00                         9 cuts     5.290   6.612    0.735  3.500   21.0%
-                         3  450.00 1797.60                       9 cuts     4.554   5.693    0.633  3.500   18.1%
-                         4  1470.00 1797.60                      9 cuts     4.513   5.641    0.627  3.500   17.9%
-                         5  510.00 1797.60                       9 cuts     4.358   5.447    0.605  3.500   17.3%
-                         6  1470.00 3.00                         9 cuts     4.307   5.384    0.598  3.500   17.1%
-                         7  510.00 3.00                          9 cuts     4.260   5.325    0.592  3.500   16.9%
-                         8  450.00 3.00                          9 cuts     4.242   5.303    0.589  3.500   16.8%
-                         9  2370.00 1797.60                      9 cuts     3.970   4.962    0.551  3.500   15.8%
-                        10  2490.00 1797.60                      9 cuts     3.509   4.386    0.487  3.500   13.9%
-   TopMetal2   10730     1  2422.80 1797.60 to 2430.00 1797.60  6.00 um    15.150  18.938    3.156  5.600   56.4%
-                         2  2422.80 3.00 to 2430.00 3.00        6.00 um    12.730  15.913    2.652  5.600   47.4%
-                         3  495.00 1797.60 to 505.00 1797.60    6.00 um    12.360  15.450    2.575  5.600   46.0%
-                         4  484.56 1797.60 to 495.00 1797.60    6.00 um    12.360  15.450    2.575  5.600   46.0%
-                         5  495.00 3.00 to 505.00 3.00          6.00 um    11.920  14.900    2.483  5.600   44.3%
-                         6  484.56 3.00 to 495.00 3.00          6.00 um    11.920  14.900    2.483  5.600   44.3%
-                         7  1453.68 1797.60 to 1465.00 1797.60  6.00 um    11.870  14.838    2.473  5.600   44.2%
-                         8  1453.68 3.00 to 1465.00 3.00        6.00 um    11.270  14.088    2.348  5.600   41.9%
-                         9  475.00 1797.60 to 484.56 1797.60    6.00 um    10.830  13.538    2.256  5.600   40.3%
-                        10  465.00 1797.60 to 475.00 1797.60    6.00 um    10.830  13.538    2.256  5.600   40.3%
+   Metal1     476619     1  1409.86 907.20 to 1411.01 907.20    0.44 um     0.059   0.074    0.167  0.350   47.8%
+                         2  1411.26 907.20 to 1412.09 907.20    0.44 um     0.059   0.073    0.167  0.350   47.6%
+                         3  1411.01 907.20 to 1411.26 907.20    0.44 um     0.059   0.073    0.167  0.350   47.6%
+                         4  1413.37 907.20 to 1413.95 907.20    0.44 um     0.058   0.073    0.166  0.350   47.4%
+                         5  1413.11 907.20 to 1413.37 907.20    0.44 um     0.058   0.073    0.166  0.350   47.4%
+                         6  1417.71 907.20 to 1417.84 907.20    0.44 um     0.058   0.073    0.165  0.350   47.2%
+                         7  1417.45 907.20 to 1417.71 907.20    0.44 um     0.058   0.073    0.165  0.350   47.2%
+                         8  1421.53 907.20 to 1421.94 907.20    0.44 um     0.058   0.072    0.164  0.350   46.9%
+                         9  1424.46 907.20 to 1424.92 907.20    0.44 um     0.057   0.072    0.163  0.350   46.5%
+                        10  1424.20 907.20 to 1424.46 907.20    0.44 um     0.057   0.072    0.163  0.350   46.5%
+   Via1         8134     1  1470.00 907.20                       2 cuts     0.045   0.056    0.028  0.140   20.1%
+                         2  2850.00 861.84                       2 cuts     0.045   0.056    0.028  0.140   20.1%
+                         3  2850.00 839.16                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2790.00 839.16                       2 cuts     0.036   0.045    0.022  0.140   16.0%
+                         5  1530.00 907.20                       2 cuts     0.035   0.043    0.022  0.140   15.4%
+                         6  1410.00 907.20                       2 cuts     0.034   0.043    0.021  0.140   15.2%
+                         7  2850.00 899.64                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         8  2730.00 839.16                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+                         9  2850.00 892.08                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+                        10  2850.00 854.28                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+   Via2         8134     1  1470.00 907.20                       2 cuts     0.045   0.056    0.028  0.140   20.1%
+                         2  2850.00 861.84                       2 cuts     0.045   0.056    0.028  0.140   20.1%
+                         3  2850.00 839.16                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2790.00 839.16                       2 cuts     0.036   0.045    0.022  0.140   16.0%
+                         5  1530.00 907.20                       2 cuts     0.035   0.043    0.022  0.140   15.4%
+                         6  1410.00 907.20                       2 cuts     0.034   0.043    0.021  0.140   15.2%
+                         7  2850.00 899.64                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         8  2730.00 839.16                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+                         9  2850.00 892.08                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+                        10  2850.00 854.28                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+   Via3         8134     1  1470.00 907.20                       2 cuts     0.045   0.056    0.028  0.140   20.1%
+                         2  2850.00 861.84                       2 cuts     0.045   0.056    0.028  0.140   20.1%
+                         3  2850.00 839.16                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2790.00 839.16                       2 cuts     0.036   0.045    0.022  0.140   16.0%
+                         5  1530.00 907.20                       2 cuts     0.035   0.043    0.022  0.140   15.4%
+                         6  1410.00 907.20                       2 cuts     0.034   0.043    0.021  0.140   15.2%
+                         7  2850.00 899.64                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         8  2730.00 839.16                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+                         9  2850.00 892.08                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+                        10  2850.00 854.28                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+   Metal4       5944     1  2426.39 1751.23 to 2426.39 1756.84  2.81 um     0.578   0.723    0.257  0.700   36.8%
+                         2  2437.64 1751.23 to 2437.64 1756.84  2.81 um     0.500   0.625    0.223  0.700   31.8%
+                         3  2426.39 1756.84 to 2426.39 1776.84  2.81 um     0.436   0.545    0.194  0.700   27.7%
+                         4  2448.88 1751.23 to 2448.88 1756.84  2.81 um     0.408   0.510    0.181  0.700   25.9%
+                         5  2370.20 1751.23 to 2370.20 1756.84  2.81 um     0.399   0.498    0.177  0.700   25.3%
+                         6  451.31 1751.23 to 451.31 1756.84    2.81 um     0.398   0.498    0.177  0.700   25.3%
+                         7  2501.05 1751.23 to 2501.05 1756.84  2.81 um     0.394   0.492    0.175  0.700   25.0%
+                         8  2415.16 1751.23 to 2415.16 1756.84  2.81 um     0.393   0.492    0.175  0.700   25.0%
+                         9  2426.39 45.00 to 2426.39 59.39      2.81 um     0.390   0.488    0.174  0.700   24.8%
+                        10  2437.64 1756.84 to 2437.64 1776.84  2.81 um     0.388   0.485    0.173  0.700   24.7%
+   Via4        14078     1  1470.00 907.20                       2 cuts     0.045   0.056    0.028  0.140   20.1%
+                         2  2850.00 861.84                       2 cuts     0.045   0.056    0.028  0.140   20.1%
+                         3  2850.00 839.16                       2 cuts     0.038   0.047    0.024  0.140   16.9%
+                         4  2790.00 839.16                       2 cuts     0.036   0.045    0.022  0.140   16.0%
+                         5  1530.00 907.20                       2 cuts     0.035   0.043    0.022  0.140   15.4%
+                         6  1410.00 907.20                       2 cuts     0.034   0.043    0.021  0.140   15.2%
+                         7  2850.00 899.64                       2 cuts     0.034   0.042    0.021  0.140   15.1%
+                         8  2730.00 839.16                       2 cuts     0.034   0.042    0.021  0.140   15.0%
+                         9  2850.00 892.08                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+                        10  2850.00 854.28                       2 cuts     0.033   0.041    0.020  0.140   14.6%
+   Metal5       7770     1  2426.39 5.00 to 2428.74 5.00        2.00 um     0.412   0.514    0.257  0.700   36.8%
+                         2  2426.39 1776.84 to 2428.74 1776.84  2.00 um     0.409   0.511    0.255  0.700   36.5%
+                         3  2426.39 1796.84 to 2428.74 1796.84  2.00 um     0.386   0.482    0.241  0.700   34.4%
+                         4  2490.42 1776.84 to 2501.05 1776.84  2.00 um     0.381   0.477    0.238  0.700   34.0%
+                         5  2431.26 1776.84 to 2437.64 1776.84  2.00 um     0.371   0.463    0.232  0.700   33.1%
+                         6  2431.26 5.00 to 2437.64 5.00        2.00 um     0.366   0.458    0.229  0.700   32.7%
+                         7  2490.42 1796.84 to 2501.05 1796.84  2.00 um     0.350   0.438    0.219  0.700   31.3%
+                         8  2415.16 5.00 to 2426.39 5.00        2.00 um     0.350   0.437    0.219  0.700   31.2%
+                         9  2415.16 1796.84 to 2426.39 1796.84  2.00 um     0.346   0.433    0.216  0.700   30.9%
+                        10  2431.26 1796.84 to 2437.64 1796.84  2.00 um     0.346   0.432    0.216  0.700   30.9%
+   TopVia1      9276     1  2430.00 1776.84                      6 cuts     0.947   1.183    0.197  0.490   40.2%
+                         2  2430.00 5.00                         6 cuts     0.945   1.182    0.197  0.490   40.2%
+                         3  2430.00 1796.84                      6 cuts     0.889   1.111    0.185  0.490   37.8%
+                         4  450.00 5.00                          6 cuts     0.764   0.955    0.159  0.490   32.5%
+                         5  450.00 1776.84                       6 cuts     0.696   0.870    0.145  0.490   29.6%
+                         6  450.00 1796.84                       6 cuts     0.667   0.833    0.139  0.490   28.3%
+                         7  2370.00 5.00                         6 cuts     0.618   0.772    0.129  0.490   26.3%
+                         8  570.00 5.00                          6 cuts     0.607   0.759    0.127  0.490   25.8%
+                         9  2370.00 1776.84                      6 cuts     0.606   0.758    0.126  0.490   25.8%
+                        10  2430.00 65.00                        6 cuts     0.602   0.753    0.125  0.490   25.6%
+   TopMetal1    9074     1  1470.00 1747.75 to 1470.00 1797.60  6.00 um     4.474   5.592    0.932  5.250   17.8%
+                         2  2430.00 1747.75 to 2430.00 1797.60  6.00 um     4.455   5.569    0.928  5.250   17.7%
+                         3  510.00 1747.75 to 510.00 1797.60    6.00 um     4.399   5.499    0.916  5.250   17.5%
+                         4  2430.00 3.00 to 2430.00 52.85       6.00 um     4.363   5.454    0.909  5.250   17.3%
+                         5  1470.00 3.00 to 1470.00 52.85       6.00 um     4.344   5.430    0.905  5.250   17.2%
+                         6  510.00 3.00 to 510.00 52.85         6.00 um     4.312   5.390    0.898  5.250   17.1%
+                         7  450.00 3.00 to 450.00 52.85         6.00 um     3.541   4.426    0.738  5.250   14.1%
+                         8  1410.00 1747.75 to 1410.00 1797.60  6.00 um     3.271   4.089    0.681  5.250   13.0%
+                         9  450.00 1747.75 to 450.00 1797.60    6.00 um     3.248   4.060    0.677  5.250   12.9%
+                        10  1410.00 3.00 to 1410.00 52.85       6.00 um     3.171   3.964    0.661  5.250   12.6%
+   TopVia2      1776     1  2430.00 1797.60                      9 cuts     6.291   7.864    0.874  3.500   25.0%
+                         2  2430.00 3.00                         9 cuts     5.308   6.635    0.737  3.500   21.1%
+                         3  450.00 1797.60                       9 cuts     4.610   5.763    0.640  3.500   18.3%
+                         4  1470.00 1797.60                      9 cuts     4.561   5.701    0.633  3.500   18.1%
+                         5  510.00 1797.60                       9 cuts     4.399   5.499    0.611  3.500   17.5%
+                         6  1470.00 3.00                         9 cuts     4.356   5.445    0.605  3.500   17.3%
+                         7  510.00 3.00                          9 cuts     4.312   5.390    0.599  3.500   17.1%
+                         8  450.00 3.00                          9 cuts     4.305   5.381    0.598  3.500   17.1%
+                         9  2370.00 1797.60                      9 cuts     4.035   5.044    0.560  3.500   16.0%
+                        10  2490.00 1797.60                      9 cuts     3.505   4.381    0.487  3.500   13.9%
+   TopMetal2   10730     1  2422.00 1797.60 to 2430.00 1797.60  6.00 um    15.110  18.887    3.148  5.600   56.2%
+                         2  2422.00 3.00 to 2430.00 3.00        6.00 um    12.780  15.975    2.663  5.600   47.5%
+                         3  495.00 1797.60 to 505.00 1797.60    6.00 um    12.480  15.600    2.600  5.600   46.4%
+                         4  484.40 1797.60 to 495.00 1797.60    6.00 um    12.480  15.600    2.600  5.600   46.4%
+                         5  495.00 3.00 to 505.00 3.00          6.00 um    12.070  15.088    2.515  5.600   44.9%
+                         6  484.40 3.00 to 495.00 3.00          6.00 um    12.070  15.088    2.515  5.600   44.9%
+                         7  1453.20 1797.60 to 1465.00 1797.60  6.00 um    12.010  15.012    2.502  5.600   44.7%
+                         8  1453.20 3.00 to 1465.00 3.00        6.00 um    11.390  14.238    2.373  5.600   42.4%
+                         9  475.00 1797.60 to 484.40 1797.60    6.00 um    10.960  13.700    2.283  5.600   40.8%
+                        10  465.00 1797.60 to 475.00 1797.60    6.00 um    10.960  13.700    2.283  5.600   40.8%
    Currents in mA. Density and bar at 1.25 times the workload, in mA/um of width for straps and in mA a
    cut for vias. A strap appears once for each segment of the solver's mesh.
-   Metal1: 65381 segments inside standard cells, not judged
+   Metal1: 65247 segments inside standard cells, not judged
 
    Taps
 
    Rail  Layer       x (um)   y (um)  Strap (um)  Workload (mA)  1.25x (mA)   Share  Nearest vias down, each side
    ----  ---------  -------  -------  ----------  -------------  ----------  ------  -----------------------------------------------------
-   VDD   TopMetal2   484.56    13.00        6.00          22.57       28.21   17.0%  TopVia2: west 24.56 um, 9 cuts, east 35.44 um, 9 cuts
-   VDD   TopMetal2  1453.68    13.00        6.00          20.04       25.05   15.1%  TopVia2: west 33.68 um, 9 cuts, east 26.32 um, 9 cuts
-   VDD   TopMetal2  2422.80    13.00        6.00          21.78       27.23   16.4%  TopVia2: west 42.80 um, 9 cuts, east 17.20 um, 9 cuts
-   VDD   TopMetal2   484.56  1807.60        6.00          22.90       28.62   17.3%  TopVia2: west 24.56 um, 9 cuts, east 35.44 um, 9 cuts
-   VDD   TopMetal2  1453.68  1807.60        6.00          20.75       25.94   15.7%  TopVia2: west 33.68 um, 9 cuts, east 26.32 um, 9 cuts
-   VDD   TopMetal2  2422.80  1807.60        6.00          24.48       30.60   18.5%  TopVia2: west 42.80 um, 9 cuts, east 17.20 um, 9 cuts
-   VDD   all                                             132.53      165.66  100.0%
-   VSS   TopMetal2   484.56     3.00        6.00          22.30       27.88   16.8%  TopVia2: west 34.56 um, 9 cuts, east 25.44 um, 9 cuts
-   VSS   TopMetal2  1453.68     3.00        6.00          20.18       25.23   15.2%  TopVia2: west 43.68 um, 9 cuts, east 16.32 um, 9 cuts
-   VSS   TopMetal2  2422.80     3.00        6.00          21.14       26.43   16.0%  TopVia2: west 52.80 um, 9 cuts, east 7.20 um, 9 cuts
-   VSS   TopMetal2   484.56  1797.60        6.00          23.19       28.99   17.5%  TopVia2: west 34.56 um, 9 cuts, east 25.44 um, 9 cuts
-   VSS   TopMetal2  1453.68  1797.60        6.00          21.08       26.35   15.9%  TopVia2: west 43.68 um, 9 cuts, east 16.32 um, 9 cuts
-   VSS   TopMetal2  2422.80  1797.60        6.00          24.65       30.82   18.6%  TopVia2: west 52.80 um, 9 cuts, east 7.20 um, 9 cuts
-   VSS   all                                             132.54      165.68  100.0%
+   VDD   TopMetal2   484.40    13.00        6.00          22.85       28.56   17.1%  TopVia2: west 24.40 um, 9 cuts, east 35.60 um, 9 cuts
+   VDD   TopMetal2  1453.20    13.00        6.00          20.33       25.41   15.2%  TopVia2: west 33.20 um, 9 cuts, east 26.80 um, 9 cuts
+   VDD   TopMetal2  2422.00    13.00        6.00          22.03       27.54   16.4%  TopVia2: west 42.00 um, 9 cuts, east 18.00 um, 9 cuts
+   VDD   TopMetal2   484.40  1807.60        6.00          23.12       28.90   17.3%  TopVia2: west 24.40 um, 9 cuts, east 35.60 um, 9 cuts
+   VDD   TopMetal2  1453.20  1807.60        6.00          21.04       26.30   15.7%  TopVia2: west 33.20 um, 9 cuts, east 26.80 um, 9 cuts
+   VDD   TopMetal2  2422.00  1807.60        6.00          24.63       30.79   18.4%  TopVia2: west 42.00 um, 9 cuts, east 18.00 um, 9 cuts
+   VDD   all                                             134.00      167.50  100.0%
+   VSS   TopMetal2   484.40     3.00        6.00          22.60       28.25   16.9%  TopVia2: west 34.40 um, 9 cuts, east 25.60 um, 9 cuts
+   VSS   TopMetal2  1453.20     3.00        6.00          20.46       25.58   15.3%  TopVia2: west 43.20 um, 9 cuts, east 16.80 um, 9 cuts
+   VSS   TopMetal2  2422.00     3.00        6.00          21.35       26.69   15.9%  TopVia2: west 52.00 um, 9 cuts, east 8.00 um, 9 cuts
+   VSS   TopMetal2   484.40  1797.60        6.00          23.44       29.30   17.5%  TopVia2: west 34.40 um, 9 cuts, east 25.60 um, 9 cuts
+   VSS   TopMetal2  1453.20  1797.60        6.00          21.37       26.71   15.9%  TopVia2: west 43.20 um, 9 cuts, east 16.80 um, 9 cuts
+   VSS   TopMetal2  2422.00  1797.60        6.00          24.78       30.97   18.5%  TopVia2: west 52.00 um, 9 cuts, east 8.00 um, 9 cuts
+   VSS   all                                             134.00      167.50  100.0%
    A tap's current is the sum over the strap segments that end on its node.
 
    POWER INTEGRITY REPORT WRITTEN: 2 rails, 0 of the listed straps and vias over the bar

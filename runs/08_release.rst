@@ -47,8 +47,11 @@ Run 08b, whole sign-off from a clean checkout
     TIMING CORRELATION FAIL: shift slow setup median -0.034 ns (bar 0.020 ns)
 
 runs/signoff.csv is recorded from this run. ``make signoff`` exits with an error, because the
-timing correlation check fails (below). Its fault cases were run separately on the same results
-with ``make check-faults``, and every one failed on its bad input, as it must.
+timing correlation check fails (below), and so it did not reach the fault cases. We ran them on
+the same results with ``make check-faults``, and every one failed on its bad input, as it must.
+``make floorplan-rules`` (FLOORPLAN RULES PASS) and ``make check-views`` (VIEWS PASS, the
+committed views against the final DEF and flat timing at three corners) were run on the same
+results too.
 
 Timing correlation miss
 -----------------------
@@ -75,7 +78,23 @@ costs nothing at sign-off, where that mode has 5.08 ns of setup slack.
 Release run
 -----------
 
-(filled in from the release run)
+Run 08c is ``signoff run signoff/kolyma_dba.toml --release -j 11`` in the same checkout, on the
+results of run 08b, with its own output folder. It took 33 minutes::
+
+    PASS  lock, rebuilt, design, size, placement, bench, structure, grid, antenna, coverage,
+          equiv, crossings, parasitics, electrical, corners, slack, macros, routing, gatesim,
+          exceptions, clocks, constrained, sdc, power, ir, mutants, drc, lvs, rtl, goals
+    PASS  drc          3 of 3 items passed, 1355 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kolyma_dba: 31 passed; not applicable: frozen, levels, faults
+
+The release run compares the figures with runs/signoff.csv, as recorded by run 08b, and all 19
+agree. Its DRC ran 590 rules, against 862 with the kit's extra rules in run 08b, which passed
+them too. Neither run checked density. The gate-level runs, MBIST and the TAP among them
+(``tap_mbist``), passed on the final netlist in both, from three random starts and from all
+ones. The power, drop and every other figure equal run 08b's.
 
 Figures
 -------
@@ -155,6 +174,6 @@ Not run or not checked
 - The timing correlation row above is a miss.
 - No whole sign-off run was made on the commits after the release commit, whose bench changed.
   CI ran the bench, mutants and coverage on them.
-- The stricter antenna deck of the kit was not run on the GDS.
+- The stricter antenna deck of the kit was not run on the GDS, and neither run checked density.
 - Dynamic drop, signal electromigration and the other items that *Kolyma-DBA power integrity*
   lists under "Not checked".

@@ -15,7 +15,8 @@ Release 1.0 is commit 7b7f913. `make signoff` from a clean checkout of that comm
 runs/) ends with **SIGNOFF PASS**: all 30 checks of the sign-off command pass in the modes
 func, shift and mbist at the slow, typical and fast corners, and four are not applicable
 (frozen, levels, faults, record). The release run, `signoff run --release` on the same results
-(run 08c), RELEASE_VERDICT. The block is signed off.
+(run 08c), also ends with SIGNOFF PASS, 31 checks passed with the recorded figures compared.
+The block is signed off.
 
 The project's own checks pass on that run (utilization, clock skew and insertion,
 electromigration, floorplan rules, scan shift, four-state, MBIST fault, views), with one
@@ -36,7 +37,8 @@ Open at the release:
 - Review case U1 (refill waits that no candidate of the burst follows, at BURST_LIMIT above
   four) is open. R14 is open. See doc/design_review.rst.
 - Nine of the twelve supply taps can be met only from above in the abstract.
-- Dynamic drop, signal electromigration and the stricter antenna deck were not run.
+- Dynamic drop, signal electromigration, metal density and the stricter antenna deck were not
+  checked.
 
 Commits after 7b7f913 change no design, constraint or flow file. They fix two testbench races
 found with other seeds, add the mutant proofs, and bring the documents and records to the
