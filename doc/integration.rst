@@ -24,6 +24,11 @@ spacing between the block and the chip's cells is the chip's to set.
   only at the twelve supply taps (see Supply).
 - Signal pins lie on the die edge itself, so a chip wire reaches each pin from outside the die,
   on the pin's layer.
+- The rows run to the west and east die edges, and the cells' N-well (layer 31/0) and pSD
+  (14/0) reach 0.24 um past their sites, so the block's GDS extends 0.24 um beyond the die on
+  those two edges (x -0.24 to 2,906.64 um in run 08b's GDS). Every other layer stays inside the
+  die. The chip's halo on the west and east edges must cover that and the kit's well spacing to
+  its own cells.
 
 Pins
 ----
