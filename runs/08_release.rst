@@ -150,7 +150,8 @@ tree's power is unchanged.
 After the release commit
 ------------------------
 
-These commits follow 7b7f913 and change no design, constraint or flow file:
+These commits follow 7b7f913 and change no RTL, constraint, layout script or view (the Makefile
+only gains the proof targets):
 
 - Two testbench races were found by running tests with other seeds. The release monitor counted
   the edge before a reset release as edge 1 when ``rst_n`` rose in the monitor's own sample

@@ -40,7 +40,9 @@ MUTANT_SED_reoffer_none := -e 's/^  assign second_offer = second_valid && !secon
 
 MUTANT_SED_arbiter_revise_drop := -e 's/^      revise\[t\] = map_open && reoffer_valid\[t\];$$/      revise[t] = map_open \&\& (reoffer_valid[t] || reoffer_drop[t]);/'
 
-MUTANT_SED_slot_write_set := -e 's/^        slot_write\[alloc_slot\] <= 1.b0;$$/&\n        slot_write[2] <= alloc_slot != 4'"'"'d2;/'
+# The clear is placed after the outcome updates, so it also wins over an
+# outcome for slot 2 in the same cycle and loses that slot's write-back.
+MUTANT_SED_slot_write_late := -e 's/^        slot_busy\[retire_slot\] <= 1.b0;$$/&\n      end\n      if (walk_emit) begin\n        slot_write[2] <= 1'"'"'b0;/'
 
 # Mutated copies
 # Every file gets the case's sed, and the copy must differ from a plain renamed

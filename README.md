@@ -40,9 +40,9 @@ Open at the release:
 - Dynamic drop, signal electromigration, metal density and the stricter antenna deck were not
   checked.
 
-Commits after 7b7f913 change no design, constraint or flow file. They fix two testbench races
-found with other seeds, add the mutant proofs, and bring the documents and records to the
-release run.
+Commits after 7b7f913 change no RTL, constraint, layout script or view, and the Makefile only
+gains the proof targets. They fix two testbench races found with other seeds, add the mutant
+proofs, and bring the documents and records to the release run.
 
 ## Targets and results
 
