@@ -437,6 +437,18 @@ inputs, ``frame_sync`` and ``tck``, already carry an antenna diode inside the bl
   pin, and next to every chip gate that a block output drives, and to run the stricter deck on
   the chip's GDS. We have not run that deck on the block's edge nets.
 
+Metal fill
+----------
+
+The block carries filler cells but no metal or Activ fill, and sign-off does not check
+density. Read alone with the kit's density deck (``run_drc.py --density_only`` on run 08b's
+GDS), the block misses the global minimum density of Activ and Metal1 to Metal5 (35%) and of
+TopMetal1 and TopMetal2 (25%), and the 25% coverage of Metal1 to Metal5 in 2 (Metal1) to 28
+(Metal2 and Metal5) of the 800 x 800 um windows. The chip's fill must therefore cover the
+block's area, on the merged GDS and inside the block's outline, outside the block's own
+shapes, although the abstract obstructs those layers for routing. Fill adds coupling that the
+block's timing did not see. The block's least setup slack is 0.206 ns at the slow corner.
+
 Views and corners
 -----------------
 

@@ -175,6 +175,9 @@ Not run or not checked
 - The timing correlation row above is a miss.
 - No whole sign-off run was made on the commits after the release commit, whose bench changed.
   CI ran the bench, mutants and coverage on them.
-- The stricter antenna deck of the kit was not run on the GDS, and neither run checked density.
+- Neither sign-off run checked density. The kit's density deck, run on run 08b's GDS after the
+  release (``run_drc.py --density_only``, 29 minutes), fails, since the block has no metal or
+  Activ fill: global minimum density on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and
+  the 800 um window coverage of Metal1 to Metal5. The integration notes leave fill to the chip.
 - Dynamic drop, signal electromigration and the other items that *Kolyma-DBA power integrity*
   lists under "Not checked".

@@ -37,8 +37,10 @@ Open at the release:
 - Review case U1 (refill waits that no candidate of the burst follows, at BURST_LIMIT above
   four) is open. R14 is open. See doc/design_review.rst.
 - Nine of the twelve supply taps can be met only from above in the abstract.
-- Dynamic drop, signal electromigration, metal density and the stricter antenna deck were not
-  checked.
+- The block has no metal or Activ fill, and the kit's density deck, run on its GDS after the
+  release, fails the minimum densities (doc/integration.rst, "Metal fill"). Sign-off does not
+  check density.
+- Dynamic drop and signal electromigration were not checked.
 
 Commits after 7b7f913 change no RTL, constraint, layout script or view, and the Makefile only
 gains the proof targets. They fix two testbench races found with other seeds, add the mutant
