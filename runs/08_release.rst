@@ -175,8 +175,8 @@ Not run or not checked
 - The timing correlation row above is a miss.
 - No whole sign-off run was made on the commits after the release commit, whose bench changed.
   CI ran the bench, mutants and coverage on them.
-- The stricter copy of the kit's antenna deck (``signoff help closing``, IHP section), run on
-  run 08b's GDS after the release, reports no marker in 40 minutes. It sees the block's side of
+- A stricter copy of the kit's antenna deck, which gives a gate no credit for a diode that only
+  a higher metal joins, run on run 08b's GDS after the release, reports no marker in 40 minutes. It sees the block's side of
   the edge nets only.
 - Neither sign-off run checked density. The kit's density deck, run on run 08b's GDS after the
   release (``run_drc.py --density_only``, 29 minutes), fails, since the block has no metal or
