@@ -93,8 +93,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and
 the layout flow through detailed routing to the final DEF, GDS and netlist, the early sign-off
 run on the placed DEF, the floorplan and scan rules, and the equivalence check of the placed
-and routed netlists against the RTL (through the synthesized netlist). It takes about a
-quarter of an hour on this machine.
+and routed netlists against the RTL (through the synthesized netlist). It took 21 minutes on this
+machine at d3a3105.
 
 Other targets:
 
