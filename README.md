@@ -37,6 +37,9 @@ Open at the release:
 - Review case U1 (refill waits that no candidate of the burst follows, at BURST_LIMIT above
   four) is open. R14 is open. See doc/design_review.rst.
 - Nine of the twelve supply taps can be met only from above in the abstract.
+- In the four-state simulator, 9 of the 12 bench tests fail, because the walk reads contract
+  words that no test loads and the simulator cannot resolve `min(occupancy, peak)` at occupancy
+  0. Every test passes in two states from random starts and with the contract SRAMs preset.
 - The block has no metal or Activ fill, and the kit's density deck, run on its GDS after the
   release, fails the minimum densities (doc/integration.rst, "Metal fill"). Sign-off does not
   check density.
