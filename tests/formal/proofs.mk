@@ -66,17 +66,24 @@ $(FORMAL_BUILD)/rtl/%/done: $(FORMAL_SOURCES) tests/formal/proofs.mk
 # only in a re-offer bus that its valid does not qualify. reoffer_arbiter has no
 # mutant of its own: it shows that the arbiter ignores such a bus, which
 # completes that case. slot_order has no mutant either: it shows on the original
-# context, with outcomes in table order, that slot 2 never waits resolved with a
-# write-back at an allocation, which slot_write assumes.
+# context that slot 2 never waits resolved with a write-back at an allocation,
+# which slot_write assumes. slot_order in turn assumes that a tenant's outcomes
+# resolve its slots in table order. That order is not proved on the arbiter.
 MUTANT_PROOFS := ring_ack_reset reoffer_load reoffer_arbiter slot_order slot_write
 MUTANT_PROOF_CASES := ring_ack_reset reoffer_load response_sync_bit1 slot_write
 
 # Survivors without a finished proof
 MUTANT_OPEN := response_sync
-MUTANT_OPEN_response_sync := undecided by pdr at the time-out
+MUTANT_OPEN_response_sync := undecided by pdr at the time-out, as is response_single
+
+# response_single is the invariant that the miter would assume: a response
+# that may be pushed finds the response FIFO empty. It holds only with the
+# interface's least reset lengths and clock ratio. Its fault task drops both
+# and shows a second response pushed behind the first.
+MUTANT_OPEN_RUNS := response_single response_sync
 
 # Every harness with a fault task, and the fault cases they read
-MUTANT_FAULT_RUNS := ring_ack_reset reoffer_arbiter reoffer_load response_sync slot_order slot_write
+MUTANT_FAULT_RUNS := ring_ack_reset reoffer_arbiter reoffer_load response_sync response_single slot_order slot_write
 MUTANT_FAULT_CASES := ring_ack_stuck arbiter_revise_drop reoffer_none response_write_bit0 slot_write_late
 
 .PHONY: mutant-proofs-open
@@ -93,7 +100,7 @@ mutant-proofs: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
 # The open proof attempts, each up to its time-out
 mutant-proofs-open: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
 	status=0; \
-	for proof in $(MUTANT_OPEN); do \
+	for proof in $(MUTANT_OPEN_RUNS); do \
 	  sby -f -d $(FORMAL_BUILD)/$${proof}_proof tests/formal/$$proof.sby proof > $(FORMAL_BUILD)/$${proof}_proof.log 2>&1 \
 	    && echo "pass  $$proof" || { echo "FAIL  $$proof (see $(FORMAL_BUILD)/$${proof}_proof.log)"; status=1; }; \
 	done; \

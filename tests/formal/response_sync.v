@@ -30,40 +30,9 @@ module response_sync_top (
     .outputs_equal (outputs_equal)
   );
 
-  // Least reset low times of the interface: 4 ring clock and 16 core clock
-  // rising edges for either reset
-  reg       last_clk = 1'b0;
-  reg       last_ring_clock = 1'b0;
-  reg       last_rst_n = 1'b0;
-  reg       last_ring_rst_n = 1'b0;
-  reg [4:0] core_reset_clk_edges = 5'd0;
-  reg [2:0] core_reset_ring_edges = 3'd0;
-  reg [4:0] ring_reset_clk_edges = 5'd0;
-  reg [2:0] ring_reset_ring_edges = 3'd0;
-  reg [1:0] clk_edges_seen = 2'd0;
-  wire      clk_rise = clk && !last_clk;
-  wire      ring_clock_rise = ring_clock && !last_ring_clock;
-
-  always @($global_clock) begin
-    last_clk <= clk;
-    last_ring_clock <= ring_clock;
-    last_rst_n <= rst_n;
-    last_ring_rst_n <= ring_rst_n;
-    core_reset_clk_edges <= rst_n ? 5'd0 : core_reset_clk_edges + (clk_rise && core_reset_clk_edges != 5'd16);
-    core_reset_ring_edges <= rst_n ? 3'd0 : core_reset_ring_edges + (ring_clock_rise && core_reset_ring_edges != 3'd4);
-    ring_reset_clk_edges <= ring_rst_n ? 5'd0 : ring_reset_clk_edges + (clk_rise && ring_reset_clk_edges != 5'd16);
-    ring_reset_ring_edges <= ring_rst_n ? 3'd0 : ring_reset_ring_edges + (ring_clock_rise && ring_reset_ring_edges != 3'd4);
-    clk_edges_seen <= ring_clock_rise ? 2'd0 : clk_edges_seen + (clk_rise && clk_edges_seen != 2'd3);
-  end
-
   always @* begin
     // Power-up: both resets asserted, unreset FIFO state the same in both copies
     if ($initstate) assume (start_equal);
-    // clk runs at four times the ring clock, so a ring clock edge has at
-    // least three clk edges since the last one
-    if (ring_clock_rise) assume (clk_edges_seen == 2'd3 && !clk_rise);
-    if (rst_n && !last_rst_n) assume (core_reset_clk_edges == 5'd16 && core_reset_ring_edges == 3'd4);
-    if (ring_rst_n && !last_ring_rst_n) assume (ring_reset_clk_edges == 5'd16 && ring_reset_ring_edges == 3'd4);
     assert (outputs_equal);
   end
 endmodule
