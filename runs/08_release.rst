@@ -166,8 +166,21 @@ only gains the proof targets):
   interface did not say that the contract and burst tables hold power-up data until written;
   the interface and integration notes now do.
 - Review case U2 is closed in the plan's text. U1 stays open.
-- Mutant equivalence proofs: ``ring_ack`` without reset and the re-offer load are proved
-  equivalent, the response FIFO's pointer bit and ``slot_write[2]`` are not.
+- Mutant equivalence proofs (``make mutant-proofs``, k-induction, each harness seen to give a
+  counterexample on a non-equivalent mutation of the same signal):
+
+  - ``ring_ack`` without reset: proved.
+  - The re-offer load (``second_valid`` stuck at 1): proved in two parts, the context differs
+    only on a re-offer bus whose valid is low, and the arbiter ignores such a bus.
+  - ``slot_write[2]`` cleared on every allocation: proved, assuming that a tenant's outcomes
+    return in allocation order. A proof on the context shows that slot 2's write-back then
+    retires in its own cycle. The order is not proved on the arbiter. The RTL assertion
+    ``outcome_for_open_slot`` checks in the bench runs that each outcome is for a taken,
+    unresolved slot, which is part of it.
+  - The response FIFO's read pointer bit: not proved. The invariant it needs, one response word
+    in flight, fails when ``ring_rst_n`` pulses between two ``clk`` edges, shorter than the
+    interface's least reset length, and with that length assumed the prover did not finish in
+    580 s.
 
 Not run or not checked
 ----------------------

@@ -31,9 +31,11 @@ Open at the release:
   after three attempts at its cause. Detailed routing is clean. It stands in signoff/pending.
 - The timing correlation miss above.
 - Mutants stand at 26 of 30, exactly at the bar. Of the survivors, the `ring_ack` reset and the
-  re-offer load are proved equivalent (`make mutant-proofs`), the response FIFO pointer bit and
-  a slot write flag are not, and the BIST collar's armed flag is caught only by the project's
-  MBIST fault check.
+  re-offer load are proved equivalent (`make mutant-proofs`), and the slot write flag too, but
+  only under the assumption that a tenant's outcomes return in allocation order, which is not
+  proved on the arbiter. The response FIFO pointer bit is not proved, and the BIST collar's armed
+  flag is caught only by the project's MBIST fault check. `make mutant-proofs` therefore fails
+  and lists the open proof.
 - Review case U1 (refill waits that no candidate of the burst follows, at BURST_LIMIT above
   four) is open. R14 is open. See doc/design_review.rst.
 - Nine of the twelve supply taps can be met only from above in the abstract.
