@@ -26,6 +26,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include flow/views.mk
 include tests/formal/proofs.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The equivalence check is made in a second make run, so that it finds the

@@ -1,0 +1,125 @@
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+# RELEASE 1.1: FUNCTIONAL ECO ON THE RELEASE 1.0 DATABASE
+# The release 1.0 RTL, bench and scripts stay as they are. make copies the
+# RTL and bench, applies the patches of eco/ to the copies, synthesizes the
+# patched RTL and carries the changed cones into the routed 1.0 database.
+ECO_DIR ?= build/eco
+ECO_START ?= $(FLOW_ROUTED)
+ECO_START_FINAL ?= $(FLOW_FINAL)
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_FINAL := $(ECO_DIR)/final
+ECO_ROUTED := $(ECO_FLOW)/10_functional_eco.odb
+ECO_SIGNOFF := signoff/kolyma_dba_eco.toml
+ECO_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(FLOW_RTL))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_EXTRACTION ?= $(wildcard eco/extraction.tcl)
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach size,256x32 256x64 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+ECO_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(ECO_FLOW)/reports
+
+.PHONY: eco-sources eco-synth eco-plan eco eco-final eco-bench eco-bench-8 eco-equivalence eco-views eco-views-commit \
+	eco-checks eco-check-faults eco-reset-paths eco-reset-paths-fault signoff-eco
+
+# PATCHED COPIES
+# A patch that no longer applies stops the build, and a copy is made afresh
+# whenever the release files or the patches change.
+$(ECO_DIR)/sources.sha: rtl/*.sv tb/*.sv $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@cat $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new
+	@if cmp -s $@.new $@ && [ -d $(ECO_DIR)/rtl ]; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/patched: $(ECO_DIR)/sources.sha
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# The design file of the patched copy: the release's, with the RTL, bench and
+# model taken from the copies.
+$(ECO_DIR)/design.json: design.json
+	@mkdir -p $(@D)
+	python3 -c "import json, sys; d = json.load(open('design.json')); \
+		move = lambda f: f.replace('rtl/', '$(ECO_DIR)/rtl/', 1).replace('tb/', '$(ECO_DIR)/tb/', 1); \
+		d['files'] = [move(f) for f in d['files']]; d['bench']['files'] = [move(f) for f in d['bench']['files']]; \
+		d['model'] = move(d['model']); json.dump(d, open('$@', 'w'), indent=2)"
+
+eco-sources: $(ECO_DIR)/patched $(ECO_DIR)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO_DIR)/synth/$(FLOW_TOP).v: $(ECO_DIR)/patched tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/kolyma_dba.sdc
+	@mkdir -p $(ECO_DIR)/synth
+	$(SYNTH_RUN) $(FLOW_TOP) $(TENANTS) $(ECO_DIR)/synth constraints/flow.sdc $(ECO_RTL) > $(ECO_DIR)/synth/log.txt 2>&1 \
+		|| { tail -20 $(ECO_DIR)/synth/log.txt; rm -f $@; exit 1; }
+
+eco-synth: $(ECO_DIR)/synth/$(FLOW_TOP).v
+
+# PLAN
+# Changed endpoints, their cones and the dead gates, from the two netlists.
+$(ECO_DIR)/plan.tcl: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_START_FINAL)/$(FLOW_TOP).v $(ECO_START_FINAL)/$(FLOW_TOP).def \
+		eco/functional_eco.py
+	python3 eco/functional_eco.py --start $(ECO_START_FINAL)/$(FLOW_TOP).v --start-def $(ECO_START_FINAL)/$(FLOW_TOP).def \
+		--new $< $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-output 'scan_out*' \
+		--tcl $@.new --report $(ECO_DIR)/plan.json > $(ECO_DIR)/plan.log 2>&1 || { cat $(ECO_DIR)/plan.log; exit 1; }
+	@cat $(ECO_DIR)/plan.log
+	mv $@.new $@
+
+eco-plan: $(ECO_DIR)/plan.tcl
+
+# LAYOUT
+$(ECO_ROUTED): $(ECO_DIR)/plan.tcl $(ECO_START) eco/functional_eco.tcl $(ECO_EXTRACTION) $(FLOW_COMMON) \
+		flow/settings.tcl flow/extraction.tcl
+	@mkdir -p $(ECO_FLOW)/reports
+	$(ECO_ENV) FLOW_IN=$(ECO_START) FLOW_OUT=$@ ECO_PLAN=$< ECO_EXTRACTION=$(ECO_EXTRACTION) \
+		$(PNR_RUN) eco/functional_eco.tcl > $(ECO_FLOW)/10_functional_eco.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/10_functional_eco.log; rm -f $@; exit 1; }
+	@head -12 $(ECO_FLOW)/reports/eco.txt
+
+eco: $(ECO_ROUTED)
+
+$(ECO_FINAL)/$(FLOW_TOP).def: $(ECO_ROUTED) flow/write_def.tcl
+	@mkdir -p $(@D)
+	$(ECO_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1
+
+$(ECO_FINAL)/$(FLOW_TOP).v: $(ECO_ROUTED) flow/write_netlist.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	$(ECO_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1
+
+$(ECO_FINAL)/$(FLOW_TOP).gds: $(ECO_FINAL)/$(FLOW_TOP).def flow/merge_gds.py
+	$(GDS_RUN) flow/merge_gds.py $< $@ > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+
+eco-final: $(ECO_FINAL)/$(FLOW_TOP).def $(ECO_FINAL)/$(FLOW_TOP).v $(ECO_FINAL)/$(FLOW_TOP).gds
+
+# PATCHED BENCH
+# The bench of the patched copy, as sign-off runs it, and the review's map at
+# eight tenants, which sign-off cannot run because its bench overrides no
+# parameter.
+eco-bench: eco-sources
+	$(SIGNOFF_RUN) $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_DIR)/signoff/bench
+
+# EQUIVALENCE
+# The patched RTL against its synthesis, and that netlist against the ECO's
+# routed netlist, in the steps of the release's proof.
+ECO_EQ = $(MAKE) --no-print-directory EQ_DIR=$(ECO_DIR)/eq EQ_SYNTH=$(ECO_DIR)/synth/$(FLOW_TOP).v \
+	EQ_STAGES=$(ECO_DIR)/synth/stages EQ_ROUTED=$(ECO_FINAL)/$(FLOW_TOP).v FLOW_RTL="$(ECO_RTL)"
+
+eco-equivalence: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_FINAL)/$(FLOW_TOP).v
+	$(ECO_EQ) $(ECO_DIR)/eq/rtl.txt $(ECO_DIR)/eq/route.txt
+	@cat $(ECO_DIR)/eq/rtl.txt $(ECO_DIR)/eq/route.txt
+
+# RESET PATHS INTO THE SRAMS
+# With test_mode held low, no path from rst_n or ring_rst_n may reach an SRAM
+# input without passing a data input of a flop on the SRAM clock. The
+# release 1.0 netlist must fail it.
+RESET_PATHS = python3 eco/reset_paths.py $(addprefix --liberty ,$(ECO_LIBERTY)) --reset rst_n --reset ring_rst_n \
+	--hold test_mode=0
+
+eco-reset-paths: $(ECO_FINAL)/$(FLOW_TOP).v eco/reset_paths.py eco/functional_eco.py
+	@mkdir -p $(ECO_DIR)/checks
+	$(call run_check,$(RESET_PATHS) $<,$(ECO_DIR)/checks/reset_paths.txt,Reset paths of)
+
+eco-reset-paths-fault: $(ECO_START_FINAL)/$(FLOW_TOP).v eco/reset_paths.py eco/functional_eco.py
+	@mkdir -p $(ECO_DIR)/checks/faults
+	$(call expect_failure,$(RESET_PATHS) $<,$(ECO_DIR)/checks/faults/reset_paths.txt,RESET PATHS)
