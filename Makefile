@@ -5,7 +5,7 @@ BUILD    := build
 CONFIG   := signoff/$(TOP).toml
 THREADS  ?= 8
 
-.PHONY: all ci bench mutants coverage signoff clean
+.PHONY: all ci bench mutants coverage signoff release signoff-1.0 clean
 
 all: ci
 
@@ -35,13 +35,24 @@ ci: bench mutants coverage final early floorplan-rules
 	$(MAKE) equivalence
 
 # SIGN-OFF
-# The project's own checks run after the command, on its parasitics and
+# Release 1.1 is the ECO database: signoff rebuilds the release 1.0
+# database, applies the ECO and signs off the result with the ECO's
+# configuration. signoff-1.0 signs off the release 1.0 database with its
+# own. The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
-signoff: final views
+signoff: eco-final eco-views
+	status=0; signoff run $(ECO_SIGNOFF) -j $(THREADS) $(RECORD) --out $(ECO_RUN) || status=1; \
+	$(MAKE) eco-checks eco-check-faults || status=1; \
+	exit $$status
+
+release: eco-final eco-views
+	signoff run $(ECO_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+
+signoff-1.0: final views
 	status=0; signoff run $(CONFIG) -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) checks check-faults EM_RUN=$(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco

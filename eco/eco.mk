@@ -20,8 +20,9 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 	$(foreach size,256x32 256x64 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
 ECO_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(ECO_FLOW)/reports
 
-.PHONY: eco-sources eco-synth eco-plan eco eco-final eco-bench eco-bench-8 eco-equivalence eco-views eco-views-commit \
-	eco-checks eco-check-faults eco-reset-paths eco-reset-paths-fault signoff-eco
+.PHONY: eco-sources eco-synth eco-plan eco eco-final eco-bench eco-bench-8 eco-bench-8-fault eco-equivalence eco-views \
+	eco-views-commit eco-check-views eco-check-views-fault \
+	eco-checks eco-check-faults eco-reset-paths eco-reset-paths-fault
 
 # PATCHED COPIES
 # A patch that no longer applies stops the build, and a copy is made afresh
@@ -123,3 +124,63 @@ eco-reset-paths: $(ECO_FINAL)/$(FLOW_TOP).v eco/reset_paths.py eco/functional_ec
 eco-reset-paths-fault: $(ECO_START_FINAL)/$(FLOW_TOP).v eco/reset_paths.py eco/functional_eco.py
 	@mkdir -p $(ECO_DIR)/checks/faults
 	$(call expect_failure,$(RESET_PATHS) $<,$(ECO_DIR)/checks/faults/reset_paths.txt,RESET PATHS)
+
+# EIGHT TENANTS
+# The review's map at TENANTS = 8 and BURST_LIMIT 8 must close below
+# CYCLE_BUDGET. Release 1.0 reaches the forced close.
+ECO_REFILL_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(1) $(ECO_DIR)/tb/kd_model.sv $(ECO_DIR)/tb/kd_refill_map_tb.sv \
+	--top kd_refill_map_tb --seed 1
+
+eco-bench-8: $(ECO_DIR)/patched
+	$(call run_check,$(call ECO_REFILL_RUN,$(ECO_RTL)),$(ECO_DIR)/checks/refill_map_8.txt,FIGURE)
+	@grep -q '^REFILL MAP PASS' $(ECO_DIR)/checks/refill_map_8.txt
+
+eco-bench-8-fault: $(ECO_DIR)/patched
+	@mkdir -p $(ECO_DIR)/checks/faults
+	@if $(call ECO_REFILL_RUN,$(FLOW_RTL)) > $(ECO_DIR)/checks/faults/refill_map_8.txt 2>&1; then \
+		cat $(ECO_DIR)/checks/faults/refill_map_8.txt; echo "refill map passed on the release RTL"; exit 1; fi
+	@grep 'REFILL MAP FAIL' $(ECO_DIR)/checks/faults/refill_map_8.txt
+	@echo "REFILL MAP: failed on the release RTL, as it must"
+
+# THE PROJECT'S CHECKS ON THE ECO DATABASE
+# The release's checks, pointed at the ECO's database, netlist, RTL and
+# sign-off run. The scan chains are the release's, so their lengths come
+# from its placement report.
+ECO_RUN := build/signoff/kolyma_dba-eco
+ECO_CHECKS = $(MAKE) --no-print-directory CHECK_DIR=$(ECO_DIR)/checks EM_RUN=$(ECO_RUN) \
+	EM_LAYOUT=$(ECO_FINAL)/$(FLOW_TOP).def UTILIZATION_LAYOUT=$(ECO_FINAL)/$(FLOW_TOP).def \
+	CLOCK_LAYOUT=$(ECO_ROUTED) SCAN_DATABASE=$(ECO_ROUTED) FOUR_STATE_RTL="$(ECO_RTL)" \
+	CORRELATION_LAYOUT=$(ECO_ROUTED) CORRELATION_DEF=$(ECO_FINAL)/$(FLOW_TOP).def \
+	$(if $(ECO_EXTRACTION),CORRELATION_SETTINGS=$(ECO_EXTRACTION))
+
+eco-checks: eco-final eco-sources
+	status=0; \
+	$(ECO_CHECKS) -k checks || status=1; \
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_FINAL=$(ECO_FINAL) floorplan-rules || status=1; \
+	$(MAKE) --no-print-directory eco-reset-paths eco-bench-8 eco-check-views || status=1; \
+	exit $$status
+
+eco-check-faults: eco-final eco-sources
+	status=0; \
+	$(ECO_CHECKS) -k check-faults || status=1; \
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_FINAL=$(ECO_FINAL) floorplan-rules-fault || status=1; \
+	$(MAKE) --no-print-directory eco-reset-paths-fault eco-bench-8-fault eco-check-views-fault || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# Built from the ECO database as the release's are from its own, and
+# committed beside them under views/1.1.
+ECO_VIEWS = $(MAKE) --no-print-directory VIEWS_DIR=$(ECO_DIR)/views VIEWS_DATABASE=$(ECO_ROUTED) FLOW_FINAL=$(ECO_FINAL) \
+	VIEWS_COMMITTED=views/1.1 VIEWS_CHECK_DIR=$(ECO_DIR)/checks/views FLOW_SIGNOFF=$(ECO_SIGNOFF)
+
+eco-views: eco-final
+	$(ECO_VIEWS) views
+
+eco-views-commit: eco-final
+	$(ECO_VIEWS) views-commit
+
+eco-check-views: eco-views
+	$(ECO_VIEWS) check-views
+
+eco-check-views-fault: eco-views
+	$(ECO_VIEWS) check-views-fault

@@ -533,8 +533,13 @@ def main():
 
     register_nets = {}
 
+    # A net found in the start by its signature is looked up again for each
+    # anchor, so that a signal with many copies there (a reset or a fanout
+    # tree) is taken from the copy nearest each new cell.
+    found_in_start = set()
+
     def map_net(net, anchor):
-        if net in mapped:
+        if net in mapped and net not in found_in_start:
             return mapped[net]
         if net.startswith('$const'):
             tie = fresh('tie')
@@ -554,6 +559,7 @@ def main():
         if word not in (0, MASK) and kind != 'ff' or kind == 'ff' and register_key(name) in start_registers:
             if word in by_word and nearest(by_word[word], anchor) is not None:
                 mapped[net] = nearest(by_word[word], anchor)
+                found_in_start.add(net)
                 return mapped[net]
         if kind == 'ff':
             key = register_key(name)
