@@ -218,14 +218,14 @@ diff -ruN a/rtl/kd_tenant_context.sv b/rtl/kd_tenant_context.sv
 +  // FOLLOW-ON
 +  // The overhead stage waits for a burst refill only while the next
 +  // candidate may still have the ONU of the last one. The first index behind
-+  // the last candidate that may give a candidate decides it, when C3 holds it
-+  // or when C4 flushes on it (the walk then reads it again). An index that
++  // the last candidate that may give a candidate decides it, when C3 holds
++  // it or when C4 flushes on it (the walk then reads it again). An index that
 +  // gives no candidate, or one that C3 already knows will give none (a
-+  // skipped Alloc-ID, or an empty one outside a poll), is passed over, so such an index of either
-+  // ONU neither ends nor extends the wait. The decision is made afresh when
-+  // C4 passes over an index. While no index decides it, the level stays set
-+  // as long as the walk has indices left. A candidate on its way is compared
-+  // with the one before.
++  // skipped Alloc-ID, or an empty one outside a poll), is passed over, and
++  // the decision is made afresh when C4 passes over an index. While no index
++  // decides it, the level stays set as long as the walk has indices left,
++  // because a clear level would end a run that an idle index interrupts. A
++  // candidate on its way is compared with the one before.
 +  logic follow_known;
 +  logic follow_same;
 +  logic follow_known_next;

@@ -1,7 +1,5 @@
-diff --git a/tb/kd_refill_map_tb.sv b/tb/kd_refill_map_tb.sv
-new file mode 100644
-index 0000000..dc3f811
---- /dev/null
+diff -ruN a/tb/kd_refill_map_tb.sv b/tb/kd_refill_map_tb.sv
+--- a/tb/kd_refill_map_tb.sv
 +++ b/tb/kd_refill_map_tb.sv
 @@ -0,0 +1,281 @@
 +`timescale 1ns/1ps
@@ -285,11 +283,10 @@ index 0000000..dc3f811
 +  end
 +
 +endmodule
-diff --git a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
-index 6cd78d9..ea185ed 100644
+diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 --- a/tb/kolyma_dba_tb.sv
 +++ b/tb/kolyma_dba_tb.sv
-@@ -208,19 +208,6 @@ module kolyma_dba_tb;
+@@ -208,19 +208,6 @@
            end
          end
        end
@@ -309,7 +306,7 @@ index 6cd78d9..ea185ed 100644
        if ($isunknown({rpt_ready, map_valid, map_last}) && clk_cycle > 2) begin
          fail($sformatf("unknown on rpt_ready %b map_valid %b map_last %b", rpt_ready, map_valid, map_last));
        end
-@@ -230,6 +217,90 @@ module kolyma_dba_tb;
+@@ -230,6 +217,90 @@
      end
    end
  
@@ -400,7 +397,7 @@ index 6cd78d9..ea185ed 100644
    // PORT EDGES
    // Every output moves only on the edge that the interface gives it, or when a reset is
    // asserted. An output that follows an input within the cycle moves 1 ns after the edge.
-@@ -278,8 +349,9 @@ module kolyma_dba_tb;
+@@ -278,8 +349,9 @@
      end
    end
  
@@ -411,7 +408,7 @@ index 6cd78d9..ea185ed 100644
        edge_fault("rpt_ready, map_valid, map_data, map_last or scan_out", "a rising clk edge");
      end
    end
-@@ -1700,6 +1772,7 @@ module kolyma_dba_tb;
+@@ -1700,6 +1772,7 @@
      // release edges of rst_n
      release_edges(2, 0);
      release_edges(3, 1);
@@ -419,7 +416,7 @@ index 6cd78d9..ea185ed 100644
    endtask
  
    // rst_n is released a quarter cycle after a clk edge, with one frame_sync pulse sampled on
-@@ -1736,6 +1809,158 @@ module kolyma_dba_tb;
+@@ -1736,6 +1809,158 @@
      check_read(report_address(2, 7), "(report taken on edge 260)");
    endtask
  
@@ -578,11 +575,12 @@ index 6cd78d9..ea185ed 100644
    // RESETS AT THEIR MINIMUM LENGTH
    bit traffic_on;
    bit flood_pause;
-@@ -3372,6 +3597,55 @@ module kolyma_dba_tb;
+@@ -3372,6 +3597,176 @@
        fail($sformatf("tenant 0 alone with 256 grants to one ONU: %0d entries in %0d bursts, expected 256 in 1",
                       words.size(), model.openings_of[0]));
      end
 +    refill_map();
++    idle_index_maps();
 +  endtask
 +
 +  // Every index of every tenant is busy, four consecutive indices to an ONU, and slices of 600
@@ -630,6 +628,126 @@ index 6cd78d9..ea185ed 100644
 +    if (cycles[1] * 100 > cycles[0] * 105) begin
 +      fail($sformatf("refill map took %0d cycles at BURST_LIMIT 8 against %0d at 4, above the 5%% allowed",
 +                     cycles[1], cycles[0]));
++    end
++  endtask
++
++  // IDLE INDICES AROUND A LOOKUP RUN
++  // Every tenant walks the same layout from index 0, in groups that each hold a run of
++  // candidates to the group's own ONU. In a pattern, B is a candidate of that ONU, S an index of
++  // that ONU and O an index of another ONU, both giving no candidate. Idle indices take turns at
++  // occupancy 0, occupancy below MIN_GRANT, peak 0 and peak below MIN_GRANT. The ending follows
++  // the last group, and the indices behind it are empty up to IDLE_SPAN.
++  localparam int IDLE_SPAN = 96;
++  bit idle_contract [MAX_TENANTS*256];  // peak written so that the index gives no candidate
++
++  task automatic load_idle_layout(input string pattern, input int groups, input string ending);
++    int  group;
++    int  onu;
++    int  turn;
++    int  occupancy;
++    int  peak;
++    int  size;
++    int  key;
++    byte letter;
++    for (int t = 0; t < tenants; t++) begin
++      turn = 0;
++      for (int index = 0; index < IDLE_SPAN; index++) begin
++        group = index / pattern.len();
++        if (group < groups) begin
++          letter = pattern[index % pattern.len()];
++        end else if (index - groups * pattern.len() < ending.len()) begin
++          letter = ending[index - groups * pattern.len()];
++        end else begin
++          letter = "-";
++        end
++        onu = (32 * t + ((letter == "O") ? 16 : 0) + group % 16) % 256;
++        occupancy = random_range(20, 40);
++        peak = -1;
++        if (letter == "-") begin
++          occupancy = 0;
++        end else if (letter != "B") begin
++          case (turn % 4)
++            0: occupancy = 0;
++            1: occupancy = random_range(1, model.min_grant - 1);
++            2: peak = 0;
++            default: peak = random_range(1, model.min_grant - 1);
++          endcase
++          turn++;
++        end
++
++        // The refill map's contracts, with assured equal to peak, stay wherever no small peak is
++        // needed, so this must follow refill_map.
++        key = t * 256 + index;
++        if (peak >= 0) begin
++          queue_write(contract_address(t, index), contract_word(peak, peak, 0, 0));
++          idle_contract[key] = 1;
++        end else if (idle_contract[key]) begin
++          size = random_range(20, 40);
++          queue_write(contract_address(t, index), contract_word(size, size, 0, 0));
++          idle_contract[key] = 0;
++        end
++        send_report(t, index, onu, occupancy);
++      end
++    end
++    flush_writes();
++    wait_reports_drained();
++    ring_fence();
++  endtask
++
++  task automatic idle_layout_map(input string name, input int limit, output int cycles, output int bursts);
++    logic [63:0] words [$];
++    logic [63:0] value;
++    set_register(REG_BURST_LIMIT, limit);
++    ring_fence();
++    map_round(MODE_ALL_PLACED, words);
++    ring_read(REG_LAST_MAP_CYCLES, value);
++    cycles = value[15:0];
++    bursts = 0;
++    for (int t = 0; t < tenants; t++) begin
++      bursts += model.openings_of[t];
++    end
++    note($sformatf("%s at BURST_LIMIT %0d: %0d candidates, %0d cycles, %0d entries in %0d bursts", name, limit,
++                   model.candidates.size(), cycles, words.size(), bursts));
++  endtask
++
++  task automatic idle_index_maps();
++    int cycles [2];
++    int bursts [2];
++    int unused;
++    #(clk_period / 2.0);
++    pulse_core_reset(200.0);
++    wait_ring(2);
++    ring_write(REG_POLL_INTERVAL, 0);
++    ring_fence();
++    wait_core_up();
++
++    // Idle index of the run's ONU after every run of four
++    // No run waits at BURST_LIMIT 4. At 8 a candidate of another ONU comes next after every
++    // run, so no wait is due either, and the map may take at most 5% more cycles, as the
++    // refill map may. Each walk ends with one more candidate, because after the last run of
++    // four only empty indices would follow, and the stage may wait once for them.
++    load_idle_layout("BBBBS", 16, "B");
++    idle_layout_map("idle index after each run", 4, cycles[0], unused);
++    idle_layout_map("idle index after each run", 8, cycles[1], unused);
++    $display("FIGURE idle_after_run_cycles_limit4 %0d", cycles[0]);
++    $display("FIGURE idle_after_run_cycles_limit8 %0d", cycles[1]);
++    if (cycles[1] * 100 > cycles[0] * 105) begin
++      fail($sformatf("map with an idle index after each run of four took %0d cycles at BURST_LIMIT 8 against %0d at 4, above the 5%% allowed",
++                     cycles[1], cycles[0]));
++    end
++
++    // Idle index of another ONU inside every run of eight
++    // An index that gives no candidate gives the arbiter no offer, so the map must open as many
++    // bursts as the same map with the idle indices taken out.
++    load_idle_layout("BBBBOBBBB", 8, "");
++    idle_layout_map("idle index inside each run", 8, unused, bursts[0]);
++    load_idle_layout("BBBBBBBB", 8, "");
++    idle_layout_map("the same runs without idle indices", 8, unused, bursts[1]);
++    $display("FIGURE idle_inside_run_bursts %0d", bursts[0]);
++    $display("FIGURE idle_inside_run_bursts_removed %0d", bursts[1]);
++    if (bursts[0] != bursts[1]) begin
++      fail($sformatf("map with an idle index of another ONU inside each run of eight opened %0d bursts at BURST_LIMIT 8, %0d without the idle indices",
++                     bursts[0], bursts[1]));
 +    end
    endtask
  
