@@ -9,6 +9,11 @@ endif
 ECO_DIR ?= build/eco
 ECO_START ?= $(FLOW_ROUTED)
 ECO_START_FINAL ?= $(FLOW_FINAL)
+
+# A make run that points FLOW_DIR or FLOW_FINAL at the ECO's results must
+# still start the ECO from the release database, or it would plan the ECO
+# against itself.
+ECO_PIN = ECO_START=$(ECO_START) ECO_START_FINAL=$(ECO_START_FINAL)
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_FINAL := $(ECO_DIR)/final
 ECO_ROUTED := $(ECO_FLOW)/10_functional_eco.odb
@@ -103,7 +108,7 @@ eco-bench: eco-sources
 # EQUIVALENCE
 # The patched RTL against its synthesis, and that netlist against the ECO's
 # routed netlist, in the steps of the release's proof.
-ECO_EQ = $(MAKE) --no-print-directory EQ_DIR=$(ECO_DIR)/eq EQ_SYNTH=$(ECO_DIR)/synth/$(FLOW_TOP).v \
+ECO_EQ = $(MAKE) --no-print-directory $(ECO_PIN) EQ_DIR=$(ECO_DIR)/eq EQ_SYNTH=$(ECO_DIR)/synth/$(FLOW_TOP).v \
 	EQ_STAGES=$(ECO_DIR)/synth/stages EQ_ROUTED=$(ECO_FINAL)/$(FLOW_TOP).v FLOW_RTL="$(ECO_RTL)"
 
 eco-equivalence: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_FINAL)/$(FLOW_TOP).v
@@ -147,7 +152,7 @@ eco-bench-8-fault: $(ECO_DIR)/patched
 # sign-off run. The scan chains are the release's, so their lengths come
 # from its placement report.
 ECO_RUN := build/signoff/kolyma_dba-eco
-ECO_CHECKS = $(MAKE) --no-print-directory CHECK_DIR=$(ECO_DIR)/checks EM_RUN=$(ECO_RUN) \
+ECO_CHECKS = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(ECO_DIR)/checks EM_RUN=$(ECO_RUN) \
 	EM_LAYOUT=$(ECO_FINAL)/$(FLOW_TOP).def UTILIZATION_LAYOUT=$(ECO_FINAL)/$(FLOW_TOP).def \
 	CLOCK_LAYOUT=$(ECO_ROUTED) SCAN_DATABASE=$(ECO_ROUTED) FOUR_STATE_RTL="$(ECO_RTL)" \
 	CORRELATION_LAYOUT=$(ECO_ROUTED) CORRELATION_DEF=$(ECO_FINAL)/$(FLOW_TOP).def \
@@ -156,21 +161,21 @@ ECO_CHECKS = $(MAKE) --no-print-directory CHECK_DIR=$(ECO_DIR)/checks EM_RUN=$(E
 eco-checks: eco-final eco-sources
 	status=0; \
 	$(ECO_CHECKS) -k checks || status=1; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_FINAL=$(ECO_FINAL) floorplan-rules || status=1; \
+	$(MAKE) --no-print-directory $(ECO_PIN) FLOW_DIR=$(ECO_FLOW) FLOW_FINAL=$(ECO_FINAL) floorplan-rules || status=1; \
 	$(MAKE) --no-print-directory eco-reset-paths eco-bench-8 eco-check-views || status=1; \
 	exit $$status
 
 eco-check-faults: eco-final eco-sources
 	status=0; \
 	$(ECO_CHECKS) -k check-faults || status=1; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_FINAL=$(ECO_FINAL) floorplan-rules-fault || status=1; \
+	$(MAKE) --no-print-directory $(ECO_PIN) FLOW_DIR=$(ECO_FLOW) FLOW_FINAL=$(ECO_FINAL) floorplan-rules-fault || status=1; \
 	$(MAKE) --no-print-directory eco-reset-paths-fault eco-bench-8-fault eco-check-views-fault || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS OF RELEASE 1.1
 # Built from the ECO database as the release's are from its own, and
 # committed beside them under views/1.1.
-ECO_VIEWS = $(MAKE) --no-print-directory VIEWS_DIR=$(ECO_DIR)/views VIEWS_DATABASE=$(ECO_ROUTED) FLOW_FINAL=$(ECO_FINAL) \
+ECO_VIEWS = $(MAKE) --no-print-directory $(ECO_PIN) VIEWS_DIR=$(ECO_DIR)/views VIEWS_DATABASE=$(ECO_ROUTED) FLOW_FINAL=$(ECO_FINAL) \
 	VIEWS_COMMITTED=views/1.1 VIEWS_CHECK_DIR=$(ECO_DIR)/checks/views FLOW_SIGNOFF=$(ECO_SIGNOFF)
 
 eco-views: eco-final

@@ -187,9 +187,13 @@ mbist-fault-fault: $(FOUR_STATE_RTL) scripts/mbist_fault_tb.sv tests/cases/mbist
 # The flow's extraction and timing, one mode and corner a session, against
 # the slack of a sign-off run on the same layout. The run must hold the
 # parasitics and slack checks, and its layout must be the one routed in
-# CORRELATION_LAYOUT.
+# CORRELATION_LAYOUT. CORRELATION_SETTINGS, empty for release 1.0, names a
+# Tcl file sourced after the flow's extraction settings, as the ECO stage
+# sources its own. A new value does not remake SPEF that is already there,
+# so each setting needs a CHECK_DIR of its own.
 CORRELATION_RUN ?= $(EM_RUN)
 CORRELATION_LAYOUT ?= $(FLOW_ROUTED)
+CORRELATION_SETTINGS ?=
 CORRELATION_BAR ?= 0.020
 CORRELATION_DIR := $(CHECK_DIR)/timing_correlation
 CORRELATION_MODES := func shift mbist
@@ -198,10 +202,11 @@ CORRELATION_TIMING = $(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORR
 CORRELATION_TABLE = python3 scripts/timing_correlation.py --signoff $(CORRELATION_RUN) --bar $(CORRELATION_BAR) \
 	--modes "$(CORRELATION_MODES)" --corners "$(CORRELATION_CORNERS)"
 
-$(CORRELATION_DIR)/%/flow.spef: $(CORRELATION_LAYOUT) scripts/correlation_extraction.tcl flow/settings.tcl flow/extraction.tcl
+$(CORRELATION_DIR)/%/flow.spef: $(CORRELATION_LAYOUT) scripts/correlation_extraction.tcl flow/settings.tcl flow/extraction.tcl \
+		$(CORRELATION_SETTINGS)
 	@mkdir -p $(@D)
-	CHECK_IN=$< CHECK_OUT=$@ CORRELATION_EDIT=$(CORRELATION_EDIT_$*) FLOW_THREADS=$(FLOW_THREADS) \
-		$(PNR_RUN) scripts/correlation_extraction.tcl > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+	CHECK_IN=$< CHECK_OUT=$@ CORRELATION_SETTINGS=$(CORRELATION_SETTINGS) CORRELATION_EDIT=$(CORRELATION_EDIT_$*) \
+		FLOW_THREADS=$(FLOW_THREADS) $(PNR_RUN) scripts/correlation_extraction.tcl > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
 
 .PRECIOUS: $(CORRELATION_DIR)/%/flow.spef
 
@@ -226,11 +231,15 @@ timing-correlation-fault: $(call CORRELATION_TIMING,$(CORRELATION_DIR)/platform_
 # EXTRACTION FIT
 # Fits the layer scales of flow/settings.tcl afresh: the flow's extraction
 # with the scales left out, net by net against the slow-corner SPEF of the
-# sign-off run, over the routed DEF that the run read.
+# sign-off run, over the routed DEF that the run read. With
+# EXTRACTION_FIT_LENGTH above 0 (um), each layer is fitted on the nets that
+# run at least that far, and mostly, on it. Release 1.0's scales are the fit
+# over all nets.
 CORRELATION_EDIT_unit := scripts/extraction_unit.tcl
 CORRELATION_DEF ?= $(FLOW_DIR)/final/kolyma_dba.def
+EXTRACTION_FIT_LENGTH ?= 0
 
 extraction-fit: $(CORRELATION_DIR)/unit/flow.spef scripts/extraction_fit.py
 	python3 scripts/extraction_fit.py --signoff $(CORRELATION_RUN)/parasitics/slow_1p08V_125C.spef \
 		--flow $(CORRELATION_DIR)/unit/flow_slow.spef --def $(CORRELATION_DEF) \
-		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --length $(EXTRACTION_FIT_LENGTH)

@@ -1,5 +1,8 @@
 source flow/settings.tcl
 source flow/extraction.tcl
+if {[info exists ::env(CORRELATION_SETTINGS)] && $::env(CORRELATION_SETTINGS) ne ""} {
+    source $::env(CORRELATION_SETTINGS)
+}
 set_thread_count $::env(FLOW_THREADS)
 
 read_db $::env(CHECK_IN)

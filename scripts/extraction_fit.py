@@ -7,6 +7,7 @@ import numpy
 LAYERS = ['Metal2', 'Metal3', 'Metal4', 'Metal5']
 CUTS = ['Via1', 'Via2', 'Via3', 'Via4']
 PATCHED = ['Metal2', 'Metal3', 'Metal4']
+LAYER_SHARE = 0.8              # of a net's routed length, for the fit on long wires
 
 
 def fail(message):
@@ -152,6 +153,8 @@ def main():
     parser.add_argument('--flow', required=True, help="the flow's SPEF of the same corner, with unit layer scales")
     parser.add_argument('--def', dest='layout', required=True, help='routed DEF that both extracted')
     parser.add_argument('--lef', required=True, help='technology LEF')
+    parser.add_argument('--length', type=float, default=0.0,
+                        help='fit each layer on the nets with at least this much wire on it (um); 0 fits all nets')
     arguments = parser.parse_args()
 
     signoff = read_spef(arguments.signoff)
@@ -184,6 +187,31 @@ def main():
             print(f'| {term} | {wanted:.4f} | {got:.4f} | {ratio:.3f} |')
             if term in LAYERS:
                 scales.setdefault(term, []).append(ratio)
+
+    # LONG WIRES
+    # Short nets outnumber long ones, and among long nets a least-squares fit
+    # follows the few in dense surroundings, where sign-off counts the layers
+    # above and below that the flow's extraction leaves out. Each layer is
+    # taken instead from the nets that run mostly on it, as the median of
+    # sign-off's net totals over the flow's.
+    if arguments.length > 0:
+        print()
+        print(f'nets with at least {arguments.length:g} um on the layer and {LAYER_SHARE:.0%} of their wire there, '
+              'sign-off over flow')
+        print('| layer | nets | resistance | capacitance | capacitance, 10% | capacitance, 90% |')
+        print('|---|---|---|---|---|---|')
+        for index, layer in enumerate(LAYERS):
+            rows = [row for row, name in enumerate(names) if matrix[row, index] >= arguments.length
+                    and matrix[row, index] >= LAYER_SHARE * matrix[row, :len(LAYERS)].sum()
+                    and flow[name][0] > 0 and flow[name][1] > 0]
+            if len(rows) < 20:
+                fail(f'only {len(rows)} nets run {arguments.length:g} um mostly on {layer}')
+            resistance = [signoff[names[row]][1] / flow[names[row]][1] for row in rows]
+            capacitance = [signoff[names[row]][0] / flow[names[row]][0] for row in rows]
+            scales[layer] = [numpy.median(resistance), numpy.median(capacitance)]
+            low, high = numpy.percentile(capacitance, [10, 90])
+            print(f'| {layer} | {len(rows)} | {scales[layer][0]:.3f} | {scales[layer][1]:.3f} | {low:.3f} | {high:.3f} |')
+
     print()
     print("layer_scales (resistance, capacitance) that bring the flow's SPEF to sign-off's:")
     for layer in LAYERS:
