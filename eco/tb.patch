@@ -575,7 +575,42 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
    // RESETS AT THEIR MINIMUM LENGTH
    bit traffic_on;
    bit flood_pause;
-@@ -3372,6 +3597,176 @@
+@@ -1793,13 +2018,14 @@
+     join_none
+   endtask
+ 
+-  // Drives one reset pattern: 0 rst_n, 1 ring_rst_n, 2 both, at the minimum length.
++  // Drives one reset pattern: 0 rst_n, 1 ring_rst_n, 2 both, at the minimum length. The rst_n
++  // minimum is 136 ns from release 1.1, since its assertion is synchronized as well.
+   task automatic minimum_reset(input int kind, output real later_release);
+     real skew;
+     skew = $urandom_range(2000) / 100.0;
+     case (kind)
+       0: begin
+-        pulse_core_reset(128.0);
++        pulse_core_reset(136.0);
+       end
+       1: begin
+         ring_rst_n = 0;
+@@ -1808,7 +2034,7 @@
+       end
+       default: begin
+         fork
+-          pulse_core_reset(128.0);
++          pulse_core_reset(136.0);
+           begin
+             #(skew);
+             ring_rst_n = 0;
+@@ -2714,7 +2940,7 @@
+ 
+     // again after a minimum rst_n in mid-run
+     fork
+-      pulse_core_reset(128.0);
++      pulse_core_reset(136.0);
+       early_syncs_after_reset(pulses, exact);
+       begin
+         wait_ring(2);
+@@ -3372,6 +3598,176 @@
        fail($sformatf("tenant 0 alone with 256 grants to one ONU: %0d entries in %0d bursts, expected 256 in 1",
                       words.size(), model.openings_of[0]));
      end
