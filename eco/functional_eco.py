@@ -917,8 +917,12 @@ def main():
         sys.exit('ECO FAIL: no place for %s' % unplaced[:5])
 
     # OUTPUT
+    # The database keeps the brackets of a flattened name escaped, as in
+    # u_ctx_gen\[4\].u_ctx.c3_poll, and writes the name so into the DEF.
+    # New names must take the same form, or the DEF would read them as bus
+    # bits. Lookups accept both forms.
     def quoted(text):
-        return '{%s}' % text
+        return '{%s}' % re.sub(r'(?<!\\)([\[\]])', r'\\\1', text)
 
     touched = set()
     with open(args.tcl, 'w') as tcl:

@@ -137,6 +137,56 @@ foreach net [$block getNets] {
     }
 }
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# POST-ROUTE REPAIR
+# New wires couple into start nets beside them, and a start driver can pass
+# its capacitance limit on the routed layout. Those nets alone are buffered,
+# with every start cell still locked and untouched, and routed again. SRAM
+# outputs are left out, since sign-off holds them to the SDC's limits.
+read_extraction $spef
+report_check_types -max_capacitance -violators > $report_dir/eco_capacitance.txt
+set repair_nets {}
+set file [open $report_dir/eco_capacitance.txt r]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL"} {
+                lappend repair_nets $net
+            }
+        }
+    }
+}
+close $file
+puts "post-route repair of [llength $repair_nets] net(s)"
+if {[llength $repair_nets] > 0} {
+    global_route -start_incremental
+    foreach net [$block getNets] {
+        $net setDoNotTouch 1
+    }
+    foreach net $repair_nets {
+        $net setDoNotTouch 0
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach inst $start_cells {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    detailed_placement
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+    foreach inst $start_cells {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_repair.rpt
+    detailed_route -output_drc $report_dir/eco_drc_repair.rpt -verbose 1
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

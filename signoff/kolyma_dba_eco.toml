@@ -9,14 +9,13 @@ def = "build/eco/final/kolyma_dba.def"
 gds = "build/eco/final/kolyma_dba.gds"
 
 # START
-# The release 1.0 routed database. Fill is taken out for the new cells and
-# placed again after routing, and the ECO removes the gates that its new
-# cones leave without a load.
+# The release 1.0 routed layout, as its final DEF, because sign-off's reader
+# takes an older database schema than the router writes.
 [frozen]
-start = "build/flow/9_eco.odb"
+start = "build/flow/final/kolyma_dba.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are removed ahead of the ECO's placement and placed again after its routing; the other cells named are gates of the release database that drive nothing once the changed registers take their new cones"
+except = ["_076324_", "_076326_", "_076327_"]
+reason = "gates of the release database that drive nothing once the overhead stage's changed registers take their new cones; the ECO removes them"
 
 # MODES
 [[mode]]
