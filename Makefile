@@ -30,8 +30,9 @@ include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The equivalence check is made in a second make run, so that it finds the
-# routed netlist that this run writes and proves it too.
-ci: bench mutants coverage final early floorplan-rules
+# routed netlist that this run writes and proves it too. The bench of the
+# release 1.1 copy runs beside the released one, with its eight-tenant map.
+ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco-bench-8-fault
 	$(MAKE) equivalence
 
 # SIGN-OFF
@@ -41,12 +42,12 @@ ci: bench mutants coverage final early floorplan-rules
 # own. The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
-signoff: eco-final eco-views
+signoff: eco-sources eco-final eco-views
 	status=0; signoff run $(ECO_SIGNOFF) -j $(THREADS) $(RECORD) --out $(ECO_RUN) || status=1; \
 	$(MAKE) eco-checks eco-check-faults || status=1; \
 	exit $$status
 
-release: eco-final eco-views
+release: eco-sources eco-final eco-views
 	signoff run $(ECO_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
 
 signoff-1.0: final views

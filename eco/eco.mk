@@ -25,9 +25,9 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 	$(foreach size,256x32 256x64 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
 ECO_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(ECO_FLOW)/reports
 
-.PHONY: eco-sources eco-synth eco-plan eco eco-final eco-bench eco-bench-8 eco-bench-8-fault eco-equivalence eco-views \
+.PHONY: eco-sources eco-synth eco-plan eco eco-final eco-image eco-bench eco-bench-8 eco-bench-8-fault eco-equivalence eco-views \
 	eco-views-commit eco-check-views eco-check-views-fault \
-	eco-checks eco-check-faults eco-reset-paths eco-reset-paths-fault
+	eco-checks eco-check-faults eco-reset-paths eco-reset-paths-fault eco-floorplan-rules eco-floorplan-rules-fault
 
 # PATCHED COPIES
 # A patch that no longer applies stops the build, and a copy is made afresh
@@ -98,6 +98,16 @@ $(ECO_FINAL)/$(FLOW_TOP).gds: $(ECO_FINAL)/$(FLOW_TOP).def flow/merge_gds.py
 
 eco-final: $(ECO_FINAL)/$(FLOW_TOP).def $(ECO_FINAL)/$(FLOW_TOP).v $(ECO_FINAL)/$(FLOW_TOP).gds
 
+# PICTURE OF THE ECO
+# The ECO's final layout over the release's, with the added cells in red and
+# the removed ones in blue.
+ECO_SRAM_LEFS = $(foreach size,256x32 256x64 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+$(ECO_FINAL)/$(FLOW_TOP)_eco.png: $(ECO_START_FINAL)/$(FLOW_TOP).def $(ECO_FINAL)/$(FLOW_TOP).def eco/eco_image.py
+	python3 eco/eco_image.py $(ECO_START_FINAL)/$(FLOW_TOP).def $(ECO_FINAL)/$(FLOW_TOP).def $@ $(addprefix --lef ,$(ECO_SRAM_LEFS))
+
+eco-image: $(ECO_FINAL)/$(FLOW_TOP)_eco.png
+
 # PATCHED BENCH
 # The bench of the patched copy, as sign-off runs it, and the review's map at
 # eight tenants, which sign-off cannot run because its bench overrides no
@@ -147,6 +157,29 @@ eco-bench-8-fault: $(ECO_DIR)/patched
 	@grep 'REFILL MAP FAIL' $(ECO_DIR)/checks/faults/refill_map_8.txt
 	@echo "REFILL MAP: failed on the release RTL, as it must"
 
+# FLOORPLAN RULES ON THE ECO DATABASE
+# Run here rather than through the flow's target, whose DEF rule would pull
+# the whole flow into the ECO's folder.
+ECO_RULES := $(ECO_FLOW)/reports/floorplan_rules.txt
+
+$(ECO_RULES): $(ECO_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$< $(CHECK_RUN) scripts/floorplan_rules.tcl > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+eco-floorplan-rules: $(ECO_RULES)
+
+eco-floorplan-rules-fault: $(ECO_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.tcl tests/cases/floorplan_rules_faults.tcl
+	@mkdir -p $(ECO_FLOW)/reports
+	@if FLOW_IN=$< RULES_EDIT=tests/cases/floorplan_rules_faults.tcl $(CHECK_RUN) scripts/floorplan_rules.tcl \
+		> $(ECO_FLOW)/reports/floorplan_rules_fault.txt 2>&1; then \
+		cat $(ECO_FLOW)/reports/floorplan_rules_fault.txt; echo "floorplan rules passed on a bad input"; exit 1; fi
+	@for rule in supply_inside clock_wires; do \
+		grep "^FAIL $$rule:" $(ECO_FLOW)/reports/floorplan_rules_fault.txt || \
+		{ tail -20 $(ECO_FLOW)/reports/floorplan_rules_fault.txt; echo "rule $$rule did not fail on the bad input"; exit 1; }; done
+	@echo "floorplan rules: failed on the bad input, as they must"
+
 # THE PROJECT'S CHECKS ON THE ECO DATABASE
 # The release's checks, pointed at the ECO's database, netlist, RTL and
 # sign-off run. The scan chains are the release's, so their lengths come
@@ -161,14 +194,14 @@ ECO_CHECKS = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(ECO_DIR)/checks
 eco-checks: eco-final eco-sources
 	status=0; \
 	$(ECO_CHECKS) -k checks || status=1; \
-	$(MAKE) --no-print-directory $(ECO_PIN) FLOW_DIR=$(ECO_FLOW) FLOW_FINAL=$(ECO_FINAL) floorplan-rules || status=1; \
+	$(MAKE) --no-print-directory eco-floorplan-rules || status=1; \
 	$(MAKE) --no-print-directory eco-reset-paths eco-bench-8 eco-check-views || status=1; \
 	exit $$status
 
 eco-check-faults: eco-final eco-sources
 	status=0; \
 	$(ECO_CHECKS) -k check-faults || status=1; \
-	$(MAKE) --no-print-directory $(ECO_PIN) FLOW_DIR=$(ECO_FLOW) FLOW_FINAL=$(ECO_FINAL) floorplan-rules-fault || status=1; \
+	$(MAKE) --no-print-directory eco-floorplan-rules-fault || status=1; \
 	$(MAKE) --no-print-directory eco-reset-paths-fault eco-bench-8-fault eco-check-views-fault || status=1; \
 	exit $$status
 
