@@ -25,6 +25,9 @@ MUTANT_SED_reoffer_load := -e 's/^  assign second_offer = second_valid && !secon
 
 MUTANT_SED_slot_write := -e 's/^        slot_write\[alloc_slot\] <= 1.b0;$$/&\n        slot_write[2] <= 1'"'"'b0;/'
 
+# Stuck at 0 where armed is read, as sign-off draws it in one contract SRAM collar
+MUTANT_SED_mbist_armed := -e 's/^      if \(mbist_enable && !armed\) begin$$/      if (mbist_enable \&\& !1'"'"'b0) begin/'
+
 # Fault cases, each a mutation of the same signal that is not equivalent
 MUTANT_SED_ring_ack_stuck := -e 's/^      ring_ack <= ring_sees_core_down;$$/      ring_ack <= 1'"'"'b0;/'
 
@@ -69,8 +72,13 @@ $(FORMAL_BUILD)/rtl/%/done: $(FORMAL_SOURCES) tests/formal/proofs.mk
 # context that slot 2 never waits resolved with a write-back at an allocation,
 # which slot_write assumes. slot_order in turn assumes that a tenant's outcomes
 # resolve its slots in table order. That order is not proved on the arbiter.
-MUTANT_PROOFS := ring_ack_reset reoffer_load reoffer_arbiter slot_order slot_write
-MUTANT_PROOF_CASES := ring_ack_reset reoffer_load response_sync_bit1 slot_write
+# mbist_clean has no mutant: it shows on the original BIST controller and a
+# contract SRAM wrapper, with a fault-free macro and any inputs, that no BIST
+# compare ever differs. mbist_armed assumes that and shows the collar whose
+# armed flag reads 0 equal to the original. A failing macro tells them apart,
+# which is left to the MBIST fault check.
+MUTANT_PROOFS := ring_ack_reset reoffer_load reoffer_arbiter slot_order slot_write mbist_clean mbist_armed
+MUTANT_PROOF_CASES := ring_ack_reset reoffer_load response_sync_bit1 slot_write mbist_armed
 
 # Survivors without a finished proof
 MUTANT_OPEN := response_sync
@@ -83,8 +91,10 @@ MUTANT_OPEN_response_sync := undecided by pdr at the time-out, as is response_si
 MUTANT_OPEN_RUNS := response_single response_sync
 
 # Every harness with a fault task, and the fault cases they read
-MUTANT_FAULT_RUNS := ring_ack_reset reoffer_arbiter reoffer_load response_sync response_single slot_order slot_write
-MUTANT_FAULT_CASES := ring_ack_stuck arbiter_revise_drop reoffer_none response_write_bit0 slot_write_late
+# mbist_clean's fault task reads the watched bit of its macro as 0, and
+# mbist_armed's drops the assumption of a fault-free macro.
+MUTANT_FAULT_RUNS := ring_ack_reset reoffer_arbiter reoffer_load response_sync response_single slot_order slot_write mbist_clean mbist_armed
+MUTANT_FAULT_CASES := ring_ack_stuck arbiter_revise_drop reoffer_none response_write_bit0 slot_write_late mbist_armed
 
 .PHONY: mutant-proofs-open
 
