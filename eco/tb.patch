@@ -610,12 +610,13 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
        early_syncs_after_reset(pulses, exact);
        begin
          wait_ring(2);
-@@ -3372,6 +3598,176 @@
+@@ -3372,6 +3598,231 @@
        fail($sformatf("tenant 0 alone with 256 grants to one ONU: %0d entries in %0d bursts, expected 256 in 1",
                       words.size(), model.openings_of[0]));
      end
 +    refill_map();
 +    idle_index_maps();
++    follow_on_map();
 +  endtask
 +
 +  // Every index of every tenant is busy, four consecutive indices to an ONU, and slices of 600
@@ -676,6 +677,23 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +  bit idle_contract [MAX_TENANTS*256];  // peak written so that the index gives no candidate
 +
 +  task automatic load_idle_layout(input string pattern, input int groups, input string ending);
++    byte letters [IDLE_SPAN];
++    int  group_of [IDLE_SPAN];
++    for (int index = 0; index < IDLE_SPAN; index++) begin
++      group_of[index] = index / pattern.len();
++      if (group_of[index] < groups) begin
++        letters[index] = pattern[index % pattern.len()];
++      end else if (index - groups * pattern.len() < ending.len()) begin
++        letters[index] = ending[index - groups * pattern.len()];
++      end else begin
++        letters[index] = "-";
++      end
++    end
++    load_layout(letters, group_of);
++  endtask
++
++  // Writes the same layout of letters for every tenant, each index in the group given for it.
++  task automatic load_layout(input byte letters [IDLE_SPAN], input int group_of [IDLE_SPAN]);
 +    int  group;
 +    int  onu;
 +    int  turn;
@@ -687,14 +705,8 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +    for (int t = 0; t < tenants; t++) begin
 +      turn = 0;
 +      for (int index = 0; index < IDLE_SPAN; index++) begin
-+        group = index / pattern.len();
-+        if (group < groups) begin
-+          letter = pattern[index % pattern.len()];
-+        end else if (index - groups * pattern.len() < ending.len()) begin
-+          letter = ending[index - groups * pattern.len()];
-+        end else begin
-+          letter = "-";
-+        end
++        group = group_of[index];
++        letter = letters[index];
 +        onu = (32 * t + ((letter == "O") ? 16 : 0) + group % 16) % 256;
 +        occupancy = random_range(20, 40);
 +        peak = -1;
@@ -783,6 +795,49 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +    if (bursts[0] != bursts[1]) begin
 +      fail($sformatf("map with an idle index of another ONU inside each run of eight opened %0d bursts at BURST_LIMIT 8, %0d without the idle indices",
 +                     bursts[0], bursts[1]));
++    end
++  endtask
++
++  // FOLLOW-ON LEVEL OF EVERY TENANT
++  // Every tenant walks eight runs of eight candidates, each run to its own ONU, and every
++  // second run has an idle index of another ONU after its fourth candidate, where the refill
++  // wait falls. At BURST_LIMIT 8 the arbiter keeps a run of one ONU together up to eight grants,
++  // and the stage waits for the refill after four lookups while the level is set, so each run
++  // is one burst and every tenant opens exactly eight. A context whose level compares its next
++  // index with a wrong last ONU splits runs of its own tenant.
++  task automatic follow_on_map();
++    byte letters [IDLE_SPAN];
++    int  group_of [IDLE_SPAN];
++    int  index;
++    int  cycles;
++    int  bursts;
++    int  most;
++    index = 0;
++    for (int group = 0; group < 8; group++) begin
++      for (int position = 0; position < 8 + group % 2; position++) begin
++        letters[index] = (group % 2 == 1 && position == 4) ? "O" : "B";
++        group_of[index] = group;
++        index++;
++      end
++    end
++    for (; index < IDLE_SPAN; index++) begin
++      letters[index] = "-";
++      group_of[index] = 8;
++    end
++    load_layout(letters, group_of);
++    idle_layout_map("runs of eight with an idle index in every second run", 8, cycles, bursts);
++    most = 0;
++    for (int t = 0; t < tenants; t++) begin
++      most = (model.openings_of[t] > most) ? model.openings_of[t] : most;
++    end
++    $display("FIGURE follow_on_bursts %0d", bursts);
++    $display("FIGURE follow_on_bursts_most %0d", most);
++
++    for (int t = 0; t < tenants; t++) begin
++      if (model.entries_of[t] != 64 || model.openings_of[t] != 8) begin
++        fail($sformatf("tenant %0d placed %0d grants in %0d bursts from eight runs of eight, each to one ONU, at BURST_LIMIT 8, expected 64 in 8",
++                       t, model.entries_of[t], model.openings_of[t]));
++      end
 +    end
    endtask
  
