@@ -127,10 +127,11 @@ eco-equivalence: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_FINAL)/$(FLOW_TOP).v
 
 # RESET PATHS INTO THE SRAMS
 # With test_mode held low, no path from rst_n or ring_rst_n may reach an SRAM
-# input without passing a data input of a flop on the SRAM clock. The
-# release 1.0 netlist must fail it.
+# input without passing a data input of a flop on the SRAM clock, and the
+# core reset's last synchronizer stage must hold every SRAM enable low as
+# data. The release 1.0 netlist must fail it.
 RESET_PATHS = python3 eco/reset_paths.py $(addprefix --liberty ,$(ECO_LIBERTY)) --reset rst_n --reset ring_rst_n \
-	--hold test_mode=0
+	--hold test_mode=0 --entry 'u_core_reset_sync.release_stage[1]' --enable A_MEN --enable A_BIST_MEN
 
 eco-reset-paths: $(ECO_FINAL)/$(FLOW_TOP).v eco/reset_paths.py eco/functional_eco.py
 	@mkdir -p $(ECO_DIR)/checks

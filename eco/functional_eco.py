@@ -819,22 +819,7 @@ def main():
           % (len(substitutions), len(changed) - len(remaining), len(changed)))
 
     reconnects = []
-    for q, (price, source, net, inverted), keys in substitutions:
-        anchor = net_position(q)
-        if source == 'start':
-            target = net
-        else:
-            target = map_net(net, anchor)
-        if inverted:
-            inverted_net = fresh('net')
-            new_nets.append(inverted_net)
-            new_instances[fresh('inv')] = [inverter, {'A': target, 'Y': inverted_net}]
-            target = inverted_net
-        for name, pin in start.loads.get(q, []):
-            if name == '$port':
-                raise ValueError('rectification point %s drives a port' % q)
-            reconnects.append((name, pin, q, target))
-
+    rectified_at = {}    # new cell of a rectification -> the point's driver place
     for key in sorted(remaining) + sorted(added):
         name, pin, net = new_ends[key]
         if key in start_ends:
@@ -847,6 +832,29 @@ def main():
                 build_register(name, None)
         else:
             raise ValueError('endpoint %s is new and not a register' % (key,))
+
+    # Rectifications come last, so that a gate they share with a register's
+    # cone is placed with that cone.
+    for q, (price, source, net, inverted), keys in substitutions:
+        anchor = net_position(q)
+        existing = set(new_instances)
+        if source == 'start':
+            target = net
+        else:
+            target = map_net(net, anchor)
+        if inverted:
+            inverted_net = fresh('net')
+            new_nets.append(inverted_net)
+            new_instances[fresh('inv')] = [inverter, {'A': target, 'Y': inverted_net}]
+            target = inverted_net
+        if anchor is not None:
+            for name in set(new_instances) - existing:
+                rectified_at[name] = anchor
+        for name, pin in start.loads.get(q, []):
+            if name == '$port':
+                raise ValueError('rectification point %s drives a port' % q)
+            reconnects.append((name, pin, q, target))
+
 
     # DEAD GATES
     loads = {net: len(start.loads.get(net, [])) for net in start.drivers}
@@ -897,6 +905,13 @@ def main():
         key = register_key(name)
         if key in register_nets:
             place[name] = sibling_anchor(key)
+            anchored.add(name)
+    # The few gates of a rectification stay at the point they put right,
+    # between its driver and its loads, and do not drift towards the far
+    # copies of their other inputs.
+    for name, where in rectified_at.items():
+        if name not in anchored:
+            place[name] = where
             anchored.add(name)
     net_cells = defaultdict(list)
     for name, (cell, pins) in new_instances.items():

@@ -109,6 +109,10 @@ foreach net [$block getNets] {
 detailed_placement
 set eco_margin 0.02
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Only the new cells and nets can change, so area counts for little against
+# the few paths that the ECO lengthens.
+set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin $eco_margin
 repair_timing -hold -hold_margin $eco_margin
 detailed_placement

@@ -62,6 +62,9 @@ def main():
     parser.add_argument('--reset', action='append', required=True)
     parser.add_argument('--hold', action='append', default=[], help='PORT=VALUE held by case analysis')
     parser.add_argument('--sram', default='RM_IHPSG13_*')
+    parser.add_argument('--entry', help='register that takes the domain into reset; with it held at 0 '
+                        'every --enable pin of every SRAM must be constant 0')
+    parser.add_argument('--enable', action='append', default=[])
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -180,12 +183,42 @@ def main():
           % (args.netlist, len(srams), sram_clock, ' '.join(args.hold) or 'nothing', ends, sram_clock))
     for failure in failures[:20]:
         print('  ' + failure)
-    if failures:
-        print('RESET PATHS FAIL: %d SRAM input pins reached by %s without a flop on %s'
-              % (len(failures), ' or '.join(args.reset), sram_clock))
+
+    # ENABLES AT THE ENTRY
+    # The other SRAM inputs may still be cleared asynchronously later in the
+    # entry cycle, so the enables must be held low as data by the register
+    # that takes the domain into reset.
+    open_enables = []
+    if args.entry:
+        entry = [name for name, (cell, pins) in netlist.instances.items()
+                 if name.startswith(args.entry) and cell != '$buf' and cells[cell]['kind'] == 'ff']
+        if len(entry) != 1:
+            sys.exit('RESET PATHS FAIL: %d registers match --entry %s' % (len(entry), args.entry))
+        cell, pins = netlist.instances[entry[0]]
+        outputs = [net for pin, net in pins.items() if netlist.direction(cells, cell, pin) == 'output']
+        entered = constants(netlist, cells, {**held, **{net: 0 for net in outputs}})
+        for name in srams:
+            for pin in args.enable:
+                net = netlist.instances[name][1].get(pin)
+                if net is None:
+                    sys.exit('RESET PATHS FAIL: SRAM %s has no pin %s' % (name, pin))
+                if entered.get(net) != 0:
+                    open_enables.append('%s of %s' % (pin, name))
+        print('Enables with %s at 0: %d of %d SRAM enable pins held low'
+              % (entry[0], len(srams) * len(args.enable) - len(open_enables), len(srams) * len(args.enable)))
+        for pin in open_enables[:20]:
+            print('  not held low: ' + pin)
+
+    if failures or open_enables:
+        if failures:
+            print('RESET PATHS FAIL: %d SRAM input pins reached by %s without a flop on %s'
+                  % (len(failures), ' or '.join(args.reset), sram_clock))
+        if open_enables:
+            print('RESET PATHS FAIL: %d SRAM enable pins not held low by %s' % (len(open_enables), args.entry))
         sys.exit(1)
-    print('RESET PATHS PASS: no path from %s reaches an SRAM input without passing a flop on %s'
-          % (' or '.join(args.reset), sram_clock))
+    print('RESET PATHS PASS: no path from %s reaches an SRAM input without passing a flop on %s%s'
+          % (' or '.join(args.reset), sram_clock,
+             ', and every enable is held low from the entry edge' if args.entry else ''))
 
 
 if __name__ == '__main__':

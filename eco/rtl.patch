@@ -176,6 +176,90 @@ diff -ruN a/rtl/kd_reset_sync.sv b/rtl/kd_reset_sync.sv
    end
  
    // Scan drives the reset pin directly in test mode
+diff -ruN a/rtl/kd_sram_256x32.sv b/rtl/kd_sram_256x32.sv
+--- a/rtl/kd_sram_256x32.sv
++++ b/rtl/kd_sram_256x32.sv
+@@ -43,10 +43,13 @@
+ 
+   // MACRO
+   // A_CLK and A_BIST_CLK share the free clk net, so the macro's own clock
+-  // select never switches between two clocks.
++  // select never switches between two clocks. The core reset holds both
++  // enables low as data from the edge on which it enters. The flops ahead of
++  // the macro are cleared through their asynchronous clears up to a cycle
++  // later, and the macro takes no access while they change.
+   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+     .A_CLK       (clk),
+-    .A_MEN       (select),
++    .A_MEN       (select && rst_n),
+     .A_WEN       (write),
+     .A_REN       (!write),  // no write-through, read_data holds over a write
+     .A_ADDR      (address),
+@@ -56,7 +59,7 @@
+     .A_BM        (write_mask),
+     .A_BIST_CLK  (clk),
+     .A_BIST_EN   (mbist_enable),
+-    .A_BIST_MEN  (bist_select),
++    .A_BIST_MEN  (bist_select && rst_n),
+     .A_BIST_WEN  (bist_write),
+     .A_BIST_REN  (bist_read),
+     .A_BIST_ADDR (bist_address),
+diff -ruN a/rtl/kd_sram_256x64.sv b/rtl/kd_sram_256x64.sv
+--- a/rtl/kd_sram_256x64.sv
++++ b/rtl/kd_sram_256x64.sv
+@@ -43,10 +43,13 @@
+ 
+   // MACRO
+   // A_CLK and A_BIST_CLK share the free clk net, so the macro's own clock
+-  // select never switches between two clocks.
++  // select never switches between two clocks. The core reset holds both
++  // enables low as data from the edge on which it enters. The flops ahead of
++  // the macro are cleared through their asynchronous clears up to a cycle
++  // later, and the macro takes no access while they change.
+   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+     .A_CLK       (clk),
+-    .A_MEN       (select),
++    .A_MEN       (select && rst_n),
+     .A_WEN       (write),
+     .A_REN       (!write),  // no write-through, read_data holds over a write
+     .A_ADDR      (address),
+@@ -56,7 +59,7 @@
+     .A_BM        (write_mask),
+     .A_BIST_CLK  (clk),
+     .A_BIST_EN   (mbist_enable),
+-    .A_BIST_MEN  (bist_select),
++    .A_BIST_MEN  (bist_select && rst_n),
+     .A_BIST_WEN  (bist_write),
+     .A_BIST_REN  (bist_read),
+     .A_BIST_ADDR (bist_address),
+diff -ruN a/rtl/kd_sram_512x64.sv b/rtl/kd_sram_512x64.sv
+--- a/rtl/kd_sram_512x64.sv
++++ b/rtl/kd_sram_512x64.sv
+@@ -43,10 +43,13 @@
+ 
+   // MACRO
+   // A_CLK and A_BIST_CLK share the free clk net, so the macro's own clock
+-  // select never switches between two clocks.
++  // select never switches between two clocks. The core reset holds both
++  // enables low as data from the edge on which it enters. The flops ahead of
++  // the macro are cleared through their asynchronous clears up to a cycle
++  // later, and the macro takes no access while they change.
+   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+     .A_CLK       (clk),
+-    .A_MEN       (select),
++    .A_MEN       (select && rst_n),
+     .A_WEN       (write),
+     .A_REN       (!write),  // no write-through, read_data holds over a write
+     .A_ADDR      (address),
+@@ -56,7 +59,7 @@
+     .A_BM        (write_mask),
+     .A_BIST_CLK  (clk),
+     .A_BIST_EN   (mbist_enable),
+-    .A_BIST_MEN  (bist_select),
++    .A_BIST_MEN  (bist_select && rst_n),
+     .A_BIST_WEN  (bist_write),
+     .A_BIST_REN  (bist_read),
+     .A_BIST_ADDR (bist_address),
 diff -ruN a/rtl/kd_tenant_context.sv b/rtl/kd_tenant_context.sv
 --- a/rtl/kd_tenant_context.sv
 +++ b/rtl/kd_tenant_context.sv
@@ -316,20 +400,21 @@ diff -ruN a/rtl/kd_tenant_context.sv b/rtl/kd_tenant_context.sv
 diff -ruN a/rtl/kolyma_dba.sv b/rtl/kolyma_dba.sv
 --- a/rtl/kolyma_dba.sv
 +++ b/rtl/kolyma_dba.sv
-@@ -54,7 +54,11 @@
+@@ -54,7 +54,12 @@
      .clk_out (ring_clock)
    );
  
 -  kd_reset_sync u_core_reset_sync (
-+  // The core reset passes the synchronizer on both edges, so that the flops
-+  // that drive SRAM inputs change only just after a rising clk edge.
++  // The core reset passes the synchronizer on both edges, so that the core
++  // enters reset just after a rising clk edge and the SRAM enables, which it
++  // holds low as data, fall on that edge.
 +  kd_reset_sync #(
 +    .ASSERT_SYNC (1'b1)
 +  ) u_core_reset_sync (
      .clk       (clk),
      .rst_n_in  (rst_n),
      .test_mode (test_mode),
-@@ -238,6 +242,7 @@
+@@ -238,6 +243,7 @@
    logic       walk_idle [TENANTS];
    logic       candidate_valid [TENANTS];
    candidate_t candidate [TENANTS];
@@ -337,7 +422,7 @@ diff -ruN a/rtl/kolyma_dba.sv b/rtl/kolyma_dba.sv
    logic       candidate_credit [TENANTS];
    logic       outcome_valid [TENANTS];
    outcome_t   outcome;
-@@ -273,6 +278,7 @@
+@@ -273,6 +279,7 @@
        .walk_idle        (walk_idle[t]),
        .candidate_valid  (candidate_valid[t]),
        .candidate        (candidate[t]),
@@ -345,7 +430,7 @@ diff -ruN a/rtl/kolyma_dba.sv b/rtl/kolyma_dba.sv
        .candidate_credit (candidate_credit[t]),
        .outcome_valid    (outcome_valid[t]),
        .outcome          (outcome),
-@@ -305,6 +311,7 @@
+@@ -305,6 +312,7 @@
      .burst_limit      (burst_limit),
      .candidate_valid  (candidate_valid),
      .candidate        (candidate),
