@@ -10,6 +10,7 @@ EQ_STAGES ?= $(FLOW_DIR)/synth/stages
 EQ_DATABASE ?= $(FLOW_DIR)/5_place.odb
 EQ_ROUTED ?= $(FLOW_FINAL)/$(FLOW_TOP).v
 EQ_BUDGET ?= 900
+EQ_RTL ?= $(FLOW_RTL)
 
 EQ_STEPS := rtl place $(if $(wildcard $(EQ_ROUTED)),route)
 
@@ -58,10 +59,10 @@ $(EQ_DIR)/%/job.yaml: tools/equivalence.yaml tools/equivalence.mk design.json
 	  printf '%s\n' 'mode: strict'; } > $@ || { rm -f $@; exit 1; }
 
 # RTL AGAINST SYNTHESIS
-$(EQ_DIR)/rtl/in/ref.v: $(FLOW_RTL) design.json tools/equivalence.mk
+$(EQ_DIR)/rtl/in/ref.v: $(EQ_RTL) design.json tools/equivalence.mk
 	@mkdir -p $(@D)
 	gatesyn ref --top $(FLOW_TOP) $(addprefix --lib ,$(EQ_LIBERTY)) $(EQ_PARAMETERS) --remove-port scan_out \
-		--ignore-assertions --findings $(EQ_DIR)/findings.txt -o $@ $(FLOW_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+		--ignore-assertions --findings $(EQ_DIR)/findings.txt -o $@ $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
 # The stages belong to the netlist of the same run, so both are copied at once.
