@@ -117,9 +117,10 @@ eco-bench: eco-sources
 
 # EQUIVALENCE
 # The patched RTL against its synthesis, and that netlist against the ECO's
-# routed netlist, in the steps of the release's proof.
+# routed netlist, in the steps of the release's proof. FLOW_RTL must stay the
+# release's, or the ECO's start would be synthesized again from the patch.
 ECO_EQ = $(MAKE) --no-print-directory $(ECO_PIN) EQ_DIR=$(ECO_DIR)/eq EQ_SYNTH=$(ECO_DIR)/synth/$(FLOW_TOP).v \
-	EQ_STAGES=$(ECO_DIR)/synth/stages EQ_ROUTED=$(ECO_FINAL)/$(FLOW_TOP).v FLOW_RTL="$(ECO_RTL)"
+	EQ_STAGES=$(ECO_DIR)/synth/stages EQ_ROUTED=$(ECO_FINAL)/$(FLOW_TOP).v EQ_RTL="$(ECO_RTL)"
 
 eco-equivalence: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_FINAL)/$(FLOW_TOP).v
 	$(ECO_EQ) $(ECO_DIR)/eq/rtl.txt $(ECO_DIR)/eq/route.txt
