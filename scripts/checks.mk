@@ -152,6 +152,10 @@ FOUR_STATE_DIR := $(CHECK_DIR)/four_state
 FOUR_STATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FOUR_STATE_SOURCES := +define+FUNCTIONAL scripts/models/sg13g2_slgcp_1.v scripts/models/sg13g2_mux2_2.v $(SRAM_MODELS)
 
+# The folder above the RTL (empty for the release, build/eco/ for a patched
+# copy), which a faulty copy repeats so that the same file list finds it.
+FOUR_STATE_ROOT = $(patsubst %rtl/,%,$(dir $(firstword $(FOUR_STATE_RTL))))
+
 four-state: $(FOUR_STATE_RTL) scripts/four_state_tb.sv
 	$(call run_check,$(SIM_RUN) $(FOUR_STATE_SOURCES) $(FOUR_STATE_RTL) scripts/four_state_tb.sv --top four_state_tb --seed 1,$(FOUR_STATE_DIR)/report.txt,)
 
@@ -159,8 +163,9 @@ four-state: $(FOUR_STATE_RTL) scripts/four_state_tb.sv
 four-state-fault: $(FOUR_STATE_RTL) scripts/four_state_tb.sv tests/cases/four_state_map_last_reset.patch
 	rm -rf $(FOUR_STATE_DIR)/faulty
 	mkdir -p $(FOUR_STATE_DIR)/faulty
-	cp -r rtl $(FOUR_STATE_DIR)/faulty/
-	patch -s -p1 -d $(FOUR_STATE_DIR)/faulty < tests/cases/four_state_map_last_reset.patch
+	mkdir -p $(FOUR_STATE_DIR)/faulty/$(FOUR_STATE_ROOT)
+	cp -r $(FOUR_STATE_ROOT)rtl $(FOUR_STATE_DIR)/faulty/$(FOUR_STATE_ROOT)
+	patch -s -p1 -d $(FOUR_STATE_DIR)/faulty/$(FOUR_STATE_ROOT) < tests/cases/four_state_map_last_reset.patch
 	$(call expect_failure,$(SIM_RUN) $(FOUR_STATE_SOURCES) $(addprefix $(FOUR_STATE_DIR)/faulty/,$(FOUR_STATE_RTL)) scripts/four_state_tb.sv --top four_state_tb --seed 1,$(CHECK_DIR)/faults/four_state.txt,FOUR STATE)
 
 # MEMORY BIST FAULTS
@@ -179,8 +184,9 @@ mbist-fault: $(FOUR_STATE_RTL) scripts/mbist_fault_tb.sv
 mbist-fault-fault: $(FOUR_STATE_RTL) scripts/mbist_fault_tb.sv tests/cases/mbist_collar_armed.patch
 	rm -rf $(MBIST_FAULT_DIR)/faulty
 	mkdir -p $(MBIST_FAULT_DIR)/faulty
-	cp -r rtl $(MBIST_FAULT_DIR)/faulty/
-	patch -s -p1 -d $(MBIST_FAULT_DIR)/faulty < tests/cases/mbist_collar_armed.patch
+	mkdir -p $(MBIST_FAULT_DIR)/faulty/$(FOUR_STATE_ROOT)
+	cp -r $(FOUR_STATE_ROOT)rtl $(MBIST_FAULT_DIR)/faulty/$(FOUR_STATE_ROOT)
+	patch -s -p1 -d $(MBIST_FAULT_DIR)/faulty/$(FOUR_STATE_ROOT) < tests/cases/mbist_collar_armed.patch
 	$(call expect_failure,$(call MBIST_FAULT_RUN,$(MBIST_FAULT_DIR)/faulty/),$(CHECK_DIR)/faults/mbist_fault.txt,MBIST FAULT)
 
 # TIMING CORRELATION
