@@ -12,8 +12,11 @@ from collections import defaultdict
 # SIGNATURES
 # Each signal gets a word of random bits, in blocks of different densities,
 # so that equality compares of wide fields are true often enough to count.
+# At 2,048 bits two different functions of the follow-on logic shared a word
+# and the ECO took one for the other, which the equivalence check found.
 BLOCK = 256
-DENSITIES = [(1, 0), (1, 0), (1, 0), (1, 0), (2, 0), (2, 1), (5, 0), (5, 1)]
+DENSITIES = [(1, 0), (1, 0), (1, 0), (1, 0), (1, 0), (1, 0), (1, 0), (1, 0),
+             (2, 0), (2, 1), (3, 0), (3, 1), (5, 0), (5, 1), (8, 0), (8, 1)]
 WIDTH = BLOCK * len(DENSITIES)
 MASK = (1 << WIDTH) - 1
 
