@@ -559,7 +559,10 @@ def main():
         name, pin = driver
         kind = 'port' if name == '$port' else ('comb' if new.instances[name][0] == '$buf'
                                                else cells[new.instances[name][0]]['kind'])
-        if word not in (0, MASK) and kind != 'ff' or kind == 'ff' and register_key(name) in start_registers:
+        # Only registers, ports and macro outputs are taken from the start by
+        # signature. A gate is copied from the new netlist, because a start net
+        # whose word matches may still differ in a case that no word holds.
+        if word not in (0, MASK) and kind in ('port', 'boundary') or kind == 'ff' and register_key(name) in start_registers:
             if word in by_word and nearest(by_word[word], anchor) is not None:
                 mapped[net] = nearest(by_word[word], anchor)
                 found_in_start.add(net)
@@ -578,14 +581,6 @@ def main():
             raise ValueError('port %s has no net in the start' % net)
         if kind == 'boundary':
             raise ValueError('boundary %s/%s has no net in the start' % driver)
-        complement = MASK ^ word
-        if word not in (0, MASK) and complement in by_word and nearest(by_word[complement], anchor) is not None:
-            source = nearest(by_word[complement], anchor)
-            target = fresh('net')
-            new_nets.append(target)
-            new_instances[fresh('inv')] = [inverter, {'A': source, 'Y': target}]
-            mapped[net] = target
-            return target
         cell, pins = new.instances[name]
         target = fresh('net')
         new_nets.append(target)

@@ -14,7 +14,7 @@ gds = "build/eco/final/kolyma_dba.gds"
 [frozen]
 start = "build/flow/final/kolyma_dba.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_076324_", "_076326_", "_076327_", "_076626_", "_088217_", "_088246_", "_101751_", "_101867_", "_101976_", "_102045_", "_102163_", "_109745_", "_109841_", "_109910_", "_110012_", "_110115_", "_117263_", "_117372_", "_117413_", "_124341_", "hold27466", "hold28713", "hold28718", "hold33563", "hold33757", "hold33767", "hold33783", "hold33791", "hold33920", "hold33934", "hold33950", "hold34101", "hold35329", "hold35345", "load_slew22483", "load_slew22486", "load_slew22498", "remap25513"]
+except = ["_076318_", "_076319_", "_076323_", "_076324_", "_076325_", "_076326_", "_076327_", "_076626_", "_088217_", "_088246_", "_101751_", "_101867_", "_101976_", "_102045_", "_102163_", "_109745_", "_109841_", "_109910_", "_110012_", "_110115_", "_117263_", "_117372_", "_117413_", "_124341_", "hold27466", "hold28713", "hold28718", "hold33563", "hold33757", "hold33767", "hold33783", "hold33791", "hold33920", "hold33934", "hold33950", "hold34101", "hold35329", "hold35345", "load_slew22483", "load_slew22486", "load_slew22498", "rebuffer8803", "remap25512", "remap25513"]
 reason = "gates and buffers of the release database that drive nothing once the changed registers take their new cones and the SRAM enables their reset term (hold, slew and fanout buffers on the old enable nets among them); the ECO removes them"
 
 # MODES
