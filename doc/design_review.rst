@@ -12,7 +12,9 @@ the changed plan, after the tenant count was set to seven, by a reviewer who had
 requirements, the plan and the interface note. Cases T1 to T3 were found by the team in the
 trial runs. Cases U1 and U2 come from a review of the burst refill change that answers T3, by a
 reviewer who had no part in it and read the change with the interface note, the plan and the
-testbench. A case is serious when it loses or corrupts data at a port or misses a limit of the
+testbench. Cases V1 to V9 come from a review of the proposed release 1.1 change for U1 and R14,
+and cases W1 to W3 from a second review of the revised change, each by a reviewer with no part
+in it who worked concrete cases through the change, the interface note and the plan. A case is serious when it loses or corrupts data at a port or misses a limit of the
 specification, and moderate when it costs throughput, margin or test coverage. The last column
 names the testbench run (``+test=NAME``), assertion or flow check where the case is checked. It
 records no result. Results are kept with the runs.
@@ -280,11 +282,21 @@ records no result. Results are kept with the runs.
        core-to-ring bound is one source period, 8 ns, not 32 ns, and a pointer moves at most once
        a read round trip. R20 is checked in the RTL bench: ``tdo`` and ``tdo_en`` move only on
        falling ``tck`` edges, ring outputs only on rising ``ring_clk`` edges (``clk`` in test
-       mode) and framer outputs only on rising ``clk`` edges. R14 is open: the SRAM enables come
-       from flops that ``rst_n`` clears while ``A_CLK`` runs, and neither the zero-delay bench nor
-       the kit's SRAM model can show a setup or hold break at the macro pins.
+       mode) and framer outputs only on rising ``clk`` edges. R14 was open in release 1.0: the
+       SRAM enables come from flops that ``rst_n`` clears while ``A_CLK`` runs, and neither the
+       zero-delay bench nor the kit's SRAM model can show a setup or hold break at the macro
+       pins. Release 1.1 closes it: ``rst_n`` is asserted through the core's reset synchronizer,
+       and its last stage holds every SRAM enable low as data from the entry edge, so no SRAM
+       takes an access while the asynchronous clears of the flops ahead of it act (interface
+       note, "Resets"). The other SRAM inputs still change through those clears, up to a cycle
+       after the entry edge.
      - ``tap_mbist``, ``ring_tables``; R20 by the output edge check in every run; R17 by
-       sign-off's crossings and timing; R14 not covered
+       sign-off's crossings and timing; R14 by the reset path check on the final netlist (every
+       reset path into an SRAM passes a flop's data input, and all 34 enables are constant 0 with
+       the last synchronizer stage at 0; both parts fail on the release 1.0 netlist), by
+       sign-off's setup and hold from that stage to the enables, and by ``reset_alone``, which
+       asserts ``rst_n`` in each cycle of the contract write-backs and reads back every contract
+       word
    * - T1
      - The arbiter held placement for the whole stream of the previous map (same as R3).
      - moderate
@@ -318,11 +330,13 @@ records no result. Results are kept with the runs.
        the same 37 bursts. At eight tenants the same map was forced closed at 3,900 cycles, where
        it took 2,086 with the wait removed.
      - moderate
-     - Open. The stage should wait only when the context signals that a candidate of the same
-       ONU is on its way, for instance by a bit sent with each candidate when the walk's next
-       read has the same ONU. A BURST_LIMIT of four or less has no waits.
-     - Not covered. ``burst_continuation`` gives tenant 0 one ONU for all 40 grants, and
-       ``workload`` puts three indices on each ONU, so no wait goes unused in either.
+     - Closed in release 1.1. Each tenant context drives a follow-on level, set while its next
+       candidate may have the ONU of its last one, and the overhead stage waits only while the
+       level is set and the tenant has head room (*Kolyma-DBA plan*, "Overhead stage"). The
+       map now takes 1,828 cycles at BURST_LIMIT 8 against 1,829 at 4, and 2,090 against 2,096
+       at eight tenants, without the forced close. Reviewed as cases V4 to V6 and W1 to W3, and W4 is open.
+     - ``burst_continuation`` (``FIGURE refill_map_cycles_limit4`` and ``_limit8``, at most 5%
+       apart, and a sign-off goal on their ratio); the eight-tenant run ``make eco-bench-8``
    * - U2
      - The map-cycle budget of the plan counts the refill waits as at most one cycle a
        candidate, but keeps the totals of about 2,000 cycles at seven tenants and 2,300 at
@@ -333,7 +347,121 @@ records no result. Results are kept with the runs.
      - Closed in the plan's text. *Kolyma-DBA plan*, "Map-cycle budget", now gives the lookup
        port's sum with the waits (3,584 cycles at seven tenants, 4,096 at eight, with no
        reject) and states that at eight tenants a map with BURST_LIMIT above four can reach
-       CYCLE_BUDGET through the waits alone. The fix of U1 would leave only the waits that a
-       candidate of the burst follows; U1 stays open.
+       CYCLE_BUDGET through the waits alone. Release 1.1 leaves only the waits that a candidate
+       of the burst may follow, and the plan's budget says so (V6).
      - ``workload`` prints the longest map as ``FIGURE map_cycles``, far below the bound. No
        test reaches CYCLE_BUDGET through the waits.
+   * - V1
+     - With ``rst_n`` asserted through the synchronizer, ``rpt_ready`` and ``map_valid`` fall
+       two ``clk`` edges after ``rst_n``, and the release bench, which expects them low at
+       once, fails on every reset.
+     - moderate
+     - The bench's entry monitor expects the core to enter reset on edge 2 after the fall, or
+       edge 3 when the fall coincides with an edge, and checks the ports work as usual before.
+       The interface note gives the entry edges.
+     - every run of the patched bench (entry monitor); ``reset_alone``
+   * - V2
+     - The synchronized core reset is unknown until two ``clk`` edges after power-up, and the
+       RTL assertions disabled by ``!rst_n`` fire on the unknown value.
+     - moderate
+     - The assertions are disabled while ``rst_n !== 1'b1``.
+     - every run of the patched bench; the four-state check
+   * - V3
+     - A 16-cycle ``rst_n`` pulse, the release 1.0 minimum, can give the core 15 cycles of
+       reset when the entry falls one edge later than the release, less than the 4 ``ring_clk``
+       cycles that the crossing needs.
+     - moderate
+     - The interface's minimum for ``rst_n`` is 17 ``clk`` cycles (136 ns) from release 1.1.
+     - ``reset_minimum``, at 136 ns in the patched bench
+   * - V4
+     - The first proposal set a follow-on bit with each candidate when the walk's next index had
+       the same ONU. An idle Alloc-ID of the same ONU after the last candidate kept the wait for
+       nothing. A map with such indices took 2,892 cycles.
+     - moderate
+     - The level is decided by the first index that may give a candidate, and skipped and
+       empty Alloc-IDs are passed over.
+     - ``burst_continuation``, map with an idle index after each run of four (``FIGURE
+       idle_after_run_cycles_limit4`` and ``_limit8``, at most 5% apart)
+   * - V5
+     - In the first proposal an index of another ONU that gives no candidate, between two
+       candidates of the same ONU, cleared the bit and broke the burst. A map went from 22 to
+       35 bursts.
+     - moderate
+     - As V4. Such an index is passed over, at C3 or when C4 resolves it.
+     - ``burst_continuation``, map with an idle index of another ONU inside each run of eight,
+       which must open as many bursts as the same map without it
+   * - V6
+     - The proposed plan text said that a map with the fix stays within the budget at eight
+       tenants. With every index of a tenant on one ONU every wait is used, and a map can
+       still reach CYCLE_BUDGET.
+     - moderate
+     - The plan keeps the statement that a map at eight tenants with BURST_LIMIT above four
+       can reach CYCLE_BUDGET, and the forced close ends it.
+     - Not covered. No test reaches CYCLE_BUDGET through the waits.
+   * - V7
+     - The path from the reset synchronizer through the reset tree to the clear pins of the
+       flops that drive SRAM inputs, and on from their outputs to the SRAM pins, is timed by the
+       flow's constraints only as recovery and removal at those flops.
+     - moderate
+     - Found real. A timing session of the router's timer with clear-to-output arcs turned on,
+       run by hand on the first ECO database, put the address and data changes up to 4.0 ns
+       past the setup of the next SRAM edge. The SRAM enables are now ANDed with the core reset,
+       which the last synchronizer stage launches, so they fall as data on the entry edge and
+       sign-off times them as setup and hold paths. The later changes of the other inputs fall
+       in cycles where the enables are low.
+     - reset path check (enables held low with the last stage at 0); sign-off's slack check.
+       The clear-to-output paths themselves are not timed by sign-off.
+   * - V8
+     - In test mode the reset synchronizers are bypassed, and ``rst_n`` still clears the flops
+       that drive SRAM inputs at once.
+     - minor
+     - None. Test mode is not functional use, and the SRAM contents are not kept over a scan
+       test. The interface note says every reset acts at once in test mode.
+     - reset path check, which holds ``test_mode`` at 0
+   * - V9
+     - The interface note said each reset is asserted asynchronously, and did not say what a
+       reset does to an SRAM access in flight.
+     - minor
+     - The interface note's "Resets" gives the synchronized entry of ``rst_n``, the entry edges
+       and what happens to an SRAM access and a contract write-back at reset.
+     - ``reset_alone``
+   * - W1
+     - With more than four consecutive indices on one ONU and tight slices, the stage held the
+       port for a tenant whose head queue was full behind a rejected offer, so the refill could
+       not be taken. At eight tenants, 16 indices to each ONU and BURST_LIMIT 16, a map took
+       3,576 cycles against 2,095 at BURST_LIMIT 4.
+     - moderate
+     - The stage waits only while the held tenant has room in its head queue. The reviewer's
+       copy with this change took 2,213 cycles on that map.
+     - Not covered by a bench check. The reviewer's own testbench was not added.
+   * - W2
+     - While no index behind the last candidate has decided the follow-on level, it stays set.
+       With two idle indices after each run of four, the map takes 834 cycles at BURST_LIMIT 8
+       against 628 at 4.
+     - moderate
+     - Open. A level that is clear while undecided removes these waits, but breaks one of 56
+       bursts of the map with an idle index of another ONU inside each run of eight, which
+       ``burst_continuation`` rejects. The release 1.0 design took about 1.7 times the cycles
+       on such maps.
+     - Not covered by a bench check (measured in a trial copy of the bench).
+   * - W3
+     - The early idle test at C3 sees skipped and empty Alloc-IDs, but not one whose
+       entitlement or occupancy is below MIN_GRANT. Such an index of another ONU decides the
+       level low until C4 passes over it, and one of the same ONU holds it set for about a
+       cycle.
+     - minor
+     - Open. A comparison against MIN_GRANT behind the SRAM read registers failed timing in
+       the ECO's placement, so only zero tests are made.
+     - ``burst_continuation`` maps rotate through the four kinds of idle index, with one idle
+       index at a time.
+   * - W4
+     - Found while the bench's follow-on map was written, not by the review. With runs of eight
+       candidates to one ONU at BURST_LIMIT 8, one idle index of another ONU after the fifth,
+       sixth or seventh candidate splits every such run (84 to 111 bursts instead of 56), and
+       three idle indices after the fourth give 105. The cause was not traced. The run's four
+       cycles of wait in all may be spent before the candidates behind the idle indices arrive,
+       and release 1.0 was not measured on these maps.
+     - moderate
+     - Open.
+     - Not covered. ``burst_continuation`` places the idle index only after the fourth
+       candidate, where the refill wait falls.

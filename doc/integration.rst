@@ -12,6 +12,13 @@ Unless a figure names another run, it comes from the routed layout of run 08b, t
 run of release 1.0 (database ``9_eco.odb``, the final DEF and the views built from that
 database), and was read at commit 7b7f913.
 
+Release 1.1 is a functional ECO on that database (run 09). It keeps the outline, every pin and
+its order, and the place of every cell of release 1.0, so the outline, pins, keep-outs, supply
+straps and taps below hold for both releases. It changes the core's reset entry (see Resets)
+and adds about 2,000 cells in free space. Its views are committed in views/1.1 beside the release
+1.0 views, and the chip takes those for release 1.1. Figures that release 1.1 changes are
+given for run 09 where they are stated below.
+
 Outline and keep-outs
 ---------------------
 
@@ -347,9 +354,12 @@ The figures and the analysis behind them are in *Kolyma-DBA power integrity*.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in the domain it
-clears. In test mode the synchronizers are bypassed and the resets reach the registers straight
-from the ports.
+Each reset is released through a synchronizer in the domain it clears. ``ring_rst_n`` and
+``trst_n`` are asserted asynchronously. In release 1.1 ``rst_n`` is asserted through its
+synchronizer too, so the core enters reset on the second rising ``clk`` edge after ``rst_n``
+falls, and the reset holds the SRAM enables low as data from that edge, so no SRAM takes an
+access while the asynchronous clears of the flops ahead of it act. In test mode the synchronizers are bypassed and the resets reach the registers
+straight from the ports.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +371,8 @@ from the ports.
      - After the release
    * - ``rst_n``
      - core domain, the core side of the ring crossing, memory BIST
-     - 16 cycles of ``clk`` and 4 of ``ring_clk`` (128 ns)
+     - 17 cycles of ``clk`` and 4 of ``ring_clk`` (136 ns) in release 1.1, 16 cycles (128 ns)
+       in release 1.0
      - reaches the core on the second rising ``clk`` edge, then clears the report tables for
        256 cycles
    * - ``ring_rst_n``
@@ -503,6 +514,10 @@ other views are built only and are handed over from the build folder.
      - 1.32 V, -40 C
      - 1.32 V, -55 C
 
+- Release 1.1 has the same views, written from the ECO database by ``make eco-views`` into
+  build/eco/views and committed by ``make eco-views-commit`` into views/1.1. Its layout and
+  netlist come from ``make eco-final`` in build/eco/final. Its parasitics are written with the
+  release 1.0 extraction settings, like the release 1.0 views.
 - The slow and fast parasitics carry the routing stage's fitted capacitance scales, and the
   typical ones none.
 - ``make check-views`` holds the built LEF to the final DEF and each built Liberty file to flat

@@ -16,7 +16,7 @@ All functional ports on ``clk`` are sampled and launched on its rising edge.
 Port                Dir  Width  Clock       Function
 ==================  ===  =====  ==========  ==================================================
 clk                 in   1                  Core clock, 125 MHz
-rst_n               in   1      async       Core reset, active low
+rst_n               in   1      async       Core reset, active low, synchronized
 rpt_valid           in   1      clk         Report word valid
 rpt_data            in   64     clk         Report word
 rpt_ready           out  1      clk         Report word accepted when high with rpt_valid
@@ -375,14 +375,20 @@ and the fail bits.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in the domain it
-clears. In test mode the synchronizers are bypassed.
+Each reset is released through a synchronizer in the domain it clears. ``ring_rst_n`` and
+``trst_n`` are asserted asynchronously. From release 1.1 ``rst_n`` is asserted through its
+synchronizer as well, so the core domain enters and leaves reset just after a rising ``clk``
+edge. In test mode the synchronizers are bypassed and every reset acts at once, the SRAM
+enables included.
 
 ``rst_n`` clears the core domain: ingest, tenant contexts, burst lookup, merge arbiter, map
 builder, configuration registers (to the values in Registers), memory BIST and the core side of
-the ring crossing. It does not change the contract and burst tables. While it is held and until
-the clear has ended, no port on ``clk`` accepts a transfer: ``rpt_ready`` and ``map_valid`` are
-low. The release reaches the core on the second rising ``clk`` edge after ``rst_n`` rises.
+the ring crossing. It does not change the contract and burst tables. The core enters reset on
+the second rising ``clk`` edge after ``rst_n`` falls, counting the first edge after the fall as
+edge 1, or on edge 3 when the fall coincides with edge 1. Before that edge the ports work as
+usual. From the entry edge until the clear has ended, no port on ``clk`` accepts a transfer:
+``rpt_ready`` and ``map_valid`` are low. The release reaches the core on the second rising
+``clk`` edge after ``rst_n`` rises.
 The context then clears the occupancy and age of every report entry (256 cycles), during which
 ``rpt_ready`` stays low and ``frame_sync`` is ignored. Counting the first rising edge after the
 release as edge 1, ``frame_sync`` is sampled from edge 3 on (and counted in MISSED_FRAMES
@@ -394,6 +400,18 @@ requests that the core has not carried out when ``rst_n`` is asserted are discar
 those that the node acknowledged in the three ``ring_clk`` cycles in which the assertion
 crosses to it. From then until the crossing is up again the node answers busy to frames for it,
 and it forwards every frame as usual. A read result not yet collected is lost.
+
+From release 1.1 the core reset holds the enables of every core SRAM (``A_MEN`` and
+``A_BIST_MEN``) low as data, from the entry edge until the release, and these change only just
+after a rising ``clk`` edge. An access issued on an edge before the entry edge is completed, and
+none is issued from the entry edge until the release. The flops ahead of the other SRAM inputs
+(write and read enables, address and data) are still cleared asynchronously, up to a cycle after
+the entry edge, but only while the enables are low, so no SRAM takes an access whose inputs a
+clear is changing. A deficit write-back of the map being built is thus either written whole or
+not at all. A contract word keeps its old deficit when its write-back had not been issued at the
+entry, and every other field keeps the value last written. ``ring_rst_n`` and ``trst_n`` reach
+no SRAM input. In release 1.0 the enables were cleared asynchronously as well, so an ``rst_n``
+falling during a write-back could break the SRAM's setup or hold time at its pins.
 
 ``ring_rst_n`` clears the ring node and the ring side of the crossing. While it is held the node
 drives ``ring_out_frame`` and ``ring_out`` low and drops the frames that arrive. A request that
@@ -418,10 +436,12 @@ Minimum reset lengths:
 ==========  ===========================================================
 Reset       Least low time
 ==========  ===========================================================
-rst_n       16 cycles of clk and 4 cycles of ring_clk (128 ns)
+rst_n       17 cycles of clk and 4 cycles of ring_clk (136 ns)
 ring_rst_n  4 cycles of ring_clk and 16 cycles of clk (128 ns)
 trst_n      2 cycles of tck (100 ns)
 ==========  ===========================================================
 
-A shorter pulse is not supported. The first transfer after a release is accepted in the first
+A shorter pulse is not supported. The ``rst_n`` minimum is one ``clk`` cycle longer than in
+release 1.0, because the synchronized entry and release can each fall one edge apart from the
+pin and the core must stay in reset for 4 ``ring_clk`` cycles. The first transfer after a release is accepted in the first
 cycle in which the port signals ready again.

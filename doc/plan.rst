@@ -183,6 +183,14 @@ the next candidate four cycles later. Such a run waits up to four cycles in all 
 read port idle, because an offer of another tenant in between would end the burst at the
 arbiter. This happens only when BURST_LIMIT is above four.
 
+From release 1.1 the run waits only while the tenant's context drives its follow-on level and
+the tenant has room in its head queue. The context sets the level while its next candidate may
+have the ONU of its last one. The first index behind the last candidate that may give a
+candidate decides it, when C3 holds it or when C4 flushes on it. Skipped and empty Alloc-IDs
+are passed over, and the decision is made again when C4 passes over an index. While no index
+has decided it the level stays set as long as the walk has indices left, so a run that an idle
+index interrupts is not ended. In release 1.0 every run of four waited, whatever came next.
+
 Merge arbiter
 ~~~~~~~~~~~~~
 
@@ -319,6 +327,13 @@ candidates: 2 x 1,792 = 3,584 cycles at 7 tenants and 2 x 2,048 = 4,096 at 8, wi
 all. The review case U1 in *Kolyma-DBA design review* reached 3,611 cycles at 7 tenants with
 four consecutive indices to each ONU and BURST_LIMIT 8. The waits and the rejections overlap in
 time only in part, so a map may need up to their sum.
+
+Release 1.1 keeps only the waits after which a candidate of the burst may follow (see
+`Overhead stage`_). The review's map then takes 1,828 cycles at BURST_LIMIT 8 against 1,829 at
+4, and at eight tenants 2,090 against 2,096, without the forced close (patched bench, run 09).
+The bound of one wait cycle per candidate still holds, because a map in which every run is
+followed by a candidate of the same ONU uses every wait. The statements below on the forced
+close therefore still apply.
 
 The worst cases are not covered by the margin. If every candidate is rejected once, a map at 7
 tenants needs 3,584 cycles and one at 8 would need 4,096. CYCLE_BUDGET therefore forces the

@@ -7,6 +7,12 @@ plan*, "Power grid". Each rail is fed by six taps on the TopMetal2 edge straps, 
 south edge and three on the north edge. This note gives the block's power, static drop and
 supply electromigration on the workload, and the current at each tap.
 
+Release 1.1 (run 09) adds about 2,000 cells to this layout in free space and changes no strap
+or tap. Run 09c, the whole sign-off of its first ECO (627 cells added), read 161.25 mW on the
+same workload window against 160.81 mW here, and its ir check passed on both rails. The tables
+below were not made again for release 1.1, and the final ECO's power and drop are those of run
+09d in runs/09_eco.rst.
+
 The figures in the text and the tables at the end come from run 08b, the whole sign-off run made
 by ``make signoff`` from a clean checkout of commit 7b7f913, which is release 1.0: the power and
 ir checks of the sign-off command (version 1.6d) on its routed layout, and the project's

@@ -9,6 +9,56 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 
 ![Routed layout of release 1.0: SRAMs, placed cells and the TopMetal1 and TopMetal2 supply straps](runs/08_layout.png)
 
+## Release 1.1
+
+Release 1.1 is a functional ECO on the routed release 1.0 database. It fixes review cases U1
+(refill waits that no candidate of the burst follows) and R14 (SRAM enables cleared
+asynchronously by `rst_n`) without moving or resizing any cell of release 1.0. The RTL and bench
+changes are patches in eco/ that make applies to a copy. `make signoff` rebuilds the release 1.0
+database, applies the ECO (`make eco-final`) and signs off the result with
+signoff/kolyma_dba_eco.toml. runs/09_eco.rst holds the record.
+
+**Release 1.1 is not signed off.** The last whole `make signoff` from a clean checkout (run 09c,
+at fa11d1a) passed 29 of the sign-off command's 30 checks and every check of the project with
+its fault cases, and failed equiv with a counterexample: the ECO had taken a net of the release
+for a gate of the follow-on logic because their random signatures matched. The ECO of 7eebfcb
+copies every gate of a cone from the new netlist instead. On its database the equivalence check
+proves the routed netlist equal to the patched RTL's synthesis, and a partial run of the
+sign-off command (run 09d, the checks named in runs/09_eco.rst) passes. No whole run and no
+release run (`make release`) were made on it within the session, so the release 1.1 views in
+views/1.1 and the figures below rest on runs 09c and 09d.
+
+| Target | Release 1.1 (run 09c unless named) |
+|---|---|
+| U1: review map, BURST_LIMIT 8 against 4 | 1,828 against 1,829 cycles (goal ratio 0.9995, at most 1.05) |
+| `burst_continuation` bounds | 10 bursts at BURST_LIMIT 4, 5 at 8 |
+| Workload `map_cycles` | 1,844 (at most 4,000) |
+| Eight tenants, BURST_LIMIT 8 (`make eco-bench-8`) | 2,090 cycles, below CYCLE_BUDGET 3,900 (release 1.0: forced close) |
+| R14 reset path check | passes on the ECO netlist, fails on release 1.0's |
+| ECO size (run 09d) | 2,023 cells added, 44 removed, 0 resized, 0 moved, 3,375 nets rerouted |
+| Setup, hold | +0.205 ns, +0.074 ns (sign-off, run 09c); run 09d in runs/09_eco.rst |
+| Power, workload | 161.25 mW |
+| Mutants, coverage | pass (the survivors are listed in runs/09_eco.rst), 100% |
+| Project checks | all pass, with every fault case |
+| equiv | fails in run 09c; see above |
+
+Open in release 1.1:
+
+- It is not signed off (above). The whole run and the release run are the next work.
+- Review cases W2, W3 and W4 (follow-on level and refill waits with idle indices) are open. See
+  doc/design_review.rst.
+- The address, data and other non-enable SRAM inputs are still cleared through asynchronous
+  clears, up to a cycle after the reset's entry edge. The enables are held low then, which the
+  reset path check shows, but sign-off does not time the clear-to-output paths.
+- The 28 new registers of the follow-on logic are not on the scan chains.
+- Mutant survivors: the response FIFO pointer bit has no finished proof; the collar's armed flag
+  is proved equivalent while no BIST compare differs (`make mutant-proofs`).
+- Timing correlation: the ECO's extraction (eco/extraction.tcl) passes all twelve rows, and
+  reads func slow setup more than 50 ps optimistic on 28 of the 200 compared endpoints of the
+  release 1.0 layout.
+- The items of release 1.0 below that no change above touches (global routing overflow, taps,
+  four-state bench, fill, dynamic drop) stand.
+
 ## Release 1.0
 
 Release 1.0 is commit 7b7f913. `make signoff` from a clean checkout of that commit (run 08b in
@@ -98,8 +148,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and
 the layout flow through detailed routing to the final DEF, GDS and netlist, the early sign-off
 run on the placed DEF, the floorplan and scan rules, and the equivalence check of the placed
-and routed netlists against the RTL (through the synthesized netlist). It took 21 minutes on this
-machine at d3a3105.
+and routed netlists against the RTL (through the synthesized netlist), and the bench of the
+patched release 1.1 copy with its eight-tenant map and that map's fault case. It took 21 minutes
+on this machine at d3a3105, before the release 1.1 bench was added.
 
 Other targets:
 
@@ -111,7 +162,12 @@ Other targets:
 | `make floorplan-rules` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks`, `make check-faults` | the project's own checks, and each one on its bad input |
-| `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks and their fault cases on its results |
+| `make signoff` | release 1.1: the release 1.0 flow, the ECO, the whole sign-off run of the ECO configuration, then the project's checks and their fault cases on its results |
+| `make release` | the release run (`signoff run --release`) of the ECO configuration |
+| `make signoff-1.0` | the flow to GDS, the whole sign-off run of release 1.0, then the project's checks and their fault cases |
+| `make eco-final`, `eco-views`, `eco-views-commit`, `eco-image` | the functional ECO on the release 1.0 database, its views (views/1.1), and its picture with the new cells marked |
+| `make eco-bench`, `eco-bench-8`, `eco-equivalence` | the patched bench, the eight-tenant refill map, and the equivalence proof of the ECO's netlist against the patched RTL |
+| `make eco-checks`, `eco-check-faults` | the project's checks on the ECO database, the reset path check among them, and their fault cases |
 | `make views` | the hand-off views from the routed database (below) |
 | `make views-commit` | copies the built LEF and Liberty files into views/ |
 | `make check-views`, `make check-views-fault` | the views against the final DEF and flat timing, and the check on a moved pin and a changed arc |
@@ -160,7 +216,7 @@ the built ones to the DEF and to flat timing at each corner.
 
 ## Tools
 
-The project needs the machine's `signoff` command (version 1.6d) for sign-off, the team's
+tools/README.rst names the team's tools and the step that each one runs. The project needs the machine's `signoff` command (version 1.6d) for sign-off, the team's
 synthesis, layout, simulation and equivalence tools (tools/README.rst names them, with
 versions and the step each runs), OpenROAD for pictures, Yosys and Verilator for the scan
 shift check, SymbiYosys with Yices for the mutant proofs, and the IHP SG13G2 kit in `$PDK_ROOT`. The block is one flat level, so no flat
