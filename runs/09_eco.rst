@@ -141,3 +141,55 @@ Run 09d, the final ECO
 ----------------------
 
 On the final ECO database, in the working copy at the commit that carries it:
+the ECO stage's report above, ``make eco-equivalence`` and two partial runs of the sign-off
+command (build/signoff/eco_fix and eco_fix2), which together cover every check but coverage,
+mutants, rtl, drc and lvs::
+
+    rtl: EQUIVALENT (exit 0) ... mode replace, with registers free
+    route: EQUIVALENT (exit 0) ... mode strict, register by register
+    PASS  lock, design, placement, equiv, antenna, parasitics, electrical, slack, routing
+    figures: setup_slack_ns=0.1385 hold_slack_ns=0.074031 wire_length_um=9.7075e+06
+    PASS  rebuilt, size, structure, bench, grid, crossings, frozen, corners, power, macros, ir,
+          gatesim
+    UTILIZATION PASS: core 62.9%, bar 60.0% to 64.0%
+    SCAN SHIFT PASS: 8 chains, 2431 shift cycles
+    FOUR STATE PASS: 5379 samples of control outputs, none unknown
+    MBIST FAULT PASS: 4 runs, the fail bits show exactly the faulty SRAM
+    FLOORPLAN RULES PASS
+    RESET PATHS PASS: ... and every enable is held low from the entry edge
+    REFILL MAP PASS: 8 tenants, BURST_LIMIT 8 map of 2090 cycles, below CYCLE_BUDGET 3900
+    VIEWS PASS
+
+Coverage, mutants, rtl, drc and lvs were not run on the final ECO, and neither were the clock
+skew, electromigration and timing correlation checks, which read a whole run's parasitics and
+currents. The patched RTL and bench are those of run 09c, where coverage, mutants and rtl
+passed, but the layout and netlist differ. No whole run and no release run were made on the
+final ECO within the session, so release 1.1 is not signed off.
+
+Before and after
+----------------
+
+=============================  ===============  ================  ===============
+Figure                         Release 1.0      Run 09c           Run 09d
+=============================  ===============  ================  ===============
+Review map, BL 8 / BL 4        3,611 / 1,869    1,828 / 1,829     1,828 / 1,829
+Eight tenants, BL 8            forced close     2,090 cycles      2,090 cycles
+Reset path check               fails            passes            passes
+Setup, sign-off (ns)           +0.206           +0.205            +0.139
+Hold, sign-off (ns)            +0.074           +0.074            +0.074
+Power, workload (mW)           160.81           161.25            not read
+Cells added / removed          n/a              627 / 38          2,023 / 44
+Sign-off                       PASS (08b)       29 of 30          partial, all run passed
+=============================  ===============  ================  ===============
+
+Left open
+---------
+
+- A whole ``make signoff`` and ``make release`` on the final ECO.
+- Review cases W2, W3 and W4, and the timing of the clear-to-output paths into the SRAM's
+  address and data pins, which change only while the enables are low.
+- The 28 new registers are not on the scan chains, so scan does not test the follow-on logic
+  or the enable gates' reset term.
+- The control survivors of the follow-on logic in run 09c change only waits, and no test holds
+  the number of waits.
+- The response FIFO pointer mutant has no finished proof.
