@@ -143,14 +143,17 @@ Run 09d, the final ECO
 On the final ECO database, in the working copy at the commit that carries it:
 the ECO stage's report above, ``make eco-equivalence`` and two partial runs of the sign-off
 command (build/signoff/eco_fix and eco_fix2), which together cover every check but coverage,
-mutants, rtl, drc and lvs::
+mutants, rtl, drc and lvs. The goal on die area erred in eco_fix2 because that run does not
+measure it, and eco_fix read 5.262 mm2 against its 5.277 mm2::
 
     rtl: EQUIVALENT (exit 0) ... mode replace, with registers free
     route: EQUIVALENT (exit 0) ... mode strict, register by register
     PASS  lock, design, placement, equiv, antenna, parasitics, electrical, slack, routing
     figures: setup_slack_ns=0.1385 hold_slack_ns=0.074031 wire_length_um=9.7075e+06
     PASS  rebuilt, size, structure, bench, grid, crossings, frozen, corners, power, macros, ir,
-          gatesim
+          gatesim, exceptions, clocks, constrained, sdc
+    ERROR goals        3 of 4 items passed (die_area_um2 is measured only in the other run)
+    figures: power_mw=161.71 refill_map_cycles_ratio=0.99945 (eco_fix: die_area_um2=5.2624e+06)
     UTILIZATION PASS: core 62.9%, bar 60.0% to 64.0%
     SCAN SHIFT PASS: 8 chains, 2431 shift cycles
     FOUR STATE PASS: 5379 samples of control outputs, none unknown
@@ -177,7 +180,7 @@ Eight tenants, BL 8            forced close     2,090 cycles      2,090 cycles
 Reset path check               fails            passes            passes
 Setup, sign-off (ns)           +0.206           +0.205            +0.139
 Hold, sign-off (ns)            +0.074           +0.074            +0.074
-Power, workload (mW)           160.81           161.25            not read
+Power, workload (mW)           160.81           161.25            161.71
 Cells added / removed          n/a              627 / 38          2,023 / 44
 Sign-off                       PASS (08b)       29 of 30          partial, all run passed
 =============================  ===============  ================  ===============

@@ -37,7 +37,7 @@ views/1.1 and the figures below rest on runs 09c and 09d.
 | R14 reset path check | passes on the ECO netlist, fails on release 1.0's |
 | ECO size (run 09d) | 2,023 cells added, 44 removed, 0 resized, 0 moved, 3,375 nets rerouted |
 | Setup, hold | +0.205 ns, +0.074 ns (sign-off, run 09c); run 09d in runs/09_eco.rst |
-| Power, workload | 161.25 mW |
+| Power, workload | 161.25 mW (161.71 mW in run 09d) |
 | Mutants, coverage | pass (the survivors are listed in runs/09_eco.rst), 100% |
 | Project checks | all pass, with every fault case |
 | equiv | fails in run 09c; see above |
