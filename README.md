@@ -13,7 +13,8 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 
 Release 1.1 is a functional ECO on the routed release 1.0 database. It fixes review cases U1
 (refill waits that no candidate of the burst follows) and R14 (SRAM enables cleared
-asynchronously by `rst_n`) without moving or resizing any cell of release 1.0. The RTL and bench
+asynchronously by `rst_n`) without moving or resizing any cell of release 1.0, and removes 44
+gates and buffers that drive nothing after the change. The RTL and bench
 changes are patches in eco/ that make applies to a copy. `make signoff` rebuilds the release 1.0
 database, applies the ECO (`make eco-final`) and signs off the result with
 signoff/kolyma_dba_eco.toml. runs/09_eco.rst holds the record.
