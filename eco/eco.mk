@@ -75,8 +75,8 @@ $(ECO_DIR)/plan.tcl: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_START_FINAL)/$(FLOW_TO
 eco-plan: $(ECO_DIR)/plan.tcl
 
 # LAYOUT
-$(ECO_ROUTED): $(ECO_DIR)/plan.tcl $(ECO_START) eco/functional_eco.tcl $(ECO_EXTRACTION) $(FLOW_COMMON) \
-		flow/settings.tcl flow/extraction.tcl
+$(ECO_ROUTED): $(ECO_DIR)/plan.tcl $(ECO_START) eco/functional_eco.tcl eco/scan_insert.tcl $(ECO_EXTRACTION) \
+		$(FLOW_COMMON) flow/settings.tcl flow/extraction.tcl flow/scan.tcl
 	@mkdir -p $(ECO_FLOW)/reports
 	$(ECO_ENV) FLOW_IN=$(ECO_START) FLOW_OUT=$@ ECO_PLAN=$< ECO_EXTRACTION=$(ECO_EXTRACTION) \
 		$(PNR_RUN) eco/functional_eco.tcl > $(ECO_FLOW)/10_functional_eco.log 2>&1 \
@@ -84,6 +84,12 @@ $(ECO_ROUTED): $(ECO_DIR)/plan.tcl $(ECO_START) eco/functional_eco.tcl $(ECO_EXT
 	@head -12 $(ECO_FLOW)/reports/eco.txt
 
 eco: $(ECO_ROUTED)
+
+# The ECO lists its chain lengths as the placement report does.
+ECO_SCAN_REPORT := $(ECO_FLOW)/reports/eco_scan.txt
+
+$(ECO_SCAN_REPORT): $(ECO_ROUTED)
+	@test -f $@ || { echo "no $@ from the ECO"; exit 1; }
 
 $(ECO_FINAL)/$(FLOW_TOP).def: $(ECO_ROUTED) flow/write_def.tcl
 	@mkdir -p $(@D)
@@ -184,12 +190,11 @@ eco-floorplan-rules-fault: $(ECO_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.
 
 # THE PROJECT'S CHECKS ON THE ECO DATABASE
 # The release's checks, pointed at the ECO's database, netlist, RTL and
-# sign-off run. The scan chains are the release's, so their lengths come
-# from its placement report.
+# sign-off run, with the chain lengths that the ECO reports.
 ECO_RUN := build/signoff/kolyma_dba-eco
 ECO_CHECKS = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(ECO_DIR)/checks EM_RUN=$(ECO_RUN) \
 	EM_LAYOUT=$(ECO_FINAL)/$(FLOW_TOP).def UTILIZATION_LAYOUT=$(ECO_FINAL)/$(FLOW_TOP).def \
-	CLOCK_LAYOUT=$(ECO_ROUTED) SCAN_DATABASE=$(ECO_ROUTED) FOUR_STATE_RTL="$(ECO_RTL)" \
+	CLOCK_LAYOUT=$(ECO_ROUTED) SCAN_DATABASE=$(ECO_ROUTED) SCAN_REPORT=$(ECO_SCAN_REPORT) FOUR_STATE_RTL="$(ECO_RTL)" \
 	CORRELATION_LAYOUT=$(ECO_ROUTED) CORRELATION_DEF=$(ECO_FINAL)/$(FLOW_TOP).def \
 	$(if $(ECO_EXTRACTION),CORRELATION_SETTINGS=$(ECO_EXTRACTION))
 

@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source flow/setup.tcl
 source flow/extraction.tcl
+source flow/scan.tcl
 if {[info exists ::env(ECO_EXTRACTION)] && $::env(ECO_EXTRACTION) ne ""} {
     source $::env(ECO_EXTRACTION)
 }
@@ -43,13 +44,19 @@ set new_cells {}
 set touched_nets {}
 
 set new_nets {}
+set new_flops {}
 
 proc eco_net {name} {
     odb::dbNet_create $::block $name
     lappend ::new_nets $name
 }
 
+# A new flop is made as its scan twin and joins a chain after the plan.
 proc eco_cell {name master x y} {
+    if {[dict exists $::scan_twins $master]} {
+        set master [dict get $::scan_twins $master]
+        lappend ::new_flops $name
+    }
     set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -88,6 +95,7 @@ proc eco_touched {name} {
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_PLAN)
+source eco/scan_insert.tcl
 set new_cells [lsort $new_cells]
 set allowed_nets [lsort -unique [concat $new_nets [lmap net $touched_nets {$net getName}]]]
 set start_cells {}
