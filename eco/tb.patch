@@ -610,13 +610,14 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
        early_syncs_after_reset(pulses, exact);
        begin
          wait_ring(2);
-@@ -3372,6 +3598,231 @@
+@@ -3372,6 +3598,285 @@
        fail($sformatf("tenant 0 alone with 256 grants to one ONU: %0d entries in %0d bursts, expected 256 in 1",
                       words.size(), model.openings_of[0]));
      end
 +    refill_map();
 +    idle_index_maps();
 +    follow_on_map();
++    follow_on_decisions();
 +  endtask
 +
 +  // Every index of every tenant is busy, four consecutive indices to an ONU, and slices of 600
@@ -671,8 +672,9 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +  // Every tenant walks the same layout from index 0, in groups that each hold a run of
 +  // candidates to the group's own ONU. In a pattern, B is a candidate of that ONU, S an index of
 +  // that ONU and O an index of another ONU, both giving no candidate. Idle indices take turns at
-+  // occupancy 0, occupancy below MIN_GRANT, peak 0 and peak below MIN_GRANT. The ending follows
-+  // the last group, and the indices behind it are empty up to IDLE_SPAN.
++  // occupancy 0, occupancy below MIN_GRANT, peak 0 and peak below MIN_GRANT. E and L are indices
++  // of another ONU with occupancy 0 and below MIN_GRANT, without turns. The ending follows the
++  // last group, and the indices behind it are empty up to IDLE_SPAN.
 +  localparam int IDLE_SPAN = 96;
 +  bit idle_contract [MAX_TENANTS*256];  // peak written so that the index gives no candidate
 +
@@ -694,6 +696,15 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +
 +  // Writes the same layout of letters for every tenant, each index in the group given for it.
 +  task automatic load_layout(input byte letters [IDLE_SPAN], input int group_of [IDLE_SPAN]);
++    for (int t = 0; t < tenants; t++) begin
++      load_tenant_layout(t, letters, group_of);
++    end
++    flush_writes();
++    wait_reports_drained();
++    ring_fence();
++  endtask
++
++  task automatic load_tenant_layout(input int t, input byte letters [IDLE_SPAN], input int group_of [IDLE_SPAN]);
 +    int  group;
 +    int  onu;
 +    int  turn;
@@ -702,43 +713,40 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +    int  size;
 +    int  key;
 +    byte letter;
-+    for (int t = 0; t < tenants; t++) begin
-+      turn = 0;
-+      for (int index = 0; index < IDLE_SPAN; index++) begin
-+        group = group_of[index];
-+        letter = letters[index];
-+        onu = (32 * t + ((letter == "O") ? 16 : 0) + group % 16) % 256;
-+        occupancy = random_range(20, 40);
-+        peak = -1;
-+        if (letter == "-") begin
-+          occupancy = 0;
-+        end else if (letter != "B") begin
-+          case (turn % 4)
-+            0: occupancy = 0;
-+            1: occupancy = random_range(1, model.min_grant - 1);
-+            2: peak = 0;
-+            default: peak = random_range(1, model.min_grant - 1);
-+          endcase
-+          turn++;
-+        end
-+
-+        // The refill map's contracts, with assured equal to peak, stay wherever no small peak is
-+        // needed, so this must follow refill_map.
-+        key = t * 256 + index;
-+        if (peak >= 0) begin
-+          queue_write(contract_address(t, index), contract_word(peak, peak, 0, 0));
-+          idle_contract[key] = 1;
-+        end else if (idle_contract[key]) begin
-+          size = random_range(20, 40);
-+          queue_write(contract_address(t, index), contract_word(size, size, 0, 0));
-+          idle_contract[key] = 0;
-+        end
-+        send_report(t, index, onu, occupancy);
++    turn = 0;
++    for (int index = 0; index < IDLE_SPAN; index++) begin
++      group = group_of[index];
++      letter = letters[index];
++      onu = (32 * t + ((letter inside {"O", "E", "L"}) ? 16 : 0) + group % 16) % 256;
++      occupancy = random_range(20, 40);
++      peak = -1;
++      if (letter inside {"-", "E"}) begin
++        occupancy = 0;
++      end else if (letter == "L") begin
++        occupancy = random_range(1, model.min_grant - 1);
++      end else if (letter != "B") begin
++        case (turn % 4)
++          0: occupancy = 0;
++          1: occupancy = random_range(1, model.min_grant - 1);
++          2: peak = 0;
++          default: peak = random_range(1, model.min_grant - 1);
++        endcase
++        turn++;
 +      end
++
++      // The refill map's contracts, with assured equal to peak, stay wherever no small peak is
++      // needed, so this must follow refill_map.
++      key = t * 256 + index;
++      if (peak >= 0) begin
++        queue_write(contract_address(t, index), contract_word(peak, peak, 0, 0));
++        idle_contract[key] = 1;
++      end else if (idle_contract[key]) begin
++        size = random_range(20, 40);
++        queue_write(contract_address(t, index), contract_word(size, size, 0, 0));
++        idle_contract[key] = 0;
++      end
++      send_report(t, index, onu, occupancy);
 +    end
-+    flush_writes();
-+    wait_reports_drained();
-+    ring_fence();
 +  endtask
 +
 +  task automatic idle_layout_map(input string name, input int limit, output int cycles, output int bursts);
@@ -839,6 +847,52 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +                       t, model.entries_of[t], model.openings_of[t]));
 +      end
 +    end
++  endtask
++
++  // FOLLOW-ON DECISION OF EACH TENANT
++  // Every tenant walks eleven runs of four candidates, each run followed by three indices of
++  // another ONU with occupancy below MIN_GRANT, and one more candidate ends the walk as in
++  // idle_index_maps. Such an index may give a candidate, so the level
++  // is decided on it once C3 holds it, and the refill wait after the run ends there. With those
++  // indices empty instead, they are passed over and the level stays set while the walk has
++  // indices left. Each tenant in turn gets the empty indices, and the map must then take more
++  // cycles than with none. The documents give no figure for the difference.
++  task automatic follow_on_decisions();
++    byte letters [IDLE_SPAN];
++    byte emptied [IDLE_SPAN];
++    int  group_of [IDLE_SPAN];
++    int  low_cycles;
++    int  empty_cycles;
++    int  unused;
++    for (int index = 0; index < IDLE_SPAN; index++) begin
++      group_of[index] = index / 7;
++      if (index < 77) begin
++        letters[index] = (index % 7 < 4) ? "B" : "L";
++      end else begin
++        letters[index] = (index == 77) ? "B" : "-";
++      end
++      emptied[index] = (letters[index] == "L") ? "E" : letters[index];
++    end
++    load_layout(letters, group_of);
++    idle_layout_map("runs of four, each followed by three indices below MIN_GRANT", 8, low_cycles, unused);
++    $display("FIGURE follow_on_decided_cycles %0d", low_cycles);
++
++    for (int t = 0; t < tenants; t++) begin
++      load_tenant_layout(t, emptied, group_of);
++      flush_writes();
++      wait_reports_drained();
++      ring_fence();
++      idle_layout_map($sformatf("the same with the indices of tenant %0d empty", t), 8, empty_cycles, unused);
++      $display("FIGURE follow_on_empty_cycles_tenant%0d %0d", t, empty_cycles);
++      if (empty_cycles <= low_cycles) begin
++        fail($sformatf("map with tenant %0d's indices after each run of four empty took %0d cycles at BURST_LIMIT 8, not more than the %0d with them below MIN_GRANT",
++                       t, empty_cycles, low_cycles));
++      end
++      load_tenant_layout(t, letters, group_of);
++    end
++    flush_writes();
++    wait_reports_drained();
++    ring_fence();
    endtask
  
    // WATCHDOG AND RUN
