@@ -16,3 +16,29 @@ kolyma_dba,setup_slack_ns,0.206072
 kolyma_dba,synth_cells,89919
 kolyma_dba,timed_endpoints,180872
 kolyma_dba,wire_length_um,9.27857e+06
+kolyma_dba-eco,bench_follow_on_bursts,56
+kolyma_dba-eco,bench_follow_on_bursts_most,8
+kolyma_dba-eco,bench_grants_per_burst,2.79
+kolyma_dba-eco,bench_idle_after_run_cycles_limit4,644
+kolyma_dba-eco,bench_idle_after_run_cycles_limit8,644
+kolyma_dba-eco,bench_idle_inside_run_bursts,56
+kolyma_dba-eco,bench_idle_inside_run_bursts_removed,56
+kolyma_dba-eco,bench_map_cycles,1844
+kolyma_dba-eco,bench_refill_map_cycles_limit4,1829
+kolyma_dba-eco,bench_refill_map_cycles_limit8,1828
+kolyma_dba-eco,bench_workload_end_ns,803573
+kolyma_dba-eco,bench_workload_start_ns,739212
+kolyma_dba-eco,cell_area_um2,1.96334e+06
+kolyma_dba-eco,core_area_um2,5.24041e+06
+kolyma_dba-eco,die_area_um2,5.26239e+06
+kolyma_dba-eco,excepted_endpoints,2698
+kolyma_dba-eco,exceptions,19
+kolyma_dba-eco,hold_slack_ns,0.074031
+kolyma_dba-eco,max_delays_ns,58
+kolyma_dba-eco,period_ns,8
+kolyma_dba-eco,power_mw,161.674
+kolyma_dba-eco,refill_map_cycles_ratio,0.999453
+kolyma_dba-eco,setup_slack_ns,0.139639
+kolyma_dba-eco,synth_cells,90253
+kolyma_dba-eco,timed_endpoints,181151
+kolyma_dba-eco,wire_length_um,9.72421e+06
