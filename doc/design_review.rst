@@ -457,11 +457,22 @@ records no result. Results are kept with the runs.
    * - W4
      - Found while the bench's follow-on map was written, not by the review. With runs of eight
        candidates to one ONU at BURST_LIMIT 8, one idle index of another ONU after the fifth,
-       sixth or seventh candidate splits every such run (84 to 111 bursts instead of 56), and
-       three idle indices after the fourth give 105. The cause was not traced. The run's four
-       cycles of wait in all may be spent before the candidates behind the idle indices arrive,
-       and release 1.0 was not measured on these maps.
+       sixth or seventh candidate splits every such run (111 bursts instead of 56 at seven
+       tenants), and three idle indices after the fourth give 105. Release 1.0 gives the same
+       counts, so the ECO did not cause it. The overhead stage clears its wait count only on a
+       lookup that ends a wait, so a run gets REFILL_WAIT cycles in all. After four lookups the
+       refill takes exactly those four cycles, and the one-cycle gap at the later idle index
+       finds none left. The hold then drops with ``candidate_follow`` still set, another tenant
+       takes the port, and the arbiter closes the burst at five grants. The plan's sentence that
+       a run an idle index interrupts is not ended fails here.
      - moderate
-     - Open.
+     - Open. Clearing the count on every lookup gives each gap its own wait. In a trial copy of
+       the RTL this gave 56 bursts on the single idle index maps and left every bench figure
+       unchanged, but the three idle index map stayed at 105, and a run may then wait after
+       each lookup, so the plan's bound of one wait cycle per candidate and its 3,584-cycle
+       worst case no longer follow. The change needs its own bound and review, and it is left
+       out of release 1.1.
      - Not covered. ``burst_continuation`` places the idle index only after the fourth
-       candidate, where the refill wait falls.
+       candidate, where the refill wait falls. A map with the idle index after the fifth
+       candidate, required to open as many bursts as the same map without it, fails on
+       releases 1.0 and 1.1 (measured in a trial copy of the bench, not added).

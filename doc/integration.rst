@@ -412,8 +412,9 @@ Test access
 -----------
 
 - Full scan in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 2,174 or 2,175 flops
-  each in run 08b (placement report). Shift runs on ``clk`` at 25 MHz (mode ``shift``, 40 ns)
-  while ``scan_en`` is high.
+  each in release 1.0 (run 08b, placement report) and of 2,177 or 2,178 in release 1.1, whose
+  ECO puts its 28 new flops on the chains (run 09e, ECO scan report). Shift runs on ``clk`` at
+  25 MHz (mode ``shift``, 40 ns) while ``scan_en`` is high.
 - ``test_mode`` is static. High, it runs the ring registers on ``clk`` through the ring clock mux
   and bypasses the reset synchronizers, so the tester drives the resets. Low, it holds
   ``scan_out`` at 0. The chip holds ``test_mode`` and ``scan_en`` at 0 in functional use.

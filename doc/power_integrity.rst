@@ -8,10 +8,11 @@ south edge and three on the north edge. This note gives the block's power, stati
 supply electromigration on the workload, and the current at each tap.
 
 Release 1.1 (run 09) adds about 2,000 cells to this layout in free space and changes no strap
-or tap. Run 09c, the whole sign-off of its first ECO (627 cells added), read 161.25 mW on the
-same workload window against 160.81 mW here, and its ir check passed on both rails. The tables
-below were not made again for release 1.1, and the final ECO's power and drop are those of run
-09d in runs/09_eco.rst.
+or tap. Run 09e, the whole sign-off of the final ECO (``make signoff`` from a clean checkout of
+f4a3afc), read 161.67 mW on the same workload window against 160.81 mW here. Its ir check
+passed on both rails with a worst drop of 7.01 mV (0.584%) on VDD and 7.03 mV (0.586%) on VSS,
+at the same two cells as below, and the project's electromigration check passed on its
+currents. The tables below were not made again for release 1.1.
 
 The figures in the text and the tables at the end come from run 08b, the whole sign-off run made
 by ``make signoff`` from a clean checkout of commit 7b7f913, which is release 1.0: the power and

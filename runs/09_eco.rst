@@ -31,19 +31,22 @@ It puts 155 of the 158 changed endpoints right at 35 rectification points and co
 of the rest from the new netlist down to registers, ports and SRAM outputs, sweeps the gates
 left without a load, places the new cells in free space with every start cell locked and
 untouched, routes incrementally, repairs, fills and writes the ECO's own database, DEF, GDS and
-netlist. Its report (build/eco/flow/reports/eco.txt) on the final ECO::
+netlist. The 28 new flops are made as scan twins and inserted into the chains
+(eco/scan_insert.tcl). Each chain takes its balanced share, and each flop goes in after the
+nearest chain flop that is not the chain's last, so the chains grow from 2,174 or 2,175 flops to
+2,177 or 2,178. Its report (build/eco/flow/reports/eco.txt) on the final ECO, f4a3afc::
 
     Figure             Before      After
-    setup_slow          0.201      0.145
+    setup_slow          0.201      0.129
     hold_slow           0.246      0.246
-    setup_fast          2.896      2.896
+    setup_fast          2.896      2.894
     hold_fast           0.074      0.074
     tns                 0.000      0.000
     slew                    0          0
     capacitance           576        576
 
-    cells added 2023, removed 44, resized 0, moved 0 (fill cells not counted)
-    nets rerouted 3375
+    cells added 2066, removed 44, resized 0, moved 0 (fill cells not counted)
+    nets rerouted 3461
 
 The slacks are the flow's own, with the extraction of eco/extraction.tcl, and the capacitance
 count includes the 576 SRAM output pins that sign-off holds to the SDC's limits. The 44 removed
@@ -163,36 +166,99 @@ measure it, and eco_fix read 5.262 mm2 against its 5.277 mm2::
     REFILL MAP PASS: 8 tenants, BURST_LIMIT 8 map of 2090 cycles, below CYCLE_BUDGET 3900
     VIEWS PASS
 
-Coverage, mutants, rtl, drc and lvs were not run on the final ECO, and neither were the clock
-skew, electromigration and timing correlation checks, which read a whole run's parasitics and
-currents. The patched RTL and bench are those of run 09c, where coverage, mutants and rtl
-passed, but the layout and netlist differ. No whole run and no release run were made on the
-final ECO within the session, so release 1.1 is not signed off.
+Coverage, mutants, rtl, drc and lvs were not run on the ECO of run 09d, and neither were the
+clock skew, electromigration and timing correlation checks.
+
+Run 09e, scan insertion and whole sign-off
+------------------------------------------
+
+The ECO of run 09d left its 28 new flops off the scan chains. They are now made as scan twins
+and inserted as described above. A first trial stopped because the chain trace did not pass
+the pairs of inverters that timing repair had put behind some flops, and its pattern for the
+delay cells missed their names. With both fixed, the trial ECO, a partial sign-off run
+(build/signoff/eco_scan, every check but bench, coverage, mutants, rtl, drc and lvs) and the
+scan checks passed, and the equivalence proof held::
+
+    scan: chains of 2174, 2174, 2174, 2174, 2174, 2175, 2175, 2175 flops become 2178, 2178, 2178, 2178, 2177, 2178, 2178, 2178
+    PASS scan_balance: chain lengths 2178, 2178, 2178, 2178, 2177, 2178, 2178, 2178
+    PASS scan_cover: 17423 scan flops, 0 not in exactly one chain
+    SCAN SHIFT PASS: 8 chains, 2434 shift cycles
+    route: EQUIVALENT (exit 0) ... mode strict, register by register
+
+The farthest insertion is 472 um from its chain neighbour, and the ECO added 43 cells more
+than run 09d, mostly for those scan links. The ECO's DEF is the same with four and with eight
+threads.
+
+``make signoff THREADS=12 FLOW_THREADS=8 RECORD=--record`` from a clean clone of f4a3afc took
+114 minutes (DRC 4,960 s of them, with other work running beside it)::
+
+    PASS  rebuilt, design, size, placement, bench, structure, grid, antenna, coverage,
+          crossings, equiv, macros, parasitics, electrical, corners, slack, frozen, gatesim,
+          power, exceptions, clocks, sdc, constrained, routing, mutants, ir, lvs, rtl, drc, goals
+    N/A   lock (no lock folder beside the clone), levels, faults, record
+    figures: setup_slack_ns=0.13964 hold_slack_ns=0.074031 power_mw=161.67
+             refill_map_cycles_ratio=0.99945 bench_map_cycles=1844 die_area_um2=5.2624e+06
+    SIGNOFF PASS kolyma_dba-eco: 30 passed; not applicable: lock, levels, faults, record
+
+Every project check passed on its results, and every fault case failed on its bad input::
+
+    UTILIZATION PASS: core 62.9%, bar 60.0% to 64.0%
+    CLOCK SKEW PASS   slow: skew 0.463 ns, mean insertion 3.070 ns; fast: skew 0.183 ns
+    ELECTROMIGRATION PASS
+    SCAN SHIFT PASS: 8 chains, 2434 shift cycles
+    FOUR STATE PASS: 5379 samples of control outputs, none unknown
+    MBIST FAULT PASS: 4 runs, the fail bits show exactly the faulty SRAM
+    TIMING CORRELATION PASS: every median within 0.020 ns
+    FLOORPLAN RULES PASS
+    RESET PATHS PASS
+    REFILL MAP PASS: 8 tenants, BURST_LIMIT 8 map of 2090 cycles, below CYCLE_BUDGET 3900
+    VIEWS PASS
+
+The mutant check caught 26 of 30 in its first draw and 17 of 20 control mutants. The two
+control survivors of the follow-on logic (``c3_decides`` stuck at 0 in tenant 3, and the
+occupancy test of ``c3_idle`` inverted in tenant 0) only lengthened waits. The bench map
+added after this run (477b68b, ``follow_on_decisions`` in ``burst_continuation``) walks runs
+of four, each followed by three indices of another ONU below MIN_GRANT, and then the same map
+with one tenant's indices made empty. Such an index below MIN_GRANT decides the follow-on level
+and ends the wait, while an empty one is passed over, so each emptied map must take more
+cycles (619 against 630 to 632). Both mutants fail it, and a mutant check in a working copy
+with it caught 19 of 20 control mutants. The documents give no figure for the difference,
+so the map asks only for one cycle more.
 
 Before and after
 ----------------
 
 =============================  ===============  ================  ===============
-Figure                         Release 1.0      Run 09c           Run 09d
+Figure                         Release 1.0      Run 09c           Run 09e
 =============================  ===============  ================  ===============
 Review map, BL 8 / BL 4        3,611 / 1,869    1,828 / 1,829     1,828 / 1,829
 Eight tenants, BL 8            forced close     2,090 cycles      2,090 cycles
 Reset path check               fails            passes            passes
-Setup, sign-off (ns)           +0.206           +0.205            +0.139
+Setup, sign-off (ns)           +0.206           +0.205            +0.140
 Hold, sign-off (ns)            +0.074           +0.074            +0.074
-Power, workload (mW)           160.81           161.25            161.71
-Cells added / removed          n/a              627 / 38          2,023 / 44
-Sign-off                       PASS (08b)       29 of 30          partial, all run passed
+Power, workload (mW)           160.81           161.25            161.67
+Cells added / removed          n/a              627 / 38          2,066 / 44
+Scan flops on chains           17,395 of all    17,395, 28 off    17,423 of all
+Sign-off                       PASS (08b)       29 of 30          PASS
 =============================  ===============  ================  ===============
 
 Left open
 ---------
 
-- A whole ``make signoff`` and ``make release`` on the final ECO.
-- Review cases W2, W3 and W4, and the timing of the clear-to-output paths into the SRAM's
-  address and data pins, which change only while the enables are low.
-- The 28 new registers are not on the scan chains, so scan does not test the follow-on logic
-  or the enable gates' reset term.
-- The control survivors of the follow-on logic in run 09c change only waits, and no test holds
-  the number of waits.
-- The response FIFO pointer mutant has no finished proof.
+- Review cases W2, W3 and W4. W4 was traced to the overhead stage's wait count, which is the
+  same in release 1.0, and its trial fix changes the plan's bound on map cycles, so it is not
+  in release 1.1 (see the review table).
+- The clear-to-output paths into the SRAMs' address and data pins are not timed by sign-off.
+  They change only while the enables are low.
+- Mutant survivors of run 09e without a new test: the response FIFO pointer bit, which has no
+  finished proof; ``ring_ack`` never reset and the deficit write-back slot bit, which have the
+  proofs of release 1.0 (``make mutant-proofs``, the second under an assumption on outcome
+  order); the collar's armed flag, with its k-induction proof; and the walk clock gate's enable
+  stuck at 1, which has neither.
+- As at release 1.0, most bench tests fail in the team's four-state simulator on both releases,
+  because they leave contract words unwritten before the first map, which the interface
+  forbids, and the SRAM model reads them as unknown. In a trial copy, with every contract word
+  written beforehand as 0, as 1 or at random, all of them passed. Sign-off's bench runs in two
+  states and passes. The bench was not changed.
+- The timing correlation reads func slow setup up to 0.171 ns optimistic in the flow at single
+  endpoints (median -0.004 ns).

@@ -30,6 +30,7 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 09b    whole sign-off, ECO       7          met (s.o.)     met (s.o.)  n/a        0            n/c        62.7%        09_eco.rst
 09c    whole sign-off, ECO       7          +0.205 (s.o.)  +0.074      n/a        0            n/c        62.7%        09_eco.rst
 09d    ECO, partial sign-off     7          +0.145         +0.074      n/a        0            n/c        n/c          09_eco.rst
+09e    whole sign-off, ECO       7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        09_eco.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -60,5 +61,7 @@ which is release 1.0.
 Runs 09b to 09d are the functional ECO of release 1.1 on the routed database of release 1.0,
 which keeps that database's cells and global routing, so no overflow is given. 09b and 09c are
 ``make signoff`` from clean checkouts of 68fec1b and fa11d1a. 09b failed mutants (25 of 30),
-09c failed equiv, and every other check of both passed. 09d is the final ECO in a working copy,
-with the flow's own slacks after the ECO stage and the partial sign-off run named in its record.
+09c failed equiv, and every other check of both passed. 09d is the ECO that copies every gate
+of a cone, in a working copy, with the flow's own slacks after the ECO stage and the partial
+sign-off run named in its record. 09e is ``make signoff RECORD=--record`` from a clean checkout
+of f4a3afc, the final ECO with its new flops on the scan chains, and passed.
