@@ -18,6 +18,14 @@ kolyma_dba,timed_endpoints,180872
 kolyma_dba,wire_length_um,9.27857e+06
 kolyma_dba-eco,bench_follow_on_bursts,56
 kolyma_dba-eco,bench_follow_on_bursts_most,8
+kolyma_dba-eco,bench_follow_on_decided_cycles,619
+kolyma_dba-eco,bench_follow_on_empty_cycles_tenant0,630
+kolyma_dba-eco,bench_follow_on_empty_cycles_tenant1,631
+kolyma_dba-eco,bench_follow_on_empty_cycles_tenant2,632
+kolyma_dba-eco,bench_follow_on_empty_cycles_tenant3,632
+kolyma_dba-eco,bench_follow_on_empty_cycles_tenant4,632
+kolyma_dba-eco,bench_follow_on_empty_cycles_tenant5,632
+kolyma_dba-eco,bench_follow_on_empty_cycles_tenant6,632
 kolyma_dba-eco,bench_grants_per_burst,2.79
 kolyma_dba-eco,bench_idle_after_run_cycles_limit4,644
 kolyma_dba-eco,bench_idle_after_run_cycles_limit8,644
