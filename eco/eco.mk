@@ -27,7 +27,7 @@ ECO_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(ECO_FLOW)/reports
 
 .PHONY: eco-sources eco-synth eco-plan eco eco-final eco-image eco-bench eco-bench-8 eco-bench-8-fault eco-equivalence eco-views \
 	eco-views-commit eco-check-views eco-check-views-fault \
-	eco-checks eco-check-faults eco-reset-paths eco-reset-paths-fault eco-floorplan-rules eco-floorplan-rules-fault
+	eco-checks eco-check-faults eco-mutant-proofs eco-mutant-proofs-fault eco-reset-paths eco-reset-paths-fault eco-floorplan-rules eco-floorplan-rules-fault
 
 # PATCHED COPIES
 # A patch that no longer applies stops the build, and a copy is made afresh
@@ -131,6 +131,25 @@ ECO_EQ = $(MAKE) --no-print-directory $(ECO_PIN) EQ_DIR=$(ECO_DIR)/eq EQ_SYNTH=$
 eco-equivalence: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_FINAL)/$(FLOW_TOP).v
 	$(ECO_EQ) $(ECO_DIR)/eq/rtl.txt $(ECO_DIR)/eq/route.txt
 	@cat $(ECO_DIR)/eq/rtl.txt $(ECO_DIR)/eq/route.txt
+
+# MUTANT PROOFS ON THE PATCHED RTL
+# The release's proofs and fault cases, with the sources, the mutated copies
+# and the job files taken from the patched copy. As for the release, the
+# target fails while a survivor has no finished proof.
+ECO_FORMAL := $(ECO_DIR)/formal
+ECO_FORMAL_JOBS := $(patsubst tests/formal/%,$(ECO_FORMAL)/sby/%,$(wildcard tests/formal/*.sby))
+ECO_FORMAL_RUN = $(MAKE) --no-print-directory $(ECO_PIN) FORMAL_SOURCES="$(ECO_RTL)" FORMAL_BUILD=$(ECO_FORMAL) \
+	FORMAL_SBY=$(ECO_FORMAL)/sby
+
+$(ECO_FORMAL)/sby/%.sby: tests/formal/%.sby $(ECO_DIR)/patched
+	@mkdir -p $(@D)
+	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' -e 's|build/formal/rtl/|$(ECO_FORMAL)/rtl/|' $< > $@
+
+eco-mutant-proofs: $(ECO_FORMAL_JOBS)
+	$(ECO_FORMAL_RUN) mutant-proofs
+
+eco-mutant-proofs-fault: $(ECO_FORMAL_JOBS)
+	$(ECO_FORMAL_RUN) mutant-proofs-fault
 
 # RESET PATHS INTO THE SRAMS
 # With test_mode held low, no path from rst_n or ring_rst_n may reach an SRAM

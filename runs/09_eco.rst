@@ -251,10 +251,14 @@ Left open
 - The clear-to-output paths into the SRAMs' address and data pins are not timed by sign-off.
   They change only while the enables are low.
 - Mutant survivors of run 09e without a new test: the response FIFO pointer bit, which has no
-  finished proof; ``ring_ack`` never reset and the deficit write-back slot bit, which have the
-  proofs of release 1.0 (``make mutant-proofs``, the second under an assumption on outcome
-  order); the collar's armed flag, with its k-induction proof; and the walk clock gate's enable
-  stuck at 1, which has neither.
+  finished proof; ``ring_ack`` never reset, the deficit write-back slot bit (under an assumption
+  on outcome order) and the collar's armed flag, which have proofs; and the walk clock gate's
+  enable stuck at 1, which has neither. Every register behind that gate either holds by its own
+  next-state logic or is read only while its stage's valid bit is set, so it reads as
+  equivalent, but a k-induction attempt in a trial harness timed out after 840 s undecided.
+  The proofs were first made on release 1.0's RTL. ``make eco-mutant-proofs`` runs them on the
+  patched copy, where the seven finished proofs pass and the response FIFO proof stays open,
+  and ``make eco-mutant-proofs-fault`` gives a counterexample for each of the nine fault cases.
 - As at release 1.0, most bench tests fail in the team's four-state simulator on both releases,
   because they leave contract words unwritten before the first map, which the interface
   forbids, and the SRAM model reads them as unknown. In a trial copy, with every contract word

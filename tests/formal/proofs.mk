@@ -3,6 +3,7 @@
 # mutation applied by sed, proved against the original by a miter in tests/formal.
 FORMAL_BUILD := build/formal
 FORMAL_SOURCES := $(wildcard rtl/*.sv)
+FORMAL_SBY ?= tests/formal
 MUTANT_RENAME := -e 's/\b(kd_[a-z0-9_]+)\b/\1_mutant/g' -e 's/\bkd_pkg_mutant\b/kd_pkg/g'
 
 .PHONY: mutant-proofs mutant-proofs-fault
@@ -101,7 +102,7 @@ MUTANT_FAULT_CASES := ring_ack_stuck arbiter_revise_drop reoffer_none response_w
 mutant-proofs: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
 	status=0; \
 	for proof in $(MUTANT_PROOFS); do \
-	  sby -f -d $(FORMAL_BUILD)/$${proof}_proof tests/formal/$$proof.sby proof > $(FORMAL_BUILD)/$${proof}_proof.log 2>&1 \
+	  sby -f -d $(FORMAL_BUILD)/$${proof}_proof $(FORMAL_SBY)/$$proof.sby proof > $(FORMAL_BUILD)/$${proof}_proof.log 2>&1 \
 	    && echo "pass  $$proof" || { echo "FAIL  $$proof (see $(FORMAL_BUILD)/$${proof}_proof.log)"; status=1; }; \
 	done; \
 	$(foreach proof,$(MUTANT_OPEN),echo "FAIL  $(proof) (no proof, $(MUTANT_OPEN_$(proof)))"; status=1;) \
@@ -111,7 +112,7 @@ mutant-proofs: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
 mutant-proofs-open: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
 	status=0; \
 	for proof in $(MUTANT_OPEN_RUNS); do \
-	  sby -f -d $(FORMAL_BUILD)/$${proof}_proof tests/formal/$$proof.sby proof > $(FORMAL_BUILD)/$${proof}_proof.log 2>&1 \
+	  sby -f -d $(FORMAL_BUILD)/$${proof}_proof $(FORMAL_SBY)/$$proof.sby proof > $(FORMAL_BUILD)/$${proof}_proof.log 2>&1 \
 	    && echo "pass  $$proof" || { echo "FAIL  $$proof (see $(FORMAL_BUILD)/$${proof}_proof.log)"; status=1; }; \
 	done; \
 	exit $$status
@@ -119,7 +120,7 @@ mutant-proofs-open: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
 mutant-proofs-fault: $(MUTANT_FAULT_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
 	status=0; \
 	for proof in $(MUTANT_FAULT_RUNS); do \
-	  sby -f -d $(FORMAL_BUILD)/$${proof}_fault tests/formal/$$proof.sby fault > $(FORMAL_BUILD)/$${proof}_fault.log 2>&1 \
+	  sby -f -d $(FORMAL_BUILD)/$${proof}_fault $(FORMAL_SBY)/$$proof.sby fault > $(FORMAL_BUILD)/$${proof}_fault.log 2>&1 \
 	    && grep -q 'DONE (FAIL' $(FORMAL_BUILD)/$${proof}_fault.log \
 	    && echo "pass  $$proof fault case gives a counterexample" \
 	    || { echo "FAIL  $$proof fault case (see $(FORMAL_BUILD)/$${proof}_fault.log)"; status=1; }; \

@@ -14,49 +14,43 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 Release 1.1 is a functional ECO on the routed release 1.0 database. It fixes review cases U1
 (refill waits that no candidate of the burst follows) and R14 (SRAM enables cleared
 asynchronously by `rst_n`) without moving or resizing any cell of release 1.0, and removes 44
-gates and buffers that drive nothing after the change. The RTL and bench
-changes are patches in eco/ that make applies to a copy. `make signoff` rebuilds the release 1.0
+gates and buffers that drive nothing after the change. Its 28 new flops are made as scan flops
+and join the eight chains, which stay balanced. The RTL and bench changes are patches in eco/ that make applies to a copy. `make signoff` rebuilds the release 1.0
 database, applies the ECO (`make eco-final`) and signs off the result with
 signoff/kolyma_dba_eco.toml. runs/09_eco.rst holds the record.
 
-**Release 1.1 is not signed off.** The last whole `make signoff` from a clean checkout (run 09c,
-at fa11d1a) passed 29 of the sign-off command's 30 checks and every check of the project with
-its fault cases, and failed equiv with a counterexample: the ECO had taken a net of the release
-for a gate of the follow-on logic because their random signatures matched. The ECO of 7eebfcb
-copies every gate of a cone from the new netlist instead. On its database the equivalence check
-proves the routed netlist equal to the patched RTL's synthesis, and a partial run of the
-sign-off command (run 09d, the checks named in runs/09_eco.rst) passes. No whole run and no
-release run (`make release`) were made on it within the session, so the release 1.1 views in
-views/1.1 and the figures below rest on runs 09c and 09d.
+`make signoff` from a clean checkout of f4a3afc (run 09e) ends with **SIGNOFF PASS**: all 30
+applicable checks of the sign-off command pass in the modes func, shift and mbist at the slow,
+typical and fast corners, and every check of the project passes on its results, with every
+fault case failing on its bad input. RELEASE_RUN_SENTENCE
 
-| Target | Release 1.1 (run 09c unless named) |
+| Target | Release 1.1 (run 09e) |
 |---|---|
 | U1: review map, BURST_LIMIT 8 against 4 | 1,828 against 1,829 cycles (goal ratio 0.9995, at most 1.05) |
 | `burst_continuation` bounds | 10 bursts at BURST_LIMIT 4, 5 at 8 |
 | Workload `map_cycles` | 1,844 (at most 4,000) |
 | Eight tenants, BURST_LIMIT 8 (`make eco-bench-8`) | 2,090 cycles, below CYCLE_BUDGET 3,900 (release 1.0: forced close) |
 | R14 reset path check | passes on the ECO netlist, fails on release 1.0's |
-| ECO size (run 09d) | 2,023 cells added, 44 removed, 0 resized, 0 moved, 3,375 nets rerouted |
-| Setup, hold | +0.205 ns, +0.074 ns (sign-off, run 09c); run 09d in runs/09_eco.rst |
-| Power, workload | 161.25 mW (161.71 mW in run 09d) |
-| Mutants, coverage | pass (the survivors are listed in runs/09_eco.rst), 100% |
-| Project checks | all pass, with every fault case |
-| equiv | fails in run 09c; see above |
+| ECO size | 2,066 cells added, 44 removed, 0 resized, 0 moved, 3,461 nets rerouted |
+| Scan | 17,423 flops in eight chains of 2,177 or 2,178, the 28 new flops among them |
+| Setup, hold (sign-off) | +0.140 ns, +0.074 ns |
+| Power, workload; static drop | 161.67 mW; 7.03 mV (0.59%) |
+| Clock skew, mean insertion (slow) | 0.463 ns, 3.070 ns |
+| Mutants, coverage | 26 of 30 and 17 of 20 (survivors in runs/09_eco.rst), pass |
+| DRC, LVS, equivalence | pass (no waiver), pass, proved |
 
 Open in release 1.1:
 
-- It is not signed off (above). The whole run and the release run are the next work.
-- Review cases W2, W3 and W4 (follow-on level and refill waits with idle indices) are open. See
-  doc/design_review.rst.
+- Review cases W2, W3 and W4 (follow-on level and refill waits with idle indices) are open.
+  W4 is the overhead stage's wait count, the same in release 1.0. See doc/design_review.rst.
 - The address, data and other non-enable SRAM inputs are still cleared through asynchronous
   clears, up to a cycle after the reset's entry edge. The enables are held low then, which the
   reset path check shows, but sign-off does not time the clear-to-output paths.
-- The 28 new registers of the follow-on logic are not on the scan chains.
-- Mutant survivors: the response FIFO pointer bit has no finished proof; the collar's armed flag
-  is proved equivalent while no BIST compare differs (`make mutant-proofs`).
+- Mutant survivors: the response FIFO pointer bit has no finished proof, and the walk clock
+  gate's enable stuck at 1 has neither a proof nor a test. The others have proofs
+  (`make mutant-proofs`) or, for the two follow-on survivors, a bench map added after run 09e.
 - Timing correlation: the ECO's extraction (eco/extraction.tcl) passes all twelve rows, and
-  reads func slow setup more than 50 ps optimistic on 28 of the 200 compared endpoints of the
-  release 1.0 layout.
+  reads func slow setup up to 0.171 ns optimistic at single endpoints.
 - The items of release 1.0 below that no change above touches (global routing overflow, taps,
   four-state bench, fill, dynamic drop) stand.
 
@@ -169,6 +163,7 @@ Other targets:
 | `make eco-final`, `eco-views`, `eco-views-commit`, `eco-image` | the functional ECO on the release 1.0 database, its views (views/1.1), and its picture with the new cells marked |
 | `make eco-bench`, `eco-bench-8`, `eco-equivalence` | the patched bench, the eight-tenant refill map, and the equivalence proof of the ECO's netlist against the patched RTL |
 | `make eco-checks`, `eco-check-faults` | the project's checks on the ECO database, the reset path check among them, and their fault cases |
+| `make eco-mutant-proofs`, `eco-mutant-proofs-fault` | the mutant equivalence proofs and their fault cases on the patched RTL; fails while the response FIFO pointer proof stays open |
 | `make views` | the hand-off views from the routed database (below) |
 | `make views-commit` | copies the built LEF and Liberty files into views/ |
 | `make check-views`, `make check-views-fault` | the views against the final DEF and flat timing, and the check on a moved pin and a changed arc |
