@@ -225,12 +225,40 @@ cycles (619 against 630 to 632). Both mutants fail it, and a mutant check in a w
 with it caught 19 of 20 control mutants. The documents give no figure for the difference,
 so the map asks only for one cycle more.
 
+Run 09f, the release run
+------------------------
+
+``make release THREADS=12 FLOW_THREADS=8`` in a clean clone of 1047070 (f4a3afc with the
+follow-on decisions map), placed beside the lock folder so that the lock check compares the
+locked limits. The clone rebuilt the release 1.0 database and the ECO from scratch, and its ECO
+DEF is byte for byte the one of run 09e. The first release run failed only its record check,
+because the new map's eight figures were not in runs/signoff.csv::
+
+    FAIL  record       27 of 28 items passed, 0 s
+          fail listed: 8 figures are not in runs/signoff.csv (--record writes them):
+          bench_follow_on_decided_cycles, bench_follow_on_empty_cycles_tenant0, ...
+
+A bench-only run with ``--record`` on the same sources wrote them (c3672d2). The clone was
+updated to c3672d2, which changes nothing that the build reads, and the release run was made
+again on the same build in 29 minutes::
+
+    PASS  lock, rebuilt, design, size, placement, structure, bench, grid, antenna, coverage,
+          crossings, equiv, macros, parasitics, electrical, corners, slack, frozen, gatesim,
+          exceptions, clocks, constrained, sdc, power, routing, mutants, ir, drc, lvs, rtl,
+          goals, record
+    N/A   levels, faults
+    SIGNOFF PASS kolyma_dba-eco: 32 passed; not applicable: levels, faults
+
+Its mutant check caught 26 of 30 and 19 of 20 control mutants, the two follow-on survivors
+among the caught. Its DRC left out the kit's extra rules, which a release run skips above
+10,000 cells, while run 09e's DRC ran them.
+
 Before and after
 ----------------
 
-=============================  ===============  ================  ===============
-Figure                         Release 1.0      Run 09c           Run 09e
-=============================  ===============  ================  ===============
+=============================  ===============  ================  ====================
+Figure                         Release 1.0      Run 09c           Runs 09e, 09f
+=============================  ===============  ================  ====================
 Review map, BL 8 / BL 4        3,611 / 1,869    1,828 / 1,829     1,828 / 1,829
 Eight tenants, BL 8            forced close     2,090 cycles      2,090 cycles
 Reset path check               fails            passes            passes
@@ -239,8 +267,8 @@ Hold, sign-off (ns)            +0.074           +0.074            +0.074
 Power, workload (mW)           160.81           161.25            161.67
 Cells added / removed          n/a              627 / 38          2,066 / 44
 Scan flops on chains           17,395 of all    17,395, 28 off    17,423 of all
-Sign-off                       PASS (08b)       29 of 30          PASS
-=============================  ===============  ================  ===============
+Sign-off                       PASS (08b)       29 of 30          PASS, release PASS
+=============================  ===============  ================  ====================
 
 Left open
 ---------

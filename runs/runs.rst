@@ -31,6 +31,7 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 09c    whole sign-off, ECO       7          +0.205 (s.o.)  +0.074      n/a        0            n/c        62.7%        09_eco.rst
 09d    ECO, partial sign-off     7          +0.145         +0.074      n/a        0            n/c        n/c          09_eco.rst
 09e    whole sign-off, ECO       7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        09_eco.rst
+09f    release run, ECO          7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        09_eco.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -64,4 +65,6 @@ which keeps that database's cells and global routing, so no overflow is given. 0
 09c failed equiv, and every other check of both passed. 09d is the ECO that copies every gate
 of a cone, in a working copy, with the flow's own slacks after the ECO stage and the partial
 sign-off run named in its record. 09e is ``make signoff RECORD=--record`` from a clean checkout
-of f4a3afc, the final ECO with its new flops on the scan chains, and passed.
+of f4a3afc, the final ECO with its new flops on the scan chains, and passed. 09f is the release
+run of release 1.1 (``signoff run --release``) in a clean clone built at 1047070, passed at
+c3672d2.

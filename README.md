@@ -22,7 +22,11 @@ signoff/kolyma_dba_eco.toml. runs/09_eco.rst holds the record.
 `make signoff` from a clean checkout of f4a3afc (run 09e) ends with **SIGNOFF PASS**: all 30
 applicable checks of the sign-off command pass in the modes func, shift and mbist at the slow,
 typical and fast corners, and every check of the project passes on its results, with every
-fault case failing on its bad input. RELEASE_RUN_SENTENCE
+fault case failing on its bad input. The release run, `signoff run --release` (run 09f), was
+made in a clean clone of 1047070, which adds the bench map for the follow-on mutants to f4a3afc,
+built from scratch there to the same ECO DEF, and updated to c3672d2, which adds only documents
+and the record. It ends with SIGNOFF PASS: 32 checks passed, with the locked limits and the
+recorded figures compared. Release 1.1 is commit c3672d2, and it is signed off.
 
 | Target | Release 1.1 (run 09e) |
 |---|---|
@@ -36,7 +40,7 @@ fault case failing on its bad input. RELEASE_RUN_SENTENCE
 | Setup, hold (sign-off) | +0.140 ns, +0.074 ns |
 | Power, workload; static drop | 161.67 mW; 7.03 mV (0.59%) |
 | Clock skew, mean insertion (slow) | 0.463 ns, 3.070 ns |
-| Mutants, coverage | 26 of 30 and 17 of 20 (survivors in runs/09_eco.rst), pass |
+| Mutants, coverage | 26 of 30 and 19 of 20 in run 09f (survivors in runs/09_eco.rst), pass |
 | DRC, LVS, equivalence | pass (no waiver), pass, proved |
 
 Open in release 1.1:
@@ -47,8 +51,10 @@ Open in release 1.1:
   clears, up to a cycle after the reset's entry edge. The enables are held low then, which the
   reset path check shows, but sign-off does not time the clear-to-output paths.
 - Mutant survivors: the response FIFO pointer bit has no finished proof, and the walk clock
-  gate's enable stuck at 1 has neither a proof nor a test. The others have proofs
-  (`make mutant-proofs`) or, for the two follow-on survivors, a bench map added after run 09e.
+  gate's enable stuck at 1 has neither a proof nor a test. The others have proofs, run on the
+  patched RTL by `make eco-mutant-proofs`.
+- The release run's DRC leaves out the kit's extra rules above 10,000 cells. Run 09e's DRC ran
+  them and passed. Density is not checked, as for release 1.0.
 - Timing correlation: the ECO's extraction (eco/extraction.tcl) passes all twelve rows, and
   reads func slow setup up to 0.171 ns optimistic at single endpoints.
 - The items of release 1.0 below that no change above touches (global routing overflow, taps,
