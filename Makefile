@@ -27,6 +27,7 @@ include scripts/checks.mk
 include flow/views.mk
 include tests/formal/proofs.mk
 include eco/eco.mk
+include scripts/bench.mk
 
 # CONTINUOUS INTEGRATION
 # The equivalence check is made in a second make run, so that it finds the

@@ -1155,12 +1155,34 @@ module kolyma_dba_tb;
       tenants = 8;
     end
     model.tenants = tenants;
+    preset_contracts();
     if (quiet_polls) begin
       ring_write(REG_POLL_INTERVAL, 0);
       ring_fence();
     end
     wait_core_up();
     note($sformatf("up with %0d tenants, rpt_ready high after edge %0d of the release", tenants, clear_cycles));
+  endtask
+
+  // CONTRACTS BEFORE THE FIRST MAP
+  // With +preset_contracts every contract word is written unprovisioned (all zero) once the
+  // ring is up. The tests themselves load only the words they use, which a four-state SRAM
+  // model then reads as unknown for the rest.
+  bit contracts_preset = 0;
+
+  task automatic preset_contracts();
+    if (contracts_preset || !$test$plusargs("preset_contracts")) begin
+      return;
+    end
+    for (int t = 0; t < tenants; t++) begin
+      for (int index = 0; index < 256; index++) begin
+        queue_write(contract_address(t, index), '0);
+      end
+      flush_writes();
+    end
+    ring_fence();
+    contracts_preset = 1;
+    note($sformatf("all %0d contract words written unprovisioned", tenants * 256));
   endtask
 
   // MAPS
@@ -2662,6 +2684,7 @@ module kolyma_dba_tb;
         ring_read(REG_VERSION, version);
         tenants = version[7:0];
         model.tenants = tenants;
+        preset_contracts();
         ring_write(REG_POLL_INTERVAL, 0);
         ring_fence();
       end

@@ -1,0 +1,55 @@
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+BENCH_DIR ?= build/bench
+ECO_DIR ?= build/eco
+
+.PHONY: four-state-bench eco-four-state-bench
+
+# A bench run passes as sign-off judges it: a clean exit, BENCH PASS as the
+# last line of its output, and no error, failed assertion or BENCH FAIL on the
+# way. The simulator's own warnings go to a file of their own, since it
+# prints their summary after the bench has finished. Every run is made, then
+# the target fails if any did.
+define judge_runs
+	@pass=0; fail=0; \
+	for log in $(1)/*.log; do \
+		name=$$(basename $$log .log); \
+		if [ "$$(cat $$log.rc)" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && \
+			! grep -q -E '^ERROR|BENCH FAIL|assertion failed' $$log $${log%.log}.err; then \
+			pass=$$((pass + 1)); echo "PASS  $$name"; \
+		else \
+			fail=$$((fail + 1)); echo "FAIL  $$name: $$(grep -h -m 1 -E '^ERROR|BENCH FAIL|assertion failed' $$log || tail -n 1 $$log)"; \
+		fi; \
+	done; \
+	echo "$(2): $$pass passed, $$fail failed"; \
+	test $$fail = 0
+endef
+
+# FOUR-STATE BENCH
+# The sign-off bench's runs in the simulator, from unknown, with every
+# contract word written before the first map as the interface requires.
+# BENCH_PRESET= runs them as sign-off does, with the unused words left
+# unwritten.
+BENCH_PRESET ?= +preset_contracts
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# $(1) folder, $(2) RTL, $(3) bench folder
+define four_state_bench
+	rm -rf $(1)
+	@mkdir -p $(1)
+	@for run in $(BENCH_RUNS); do \
+		name=$$(echo $$run | tr -d + | tr ,= _-); \
+		$(SIM_RUN) $(FOUR_STATE_SOURCES) $(2) $(3)/kd_model.sv $(3)/kolyma_dba_tb.sv --top kolyma_dba_tb --seed 1 \
+			$$(echo $$run | tr , ' ') +period_ns=8 $(BENCH_PRESET) > $(1)/$$name.log 2> $(1)/$$name.err; \
+		echo $$? > $(1)/$$name.log.rc; \
+	done
+	$(call judge_runs,$(1),Four-state bench $(if $(BENCH_PRESET),with contracts written,as sign-off runs it))
+endef
+
+four-state-bench:
+	$(call four_state_bench,$(BENCH_DIR)/four_state$(if $(BENCH_PRESET),,_unwritten),$(FOUR_STATE_RTL),tb)
+
+eco-four-state-bench: $(ECO_DIR)/patched
+	$(call four_state_bench,$(ECO_DIR)/bench/four_state$(if $(BENCH_PRESET),,_unwritten),$(ECO_RTL),$(ECO_DIR)/tb)
