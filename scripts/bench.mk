@@ -5,7 +5,7 @@ endif
 BENCH_DIR ?= build/bench
 ECO_DIR ?= build/eco
 
-.PHONY: four-state-bench eco-four-state-bench
+.PHONY: four-state-bench eco-four-state-bench review-maps eco-review-maps
 
 # A bench run passes as sign-off judges it: a clean exit, BENCH PASS as the
 # last line of its output, and no error, failed assertion or BENCH FAIL on the
@@ -53,3 +53,29 @@ four-state-bench:
 
 eco-four-state-bench: $(ECO_DIR)/patched
 	$(call four_state_bench,$(ECO_DIR)/bench/four_state$(if $(BENCH_PRESET),,_unwritten),$(ECO_RTL),$(ECO_DIR)/tb)
+
+# REVIEW MAPS
+# Maps of review cases W1 and W4, which both releases fail. They stay out of
+# ci and of the sign-off bench until the cases are closed.
+REVIEW_MAPS := w1 w4
+REVIEW_TENANTS_w1 := 8
+REVIEW_TENANTS_w4 := 7
+
+# $(1) folder, $(2) RTL, $(3) bench folder
+define review_maps
+	rm -rf $(1)
+	@mkdir -p $(1)
+	@status=0; for map in $(REVIEW_MAPS); do \
+		case $$map in w1) tenants=$(REVIEW_TENANTS_w1);; *) tenants=$(REVIEW_TENANTS_w4);; esac; \
+		$(SIM_RUN) $(FOUR_STATE_SOURCES) $(2) $(3)/kd_model.sv $(3)/kd_review_maps_tb.sv --top kd_review_maps_tb \
+			-G TENANTS=$$tenants --seed 1 +map=$$map > $(1)/$$map.log 2> $(1)/$$map.err || status=1; \
+		grep -E '^(W[14] map|FIGURE|REVIEW|ERROR)' $(1)/$$map.log || { tail -n 20 $(1)/$$map.log; status=1; }; \
+		grep -q "^REVIEW $$map PASS" $(1)/$$map.log || status=1; \
+	done; exit $$status
+endef
+
+review-maps:
+	$(call review_maps,$(BENCH_DIR)/review_maps,$(FOUR_STATE_RTL),tb)
+
+eco-review-maps: $(ECO_DIR)/patched
+	$(call review_maps,$(ECO_DIR)/bench/review_maps,$(ECO_RTL),$(ECO_DIR)/tb)
