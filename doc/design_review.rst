@@ -433,7 +433,10 @@ records no result. Results are kept with the runs.
      - moderate
      - The stage waits only while the held tenant has room in its head queue. The reviewer's
        copy with this change took 2,213 cycles on that map.
-     - Not covered by a bench check. The reviewer's own testbench was not added.
+     - Map ``w1`` of ``make review-maps`` and ``make eco-review-maps``: the refill map at eight
+       tenants with 16 consecutive indices to each ONU, which may take at most 5% more cycles at
+       BURST_LIMIT 16 than at 4. Both releases fail it. The reviewer's own testbench was not
+       added.
    * - W2
      - While no index behind the last candidate has decided the follow-on level, it stays set.
        With two idle indices after each run of four, the map takes 834 cycles at BURST_LIMIT 8
@@ -472,7 +475,8 @@ records no result. Results are kept with the runs.
        each lookup, so the plan's bound of one wait cycle per candidate and its 3,584-cycle
        worst case no longer follow. The change needs its own bound and review, and it is left
        out of release 1.1.
-     - Not covered. ``burst_continuation`` places the idle index only after the fourth
-       candidate, where the refill wait falls. A map with the idle index after the fifth
-       candidate, required to open as many bursts as the same map without it, fails on
-       releases 1.0 and 1.1 (measured in a trial copy of the bench, not added).
+     - Map ``w4`` of ``make review-maps`` and ``make eco-review-maps``: runs of eight with one
+       idle index of another ONU after the fifth, sixth or seventh candidate, or three after
+       the fourth, each held to the 56 bursts of the same runs without idle indices. Both
+       releases fail it. ``burst_continuation`` places the idle index only after the fourth
+       candidate, where the refill wait falls.

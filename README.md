@@ -47,6 +47,9 @@ Open in release 1.1:
 
 - Review cases W2, W3 and W4 (follow-on level and refill waits with idle indices) are open.
   W4 is the overhead stage's wait count, the same in release 1.0. See doc/design_review.rst.
+  The maps of W1 and W4 (`make eco-review-maps`) fail on release 1.1: W1 takes 2,226 cycles at
+  BURST_LIMIT 16 against 2,096 at 4 (6.2% more, 5% allowed), and the W4 maps open 111, 111, 111
+  and 105 bursts where 56 are expected (run 10 record).
 - The address, data and other non-enable SRAM inputs are still cleared through asynchronous
   clears, up to a cycle after the reset's entry edge. The enables are held low then, which the
   reset path check shows, but sign-off does not time the clear-to-output paths.
@@ -58,7 +61,10 @@ Open in release 1.1:
 - Timing correlation: the ECO's extraction (eco/extraction.tcl) passes all twelve rows, and
   reads func slow setup up to 0.171 ns optimistic at single endpoints.
 - The items of release 1.0 below that no change above touches (global routing overflow, taps,
-  four-state bench, fill, dynamic drop) stand.
+  fill, dynamic drop) stand. In the four-state simulator all 12 bench runs pass on both
+  releases once every contract word is written before the first map (`make
+  four-state-bench`, `eco-four-state-bench`). Run as sign-off runs them, 9 of 12 still fail
+  there on both releases.
 
 ## Release 1.0
 
@@ -169,6 +175,8 @@ Other targets:
 | `make eco-final`, `eco-views`, `eco-views-commit`, `eco-image` | the functional ECO on the release 1.0 database, its views (views/1.1), and its picture with the new cells marked |
 | `make eco-bench`, `eco-bench-8`, `eco-equivalence` | the patched bench, the eight-tenant refill map, and the equivalence proof of the ECO's netlist against the patched RTL |
 | `make eco-checks`, `eco-check-faults` | the project's checks on the ECO database, the reset path check among them, and their fault cases |
+| `make four-state-bench`, `eco-four-state-bench` | the sign-off bench's twelve runs in the four-state simulator, with every contract word written before the first map, on release 1.0 and on the patched copy; `BENCH_PRESET=` leaves the words unwritten, as sign-off's runs do |
+| `make review-maps`, `eco-review-maps` | the maps of review cases W1 and W4 on release 1.0 and on the patched copy; both fail on both releases and are not part of `make ci` |
 | `make eco-mutant-proofs`, `eco-mutant-proofs-fault` | the mutant equivalence proofs and their fault cases on the patched RTL; fails while the response FIFO pointer proof stays open |
 | `make views` | the hand-off views from the routed database (below) |
 | `make views-commit` | copies the built LEF and Liberty files into views/ |
