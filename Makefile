@@ -5,7 +5,7 @@ BUILD    := build
 CONFIG   := signoff/$(TOP).toml
 THREADS  ?= 8
 
-.PHONY: all ci bench mutants coverage signoff release signoff-1.0 clean
+.PHONY: all ci bench mutants coverage signoff release signoff-1.1 release-1.1 signoff-1.0 clean
 
 all: ci
 
@@ -27,6 +27,7 @@ include scripts/checks.mk
 include flow/views.mk
 include tests/formal/proofs.mk
 include eco/eco.mk
+include eco/integration.mk
 include scripts/bench.mk
 
 # CONTINUOUS INTEGRATION
@@ -37,19 +38,28 @@ ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco
 	$(MAKE) equivalence
 
 # SIGN-OFF
-# Release 1.1 is the ECO database: signoff rebuilds the release 1.0
-# database, applies the ECO and signs off the result with the ECO's
-# configuration. signoff-1.0 signs off the release 1.0 database with its
-# own. The project's own checks run after the command, on its parasitics and
+# Release 1.2 is the integration ECO on the release 1.1 database, which is
+# the functional ECO on the release 1.0 database: signoff rebuilds release
+# 1.0, applies both ECOs and signs off the result with the 1.2 configuration.
+# signoff-1.1 and signoff-1.0 sign off the earlier databases with their own.
+# The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
-signoff: eco-sources eco-final eco-views
+signoff: eco-sources integration-final integration-views
+	status=0; signoff run $(INT_SIGNOFF) -j $(THREADS) $(RECORD) --out $(INT_RUN) || status=1; \
+	$(MAKE) integration-checks integration-check-faults || status=1; \
+	exit $$status
+
+release: eco-sources integration-final integration-views
+	signoff run $(INT_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+
+signoff-1.1: eco-sources eco-final eco-views
 	status=0; signoff run $(ECO_SIGNOFF) -j $(THREADS) $(RECORD) --out $(ECO_RUN) || status=1; \
 	$(MAKE) eco-checks eco-check-faults || status=1; \
 	exit $$status
 
-release: eco-sources eco-final eco-views
-	signoff run $(ECO_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+release-1.1: eco-sources eco-final eco-views
+	signoff run $(ECO_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release-1.1
 
 signoff-1.0: final views
 	status=0; signoff run $(CONFIG) -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
@@ -57,4 +67,4 @@ signoff-1.0: final views
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco $(BUILD)/integration

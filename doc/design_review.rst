@@ -14,7 +14,10 @@ trial runs. Cases U1 and U2 come from a review of the burst refill change that a
 reviewer who had no part in it and read the change with the interface note, the plan and the
 testbench. Cases V1 to V9 come from a review of the proposed release 1.1 change for U1 and R14,
 and cases W1 to W3 from a second review of the revised change, each by a reviewer with no part
-in it who worked concrete cases through the change, the interface note and the plan. A case is serious when it loses or corrupts data at a port or misses a limit of the
+in it who worked concrete cases through the change, the interface note and the plan. Cases X1
+to X8 come from a review of the release 1.2 edge straps and supply taps, by a reviewer with no
+part in them, who ran the drop analysis of release 1.1's sign-off again with the proposed
+breaks, fingers and feed points applied to a copy of the layout. A case is serious when it loses or corrupts data at a port or misses a limit of the
 specification, and moderate when it costs throughput, margin or test coverage. The last column
 names the testbench run (``+test=NAME``), assertion or flow check where the case is checked. It
 records no result. Results are kept with the runs.
@@ -480,3 +483,62 @@ records no result. Results are kept with the runs.
        the fourth, each held to the 56 bursts of the same runs without idle indices. Both
        releases fail it. ``burst_continuation`` places the idle index only after the fourth
        candidate, where the refill wait falls.
+   * - X1
+     - A finger drawn as one 10 x 16 um shape gets a 10 x 10 um feed box in the drop analysis,
+       which shorts out its own length and splits its current into two paths of about 12.6 mA.
+       The 31 to 35 mA that a finger carries at 1.25 times the workload is then never judged
+       against the electromigration bar.
+     - moderate
+     - Each finger is drawn as a pad level with the outer strap and a separate link to the
+       inner strap, so the feed box stays on the pad and the link carries the tap's whole
+       current.
+     - Sign-off's ``ir`` on the 1.2 database, and the tap and strap tables of the power
+       integrity report.
+   * - X2
+     - A feed point that misses its strap by 0.01 um feeds nothing, and the analysis still
+       finishes. With one north tap lost that way the drop was 1.35% and passed, while the south
+       fingers carried 52 to 58 mA, up to 104% of their bar.
+     - moderate
+     - Open. The power integrity report lists each tap's share of its rail, but no check fails
+       on a tap that carries less than a tenth of it.
+     - The tap table of the power integrity report (read, not checked).
+   * - X3
+     - A chip that connects only the south VDD taps runs the fingers at 104% of their bar and
+       the inner strap at 89%.
+     - minor
+     - The integration notes state that all six taps of each rail must be connected.
+     - Integration notes, "Supply".
+   * - X4
+     - The width derivation used release 1.1's worst tap, 31.2 mA. The worst tap of the new
+       arrangement takes 34.7 mA, and a north finger's link is 10 um long, not 16.
+     - minor
+     - The plan derives the tap width again from the 1.2 tap currents. 10 um still holds, where
+       6.2 um would meet the bar.
+     - Plan, "Power grid".
+   * - X5
+     - Currents rise on the lower layers near the taps too: the SRAMs' TopVia1 to 59% of its bar
+       (40% before), Metal5 to 49% and Metal4 to 46%.
+     - minor
+     - The power integrity note gives the worst figures of every layer for release 1.2.
+     - Electromigration check on the 1.2 sign-off run.
+   * - X6
+     - Widening the north VDD strap by a separate 0.02 um shape would leave a shape narrower than
+       the TopMetal2 minimum width.
+     - minor
+     - The strap shape is replaced by one from 1,804.60 to 1,810.62 um.
+     - Sign-off's ``drc``.
+   * - X7
+     - Found in every release, not caused by 1.2: each VDD and VSS TopMetal2 strap pair is 4 um
+       apart over the whole width, inside the kit's recommended 5 um between lines wider than
+       5 um with a parallel run over 50 um. The kit's deck leaves recommended rules out, so
+       sign-off does not see it.
+     - minor
+     - Open. Moving every VDD strap by 1 um moves every TopVia2 array, which is beyond this
+       ECO.
+     - None.
+   * - X8
+     - Found in every release: the straps alone give TopMetal2 a density of 24.5%, below the
+       kit's 25% global minimum.
+     - minor
+     - The block's own fill covers TopMetal2 between the strap pairs.
+     - Sign-off's ``drc`` with the density rules.

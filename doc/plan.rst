@@ -985,10 +985,66 @@ tracks. The TopMetal2 pitch is the core height less one pair, divided into whole
 that the first pair lies on the south edge and the last on the north edge.
 
 The supply comes from six taps a rail on TopMetal2, three on the north edge and three on the
-south, at one sixth, one half and five sixths of the width (484.40, 1,453.20 and 2,422.00 um).
-On the south edge VSS lies at y 0 to 6 um and VDD at 10 to 16 um. On the north edge VSS lies
-at 1,794.60 to 1,800.60 um and VDD at 1,804.60 to 1,810.60 um. The SRAM array supply joins the
-core supply.
+south. On the south edge VSS lies at y 0 to 6 um and VDD at 10 to 16 um. On the north edge VSS
+lies at 1,794.60 to 1,800.60 um and VDD at 1,804.60 to 1,810.60 um. The SRAM array supply joins
+the core supply. In releases 1.0 and 1.1 the taps are 6 x 6 um squares on the edge straps at
+one sixth, one half and five sixths of the width (484.40, 1,453.20 and 2,422.00 um), and a chip
+wire on TopMetal2 can reach only the three south VSS taps from outside the die.
+
+Edge straps and taps
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 carries every tap to the die edge, so that the chip can feed the block by wires on
+TopMetal2, the top layer of the kit.
+
+- The outer strap of each edge reaches the die edge. On the north edge the VDD strap is widened
+  by 0.02 um to 1,804.60 to 1,810.62 um.
+- The outer net's taps are 10 um wide parts of its own strap: VSS on the south edge, VDD on the
+  north edge.
+- The inner net's taps are fingers, 10 um wide, from its strap through a break in the outer
+  strap to the die edge: VDD on the south edge, VSS on the north edge. Each finger is a pad
+  level with the outer strap and a link to the inner strap. The break leaves 4 um of clearance
+  on either side of the finger.
+- Each tap lies midway between two TopMetal1 strap pairs, so that no break takes a TopVia2
+  array with it. The VDD taps are in the gaps nearest one sixth, one half and five sixths of the
+  width (485, 1,445 and 2,405 um), and each VSS tap is in the gap to the west of its VDD tap
+  (425, 1,385 and 2,345 um). The two nets' taps are thus 60 um apart on both edges.
+- The abstract opens TopMetal2 over each tap, from the die edge to the far side of its strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Shape
+     - Width
+     - Current at 1.25 times the workload
+   * - Tap or finger
+     - 10 um
+     - the tap's own, 23 to 35 mA; the bar of 5.6 mA/um needs 6.2 um
+   * - Inner strap beside a finger
+     - 6 um
+     - the finger's current, split both ways to the TopVia2 arrays 25 and 35 um away, 19 mA
+       at most (56% of the bar)
+   * - Outer strap beside a break
+     - 6 um
+     - only its own side's current; a stub towards the break carries under 1 mA
+
+The currents come from the review of the arrangement (design review, cases X1 to X8), which ran
+the drop analysis of release 1.1 again with the breaks, fingers and feed points applied to a
+copy of the layout. The widths leave room for uneven sharing between the taps. Each tap must be
+connected: a chip that feeds only one edge of a rail runs its fingers over the bar.
+
+Row ends and fill
+~~~~~~~~~~~~~~~~~
+
+The cells' N-well and pSD reach 0.24 um past their sites, so one whole 0.48 um site stays free
+at both ends of every row on the west and east die edges. The rows themselves keep their
+length, and placement blockages cover the end sites. The rows start 3.78 um inside the south
+and north edges, so nothing of a cell reaches past those.
+
+The block brings its own fill, since the abstract obstructs every layer over the die and the
+chip's fill cannot enter it. Fill is placed after routing, keeps its distance from signal and
+clock wires, and stays out of the SRAMs' obstructions.
 
 IR drop
 ~~~~~~~

@@ -80,9 +80,11 @@ def layer_rects(pin_lines, wanted):
 
 
 # SUPPLY TAPS
-# Each tap is a square of the strap's width on the supply strap of its own
-# net, centred on the point that sign-off feeds.
-def supply_taps(config_path, pins):
+# Each tap is a band of the net's supply metal, centred on the point that
+# sign-off feeds: the shape under the point and every shape of the net that
+# joins it within the band. Without a width, the band is as wide as the strap
+# under the point is high.
+def supply_taps(config_path, pins, tap_width):
     power = tomllib.load(open(config_path, "rb")).get("power", {})
     sources = power.get("sources", {})
     taps = {}
@@ -91,17 +93,26 @@ def supply_taps(config_path, pins):
             fail(f"[power] sources.{net} is missing in {config_path}")
         if net not in pins:
             fail(f"the abstract has no {net} pin")
-        straps = layer_rects(pins[net], SUPPLY_LAYER)
+        shapes = layer_rects(pins[net], SUPPLY_LAYER)
         taps[net] = []
         for layer, x, y in sources[net]:
             if layer != SUPPLY_LAYER:
                 fail(f"{net} source at ({x}, {y}) is on {layer}, not {SUPPLY_LAYER}")
-            holding = [s for s in straps if s[0] <= x <= s[2] and s[1] <= y <= s[3] and s[2] - s[0] > s[3] - s[1]]
+            holding = [s for s in shapes if s[0] <= x <= s[2] and s[1] <= y <= s[3]]
             if not holding:
-                fail(f"no {SUPPLY_LAYER} strap of {net} under the source at ({x}, {y})")
+                fail(f"no {SUPPLY_LAYER} shape of {net} under the source at ({x}, {y})")
+            half = (tap_width or holding[0][3] - holding[0][1]) / 2
+            left, right = x - half, x + half
+            band = [s for s in shapes if s[0] <= left and s[2] >= right]
             low, high = holding[0][1], holding[0][3]
-            half = (high - low) / 2
-            taps[net].append((x - half, low, x + half, high))
+            grown = True
+            while grown:
+                grown = False
+                for shape in band:
+                    if shape[1] < low <= shape[3] or shape[1] <= high < shape[3]:
+                        low, high = min(low, shape[1]), max(high, shape[3])
+                        grown = True
+            taps[net].append((left, low, right, high))
     return taps
 
 
@@ -128,10 +139,11 @@ def main():
     parser.add_argument("abstract")
     parser.add_argument("config")
     parser.add_argument("output")
+    parser.add_argument("--tap-width", type=float, help="width of each tap in um")
     args = parser.parse_args()
 
     header, macro, (width, height), pins, layers = read_abstract(args.abstract)
-    taps = supply_taps(args.config, pins)
+    taps = supply_taps(args.config, pins, args.tap_width)
 
     out = [HEADER] + header
     out += [f"MACRO {macro}", "  CLASS BLOCK ;", f"  FOREIGN {macro} 0 0 ;", "  ORIGIN 0 0 ;",

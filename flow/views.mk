@@ -38,8 +38,10 @@ endef
 $(VIEWS_DIR)/raw/$(FLOW_TOP).lef: $(VIEWS_DATABASE) flow/write_abstract.tcl flow/settings.tcl
 	$(call views_session,FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_abstract.tcl,$@)
 
+# VIEWS_TAP_WIDTH sets the taps' width; without it a tap is as wide as its
+# strap is high.
 $(VIEWS_LEF): $(VIEWS_DIR)/raw/$(FLOW_TOP).lef flow/abstract_lef.py $(FLOW_SIGNOFF)
-	python3 flow/abstract_lef.py $< $(FLOW_SIGNOFF) $@
+	python3 flow/abstract_lef.py $< $(FLOW_SIGNOFF) $@ $(if $(VIEWS_TAP_WIDTH),--tap-width $(VIEWS_TAP_WIDTH))
 
 # PARASITICS
 # One extraction gives the three corners' files.

@@ -1,0 +1,154 @@
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+# RELEASE 1.2: INTEGRATION ECO ON THE RELEASE 1.1 DATABASE
+# Supply taps at the die edges, row ends kept inside the die, and the block's
+# own fill. No cell changes function, so the release 1.1 synthesis stays the
+# reference.
+INT_DIR ?= build/integration
+INT_FLOW := $(INT_DIR)/flow
+INT_FINAL := $(INT_DIR)/final
+INT_ECO := $(INT_FLOW)/11_integration_eco.odb
+INT_ROUTED := $(INT_FLOW)/12_fill.odb
+INT_SIGNOFF := signoff/kolyma_dba_integration.toml
+INT_RUN := build/signoff/kolyma_dba-integration
+INT_TAP_WIDTH := 10.0
+INT_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(INT_FLOW)/reports
+
+.PHONY: integration integration-final integration-image integration-views integration-views-commit integration-equivalence \
+	integration-checks integration-check-faults integration-taps integration-taps-fault integration-boundary \
+	integration-boundary-fault integration-density integration-check-views integration-check-views-fault \
+	integration-floorplan-rules integration-reset-paths
+
+# LAYOUT
+$(INT_ECO): $(ECO_ROUTED) eco/integration_eco.tcl $(ECO_EXTRACTION) $(FLOW_COMMON) flow/settings.tcl flow/extraction.tcl
+	@mkdir -p $(INT_FLOW)/reports
+	$(INT_ENV) FLOW_IN=$(ECO_ROUTED) FLOW_OUT=$@ ECO_EXTRACTION=$(ECO_EXTRACTION) TAP_WIDTH=$(INT_TAP_WIDTH) \
+		$(PNR_RUN) eco/integration_eco.tcl > $(INT_FLOW)/11_integration_eco.log 2>&1 \
+		|| { tail -20 $(INT_FLOW)/11_integration_eco.log; rm -f $@; exit 1; }
+	@head -14 $(INT_FLOW)/reports/integration.txt
+
+$(INT_ROUTED): $(INT_ECO) flow/fill.tcl $(FLOW_COMMON) flow/settings.tcl
+	$(INT_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/fill.tcl > $(INT_FLOW)/12_fill.log 2>&1 \
+		|| { tail -20 $(INT_FLOW)/12_fill.log; rm -f $@; exit 1; }
+
+integration: $(INT_ROUTED)
+
+$(INT_FINAL)/$(FLOW_TOP).def: $(INT_ROUTED) flow/write_def.tcl
+	@mkdir -p $(@D)
+	$(INT_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1
+
+$(INT_FINAL)/$(FLOW_TOP).v: $(INT_ROUTED) flow/write_netlist.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	$(INT_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1
+
+$(INT_FINAL)/$(FLOW_TOP).gds: $(INT_FINAL)/$(FLOW_TOP).def flow/merge_gds.py
+	$(GDS_RUN) flow/merge_gds.py $< $@ > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+
+integration-final: $(INT_FINAL)/$(FLOW_TOP).def $(INT_FINAL)/$(FLOW_TOP).v $(INT_FINAL)/$(FLOW_TOP).gds
+
+# DENSITY
+# Global and window densities of each layer of the kit's density rules, on
+# the release 1.1 GDS and on this one.
+$(INT_DIR)/density/before.txt: $(ECO_FINAL)/$(FLOW_TOP).gds flow/density.py
+	@mkdir -p $(@D)
+	FLOW_THREADS=$(FLOW_THREADS) $(GDS_RUN) flow/density.py $< $(@D)/before.json > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(INT_DIR)/density/after.txt: $(INT_FINAL)/$(FLOW_TOP).gds flow/density.py
+	@mkdir -p $(@D)
+	FLOW_THREADS=$(FLOW_THREADS) $(GDS_RUN) flow/density.py $< $(@D)/after.json > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+integration-density: $(INT_DIR)/density/before.txt $(INT_DIR)/density/after.txt
+	@echo "Density before (release 1.1)"; cat $(INT_DIR)/density/before.txt
+	@echo "Density after (release 1.2)"; cat $(INT_DIR)/density/after.txt
+
+# PICTURE
+$(INT_FINAL)/$(FLOW_TOP)_integration.png: $(ECO_FINAL)/$(FLOW_TOP).def $(INT_FINAL)/$(FLOW_TOP).def eco/eco_image.py
+	python3 eco/eco_image.py $(ECO_FINAL)/$(FLOW_TOP).def $(INT_FINAL)/$(FLOW_TOP).def $@ $(addprefix --lef ,$(ECO_SRAM_LEFS))
+
+integration-image: $(INT_FINAL)/$(FLOW_TOP)_integration.png
+
+# EQUIVALENCE
+# The release 1.1 synthesis against this ECO's routed netlist.
+INT_EQ = $(MAKE) --no-print-directory $(ECO_PIN) EQ_DIR=$(INT_DIR)/eq EQ_SYNTH=$(ECO_DIR)/synth/$(FLOW_TOP).v \
+	EQ_STAGES=$(ECO_DIR)/synth/stages EQ_ROUTED=$(INT_FINAL)/$(FLOW_TOP).v EQ_RTL="$(ECO_RTL)"
+
+integration-equivalence: $(ECO_DIR)/synth/$(FLOW_TOP).v $(INT_FINAL)/$(FLOW_TOP).v
+	$(INT_EQ) $(INT_DIR)/eq/route.txt
+	@cat $(INT_DIR)/eq/route.txt
+
+# TAPS AND BOUNDARY
+# Each tap of the abstract must reach the north or south die edge with no
+# obstruction between, and every shape of the GDS must lie inside the die.
+# Release 1.1's abstract and GDS are the bad inputs.
+INT_CHECK_DIR := $(INT_DIR)/checks
+
+integration-taps: $(INT_DIR)/views/$(FLOW_TOP).lef scripts/tap_check.py
+	$(call run_check,python3 scripts/tap_check.py $<,$(INT_CHECK_DIR)/taps.txt,Supply taps of)
+
+integration-taps-fault: scripts/tap_check.py
+	$(call expect_failure,python3 scripts/tap_check.py views/1.1/$(FLOW_TOP).lef,$(INT_CHECK_DIR)/faults/taps.txt,TAP CHECK)
+
+integration-boundary: $(INT_FINAL)/$(FLOW_TOP).gds $(INT_FINAL)/$(FLOW_TOP).def scripts/boundary_check.py
+	$(call run_check,$(GDS_RUN) scripts/boundary_check.py $(INT_FINAL)/$(FLOW_TOP).gds $(INT_FINAL)/$(FLOW_TOP).def,$(INT_CHECK_DIR)/boundary.txt,Shapes of)
+
+integration-boundary-fault: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_FINAL)/$(FLOW_TOP).def scripts/boundary_check.py
+	$(call expect_failure,$(GDS_RUN) scripts/boundary_check.py $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_FINAL)/$(FLOW_TOP).def,$(INT_CHECK_DIR)/faults/boundary.txt,BOUNDARY CHECK)
+
+# FLOORPLAN RULES AND RESET PATHS
+INT_RULES := $(INT_FLOW)/reports/floorplan_rules.txt
+
+$(INT_RULES): $(INT_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$< $(CHECK_RUN) scripts/floorplan_rules.tcl > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+integration-floorplan-rules: $(INT_RULES)
+
+integration-reset-paths: $(INT_FINAL)/$(FLOW_TOP).v eco/reset_paths.py
+	@mkdir -p $(INT_CHECK_DIR)
+	$(call run_check,$(RESET_PATHS) $<,$(INT_CHECK_DIR)/reset_paths.txt,Reset paths of)
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+INT_VIEWS = $(MAKE) --no-print-directory $(ECO_PIN) VIEWS_DIR=$(INT_DIR)/views VIEWS_DATABASE=$(INT_ROUTED) \
+	FLOW_FINAL=$(INT_FINAL) VIEWS_COMMITTED=views/1.2 VIEWS_CHECK_DIR=$(INT_CHECK_DIR)/views \
+	FLOW_SIGNOFF=$(INT_SIGNOFF) VIEWS_TAP_WIDTH=$(INT_TAP_WIDTH)
+
+integration-views: integration-final
+	$(INT_VIEWS) views
+
+integration-views-commit: integration-final
+	$(INT_VIEWS) views-commit
+
+integration-check-views: integration-views
+	$(INT_VIEWS) check-views
+
+integration-check-views-fault: integration-views
+	$(INT_VIEWS) check-views-fault
+
+# THE PROJECT'S CHECKS ON THE 1.2 DATABASE
+# The release's checks on this database, netlist and sign-off run. The scan
+# chains are release 1.1's, which this ECO does not touch.
+INT_CHECKS = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(INT_CHECK_DIR) EM_RUN=$(INT_RUN) \
+	EM_LAYOUT=$(INT_FINAL)/$(FLOW_TOP).def UTILIZATION_LAYOUT=$(INT_FINAL)/$(FLOW_TOP).def \
+	CLOCK_LAYOUT=$(INT_ROUTED) SCAN_DATABASE=$(INT_ROUTED) SCAN_REPORT=$(ECO_SCAN_REPORT) FOUR_STATE_RTL="$(ECO_RTL)" \
+	CORRELATION_LAYOUT=$(INT_ROUTED) CORRELATION_DEF=$(INT_FINAL)/$(FLOW_TOP).def \
+	$(if $(ECO_EXTRACTION),CORRELATION_SETTINGS=$(ECO_EXTRACTION))
+
+integration-checks: integration-final eco-sources
+	status=0; \
+	$(INT_CHECKS) -k checks || status=1; \
+	$(MAKE) --no-print-directory integration-floorplan-rules integration-reset-paths eco-bench-8 || status=1; \
+	$(MAKE) --no-print-directory integration-check-views integration-taps integration-boundary integration-density || status=1; \
+	exit $$status
+
+integration-check-faults: integration-final eco-sources
+	status=0; \
+	$(INT_CHECKS) -k check-faults || status=1; \
+	$(MAKE) --no-print-directory eco-reset-paths-fault eco-bench-8-fault || status=1; \
+	$(MAKE) --no-print-directory integration-check-views-fault integration-taps-fault integration-boundary-fault || status=1; \
+	exit $$status
