@@ -10,12 +10,12 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 
 .PHONY: checks check-faults utilization clock-skew clock-skew-slow clock-skew-fast electromigration scan-shift four-state \
 	mbist-fault timing-correlation utilization-fault clock-skew-fault electromigration-fault scan-shift-fault \
-	four-state-fault mbist-fault-fault timing-correlation-fault extraction-fit power-report power-report-fault
+	four-state-fault mbist-fault-fault gate-watch gate-watch-fault timing-correlation-fault extraction-fit power-report power-report-fault
 
-checks: utilization clock-skew electromigration scan-shift four-state mbist-fault timing-correlation
+checks: utilization clock-skew electromigration scan-shift four-state mbist-fault gate-watch timing-correlation
 
 check-faults: utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
-	mbist-fault-fault floorplan-rules-fault timing-correlation-fault power-report-fault
+	mbist-fault-fault gate-watch-fault floorplan-rules-fault timing-correlation-fault power-report-fault
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
@@ -188,6 +188,33 @@ mbist-fault-fault: $(FOUR_STATE_RTL) scripts/mbist_fault_tb.sv tests/cases/mbist
 	cp -r $(FOUR_STATE_ROOT)rtl $(MBIST_FAULT_DIR)/faulty/$(FOUR_STATE_ROOT)
 	patch -s -p1 -d $(MBIST_FAULT_DIR)/faulty/$(FOUR_STATE_ROOT) < tests/cases/mbist_collar_armed.patch
 	$(call expect_failure,$(call MBIST_FAULT_RUN,$(MBIST_FAULT_DIR)/faulty/),$(CHECK_DIR)/faults/mbist_fault.txt,MBIST FAULT)
+
+# CLOCK GATES BETWEEN MAPS
+# Every bench run again, in a build that binds tb/kd_gate_watch.sv into each
+# clock gate cell. From the end of a map to the next frame_sync no gate may
+# pass an edge. Sign-off's bench may not reach inside the block, so this build
+# is the project's own. The faulty copy of the RTL holds every walk gate open.
+GATE_WATCH_DIR := $(CHECK_DIR)/gate_watch
+GATE_WATCH_BENCH = $(addprefix $(FOUR_STATE_ROOT)tb/,kd_model.sv kolyma_dba_tb.sv kd_gate_watch.sv)
+GATE_WATCH_BUILD = verilator --binary --timing -j $(FLOW_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	--timescale 1ns/1ps --top-module kolyma_dba_tb -Mdir $(1) -o bench \
+	scripts/models/sg13g2_slgcp_1.v scripts/models/sg13g2_mux2_2.v $(SRAM_MODELS) $(2) $(GATE_WATCH_BENCH) \
+	> $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+
+gate-watch: $(FOUR_STATE_RTL) $(GATE_WATCH_BENCH) scripts/gate_watch.py
+	@mkdir -p $(GATE_WATCH_DIR)/good
+	$(call GATE_WATCH_BUILD,$(GATE_WATCH_DIR)/good,$(FOUR_STATE_RTL))
+	$(call run_check,python3 scripts/gate_watch.py $(GATE_WATCH_DIR)/good/bench,$(GATE_WATCH_DIR)/report.txt,)
+
+gate-watch-fault: $(FOUR_STATE_RTL) $(GATE_WATCH_BENCH) scripts/gate_watch.py tests/cases/walk_gate_open.sed
+	rm -rf $(GATE_WATCH_DIR)/faulty
+	mkdir -p $(GATE_WATCH_DIR)/faulty/$(FOUR_STATE_ROOT)
+	cp -r $(FOUR_STATE_ROOT)rtl $(GATE_WATCH_DIR)/faulty/$(FOUR_STATE_ROOT)
+	sed -E -i -f tests/cases/walk_gate_open.sed $(GATE_WATCH_DIR)/faulty/$(FOUR_STATE_ROOT)rtl/kd_tenant_context.sv
+	@if cmp -s $(FOUR_STATE_ROOT)rtl/kd_tenant_context.sv $(GATE_WATCH_DIR)/faulty/$(FOUR_STATE_ROOT)rtl/kd_tenant_context.sv; then \
+		echo "walk_gate_open.sed changed nothing"; exit 1; fi
+	$(call GATE_WATCH_BUILD,$(GATE_WATCH_DIR)/faulty,$(addprefix $(GATE_WATCH_DIR)/faulty/,$(FOUR_STATE_RTL)))
+	$(call expect_failure,python3 scripts/gate_watch.py $(GATE_WATCH_DIR)/faulty/bench,$(CHECK_DIR)/faults/gate_watch.txt,GATE WATCH)
 
 # TIMING CORRELATION
 # The flow's extraction and timing, one mode and corner a session, against

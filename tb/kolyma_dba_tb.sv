@@ -474,6 +474,64 @@ module kolyma_dba_tb;
     stretch_high_max = high_max;
   endfunction
 
+  // CLOCK GATES
+  // With +gate_watch, the watch of kd_gate_watch.sv reports each rising edge of a clock gate
+  // cell's output to gate_edge. A walk gate opens only while its walk runs and the BIST gate
+  // only for a BIST run, so from the end of a map until the next frame_sync, reset, BIST start
+  // or scan_en, no gate may pass an edge. Sign-off's bench runs without the watch, because a
+  // bench there may not reach inside the block.
+  int     gate_cells = 0;
+  bit     gate_watch;
+  bit     gates_closed;
+  longint gates_closed_cycles;
+  longint gate_sync_cycle;     // last edge that sampled frame_sync high
+  int     gate_edges;
+
+  initial begin : gate_window
+    gate_watch = $test$plusargs("gate_watch");
+    gates_closed = 0;
+    gates_closed_cycles = 0;
+    gate_sync_cycle = -1;
+    gate_edges = 0;
+    forever begin
+      @(posedge clk);
+      #0.5;
+      if (frame_sync === 1'b1) begin
+        gate_sync_cycle = clk_cycle;
+      end
+      if (frame_sync !== 1'b0 || rst_n !== 1'b1 || scan_en !== 1'b0) begin
+        gates_closed = 0;
+      end else if (gates_closed) begin
+        gates_closed_cycles++;
+      end
+    end
+  end
+
+  function void gate_edge(string gate);
+    if (gates_closed && frame_sync === 1'b0 && rst_n === 1'b1 && scan_en === 1'b0) begin
+      gate_edges++;
+      if (gate_edges <= 4) begin
+        fail($sformatf("clock gate %s passed a clk edge after the map closed, with no walk or BIST run", gate));
+      end
+    end
+  endfunction
+
+  // Called once the map begun at started has closed. The window opens only when no frame_sync
+  // has been sampled since then.
+  function void gates_close_after(longint started);
+    if (gate_watch && gate_cells < tenants + 1) begin
+      fail($sformatf("%0d clock gate cells watched, expected one a tenant and the BIST gate", gate_cells));
+    end
+    gates_closed = gate_sync_cycle <= started && rst_n === 1'b1 && scan_en === 1'b0;
+  endfunction
+
+  function void gate_summary();
+    if (gate_watch) begin
+      note($sformatf("%0d clock gates closed over %0d cycles between maps, %0d edges passed", gate_cells,
+                     gates_closed_cycles, gate_edges));
+    end
+  endfunction
+
   // RING MONITOR
   class kd_ring_frame;
     logic [7:0] bytes [$];
@@ -1080,6 +1138,7 @@ module kolyma_dba_tb;
 
   task automatic mbist_start();
     logic [63:0] ignored;
+    gates_closed = 0;
     tap_instruction(4'b1000);
     tap_scan(0, 64'h1, 1, ignored);
   endtask
@@ -1213,6 +1272,7 @@ module kolyma_dba_tb;
         maps_received.delete();
       end
       void'(model.check_map(words, close));
+      gates_close_after(started);
       return;
     end
     for (int cycle = 0; cycle < limit && maps_received.size() == 0; cycle++) begin
@@ -1231,6 +1291,7 @@ module kolyma_dba_tb;
       close = (value < model.cycle_budget) ? CLOSE_IN_BUDGET : CLOSE_EARLY;
     end
     void'(model.check_map(words, close));
+    gates_close_after(started);
   endtask
 
   // One map from frame_sync to its check. want_mode < 0 takes whatever the stimulus gives.
@@ -3442,6 +3503,7 @@ module kolyma_dba_tb;
 
   task automatic end_run();
     wait_clk(10);
+    gate_summary();
     note($sformatf("%0d maps checked, %0d reports taken, %0.1f us simulated, %0d errors", model.map_count,
                    reports_accepted, ($realtime - run_start) / 1000.0, bench_errors + model.errors));
     if (bench_errors + model.errors == 0) begin
@@ -3550,3 +3612,4 @@ module kolyma_dba_tb;
   end
 
 endmodule
+
