@@ -33,6 +33,7 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 09e    whole sign-off, ECO       7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        09_eco.rst
 09f    release run, ECO          7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        09_eco.rst
 10     bench maps, four states   7, 8       not timed      not timed   n/a        n/a          n/a        n/a          10_bench_maps.rst
+11     bench, mutants            7          n/a            n/a         n/a        n/a          n/a        n/a          11_survivors.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -69,3 +70,7 @@ sign-off run named in its record. 09e is ``make signoff RECORD=--record`` from a
 of f4a3afc, the final ECO with its new flops on the scan chains, and passed. 09f is the release
 run of release 1.1 (``signoff run --release``) in a clean clone built at 1047070, passed at
 c3672d2.
+
+Run 11 changes no RTL or layout. It adds the project's gate watch for the walk clock gate
+mutant, runs sign-off's bench and mutant groups on release 1.0, and records the proof
+attempts on the response FIFO pointer.

@@ -53,8 +53,10 @@ Open in release 1.1:
 - The address, data and other non-enable SRAM inputs are still cleared through asynchronous
   clears, up to a cycle after the reset's entry edge. The enables are held low then, which the
   reset path check shows, but sign-off does not time the clear-to-output paths.
-- Mutant survivors: the response FIFO pointer bit has no finished proof, and the walk clock
-  gate's enable stuck at 1 has neither a proof nor a test. The others have proofs, run on the
+- Mutant survivors: the response FIFO pointer bit has no finished proof and no test. The walk
+  clock gate's enable stuck at 1 is caught by the project's gate watch (`make gate-watch`, see
+  the record "Run 11: two mutant survivors"), which binds into the gate cells and so cannot be
+  part of sign-off's bench, where it stays a survivor. The others have proofs, run on the
   patched RTL by `make eco-mutant-proofs`.
 - The release run's DRC leaves out the kit's extra rules above 10,000 cells. Run 09e's DRC ran
   them and passed. Density is not checked, as for release 1.0.
@@ -185,6 +187,7 @@ Other targets:
 | `make timing-correlation`, `make extraction-fit` | the flow's slack against a sign-off run on the same layout, and the extraction's layer scales fitted again |
 | `make power-report` | the tables of the power integrity note from a sign-off run |
 | `make mutant-proofs`, `make mutant-proofs-fault` | equivalence proofs of surviving mutants, and each proof harness on a mutation that must give a counterexample |
+| `make gate-watch`, `make gate-watch-fault` | every bench run with a watch on each clock gate cell, which fails on a gated edge between a map's end and the next `frame_sync`, and the same on RTL whose walk gates are always enabled |
 | `make route-image`, `supply-image`, `congestion-image` | pictures of the routed layout, of its supply straps, and of global routing's overflow |
 
 ## Hand-off views
