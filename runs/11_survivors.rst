@@ -87,9 +87,16 @@ smtbmc k-induction, depth 24                            base case passes, induct
 abc pdr, the ring frame's byte index cut free           false counterexample: the last byte of a
                                                         frame repeats and pushes the read twice
 smtbmc bmc, any clock ratio                             no counterexample to step 81 (stopped)
+smtbmc k-induction, depth 16, with helper assertions:   the helpers hold to step 60 in bmc; induction
+the configuration state against ``read_taken``, the     still fails on the token assertion (not
+read pointer and request pointer synchronizers caught   tried further)
+up two ``clk`` edges after a ring edge, and at most
+one read token in the request FIFO, the registers,
+the response FIFO and the holding register
 ======================================================  ===========================================
 
-``make mutant-proofs`` still lists response_sync as open.
+The helper harness is not committed. ``make mutant-proofs`` still lists response_sync as
+open.
 
 Mutant check
 ------------
