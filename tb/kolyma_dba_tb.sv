@@ -526,6 +526,9 @@ module kolyma_dba_tb;
   endfunction
 
   function void gate_summary();
+    if (gate_watch && gate_cells < tenants + 1) begin
+      fail($sformatf("%0d clock gate cells watched, expected one a tenant and the BIST gate", gate_cells));
+    end
     if (gate_watch) begin
       note($sformatf("%0d clock gates closed over %0d cycles between maps, %0d edges passed", gate_cells,
                      gates_closed_cycles, gate_edges));
