@@ -28,8 +28,9 @@ design.json with ``+gate_watch``. A watch sits on each ``sg13g2_slgcp_1`` cell, 
 name that the plan gives and that survives into every netlist. From the end of each map that
 the bench has checked until the next ``frame_sync``, reset, BIST start or ``scan_en``, a
 rising edge on any gated clock fails the run. Every run also fails when fewer cells than
-``TENANTS + 1`` report in, and a build without the watch file failed all 12 runs that way. ``make gate-watch-fault`` applies tests/cases/walk_gate_open.sed,
-which holds the enable of every walk gate at 1, to a copy of the RTL.
+``TENANTS + 1`` report in, and a build without the watch file failed all 12 runs that way.
+``make gate-watch-fault`` applies tests/cases/walk_gate_open.sed, which holds the enable of
+every walk gate at 1, to a copy of the RTL.
 
 =========================  ======================================  ==============================
 Target                     Release 1.0                             Release 1.1 (patched copy)
