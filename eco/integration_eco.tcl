@@ -186,6 +186,7 @@ proc edge_strap {net_name edge} {
 set half_tap [um [expr {$tap_width / 2}]]
 set break_half [um [expr {$tap_width / 2 + $tap_clearance}]]
 set tap_report {}
+set pin_shapes 0
 foreach edge {south north} {
     set vdd_strap [edge_strap VDD $edge]
     set vss_strap [edge_strap VSS $edge]
@@ -219,7 +220,28 @@ foreach edge {south north} {
         set start [expr {$x + $break_half}]
     }
     lappend pieces [list $start [$outer xMax]]
-    set outer_end [$outer xMax]
+
+    # The outer net's pin shapes on that strap follow it.
+    set strap_low [$outer yMin]
+    set strap_high [$outer yMax]
+    foreach pin [[$block findBTerm $outer_net] getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] ne $supply_layer || [$box yMin] != $strap_low || [$box yMax] != $strap_high} {
+                continue
+            }
+            set box_left [$box xMin]
+            set box_right [$box xMax]
+            odb::dbBox_destroy $box
+            foreach piece $pieces {
+                set left [expr {max($box_left, [lindex $piece 0])}]
+                set right [expr {min($box_right, [lindex $piece 1])}]
+                if {$right > $left} {
+                    odb::dbBox_create $pin $supply_layer $left $low $right $high
+                }
+            }
+            incr pin_shapes
+        }
+    }
     odb::dbSBox_destroy $outer
     foreach piece $pieces {
         odb::dbSBox_create $outer_wire $supply_layer [lindex $piece 0] $low [lindex $piece 1] $high STRIPE
@@ -286,6 +308,7 @@ set longest [lindex [lsort -real -decreasing -index 1 $moved] 0]
 puts $report "cells added $added, removed $removed, resized $resized, moved [llength $moved] (fill cells not counted)"
 puts $report "longest move [format %.2f [lindex $longest 1]] um ([lindex $longest 0])"
 puts $report "nets rerouted [llength $moved_nets]"
+puts $report "supply pin shapes split or widened $pin_shapes"
 puts $report ""
 puts $report "taps (um)"
 foreach tap $tap_report {

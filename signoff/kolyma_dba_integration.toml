@@ -14,11 +14,11 @@ density = true
 # START
 # The release 1.1 routed layout, as its final DEF. The ECO moves only the
 # cells that stood in the end sites of the rows on the west and east die
-# edges, listed by scripts/frozen_except.py from the ECO's report.
+# edges, as the ECO's report lists them (reports/integration_moved.txt).
 [frozen]
 start = "build/eco/final/kolyma_dba.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
-except = []
+except = ["clkbuf_leaf_650_clock_region_north26729", "hold33592", "hold33593", "hold33813", "input20680", "input20681", "input20682", "input20684", "input20685", "input20686", "input20688", "input20693", "input20699", "input20700", "input20708", "input20709", "input20715", "input20718", "input20719", "input20721", "input20726", "input20729", "input20730", "input20736", "input20737", "input20746", "input20750", "input20753", "input20754", "input20755", "input20761", "input20762", "input20765", "input20766", "input20767", "output20769", "output20772", "output20774", "output20775", "output20777", "output20783", "output20788", "output20793", "output20794", "output20795", "output20798", "output20799", "output20802", "output20806", "output20812", "output20813", "output20816", "output20818", "output20822", "output20827", "output20829", "output20830", "output20834", "output20835", "output20846", "output20847", "output20848", "output20852", "output20853", "u_ctx_gen[0].u_ctx.slot_onu[11][1]$_DFFE_PP0P_", "u_ctx_gen[0].u_ctx.slot_onu[11][5]$_DFFE_PP0P_", "u_ctx_gen[0].u_ctx.slot_onu[12][1]$_DFFE_PP0P_", "u_ctx_gen[0].u_ctx.slot_onu[13][2]$_DFFE_PP0P_", "u_ctx_gen[0].u_ctx.slot_onu[8][2]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[12][0]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[12][2]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[12][4]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[12][5]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[12][6]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[12][7]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[13][2]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[14][0]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[15][7]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[4][5]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[5][6]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[7][3]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[7][4]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[8][7]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.slot_onu[9][2]$_DFFE_PP0P_", "u_ingest.word[7]$_DFF_PP0_"]
 reason = "cells in the end site of a row on the west or east die edge, whose N-well and pSD reached past the die; the ECO moves each to the nearest free site with every other cell held"
 
 # MODES
