@@ -29,9 +29,10 @@ $(INT_ECO): $(ECO_ROUTED) eco/integration_eco.tcl $(ECO_EXTRACTION) $(FLOW_COMMO
 		|| { tail -20 $(INT_FLOW)/11_integration_eco.log; rm -f $@; exit 1; }
 	@head -14 $(INT_FLOW)/reports/integration.txt
 
-$(INT_ROUTED): $(INT_ECO) flow/fill.tcl $(FLOW_COMMON) flow/settings.tcl
+$(INT_ROUTED): $(INT_ECO) flow/fill.tcl flow/settings.tcl
 	$(INT_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/fill.tcl > $(INT_FLOW)/12_fill.log 2>&1 \
 		|| { tail -20 $(INT_FLOW)/12_fill.log; rm -f $@; exit 1; }
+	@cat $(INT_FLOW)/reports/fill.txt
 
 integration: $(INT_ROUTED)
 
@@ -43,8 +44,13 @@ $(INT_FINAL)/$(FLOW_TOP).v: $(INT_ROUTED) flow/write_netlist.tcl flow/settings.t
 	@mkdir -p $(@D)
 	$(INT_ENV) FLOW_IN=$< FLOW_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1
 
-$(INT_FINAL)/$(FLOW_TOP).gds: $(INT_FINAL)/$(FLOW_TOP).def flow/merge_gds.py
+# Metal fill comes with the DEF. Activ fill is added to the merged GDS.
+$(INT_FINAL)/$(FLOW_TOP)_metal.gds: $(INT_FINAL)/$(FLOW_TOP).def flow/merge_gds.py
 	$(GDS_RUN) flow/merge_gds.py $< $@ > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+
+$(INT_FINAL)/$(FLOW_TOP).gds: $(INT_FINAL)/$(FLOW_TOP)_metal.gds flow/frontend_fill.py
+	$(GDS_RUN) flow/frontend_fill.py $< $@ > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+	@cat $@.log
 
 integration-final: $(INT_FINAL)/$(FLOW_TOP).def $(INT_FINAL)/$(FLOW_TOP).v $(INT_FINAL)/$(FLOW_TOP).gds
 

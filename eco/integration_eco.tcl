@@ -262,6 +262,23 @@ foreach edge {south north} {
         }
         lappend tap_report [list $inner_net $edge finger $x1 $finger_low $x2 $finger_high]
     }
+
+    # The fingers join the inner net's pin shapes, beside its strap's.
+    set inner_pin ""
+    foreach pin [[$block findBTerm $inner_net] getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $supply_layer && [$box yMin] == [$inner yMin] && [$box yMax] == [$inner yMax]} {
+                set inner_pin $pin
+            }
+        }
+    }
+    if {$inner_pin eq ""} {
+        error "no pin shape of $inner_net on its $edge strap"
+    }
+    foreach x [dict get $taps $inner_net] {
+        odb::dbBox_create $inner_pin $supply_layer [expr {$x - $half_tap}] $finger_low [expr {$x + $half_tap}] $finger_high
+        incr pin_shapes
+    }
     foreach x [dict get $taps $outer_net] {
         lappend tap_report [list $outer_net $edge strap [expr {$x - $half_tap}] $low [expr {$x + $half_tap}] $high]
     }
@@ -308,7 +325,7 @@ set longest [lindex [lsort -real -decreasing -index 1 $moved] 0]
 puts $report "cells added $added, removed $removed, resized $resized, moved [llength $moved] (fill cells not counted)"
 puts $report "longest move [format %.2f [lindex $longest 1]] um ([lindex $longest 0])"
 puts $report "nets rerouted [llength $moved_nets]"
-puts $report "supply pin shapes split or widened $pin_shapes"
+puts $report "supply pin shapes split, widened or added $pin_shapes"
 puts $report ""
 puts $report "taps (um)"
 foreach tap $tap_report {

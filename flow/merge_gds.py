@@ -44,6 +44,17 @@ def main():
     layout.read(def_path, options)
     top = layout.top_cell()
 
+    # FILL INTO THE TOP CELL
+    # The DEF reader puts FILLS into a cell of their own on the fill
+    # datatypes (22 by the map file). They are moved into the top cell,
+    # because sign-off takes shapes that the database lacks only there.
+    fill_cell = layout.cell(top.name + "_DEF_FILL")
+    if fill_cell is not None:
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill_cell.cell_index():
+                instance.flatten()
+        layout.delete_cell(fill_cell.cell_index())
+
     # CELL VIEWS
     for name in ["sg13g2_stdcell.gds"] + [master + ".gds" for master in SRAM_MASTERS]:
         layout.read(kit_view("gds", name))

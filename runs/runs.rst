@@ -34,6 +34,7 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 09f    release run, ECO          7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        09_eco.rst
 10     bench maps, four states   7, 8       not timed      not timed   n/a        n/a          n/a        n/a          10_bench_maps.rst
 11     bench, mutants            7          n/a            n/a         n/a        n/a          n/a        n/a          11_survivors.rst
+12     fill, 1.1 layout          7          +0.125 (flow)  +0.074      n/a        0            n/c        n/c          12_fill.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to

@@ -122,6 +122,19 @@ def placed_box(shape, place, units):
     return tuple(round(v, 4) for v in ((x + x0) / units, (y + y0) / units, (x + x1) / units, (y + y1) / units))
 
 
+# A box is covered when every cell of the grid that the shapes' edges cut it
+# into lies in one of the shapes.
+def covered_by(box, shapes):
+    xs = sorted({box[0], box[2]} | {v for s in shapes for v in (s[0], s[2]) if box[0] < v < box[2]})
+    ys = sorted({box[1], box[3]} | {v for s in shapes for v in (s[1], s[3]) if box[1] < v < box[3]})
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            cell = (x1, y1, x2, y2)
+            if not any(inside(cell, shape) for shape in shapes):
+                return False
+    return True
+
+
 def inside(inner, outer):
     return all((inner[0] >= outer[0] - EPSILON, inner[1] >= outer[1] - EPSILON,
                 inner[2] <= outer[2] + EPSILON, inner[3] <= outer[3] + EPSILON))
@@ -177,10 +190,10 @@ def check_abstract(lef, design, config_path, misses):
             centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             if layer != SUPPLY_LAYER:
                 misses.append(f"{net} pin shape on {layer}, not {SUPPLY_LAYER}")
-            elif not any(abs(centre[0] - x) < EPSILON and abs(centre[1] - y) < EPSILON for x, y in points):
-                misses.append(f"{net} tap at {centre} is at none of the sign-off sources")
-            elif not any(inside(box, strap) for strap in design["straps"][net]):
-                misses.append(f"{net} tap at {centre} lies on no {SUPPLY_LAYER} strap of {net} in the DEF")
+            elif not any(abs(centre[0] - x) < EPSILON and box[1] - EPSILON <= y <= box[3] + EPSILON for x, y in points):
+                misses.append(f"{net} tap at {centre} holds none of the sign-off sources on its centre line")
+            elif not covered_by(box, design["straps"][net]):
+                misses.append(f"{net} tap at {centre} is not covered by {SUPPLY_LAYER} straps of {net} in the DEF")
             else:
                 held += 1
             taps.append(box)
