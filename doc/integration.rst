@@ -19,6 +19,11 @@ and adds about 2,000 cells in free space. Its views are committed in views/1.1 b
 1.0 views, and the chip takes those for release 1.1. Figures that release 1.1 changes are
 given for run 09 where they are stated below.
 
+Release 1.2 is an integration ECO on the release 1.1 database (run 13). It changes no logic and
+no signal pin. It carries the twelve supply taps to the die edges, keeps every shape inside the
+die, and adds the block's own fill, as the sections below describe. Its views are committed in
+views/1.2, and the chip takes those for release 1.2.
+
 Outline and keep-outs
 ---------------------
 
@@ -31,11 +36,12 @@ spacing between the block and the chip's cells is the chip's to set.
   only at the twelve supply taps (see Supply).
 - Signal pins lie on the die edge itself, so a chip wire reaches each pin from outside the die,
   on the pin's layer.
-- The rows run to the west and east die edges, and the cells' N-well (layer 31/0) and pSD
-  (14/0) reach 0.24 um past their sites, so the block's GDS extends 0.24 um beyond the die on
-  those two edges (x -0.24 to 2,906.64 um in run 08b's GDS). Every other layer stays inside the
-  die. The chip's halo on the west and east edges must cover that and the kit's well spacing to
-  its own cells.
+- In releases 1.0 and 1.1 the rows run to the west and east die edges, and the cells' N-well
+  (layer 31/0) and pSD (14/0) reach 0.24 um past their sites, so the GDS extends 0.24 um beyond
+  the die on those two edges (x -0.24 to 2,906.64 um).
+- In release 1.2 the end site of every row on the west and east edges stays free, so that
+  every shape of every layer lies inside the die. The chip's halo needs to cover only its own
+  well spacing.
 
 Pins
 ----
@@ -284,53 +290,58 @@ Supply
 ------
 
 The block has one supply pair, VDD and VSS, and the SRAM array supply joins the core supply
-inside. Each rail is fed by six taps on TopMetal2, three on the south edge strap of its net and
-three on the north edge strap, at one sixth, one half and five sixths of the die's width. Each
-tap is a 6 x 6 um square on its 6 um strap in the abstract. These are the points that sign-off
-feeds (the ``[power]`` sources of the sign-off configuration).
+inside. Each rail is fed by six taps on TopMetal2, three on the south edge and three on the
+north edge. These are the points that sign-off feeds (the ``[power]`` sources of the sign-off
+configuration).
+
+In release 1.2 every tap reaches the die edge on TopMetal2, with no obstruction of the
+abstract between the tap and the edge, so a chip wire on TopMetal2 meets it from outside the
+die. Each tap is 10 um wide. The outer net of each edge has its taps on its own strap, and the
+inner net's taps are fingers from its strap through breaks in the outer strap. The abstract
+gives each tap as a pin shape from the die edge to the far side of its strap, and opens the
+TopMetal2 obstruction over exactly that shape. The other net's metal is at least 4 um from
+each finger, and a VDD and a VSS tap are 60 um apart on both edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 34 20 20
+   :widths: 10 10 32 24 24
 
    * - Rail
      - Edge
-     - Centres, x (um)
-     - Centre y (um)
-     - Tap (um)
-   * - VSS
-     - south
-     - 484.40, 1,453.20, 2,422.00
-     - 3.00
-     - 6 x 6
+     - Tap x (um)
+     - Tap y (um)
+     - Kind
    * - VDD
      - south
-     - 484.40, 1,453.20, 2,422.00
-     - 13.00
-     - 6 x 6
+     - 480 to 490, 1,440 to 1,450, 2,400 to 2,410
+     - 0 to 16
+     - finger through the VSS strap
    * - VSS
-     - north
-     - 484.40, 1,453.20, 2,422.00
-     - 1,797.60
-     - 6 x 6
+     - south
+     - 420 to 430, 1,380 to 1,390, 2,340 to 2,350
+     - 0 to 6
+     - part of the VSS strap
    * - VDD
      - north
-     - 484.40, 1,453.20, 2,422.00
-     - 1,807.60
-     - 6 x 6
+     - 480 to 490, 1,440 to 1,450, 2,400 to 2,410
+     - 1,804.60 to 1,810.62
+     - part of the VDD strap
+   * - VSS
+     - north
+     - 420 to 430, 1,380 to 1,390, 2,340 to 2,350
+     - 1,794.60 to 1,810.62
+     - finger through the VDD strap
 
-Each tap sits on its edge strap between two TopMetal1 straps of its net, 8 to 52 um away on
-either side, and the strap carries its current both ways to the TopVia2 arrays (nine cuts each)
-on those straps. Each tap delivers 20 to 25 mA at the workload of run 08b. *Kolyma-DBA power
-integrity*, "Taps", gives the figures tap by tap.
+- The chip must connect all twelve taps. A rail fed from one edge alone runs the fingers of
+  that edge over their electromigration bar (design review, case X3).
+- A chip wire into a tap should be no wider than the tap and end on it.
+- Sign-off feeds each tap at its centre line, 3.00 um from the south edge or 3.01 um from the
+  north edge. *Kolyma-DBA power integrity*, "Taps", gives each tap's current.
 
-The taps are meant to be met from above, by the chip's pad openings or bumps on TopMetal2 at
-the tap places, which is how sign-off feeds them. A chip wire on TopMetal2 can reach only the
-three VSS taps on the south edge from outside the die. The south VDD taps (y 10 to 16 um) are
-closed off towards the edge by the VSS strap's obstruction, the north VSS taps likewise by the
-VDD strap's, and the north VDD taps by a 0.02 um strip of obstruction (y 1,810.60 to
-1,810.62). A chip that must feed the block by wires on TopMetal2 needs a change of the
-abstract or of the block's edge straps first.
+In releases 1.0 and 1.1 the taps are 6 x 6 um squares on the edge straps at x 484.40, 1,453.20
+and 2,422.00 um, and a chip wire on TopMetal2 can reach only the three south VSS taps from
+outside the die. The others are closed off by the other net's outer strap or, for the north
+VDD taps, by a 0.02 um strip of obstruction. Those releases are met from above only.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -453,14 +464,19 @@ inputs, ``frame_sync`` and ``tck``, already carry an antenna diode inside the bl
 Metal fill
 ----------
 
-The block carries filler cells but no metal or Activ fill, and sign-off does not check
-density. Read alone with the kit's density deck (``run_drc.py --density_only`` on run 08b's
-GDS), the block misses the global minimum density of Activ and Metal1 to Metal5 (35%) and of
-TopMetal1 and TopMetal2 (25%), and the 25% coverage of Metal1 to Metal5 in 2 (Metal1) to 28
-(Metal2 and Metal5) of the 800 x 800 um windows. The chip's fill must therefore cover the
-block's area, on the merged GDS and inside the block's outline, outside the block's own
-shapes, although the abstract obstructs those layers for routing. Fill adds coupling that the
-block's timing did not see. The block's least setup slack is 0.206 ns at the slow corner.
+Release 1.2 brings its own fill, since the abstract obstructs every layer over the die and the
+chip's fill cannot enter it. Metal fill on Metal1 to TopMetal2 is in the database and in the
+DEF as fill, and Activ fill is in the GDS alone, in the top cell and away from every cell.
+Sign-off runs the kit's density rules on the block's GDS. The chip must not add fill inside
+the block's outline.
+
+- Metal fill keeps 0.42 um from signal wires and 1.5 um from clock wires, stays off Metal1 to
+  Metal4 over the SRAMs, and keeps 1 um inside the die.
+- The extraction reads the fill as metal, so the views of release 1.2 include its coupling.
+- Releases 1.0 and 1.1 have no fill and miss the kit's density minimums (run 08's record).
+  A chip that takes one of those must fill the block's area on the merged GDS.
+
+The densities of release 1.2 are in run 13's record.
 
 Views and corners
 -----------------
@@ -519,6 +535,10 @@ other views are built only and are handed over from the build folder.
   build/eco/views and committed by ``make eco-views-commit`` into views/1.1. Its layout and
   netlist come from ``make eco-final`` in build/eco/final. Its parasitics are written with the
   release 1.0 extraction settings, like the release 1.0 views.
+- Release 1.2's views come from ``make integration-views`` (build/integration/views), written
+  from the filled database, and are committed by ``make integration-views-commit`` into
+  views/1.2. Its abstract takes the 10 um taps of the edge straps, and ``make
+  integration-taps`` checks that each reaches the die edge unobstructed.
 - The slow and fast parasitics carry the routing stage's fitted capacitance scales, and the
   typical ones none.
 - ``make check-views`` holds the built LEF to the final DEF and each built Liberty file to flat

@@ -16,9 +16,9 @@ INT_RUN := build/signoff/kolyma_dba-integration
 INT_TAP_WIDTH := 10.0
 INT_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(INT_FLOW)/reports
 
-.PHONY: integration integration-final integration-image integration-views integration-views-commit integration-equivalence \
+.PHONY: integration integration-final integration-images integration-views integration-views-commit integration-equivalence \
 	integration-checks integration-check-faults integration-taps integration-taps-fault integration-boundary \
-	integration-boundary-fault integration-density integration-check-views integration-check-views-fault \
+	integration-boundary-fault integration-density integration-report integration-fill-timing integration-fill-timing-fault integration-check-views integration-check-views-fault \
 	integration-floorplan-rules integration-reset-paths
 
 # LAYOUT
@@ -71,11 +71,43 @@ integration-density: $(INT_DIR)/density/before.txt $(INT_DIR)/density/after.txt
 	@echo "Density before (release 1.1)"; cat $(INT_DIR)/density/before.txt
 	@echo "Density after (release 1.2)"; cat $(INT_DIR)/density/after.txt
 
-# PICTURE
-$(INT_FINAL)/$(FLOW_TOP)_integration.png: $(ECO_FINAL)/$(FLOW_TOP).def $(INT_FINAL)/$(FLOW_TOP).def eco/eco_image.py
-	python3 eco/eco_image.py $(ECO_FINAL)/$(FLOW_TOP).def $(INT_FINAL)/$(FLOW_TOP).def $@ $(addprefix --lef ,$(ECO_SRAM_LEFS))
+# REPORT
+# The ECO's edits and slacks, the fill, the densities before and after, and
+# the flow's timing with the fill against sign-off's (the timing correlation
+# of the project's checks) and the flow's timing with the fill.
+INT_REPORT := $(INT_DIR)/integration_report.txt
 
-integration-image: $(INT_FINAL)/$(FLOW_TOP)_integration.png
+$(INT_REPORT): $(INT_DIR)/density/before.txt $(INT_DIR)/density/after.txt $(INT_CHECK_DIR)/timing_correlation.txt \
+		$(INT_CHECK_DIR)/fill_timing.txt
+	{ echo "Integration ECO (release 1.2)"; echo; cat $(INT_FLOW)/reports/integration.txt; echo; \
+	  echo "Fill"; cat $(INT_FLOW)/reports/fill.txt; echo; \
+	  echo "Density before (release 1.1)"; cat $(INT_DIR)/density/before.txt; echo; \
+	  echo "Density after (release 1.2)"; cat $(INT_DIR)/density/after.txt; echo; \
+	  cat $(INT_CHECK_DIR)/timing_correlation.txt; echo; cat $(INT_CHECK_DIR)/fill_timing.txt; } > $@
+
+integration-report: $(INT_REPORT)
+	@cat $<
+
+# PICTURES
+# The whole GDS on its routing layers without fill, a tap of each net with
+# its straps and the fill beside it, and a row end on the west edge.
+INT_SUPPLY_LAYERS := TopMetal2,TopMetal1,TopVia2
+INT_IMAGES := $(addprefix $(INT_FINAL)/$(FLOW_TOP)_,whole.png tap_vdd_south.png tap_vss_north.png row_end_west.png)
+INT_IMAGE = $(GDS_RUN) flow/gds_image.py $< $@
+
+$(INT_FINAL)/$(FLOW_TOP)_whole.png: $(INT_FINAL)/$(FLOW_TOP).gds flow/gds_image.py
+	$(INT_IMAGE) --layers Metal3.drawing,Metal4.drawing,Metal5.drawing,TopMetal2.drawing --size 1400
+
+$(INT_FINAL)/$(FLOW_TOP)_tap_vdd_south.png: $(INT_FINAL)/$(FLOW_TOP).gds flow/gds_image.py
+	$(INT_IMAGE) --window 440 -5 530 30 --layers $(INT_SUPPLY_LAYERS) --size 900
+
+$(INT_FINAL)/$(FLOW_TOP)_tap_vss_north.png: $(INT_FINAL)/$(FLOW_TOP).gds flow/gds_image.py
+	$(INT_IMAGE) --window 380 1780.62 470 1815.62 --layers $(INT_SUPPLY_LAYERS) --size 900
+
+$(INT_FINAL)/$(FLOW_TOP)_row_end_west.png: $(INT_FINAL)/$(FLOW_TOP).gds flow/gds_image.py
+	$(INT_IMAGE) --window -3 830 17 845 --layers NWell,pSD,Activ,GatPoly,Metal1 --size 900
+
+integration-images: $(INT_IMAGES)
 
 # EQUIVALENCE
 # The release 1.1 synthesis against this ECO's routed netlist.
@@ -136,13 +168,28 @@ integration-check-views: integration-views
 integration-check-views-fault: integration-views
 	$(INT_VIEWS) check-views-fault
 
+# TIMING WITH FILL
+# Sign-off's extraction leaves the fill out, and the flow's reads it. The
+# timing correlation therefore compares the two on the database before the
+# fill, which has the same wires, and the flow's timing of the filled
+# database must show no negative slack in any mode at either corner.
+INT_FILL_TIMING := $(INT_CHECK_DIR)/fill/timing_correlation/flow
+
+integration-fill-timing: $(INT_ROUTED) scripts/fill_timing.py
+	$(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(INT_CHECK_DIR)/fill CORRELATION_LAYOUT=$(INT_ROUTED) \
+		CORRELATION_SETTINGS=$(ECO_EXTRACTION) $(call CORRELATION_TIMING,$(INT_FILL_TIMING))
+	$(call run_check,python3 scripts/fill_timing.py $(INT_FILL_TIMING),$(INT_CHECK_DIR)/fill_timing.txt,Timing with fill of)
+
+integration-fill-timing-fault: scripts/fill_timing.py
+	$(call expect_failure,python3 scripts/fill_timing.py tests/cases/fill_timing_negative,$(INT_CHECK_DIR)/faults/fill_timing.txt,FILL TIMING)
+
 # THE PROJECT'S CHECKS ON THE 1.2 DATABASE
 # The release's checks on this database, netlist and sign-off run. The scan
 # chains are release 1.1's, which this ECO does not touch.
 INT_CHECKS = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(INT_CHECK_DIR) EM_RUN=$(INT_RUN) \
 	EM_LAYOUT=$(INT_FINAL)/$(FLOW_TOP).def UTILIZATION_LAYOUT=$(INT_FINAL)/$(FLOW_TOP).def \
 	CLOCK_LAYOUT=$(INT_ROUTED) SCAN_DATABASE=$(INT_ROUTED) SCAN_REPORT=$(ECO_SCAN_REPORT) FOUR_STATE_RTL="$(ECO_RTL)" \
-	CORRELATION_LAYOUT=$(INT_ROUTED) CORRELATION_DEF=$(INT_FINAL)/$(FLOW_TOP).def \
+	CORRELATION_LAYOUT=$(INT_ECO) CORRELATION_DEF=$(INT_FINAL)/$(FLOW_TOP).def \
 	$(if $(ECO_EXTRACTION),CORRELATION_SETTINGS=$(ECO_EXTRACTION))
 
 integration-checks: integration-final eco-sources
@@ -150,6 +197,7 @@ integration-checks: integration-final eco-sources
 	$(INT_CHECKS) -k checks || status=1; \
 	$(MAKE) --no-print-directory integration-floorplan-rules integration-reset-paths eco-bench-8 || status=1; \
 	$(MAKE) --no-print-directory integration-check-views integration-taps integration-boundary integration-density || status=1; \
+	$(MAKE) --no-print-directory integration-fill-timing integration-report || status=1; \
 	exit $$status
 
 integration-check-faults: integration-final eco-sources
@@ -157,4 +205,5 @@ integration-check-faults: integration-final eco-sources
 	$(INT_CHECKS) -k check-faults || status=1; \
 	$(MAKE) --no-print-directory eco-reset-paths-fault eco-bench-8-fault || status=1; \
 	$(MAKE) --no-print-directory integration-check-views-fault integration-taps-fault integration-boundary-fault || status=1; \
+	$(MAKE) --no-print-directory integration-fill-timing-fault || status=1; \
 	exit $$status

@@ -101,7 +101,9 @@ TopMetal2    24.52         47.29         not read / 47.03   47.32           25-7
 Every layer now meets its global and window limits. The kit's own density deck
 (``run_drc.py --density_only``, 12 minutes on two cores) passed on the final GDS with no
 marker, over the rules AFil.g to AFil.g3, GFil.g, M1.j to M5.k, M1Fil.h to M5Fil.k, TM1.c,
-TM1.d, TM2.c, TM2.d and the slit rules. On Metal3 to Metal5 the least covered windows lie in
+TM1.d, TM2.c, TM2.d and the slit rules. On the release 1.1 GDS the same deck (26 minutes)
+fails 13 of them: AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c and TM2.c. On Metal3 to
+Metal5 the least covered windows lie in
 the middle of the die (for example 800 to 1600 um in x and y on Metal5), where the routing
 leaves the least room. The most covered lie over the southeast SRAMs, where Metal5 is open
 between the straps and fill reaches 62.66%.
