@@ -85,8 +85,14 @@ $(INT_REPORT): $(INT_DIR)/density/before.txt $(INT_DIR)/density/after.txt $(INT_
 	  echo "Density after (release 1.2)"; cat $(INT_DIR)/density/after.txt; echo; \
 	  cat $(INT_CHECK_DIR)/timing_correlation.txt; echo; cat $(INT_CHECK_DIR)/fill_timing.txt; } > $@
 
-integration-report: $(INT_REPORT)
-	@cat $<
+# The five worst paths of each mode, setup at the slow corner and hold at
+# the fast one, from the sign-off run's reports.
+$(INT_CHECK_DIR)/worst_paths.txt: scripts/worst_paths.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/worst_paths.py $(INT_RUN) --label "sign-off run $(INT_RUN)" > $@
+
+integration-report: $(INT_REPORT) $(INT_CHECK_DIR)/worst_paths.txt
+	@cat $(INT_REPORT) $(INT_CHECK_DIR)/worst_paths.txt
 
 # PICTURES
 # The whole GDS on its routing layers without fill, a tap of each net with

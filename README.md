@@ -15,9 +15,10 @@ Release 1.1 is a functional ECO on the routed release 1.0 database. It fixes rev
 (refill waits that no candidate of the burst follows) and R14 (SRAM enables cleared
 asynchronously by `rst_n`) without moving or resizing any cell of release 1.0, and removes 44
 gates and buffers that drive nothing after the change. Its 28 new flops are made as scan flops
-and join the eight chains, which stay balanced. The RTL and bench changes are patches in eco/ that make applies to a copy. `make signoff` rebuilds the release 1.0
-database, applies the ECO (`make eco-final`) and signs off the result with
-signoff/kolyma_dba_eco.toml. runs/09_eco.rst holds the record.
+and join the eight chains, which stay balanced. The RTL and bench changes are patches in eco/ that make applies to a copy. `make signoff-1.1`
+rebuilds the release 1.0 database, applies the ECO (`make eco-final`) and signs off the result
+with signoff/kolyma_dba_eco.toml (`make release-1.1` makes its release run). runs/09_eco.rst
+holds the record.
 
 `make signoff` from a clean checkout of f4a3afc (run 09e) ends with **SIGNOFF PASS**: all 30
 applicable checks of the sign-off command pass in the modes func, shift and mbist at the slow,
@@ -171,8 +172,12 @@ Other targets:
 | `make floorplan-rules` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks`, `make check-faults` | the project's own checks, and each one on its bad input |
-| `make signoff` | release 1.1: the release 1.0 flow, the ECO, the whole sign-off run of the ECO configuration, then the project's checks and their fault cases on its results |
-| `make release` | the release run (`signoff run --release`) of the ECO configuration |
+| `make signoff` | release 1.2: the release 1.0 flow, both ECOs, the whole sign-off run of the 1.2 configuration, then the project's checks and their fault cases on its results |
+| `make release` | the release run (`signoff run --release`) of the 1.2 configuration |
+| `make signoff-1.1`, `make release-1.1` | the same for release 1.1, with the ECO configuration |
+| `make integration-final`, `integration-views`, `integration-views-commit`, `integration-images` | the integration ECO and fill on the release 1.1 database, its views (views/1.2), and pictures of the whole GDS, a tap of each net and a west row end |
+| `make integration-checks`, `integration-check-faults` | the project's checks on the 1.2 database, with the tap check on its abstract, the boundary check on its GDS, the densities and the timing with fill, and their fault cases |
+| `make integration-report` | the ECO's edits, fill, densities before and after, timing tables and the worst paths of the sign-off run |
 | `make signoff-1.0` | the flow to GDS, the whole sign-off run of release 1.0, then the project's checks and their fault cases |
 | `make eco-final`, `eco-views`, `eco-views-commit`, `eco-image` | the functional ECO on the release 1.0 database, its views (views/1.1), and its picture with the new cells marked |
 | `make eco-bench`, `eco-bench-8`, `eco-equivalence` | the patched bench, the eight-tenant refill map, and the equivalence proof of the ECO's netlist against the patched RTL |
