@@ -40,17 +40,18 @@ ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco
 # SIGN-OFF
 # Release 1.2 is the integration ECO on the release 1.1 database, which is
 # the functional ECO on the release 1.0 database: signoff rebuilds release
-# 1.0, applies both ECOs and signs off the result with the 1.2 configuration.
+# 1.0, applies both ECOs and signs off the result with the 1.2 configuration,
+# whose frozen start is the release 1.1 final DEF.
 # signoff-1.1 and signoff-1.0 sign off the earlier databases with their own.
 # The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
-signoff: eco-sources integration-final integration-views
+signoff: eco-sources eco-final integration-final integration-views
 	status=0; signoff run $(INT_SIGNOFF) -j $(THREADS) $(RECORD) --out $(INT_RUN) || status=1; \
 	$(MAKE) integration-checks integration-check-faults || status=1; \
 	exit $$status
 
-release: eco-sources integration-final integration-views
+release: eco-sources eco-final integration-final integration-views
 	signoff run $(INT_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
 
 signoff-1.1: eco-sources eco-final eco-views

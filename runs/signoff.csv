@@ -50,3 +50,37 @@ kolyma_dba-eco,setup_slack_ns,0.139639
 kolyma_dba-eco,synth_cells,90253
 kolyma_dba-eco,timed_endpoints,181151
 kolyma_dba-eco,wire_length_um,9.72421e+06
+kolyma_dba-integration,bench_follow_on_bursts,56
+kolyma_dba-integration,bench_follow_on_bursts_most,8
+kolyma_dba-integration,bench_follow_on_decided_cycles,619
+kolyma_dba-integration,bench_follow_on_empty_cycles_tenant0,630
+kolyma_dba-integration,bench_follow_on_empty_cycles_tenant1,631
+kolyma_dba-integration,bench_follow_on_empty_cycles_tenant2,632
+kolyma_dba-integration,bench_follow_on_empty_cycles_tenant3,632
+kolyma_dba-integration,bench_follow_on_empty_cycles_tenant4,632
+kolyma_dba-integration,bench_follow_on_empty_cycles_tenant5,632
+kolyma_dba-integration,bench_follow_on_empty_cycles_tenant6,632
+kolyma_dba-integration,bench_grants_per_burst,2.79
+kolyma_dba-integration,bench_idle_after_run_cycles_limit4,644
+kolyma_dba-integration,bench_idle_after_run_cycles_limit8,644
+kolyma_dba-integration,bench_idle_inside_run_bursts,56
+kolyma_dba-integration,bench_idle_inside_run_bursts_removed,56
+kolyma_dba-integration,bench_map_cycles,1844
+kolyma_dba-integration,bench_refill_map_cycles_limit4,1829
+kolyma_dba-integration,bench_refill_map_cycles_limit8,1828
+kolyma_dba-integration,bench_workload_end_ns,803573
+kolyma_dba-integration,bench_workload_start_ns,739212
+kolyma_dba-integration,cell_area_um2,1.96334e+06
+kolyma_dba-integration,core_area_um2,5.24041e+06
+kolyma_dba-integration,die_area_um2,5.26239e+06
+kolyma_dba-integration,excepted_endpoints,2698
+kolyma_dba-integration,exceptions,19
+kolyma_dba-integration,hold_slack_ns,0.074026
+kolyma_dba-integration,max_delays_ns,58
+kolyma_dba-integration,period_ns,8
+kolyma_dba-integration,power_mw,161.687
+kolyma_dba-integration,refill_map_cycles_ratio,0.999453
+kolyma_dba-integration,setup_slack_ns,0.139648
+kolyma_dba-integration,synth_cells,90253
+kolyma_dba-integration,timed_endpoints,181151
+kolyma_dba-integration,wire_length_um,9.72775e+06
