@@ -163,7 +163,13 @@ def read_taps(def_file, net, sources, tech, currents):
                 sides[side] = (abs(offset), vias[name][1])
         milliamps = currents.get((layer, round(x, 3), round(y, 3)))
         if milliamps is None:
-            raise ReportError(f"no segment of the {net} currents ends at the tap at {x} {y}")
+            # The solver may tie the source to another node of the shape under
+            # it: the nearest node on that shape is taken.
+            nodes = [(abs(nx - x) + abs(ny - y), key) for key in currents for nl, nx, ny in [key]
+                     if nl == layer and em.inside((x0, y0, x1, y1), nx, ny)]
+            if not nodes:
+                raise ReportError(f"no segment of the {net} currents ends at the tap at {x} {y}")
+            milliamps = currents[min(nodes)[1]]
         taps.append({"layer": layer, "x": x, "y": y, "width": width, "cut": cut, "sides": sides,
                      "milliamps": milliamps})
     return taps
@@ -172,7 +178,7 @@ def read_taps(def_file, net, sources, tech, currents):
 # The solver ties each source to one node of the strap, so a tap's current
 # is the sum over the segments that end on that node.
 def tap_currents(path, sources):
-    points = {(layer, round(x, 3), round(y, 3)) for layer, x, y in sources}
+    layers = {layer for layer, x, y in sources}
     totals = {}
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
@@ -184,7 +190,7 @@ def tap_currents(path, sources):
                 raise ReportError(f"{path}:{line}: {len(row)} fields")
             for layer, x, y in ((row[0], row[1], row[2]), (row[3], row[4], row[5])):
                 key = (layer, round(number(x, f"{path}:{line}"), 3), round(number(y, f"{path}:{line}"), 3))
-                if key in points:
+                if key[0] in layers:
                     totals[key] = totals.get(key, 0.0) + abs(number(row[6], f"{path}:{line}")) * 1000.0
     return totals
 
