@@ -356,6 +356,9 @@ IR limit of this flat block. The drop counts from the TopMetal2 taps down to the
   (VSS, 7.00 mV) at the workload's 160.8 mW, which is at most 0.729% at 1.25 times the
   workload. That leaves the chip's grid about 1.3% of a 2% budget at 1.25 times the peak, as
   long as the block's layout and workload do not change.
+- Release 1.2 moves the taps to the die edges. Measured on run 13a (commit 2896fde), the block
+  drops 0.644% on each rail (7.73 mV VDD, 7.72 mV VSS) at the workload's 161.69 mW, at most
+  0.806% at 1.25 times the workload, which leaves the chip's grid about 1.2% of a 2% budget.
 - The chip grid's share, from the pads to the taps, is the chip's to set. A chip that holds its
   cells to 2% from the pads must either budget the block at its measured drop and hold that
   figure on each new layout, or ask for a lower locked limit on the block.

@@ -14,6 +14,95 @@ passed on both rails with a worst drop of 7.01 mV (0.584%) on VDD and 7.03 mV (0
 at the same two cells as below, and the project's electromigration check passed on its
 currents. The tables below were not made again for release 1.1.
 
+Release 1.2 (run 13) carries the taps to the die edges (*Kolyma-DBA plan*, "Edge straps and
+taps"). The taps move by up to 77 um, and the inner net of each edge is fed through fingers, so
+the current spreads differently near the taps. Run 13a, ``make signoff`` from a clean checkout
+of 2896fde, read 161.69 mW and a worst drop of 7.73 mV on VDD and 7.72 mV on VSS (0.644%, 40%
+of the limit), at the same two cells as in release 1.1, against 7.01 and 7.03 mV there. The
+table gives its taps, from ``python3 scripts/power_integrity.py`` on that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 22 22 20
+
+   * - Rail
+     - Edge
+     - Tap x (um)
+     - Workload (mA)
+     - 1.25 times (mA)
+     - Share of the rail
+   * - VDD
+     - south
+     - 485, 1,445, 2,405
+     - 24.47, 21.88, 23.50
+     - 30.59, 27.35, 29.38
+     - 18.2, 16.2, 17.4%
+   * - VDD
+     - north
+     - 485, 1,445, 2,405
+     - 23.07, 18.99, 22.82
+     - 28.84, 23.74, 28.53
+     - 17.1, 14.1, 16.9%
+   * - VSS
+     - south
+     - 425, 1,385, 2,345
+     - 18.54, 19.54, 21.18
+     - 23.18, 24.43, 26.47
+     - 13.8, 14.5, 15.7%
+   * - VSS
+     - north
+     - 425, 1,385, 2,345
+     - 24.21, 23.67, 27.60
+     - 30.26, 29.59, 34.50
+     - 18.0, 17.6, 20.5%
+
+The south VDD taps and the north VSS taps are fingers. A finger's link carries its tap's whole
+current, at most 34.50 mA at 1.25 times the workload in 10 um, which is 3.45 mA/um or 62% of the
+TopMetal2 bar. The worst segment of each layer on the run's currents, at 1.25 times the
+workload, against the bar of the electromigration check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Layer
+     - Place (um)
+     - Density
+     - Of the bar
+   * - TopMetal2
+     - VSS strap beside the north finger at 2,345, 2,350 to 2,365
+     - 3.18 mA/um
+     - 56.8%
+   * - TopVia2
+     - VDD array at 460, 1,807.60
+     - 1.17 mA a cut
+     - 33.4%
+   * - TopMetal1
+     - VSS strap at 1,410, 3 to 52.85
+     - 1.28 mA/um
+     - 24.4%
+   * - TopVia1
+     - VDD SRAM strap at 460, 1,780.84
+     - 0.30 mA a cut
+     - 60.4%
+   * - Metal5
+     - VDD SRAM strap at 462 to 468, 1,780.84
+     - 0.35 mA/um
+     - 49.7%
+   * - Metal4
+     - VDD SRAM pin at 456.94, 1,774 to 1,781
+     - 0.33 mA/um
+     - 46.9%
+   * - Metal1
+     - VSS rail at 1,410, 907.20
+     - 0.17 mA/um
+     - 48.6%
+
+Every strap and via stays under its bar. The figures near the taps rose against release 1.1
+(TopVia1 60.4% against 40.5%, TopVia2 33.4% against 25.1%), as the review of the arrangement
+expected (design review, case X5). The tables at the end of this note were not made again for
+release 1.2.
+
 The figures in the text and the tables at the end come from run 08b, the whole sign-off run made
 by ``make signoff`` from a clean checkout of commit 7b7f913, which is release 1.0: the power and
 ir checks of the sign-off command (version 1.6d) on its routed layout, and the project's

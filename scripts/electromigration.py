@@ -297,6 +297,28 @@ def inside(rect, x, y, margin=TOLERANCE_UM):
 
 
 # CHECK
+# The solver joins a tap's pad to the strap behind it by a slanted segment
+# across several shapes. Such a segment is judged when every point along it
+# lies on a shape of the layer, at the narrowest of those shapes across its
+# main direction.
+CROSSING_SAMPLES = 20
+
+
+def crossing_widths(shapes, layer, x0, y0, x1, y1):
+    upright = abs(y1 - y0) >= abs(x1 - x0)
+    narrowest = None
+    for step in range(CROSSING_SAMPLES + 1):
+        x = x0 + (x1 - x0) * step / CROSSING_SAMPLES
+        y = y0 + (y1 - y0) * step / CROSSING_SAMPLES
+        across = [rect[2] - rect[0] if upright else rect[3] - rect[1]
+                  for rect, _ in shapes.near(layer, x, y) if inside(rect, x, y)]
+        if not across:
+            return []
+        widest = max(across)
+        narrowest = widest if narrowest is None else min(narrowest, widest)
+    return [narrowest]
+
+
 def check_net(csv_path, net, args, tech):
     limits = {name: limit for name, _, limit in tech}
     units, vias, components, wires, placed_vias, pin_names = read_def(args.def_file, net, tech)
@@ -363,6 +385,8 @@ def check_net(csv_path, net, args, tech):
                 layer = layer0
                 widths = [width for rect, width in shapes.near(layer, x0, y0)
                           if inside(rect, x0, y0) and inside(rect, x1, y1)]
+                if not widths:
+                    widths = crossing_widths(shapes, layer, x0, y0, x1, y1)
                 if not widths:
                     if any(inside(rect, x0, y0) for rect, _ in shapes.near("cells", x0, y0)) \
                             and any(inside(rect, x1, y1) for rect, _ in shapes.near("cells", x1, y1)):
