@@ -14,6 +14,7 @@ INT_ROUTED := $(INT_FLOW)/12_fill.odb
 INT_SIGNOFF := signoff/kolyma_dba_integration.toml
 INT_RUN := build/signoff/kolyma_dba-integration
 INT_TAP_WIDTH := 10.0
+INT_CHECK_DIR := $(INT_DIR)/checks
 INT_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(INT_FLOW)/reports
 
 .PHONY: integration integration-final integration-images integration-views integration-views-commit integration-equivalence \
@@ -128,7 +129,6 @@ integration-equivalence: $(ECO_DIR)/synth/$(FLOW_TOP).v $(INT_FINAL)/$(FLOW_TOP)
 # Each tap of the abstract must reach the north or south die edge with no
 # obstruction between, and every shape of the GDS must lie inside the die.
 # Release 1.1's abstract and GDS are the bad inputs.
-INT_CHECK_DIR := $(INT_DIR)/checks
 
 integration-taps: $(INT_DIR)/views/$(FLOW_TOP).lef scripts/tap_check.py
 	$(call run_check,python3 scripts/tap_check.py $<,$(INT_CHECK_DIR)/taps.txt,Supply taps of)
