@@ -35,6 +35,8 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 10     bench maps, four states   7, 8       not timed      not timed   n/a        n/a          n/a        n/a          10_bench_maps.rst
 11     bench, mutants            7          n/a            n/a         n/a        n/a          n/a        n/a          11_survivors.rst
 12     fill, 1.1 layout          7          +0.125 (flow)  +0.074      n/a        0            n/c        n/c          12_fill.rst
+13a    whole sign-off, 1.2       7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        13_integration.rst
+13b    release run, 1.2          7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        13_integration.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -75,3 +77,8 @@ c3672d2.
 Run 11 changes no RTL or layout. It adds the project's gate watch for the walk clock gate
 mutant, runs sign-off's bench and mutant groups on release 1.0, and records the proof
 attempts on the response FIFO pointer.
+
+Runs 13a and 13b are the integration ECO of release 1.2 on the release 1.1 database. 13a is
+``make signoff RECORD=--record`` from a clean checkout of 2896fde, whose sign-off failed frozen
+only for a start file that make did not build, and 13b the release run on 13a's results in a
+clone of 085fe4c, which is release 1.2. Run 12's slack is the flow's own, with the fill.

@@ -7,7 +7,72 @@ Contracts and the ONU burst table are loaded over an 8-bit register ring, and a 
 port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven tenants and
 17 SRAMs.
 
-![Routed layout of release 1.0: SRAMs, placed cells and the TopMetal1 and TopMetal2 supply straps](runs/08_layout.png)
+![Release 1.2 GDS on Metal3 to Metal5 and TopMetal2, without fill](runs/13_whole.png)
+
+## Release 1.2
+
+Release 1.2 is an integration ECO on the routed release 1.1 database, with no functional change.
+It carries the twelve supply taps to the die edges on TopMetal2, so that the chip can feed the
+block by wires on its top layer, keeps every shape of the GDS inside the die, and adds the
+block's own fill. The ECO is eco/integration_eco.tcl and flow/fill.tcl, run by
+`make integration-final` after the release 1.1 ECO. `make signoff` rebuilds release 1.0, applies
+both ECOs and signs off the result with signoff/kolyma_dba_integration.toml, which checks
+density and freezes the release 1.1 layout. runs/13_integration.rst holds the record.
+
+The release run (run 13b), `signoff run --release` with signoff/kolyma_dba_integration.toml in
+a clone of 085fe4c beside the lock folder, on the results of run 13a, ends with **SIGNOFF
+PASS**: 32 checks passed in the modes func, shift and mbist at the slow, typical and fast
+corners, with the locked limits, the frozen release 1.1 layout, density and the 36 recorded
+figures compared. Release 1.2 is commit 085fe4c, and it is signed off. Run 13a, `make signoff`
+from a clean checkout of 2896fde, passed 29 of the command's checks, DRC with the kit's extra
+and density rules among them, and failed frozen only because make had not built its start
+file (mended in 085fe4c). The project's checks then passed on its results, after the
+electromigration check learned to judge the fingers' slanted segments (fba7637), and every
+fault case failed on its bad input. The commits after 085fe4c change only those project checks,
+the records and the documents.
+
+| Target | Release 1.2 (run 13a) |
+|---|---|
+| Taps (own check on the abstract) | all 12 reach the die edge with no obstruction; release 1.1's abstract fails with 12 items |
+| Boundary (own check on the GDS) | every shape of all 48 layers inside the die; release 1.1's GDS fails on N-well and pSD |
+| Density (kit's rules in sign-off) | pass, no marker (release 1.1 fails 13 rules) |
+| Fill, global density | Activ 35.25%, Metal1 to Metal5 36.9 to 45.2%, TopMetal1 48.4%, TopMetal2 47.3% |
+| ECO size | 0 cells added, 0 removed, 85 moved off the row ends (up to 101.6 um), 227 nets rerouted |
+| Setup, hold (sign-off, which leaves the fill out) | +0.140 ns, +0.074 ns |
+| Setup, hold (flow's extraction with the fill) | +0.111 ns (mbist, slow), +0.074 ns (fast) |
+| Power, workload; static drop | 161.69 mW; 7.73 mV (0.644%), against 1.6% |
+| Electromigration (own check) | pass; worst TopMetal2 segment 56.8% of the bar, taps 23.2 to 34.5 mA at 1.25 times the workload |
+| Scan shift, skew, four-state, MBIST, gate watch, reset paths, eight-tenant map, views, correlation | pass (skew 0.463 ns, insertion 3.070 ns) |
+| DRC (main, extra and density rules), LVS | pass, pass |
+
+Open in release 1.2:
+
+- Run 13a's `make signoff` failed the frozen check on a missing start file, because make
+  did not build the release 1.1 final DEF; 085fe4c makes it do so. The whole `make signoff`
+  was not run again from a clean checkout after that fix. The release run 13b judged every
+  check, frozen among them, on run 13a's results.
+- Run 13a's project checks failed the electromigration check on nine slanted TopMetal2 segments
+  of the tap fingers, which it could not match to a shape; fba7637 judges such segments, and
+  the checks and their fault cases were run again on run 13a's results. The new path of the
+  check has no fault case of its own.
+- Activ fill is placed by the project's own KLayout script (flow/frontend_fill.py), with the
+  kit's 3.4 um pattern first, not by the kit's generator. The kit's generator fills only inside
+  a seal ring. Run in place on a scratch copy with a ring and no-fill over every instance, it
+  had not finished after 26 minutes at 9 GB and was stopped.
+- Fill margins are thin: Activ is 0.25 points over its 35% floor, and Metal2 1.87 points. The
+  1 um least fill size and 0.6 um between fill shapes follow the kit's generator and rule
+  values, which the kit's decks do not check.
+- 25 of the 85 moved cells went over 30 um, up to 101.6 um, because the rows next to the edge
+  were full and every other cell was held. No sign-off slack changed.
+- Review cases X2 (no check fails on a tap that feeds nothing) and X7 (the TopMetal2 strap
+  pairs are 4 um apart, inside the kit's recommended 5 um) are open.
+- The items open in release 1.1 stand: review cases W2, W3 and W4, with the W1 and W4 maps
+  failing as listed misses; the response FIFO pointer bit without a proof or test; the walk
+  gate mutant, caught only by the project's gate watch; the untimed clear-to-output paths into
+  the SRAMs; the four-state bench as sign-off runs it (3 of 12 runs pass, 12 of 12 with every
+  contract word written first); global routing overflow; dynamic drop.
+- The release run's DRC leaves out the kit's extra rules above 10,000 cells. Run 13a's DRC ran
+  them and passed.
 
 ## Release 1.1
 
