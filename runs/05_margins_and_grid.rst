@@ -107,7 +107,7 @@ Not done or not checked
 -----------------------
 
 - No DRC or LVS deck, no IR drop and no electromigration on sign-off's own currents were run;
-  the lead runs the whole sign-off.
+  the whole sign-off came later, from run 06a.
 - Run 05a's cell count without fill was not taken before run 05b replaced its database.
 - The configuration read path and the ``map_ready`` path are RTL questions and were not
   changed here.
