@@ -87,6 +87,12 @@ electromigration: scripts/electromigration.py
 electromigration-fault: scripts/electromigration.py
 	python3 scripts/electromigration.py --def tests/cases/em_grid.def tests/cases/em_good/VDD.current.csv
 	$(call expect_failure,python3 scripts/electromigration.py --def tests/cases/em_grid.def tests/cases/em_over/VDD.current.csv,$(CHECK_DIR)/faults/electromigration.txt,ELECTROMIGRATION)
+	@echo "# A slanted segment across a tap's pad, link and strap is judged at the 4 um link"
+	python3 scripts/electromigration.py --def tests/cases/em_finger.def tests/cases/em_finger_good/VDD.current.csv
+	$(call expect_failure,python3 scripts/electromigration.py --def tests/cases/em_finger.def tests/cases/em_finger_over/VDD.current.csv,$(CHECK_DIR)/faults/electromigration_finger.txt,ELECTROMIGRATION)
+	grep -q 'TopMetal2 at 50.00 45.00 to 51.60 90.00, 4.00 um wide' $(CHECK_DIR)/faults/electromigration_finger.txt
+	$(call expect_failure,python3 scripts/electromigration.py --def tests/cases/em_finger.def tests/cases/em_finger_off/VDD.current.csv,$(CHECK_DIR)/faults/electromigration_off.txt,ELECTROMIGRATION)
+	grep -q '1 TopMetal2 segments on no shape' $(CHECK_DIR)/faults/electromigration_off.txt
 
 # POWER INTEGRITY REPORT
 # The tables of the power integrity note, from the power and ir checks of the
