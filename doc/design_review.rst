@@ -499,9 +499,10 @@ records no result. Results are kept with the runs.
        finishes. With one north tap lost that way the drop was 1.35% and passed, while the south
        fingers carried 52 to 58 mA, up to 104% of their bar.
      - moderate
-     - Open. The power integrity report lists each tap's share of its rail, but no check fails
-       on a tap that carries less than a tenth of it.
-     - The tap table of the power integrity report (read, not checked).
+     - A check fails when a feed point lies on no strap of its net, or when a tap carries less
+       than half an even share of its rail (8.3% with six taps) in the drop analysis.
+     - ``make integration-tap-share`` on the sign-off run, and its fault case with a feed point
+       0.01 um off its strap and a tap at 5.3% of its rail.
    * - X3
      - A chip that connects only the south VDD taps runs the fingers at 104% of their bar and
        the inner strap at 89%.

@@ -20,7 +20,7 @@ INT_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(INT_FLOW)/reports
 .PHONY: integration integration-final integration-images integration-views integration-views-commit integration-equivalence \
 	integration-checks integration-check-faults integration-taps integration-taps-fault integration-boundary \
 	integration-boundary-fault integration-density integration-report integration-fill-timing integration-fill-timing-fault integration-check-views integration-check-views-fault \
-	integration-floorplan-rules integration-reset-paths
+	integration-floorplan-rules integration-reset-paths integration-tap-share integration-tap-share-fault
 
 # LAYOUT
 $(INT_ECO): $(ECO_ROUTED) eco/integration_eco.tcl $(ECO_EXTRACTION) $(FLOW_COMMON) flow/settings.tcl flow/extraction.tcl
@@ -142,6 +142,18 @@ integration-boundary: $(INT_FINAL)/$(FLOW_TOP).gds $(INT_FINAL)/$(FLOW_TOP).def 
 integration-boundary-fault: $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_FINAL)/$(FLOW_TOP).def scripts/boundary_check.py
 	$(call expect_failure,$(GDS_RUN) scripts/boundary_check.py $(ECO_FINAL)/$(FLOW_TOP).gds $(ECO_FINAL)/$(FLOW_TOP).def,$(INT_CHECK_DIR)/faults/boundary.txt,BOUNDARY CHECK)
 
+# TAP SHARES
+# A feed point that misses its strap feeds nothing, and the drop analysis
+# still finishes with the other taps taking its current. Each tap must carry
+# at least half an even share of its rail in the sign-off run.
+integration-tap-share: $(INT_FINAL)/$(FLOW_TOP).def scripts/tap_share.py scripts/power_integrity.py
+	$(call run_check,python3 scripts/tap_share.py $(INT_RUN)/ir --def $< --config $(INT_SIGNOFF),$(INT_CHECK_DIR)/tap_share.txt,Tap share of)
+
+integration-tap-share-fault: scripts/tap_share.py scripts/power_integrity.py
+	python3 scripts/tap_share.py tests/cases/tap_share/good --def tests/cases/tap_share/layout.def --config tests/cases/tap_share/config.toml
+	$(call expect_failure,python3 scripts/tap_share.py tests/cases/tap_share/starved --def tests/cases/tap_share/layout.def --config tests/cases/tap_share/config.toml,$(INT_CHECK_DIR)/faults/tap_share.txt,TAP SHARE)
+	$(call expect_failure,python3 scripts/tap_share.py tests/cases/tap_share/good --def tests/cases/tap_share/layout.def --config tests/cases/tap_share/config_off.toml,$(INT_CHECK_DIR)/faults/tap_share_off.txt,TAP SHARE)
+
 # FLOORPLAN RULES AND RESET PATHS
 INT_RULES := $(INT_FLOW)/reports/floorplan_rules.txt
 
@@ -202,7 +214,7 @@ integration-checks: integration-final eco-sources
 	status=0; \
 	$(INT_CHECKS) -k checks || status=1; \
 	$(MAKE) --no-print-directory integration-floorplan-rules integration-reset-paths eco-bench-8 || status=1; \
-	$(MAKE) --no-print-directory integration-check-views integration-taps integration-boundary integration-density || status=1; \
+	$(MAKE) --no-print-directory integration-check-views integration-taps integration-boundary integration-density integration-tap-share || status=1; \
 	$(MAKE) --no-print-directory integration-fill-timing integration-report || status=1; \
 	exit $$status
 
@@ -210,6 +222,6 @@ integration-check-faults: integration-final eco-sources
 	status=0; \
 	$(INT_CHECKS) -k check-faults || status=1; \
 	$(MAKE) --no-print-directory eco-reset-paths-fault eco-bench-8-fault || status=1; \
-	$(MAKE) --no-print-directory integration-check-views-fault integration-taps-fault integration-boundary-fault || status=1; \
+	$(MAKE) --no-print-directory integration-check-views-fault integration-taps-fault integration-boundary-fault integration-tap-share-fault || status=1; \
 	$(MAKE) --no-print-directory integration-fill-timing-fault || status=1; \
 	exit $$status
