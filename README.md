@@ -53,8 +53,7 @@ Open in release 1.2:
   check, frozen among them, on run 13a's results.
 - Run 13a's project checks failed the electromigration check on nine slanted TopMetal2 segments
   of the tap fingers, which it could not match to a shape; fba7637 judges such segments, and
-  the checks and their fault cases were run again on run 13a's results. The new path of the
-  check has no fault case of its own.
+  the checks and their fault cases were run again on run 13a's results.
 - Activ fill is placed by the project's own KLayout script (flow/frontend_fill.py), with the
   kit's 3.4 um pattern first, not by the kit's generator. The kit's generator fills only inside
   a seal ring. Run in place on a scratch copy with a ring and no-fill over every instance, it
@@ -64,8 +63,8 @@ Open in release 1.2:
   values, which the kit's decks do not check.
 - 25 of the 85 moved cells went over 30 um, up to 101.6 um, because the rows next to the edge
   were full and every other cell was held. No sign-off slack changed.
-- Review cases X2 (no check fails on a tap that feeds nothing) and X7 (the TopMetal2 strap
-  pairs are 4 um apart, inside the kit's recommended 5 um) are open.
+- Review case X7 is open: the TopMetal2 strap pairs are 4 um apart, inside the kit's
+  recommended 5 um, which the kit's decks do not check.
 - The items open in release 1.1 stand: review cases W2, W3 and W4, with the W1 and W4 maps
   failing as listed misses; the response FIFO pointer bit without a proof or test; the walk
   gate mutant, caught only by the project's gate watch; the untimed clear-to-output paths into
