@@ -56,6 +56,11 @@ table gives its taps, from ``python3 scripts/power_integrity.py`` on that run.
      - 30.26, 29.59, 34.50
      - 18.0, 17.6, 20.5%
 
+A feed point that misses its strap would feed nothing while the analysis still finishes, so
+``make integration-tap-share`` fails when a feed point lies on no strap of its net or when a tap
+carries less than half an even share of its rail (8.3%). Run 14a, ``make signoff`` from a clean
+checkout of 4d61ed3, passed it with the shares above.
+
 The south VDD taps and the north VSS taps are fingers. A finger's link carries its tap's whole
 current, at most 34.50 mA at 1.25 times the workload in 10 um, which is 3.45 mA/um or 62% of the
 TopMetal2 bar. The worst segment of each layer on the run's currents, at 1.25 times the

@@ -19,19 +19,20 @@ block's own fill. The ECO is eco/integration_eco.tcl and flow/fill.tcl, run by
 both ECOs and signs off the result with signoff/kolyma_dba_integration.toml, which checks
 density and freezes the release 1.1 layout. runs/13_integration.rst holds the record.
 
-The release run (run 13b), `signoff run --release` with signoff/kolyma_dba_integration.toml in
-a clone of 085fe4c beside the lock folder, on the results of run 13a, ends with **SIGNOFF
-PASS**: 32 checks passed in the modes func, shift and mbist at the slow, typical and fast
-corners, with the locked limits, the frozen release 1.1 layout, density and the 36 recorded
-figures compared. Release 1.2 is commit 085fe4c, and it is signed off. Run 13a, `make signoff`
-from a clean checkout of 2896fde, passed 29 of the command's checks, DRC with the kit's extra
-and density rules among them, and failed frozen only because make had not built its start
-file (mended in 085fe4c). The project's checks then passed on its results, after the
-electromigration check learned to judge the fingers' slanted segments (fba7637), and every
-fault case failed on its bad input. The commits after 085fe4c change only those project checks,
-the records and the documents.
+`make signoff` from a clean checkout of 4d61ed3 (run 14a) rebuilt release 1.0, applied both ECOs
+and ended with **SIGNOFF PASS**: 30 checks passed, DRC with the kit's main, extra and density
+rules among them, in the modes func, shift and mbist at the slow, typical and fast corners. The
+project's checks then passed, and each of their 19 fault cases failed on its bad input. The
+release run on its results (run 14b), `signoff run --release` with
+signoff/kolyma_dba_integration.toml in a clone of 4d61ed3 beside the lock folder, ended with
+**SIGNOFF PASS** as well, with 32 checks passed and the lock, the frozen release 1.1 layout,
+density and the 36 recorded figures compared. Release 1.2 is commit 4d61ed3. It was first signed
+off at 085fe4c by the release run 13b on the results of run 13a, a clean run of 2896fde whose
+frozen check failed only for a start file that make did not build. Between 085fe4c and 4d61ed3
+only the project's checks, the records and the documents changed, and run 14a's final DEF and
+netlist equal run 13a's byte for byte. runs/14_clean_signoff.rst holds the record.
 
-| Target | Release 1.2 (run 13a) |
+| Target | Release 1.2 (runs 13a and 14a) |
 |---|---|
 | Taps (own check on the abstract) | all 12 reach the die edge with no obstruction; release 1.1's abstract fails with 12 items |
 | Boundary (own check on the GDS) | every shape of all 48 layers inside the die; release 1.1's GDS fails on N-well and pSD |
@@ -42,18 +43,12 @@ the records and the documents.
 | Setup, hold (flow's extraction with the fill) | +0.111 ns (mbist, slow), +0.074 ns (fast) |
 | Power, workload; static drop | 161.69 mW; 7.73 mV (0.644%), against 1.6% |
 | Electromigration (own check) | pass; worst TopMetal2 segment 56.8% of the bar, taps 23.2 to 34.5 mA at 1.25 times the workload |
+| Tap share (own check on the drop analysis) | each tap carries 13.8 to 20.5% of its rail, floor 8.3% |
 | Scan shift, skew, four-state, MBIST, gate watch, reset paths, eight-tenant map, views, correlation | pass (skew 0.463 ns, insertion 3.070 ns) |
 | DRC (main, extra and density rules), LVS | pass, pass |
 
 Open in release 1.2:
 
-- Run 13a's `make signoff` failed the frozen check on a missing start file, because make
-  did not build the release 1.1 final DEF; 085fe4c makes it do so. The whole `make signoff`
-  was not run again from a clean checkout after that fix. The release run 13b judged every
-  check, frozen among them, on run 13a's results.
-- Run 13a's project checks failed the electromigration check on nine slanted TopMetal2 segments
-  of the tap fingers, which it could not match to a shape; fba7637 judges such segments, and
-  the checks and their fault cases were run again on run 13a's results.
 - Activ fill is placed by the project's own KLayout script (flow/frontend_fill.py), with the
   kit's 3.4 um pattern first, not by the kit's generator. The kit's generator fills only inside
   a seal ring. Run in place on a scratch copy with a ring and no-fill over every instance, it
@@ -70,8 +65,8 @@ Open in release 1.2:
   gate mutant, caught only by the project's gate watch; the untimed clear-to-output paths into
   the SRAMs; the four-state bench as sign-off runs it (3 of 12 runs pass, 12 of 12 with every
   contract word written first); global routing overflow; dynamic drop.
-- The release run's DRC leaves out the kit's extra rules above 10,000 cells. Run 13a's DRC ran
-  them and passed.
+- The release run's DRC leaves out the kit's extra rules above 10,000 cells. The DRC of runs
+  13a and 14a ran them and passed.
 
 ## Release 1.1
 
@@ -240,7 +235,7 @@ Other targets:
 | `make release` | the release run (`signoff run --release`) of the 1.2 configuration |
 | `make signoff-1.1`, `make release-1.1` | the same for release 1.1, with the ECO configuration |
 | `make integration-final`, `integration-views`, `integration-views-commit`, `integration-images` | the integration ECO and fill on the release 1.1 database, its views (views/1.2), and pictures of the whole GDS, a tap of each net and a west row end |
-| `make integration-checks`, `integration-check-faults` | the project's checks on the 1.2 database, with the tap check on its abstract, the boundary check on its GDS, the densities and the timing with fill, and their fault cases |
+| `make integration-checks`, `integration-check-faults` | the project's checks on the 1.2 database, with the tap check on its abstract, the boundary check on its GDS, the tap shares of the drop analysis, the densities and the timing with fill, and their fault cases |
 | `make integration-report` | the ECO's edits, fill, densities before and after, timing tables and the worst paths of the sign-off run |
 | `make signoff-1.0` | the flow to GDS, the whole sign-off run of release 1.0, then the project's checks and their fault cases |
 | `make eco-final`, `eco-views`, `eco-views-commit`, `eco-image` | the functional ECO on the release 1.0 database, its views (views/1.1), and its picture with the new cells marked |
