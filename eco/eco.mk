@@ -134,8 +134,7 @@ eco-equivalence: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_FINAL)/$(FLOW_TOP).v
 
 # MUTANT PROOFS ON THE PATCHED RTL
 # The release's proofs and fault cases, with the sources, the mutated copies
-# and the job files taken from the patched copy. As for the release, the
-# target fails while a survivor has no finished proof.
+# and the job files taken from the patched copy.
 ECO_FORMAL := $(ECO_DIR)/formal
 ECO_FORMAL_JOBS := $(patsubst tests/formal/%,$(ECO_FORMAL)/sby/%,$(wildcard tests/formal/*.sby))
 ECO_FORMAL_RUN = $(MAKE) --no-print-directory $(ECO_PIN) FORMAL_SOURCES="$(ECO_RTL)" FORMAL_BUILD=$(ECO_FORMAL) \
@@ -143,7 +142,7 @@ ECO_FORMAL_RUN = $(MAKE) --no-print-directory $(ECO_PIN) FORMAL_SOURCES="$(ECO_R
 
 $(ECO_FORMAL)/sby/%.sby: tests/formal/%.sby $(ECO_DIR)/patched
 	@mkdir -p $(@D)
-	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' -e 's|build/formal/rtl/|$(ECO_FORMAL)/rtl/|' $< > $@
+	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' -e 's|build/formal/|$(ECO_FORMAL)/|' $< > $@
 
 eco-mutant-proofs: $(ECO_FORMAL_JOBS)
 	$(ECO_FORMAL_RUN) mutant-proofs

@@ -65,8 +65,7 @@ $(FORMAL_BUILD)/rtl/%/done: $(FORMAL_SOURCES) tests/formal/proofs.mk
 
 # PROOF RUNS
 # One sby job at a time, each at most two solver processes. A proof that fails,
-# times out or is left undecided fails the target, and so does every survivor
-# without a finished proof. reoffer_load shows that the mutated context differs
+# times out or is left undecided fails the target. reoffer_load shows that the mutated context differs
 # only in a re-offer bus that its valid does not qualify. reoffer_arbiter has no
 # mutant of its own: it shows that the arbiter ignores such a bus, which
 # completes that case. slot_order has no mutant either: it shows on the original
@@ -78,46 +77,37 @@ $(FORMAL_BUILD)/rtl/%/done: $(FORMAL_SOURCES) tests/formal/proofs.mk
 # compare ever differs. mbist_armed assumes that and shows the collar whose
 # armed flag reads 0 equal to the original. A failing macro tells them apart,
 # which is left to the MBIST fault check.
-MUTANT_PROOFS := ring_ack_reset reoffer_load reoffer_arbiter slot_order slot_write mbist_clean mbist_armed
+# response_single has no mutant: it shows on the original ring node and
+# registers that a response which may be pushed finds the response FIFO empty
+# as the core side sees it. response_sync assumes that on the same inputs and
+# shows the copy with the inverted read pointer bit equal to the original.
+MUTANT_PROOFS := ring_ack_reset reoffer_load reoffer_arbiter slot_order slot_write mbist_clean mbist_armed \
+  response_single response_sync
 MUTANT_PROOF_CASES := ring_ack_reset reoffer_load response_sync_bit1 slot_write mbist_armed
 
-# Survivors without a finished proof
-MUTANT_OPEN := response_sync
-MUTANT_OPEN_response_sync := undecided by pdr at the time-out, as is response_single
-
-# response_single is the invariant that the miter would assume: a response
-# that may be pushed finds the response FIFO empty. It holds only with the
-# interface's least reset lengths and clock ratio. Its fault task drops both
-# and shows a second response pushed behind the first.
-MUTANT_OPEN_RUNS := response_single response_sync
+# Clauses of the handshake model that response_single asserts
+$(FORMAL_BUILD)/response_handshake.svh: tests/formal/response_handshake.py
+	mkdir -p $(@D)
+	python3 $< > $@.partial
+	mv $@.partial $@
 
 # Every harness with a fault task, and the fault cases they read
 # mbist_clean's fault task reads the watched bit of its macro as 0, and
-# mbist_armed's drops the assumption of a fault-free macro.
+# mbist_armed's drops the assumption of a fault-free macro. response_single's
+# drops the interface's clock ratio and least reset lengths and shows a second
+# response pushed behind the first.
 MUTANT_FAULT_RUNS := ring_ack_reset reoffer_arbiter reoffer_load response_sync response_single slot_order slot_write mbist_clean mbist_armed
 MUTANT_FAULT_CASES := ring_ack_stuck arbiter_revise_drop reoffer_none response_write_bit0 slot_write_late mbist_armed
 
-.PHONY: mutant-proofs-open
-
-mutant-proofs: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
+mutant-proofs: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done) $(FORMAL_BUILD)/response_handshake.svh
 	status=0; \
 	for proof in $(MUTANT_PROOFS); do \
 	  sby -f -d $(FORMAL_BUILD)/$${proof}_proof $(FORMAL_SBY)/$$proof.sby proof > $(FORMAL_BUILD)/$${proof}_proof.log 2>&1 \
 	    && echo "pass  $$proof" || { echo "FAIL  $$proof (see $(FORMAL_BUILD)/$${proof}_proof.log)"; status=1; }; \
 	done; \
-	$(foreach proof,$(MUTANT_OPEN),echo "FAIL  $(proof) (no proof, $(MUTANT_OPEN_$(proof)))"; status=1;) \
 	exit $$status
 
-# The open proof attempts, each up to its time-out
-mutant-proofs-open: $(MUTANT_PROOF_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
-	status=0; \
-	for proof in $(MUTANT_OPEN_RUNS); do \
-	  sby -f -d $(FORMAL_BUILD)/$${proof}_proof $(FORMAL_SBY)/$$proof.sby proof > $(FORMAL_BUILD)/$${proof}_proof.log 2>&1 \
-	    && echo "pass  $$proof" || { echo "FAIL  $$proof (see $(FORMAL_BUILD)/$${proof}_proof.log)"; status=1; }; \
-	done; \
-	exit $$status
-
-mutant-proofs-fault: $(MUTANT_FAULT_CASES:%=$(FORMAL_BUILD)/rtl/%/done)
+mutant-proofs-fault: $(MUTANT_FAULT_CASES:%=$(FORMAL_BUILD)/rtl/%/done) $(FORMAL_BUILD)/response_handshake.svh
 	status=0; \
 	for proof in $(MUTANT_FAULT_RUNS); do \
 	  sby -f -d $(FORMAL_BUILD)/$${proof}_fault $(FORMAL_SBY)/$$proof.sby fault > $(FORMAL_BUILD)/$${proof}_fault.log 2>&1 \

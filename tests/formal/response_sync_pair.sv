@@ -17,6 +17,9 @@ module response_sync_pair
   input  logic [TENANTS:0] table_rvalid,
   input  logic [63:0] table_rdata,
   output logic        start_equal,
+  output logic        gold_offered,
+  output logic        gold_seen_empty,
+  output logic        registers_equal,
   output logic        outputs_equal
 );
 
@@ -177,6 +180,107 @@ module response_sync_pair
     && u_gold_ring.u_response_fifo.read_binary == u_gate_ring.u_response_fifo.read_binary
     && u_gold_ring.u_response_fifo.read_gray == u_gate_ring.u_response_fifo.read_gray
     && u_gold_ring.u_response_fifo.storage == u_gate_ring.u_response_fifo.storage;
+
+  // GOLD COPY AT A PUSH
+  assign gold_offered = response_valid[0] && !u_gold_ring.response_stale && u_gold_ring.core_up;
+  assign gold_seen_empty = u_gold_ring.u_response_fifo.write_gray == u_gold_ring.u_response_fifo.read_gray_seen;
+
+  // REGISTERS
+  // Every register is the same in both copies, except the mutated stage,
+  // which may also differ in bit 1 alone.
+  logic [1:0] gold_read_seen;
+  logic [1:0] gate_read_seen;
+  logic       ring_equal;
+  logic       config_equal;
+
+  assign gold_read_seen = u_gold_ring.u_response_fifo.u_read_gray_sync.sync_stage[1];
+  assign gate_read_seen = u_gate_ring.u_response_fifo.u_read_gray_sync.sync_stage[1];
+
+  always_comb begin
+    ring_equal = u_gold_ring.addressed == u_gate_ring.addressed
+      && u_gold_ring.core_ack == u_gate_ring.core_ack
+      && u_gold_ring.core_cleared == u_gate_ring.core_cleared
+      && u_gold_ring.core_down == u_gate_ring.core_down
+      && u_gold_ring.frame_address == u_gate_ring.frame_address
+      && u_gold_ring.frame_data == u_gate_ring.frame_data
+      && u_gold_ring.give_result == u_gate_ring.give_result
+      && u_gold_ring.holding == u_gate_ring.holding
+      && u_gold_ring.holding_full == u_gate_ring.holding_full
+      && u_gold_ring.in_byte == u_gate_ring.in_byte
+      && u_gold_ring.in_frame == u_gate_ring.in_frame
+      && u_gold_ring.in_index == u_gate_ring.in_index
+      && u_gold_ring.in_sync == u_gate_ring.in_sync
+      && u_gold_ring.queue_read == u_gate_ring.queue_read
+      && u_gold_ring.queue_write == u_gate_ring.queue_write
+      && u_gold_ring.read_pending == u_gate_ring.read_pending
+      && u_gold_ring.read_taken == u_gate_ring.read_taken
+      && u_gold_ring.response_stale == u_gate_ring.response_stale
+      && u_gold_ring.ring_ack == u_gate_ring.ring_ack
+      && u_gold_ring.ring_cleared == u_gate_ring.ring_cleared
+      && u_gold_ring.ring_down == u_gate_ring.ring_down
+      && u_gold_ring.ring_out == u_gate_ring.ring_out
+      && u_gold_ring.ring_out_frame == u_gate_ring.ring_out_frame
+      && u_gold_ring.u_request_fifo.write_binary == u_gate_ring.u_request_fifo.write_binary
+      && u_gold_ring.u_request_fifo.write_gray == u_gate_ring.u_request_fifo.write_gray
+      && u_gold_ring.u_request_fifo.read_binary == u_gate_ring.u_request_fifo.read_binary
+      && u_gold_ring.u_request_fifo.read_gray == u_gate_ring.u_request_fifo.read_gray
+      && u_gold_ring.u_response_fifo.write_binary == u_gate_ring.u_response_fifo.write_binary
+      && u_gold_ring.u_response_fifo.write_gray == u_gate_ring.u_response_fifo.write_gray
+      && u_gold_ring.u_response_fifo.read_binary == u_gate_ring.u_response_fifo.read_binary
+      && u_gold_ring.u_response_fifo.read_gray == u_gate_ring.u_response_fifo.read_gray
+      && u_gold_ring.u_response_fifo.u_read_gray_sync.sync_stage[0] == u_gate_ring.u_response_fifo.u_read_gray_sync.sync_stage[0]
+      && (gate_read_seen == gold_read_seen || gate_read_seen == (gold_read_seen ^ 2'b10));
+    for (int s = 0; s < 2; s++) begin
+      ring_equal = ring_equal
+        && u_gold_ring.u_ring_handshake_sync.sync_stage[s] == u_gate_ring.u_ring_handshake_sync.sync_stage[s]
+        && u_gold_ring.u_core_handshake_sync.sync_stage[s] == u_gate_ring.u_core_handshake_sync.sync_stage[s]
+        && u_gold_ring.u_request_fifo.u_write_gray_sync.sync_stage[s] == u_gate_ring.u_request_fifo.u_write_gray_sync.sync_stage[s]
+        && u_gold_ring.u_request_fifo.u_read_gray_sync.sync_stage[s] == u_gate_ring.u_request_fifo.u_read_gray_sync.sync_stage[s]
+        && u_gold_ring.u_response_fifo.u_write_gray_sync.sync_stage[s] == u_gate_ring.u_response_fifo.u_write_gray_sync.sync_stage[s]
+        && u_gold_ring.u_response_fifo.storage[s] == u_gate_ring.u_response_fifo.storage[s];
+    end
+    for (int k = 0; k < 4; k++) begin
+      ring_equal = ring_equal && u_gold_ring.u_request_fifo.storage[k] == u_gate_ring.u_request_fifo.storage[k];
+    end
+  end
+
+  always_comb begin
+    config_equal = u_gold_config.state == u_gate_config.state
+      && u_gold_config.current == u_gate_config.current
+      && u_gold_config.result == u_gate_config.result
+      && u_gold_config.burst_hot == u_gate_config.burst_hot
+      && u_gold_config.burst_limit == u_gate_config.burst_limit
+      && u_gold_config.burst_valid == u_gate_config.burst_valid
+      && u_gold_config.cycle_budget == u_gate_config.cycle_budget
+      && u_gold_config.frame_words == u_gate_config.frame_words
+      && u_gold_config.last_map_cycles == u_gate_config.last_map_cycles
+      && u_gold_config.last_map_entries == u_gate_config.last_map_entries
+      && u_gold_config.map_closed_seen == u_gate_config.map_closed_seen
+      && u_gold_config.map_cycles_seen == u_gate_config.map_cycles_seen
+      && u_gold_config.map_entries_seen == u_gate_config.map_entries_seen
+      && u_gold_config.maps == u_gate_config.maps
+      && u_gold_config.max_map_cycles == u_gate_config.max_map_cycles
+      && u_gold_config.min_grant == u_gate_config.min_grant
+      && u_gold_config.missed_frame_seen == u_gate_config.missed_frame_seen
+      && u_gold_config.missed_frames == u_gate_config.missed_frames
+      && u_gold_config.overrun_seen == u_gate_config.overrun_seen
+      && u_gold_config.overruns == u_gate_config.overruns
+      && u_gold_config.poll_interval == u_gate_config.poll_interval
+      && u_gold_config.report_dropped_seen == u_gate_config.report_dropped_seen
+      && u_gold_config.reports_dropped == u_gate_config.reports_dropped
+      && u_gold_config.table_request == u_gate_config.table_request
+      && u_gold_config.table_select == u_gate_config.table_select;
+    for (int t = 0; t < TENANTS; t++) begin
+      config_equal = config_equal
+        && u_gold_config.alloc_base[t] == u_gate_config.alloc_base[t]
+        && u_gold_config.context_valid[t] == u_gate_config.context_valid[t]
+        && u_gold_config.slice_words[t] == u_gate_config.slice_words[t]
+        && u_gold_config.surplus[t] == u_gate_config.surplus[t]
+        && u_gold_config.table_hot[t] == u_gate_config.table_hot[t];
+    end
+  end
+
+  assign registers_equal = ring_equal && config_equal;
 
   // OUTPUTS
   always_comb begin
