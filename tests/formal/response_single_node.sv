@@ -229,8 +229,8 @@ module response_single_node
   assign tokens = reads_queued + 3'(live_read) + 3'(responses_queued) + 3'(u_ring.holding_full);
 
   // PROOF STATE
-  // These registers only watch the design. Each changes in every model step,
-  // ahead of the clock edges that the step holds.
+  // These registers only watch the design. They are clocked in every model
+  // step and sample the design's values of that step, as its own flops do.
   logic pointers_match = 1'b0;       // both sides' pointers from the same clear
   logic core_pointers_set = 1'b0;    // cleared once since power-up
   logic ring_pointers_set = 1'b0;
@@ -268,6 +268,8 @@ module response_single_node
     core_pointers_set <= core_pointers_set || core_clears;
     ring_pointers_set <= ring_pointers_set || ring_clears;
 
+    // A core clear that moves no pointer keeps the match. The core side can
+    // still see the ring side down after that side has come up and pushed.
     if (core_clears && ring_clears) begin
       pointers_match <= 1'b1;
     end else if (ring_clears) begin
