@@ -37,6 +37,7 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 12     fill, 1.1 layout          7          +0.125 (flow)  +0.074      n/a        0            n/c        n/c          12_fill.rst
 13a    whole sign-off, 1.2       7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        13_integration.rst
 13b    release run, 1.2          7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        13_integration.rst
+14     mutant proof              7          n/a            n/a         n/a        n/a          n/a        n/a          14_fifo_proof.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -82,3 +83,6 @@ Runs 13a and 13b are the integration ECO of release 1.2 on the release 1.1 datab
 ``make signoff RECORD=--record`` from a clean checkout of 2896fde, whose sign-off failed frozen
 only for a start file that make did not build, and 13b the release run on 13a's results in a
 clone of 085fe4c, which is release 1.2. Run 12's slack is the flow's own, with the fill.
+
+Run 14 changes no RTL or layout. It finishes the proofs of the response FIFO pointer mutant,
+with the harnesses of 83ba692 run by ``make mutant-proofs``.

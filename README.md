@@ -67,10 +67,13 @@ Open in release 1.2:
 - Review cases X2 (no check fails on a tap that feeds nothing) and X7 (the TopMetal2 strap
   pairs are 4 um apart, inside the kit's recommended 5 um) are open.
 - The items open in release 1.1 stand: review cases W2, W3 and W4, with the W1 and W4 maps
-  failing as listed misses; the response FIFO pointer bit without a proof or test; the walk
-  gate mutant, caught only by the project's gate watch; the untimed clear-to-output paths into
-  the SRAMs; the four-state bench as sign-off runs it (3 of 12 runs pass, 12 of 12 with every
-  contract word written first); global routing overflow; dynamic drop.
+  failing as listed misses; the walk gate mutant, caught only by the project's gate watch; the
+  untimed clear-to-output paths into the SRAMs; the four-state bench as sign-off runs it (3 of
+  12 runs pass, 12 of 12 with every contract word written first); global routing overflow;
+  dynamic drop.
+- The response FIFO pointer bit, open since release 1.0, has a finished proof since run
+  14 (`make mutant-proofs`), on the same RTL and under the interface's clock ratio. Sign-off's
+  mutant check still counts it as a survivor, because it runs only its own bench.
 - The release run's DRC leaves out the kit's extra rules above 10,000 cells. Run 13a's DRC ran
   them and passed.
 
@@ -249,7 +252,7 @@ Other targets:
 | `make eco-checks`, `eco-check-faults` | the project's checks on the ECO database, the reset path check among them, and their fault cases |
 | `make four-state-bench`, `eco-four-state-bench` | the sign-off bench's twelve runs in the four-state simulator, with every contract word written before the first map, on release 1.0 and on the patched copy; `BENCH_PRESET=` leaves the words unwritten, as sign-off's runs do |
 | `make review-maps`, `eco-review-maps` | the maps of review cases W1 and W4 on release 1.0 and on the patched copy; both fail on both releases and are not part of `make ci` |
-| `make eco-mutant-proofs`, `eco-mutant-proofs-fault` | the mutant equivalence proofs and their fault cases on the patched RTL; fails while the response FIFO pointer proof stays open |
+| `make eco-mutant-proofs`, `eco-mutant-proofs-fault` | the mutant equivalence proofs and their fault cases on the patched RTL |
 | `make views` | the hand-off views from the routed database (below) |
 | `make views-commit` | copies the built LEF and Liberty files into views/ |
 | `make check-views`, `make check-views-fault` | the views against the final DEF and flat timing, and the check on a moved pin and a changed arc |
