@@ -63,12 +63,13 @@ Results
 -------
 
 ``make mutant-proofs`` on 83ba692 passed all nine proofs in 9 min 59 s, 38 s of which went to
-generating the clauses. ``make mutant-proofs-fault`` was run for the two changed harnesses only
-(``MUTANT_FAULT_RUNS="response_single response_sync"``). The other seven fault cases did not
-change and were not run again. On the patched RTL of release 1.1, ``make eco-mutant-proofs``
-with the same two harnesses passed both in 1 min 24 s. A clean clone of 83ba692, which builds
-the clauses and mutated copies afresh, passed both proofs in 1 min 10 s. 9913f44 changes only
-comments of the harness, and both proofs passed again on it (24 s and 19 s).
+generating the clauses. ``make mutant-proofs-fault`` was run first for the two changed harnesses
+(``MUTANT_FAULT_RUNS="response_single response_sync"``, figures below), and then whole at
+ab53c8b, where all nine fault cases gave their counterexample in 5 min 36 s. On the patched RTL
+of release 1.1, ``make eco-mutant-proofs`` with the same two harnesses passed both in 1 min 24
+s. A clean clone of 83ba692, which builds the clauses and mutated copies afresh, passed both
+proofs in 1 min 10 s. 9913f44 changes only comments of the harness, and both proofs passed again
+on it (24 s and 19 s).
 
 ===========================  ==========================================  ============
 Job                          Result                                      Time
