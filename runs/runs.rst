@@ -39,6 +39,7 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 13b    release run, 1.2          7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        13_integration.rst
 14a    whole sign-off, 1.2       7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        14_clean_signoff.rst
 14b    release run, 1.2          7          +0.140 (s.o.)  +0.074      n/a        0            n/c        62.9%        14_clean_signoff.rst
+15     mutant proof              7          n/a            n/a         n/a        n/a          n/a        n/a          15_fifo_proof.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -88,3 +89,6 @@ clone of 085fe4c, which is release 1.2. Run 12's slack is the flow's own, with t
 Runs 14a and 14b repeat release 1.2 from a clean checkout of 4d61ed3. 14a is ``make signoff
 RECORD=--record``, which passed with its project checks, and 14b the release run on 14a's
 results.
+
+Run 15 changes no RTL or layout. It finishes the proofs of the response FIFO pointer mutant,
+with the harnesses of 83ba692 run by ``make mutant-proofs``.
