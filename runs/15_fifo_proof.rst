@@ -69,7 +69,9 @@ ab53c8b, where all nine fault cases gave their counterexample in 5 min 36 s. On 
 of release 1.1, ``make eco-mutant-proofs`` with the same two harnesses passed both in 1 min 24
 s. A clean clone of 83ba692, which builds the clauses and mutated copies afresh, passed both
 proofs in 1 min 10 s. 9913f44 changes only comments of the harness, and both proofs passed again
-on it (24 s and 19 s).
+on it (24 s and 19 s). After the merge, a clean clone of d029c3c passed all nine proofs of
+``make mutant-proofs`` in 11 min 56 s and all nine of ``make eco-mutant-proofs`` in 12 min 37
+s.
 
 ===========================  ==========================================  ============
 Job                          Result                                      Time
