@@ -179,17 +179,37 @@ has the same ONU, up to BURST_LIMIT lookups in a row, as the arbiter does with i
 
 A tenant that waits for its turn with a full buffer has stopped its walk. When a run of four
 lookups has emptied the buffer, the walk, started again by the first returned credit, delivers
-the next candidate four cycles later. Such a run waits up to four cycles in all for it, with the
-read port idle, because an offer of another tenant in between would end the burst at the
-arbiter. This happens only when BURST_LIMIT is above four.
+the next candidate four cycles later, and over a longer run the walk delivers about one
+candidate in two cycles, because each candidate also needs its deficit write-back. The run
+holds the read port for these candidates, because an offer of another tenant in between would
+end the burst at the arbiter. This happens only when BURST_LIMIT is above four.
 
-From release 1.1 the run waits only while the tenant's context drives its follow-on level and
-the tenant has room in its head queue. The context sets the level while its next candidate may
-have the ONU of its last one. The first index behind the last candidate that may give a
-candidate decides it, when C3 holds it or when C4 flushes on it. Skipped and empty Alloc-IDs
-are passed over, and the decision is made again when C4 passes over an index. While no index
-has decided it the level stays set as long as the walk has indices left, so a run that an idle
-index interrupts is not ended. In release 1.0 every run of four waited, whatever came next.
+From release 1.3 the hold follows these rules:
+
+- Each lookup of a run earns one wait cycle, and each cycle that the run holds the port spends
+  one. A run keeps at most four (REFILL_WAIT) in hand. The count starts again at one with the
+  first lookup of a new run and is cleared at the close.
+- The run holds the port only after four lookups or more, with the tenant's buffer empty, while
+  its context drives the follow-on level, while the tenant has room in its head queue, and with
+  a wait cycle in hand.
+- A tenant holds no more once the arbiter has rejected one of its offers in the map. Its slice
+  credit or the frame is then nearly used up, so the burst cannot grow much.
+
+The context sets the follow-on level while its next candidate may have the ONU of its last one.
+The first index behind the last candidate that may give a candidate decides it, when C3 holds
+it or when C4 flushes on it. Skipped and empty Alloc-IDs are passed over, and the decision is
+made again when C4 passes over an index. While no index has decided it the level stays set as
+long as the walk has indices left, so a run that an idle index interrupts is not ended. A walk
+that is stopped for credits or free tags reads on while the level is undecided, so the deciding
+index has normally been read by the time the overhead stage empties the buffer. That index is
+flushed at C4 and read again with the next credit, which costs one more contract and report
+read per stop. The level is also cleared while deficit write-backs hold a walk that has no index
+in flight, because the next candidate then arrives later than any wait could cover.
+
+Release 1.0 waited up to four cycles after every run of four, and release 1.1 only while the
+level was set, but both counted the four cycles once per run. A run that had used them on the
+refill after its fourth lookup lost its burst at the next idle index (review case W4), and a
+walk stopped before the deciding index left the level set for nothing (W2).
 
 Merge arbiter
 ~~~~~~~~~~~~~
@@ -320,29 +340,41 @@ the report cut-off, inside a frame of 15,625 cycles. The walks start after takin
 reports (up to eight words), and the first offer reaches the arbiter some twenty cycles after
 ``frame_sync``, which is small against the margin.
 
-With BURST_LIMIT above four, a lookup run may wait up to four cycles for its tenant's next
-candidate (see `Overhead stage`_). Such a run has looked up at least four candidates, so the
-waits add at most one cycle for each of them, and the lookup port alone may need twice the
-candidates: 2 x 1,792 = 3,584 cycles at 7 tenants and 2 x 2,048 = 4,096 at 8, with no reject at
-all. The review case U1 in *Kolyma-DBA design review* reached 3,611 cycles at 7 tenants with
-four consecutive indices to each ONU and BURST_LIMIT 8. The waits and the rejections overlap in
-time only in part, so a map may need up to their sum.
+With BURST_LIMIT above four, a lookup run may hold the port for its tenant's next candidate
+(see `Overhead stage`_). Each wait cycle is earned by a lookup of the same run, so one
+candidate adds at most one wait cycle, no single wait lasts more than four cycles, and the
+waits of a map are at most its candidates. A tenant stops waiting once the arbiter has
+returned its first rejection in the map. Its head queue credits allow at most four of its
+offers between lookup and decision, and two more lookups can follow while the outcome comes
+back, so at most six candidates of a tenant can both have earned a wait and be rejected. Waits
+and re-offers together thus add at most the candidates plus six for each tenant:
 
-Release 1.1 keeps only the waits after which a candidate of the burst may follow (see
-`Overhead stage`_). The review's map then takes 1,828 cycles at BURST_LIMIT 8 against 1,829 at
-4, and at eight tenants 2,090 against 2,096, without the forced close (patched bench, run 09).
-The bound of one wait cycle per candidate still holds, because a map in which every run is
-followed by a candidate of the same ONU uses every wait. The statements below on the forced
-close therefore still apply.
+.. list-table::
+   :header-rows: 1
 
-The worst cases are not covered by the margin. If every candidate is rejected once, a map at 7
-tenants needs 3,584 cycles and one at 8 would need 4,096. CYCLE_BUDGET therefore forces the
-close 3,900 cycles after ``frame_sync`` (its reset value), which leaves 100 cycles for the close
-to take effect, and each map then closes within the specification's 4,000 cycles. At 8 tenants
-with BURST_LIMIT above four, a map can reach CYCLE_BUDGET through the waits alone, with no
-reject. The forced close then ends it in the same way, and the candidates not yet looked up
-get no grant in that frame. With BURST_LIMIT at four or less no run waits, and the budget
-above stands. The testbench prints the longest map of a run as ``FIGURE map_cycles``.
+   * - Tenants
+     - Candidates
+     - Lookups, waits and re-offers at most
+     - Against CYCLE_BUDGET (3,900)
+   * - 7
+     - 1,792
+     - 2 x 1,792 + 7 x 6 = 3,626
+     - below
+   * - 8
+     - 2,048
+     - 2 x 2,048 + 8 x 6 = 4,144
+     - above
+
+The bound holds for every BURST_LIMIT, up to its largest value of 255, because the wait count
+does not depend on it. At 7 tenants a map therefore closes below CYCLE_BUDGET whatever mix of
+waits and rejections it meets, with the twenty cycles from ``frame_sync`` to the first offer
+inside the margin. At 8 tenants with BURST_LIMIT above four a map can still reach CYCLE_BUDGET,
+through the waits alone or with rejections. The forced close 3,900 cycles after ``frame_sync``
+(the reset value of CYCLE_BUDGET) then ends it, leaving 100 cycles for the close to take effect
+within the specification's 4,000, and the candidates not yet looked up get no grant in that
+frame. With BURST_LIMIT at four or less no run waits, and a map needs at most one cycle for
+each candidate and one for each re-offer. The testbench prints the longest map of a run as
+``FIGURE map_cycles``.
 
 A framer that holds ``map_ready`` low delays the next map, because the arbiter waits for the
 stream to end. In normal use the previous stream ended some 11,000 cycles earlier.
