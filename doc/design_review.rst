@@ -17,7 +17,9 @@ and cases W1 to W3 from a second review of the revised change, each by a reviewe
 in it who worked concrete cases through the change, the interface note and the plan. Cases X1
 to X8 come from a review of the release 1.2 edge straps and supply taps, by a reviewer with no
 part in them, who ran the drop analysis of release 1.1's sign-off again with the proposed
-breaks, fingers and feed points applied to a copy of the layout. A case is serious when it loses or corrupts data at a port or misses a limit of the
+breaks, fingers and feed points applied to a copy of the layout. Cases Y1 to Y8 come from a review of the release 1.3
+refill rule by a reviewer with no part in it, who worked the cases through the plan's rule and
+the RTL change and ran 440 maps of an own testbench on a copy of the patched RTL. A case is serious when it loses or corrupts data at a port or misses a limit of the
 specification, and moderate when it costs throughput, margin or test coverage. The last column
 names the testbench run (``+test=NAME``), assertion or flow check where the case is checked. It
 records no result. Results are kept with the runs.
@@ -543,3 +545,132 @@ records no result. Results are kept with the runs.
      - minor
      - The block's own fill covers TopMetal2 between the strap pairs.
      - Sign-off's ``drc`` with the density rules.
+   * - Y1
+     - The earned wait keeps a run of eight together across one idle index, but not across two.
+       With runs of eight candidates to one ONU, BURST_LIMIT 8 and seven tenants, two idle
+       indices of another ONU after the fifth or the seventh candidate give 111 bursts against
+       the 56 of the same runs without them, and three to six idle indices after the fifth,
+       sixth or seventh candidate give 111 or 112. Two after the sixth give 56. Every kind of
+       idle index behaves the same (empty, occupancy below MIN_GRANT, peak 0, peak below
+       MIN_GRANT, and an empty index of the run's own ONU). At eight tenants two after the fifth
+       give 127 bursts against 64. The refill after the fourth lookup spends all four cycles the
+       run has earned, so the run reaches the gap with the single cycle that the fifth lookup
+       earned. The walk behind the gap is also held by the deficit write-backs of the first four
+       candidates. In the trace of tenant 0 (pattern BBBBBOOBBB) the fifth lookup is at cycle
+       131, the run holds at 132, tenant 1 takes the port at 133 and the sixth candidate reaches
+       the buffer at 134. *Kolyma-DBA plan*, "Overhead stage", says that a run an idle index
+       interrupts is not ended, which holds here for one idle index only.
+     - moderate
+     - Open. A hold could be taken without spending earned cycles while C3 or C4 of the
+       tenant's walk holds a candidate already known to have the run's ONU, since such a wait
+       ends within the pipeline depth. The change needs its own bound on the waits of a map
+       and its own review.
+     - Map ``w4`` extended with two to six idle indices after the fifth, sixth and seventh
+       candidate, each held to the 56 bursts of the same runs without idle indices, for every
+       kind of idle index.
+   * - Y2
+     - Runs longer than eight are still cut. With runs of 16 at BURST_LIMIT 16 (seven tenants,
+       four runs each, slices of 4,860 words) the map opens 56 bursts for 28 runs in 867
+       cycles, the same count as at BURST_LIMIT 8. Runs of 64 open 35 bursts for 7 runs at
+       BURST_LIMIT 16, 64 and 255 (48 in release 1.1), where BURST_LIMIT 64 allows 7. In the
+       trace of tenant 3 the run of 16 holds after its 4th and 10th lookups and ends after its
+       14th, because six deficit write-backs of its own outcomes (cycles 64 to 69) hold the
+       walk until it has nothing in flight. The level drops by the write-back rule and the
+       tenant has no head credit left, so tenant 4 takes the port and the arbiter closes the
+       burst. The plan says that over a longer run the walk delivers about one candidate in two
+       cycles and that the run holds the port for them, which is not met. Write-backs come in
+       groups of four to six behind the lookups, and one lookup earns one cycle.
+     - moderate
+     - Open. Letting a waiting write-back and the held tenant's walk share the contract port in
+       turn, in place of strict write-back priority, would let the walk keep its rate of one
+       candidate in two cycles. The table's 16 tags leave room for the delayed write-backs. The
+       write-back priority answers case T3, so the change needs a measurement of the one
+       candidate in six cycles that T3 found.
+     - ``burst_continuation``, a map of runs of 16 at BURST_LIMIT 16 held to one burst for each
+       run, and runs of 64 at BURST_LIMIT 64 held to one burst for each run.
+   * - Y3
+     - Map ``w1`` still misses its bar. At eight tenants it takes 2,202 cycles at BURST_LIMIT
+       16 against 2,096 at 4, which is 5.06% more against the 5% allowed (release 1.1 2,226).
+       The change's own record quotes these figures without the miss. In a copy of the map
+       built at BURST_LIMIT 4, 8, 16 and 255 in turn it took 2,096, 2,206, 2,177 and 2,177
+       cycles, so the result sits on the bar and depends on the maps before it. The extra
+       cycles are holds before each tenant's first reject (77 and 78 cycles at BURST_LIMIT 8
+       and 16 in the copy), since with slices of 600 words a tenant places about 19 grants
+       before its first reject.
+     - moderate
+     - Open. Either the stage stops holding for a tenant whose slice credit is below the cost
+       of its offers in flight, which needs a flag from the arbiter, or the bar of ``w1`` is
+       changed with a written reason. Release 1.3 keeps the bar and lists the map as a miss.
+     - Map ``w1``, as it stands.
+   * - Y4
+     - The change fails ``burst_continuation``. Its check of follow-on decisions expects the
+       map with empty indices after each run of four to take more cycles than the same map with
+       indices below MIN_GRANT. With the read-ahead both take 507 cycles for tenants 0 and 2 to
+       6 (508 for tenant 1), so the bench run ends with six errors. The release 1.1 bench passes
+       (619 cycles against 630 to 632). The other eleven bench runs pass on the patched RTL.
+       The change touches no testbench file.
+     - moderate
+     - The bench must change with the RTL. The check held the W2 waste as expected behaviour.
+       It should hold the empty layout to at most the cycles of the layout below MIN_GRANT plus
+       5%, while ``follow_on_map`` keeps catching a context that compares the wrong ONU. Until
+       that change the failing check stays in as a listed miss.
+     - ``burst_continuation`` on the patched RTL.
+   * - Y5
+     - The read-ahead costs about four extra reads of each table per stop, where *Kolyma-DBA
+       plan*, "Overhead stage", says one. The deciding index and the three indices issued
+       behind it before C3 decides are all flushed and read again. With runs of four followed
+       by two idle indices (seven tenants) the walks read 2,206 entries of each table against
+       1,806 in release 1.1 (22% more, 104 flushes against 7). Runs of 16 read 1,984 against
+       1,824, and the ``workload`` run 20,704 against 20,192 (512 of them with no credit). The
+       reads also take the report port ahead of report writes. The ``backpressure`` run showed
+       300 cycles of low ``rpt_ready`` inside maps in both releases.
+     - minor
+     - The plan's sentence now gives up to four reads per stop. The power figures of release
+       1.3 come from a ``workload`` run on the patched RTL.
+     - ``burst_continuation`` printing the walk reads of the W2 layout as a figure, and the
+       ``workload`` activity of the power analysis.
+   * - Y6
+     - The wait term of the map-cycle budget is counted against the candidates, but a tenant
+       holds only before its first reject and a map closes at 512 entries. The hold cycles of
+       a map are therefore at most its accepted offers plus four for each tenant. In *Kolyma-DBA
+       plan*, "Map-cycle budget", the statement that a map at eight tenants can reach
+       CYCLE_BUDGET through the waits alone does not hold. Maps without a reject closed at 512
+       entries after 810 cycles, with 286 and 287 hold cycles, at seven and at eight tenants and
+       BURST_LIMIT 16 and 255. The six candidates that can both earn a wait and be rejected are
+       four, because head credits are held from lookup to pop, a rejected first offer keeps
+       its credit, and no offer of the tenant is popped between the reject and the third cycle
+       after it, when the stage sees the reject.
+     - minor
+     - Closed in the plan's text. "Map-cycle budget" bounds the holds by the accepted offers
+       plus four for each tenant and drops the statement on eight tenants.
+     - The stress maps of Y7.
+   * - Y7
+     - The map-cycle budget leaves out the cycles in which no tenant can use the lookup port. A
+       rejected tenant is not eligible for about six cycles for each dropped candidate, and a
+       drop is not a re-offer, so the bound counts it nowhere. At eight tenants, BURST_LIMIT 4
+       (no waits), slices of 1,000 words and every index of a tenant on one ONU, a map of 2,048
+       candidates with 241 entries took 2,338 cycles, with 287 cycles in which the port had no
+       work. From cycle 2,027 only tenant 7 was left, and it dropped one candidate every six
+       cycles until the close.
+       That contradicts the plan's statement that with BURST_LIMIT at four or less a map needs
+       at most one cycle for each candidate and one for each re-offer. Ring accesses to the
+       burst table also take lookup cycles that the bound leaves out. No map reached 3,626
+       cycles. The longest were 2,121 cycles at seven tenants (slices of 2,000 words,
+       BURST_LIMIT 255) and 2,515 at eight (slices of 1,500, BURST_LIMIT 16).
+     - moderate
+     - The plan's budget now names these cycles and keeps CYCLE_BUDGET as the bound of last
+       resort at seven tenants too. A bound with a term for them is not derived.
+     - Stress maps in the refill map bench (every index of a tenant on one ONU, slices of
+       1,000 to 2,600 words, BURST_LIMIT 4, 16 and 255, at seven and eight tenants) printing
+       the longest map and held below the derived bound.
+   * - Y8
+     - Found in release 1.1 too, not caused by 1.3. A run whose first lookups find fewer than
+       four candidates in the buffer cannot hold, and this happens at the start of a map while
+       the buffers fill. One idle index after the first, second or third candidate gives 57
+       bursts against 56, and six idle indices after the first give 62. In the trace of the
+       map with one idle index after the first candidate, tenant 1's first candidate is looked
+       up alone at cycle 12 and opens a burst of its own.
+     - minor
+     - None. It costs at most one guard and preamble for each tenant and map, and only where the
+       first run of a walk meets idle indices.
+     - None.

@@ -146,6 +146,17 @@ An accepted offer becomes one map entry:
 The arbiter then adds the cost to ``timeline``, subtracts it from ``credit[t]``, counts the entry
 and sets ``last_onu``.
 
+A burst at the map output is a run of grants of one tenant to one ONU, and it can grow only
+while that tenant's next offer reaches the arbiter in time. From release 1.3 the burst lookup
+holds its port for the next candidate of a run for up to four cycles at a time, with at most one
+such cycle for each candidate of the run already looked up. A run of up to eight consecutive
+candidates of one ONU then stays one burst, and one skipped, empty or other-ONU Alloc-ID after
+its fourth to seventh candidate does not end it. Two or more such Alloc-IDs after the fifth
+candidate can end it, and a longer run can end where the tenant's deficit write-backs hold its
+walk (*Kolyma-DBA design review*, cases Y1 and Y2). A burst also ends early once the tenant has
+had an offer rejected in the map, and at the close. The holds add at most one cycle for each
+candidate to the map's length.
+
 A rejected first offer goes back to its tenant with ``room = min(credit[t], FRAME_WORDS -
 timeline) - (guard + preamble)`` of its ONU, or 0 when that is negative. The tenant re-offers
 ``min(size, room)`` if that is at least MIN_GRANT, and drops the candidate otherwise. A re-offer

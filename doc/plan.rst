@@ -180,7 +180,8 @@ has the same ONU, up to BURST_LIMIT lookups in a row, as the arbiter does with i
 A tenant that waits for its turn with a full buffer has stopped its walk. When a run of four
 lookups has emptied the buffer, the walk, started again by the first returned credit, delivers
 the next candidate four cycles later, and over a longer run the walk delivers about one
-candidate in two cycles, because each candidate also needs its deficit write-back. The run
+candidate in two cycles, because each candidate also needs its deficit write-back. The
+write-backs come in groups of four to six behind the lookups and hold the walk meanwhile. The run
 holds the read port for these candidates, because an offer of another tenant in between would
 end the burst at the arbiter. This happens only when BURST_LIMIT is above four.
 
@@ -202,8 +203,9 @@ made again when C4 passes over an index. While no index has decided it the level
 long as the walk has indices left, so a run that an idle index interrupts is not ended. A walk
 that is stopped for credits or free tags reads on while the level is undecided, so the deciding
 index has normally been read by the time the overhead stage empties the buffer. That index is
-flushed at C4 and read again with the next credit, which costs one more contract and report
-read per stop. The level is also cleared while deficit write-backs hold a walk that has no index
+flushed at C4 and read again with the next credit, together with the up to three indices
+issued behind it before C3 decided, which costs up to four more contract and report reads per
+stop. The ``workload`` run makes about 2.5% more walk reads than in release 1.1. The level is also cleared while deficit write-backs hold a walk that has no index
 in flight, because the next candidate then arrives later than any wait could cover.
 
 Release 1.0 waited up to four cycles after every run of four, and release 1.1 only while the
@@ -334,7 +336,7 @@ Map-cycle budget
 ----------------
 
 The arbiter resolves one offer a cycle, so a map takes one cycle for each candidate and one for
-each re-offer. With each index a candidate that is ``TENANTS x 256`` cycles plus the
+each re-offer, and more where no tenant has an offer ready. With each index a candidate that is ``TENANTS x 256`` cycles plus the
 rejections, about 2,000 at 7 tenants (2,300 at 8). The specification allows 4,000 cycles from
 the report cut-off, inside a frame of 15,625 cycles. The walks start after taking the queued
 reports (up to eight words), and the first offer reaches the arbiter some twenty cycles after
@@ -342,12 +344,16 @@ reports (up to eight words), and the first offer reaches the arbiter some twenty
 
 With BURST_LIMIT above four, a lookup run may hold the port for its tenant's next candidate
 (see `Overhead stage`_). Each wait cycle is earned by a lookup of the same run, so one
-candidate adds at most one wait cycle, no single wait lasts more than four cycles, and the
-waits of a map are at most its candidates. A tenant stops waiting once the arbiter has
-returned its first rejection in the map. Its head queue credits allow at most four of its
-offers between lookup and decision, and two more lookups can follow while the outcome comes
-back, so at most six candidates of a tenant can both have earned a wait and be rejected. Waits
-and re-offers together thus add at most the candidates plus six for each tenant:
+candidate adds at most one wait cycle and no single wait lasts more than four cycles. A tenant
+holds only until the arbiter has returned its first rejection in the map, and head credits
+allow at most four of its offers between lookup and decision, so the offers that earned a wait
+were accepted, apart from at most four for each tenant. Two bounds follow:
+
+- Waits and re-offers together add at most the candidates plus four for each tenant, because
+  a candidate either earns a wait before its tenant's first rejection or may be re-offered
+  after it.
+- The waits of a map are at most its accepted offers plus four for each tenant, and a map
+  closes at 512 entries, so they are at most 512 + 4 x TENANTS.
 
 .. list-table::
    :header-rows: 1
@@ -355,26 +361,30 @@ and re-offers together thus add at most the candidates plus six for each tenant:
    * - Tenants
      - Candidates
      - Lookups, waits and re-offers at most
-     - Against CYCLE_BUDGET (3,900)
+     - Waits at most
    * - 7
      - 1,792
-     - 2 x 1,792 + 7 x 6 = 3,626
-     - below
+     - 2 x 1,792 + 7 x 4 = 3,612
+     - 540
    * - 8
      - 2,048
-     - 2 x 2,048 + 8 x 6 = 4,144
-     - above
+     - 2 x 2,048 + 8 x 4 = 4,128
+     - 544
 
-The bound holds for every BURST_LIMIT, up to its largest value of 255, because the wait count
-does not depend on it. At 7 tenants a map therefore closes below CYCLE_BUDGET whatever mix of
-waits and rejections it meets, with the twenty cycles from ``frame_sync`` to the first offer
-inside the margin. At 8 tenants with BURST_LIMIT above four a map can still reach CYCLE_BUDGET,
-through the waits alone or with rejections. The forced close 3,900 cycles after ``frame_sync``
-(the reset value of CYCLE_BUDGET) then ends it, leaving 100 cycles for the close to take effect
-within the specification's 4,000, and the candidates not yet looked up get no grant in that
-frame. With BURST_LIMIT at four or less no run waits, and a map needs at most one cycle for
-each candidate and one for each re-offer. The testbench prints the longest map of a run as
-``FIGURE map_cycles``.
+The bounds hold for every BURST_LIMIT, up to its largest value of 255, because the wait count
+does not depend on it. A map without any rejection places every offer and closes at the 512th,
+so its lookups and waits come to about 512 + 540 = 1,052 cycles at seven tenants (the maps of
+review case Y6 took 810), far below CYCLE_BUDGET. At eight tenants only a map with many
+rejections can pass CYCLE_BUDGET, whether or not it waits.
+
+The count above leaves out the cycles in which no tenant has work for the port. A tenant is not
+eligible at the arbiter from a reject until its re-offer arrives or is dropped, up to six cycles
+later, and a tenant that is left alone with drops at the end of a map leaves the port idle
+meanwhile (*Kolyma-DBA design review*, case Y7). Ring accesses to the burst table take lookup
+cycles too. CYCLE_BUDGET is therefore the bound of last resort at seven tenants as well. The
+forced close 3,900 cycles after ``frame_sync`` (its reset value) leaves 100 cycles for the close
+to take effect within the specification's 4,000, and the candidates not yet looked up get no
+grant in that frame. The testbench prints the longest map of a run as ``FIGURE map_cycles``.
 
 A framer that holds ``map_ready`` low delays the next map, because the arbiter waits for the
 stream to end. In normal use the previous stream ended some 11,000 cycles earlier.
