@@ -59,19 +59,22 @@ eco-four-state-bench: $(ECO_DIR)/patched
 # ci and of the sign-off bench until the cases are closed.
 REVIEW_MAPS := w1 w4
 REVIEW_TENANTS_w1 := 8
+REVIEW_TENANTS_w2 := 7
 REVIEW_TENANTS_w4 := 7
 
-# $(1) folder, $(2) RTL, $(3) bench folder
+# $(1) map, $(2) folder, $(3) RTL, $(4) bench folder
+review_map_run = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(3) $(4)/kd_model.sv $(4)/kd_review_maps_tb.sv --top kd_review_maps_tb \
+	-G TENANTS=$(REVIEW_TENANTS_$(1)) --seed 1 +map=$(1) > $(2)/$(1).log 2> $(2)/$(1).err
+
+# $(1) folder, $(2) RTL, $(3) bench folder, $(4) maps
 define review_maps
 	rm -rf $(1)
 	@mkdir -p $(1)
-	@status=0; for map in $(REVIEW_MAPS); do \
-		case $$map in w1) tenants=$(REVIEW_TENANTS_w1);; *) tenants=$(REVIEW_TENANTS_w4);; esac; \
-		$(SIM_RUN) $(FOUR_STATE_SOURCES) $(2) $(3)/kd_model.sv $(3)/kd_review_maps_tb.sv --top kd_review_maps_tb \
-			-G TENANTS=$$tenants --seed 1 +map=$$map > $(1)/$$map.log 2> $(1)/$$map.err || status=1; \
-		grep -E '^(W[14] map|FIGURE|REVIEW|ERROR)' $(1)/$$map.log || { tail -n 20 $(1)/$$map.log; status=1; }; \
-		grep -q "^REVIEW $$map PASS" $(1)/$$map.log || status=1; \
-	done; exit $$status
+	@status=0; \
+	$(foreach map,$(or $(4),$(REVIEW_MAPS)),$(call review_map_run,$(map),$(1),$(2),$(3)) || status=1; \
+		grep -E '^(W[124] map|FIGURE|REVIEW|ERROR)' $(1)/$(map).log || { tail -n 20 $(1)/$(map).log; status=1; }; \
+		grep -q "^REVIEW $(map) PASS" $(1)/$(map).log || status=1;) \
+	exit $$status
 endef
 
 review-maps:
@@ -79,3 +82,46 @@ review-maps:
 
 eco-review-maps: $(ECO_DIR)/patched
 	$(call review_maps,$(ECO_DIR)/bench/review_maps,$(ECO_RTL),$(ECO_DIR)/tb)
+
+# RELEASE 1.3 COPY
+# The release 1.1 copy with the burst refill rule and its bench on top. The
+# copy is made here only until eco/refill.mk provides it under the same name.
+REFILL_DIR ?= build/refill
+REFILL_PATCHES ?= eco/rtl.patch eco/tb.patch eco/refill_rtl.patch eco/refill_tb.patch
+REFILL_RTL ?= $(patsubst rtl/%,$(REFILL_DIR)/rtl/%,$(FLOW_RTL))
+
+ifeq ($(wildcard eco/refill.mk),)
+$(REFILL_DIR)/patched: rtl/*.sv tb/*.sv $(REFILL_PATCHES)
+	rm -rf $(REFILL_DIR)/rtl $(REFILL_DIR)/tb
+	@mkdir -p $(REFILL_DIR)
+	cp -r rtl tb $(REFILL_DIR)/
+	for patch in $(REFILL_PATCHES); do patch -s -p1 -d $(REFILL_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+endif
+
+.PHONY: refill-review-maps refill-review-maps-fault
+
+# REVIEW MAPS ON RELEASE 1.3
+# W1, W2 and W4 on the 1.3 copy, which must pass them all. The fault case
+# runs the same bench on the release 1.1 RTL, where each map must fail with
+# its own verdict.
+REFILL_REVIEW_MAPS := w1 w2 w4
+
+refill-review-maps: $(REFILL_DIR)/patched
+	$(call review_maps,$(REFILL_DIR)/bench/review_maps,$(REFILL_RTL),$(REFILL_DIR)/tb,$(REFILL_REVIEW_MAPS))
+
+refill-review-maps-fault: $(REFILL_DIR)/patched $(ECO_DIR)/patched
+	rm -rf $(REFILL_DIR)/bench/review_maps_fault
+	@mkdir -p $(REFILL_DIR)/bench/review_maps_fault
+	@status=0; \
+	$(foreach map,$(REFILL_REVIEW_MAPS),\
+		if $(call review_map_run,$(map),$(REFILL_DIR)/bench/review_maps_fault,$(ECO_RTL),$(REFILL_DIR)/tb); then \
+			grep -E '^(FIGURE|REVIEW)' $(REFILL_DIR)/bench/review_maps_fault/$(map).log; \
+			echo "review map $(map) passed on the release 1.1 RTL"; status=1; \
+		elif grep '^REVIEW $(map) FAIL' $(REFILL_DIR)/bench/review_maps_fault/$(map).log; then \
+			grep '^REVIEW $(map) MISS' $(REFILL_DIR)/bench/review_maps_fault/$(map).log; \
+		else \
+			tail -n 20 $(REFILL_DIR)/bench/review_maps_fault/$(map).log; \
+			echo "review map $(map) did not fail with its own verdict"; status=1; \
+		fi;) \
+	test $$status = 0 && echo "REVIEW MAPS: $(REFILL_REVIEW_MAPS) failed on the release 1.1 RTL, as they must"
