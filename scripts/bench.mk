@@ -99,7 +99,7 @@ $(REFILL_DIR)/patched: rtl/*.sv tb/*.sv $(REFILL_PATCHES)
 	touch $@
 endif
 
-.PHONY: refill-review-maps refill-review-maps-fault
+.PHONY: refill-review-maps refill-review-maps-fault refill-forced-close refill-forced-close-fault
 
 # REVIEW MAPS ON RELEASE 1.3
 # W1, W2 and W4 on the 1.3 copy, which must pass them all. The fault case
@@ -125,3 +125,23 @@ refill-review-maps-fault: $(REFILL_DIR)/patched $(ECO_DIR)/patched
 			echo "review map $(map) did not fail with its own verdict"; status=1; \
 		fi;) \
 	test $$status = 0 && echo "REVIEW MAPS: $(REFILL_REVIEW_MAPS) failed on the release 1.1 RTL, as they must"
+
+# FORCED CLOSE ON RELEASE 1.3
+# The forced close at CYCLE_BUDGET while a run waits, at eight tenants, which
+# sign-off's bench cannot set. The fault case takes the refill hold out of a
+# copy of the 1.3 RTL, and the closes then no longer fall in a wait.
+REFILL_CLOSE_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(1) $(REFILL_DIR)/tb/kd_model.sv $(REFILL_DIR)/tb/kd_refill_close_tb.sv \
+	--top kd_refill_close_tb --seed 1
+
+refill-forced-close: $(REFILL_DIR)/patched
+	$(call run_check,$(call REFILL_CLOSE_RUN,$(REFILL_RTL)),$(REFILL_DIR)/checks/forced_close_8.txt,FIGURE)
+	@grep -q '^REFILL CLOSE PASS' $(REFILL_DIR)/checks/forced_close_8.txt
+
+refill-forced-close-fault: $(REFILL_DIR)/patched tests/cases/refill_hold_off.sed
+	rm -rf $(REFILL_DIR)/faulty
+	mkdir -p $(REFILL_DIR)/faulty
+	cp -r $(REFILL_DIR)/rtl $(REFILL_DIR)/faulty/
+	sed -E -i -f tests/cases/refill_hold_off.sed $(REFILL_DIR)/faulty/rtl/kd_overhead_stage.sv
+	@if cmp -s $(REFILL_DIR)/rtl/kd_overhead_stage.sv $(REFILL_DIR)/faulty/rtl/kd_overhead_stage.sv; then \
+		echo "refill_hold_off.sed changed nothing"; exit 1; fi
+	$(call expect_failure,$(call REFILL_CLOSE_RUN,$(patsubst $(REFILL_DIR)/%,$(REFILL_DIR)/faulty/%,$(REFILL_RTL))),$(REFILL_DIR)/checks/faults/forced_close_8.txt,REFILL CLOSE)
