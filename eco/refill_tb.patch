@@ -355,6 +355,139 @@ diff -ruN a/tb/kd_refill_close_tb.sv b/tb/kd_refill_close_tb.sv
 +  end
 +
 +endmodule
+diff -ruN a/tb/kd_refill_watch.sv b/tb/kd_refill_watch.sv
+--- a/tb/kd_refill_watch.sv
++++ b/tb/kd_refill_watch.sv
+@@ -0,0 +1,129 @@
++// Watch on the overhead stage that holds every refill wait to the release 1.3 rule.
++module kd_refill_watch #(
++  parameter int TENANTS = 8
++) (
++  input logic       clk,
++  input logic       rst_n,
++  input logic       map_close,
++  input logic [7:0] burst_limit,
++  input logic       lookup,
++  input logic [7:0] granted,
++  input logic [7:0] lookup_onu,
++  input logic       hold,
++  input logic [2:0] filled [TENANTS],
++  input logic [2:0] head_credit [TENANTS],
++  input logic       head_pop [TENANTS],
++  input logic       follow [TENANTS],
++  input logic       outcome_valid [TENANTS],
++  input logic       outcome_accepted
++);
++
++  localparam int WAIT_IN_HAND = 4;
++  localparam int RUN_BEFORE_WAIT = 4;
++
++  // RULE STATE
++  int  run_tenant;
++  int  run_onu;
++  int  run_length;    // lookups in a row for run_tenant and run_onu
++  int  in_hand;       // wait cycles earned and not spent
++  bit  rejected [TENANTS];
++  bit  allowed;
++  int  holds;
++  int  lookups;
++  int  faults;
++
++  function automatic void fault(string message);
++    faults++;
++    if (faults <= 8) begin
++      $error("refill watch: %s", message);
++    end
++  endfunction
++
++  initial begin
++    run_length = 0;
++    in_hand = 0;
++    holds = 0;
++    lookups = 0;
++    faults = 0;
++    foreach (rejected[t]) begin
++      rejected[t] = 0;
++    end
++  end
++
++  // The rule is judged on each edge from the values the stage had before it.
++  always @(posedge clk) begin
++    if (rst_n !== 1'b1) begin
++      run_length = 0;
++      in_hand = 0;
++      foreach (rejected[t]) begin
++        rejected[t] = 0;
++      end
++    end else begin
++      allowed = run_length >= RUN_BEFORE_WAIT && run_length < burst_limit && in_hand > 0
++                && filled[run_tenant] == 0 && (head_credit[run_tenant] != 0 || head_pop[run_tenant])
++                && follow[run_tenant] === 1'b1 && !rejected[run_tenant];
++      if (hold === 1'b1 && !allowed) begin
++        fault($sformatf("tenant %0d held the port after %0d lookups with %0d wait cycles in hand, rejected %0b, buffer %0d, follow %b",
++                        run_tenant, run_length, in_hand, rejected[run_tenant], filled[run_tenant], follow[run_tenant]));
++      end else if (hold !== 1'b1 && allowed) begin
++        fault($sformatf("tenant %0d did not hold the port after %0d lookups with %0d wait cycles in hand",
++                        run_tenant, run_length, in_hand));
++      end
++
++      // wait cycles and runs
++      if (map_close === 1'b1) begin
++        run_length = 0;
++        in_hand = 0;
++      end else if (lookup === 1'b1) begin
++        lookups++;
++        if (run_length > 0 && granted == run_tenant && lookup_onu == run_onu && run_length < burst_limit) begin
++          run_length++;
++          in_hand = (in_hand < WAIT_IN_HAND) ? in_hand + 1 : WAIT_IN_HAND;
++        end else begin
++          run_tenant = granted;
++          run_onu = lookup_onu;
++          run_length = 1;
++          in_hand = 1;
++        end
++      end else if (hold === 1'b1) begin
++        holds++;
++        in_hand--;
++      end
++
++      // rejections
++      for (int t = 0; t < TENANTS; t++) begin
++        if (map_close === 1'b1) begin
++          rejected[t] = 0;
++        end else if (outcome_valid[t] === 1'b1 && outcome_accepted === 1'b0) begin
++          rejected[t] = 1;
++        end
++      end
++    end
++  end
++
++  final begin
++    $display("REFILL WATCH %s: %0d lookups and %0d wait cycles judged, %0d faults", (faults == 0) ? "PASS" : "FAIL", lookups,
++             holds, faults);
++  end
++
++endmodule
++
++// The lookup's ONU is the burst table address in a lookup cycle.
++bind kolyma_dba kd_refill_watch #(
++  .TENANTS (TENANTS)
++) u_refill_watch (
++  .clk              (clk),
++  .rst_n            (u_overhead.rst_n),
++  .map_close        (u_overhead.map_close),
++  .burst_limit      (u_overhead.burst_limit),
++  .lookup           (u_overhead.lookup),
++  .granted          (8'(u_overhead.granted)),
++  .lookup_onu       (u_overhead.ram_address),
++  .hold             (u_overhead.refill_hold),
++  .filled           (u_overhead.filled),
++  .head_credit      (u_overhead.head_credit),
++  .head_pop         (u_overhead.head_pop),
++  .follow           (u_overhead.candidate_follow),
++  .outcome_valid    (outcome_valid),
++  .outcome_accepted (outcome.accepted)
++);
 diff -ruN a/tb/kd_review_maps_tb.sv b/tb/kd_review_maps_tb.sv
 --- a/tb/kd_review_maps_tb.sv
 +++ b/tb/kd_review_maps_tb.sv

@@ -99,7 +99,7 @@ $(REFILL_DIR)/patched: rtl/*.sv tb/*.sv $(REFILL_PATCHES)
 	touch $@
 endif
 
-.PHONY: refill-review-maps refill-review-maps-fault refill-forced-close refill-forced-close-fault
+.PHONY: refill-review-maps refill-review-maps-fault refill-forced-close refill-forced-close-fault refill-watch refill-watch-fault refill-watch-judge
 
 # REVIEW MAPS ON RELEASE 1.3
 # W1, W2 and W4 on the 1.3 copy, which must pass them all. The fault case
@@ -145,3 +145,54 @@ refill-forced-close-fault: $(REFILL_DIR)/patched tests/cases/refill_hold_off.sed
 	@if cmp -s $(REFILL_DIR)/rtl/kd_overhead_stage.sv $(REFILL_DIR)/faulty/rtl/kd_overhead_stage.sv; then \
 		echo "refill_hold_off.sed changed nothing"; exit 1; fi
 	$(call expect_failure,$(call REFILL_CLOSE_RUN,$(patsubst $(REFILL_DIR)/%,$(REFILL_DIR)/faulty/%,$(REFILL_RTL))),$(REFILL_DIR)/checks/faults/forced_close_8.txt,REFILL CLOSE)
+
+# REFILL WATCH ON RELEASE 1.3
+# The sign-off bench's runs, the review maps and the forced close again, with
+# tb/kd_refill_watch.sv bound into the block. The watch judges every cycle in
+# which the overhead stage holds its read port, and every cycle in which the
+# rule lets it hold, against the wait rule of release 1.3. Sign-off's bench
+# cannot carry it, since it reaches inside the block. Only the watch's
+# verdict is judged here. The fault case lets a copy of the RTL hold the port
+# for a tenant whose offer was rejected, and runs the reoffer run on it.
+REFILL_WATCH_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(1) $(REFILL_DIR)/tb/kd_model.sv $(REFILL_DIR)/tb/kd_refill_watch.sv \
+	$(REFILL_DIR)/tb/$(2).sv --top $(2) --seed 1
+
+# $(1) folder
+define refill_watch_judge
+	@pass=0; fail=0; \
+	for log in $(1)/*.log; do \
+		if grep -q '^REFILL WATCH PASS' $$log && ! grep -q 'refill watch:' $$log; then \
+			pass=$$((pass + 1)); \
+		else \
+			fail=$$((fail + 1)); echo "FAIL  $$(basename $$log .log): $$(grep -h -m 1 -E 'refill watch:|^REFILL WATCH' $$log || tail -n 1 $$log)"; \
+		fi; \
+	done; \
+	if [ $$fail = 0 ] && [ $$pass -gt 0 ]; then echo "REFILL WATCH PASS: $$pass runs"; \
+	else echo "REFILL WATCH FAIL: $$pass runs passed, $$fail failed"; exit 1; fi
+endef
+
+refill-watch: $(REFILL_DIR)/patched
+	rm -rf $(REFILL_DIR)/bench/refill_watch
+	@mkdir -p $(REFILL_DIR)/bench/refill_watch
+	@for run in $(BENCH_RUNS); do \
+		$(call REFILL_WATCH_RUN,$(REFILL_RTL),kolyma_dba_tb) $$(echo $$run | tr , ' ') +period_ns=8 +preset_contracts \
+			> $(REFILL_DIR)/bench/refill_watch/$$(echo $$run | tr -d + | tr ,= _-).log 2>&1; \
+	done
+	@$(foreach map,$(REFILL_REVIEW_MAPS),$(call REFILL_WATCH_RUN,$(REFILL_RTL),kd_review_maps_tb) -G TENANTS=$(REVIEW_TENANTS_$(map)) \
+		+map=$(map) > $(REFILL_DIR)/bench/refill_watch/review_$(map).log 2>&1;) true
+	@$(call REFILL_WATCH_RUN,$(REFILL_RTL),kd_refill_close_tb) > $(REFILL_DIR)/bench/refill_watch/forced_close.log 2>&1; true
+	$(call refill_watch_judge,$(REFILL_DIR)/bench/refill_watch)
+
+refill-watch-fault: $(REFILL_DIR)/patched tests/cases/refill_hold_after_reject.sed
+	rm -rf $(REFILL_DIR)/faulty_watch
+	mkdir -p $(REFILL_DIR)/faulty_watch/bench
+	cp -r $(REFILL_DIR)/rtl $(REFILL_DIR)/faulty_watch/
+	sed -E -i -f tests/cases/refill_hold_after_reject.sed $(REFILL_DIR)/faulty_watch/rtl/kd_overhead_stage.sv
+	@if cmp -s $(REFILL_DIR)/rtl/kd_overhead_stage.sv $(REFILL_DIR)/faulty_watch/rtl/kd_overhead_stage.sv; then \
+		echo "refill_hold_after_reject.sed changed nothing"; exit 1; fi
+	@$(call REFILL_WATCH_RUN,$(patsubst $(REFILL_DIR)/%,$(REFILL_DIR)/faulty_watch/%,$(REFILL_RTL)),kolyma_dba_tb) \
+		+test=reoffer +period_ns=8 +preset_contracts > $(REFILL_DIR)/faulty_watch/bench/reoffer.log 2>&1; true
+	$(call expect_failure,$(MAKE) --no-print-directory refill-watch-judge REFILL_WATCH_LOGS=$(REFILL_DIR)/faulty_watch/bench,$(REFILL_DIR)/checks/faults/refill_watch.txt,REFILL WATCH)
+
+refill-watch-judge:
+	$(call refill_watch_judge,$(REFILL_WATCH_LOGS))

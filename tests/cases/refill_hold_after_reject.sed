@@ -1,0 +1,1 @@
+s/ && !refill_rejected\[rotate_last\];$/;/
