@@ -358,8 +358,7 @@ diff -ruN a/tb/kd_refill_close_tb.sv b/tb/kd_refill_close_tb.sv
 diff -ruN a/tb/kd_refill_watch.sv b/tb/kd_refill_watch.sv
 --- a/tb/kd_refill_watch.sv
 +++ b/tb/kd_refill_watch.sv
-@@ -0,0 +1,129 @@
-+// Watch on the overhead stage that holds every refill wait to the release 1.3 rule.
+@@ -0,0 +1,128 @@
 +module kd_refill_watch #(
 +  parameter int TENANTS = 8
 +) (
