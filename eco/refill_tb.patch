@@ -316,8 +316,8 @@ diff -ruN a/tb/kd_refill_close_tb.sv b/tb/kd_refill_close_tb.sv
 +                     reference, entries, 511 / TENANTS * TENANTS, 2 * entries + 6 * TENANTS + 20));
 +    end
 +
-+    // Forced close in the first runs, where every second cycle or so is a refill wait. The next
-+    // map, with the budget back at its reset value, must place every candidate.
++    // Forced close in the first runs, where the port is held for refills in most cycles. The
++    // next map, with the budget back at its reset value, must place every candidate.
 +    foreach (budgets[n]) begin
 +      budgets[n] = 60 + n;
 +      restart_core();
@@ -661,7 +661,7 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
    endtask
  
    // FOLLOW-ON LEVEL OF EVERY TENANT
-@@ -3920,52 +3964,446 @@
+@@ -3920,52 +3964,448 @@
      end
    endtask
  
@@ -787,15 +787,17 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +  endtask
 +
 +  // WORST CASE FOR THE WAITS
-+  // Every tenant walks one run of candidates to its own ONU at BURST_LIMIT 255, with room for
-+  // all of them, so no offer is rejected and no tenant stops waiting. After the four buffered
-+  // lookups that open a run, each lookup empties the buffer and earns the wait for the next
-+  // candidate. A map without rejections closes at 512 entries, so it cannot hold the 1,792
-+  // candidates of the plan's bound, and this map has the most that still close with every
-+  // outcome: 511 over the tenants, 73 each at seven. It must close within the bound for the
-+  // tenant count, 2 x 256 x TENANTS + 6 x TENANTS (3,626 at seven), and below CYCLE_BUDGET.
-+  // The same sum for the map's own candidates, with twenty cycles from frame_sync to the first
-+  // offer, bounds it too.
++  // Every tenant walks one run of candidates to its own ONU at BURST_LIMIT 255, with room for all of
++  // them, so no offer is rejected and no tenant stops waiting. Once the four buffered candidates
++  // that open a run are looked up, the walk delivers the rest in short clusters and the run holds
++  // the port between them on the wait cycles its lookups earned. A run still ends where deficit
++  // write-backs hold its walk with nothing in flight, since the level then drops, so each tenant
++  // opens several bursts. A map without rejections closes at 512 entries, so it cannot hold the
++  // 1,792 candidates of the plan's bound, and this map has the most that still close with every
++  // outcome: 511 over the tenants, 73 each at seven. It must close within the bound for the tenant
++  // count, 2 x 256 x TENANTS + 6 x TENANTS (3,626 at seven), and below CYCLE_BUDGET. The same sum
++  // for the map's own candidates, with twenty cycles from frame_sync to the first offer, bounds it
++  // too.
 +  task automatic worst_wait_map();
 +    int cycles;
 +    int bursts;
@@ -1046,9 +1048,9 @@ diff -ruN a/tb/kolyma_dba_tb.sv b/tb/kolyma_dba_tb.sv
 +  endtask
 +
 +  // FRAME SYNC DURING A REFILL WAIT
-+  // The worst case for the waits is cut by a second frame_sync at eight consecutive offsets
-+  // inside the first run, where every second cycle is a wait. rst_n before each offset puts the
-+  // walks back at index 0. Each cut map keeps what it had placed, and the map that the overrun
++  // The worst case for the waits is cut by a second frame_sync at eight consecutive offsets inside
++  // the first runs, where the port is held for refills in most cycles. rst_n before each offset puts
++  // the walks back at index 0. Each cut map keeps what it had placed, and the map that the overrun
 +  // starts places every candidate.
 +  int wait_offsets [8];
 +  int wait_entries [8];
