@@ -437,21 +437,27 @@ records no result. Results are kept with the runs.
        3,576 cycles against 2,095 at BURST_LIMIT 4.
      - moderate
      - The stage waits only while the held tenant has room in its head queue. The reviewer's
-       copy with this change took 2,213 cycles on that map.
-     - Map ``w1`` of ``make review-maps`` and ``make eco-review-maps``: the refill map at eight
-       tenants with 16 consecutive indices to each ONU, which may take at most 5% more cycles at
-       BURST_LIMIT 16 than at 4. Both releases fail it. The reviewer's own testbench was not
-       added.
+       copy with this change took 2,213 cycles on that map. Release 1.3 earns each wait by a
+       lookup, stops a tenant's waits at its first rejection and drops the follow-on level while
+       deficit write-backs hold an empty walk. The map then takes 2,202 cycles against 2,096, 5.06%
+       more, and still misses (case Y3). At seven tenants the same map is inside the bar.
+     - Map ``w1`` of ``make review-maps``, ``make eco-review-maps`` and ``make
+       refill-review-maps``: the refill map at eight tenants with 16 consecutive indices to each
+       ONU, which may take at most 5% more cycles at BURST_LIMIT 16 than at 4. All three releases
+       fail it. The seven-tenant map in ``burst_continuation`` (``FIGURE w1_cycles_limit4`` and
+       ``_limit16``) with a sign-off goal on their ratio.
    * - W2
      - While no index behind the last candidate has decided the follow-on level, it stays set.
        With two idle indices after each run of four, the map takes 834 cycles at BURST_LIMIT 8
        against 628 at 4.
      - moderate
-     - Open. A level that is clear while undecided removes these waits, but breaks one of 56
-       bursts of the map with an idle index of another ONU inside each run of eight, which
-       ``burst_continuation`` rejects. The release 1.0 design took about 1.7 times the cycles
-       on such maps.
-     - Not covered by a bench check (measured in a trial copy of the bench).
+     - Closed in release 1.3. A walk stopped for credits or tags reads on while the level is
+       undecided, so the deciding index has been read before the overhead stage empties the
+       buffer (*Kolyma-DBA plan*, "Overhead stage"). The map now takes 609 cycles at
+       BURST_LIMIT 8 and at 4.
+     - Map ``w2`` of ``make refill-review-maps`` and ``burst_continuation`` (``FIGURE
+       w2_cycles_limit4`` and ``_limit8``, at most 5% apart, a sign-off goal). Release 1.1 takes
+       845 against 627 cycles.
    * - W3
      - The early idle test at C3 sees skipped and empty Alloc-IDs, but not one whose
        entitlement or occupancy is below MIN_GRANT. Such an index of another ONU decides the
@@ -459,7 +465,9 @@ records no result. Results are kept with the runs.
        cycle.
      - minor
      - Open. A comparison against MIN_GRANT behind the SRAM read registers failed timing in
-       the ECO's placement, so only zero tests are made.
+       the ECO's placement, so only zero tests are made. From release 1.3 a stopped walk passes
+       such an index while it reads on, and in the maps of the release 1.3 review indices below
+       MIN_GRANT behaved as empty ones. The comparison itself is still not made.
      - ``burst_continuation`` maps rotate through the four kinds of idle index, with one idle
        index at a time.
    * - W4
@@ -474,17 +482,16 @@ records no result. Results are kept with the runs.
        takes the port, and the arbiter closes the burst at five grants. The plan's sentence that
        a run an idle index interrupts is not ended fails here.
      - moderate
-     - Open. Clearing the count on every lookup gives each gap its own wait. In a trial copy of
-       the RTL this gave 56 bursts on the single idle index maps and left every bench figure
-       unchanged, but the three idle index map stayed at 105, and a run may then wait after
-       each lookup, so the plan's bound of one wait cycle per candidate and its 3,584-cycle
-       worst case no longer follow. The change needs its own bound and review, and it is left
-       out of release 1.1.
-     - Map ``w4`` of ``make review-maps`` and ``make eco-review-maps``: runs of eight with one
-       idle index of another ONU after the fifth, sixth or seventh candidate, or three after
-       the fourth, each held to the 56 bursts of the same runs without idle indices. Both
-       releases fail it. ``burst_continuation`` places the idle index only after the fourth
-       candidate, where the refill wait falls.
+     - Closed in release 1.3. Each lookup of a run earns one wait cycle, up to four in hand, so
+       a later gap finds the cycle that its lookup earned, and the read-ahead of a stopped walk
+       passes the idle indices before the refill. Every W4 map now opens 56 bursts. Two or more
+       idle indices after the fifth candidate still split a run (case Y1).
+     - Map ``w4`` of ``make review-maps``, ``make eco-review-maps`` and ``make
+       refill-review-maps``: runs of eight with one idle index of another ONU after the fifth,
+       sixth or seventh candidate, or three after the fourth, each held to the 56 bursts of the
+       same runs without idle indices. Releases 1.0 to 1.2 fail it. The same maps in
+       ``burst_continuation`` (``FIGURE w4_bursts_*``), which fail the run on a split burst, with
+       sign-off goals on each map's bursts against the map without idle indices.
    * - X1
      - A finger drawn as one 10 x 16 um shape gets a 10 x 10 um feed box in the drop analysis,
        which shorts out its own length and splits its current into two paths of about 12.6 mA.
@@ -565,9 +572,8 @@ records no result. Results are kept with the runs.
        tenant's walk holds a candidate already known to have the run's ONU, since such a wait
        ends within the pipeline depth. The change needs its own bound on the waits of a map
        and its own review.
-     - Map ``w4`` extended with two to six idle indices after the fifth, sixth and seventh
-       candidate, each held to the 56 bursts of the same runs without idle indices, for every
-       kind of idle index.
+     - Not covered by a bench check. The review's own maps, with two to six idle indices after
+       the fifth to seventh candidate, were not added.
    * - Y2
      - Runs longer than eight are still cut. With runs of 16 at BURST_LIMIT 16 (seven tenants,
        four runs each, slices of 4,860 words) the map opens 56 bursts for 28 runs in 867
@@ -586,8 +592,7 @@ records no result. Results are kept with the runs.
        candidate in two cycles. The table's 16 tags leave room for the delayed write-backs. The
        write-back priority answers case T3, so the change needs a measurement of the one
        candidate in six cycles that T3 found.
-     - ``burst_continuation``, a map of runs of 16 at BURST_LIMIT 16 held to one burst for each
-       run, and runs of 64 at BURST_LIMIT 64 held to one burst for each run.
+     - Not covered by a bench check. The review's maps of runs of 16 and 64 were not added.
    * - Y3
      - Map ``w1`` still misses its bar. At eight tenants it takes 2,202 cycles at BURST_LIMIT
        16 against 2,096 at 4, which is 5.06% more against the 5% allowed (release 1.1 2,226).
@@ -610,10 +615,10 @@ records no result. Results are kept with the runs.
        (619 cycles against 630 to 632). The other eleven bench runs pass on the patched RTL.
        The change touches no testbench file.
      - moderate
-     - The bench must change with the RTL. The check held the W2 waste as expected behaviour.
-       It should hold the empty layout to at most the cycles of the layout below MIN_GRANT plus
-       5%, while ``follow_on_map`` keeps catching a context that compares the wrong ONU. Until
-       that change the failing check stays in as a listed miss.
+     - Closed with the release 1.3 bench. The check held the W2 waste as expected behaviour and
+       is replaced by ``follow_on_of_each_tenant``: each tenant in turn gets runs with an empty
+       index inside, which must stay eight bursts at BURST_LIMIT 8 and 16, with the map at 16
+       at most four cycles longer than at 8.
      - ``burst_continuation`` on the patched RTL.
    * - Y5
      - The read-ahead costs about four extra reads of each table per stop, where *Kolyma-DBA
@@ -627,8 +632,8 @@ records no result. Results are kept with the runs.
      - minor
      - The plan's sentence now gives up to four reads per stop. The power figures of release
        1.3 come from a ``workload`` run on the patched RTL.
-     - ``burst_continuation`` printing the walk reads of the W2 layout as a figure, and the
-       ``workload`` activity of the power analysis.
+     - The ``workload`` activity of sign-off's power analysis. The read counts are the review's
+       own measurement.
    * - Y6
      - The wait term of the map-cycle budget is counted against the candidates, but a tenant
        holds only before its first reject and a map closes at 512 entries. The hold cycles of
@@ -643,7 +648,9 @@ records no result. Results are kept with the runs.
      - minor
      - Closed in the plan's text. "Map-cycle budget" bounds the holds by the accepted offers
        plus four for each tenant and drops the statement on eight tenants.
-     - The stress maps of Y7.
+     - The map for the waits' worst case in ``burst_continuation`` (``FIGURE
+       worst_wait_map_cycles``), 511 candidates without a rejection, held to the bound for its
+       candidates and below CYCLE_BUDGET.
    * - Y7
      - The map-cycle budget leaves out the cycles in which no tenant can use the lookup port. A
        rejected tenant is not eligible for about six cycles for each dropped candidate, and a
@@ -660,9 +667,7 @@ records no result. Results are kept with the runs.
      - moderate
      - The plan's budget now names these cycles and keeps CYCLE_BUDGET as the bound of last
        resort at seven tenants too. A bound with a term for them is not derived.
-     - Stress maps in the refill map bench (every index of a tenant on one ONU, slices of
-       1,000 to 2,600 words, BURST_LIMIT 4, 16 and 255, at seven and eight tenants) printing
-       the longest map and held below the derived bound.
+     - Not covered by a bench check. The review's stress maps were not added.
    * - Y8
      - Found in release 1.1 too, not caused by 1.3. A run whose first lookups find fewer than
        four candidates in the buffer cannot hold, and this happens at the start of a map while
