@@ -99,7 +99,8 @@ $(REFILL_DIR)/patched: rtl/*.sv tb/*.sv $(REFILL_PATCHES)
 	touch $@
 endif
 
-.PHONY: refill-review-maps refill-review-maps-fault refill-forced-close refill-forced-close-fault refill-watch refill-watch-fault refill-watch-judge
+.PHONY: refill-review-maps refill-review-maps-fault refill-forced-close refill-forced-close-fault refill-watch refill-watch-fault refill-watch-judge \
+	refill-read-on-fault
 
 # REVIEW MAPS ON RELEASE 1.3
 # W1, W2 and W4 on the 1.3 copy, which must pass them all. The fault case
@@ -145,6 +146,25 @@ refill-forced-close-fault: $(REFILL_DIR)/patched tests/cases/refill_hold_off.sed
 	@if cmp -s $(REFILL_DIR)/rtl/kd_overhead_stage.sv $(REFILL_DIR)/faulty/rtl/kd_overhead_stage.sv; then \
 		echo "refill_hold_off.sed changed nothing"; exit 1; fi
 	$(call expect_failure,$(call REFILL_CLOSE_RUN,$(patsubst $(REFILL_DIR)/%,$(REFILL_DIR)/faulty/%,$(REFILL_RTL))),$(REFILL_DIR)/checks/faults/forced_close_8.txt,REFILL CLOSE)
+
+# CONTRACT READS BEHIND A HELD STREAM ON RELEASE 1.3
+# The backpressure run reads every tenant's contract table while the walks of
+# a map wait behind a held stream. The fault case keeps a copy's stopped walks
+# reading, so the reads must wait for the stream and fail the run.
+REFILL_READ_ON_DIR := $(REFILL_DIR)/faulty_read_on
+
+refill-read-on-fault: $(REFILL_DIR)/patched tests/cases/refill_read_on.sed
+	rm -rf $(REFILL_READ_ON_DIR)
+	mkdir -p $(REFILL_READ_ON_DIR)
+	cp -r $(REFILL_DIR)/rtl $(REFILL_READ_ON_DIR)/
+	sed -E -i -f tests/cases/refill_read_on.sed $(REFILL_READ_ON_DIR)/rtl/kd_tenant_context.sv
+	@if cmp -s $(REFILL_DIR)/rtl/kd_tenant_context.sv $(REFILL_READ_ON_DIR)/rtl/kd_tenant_context.sv; then \
+		echo "refill_read_on.sed changed nothing"; exit 1; fi
+	$(call expect_failure,$(SIM_RUN) $(FOUR_STATE_SOURCES) $(patsubst $(REFILL_DIR)/%,$(REFILL_READ_ON_DIR)/%,$(REFILL_RTL)) \
+		$(REFILL_DIR)/tb/kd_model.sv $(REFILL_DIR)/tb/kolyma_dba_tb.sv --top kolyma_dba_tb --seed 1 \
+		+test=backpressure +period_ns=8 +preset_contracts,$(REFILL_DIR)/checks/faults/read_on.txt,BENCH)
+	@grep -m 1 'waited behind a held stream' $(REFILL_DIR)/checks/faults/read_on.txt \
+		|| { echo "the backpressure run failed, but not on the contract reads behind the held stream"; exit 1; }
 
 # REFILL WATCH ON RELEASE 1.3
 # The sign-off bench's runs, the review maps and the forced close again, with
