@@ -679,3 +679,14 @@ records no result. Results are kept with the runs.
      - None. It costs at most one guard and preamble for each tenant and map, and only where the
        first run of a walk meets idle indices.
      - None.
+   * - Y9
+     - Found while the tests for the refill rule's mutants were written, not by the review. The
+       W4 map with three empty indices after the fourth candidate keeps its runs of eight whole
+       only when every tenant has the same layout. With the other tenants busy on single
+       candidates, the same runs open 15 bursts for 8.
+     - moderate
+     - Open. The other tenants' lookups take the port while the run's walk passes the idle
+       indices, so the run has emptied its buffer and used its earned cycles before the next
+       candidate comes. It is the same limit as Y1.
+     - Not covered. ``burst_continuation`` builds the W4 maps with the same layout for every
+       tenant.
