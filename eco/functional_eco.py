@@ -434,6 +434,7 @@ def main():
     parser.add_argument('--ignore-output', action='append', default=[])
     parser.add_argument('--max-fanout', type=int, default=8)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--prefix', default='eco', help='start of the names of new cells and nets')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -530,9 +531,11 @@ def main():
     counter = [0]
     inverter = 'sg13g2_inv_1'
 
-    def fresh(prefix):
+    # A later ECO on this one's database takes a prefix of its own, since
+    # the names of this one are already there.
+    def fresh(kind):
         counter[0] += 1
-        return 'eco_%s_%d' % (prefix, counter[0])
+        return '%s_%s_%d' % (args.prefix, kind, counter[0])
 
     register_nets = {}
 
