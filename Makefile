@@ -28,6 +28,7 @@ include flow/views.mk
 include tests/formal/proofs.mk
 include eco/eco.mk
 include eco/integration.mk
+include eco/refill.mk
 include scripts/bench.mk
 
 # CONTINUOUS INTEGRATION

@@ -67,6 +67,7 @@ def main():
     parser.add_argument('image')
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--width', type=int, default=900)
+    parser.add_argument('--wires', help='new and rerouted wires, as the refill ECO lists them (kind, layer, box)')
     args = parser.parse_args()
 
     die, units, start = read_components(args.start)
@@ -104,13 +105,28 @@ def main():
     for name, (master, x, y) in eco.items():
         if master not in sizes and not master.startswith('sg13g2_fill') and name not in added:
             paint(x, y, (150, 150, 150))
+    wires = 0
+    if args.wires:
+        with open(args.wires) as listing:
+            for line in listing:
+                kind, _, *box = line.split('\t')
+                if kind not in ('signal', 'clock'):
+                    continue
+                x1, y1, x2, y2 = (int(value) for value in box)
+                for column in range(int((x1 - die[0]) * scale), int((x2 - die[0]) * scale) + 1):
+                    for row in range(height - 1 - int((y2 - die[1]) * scale), height - int((y1 - die[1]) * scale)):
+                        if 0 <= column < width and 0 <= row < height:
+                            offset = (row * width + column) * 3
+                            pixels[offset:offset + 3] = bytes((255, 150, 0))
+                wires += 1
     for name in removed:
         paint(start[name][1], start[name][2], (0, 90, 255), 3)
     for name in added:
         paint(eco[name][1], eco[name][2], (230, 0, 0), 2)
 
     write_png(args.image, pixels, width, height)
-    print(f'ECO IMAGE: {len(added)} cells added (red), {len(removed)} removed (blue), {width} x {height} pixels')
+    print(f'ECO IMAGE: {len(added)} cells added (red), {len(removed)} removed (blue), '
+          + (f'{wires} wire shapes (orange), ' if args.wires else '') + f'{width} x {height} pixels')
 
 
 if __name__ == '__main__':
