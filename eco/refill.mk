@@ -209,3 +209,9 @@ refill-report: refill-density refill-start-timing refill-fill-timing $(REFILL_DI
 	  echo "After (release 1.3)"; cat $(REFILL_CHECK_DIR)/fill_timing.txt; echo; \
 	  cat $(REFILL_DIR)/start/worst_paths.txt; echo; cat $(REFILL_CHECK_DIR)/worst_paths.txt; } > $(REFILL_REPORT)
 	@cat $(REFILL_REPORT)
+
+# FROZEN EXCEPTIONS
+# The start cells that the ECO removed or moved go into the except list of
+# the configuration's [frozen] table.
+refill-frozen: $(REFILL_ECO) eco/frozen_except.py
+	python3 eco/frozen_except.py $(REFILL_FLOW)/reports/refill_frozen.txt $(REFILL_SIGNOFF)
