@@ -88,14 +88,14 @@ proc frame {} {
     return $items
 }
 
-# A net's routing as its length and number of wire codes, so that nets that
-# the router touched can be told from the rest.
+# A net's routing as its wire length and the sizes of its wire data, so
+# that nets that the router touched can be told from the rest.
 proc wire_prints {} {
     set prints {}
     foreach net [$::block getNets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            dict set prints [$net getName] "[$wire length] [$wire count]"
+            dict set prints [$net getName] "[$wire getLength] [$wire length] [$wire count]"
         }
     }
     return $prints
@@ -509,6 +509,21 @@ foreach name [lsort $removed] {
 }
 foreach entry [lsort -index 0 $moved] {
     puts $file [format "moved\t%s\t%.2f" {*}$entry]
+}
+close $file
+
+# New and rerouted nets with their pins and wire length in um, before and
+# after, longest first.
+set rows {}
+foreach name [concat $routed_new $rerouted] {
+    set net [$block findNet $name]
+    set before_length [expr {[dict exists $before_wires $name] ? [lindex [dict get $before_wires $name] 0] : 0}]
+    lappend rows [list [expr {[dict exists $before_wires $name] ? "rerouted" : "new"}] $name [llength [$net getITerms]] \
+        [ord::dbu_to_microns $before_length] [ord::dbu_to_microns [lindex [dict get $after_wires $name] 0]]]
+}
+set file [open $report_dir/refill_nets.txt w]
+foreach row [lsort -real -decreasing -index 4 $rows] {
+    puts $file [format "%s\t%s\t%d\t%.1f\t%.1f" {*}$row]
 }
 close $file
 
