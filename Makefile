@@ -5,7 +5,7 @@ BUILD    := build
 CONFIG   := signoff/$(TOP).toml
 THREADS  ?= 8
 
-.PHONY: all ci bench mutants coverage signoff release signoff-1.1 release-1.1 signoff-1.0 clean
+.PHONY: all ci bench mutants coverage signoff release signoff-1.2 release-1.2 signoff-1.1 release-1.1 signoff-1.0 clean
 
 all: ci
 
@@ -39,21 +39,30 @@ ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco
 	$(MAKE) equivalence
 
 # SIGN-OFF
-# Release 1.2 is the integration ECO on the release 1.1 database, which is
-# the functional ECO on the release 1.0 database: signoff rebuilds release
-# 1.0, applies both ECOs and signs off the result with the 1.2 configuration,
-# whose frozen start is the release 1.1 final DEF.
-# signoff-1.1 and signoff-1.0 sign off the earlier databases with their own.
+# Release 1.3 is the second functional ECO on the release 1.2 database,
+# which is the integration ECO on release 1.1, itself the functional ECO on
+# release 1.0. signoff rebuilds release 1.0, applies the three ECOs and signs
+# off the result with the 1.3 configuration, whose frozen start is the
+# release 1.2 final DEF. signoff-1.2, signoff-1.1 and signoff-1.0 sign off
+# the earlier databases with their own.
 # The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
-signoff: eco-sources eco-final integration-final integration-views
+signoff: refill-sources refill-final refill-views
+	status=0; signoff run $(REFILL_SIGNOFF) -j $(THREADS) $(RECORD) --out $(REFILL_RUN) || status=1; \
+	$(MAKE) refill-checks refill-check-faults || status=1; \
+	exit $$status
+
+release: refill-sources refill-final refill-views
+	signoff run $(REFILL_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+
+signoff-1.2: eco-sources eco-final integration-final integration-views
 	status=0; signoff run $(INT_SIGNOFF) -j $(THREADS) $(RECORD) --out $(INT_RUN) || status=1; \
 	$(MAKE) integration-checks integration-check-faults || status=1; \
 	exit $$status
 
-release: eco-sources eco-final integration-final integration-views
-	signoff run $(INT_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+release-1.2: eco-sources eco-final integration-final integration-views
+	signoff run $(INT_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release-1.2
 
 signoff-1.1: eco-sources eco-final eco-views
 	status=0; signoff run $(ECO_SIGNOFF) -j $(THREADS) $(RECORD) --out $(ECO_RUN) || status=1; \
@@ -69,4 +78,4 @@ signoff-1.0: final views
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco $(BUILD)/integration
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco $(BUILD)/integration $(BUILD)/refill

@@ -27,9 +27,10 @@ REFILL_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(REFILL_FLOW)/reports
 
 .PHONY: refill-sources refill-synth refill-plan refill refill-final refill-image refill-density refill-report \
 	refill-equivalence refill-views refill-views-commit refill-check-views refill-check-views-fault refill-frozen \
-	refill-checks refill-check-faults refill-activ refill-activ-fault refill-taps refill-boundary refill-tap-share \
-	refill-floorplan-rules refill-floorplan-rules-fault refill-reset-paths refill-fill-timing refill-start-timing \
-	refill-bench-8 refill-abstract refill-abstract-fault
+	refill-checks refill-check-faults refill-activ refill-activ-fault refill-abstract refill-abstract-fault \
+	refill-taps refill-taps-fault refill-boundary refill-boundary-fault refill-tap-share refill-tap-share-fault \
+	refill-floorplan-rules refill-floorplan-rules-fault refill-reset-paths refill-reset-paths-fault \
+	refill-fill-timing refill-fill-timing-fault refill-start-timing refill-bench-8
 
 # PATCHED COPIES
 # The release 1.1 patches first, then the two of release 1.3. An empty patch
@@ -175,6 +176,9 @@ refill-fill-timing: $(REFILL_ROUTED) scripts/fill_timing.py
 	$(call REFILL_TIMING,$(REFILL_ROUTED),$(REFILL_CHECK_DIR))
 	$(call run_check,python3 scripts/fill_timing.py $(REFILL_FILL_TIMING),$(REFILL_CHECK_DIR)/fill_timing.txt,Timing with fill of)
 
+refill-fill-timing-fault: scripts/fill_timing.py
+	$(call expect_failure,python3 scripts/fill_timing.py tests/cases/fill_timing_negative,$(REFILL_CHECK_DIR)/faults/fill_timing.txt,FILL TIMING)
+
 refill-start-timing: $(REFILL_START) scripts/fill_timing.py
 	$(call REFILL_TIMING,$(REFILL_START),$(REFILL_DIR)/start)
 	$(call run_check,python3 scripts/fill_timing.py $(REFILL_START_TIMING),$(REFILL_DIR)/start/fill_timing.txt,Timing with fill of)
@@ -203,6 +207,7 @@ refill-report: refill-density refill-start-timing refill-fill-timing $(REFILL_DI
 		$(REFILL_CHECK_DIR)/worst_paths.txt
 	{ echo "Refill ECO (release 1.3)"; echo; cat $(REFILL_FLOW)/reports/refill_eco.txt; echo; \
 	  echo "Start cells removed or moved"; cat $(REFILL_FLOW)/reports/refill_frozen.txt; echo; \
+	  echo "Longest new and rerouted nets (pins, um before, um after)"; head -20 $(REFILL_FLOW)/reports/refill_nets.txt; echo; \
 	  echo "Fill"; cat $(REFILL_FLOW)/reports/refill_fill.txt; echo; \
 	  cat $(REFILL_DIR)/density/change.txt; echo; \
 	  echo "Before (release 1.2)"; cat $(REFILL_DIR)/start/fill_timing.txt; echo; \
@@ -215,3 +220,135 @@ refill-report: refill-density refill-start-timing refill-fill-timing $(REFILL_DI
 # the configuration's [frozen] table.
 refill-frozen: $(REFILL_ECO) eco/frozen_except.py
 	python3 eco/frozen_except.py $(REFILL_FLOW)/reports/refill_frozen.txt $(REFILL_SIGNOFF)
+
+# EQUIVALENCE
+# The patched RTL against its synthesis, and that netlist against the ECO's
+# routed netlist, in the steps of the release's proof.
+REFILL_EQ = $(MAKE) --no-print-directory $(ECO_PIN) EQ_DIR=$(REFILL_DIR)/eq EQ_SYNTH=$(REFILL_DIR)/synth/$(FLOW_TOP).v \
+	EQ_STAGES=$(REFILL_DIR)/synth/stages EQ_ROUTED=$(REFILL_FINAL)/$(FLOW_TOP).v EQ_RTL="$(REFILL_RTL)"
+
+refill-equivalence: $(REFILL_DIR)/synth/$(FLOW_TOP).v $(REFILL_FINAL)/$(FLOW_TOP).v
+	$(REFILL_EQ) $(REFILL_DIR)/eq/rtl.txt $(REFILL_DIR)/eq/route.txt
+	@cat $(REFILL_DIR)/eq/rtl.txt $(REFILL_DIR)/eq/route.txt
+
+# HAND-OFF VIEWS OF RELEASE 1.3
+# FLOW_ROUTED goes along with FLOW_FINAL, so that the flow's own rules for
+# the final files read this database and not release 1.0's.
+REFILL_VIEWS = $(MAKE) --no-print-directory $(ECO_PIN) VIEWS_DIR=$(REFILL_DIR)/views VIEWS_DATABASE=$(REFILL_ROUTED) \
+	FLOW_FINAL=$(REFILL_FINAL) FLOW_ROUTED=$(REFILL_ROUTED) VIEWS_COMMITTED=views/1.3 \
+	VIEWS_CHECK_DIR=$(REFILL_CHECK_DIR)/views FLOW_SIGNOFF=$(REFILL_SIGNOFF) VIEWS_TAP_WIDTH=$(INT_TAP_WIDTH)
+
+refill-views: refill-final
+	$(REFILL_VIEWS) views
+
+refill-views-commit: refill-final
+	$(REFILL_VIEWS) views-commit
+
+refill-check-views: refill-views
+	$(REFILL_VIEWS) check-views
+
+refill-check-views-fault: refill-views
+	$(REFILL_VIEWS) check-views-fault
+
+# ABSTRACT, TAPS AND BOUNDARY
+# The ECO changes no pin, tap, strap or outline, so the abstract must equal
+# release 1.2's line for line. Each tap must reach the die edge, and every
+# shape of the GDS must lie inside the die. Release 1.1's abstract and final
+# files are the bad inputs.
+REFILL_FAULT_FINAL ?= $(ECO_FINAL)
+REFILL_ABSTRACT = (echo "Abstract $(1) against views/1.2"; \
+	if cmp -s $(1) views/1.2/$(FLOW_TOP).lef; then echo "ABSTRACT PASS: equal to release 1.2's"; \
+	else diff $(1) views/1.2/$(FLOW_TOP).lef | head -20; echo "ABSTRACT FAIL: differs from release 1.2's"; exit 1; fi)
+
+refill-abstract: refill-views
+	$(call run_check,$(call REFILL_ABSTRACT,$(REFILL_DIR)/views/$(FLOW_TOP).lef),$(REFILL_CHECK_DIR)/abstract.txt,Abstract)
+
+refill-abstract-fault:
+	$(call expect_failure,$(call REFILL_ABSTRACT,views/1.1/$(FLOW_TOP).lef),$(REFILL_CHECK_DIR)/faults/abstract.txt,ABSTRACT)
+
+refill-taps: refill-views scripts/tap_check.py
+	$(call run_check,python3 scripts/tap_check.py $(REFILL_DIR)/views/$(FLOW_TOP).lef,$(REFILL_CHECK_DIR)/taps.txt,Supply taps of)
+
+refill-taps-fault: scripts/tap_check.py
+	$(call expect_failure,python3 scripts/tap_check.py views/1.1/$(FLOW_TOP).lef,$(REFILL_CHECK_DIR)/faults/taps.txt,TAP CHECK)
+
+refill-boundary: $(REFILL_FINAL)/$(FLOW_TOP).gds $(REFILL_FINAL)/$(FLOW_TOP).def scripts/boundary_check.py
+	$(call run_check,$(GDS_RUN) scripts/boundary_check.py $(REFILL_FINAL)/$(FLOW_TOP).gds $(REFILL_FINAL)/$(FLOW_TOP).def,$(REFILL_CHECK_DIR)/boundary.txt,Shapes of)
+
+refill-boundary-fault: $(REFILL_FAULT_FINAL)/$(FLOW_TOP).gds $(REFILL_FAULT_FINAL)/$(FLOW_TOP).def scripts/boundary_check.py
+	$(call expect_failure,$(GDS_RUN) scripts/boundary_check.py $(REFILL_FAULT_FINAL)/$(FLOW_TOP).gds $(REFILL_FAULT_FINAL)/$(FLOW_TOP).def,$(REFILL_CHECK_DIR)/faults/boundary.txt,BOUNDARY CHECK)
+
+# TAP SHARES
+refill-tap-share: $(REFILL_FINAL)/$(FLOW_TOP).def scripts/tap_share.py scripts/power_integrity.py
+	$(call run_check,python3 scripts/tap_share.py $(REFILL_RUN)/ir --def $< --config $(REFILL_SIGNOFF),$(REFILL_CHECK_DIR)/tap_share.txt,Tap share of)
+
+refill-tap-share-fault: scripts/tap_share.py scripts/power_integrity.py
+	python3 scripts/tap_share.py tests/cases/tap_share/good --def tests/cases/tap_share/layout.def --config tests/cases/tap_share/config.toml
+	$(call expect_failure,python3 scripts/tap_share.py tests/cases/tap_share/starved --def tests/cases/tap_share/layout.def --config tests/cases/tap_share/config.toml,$(REFILL_CHECK_DIR)/faults/tap_share.txt,TAP SHARE)
+
+# FLOORPLAN RULES AND RESET PATHS
+# The rules run here rather than through the flow's target, whose DEF rule
+# would pull in release 1.0. The release 1.0 netlist fails the reset paths.
+REFILL_RULES := $(REFILL_FLOW)/reports/floorplan_rules.txt
+
+$(REFILL_RULES): $(REFILL_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$< $(CHECK_RUN) scripts/floorplan_rules.tcl > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+refill-floorplan-rules: $(REFILL_RULES)
+
+refill-floorplan-rules-fault: $(REFILL_FINAL)/$(FLOW_TOP).def scripts/floorplan_rules.tcl tests/cases/floorplan_rules_faults.tcl
+	@mkdir -p $(REFILL_FLOW)/reports
+	@if FLOW_IN=$< RULES_EDIT=tests/cases/floorplan_rules_faults.tcl $(CHECK_RUN) scripts/floorplan_rules.tcl \
+		> $(REFILL_FLOW)/reports/floorplan_rules_fault.txt 2>&1; then \
+		cat $(REFILL_FLOW)/reports/floorplan_rules_fault.txt; echo "floorplan rules passed on a bad input"; exit 1; fi
+	@for rule in supply_inside clock_wires; do \
+		grep "^FAIL $$rule:" $(REFILL_FLOW)/reports/floorplan_rules_fault.txt || \
+		{ tail -20 $(REFILL_FLOW)/reports/floorplan_rules_fault.txt; echo "rule $$rule did not fail on the bad input"; exit 1; }; done
+	@echo "floorplan rules: failed on the bad input, as they must"
+
+refill-reset-paths: $(REFILL_FINAL)/$(FLOW_TOP).v eco/reset_paths.py
+	$(call run_check,$(RESET_PATHS) $<,$(REFILL_CHECK_DIR)/reset_paths.txt,Reset paths of)
+
+refill-reset-paths-fault: $(ECO_START_FINAL)/$(FLOW_TOP).v eco/reset_paths.py
+	$(call expect_failure,$(RESET_PATHS) $<,$(REFILL_CHECK_DIR)/faults/reset_paths.txt,RESET PATHS)
+
+# EIGHT TENANTS
+# The review's map at TENANTS = 8 on the patched copy, which must close below
+# CYCLE_BUDGET. Release 1.0's RTL is the bad input, as for release 1.1.
+REFILL_MAP_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(REFILL_RTL) $(REFILL_DIR)/tb/kd_model.sv \
+	$(REFILL_DIR)/tb/kd_refill_map_tb.sv --top kd_refill_map_tb --seed 1
+
+refill-bench-8: $(REFILL_DIR)/patched
+	$(call run_check,$(REFILL_MAP_RUN),$(REFILL_CHECK_DIR)/refill_map_8.txt,FIGURE)
+	@grep -q '^REFILL MAP PASS' $(REFILL_CHECK_DIR)/refill_map_8.txt
+
+# THE PROJECT'S CHECKS ON THE 1.3 DATABASE
+# The release's checks on this database, netlist, RTL and sign-off run, with
+# the chain lengths of this ECO's scan report. The timing correlation reads
+# the database before the fill, as for release 1.2. The fault cases are the
+# release's less the floorplan rules', which runs on this DEF here.
+REFILL_CHECKS = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(REFILL_CHECK_DIR) EM_RUN=$(REFILL_RUN) \
+	EM_LAYOUT=$(REFILL_FINAL)/$(FLOW_TOP).def UTILIZATION_LAYOUT=$(REFILL_FINAL)/$(FLOW_TOP).def \
+	CLOCK_LAYOUT=$(REFILL_ROUTED) SCAN_DATABASE=$(REFILL_ROUTED) SCAN_REPORT=$(REFILL_SCAN_REPORT) \
+	FOUR_STATE_RTL="$(REFILL_RTL)" CORRELATION_LAYOUT=$(REFILL_ECO) CORRELATION_DEF=$(REFILL_FINAL)/$(FLOW_TOP).def \
+	CORRELATION_SETTINGS=$(ECO_EXTRACTION)
+
+refill-checks: refill-final refill-sources
+	status=0; \
+	$(REFILL_CHECKS) -k checks || status=1; \
+	$(MAKE) --no-print-directory -k refill-floorplan-rules refill-reset-paths refill-bench-8 || status=1; \
+	$(MAKE) --no-print-directory -k refill-check-views refill-abstract refill-taps refill-boundary refill-activ \
+		refill-tap-share || status=1; \
+	$(MAKE) --no-print-directory -k refill-fill-timing refill-report || status=1; \
+	exit $$status
+
+refill-check-faults: refill-final refill-sources
+	status=0; \
+	$(REFILL_CHECKS) -k $(filter-out floorplan-rules-fault,$(CHECK_FAULTS)) || status=1; \
+	$(MAKE) --no-print-directory -k refill-floorplan-rules-fault refill-reset-paths-fault eco-bench-8-fault || status=1; \
+	$(MAKE) --no-print-directory -k refill-check-views-fault refill-abstract-fault refill-taps-fault refill-boundary-fault \
+		refill-activ-fault refill-tap-share-fault refill-fill-timing-fault || status=1; \
+	exit $$status

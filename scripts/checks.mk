@@ -14,8 +14,10 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 
 checks: utilization clock-skew electromigration scan-shift four-state mbist-fault gate-watch timing-correlation
 
-check-faults: utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
+CHECK_FAULTS := utilization-fault clock-skew-fault electromigration-fault scan-shift-fault four-state-fault \
 	mbist-fault-fault gate-watch-fault floorplan-rules-fault timing-correlation-fault power-report-fault
+
+check-faults: $(CHECK_FAULTS)
 
 # A fault target runs a check on a bad input. It passes only when the check
 # fails with its own verdict line, so that a crash or a missing file does not
