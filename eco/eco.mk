@@ -67,7 +67,7 @@ eco-synth: $(ECO_DIR)/synth/$(FLOW_TOP).v
 $(ECO_DIR)/plan.tcl: $(ECO_DIR)/synth/$(FLOW_TOP).v $(ECO_START_FINAL)/$(FLOW_TOP).v $(ECO_START_FINAL)/$(FLOW_TOP).def \
 		eco/functional_eco.py
 	python3 eco/functional_eco.py --start $(ECO_START_FINAL)/$(FLOW_TOP).v --start-def $(ECO_START_FINAL)/$(FLOW_TOP).def \
-		--new $< $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-output 'scan_out*' \
+		--new $< $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-output 'scan_out*' --jobs $(FLOW_THREADS) \
 		--tcl $@.new --report $(ECO_DIR)/plan.json > $(ECO_DIR)/plan.log 2>&1 || { cat $(ECO_DIR)/plan.log; exit 1; }
 	@cat $(ECO_DIR)/plan.log
 	mv $@.new $@

@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import multiprocessing
 import random
 import re
 import sys
@@ -425,6 +426,13 @@ def read_def_positions(path):
 
 
 # THE ECO
+JUDGE = None
+
+
+def judge_item(item):
+    return JUDGE(*item)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--start', required=True, help='netlist of the routed start')
@@ -434,6 +442,8 @@ def main():
     parser.add_argument('--ignore-output', action='append', default=[])
     parser.add_argument('--max-fanout', type=int, default=8)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--jobs', type=int, default=1, help='worker processes for the rectification search')
+    parser.add_argument('--map-gates', action='store_true', help='take unchanged gates from the start by signature')
     parser.add_argument('--prefix', default='eco', help='start of the names of new cells and nets')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
@@ -565,7 +575,11 @@ def main():
         # Only registers, ports and macro outputs are taken from the start by
         # signature. A gate is copied from the new netlist, because a start net
         # whose word matches may still differ in a case that no word holds.
-        if word not in (0, MASK) and kind in ('port', 'boundary') or kind == 'ff' and register_key(name) in start_registers:
+        # With --map-gates a gate's net is taken from the start too, away from
+        # every rectification cone, which keeps deep unchanged logic out of
+        # the copy; the equivalence proof then has the last word.
+        by_signature = kind in ('port', 'boundary') or args.map_gates and kind == 'comb'
+        if word not in (0, MASK) and by_signature or kind == 'ff' and register_key(name) in start_registers:
             if word in by_word and nearest(by_word[word], anchor) is not None:
                 mapped[net] = nearest(by_word[word], anchor)
                 found_in_start.add(net)
@@ -739,65 +753,87 @@ def main():
     substitutions = []
     remaining = set(changed)
     changed_nets = {start_ends[key][2] for key in changed}
+
+    def judge(q, with_choice):
+        driver = start.drivers.get(q)
+        if not driver or not comb(start, driver[0]) or q in clock_nets:
+            return None
+        cone = fanout_cone(q, 4000)
+        if cone is None:
+            return None
+        low = downstream(q, 0, cone)
+        high = downstream(q, MASK, cone)
+        must0 = must1 = 0
+        fixed_keys = []
+        reached = [q] + [net for name in cone for pin, net in start.instances[name][1].items()
+                         if start.direction(cells, start.instances[name][0], pin) == 'output']
+        for net in reached:
+            for key, target in end_nets.get(net, []):
+                zero = low.get(net, start_value[net]) ^ target
+                one = high.get(net, start_value[net]) ^ target
+                if zero & one:
+                    if key in remaining:
+                        continue
+                    return None
+                must1 |= zero & ~one & MASK
+                must0 |= one & ~zero & MASK
+                if key in remaining:
+                    fixed_keys.append(key)
+        if not fixed_keys or must0 & must1:
+            return None
+        if not with_choice:
+            return len(fixed_keys)
+        care = must0 | must1
+        choice = None
+        blocked = forbidden | set(reached)
+        for source, table in (('start', start_value), ('new', new_words)):
+            for net, word in table.items():
+                if net.startswith('$const') or net in clock_nets or source == 'start' and net in blocked:
+                    continue
+                if (word ^ must1) & care == 0:
+                    price = 0 if source == 'start' else cost(net)
+                    if choice is None or price < choice[0]:
+                        choice = (price, source, net, False)
+                elif ((MASK ^ word) ^ must1) & care == 0:
+                    price = 1 if source == 'start' else cost(net) + 1
+                    if choice is None or price < choice[0]:
+                        choice = (price, source, net, True)
+            if choice is not None and choice[0] == 0:
+                break
+        if choice is None:
+            return None
+        return fixed_keys, choice
+
+    # Every candidate is judged in worker processes that share the state as
+    # it stands, and the best one is chosen as a serial pass in net order
+    # would: the most endpoints put right, then the cheapest function, then
+    # the first net. Only the candidates of the largest count that has a
+    # function are priced.
+    def judge_all(items):
+        global JUDGE
+        JUDGE = judge
+        if args.jobs > 1 and len(items) > 64:
+            with multiprocessing.get_context('fork').Pool(args.jobs) as pool:
+                return pool.map(judge_item, items, chunksize=max(1, len(items) // (args.jobs * 8)))
+        return [judge(*item) for item in items]
+
     while remaining:
         candidates = set()
         for key in remaining:
             candidates |= fanin_nets(start_ends[key][2])
+        order = sorted(candidates)
+        counts = judge_all([(q, False) for q in order])
         best = None
-        for q in sorted(candidates):
-            driver = start.drivers.get(q)
-            if not driver or not comb(start, driver[0]) or q in clock_nets:
-                continue
-            cone = fanout_cone(q, 4000)
-            if cone is None:
-                continue
-            low = downstream(q, 0, cone)
-            high = downstream(q, MASK, cone)
-            must0 = must1 = 0
-            fixed_keys = []
-            failed = False
-            reached = [q] + [net for name in cone for pin, net in start.instances[name][1].items()
-                             if start.direction(cells, start.instances[name][0], pin) == 'output']
-            for net in reached:
-                for key, target in end_nets.get(net, []):
-                    zero = low.get(net, start_value[net]) ^ target
-                    one = high.get(net, start_value[net]) ^ target
-                    if zero & one:
-                        if key in remaining:
-                            continue
-                        failed = True
-                        break
-                    must1 |= zero & ~one & MASK
-                    must0 |= one & ~zero & MASK
-                    if key in remaining:
-                        fixed_keys.append(key)
-                if failed:
-                    break
-            if failed or not fixed_keys or must0 & must1:
-                continue
-            if best is not None and len(fixed_keys) < len(best[0]):
-                continue
-            care = must0 | must1
-            choice = None
-            blocked = forbidden | set(reached)
-            for source, table in (('start', start_value), ('new', new_words)):
-                for net, word in table.items():
-                    if net.startswith('$const') or net in clock_nets or source == 'start' and net in blocked:
-                        continue
-                    if (word ^ must1) & care == 0:
-                        price = 0 if source == 'start' else cost(net)
-                        if choice is None or price < choice[0]:
-                            choice = (price, source, net, False)
-                    elif ((MASK ^ word) ^ must1) & care == 0:
-                        price = 1 if source == 'start' else cost(net) + 1
-                        if choice is None or price < choice[0]:
-                            choice = (price, source, net, True)
-                if choice is not None and choice[0] == 0:
-                    break
-            if choice is None:
-                continue
-            if best is None or len(fixed_keys) > len(best[0]) or choice[0] < best[2][0]:
-                best = (fixed_keys, q, choice)
+        for count in sorted({count for count in counts if count}, reverse=True):
+            group = [q for q, found in zip(order, counts) if found == count]
+            for q, judged in zip(group, judge_all([(q, True) for q in group])):
+                if judged is None:
+                    continue
+                fixed_keys, choice = judged
+                if best is None or choice[0] < best[2][0]:
+                    best = (fixed_keys, q, choice)
+            if best is not None:
+                break
         if best is None:
             break
         fixed_keys, q, choice = best

@@ -373,6 +373,48 @@ if {[llength $repair_nets] > 0} {
     global_route -end_incremental -congestion_report_file $report_dir/refill_congestion_repair.rpt
     detailed_route -output_drc $report_dir/refill_drc_repair.rpt -verbose 1
 }
+# POST-ROUTE TIMING
+# The new cones come in at their synthesized sizes and find their sites only
+# after the first repair, so their routed wires can leave them far slower
+# than the estimate. On the extracted wires, with every start cell still
+# locked and untouched, the new cells are sized and buffered again and their
+# nets routed again, for up to three rounds.
+set start_names [lsort [lmap inst $start_cells {$inst getName}]]
+for {set round 1} {$round <= 3} {incr round} {
+    read_extraction $spef
+    set worst [worst_slack -max]
+    puts "refill: post-route round $round, worst setup [format %.3f $worst] ns"
+    if {$worst >= $eco_margin} {
+        break
+    }
+    global_route -start_incremental
+    foreach net [$block getNets] {
+        set own 0
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact -sorted $start_names [[$iterm getInst] getName]] < 0} {
+                set own 1
+                break
+            }
+        }
+        $net setDoNotTouch [expr {!$own}]
+    }
+    foreach inst $start_cells {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
+    }
+    repair_timing -setup -setup_margin $eco_margin
+    legalize
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+    foreach inst $start_cells {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/refill_congestion_timing_$round.rpt
+    detailed_route -output_drc $report_dir/refill_drc_timing_$round.rpt -verbose 1
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
