@@ -33,9 +33,13 @@ include scripts/bench.mk
 
 # CONTINUOUS INTEGRATION
 # The equivalence check is made in a second make run, so that it finds the
-# routed netlist that this run writes and proves it too. The bench of the
-# release 1.1 copy runs beside the released one, with its eight-tenant map.
-ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco-bench-8-fault
+# routed netlist that this run writes and proves it too. The benches of the
+# release 1.1 and 1.3 copies run beside the released one, with the 1.1
+# eight-tenant map, the 1.3 forced close and refill watch, and the fault
+# cases that the 1.3 checks must fail.
+ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco-bench-8-fault \
+	refill-bench refill-forced-close refill-forced-close-fault refill-read-on-fault refill-review-maps-fault \
+	refill-watch refill-watch-fault
 	$(MAKE) equivalence
 
 # SIGN-OFF

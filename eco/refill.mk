@@ -25,7 +25,7 @@ REFILL_RTL := $(patsubst rtl/%,$(REFILL_DIR)/rtl/%,$(FLOW_RTL))
 REFILL_PATCHES = $(ECO_PATCHES) $(REFILL_RTL_PATCH) $(REFILL_TB_PATCH)
 REFILL_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(REFILL_FLOW)/reports
 
-.PHONY: refill-sources refill-synth refill-plan refill refill-final refill-image refill-density refill-report \
+.PHONY: refill-sources refill-bench refill-synth refill-plan refill refill-final refill-image refill-density refill-report \
 	refill-equivalence refill-views refill-views-commit refill-check-views refill-check-views-fault refill-frozen \
 	refill-checks refill-check-faults refill-activ refill-activ-fault refill-abstract refill-abstract-fault \
 	refill-taps refill-taps-fault refill-boundary refill-boundary-fault refill-tap-share refill-tap-share-fault \
@@ -54,6 +54,12 @@ $(REFILL_DIR)/design.json: design.json
 		d['model'] = move(d['model']); json.dump(d, open('$@', 'w'), indent=2)"
 
 refill-sources: $(REFILL_DIR)/patched $(REFILL_DIR)/design.json
+
+# PATCHED BENCH
+# The bench of the 1.3 copy as sign-off runs it, with the W1, W2 and W4 maps
+# and the map for the waits' worst case.
+refill-bench: refill-sources
+	$(SIGNOFF_RUN) $(REFILL_SIGNOFF) --only lock,design,bench --out $(REFILL_DIR)/signoff/bench
 
 # SYNTHESIS OF THE PATCHED RTL
 $(REFILL_DIR)/synth/$(FLOW_TOP).v: $(REFILL_DIR)/patched tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/kolyma_dba.sdc

@@ -155,6 +155,46 @@ figure = "refill_map_cycles_ratio"
 value = "bench_refill_map_cycles_limit8 / bench_refill_map_cycles_limit4"
 max = 1.05
 
-# GOALS OF THE REFILL WAIT
-# The goals of the bench's new refill maps go here, with the bench patch
-# that adds the maps.
+# GOALS OF RELEASE 1.3
+# The review maps of burst_continuation at seven tenants: W1 and W2 may take
+# at most 5% more cycles at the larger BURST_LIMIT, and each W4 map must open
+# as many bursts as the same runs without idle indices. The map built for
+# the waits' worst case must close below CYCLE_BUDGET.
+[[goal]]
+figure = "w1_cycles_ratio"
+value = "bench_w1_cycles_limit16 / bench_w1_cycles_limit4"
+max = 1.05
+
+[[goal]]
+figure = "w2_cycles_ratio"
+value = "bench_w2_cycles_limit8 / bench_w2_cycles_limit4"
+max = 1.05
+
+[[goal]]
+figure = "w4_idle_after5_bursts_ratio"
+value = "bench_w4_bursts_idle_after5 / bench_w4_bursts_no_idle"
+min = 1
+max = 1
+
+[[goal]]
+figure = "w4_idle_after6_bursts_ratio"
+value = "bench_w4_bursts_idle_after6 / bench_w4_bursts_no_idle"
+min = 1
+max = 1
+
+[[goal]]
+figure = "w4_idle_after7_bursts_ratio"
+value = "bench_w4_bursts_idle_after7 / bench_w4_bursts_no_idle"
+min = 1
+max = 1
+
+[[goal]]
+figure = "w4_three_idle_after4_bursts_ratio"
+value = "bench_w4_bursts_three_idle_after4 / bench_w4_bursts_no_idle"
+min = 1
+max = 1
+
+[[goal]]
+figure = "worst_wait_map_cycles"
+value = "bench_worst_wait_map_cycles"
+max = 3900
