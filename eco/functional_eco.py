@@ -444,6 +444,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--jobs', type=int, default=1, help='worker processes for the rectification search')
     parser.add_argument('--map-gates', action='store_true', help='take unchanged gates from the start by signature')
+    parser.add_argument('--map-reach', type=float, default=40.0, help='um from the reading cell within which --map-gates takes a net')
     parser.add_argument('--prefix', default='eco', help='start of the names of new cells and nets')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
@@ -534,6 +535,15 @@ def main():
                 best = (distance, net)
         return best[1] if best else None
 
+    # A gate's net is taken from the start only near the new cell that reads
+    # it, since a long wire to a net elsewhere in the die costs more than a
+    # copy of the gate.
+    def near(net, anchor):
+        where = net_position(net)
+        if where is None or anchor is None:
+            return False
+        return abs(where[0] - anchor[0]) + abs(where[1] - anchor[1]) <= args.map_reach * units
+
     # CONE COPY
     new_instances = {}   # ECO name -> [cell, {pin: net}]
     new_nets = []
@@ -581,9 +591,13 @@ def main():
         by_signature = kind in ('port', 'boundary') or args.map_gates and kind == 'comb'
         if word not in (0, MASK) and by_signature or kind == 'ff' and register_key(name) in start_registers:
             if word in by_word and nearest(by_word[word], anchor) is not None:
-                mapped[net] = nearest(by_word[word], anchor)
-                found_in_start.add(net)
-                return mapped[net]
+                found = nearest(by_word[word], anchor)
+                if kind == 'comb' and not near(found, anchor):
+                    found = None
+                if found is not None:
+                    mapped[net] = found
+                    found_in_start.add(net)
+                    return mapped[net]
         if kind == 'ff':
             key = register_key(name)
             if key in start_registers:

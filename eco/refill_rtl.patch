@@ -99,35 +99,42 @@ index 49599f5..b8c5c69 100644
    end
  
 diff --git a/rtl/kd_tenant_context.sv b/rtl/kd_tenant_context.sv
-index c833610..daccbe1 100644
+index c833610..88ccafd 100644
 --- a/rtl/kd_tenant_context.sv
 +++ b/rtl/kd_tenant_context.sv
-@@ -215,6 +215,8 @@ module kd_tenant_context
+@@ -215,6 +215,10 @@ module kd_tenant_context
      end
    end
  
-+  logic follow_known;  // follow-on level decided
++  logic follow_known;      // follow-on level decided
++  logic walk_step;         // walk read with a credit and a free tag
++  logic walk_read_ahead;   // read of a stopped walk with the level undecided
 +
    // MAP AND WALK CONTROL
    // The walk waits for the report entries queued before frame_sync, for the
    // settling of the last map's outcomes and for every deficit write-back of
-@@ -225,8 +227,13 @@ module kd_tenant_context
+@@ -225,8 +229,18 @@ module kd_tenant_context
    always_comb begin
      drain_done = !queue_valid || drain_count == 4'(DRAIN_LIMIT);
      walk_ready = drain_done && !settling && table_empty && !clearing;
 -    walk_issue = walk_state == WALK_RUN && !walk_offset[8] && credits != 3'd0 && !table_full && !clearing
 -                 && !writeback_request;
 +
++    walk_step = walk_state == WALK_RUN && !walk_offset[8] && credits != 3'd0 && !table_full && !clearing
++                && !writeback_request;
++
 +    // A walk stopped for credits or tags reads on while the follow-on level
 +    // is undecided, so that the index that decides it has been read before
 +    // the overhead stage empties the buffer. That index is flushed at C4 and
-+    // read again with the next credit.
-+    walk_issue = walk_state == WALK_RUN && !walk_offset[8] && !clearing && !writeback_request
-+                 && ((credits != 3'd0 && !table_full) || !follow_known);
++    // read again with the next credit. The extra reads take only idle ports,
++    // so report writes and ring accesses see the port as before.
++    walk_read_ahead = walk_state == WALK_RUN && !walk_offset[8] && !follow_known && !clearing
++                      && !writeback_request && !queue_valid && !table_valid;
++    walk_issue = walk_step || walk_read_ahead;
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -418,7 +425,6 @@ module kd_tenant_context
+@@ -418,7 +432,6 @@ module kd_tenant_context
    // decides it, the level stays set as long as the walk has indices left,
    // because a clear level would end a run that an idle index interrupts. A
    // candidate on its way is compared with the one before.
@@ -135,7 +142,7 @@ index c833610..daccbe1 100644
    logic follow_same;
    logic follow_known_next;
    logic follow_same_next;
-@@ -454,6 +460,12 @@ module kd_tenant_context
+@@ -454,6 +467,12 @@ module kd_tenant_context
      end
    end
  
@@ -148,7 +155,7 @@ index c833610..daccbe1 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        follow_known <= 1'b0;
-@@ -462,7 +474,7 @@ module kd_tenant_context
+@@ -462,7 +481,7 @@ module kd_tenant_context
      end else begin
        follow_known <= follow_known_next && !map_close;
        follow_same <= follow_same_next;
@@ -157,6 +164,26 @@ index c833610..daccbe1 100644
      end
    end
  
+@@ -719,8 +738,8 @@ module kd_tenant_context
+ 
+   always_comb begin
+     ring_report_request = table_valid && ring_select == TABLE_REPORT_ONU;
+-    report_take = !clearing && !walk_issue && queue_valid && !(ring_report_waited && ring_report_request);
+-    ring_report_take = !clearing && !walk_issue && ring_report_request && !report_take;
++    report_take = !clearing && !walk_step && queue_valid && !(ring_report_waited && ring_report_request);
++    ring_report_take = !clearing && !walk_step && ring_report_request && !report_take;
+     queue_pop = report_take;
+ 
+     report_select = clearing || walk_issue || report_take || ring_report_take;
+@@ -761,7 +780,7 @@ module kd_tenant_context
+ 
+   always_comb begin
+     ring_contract_request = table_valid && ring_select == TABLE_CONTRACT;
+-    ring_contract_take = !walk_issue && !writeback_request && ring_contract_request;
++    ring_contract_take = !walk_step && !writeback_request && ring_contract_request;
+ 
+     contract_select = walk_issue || writeback_take || ring_contract_take;
+     contract_write = writeback_take || (ring_contract_take && ring_request.write);
 diff --git a/rtl/kolyma_dba.sv b/rtl/kolyma_dba.sv
 index b5cd3ef..665e584 100644
 --- a/rtl/kolyma_dba.sv

@@ -150,7 +150,8 @@ refill-forced-close-fault: $(REFILL_DIR)/patched tests/cases/refill_hold_off.sed
 # CONTRACT READS BEHIND A HELD STREAM ON RELEASE 1.3
 # The backpressure run reads every tenant's contract table while the walks of
 # a map wait behind a held stream. The fault case keeps a copy's stopped walks
-# reading, so the reads must wait for the stream and fail the run.
+# reading without yielding the port to the ring, so the reads must wait for
+# the stream and fail the run.
 REFILL_READ_ON_DIR := $(REFILL_DIR)/faulty_read_on
 
 refill-read-on-fault: $(REFILL_DIR)/patched tests/cases/refill_read_on.sed
