@@ -202,7 +202,9 @@ it or when C4 flushes on it. Skipped and empty Alloc-IDs are passed over, and th
 made again when C4 passes over an index. While no index has decided it the level stays set as
 long as the walk has indices left, so a run that an idle index interrupts is not ended. A walk
 that is stopped for credits or free tags reads on while the level is undecided, so the deciding
-index has normally been read by the time the overhead stage empties the buffer. That index is
+index has normally been read by the time the overhead stage empties the buffer. These reads
+take the contract and report ports only in cycles in which no report word and no ring request
+waits for them, so report writes and ring accesses meet the walk as before. That index is
 flushed at C4 and read again with the next credit, together with the up to three indices
 issued behind it before C3 decided, which costs up to four more contract and report reads per
 stop. The ``workload`` run makes about 2.5% more walk reads than in release 1.1. The level is also cleared while deficit write-backs hold a walk that has no index
