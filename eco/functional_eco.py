@@ -445,6 +445,8 @@ def main():
     parser.add_argument('--jobs', type=int, default=1, help='worker processes for the rectification search')
     parser.add_argument('--map-gates', action='store_true', help='take unchanged gates from the start by signature')
     parser.add_argument('--map-reach', type=float, default=40.0, help='um from the reading cell within which --map-gates takes a net')
+    parser.add_argument('--min-care', type=int, default=0,
+                        help='signature bits that a rectification must be judged on; fewer let an unrelated net match by chance')
     parser.add_argument('--prefix', default='eco', help='start of the names of new cells and nets')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
@@ -795,9 +797,11 @@ def main():
                     fixed_keys.append(key)
         if not fixed_keys or must0 & must1:
             return None
+        care = must0 | must1
+        if bin(care).count('1') < args.min_care:
+            return None
         if not with_choice:
             return len(fixed_keys)
-        care = must0 | must1
         choice = None
         blocked = forbidden | set(reached)
         for source, table in (('start', start_value), ('new', new_words)):
