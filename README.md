@@ -9,14 +9,62 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 
 ![Release 1.2 GDS on Metal3 to Metal5 and TopMetal2, without fill](runs/13_whole.png)
 
+## Release 1.3, in progress
+
+Release 1.3 is to close review cases W1, W2 and W4, in which a tenant's burst was split or
+delayed at BURST_LIMIT above four, by a functional ECO on the routed and filled release 1.2
+database. It is not finished and not signed off. **Release 1.2 (commit 4d61ed3) remains the
+signed-off release.** runs/16_refill_rule.rst holds the record.
+
+The new refill rule is in *Kolyma-DBA plan*, "Overhead stage" and "Map-cycle budget", and in
+eco/refill_rtl.patch, with its bench in eco/refill_tb.patch. Each lookup of a run earns one
+wait cycle, up to four in hand, a tenant stops waiting after its first rejection in the map, a
+stopped walk reads ahead while its follow-on level is undecided, and the level drops while
+deficit write-backs hold an empty walk. The plan bounds the waits by the accepted offers and the
+lookup port's cycles at seven tenants by 3,612. Cases Y1 to Y9 of *Kolyma-DBA design review* come
+from a review of the rule.
+
+| Figure (sign-off's bench on the patched copy, 04d50f4) | Release 1.1 and 1.2 | Release 1.3 RTL |
+|---|---|---|
+| W2 map, cycles at BURST_LIMIT 4 / 8 (at most 5% apart) | 627 / 845 | 609 / 609 |
+| W4 maps, bursts (56 expected) | 111, 111, 111 and 105 | 56 on each |
+| W1 map, seven tenants, cycles at 4 / 16 | 1,833 / 1,926 | 1,863 / 1,949 (4.6%) |
+| W1 review map, eight tenants, cycles at 4 / 16 | 2,096 / 2,226 (6.2%) | 2,096 / 2,202 (5.06%, misses) |
+| Workload `map_cycles`, refill map at 4 / 8 | 1,844; 1,828 / 1,828 | 1,844; 1,829 / 1,828 |
+| Worst case for the waits (511 candidates) | 899 | 972 |
+
+Done:
+
+- The rule, the plan's bound, the review (Y1 to Y9), and the bench: the W1, W2 and W4 maps in
+  sign-off's bench with goals in signoff/kolyma_dba_refill.toml, the waits' worst-case map, the
+  forced close at eight tenants (`make refill-forced-close`), and the refill watch (`make
+  refill-watch`). All twelve bench runs pass on the patched RTL.
+- The ECO stage, `make refill-final`: plan, layout on the filled 1.2 database with start cells
+  held, fill put back and refilled, final DEF, GDS and netlist, with its report, checks,
+  configuration and targets. `make signoff` and `make release` now point at release 1.3, and
+  `make signoff-1.2` and `release-1.2` keep release 1.2's.
+
+Open:
+
+- The ECO on the real change does not close. The best routed attempt has setup at -0.130 ns
+  in the flow's extraction, and its plan rectified one endpoint with an unrelated net, which the
+  equivalence check found. So release 1.3 has no sign-off run, no equivalence proof, no
+  regenerated frozen exceptions, and views/1.3 still come from a trial patch of the ECO stage.
+  `make signoff` fails until this is closed.
+- The W1 review map at eight tenants misses its bar at 5.06% after three attempts on its cause.
+- Review cases Y1, Y2, Y3, Y7 and Y9 (runs of eight split by two idle indices, longer runs cut by
+  write-backs, W1, the budget's idle port cycles, runs split when other tenants are busy), and
+  W3. Two hand mutants of the changed logic survive every bench run (C02 and C07 in the record).
+
 ## Release 1.2
 
 Release 1.2 is an integration ECO on the routed release 1.1 database, with no functional change.
 It carries the twelve supply taps to the die edges on TopMetal2, so that the chip can feed the
 block by wires on its top layer, keeps every shape of the GDS inside the die, and adds the
 block's own fill. The ECO is eco/integration_eco.tcl and flow/fill.tcl, run by
-`make integration-final` after the release 1.1 ECO. `make signoff` rebuilds release 1.0, applies
-both ECOs and signs off the result with signoff/kolyma_dba_integration.toml, which checks
+`make integration-final` after the release 1.1 ECO. `make signoff-1.2` (until release 1.3,
+`make signoff`) rebuilds release 1.0, applies both ECOs and signs off the result with
+signoff/kolyma_dba_integration.toml, which checks
 density and freezes the release 1.1 layout. runs/13_integration.rst holds the record.
 
 `make signoff` from a clean checkout of 4d61ed3 (run 14a) rebuilt release 1.0, applied both ECOs
@@ -220,8 +268,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and
 the layout flow through detailed routing to the final DEF, GDS and netlist, the early sign-off
 run on the placed DEF, the floorplan and scan rules, and the equivalence check of the placed
-and routed netlists against the RTL (through the synthesized netlist), and the bench of the
-patched release 1.1 copy with its eight-tenant map and that map's fault case. It took 21 minutes
+and routed netlists against the RTL (through the synthesized netlist), the bench of the
+patched release 1.1 copy with its eight-tenant map and that map's fault case, and the bench of
+the release 1.3 copy with its forced close, refill watch and their fault cases. It took 21 minutes
 on this machine at d3a3105, before the release 1.1 bench was added.
 
 Other targets:
@@ -234,8 +283,12 @@ Other targets:
 | `make floorplan-rules` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks`, `make check-faults` | the project's own checks, and each one on its bad input |
-| `make signoff` | release 1.2: the release 1.0 flow, both ECOs, the whole sign-off run of the 1.2 configuration, then the project's checks and their fault cases on its results |
-| `make release` | the release run (`signoff run --release`) of the 1.2 configuration |
+| `make signoff` | release 1.3: the release 1.0 flow, the three ECOs, the whole sign-off run of the 1.3 configuration, then the project's checks and their fault cases on its results (fails while the 1.3 ECO is open) |
+| `make release` | the release run (`signoff run --release`) of the 1.3 configuration |
+| `make signoff-1.2`, `make release-1.2` | the same for release 1.2, with the integration configuration |
+| `make refill-final`, `refill-report`, `refill-image`, `refill-equivalence`, `refill-views`, `refill-frozen` | the release 1.3 ECO on the release 1.2 database, its report with fill and densities, its picture, its equivalence proof, its views (views/1.3), and the frozen exceptions of its configuration |
+| `make refill-checks`, `refill-check-faults` | the project's checks on the 1.3 database and their fault cases |
+| `make refill-bench`, `refill-review-maps`, `refill-forced-close`, `refill-watch` | the patched bench as sign-off runs it, the W1, W2 and W4 maps (W1 at eight tenants fails), the forced close at eight tenants, and the refill watch on every run; each but the maps with a fault case |
 | `make signoff-1.1`, `make release-1.1` | the same for release 1.1, with the ECO configuration |
 | `make integration-final`, `integration-views`, `integration-views-commit`, `integration-images` | the integration ECO and fill on the release 1.1 database, its views (views/1.2), and pictures of the whole GDS, a tap of each net and a west row end |
 | `make integration-checks`, `integration-check-faults` | the project's checks on the 1.2 database, with the tap check on its abstract, the boundary check on its GDS, the tap shares of the drop analysis, the densities and the timing with fill, and their fault cases |
@@ -245,7 +298,7 @@ Other targets:
 | `make eco-bench`, `eco-bench-8`, `eco-equivalence` | the patched bench, the eight-tenant refill map, and the equivalence proof of the ECO's netlist against the patched RTL |
 | `make eco-checks`, `eco-check-faults` | the project's checks on the ECO database, the reset path check among them, and their fault cases |
 | `make four-state-bench`, `eco-four-state-bench` | the sign-off bench's twelve runs in the four-state simulator, with every contract word written before the first map, on release 1.0 and on the patched copy; `BENCH_PRESET=` leaves the words unwritten, as sign-off's runs do |
-| `make review-maps`, `eco-review-maps` | the maps of review cases W1 and W4 on release 1.0 and on the patched copy; both fail on both releases and are not part of `make ci` |
+| `make review-maps`, `eco-review-maps` | the maps of review cases W1 and W4 on release 1.0 and on the release 1.1 copy; both fail on both releases and are not part of `make ci` |
 | `make eco-mutant-proofs`, `eco-mutant-proofs-fault` | the mutant equivalence proofs and their fault cases on the patched RTL |
 | `make views` | the hand-off views from the routed database (below) |
 | `make views-commit` | copies the built LEF and Liberty files into views/ |
