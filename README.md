@@ -270,8 +270,8 @@ the layout flow through detailed routing to the final DEF, GDS and netlist, the 
 run on the placed DEF, the floorplan and scan rules, and the equivalence check of the placed
 and routed netlists against the RTL (through the synthesized netlist), the bench of the
 patched release 1.1 copy with its eight-tenant map and that map's fault case, and the bench of
-the release 1.3 copy with its forced close, refill watch and their fault cases. It took 21 minutes
-on this machine at d3a3105, before the release 1.1 bench was added.
+the release 1.3 copy with its forced close, refill watch and their fault cases. A dry run of
+.ci/run with an empty HOME, in a clean clone of 04d50f4, passed in 20 minutes on this machine.
 
 Other targets:
 
