@@ -445,6 +445,8 @@ def main():
     parser.add_argument('--jobs', type=int, default=1, help='worker processes for the rectification search')
     parser.add_argument('--map-gates', action='store_true', help='take unchanged gates from the start by signature')
     parser.add_argument('--map-reach', type=float, default=40.0, help='um from the reading cell within which --map-gates takes a net')
+    parser.add_argument('--split-loads', action='store_true',
+                        help='move only the loads of a rectification point that lead to endpoints it puts right')
     parser.add_argument('--min-care', type=int, default=0,
                         help='signature bits that a rectification must be judged on; fewer let an unrelated net match by chance')
     parser.add_argument('--prefix', default='eco', help='start of the names of new cells and nets')
@@ -766,6 +768,61 @@ def main():
         cost_memo[net] = total
         return total
 
+    moved_loads = {}     # substitution index -> the loads of its point that move
+
+    def load_key(name, pin):
+        if name == '$port':
+            return ('port', pin)
+        if start.instances[name][0] != '$buf' and cells[start.instances[name][0]]['kind'] == 'ff':
+            return ('reg', register_key(name), pin)
+        return ('boundary', name, pin)
+
+    def split_loads(q, fixed):
+        moving = []
+        for name, pin in start.loads.get(q, []):
+            if name == '$port' or not comb(start, name):
+                if load_key(name, pin) in fixed:
+                    moving.append((name, pin))
+                    end_nets[q] = [entry for entry in end_nets.get(q, []) if entry[0] != load_key(name, pin)]
+                continue
+            outputs = [net for other, net in start.instances[name][1].items()
+                       if start.direction(cells, start.instances[name][0], other) == 'output']
+            reached = set(outputs)
+            whole = True
+            for out in outputs:
+                cone = fanout_cone(out, 4000)
+                if cone is None:
+                    whole = False
+                    break
+                for other_name in cone:
+                    reached.update(net for other, net in start.instances[other_name][1].items()
+                                   if start.direction(cells, start.instances[other_name][0], other) == 'output')
+            if not whole or any(key in fixed for net in reached for key, _ in end_nets.get(net, [])):
+                moving.extend((name, other) for other, net in start.instances[name][1].items() if net == q)
+        return sorted(set(moving))
+
+    def moved_cone(moving):
+        names = set()
+        for name, pin in moving:
+            if name == '$port' or not comb(start, name):
+                continue
+            names.add(name)
+            for other, net in start.instances[name][1].items():
+                if start.direction(cells, start.instances[name][0], other) == 'output':
+                    names.update(fanout_cone(net, 4000) or [])
+        return sorted(names, key=lambda name: start.order[name])
+
+    def split_downstream(q, word, moving):
+        movers = {name for name, _ in moving}
+        values = {}
+        base = lambda other: values[other] if other in values else start_value.get(other, 0)
+        for name in moved_cone(moving):
+            if name in movers:
+                values.update(evaluate(start, cells, name, lambda other: word if other == q else base(other)))
+            else:
+                values.update(evaluate(start, cells, name, base))
+        return values
+
     substitutions = []
     remaining = set(changed)
     changed_nets = {start_ends[key][2] for key in changed}
@@ -857,16 +914,29 @@ def main():
         fixed_keys, q, choice = best
         substitutions.append((q, choice, sorted(fixed_keys)))
         remaining -= set(fixed_keys)
-        # The start now carries the new function on q.
-        cone = fanout_cone(q, 4000)
         word = (start_value if choice[1] == 'start' else new_value)[choice[2]]
         if choice[3]:
             word ^= MASK
-        start_value.update(downstream(q, word, cone))
-        forbidden.add(q)
-        for name in cone:
-            forbidden.update(net for pin, net in start.instances[name][1].items()
-                             if start.direction(cells, start.instances[name][0], pin) == 'output')
+        if args.split_loads:
+            # Only the loads of q that lead to an endpoint put right here take
+            # the new function, and the others keep q, so that paths which
+            # this point does not change keep their start gates.
+            moving = split_loads(q, set(fixed_keys))
+            moved_loads[len(substitutions) - 1] = moving
+            start_value.update(split_downstream(q, word, moving))
+            if len(moving) == len(start.loads.get(q, [])):
+                forbidden.add(q)
+            for name in moved_cone(moving):
+                forbidden.update(net for pin, net in start.instances[name][1].items()
+                                 if start.direction(cells, start.instances[name][0], pin) == 'output')
+        else:
+            # The start now carries the new function on q.
+            cone = fanout_cone(q, 4000)
+            start_value.update(downstream(q, word, cone))
+            forbidden.add(q)
+            for name in cone:
+                forbidden.update(net for pin, net in start.instances[name][1].items()
+                                 if start.direction(cells, start.instances[name][0], pin) == 'output')
         for key in list(remaining):
             if start_value[start_ends[key][2]] == new_value[new_ends[key][2]]:
                 remaining.discard(key)
@@ -890,7 +960,7 @@ def main():
 
     # Rectifications come last, so that a gate they share with a register's
     # cone is placed with that cone.
-    for q, (price, source, net, inverted), keys in substitutions:
+    for index, (q, (price, source, net, inverted), keys) in enumerate(substitutions):
         anchor = net_position(q)
         existing = set(new_instances)
         if source == 'start':
@@ -905,7 +975,7 @@ def main():
         if anchor is not None:
             for name in set(new_instances) - existing:
                 rectified_at[name] = anchor
-        for name, pin in start.loads.get(q, []):
+        for name, pin in moved_loads.get(index, start.loads.get(q, [])):
             if name == '$port':
                 raise ValueError('rectification point %s drives a port' % q)
             reconnects.append((name, pin, q, target))

@@ -79,6 +79,7 @@ C        as B, within 40 um of the reader             1,704 (p)  not placed   no
 D        as B, within 150 um                          1,081 (p)  not routed   -0.699 ns (placement)
 E        D, with the read-ahead yielding the ports    2,166      180          -0.629 ns
 F        E, within 400 um                             635        160          -0.130 ns
+G        F, with 64 care bits at least                622        162          -0.154 ns
 =======  ===========================================  =========  ===========  ======================
 
 (p) planned cells, before repair buffers. Setup is the flow's own extraction after up to three
@@ -104,6 +105,12 @@ rounds of post-route repair on the new cells.
   on F's routed netlist, with ``candidate_follow`` of tenant 0 and contract address pins of
   tenant 6 differing. The planner now needs 64 care bits for a rectification
   (``--min-care``).
+- G: the worst paths are the same as F's, to ``rpt_ready`` and ``u_config.result``
+  (-0.154 ns, TNS -1.04 ns). Its routed netlist still differs from the synthesis at contract
+  address pins of tenants 5 and 6. The read-ahead is a conjunction of six terms, so in the
+  random signatures it is rarely true, the address pins care about few bits, and a net that is
+  almost always 0 can match them. Gates taken from the start by signature have the same
+  weakness.
 
 The rectification search ran 45 minutes on attempt A. It now judges its candidates in worker
 processes (``--jobs``) and took 7.5 minutes for the same plan, with the same plan file, and the
@@ -111,6 +118,15 @@ release 1.1 plan comes out byte for byte as before.
 
 What is open
 ------------
+
+The next attempt needs the planner to judge its choices on more than random signatures: words
+that make the read-ahead's terms true often (credits at zero with the level undecided), or a
+proof of each rectification on its cone before it is taken. The paths to ``rpt_ready`` and the
+ring's ``result`` go through rebuilt copies of the old walk issue, because a rectification moves
+every load of its point. Moving only the loads that lead to the endpoints that it puts right
+(``--split-loads``, written at the end of this run and not yet judged) keeps those paths on
+their start gates.
+
 
 - A 1.3 ECO database with setup met, its equivalence proof, the regenerated frozen exceptions
   and views/1.3 (the committed views come from the trial patch), the whole sign-off with

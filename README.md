@@ -46,11 +46,12 @@ Done:
 
 Open:
 
-- The ECO on the real change does not close. The best routed attempt has setup at -0.130 ns
-  in the flow's extraction, and its plan rectified one endpoint with an unrelated net, which the
-  equivalence check found. So release 1.3 has no sign-off run, no equivalence proof, no
-  regenerated frozen exceptions, and views/1.3 still come from a trial patch of the ECO stage.
-  `make signoff` fails until this is closed.
+- The ECO on the real change does not close. The best routed attempts have setup at -0.130
+  and -0.154 ns in the flow's extraction, and the equivalence check found both netlists
+  different from the patched RTL: the planner's random signatures seldom make the read-ahead
+  true, so a few care bits let unrelated nets match. So release 1.3 has no sign-off run, no
+  equivalence proof, no regenerated frozen exceptions, and views/1.3 still come from a trial
+  patch of the ECO stage. `make signoff` fails until this is closed.
 - The W1 review map at eight tenants misses its bar at 5.06% after three attempts on its cause.
 - Review cases Y1, Y2, Y3, Y7 and Y9 (runs of eight split by two idle indices, longer runs cut by
   write-backs, W1, the budget's idle port cycles, runs split when other tenants are busy), and
