@@ -76,7 +76,7 @@ $(REFILL_DIR)/plan.tcl: $(REFILL_DIR)/synth/$(FLOW_TOP).v $(REFILL_START_FINAL)/
 		$(REFILL_START_FINAL)/$(FLOW_TOP).def eco/functional_eco.py
 	python3 eco/functional_eco.py --start $(REFILL_START_FINAL)/$(FLOW_TOP).v \
 		--start-def $(REFILL_START_FINAL)/$(FLOW_TOP).def --new $< $(addprefix --liberty ,$(ECO_LIBERTY)) \
-		--ignore-output 'scan_out*' --prefix refill --map-gates --map-reach 400 --min-care 64 --split-loads --jobs $(FLOW_THREADS) --tcl $@.new --report $(REFILL_DIR)/plan.json \
+		--ignore-output 'scan_out*' --prefix refill --map-gates --map-reach 400 --min-care 64 --jobs $(FLOW_THREADS) --tcl $@.new --report $(REFILL_DIR)/plan.json \
 		> $(REFILL_DIR)/plan.log 2>&1 || { cat $(REFILL_DIR)/plan.log; exit 1; }
 	@cat $(REFILL_DIR)/plan.log
 	mv $@.new $@

@@ -80,6 +80,7 @@ D        as B, within 150 um                          1,081 (p)  not routed   -0
 E        D, with the read-ahead yielding the ports    2,166      180          -0.629 ns
 F        E, within 400 um                             635        160          -0.130 ns
 G        F, with 64 care bits at least                622        162          -0.154 ns
+H        G, with only the needed loads moved          498        61           -0.483 ns
 =======  ===========================================  =========  ===========  ======================
 
 (p) planned cells, before repair buffers. Setup is the flow's own extraction after up to three
@@ -116,6 +117,13 @@ The rectification search ran 45 minutes on attempt A. It now judges its candidat
 processes (``--jobs``) and took 7.5 minutes for the same plan, with the same plan file, and the
 release 1.1 plan comes out byte for byte as before.
 
+.. image:: 16_attempt_g.png
+
+The picture (eco/eco_image.py on attempt G's final DEF) shows the 622 new cells in red, the 182
+removed ones in blue, and the wires of new and rerouted nets in orange. The new cells sit in
+the seven tenant contexts and at the overhead stage, but the 1,955 rerouted nets cover the die,
+because a net whose pins change is routed again whole, reset and scan-enable trees among them.
+
 What is open
 ------------
 
@@ -123,9 +131,12 @@ The next attempt needs the planner to judge its choices on more than random sign
 that make the read-ahead's terms true often (credits at zero with the level undecided), or a
 proof of each rectification on its cone before it is taken. The paths to ``rpt_ready`` and the
 ring's ``result`` go through rebuilt copies of the old walk issue, because a rectification moves
-every load of its point. Moving only the loads that lead to the endpoints that it puts right
-(``--split-loads``, written at the end of this run and not yet judged) keeps those paths on
-their start gates.
+every load of its point. Attempt H moved only the loads that lead to the endpoints that a
+rectification puts right (``--split-loads``). It left fewer cells and start moves, but the
+shared start gates on the way to ``rpt_ready`` still had to move, a start register that took new
+loads reached 1.36 ns from clock to output, and the netlist differed at SRAM enables, so the
+flag is not used by ``make refill-final``. A planner that prefers points near the changed
+endpoints, and timing-aware repair of the start nets that take new loads, are the next steps.
 
 
 - A 1.3 ECO database with setup met, its equivalence proof, the regenerated frozen exceptions
