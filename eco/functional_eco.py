@@ -445,6 +445,8 @@ def main():
     parser.add_argument('--jobs', type=int, default=1, help='worker processes for the rectification search')
     parser.add_argument('--map-gates', action='store_true', help='take unchanged gates from the start by signature')
     parser.add_argument('--map-reach', type=float, default=40.0, help='um from the reading cell within which --map-gates takes a net')
+    parser.add_argument('--bias', action='append', default=[],
+                        help='REGEX=0 or REGEX=1: registers whose names match are held near that value in half the signature')
     parser.add_argument('--split-loads', action='store_true',
                         help='move only the loads of a rectification point that lead to endpoints it puts right')
     parser.add_argument('--min-care', type=int, default=0,
@@ -466,9 +468,27 @@ def main():
     rng = random.Random(args.seed)
     words = {}
 
+    # Registers named by --bias are held near a value in the upper half of
+    # the blocks, so that rare conjunctions of them come true often enough
+    # for the changed endpoints to care about many bits.
+    biases = []
+    for entry in args.bias:
+        pattern, level = entry.rsplit('=', 1)
+        biases.append((re.compile(pattern), level == '1'))
+
     def source_word(key):
         if key not in words:
-            words[key] = random_word(rng)
+            word = random_word(rng)
+            for pattern, high in biases:
+                if key[0] == 'reg' and pattern.search(key[1]):
+                    for index in range(len(DENSITIES) // 2, len(DENSITIES)):
+                        block = rng.getrandbits(BLOCK) & rng.getrandbits(BLOCK) & rng.getrandbits(BLOCK)
+                        if high:
+                            block ^= (1 << BLOCK) - 1
+                        shift = index * BLOCK
+                        word = word & ~(((1 << BLOCK) - 1) << shift) | (block << shift)
+                    break
+            words[key] = word
         return words[key]
 
     start_value, start_loops = simulate(start, cells, source_word)

@@ -81,6 +81,7 @@ E        D, with the read-ahead yielding the ports    2,166      180          -0
 F        E, within 400 um                             635        160          -0.130 ns
 G        F, with 64 care bits at least                622        162          -0.154 ns
 H        G, with only the needed loads moved          498        61           -0.483 ns
+I        G, with biased signatures                    446        66           -0.653 ns
 =======  ===========================================  =========  ===========  ======================
 
 (p) planned cells, before repair buffers. Setup is the flow's own extraction after up to three
@@ -135,8 +136,18 @@ every load of its point. Attempt H moved only the loads that lead to the endpoin
 rectification puts right (``--split-loads``). It left fewer cells and start moves, but the
 shared start gates on the way to ``rpt_ready`` still had to move, a start register that took new
 loads reached 1.36 ns from clock to output, and the netlist differed at SRAM enables, so the
-flag is not used by ``make refill-final``. A planner that prefers points near the changed
-endpoints, and timing-aware repair of the start nets that take new loads, are the next steps.
+flag is not used by ``make refill-final``.
+
+Attempt I held the read-ahead's terms (level decided, credits, clear, walk end, write-back
+slots, report queues and ring requests) near the values that make it true in half of each
+signature (``--bias``). The plan then found 330 changed endpoints where G had found 275, which
+shows that the earlier plans had missed changes, but its netlist still differs from the
+synthesis at the wait count, ``candidate_follow`` and ``c1_valid``, and setup fell to
+-0.653 ns. Signatures alone do not carry this change. The next attempt needs a proof of each
+rectification on its cone before it is taken, or the whole cones of the changed registers
+copied without gates taken by signature, as release 1.1 did, with the placement and repair
+work that attempt A showed such copies need. A planner that prefers points near the changed
+endpoints, and repair of the start nets that take new loads, would help the timing.
 
 
 - A 1.3 ECO database with setup met, its equivalence proof, the regenerated frozen exceptions

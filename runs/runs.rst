@@ -46,6 +46,7 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 16f    detailed route, 1.3 ECO   7          -0.13 / -0.27  +0.059      n/a        0            n/c        n/c          16_refill_rule.rst
 16g    detailed route, 1.3 ECO   7          -0.15 / -1.04  +0.073      n/a        0            n/c        n/c          16_refill_rule.rst
 16h    detailed route, 1.3 ECO   7          -0.48 / -4.75  +0.074      n/a        0            n/c        n/c          16_refill_rule.rst
+16i    detailed route, 1.3 ECO   7          -0.65 / -10.7  +0.074      n/a        0            n/c        n/c          16_refill_rule.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -99,6 +100,6 @@ results.
 Run 15 changes no RTL or layout. It finishes the proofs of the response FIFO pointer mutant,
 with the harnesses of 83ba692 run by ``make mutant-proofs``.
 
-Runs 16a to 16h are attempts at the release 1.3 ECO on the release 1.2 database, with the
-flow's own extraction. None was signed off, the netlists of 16f to 16h failed the equivalence
+Runs 16a to 16i are attempts at the release 1.3 ECO on the release 1.2 database, with the
+flow's own extraction. None was signed off, the netlists of 16f to 16i failed the equivalence
 check, and 16c and 16d were stopped before routing.

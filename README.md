@@ -46,10 +46,10 @@ Done:
 
 Open:
 
-- The ECO on the real change does not close. The best routed attempts have setup at -0.130
-  and -0.154 ns in the flow's extraction, and the equivalence check found both netlists
-  different from the patched RTL: the planner's random signatures seldom make the read-ahead
-  true, so a few care bits let unrelated nets match. So release 1.3 has no sign-off run, no
+- The ECO on the real change does not close. Nine attempts were made. The best routed ones
+  have setup at -0.130 and -0.154 ns in the flow's extraction, and the equivalence check found
+  every netlist that it was run on different from the patched RTL: the planner's signatures
+  seldom make the read-ahead true, and biased ones did not cure it. So release 1.3 has no sign-off run, no
   equivalence proof, no regenerated frozen exceptions, and views/1.3 still come from a trial
   patch of the ECO stage. `make signoff` fails until this is closed.
 - The W1 review map at eight tenants misses its bar at 5.06% after three attempts on its cause.
