@@ -70,20 +70,16 @@ $(REFILL_DIR)/synth/$(FLOW_TOP).v: $(REFILL_DIR)/patched tools/synth.tcl tools/t
 refill-synth: $(REFILL_DIR)/synth/$(FLOW_TOP).v
 
 # PLAN
-# The read-ahead of a stopped walk needs its level undecided, no credit, no
-# write-back, report queue or ring request, so its terms are held near the
-# values that make it true in half of each signature.
-REFILL_PLAN_BIAS := --bias 'u_ctx\.follow_known$$=0' --bias 'u_ctx\.credits\[=0' --bias 'u_ctx\.clearing$$=0' \
-	--bias 'u_ctx\.walk_offset\[8\]=0' --bias 'u_ctx\.slot_resolved\[=0' --bias 'u_ingest\.filled\[[0-9]\]\[0\]=0' \
-	--bias 'u_config\.context_valid\[=0'
-
-# Against the release 1.2 netlist and placement. New names start with
-# refill_, since release 1.1's eco_ names are in the database.
+# Against the release 1.2 netlist and placement, with the corrections that
+# eco/refill_plan.py writes from the RTL patch as guards. New names start
+# with refill_, since release 1.1's eco_ names are in the database. The plan
+# also writes its corrected netlist, for a proof before the layout.
 $(REFILL_DIR)/plan.tcl: $(REFILL_DIR)/synth/$(FLOW_TOP).v $(REFILL_START_FINAL)/$(FLOW_TOP).v \
-		$(REFILL_START_FINAL)/$(FLOW_TOP).def eco/functional_eco.py
-	python3 eco/functional_eco.py --start $(REFILL_START_FINAL)/$(FLOW_TOP).v \
+		$(REFILL_START_FINAL)/$(FLOW_TOP).def eco/refill_plan.py eco/functional_eco.py
+	python3 eco/refill_plan.py --start $(REFILL_START_FINAL)/$(FLOW_TOP).v \
 		--start-def $(REFILL_START_FINAL)/$(FLOW_TOP).def --new $< $(addprefix --liberty ,$(ECO_LIBERTY)) \
-		--ignore-output 'scan_out*' --prefix refill --map-gates --map-reach 400 --min-care 64 $(REFILL_PLAN_BIAS) --jobs $(FLOW_THREADS) --tcl $@.new --report $(REFILL_DIR)/plan.json \
+		--ignore-output 'scan_out*' --prefix refill \
+		--netlist $(REFILL_DIR)/plan.v --tcl $@.new --report $(REFILL_DIR)/plan.json \
 		> $(REFILL_DIR)/plan.log 2>&1 || { cat $(REFILL_DIR)/plan.log; exit 1; }
 	@cat $(REFILL_DIR)/plan.log
 	mv $@.new $@
