@@ -25,7 +25,7 @@ REFILL_RTL := $(patsubst rtl/%,$(REFILL_DIR)/rtl/%,$(FLOW_RTL))
 REFILL_PATCHES = $(ECO_PATCHES) $(REFILL_RTL_PATCH) $(REFILL_TB_PATCH)
 REFILL_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(REFILL_FLOW)/reports
 
-.PHONY: refill-sources refill-bench refill-synth refill-plan refill refill-final refill-image refill-density refill-report \
+.PHONY: refill-sources refill-bench refill-synth refill-plan refill-plan-fault refill-plan-equivalence refill refill-final refill-image refill-density refill-report \
 	refill-equivalence refill-views refill-views-commit refill-check-views refill-check-views-fault refill-frozen \
 	refill-checks refill-check-faults refill-activ refill-activ-fault refill-abstract refill-abstract-fault \
 	refill-taps refill-taps-fault refill-boundary refill-boundary-fault refill-tap-share refill-tap-share-fault \
@@ -85,6 +85,29 @@ $(REFILL_DIR)/plan.tcl: $(REFILL_DIR)/synth/$(FLOW_TOP).v $(REFILL_START_FINAL)/
 	mv $@.new $@
 
 refill-plan: $(REFILL_DIR)/plan.tcl
+
+# The plan's own check of every endpoint must stop it when one guard is left
+# out.
+refill-plan-fault: $(REFILL_DIR)/synth/$(FLOW_TOP).v $(REFILL_START_FINAL)/$(FLOW_TOP).v
+	@mkdir -p $(REFILL_DIR)/fault
+	@if python3 eco/refill_plan.py --start $(REFILL_START_FINAL)/$(FLOW_TOP).v \
+		--start-def $(REFILL_START_FINAL)/$(FLOW_TOP).def --new $< $(addprefix --liberty ,$(ECO_LIBERTY)) \
+		--ignore-output 'scan_out*' --prefix refill --fault drop-guard --tcl $(REFILL_DIR)/fault/plan.tcl \
+		--report $(REFILL_DIR)/fault/plan.json > $(REFILL_DIR)/fault/plan.log 2>&1; then \
+		cat $(REFILL_DIR)/fault/plan.log; echo "refill plan: the check passed with a guard left out"; exit 1; fi
+	@grep -q 'ECO FAIL: .* endpoints differ from the new netlist' $(REFILL_DIR)/fault/plan.log \
+		|| { cat $(REFILL_DIR)/fault/plan.log; echo "refill plan: stopped, but not by its check"; exit 1; }
+	@grep 'ECO FAIL' $(REFILL_DIR)/fault/plan.log
+	@echo "refill plan: its check failed with a guard left out, as it must"
+
+# PROOF OF THE PLAN
+# The planned netlist against the patched RTL's synthesis, register by
+# register, before any layout work.
+refill-plan-equivalence: $(REFILL_DIR)/plan.tcl $(REFILL_DIR)/synth/$(FLOW_TOP).v
+	$(MAKE) --no-print-directory $(ECO_PIN) EQ_DIR=$(REFILL_DIR)/eq_plan EQ_SYNTH=$(REFILL_DIR)/synth/$(FLOW_TOP).v \
+		EQ_STAGES=$(REFILL_DIR)/synth/stages EQ_ROUTED=$(REFILL_DIR)/plan.v EQ_RTL="$(REFILL_RTL)" \
+		$(REFILL_DIR)/eq_plan/route.txt
+	@cat $(REFILL_DIR)/eq_plan/route.txt
 
 # LAYOUT
 # The ECO takes the fill out and saves it beside its database, with the new
@@ -359,5 +382,5 @@ refill-check-faults: refill-final refill-sources
 	$(REFILL_CHECKS) -k $(filter-out floorplan-rules-fault,$(CHECK_FAULTS)) || status=1; \
 	$(MAKE) --no-print-directory -k refill-floorplan-rules-fault refill-reset-paths-fault eco-bench-8-fault || status=1; \
 	$(MAKE) --no-print-directory -k refill-check-views-fault refill-abstract-fault refill-taps-fault refill-boundary-fault \
-		refill-activ-fault refill-tap-share-fault refill-fill-timing-fault || status=1; \
+		refill-activ-fault refill-tap-share-fault refill-fill-timing-fault refill-plan-fault || status=1; \
 	exit $$status
