@@ -374,7 +374,7 @@ refill-checks: refill-final refill-sources
 	$(MAKE) --no-print-directory -k refill-floorplan-rules refill-reset-paths refill-bench-8 || status=1; \
 	$(MAKE) --no-print-directory -k refill-check-views refill-abstract refill-taps refill-boundary refill-activ \
 		refill-tap-share || status=1; \
-	$(MAKE) --no-print-directory -k refill-fill-timing refill-report || status=1; \
+	$(MAKE) --no-print-directory -k refill-fill-timing refill-report refill-equivalence || status=1; \
 	exit $$status
 
 refill-check-faults: refill-final refill-sources

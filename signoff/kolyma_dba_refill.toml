@@ -18,7 +18,7 @@ density = true
 [frozen]
 start = "build/integration/final/kolyma_dba.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_076328_", "_076329_", "_076330_", "_076331_", "_076332_", "_076333_", "_076336_", "_076337_", "_076338_", "eco_cell_2090", "eco_cell_2091", "eco_cell_2095", "eco_cell_2098", "eco_cell_2099", "eco_cell_2100", "eco_cell_2106", "eco_cell_2107", "eco_cell_2110", "eco_cell_2111", "eco_cell_2112", "eco_cell_2118", "eco_cell_2119", "eco_cell_2123", "eco_cell_2124", "eco_cell_2129", "eco_cell_2130", "eco_cell_2131", "eco_cell_2137", "eco_cell_2139", "eco_cell_2141", "eco_cell_2144", "eco_cell_2146", "eco_cell_2147", "eco_cell_2148", "eco_cell_2149", "eco_cell_2157", "eco_cell_2160", "eco_cell_2161", "eco_cell_2162", "eco_cell_2163", "eco_cell_2165", "eco_cell_2167", "eco_cell_2168", "eco_cell_2169", "eco_cell_2177", "eco_cell_2191", "eco_cell_2192", "eco_cell_2194", "eco_cell_2200", "eco_cell_2201", "eco_cell_2212", "eco_cell_2213", "eco_cell_2214", "eco_cell_2220", "eco_cell_2221", "eco_cell_2222", "rebuffer36314", "rebuffer36329", "rebuffer36330", "rebuffer36357", "rebuffer36358", "rebuffer36361", "rebuffer36362", "rebuffer36365"]
+except = ["_075973_", "_075978_", "_076331_", "_088034_", "_088056_", "_088257_", "_088522_", "_099629_", "_099630_", "_099631_", "_099632_", "_099633_", "_099634_", "_099635_", "_099636_", "_099685_", "_099695_", "_099708_", "_099712_", "_100211_", "_102091_", "_102179_", "_102181_", "_102219_", "_108890_", "_108891_", "_109812_", "_109840_", "_109896_", "_117349_", "_117385_", "_117386_", "_117419_", "_129854_", "_134148_", "clkbuf_leaf_1__000969_", "clkbuf_leaf_317_clock_region_band_west26726", "clkbuf_leaf_478_clock_region_north26729", "clkbuf_leaf_748_clock_region_north26729", "eco_cell_2097", "eco_cell_2160", "eco_cell_2161", "eco_cell_2177", "eco_cell_2242", "eco_cell_2707", "eco_cell_2730", "eco_cell_2738", "eco_cell_2740", "eco_cell_2746", "eco_cell_2754", "eco_cell_2793", "eco_cell_2801", "eco_cell_2809", "eco_cell_2810", "eco_cell_2812", "eco_cell_2813", "eco_cell_2845", "fanout22276", "hold27725", "hold27799", "hold27889", "hold27912", "hold27948", "hold27972", "hold27974", "hold27978", "hold28107", "hold28428", "hold28609", "hold28662", "hold28677", "hold28717", "hold28723", "hold33604", "hold33922", "hold35356", "hold35364", "hold35445", "hold35510", "hold35550", "hold35696", "hold35766", "hold35797", "hold35801", "hold35950", "rebuffer13866", "rebuffer14018", "rebuffer14095", "rebuffer14366", "rebuffer15207", "rebuffer15227", "rebuffer16982", "rebuffer17482", "rebuffer1862", "rebuffer1931", "rebuffer25319", "rebuffer28752", "rebuffer29516", "rebuffer36329", "rebuffer36330", "rebuffer36331", "rebuffer383", "rebuffer393", "rebuffer5137", "rebuffer654", "rebuffer8639", "rebuffer8643", "rebuffer8645", "rebuffer8671", "rebuffer8859", "rebuffer8890", "rebuffer9067", "rebuffer9210", "rebuffer9302", "rebuffer9469", "rebuffer9474", "u_ctx_gen[0].u_ctx.c1_index[7]$_DFF_PP0_", "u_ctx_gen[0].u_ctx.c4_index[7]$_DFF_PP0_", "u_ctx_gen[0].u_ctx.u_rpt_ram.read_data[6]$_DFF_PP0_", "u_ctx_gen[0].u_ctx.u_rpt_ram.u_macro_20930", "u_ctx_gen[0].u_ctx.walk_index[7]$_DFFE_PP0P_", "u_ctx_gen[0].u_ctx.walk_offset[1]$_DFFE_PP0P_", "u_ctx_gen[1].u_ctx.ring_read_contract_first$_DFF_PP0_", "u_ctx_gen[1].u_ctx.u_ctr_ram.read_data[37]$_DFF_PP0_", "u_ctx_gen[1].u_ctx.u_ctr_ram.u_collar.bist_address[3]$_DFF_PP0_", "u_ctx_gen[1].u_ctx.u_ctr_ram.u_macro_21356", "u_ctx_gen[2].u_ctx.c1_index[0]$_DFF_PP0_", "u_ctx_gen[2].u_ctx.c2_index[0]$_DFF_PP0_", "u_ctx_gen[2].u_ctx.c4_index[0]$_DFF_PP0_", "u_ctx_gen[2].u_ctx.ring_read_first$_DFF_PP0_", "u_ctx_gen[2].u_ctx.ring_request[55]$_DFF_PP0_", "u_ctx_gen[2].u_ctx.u_ctr_ram.read_data[39]$_DFF_PP0_", "u_ctx_gen[2].u_ctx.u_rpt_ram.read_data[15]$_DFF_PP0_", "u_ctx_gen[2].u_ctx.u_rpt_ram.read_data[20]$_DFF_PP0_", "u_ctx_gen[2].u_ctx.u_rpt_ram.read_data[30]$_DFF_PP0_", "u_ctx_gen[2].u_ctx.u_rpt_ram.u_macro_21127", "u_ctx_gen[2].u_ctx.u_rpt_ram.u_macro_21211", "u_ctx_gen[2].u_ctx.u_rpt_ram.u_macro_21213", "u_ctx_gen[2].u_ctx.u_rpt_ram.u_macro_21214", "u_ctx_gen[2].u_ctx.walk_index[5]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.walk_offset[3]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.walk_offset[5]$_DFFE_PP0P_", "u_ctx_gen[2].u_ctx.walk_offset[7]$_DFFE_PP0P_", "u_ctx_gen[3].u_ctx.c2_index[2]$_DFF_PP0_", "u_ctx_gen[3].u_ctx.u_ctr_ram.u_macro_21501", "u_ctx_gen[3].u_ctx.u_rpt_ram.u_macro_21340", "u_ctx_gen[3].u_ctx.walk_index[1]$_DFFE_PP0P_", "u_ctx_gen[3].u_ctx.walk_index[2]$_DFFE_PP0P_", "u_ctx_gen[3].u_ctx.walk_index[4]$_DFFE_PP0P_", "u_ctx_gen[3].u_ctx.walk_offset[0]$_DFFE_PP0P_", "u_ctx_gen[3].u_ctx.walk_offset[1]$_DFFE_PP0P_", "u_ctx_gen[3].u_ctx.walk_state[1]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.slot_size[15][3]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.slot_size[8][0]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.slot_size[8][3]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.slot_size[9][0]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.u_ctr_ram.u_collar.bist_address[5]$_DFF_PP0_", "u_ctx_gen[4].u_ctx.u_rpt_ram.u_collar.bist_address[2]$_DFF_PP0_", "u_ctx_gen[4].u_ctx.u_rpt_ram.u_collar.bist_address[3]$_DFF_PP0_", "u_ctx_gen[4].u_ctx.u_rpt_ram.u_collar.bist_address[5]$_DFF_PP0_", "u_ctx_gen[4].u_ctx.u_rpt_ram.u_collar.bist_read$_DFF_PP0_", "u_ctx_gen[4].u_ctx.u_rpt_ram.u_collar.bist_write$_DFF_PP0_", "u_ctx_gen[4].u_ctx.u_rpt_ram.u_macro_21661", "u_ctx_gen[4].u_ctx.walk_index[1]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.walk_index[2]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.walk_offset[0]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.walk_offset[2]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.walk_offset[5]$_DFFE_PP0P_", "u_ctx_gen[6].u_ctx.walk_handled[7]$_DFFE_PP0P_", "u_ctx_gen[6].u_ctx.walk_index[2]$_DFFE_PP0P_", "u_ctx_gen[6].u_ctx.walk_index[3]$_DFFE_PP0P_", "u_ctx_gen[6].u_ctx.walk_offset[5]$_DFFE_PP0P_", "u_ctx_gen[6].u_ctx.walk_offset[7]$_DFFE_PP0P_", "u_ctx_gen[6].u_ctx.walk_offset[8]$_DFFE_PP0P_", "u_overhead.filled[2][1]$_DFF_PP0_", "u_overhead.filled[2][2]$_DFF_PP0_", "u_overhead.refill_run[5]$_DFFE_PP0P_", "u_overhead.refill_wait[1]$_DFFE_PP0P_"]
 reason = "gates and buffers of the release 1.2 database that drive nothing once the changed registers take their new cones, which the ECO removes, and any start cell that the ECO moves because a new cell found no free site within 20 um of its place"
 
 # MODES
