@@ -90,12 +90,32 @@ proc frame {} {
 
 # A net's routing as its wire length and the sizes of its wire data, so
 # that nets that the router touched can be told from the rest.
+# A net's wire print: its length and count, and two sums over the corners of
+# every wire and via shape. The router also moves segments of nets that the
+# ECO did not touch, often to a track beside, with length and count as
+# before; those nets count as rerouted, so that the fill stage keeps its
+# space to their new shapes.
+proc wire_print {wire} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set sum 0
+    set mix 0
+    while {[$shapes next $shape]} {
+        set value [expr {((([$shape xMin] * 7919 + [$shape yMin]) * 7919 + [$shape xMax]) * 7919 + [$shape yMax]) * 2 \
+            + [$shape isVia]}]
+        set sum [expr {($sum + $value) % 4294967291}]
+        set mix [expr {($mix * 1000003 + $value) % 4294967291}]
+    }
+    return "$sum $mix"
+}
+
 proc wire_prints {} {
     set prints {}
     foreach net [$::block getNets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            dict set prints [$net getName] "[$wire getLength] [$wire length] [$wire count]"
+            dict set prints [$net getName] "[$wire getLength] [$wire length] [$wire count] [wire_print $wire]"
         }
     }
     return $prints
