@@ -219,9 +219,19 @@ refill-start-timing: $(REFILL_START) scripts/fill_timing.py
 # The five worst of each mode, setup at the slow corner and hold at the
 # fast one, from the reports of the release 1.2 sign-off run and of this
 # release's.
-$(REFILL_DIR)/start/worst_paths.txt: scripts/worst_paths.py
+# The release 1.2 paths come from that release's sign-off run where it is
+# in the build folder, else from a run of its timing checks alone, which a
+# clean make signoff of release 1.3 makes here.
+REFILL_START_TIMING_RUN := $(if $(wildcard $(REFILL_START_RUN)/timing),$(REFILL_START_RUN),$(BUILD)/signoff/refill-start-timing)
+
+$(BUILD)/signoff/refill-start-timing/timing: $(INT_FINAL)/$(FLOW_TOP).def $(INT_FINAL)/$(FLOW_TOP).v $(ECO_DIR)/patched $(ECO_DIR)/design.json
+	signoff run $(INT_SIGNOFF) --only timing -j $(THREADS) --out $(@D) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	@tail -12 $(@D).log
+	@test -d $@ || { echo "the timing run of release 1.2 left no timing folder"; exit 1; }
+
+$(REFILL_DIR)/start/worst_paths.txt: scripts/worst_paths.py $(REFILL_START_TIMING_RUN)/timing
 	@mkdir -p $(@D)
-	python3 scripts/worst_paths.py $(REFILL_START_RUN) --label "sign-off run $(REFILL_START_RUN) (release 1.2)" > $@.new
+	python3 scripts/worst_paths.py $(REFILL_START_TIMING_RUN) --label "sign-off run $(REFILL_START_TIMING_RUN) (release 1.2)" > $@.new
 	mv $@.new $@
 
 $(REFILL_CHECK_DIR)/worst_paths.txt: scripts/worst_paths.py FORCE
