@@ -17,7 +17,7 @@ and cases W1 to W3 from a second review of the revised change, each by a reviewe
 in it who worked concrete cases through the change, the interface note and the plan. Cases X1
 to X8 come from a review of the release 1.2 edge straps and supply taps, by a reviewer with no
 part in them, who ran the drop analysis of release 1.1's sign-off again with the proposed
-breaks, fingers and feed points applied to a copy of the layout. Cases Y1 to Y8 come from a review of the release 1.3
+breaks, fingers and feed points applied to a copy of the layout. Cases Y1 to Y9 come from a review of the release 1.3
 refill rule by a reviewer with no part in it, who worked the cases through the plan's rule and
 the RTL change and ran 440 maps of an own testbench on a copy of the patched RTL. A case is serious when it loses or corrupts data at a port or misses a limit of the
 specification, and moderate when it costs throughput, margin or test coverage. The last column
@@ -451,7 +451,8 @@ records no result. Results are kept with the runs.
        With two idle indices after each run of four, the map takes 834 cycles at BURST_LIMIT 8
        against 628 at 4.
      - moderate
-     - Closed in release 1.3. A walk stopped for credits or tags reads on while the level is
+     - Closed in release 1.3, in the patched RTL and in the ECO netlist of run 17, which the
+       equivalence check proves equal to it. A walk stopped for credits or tags reads on while the level is
        undecided, so the deciding index has been read before the overhead stage empties the
        buffer (*Kolyma-DBA plan*, "Overhead stage"). The map now takes 609 cycles at
        BURST_LIMIT 8 and at 4.
@@ -482,7 +483,8 @@ records no result. Results are kept with the runs.
        takes the port, and the arbiter closes the burst at five grants. The plan's sentence that
        a run an idle index interrupts is not ended fails here.
      - moderate
-     - Closed in release 1.3. Each lookup of a run earns one wait cycle, up to four in hand, so
+     - Closed in release 1.3, in the patched RTL and in the ECO netlist of run 17, which the
+       equivalence check proves equal to it. Each lookup of a run earns one wait cycle, up to four in hand, so
        a later gap finds the cycle that its lookup earned, and the read-ahead of a stopped walk
        passes the idle indices before the refill. Every W4 map now opens 56 bursts. Two or more
        idle indices after the fifth candidate still split a run (case Y1).

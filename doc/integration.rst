@@ -24,6 +24,16 @@ no signal pin. It carries the twelve supply taps to the die edges, keeps every s
 die, and adds the block's own fill, as the sections below describe. Its views are committed in
 views/1.2, and the chip takes those for release 1.2.
 
+Release 1.3 is a functional ECO on the release 1.2 database (run 17). It changes the burst
+continuation rule of the overhead stage and the walk of each tenant context (*Kolyma-DBA plan*,
+"Overhead stage"), which the map output shows as described in *Kolyma-DBA interface*. It adds
+about 1,000 cells and seven flops on the scan chains in free sites, and moves 166 cells of
+release 1.2 by a few microns where a new cell found no free site nearby. Outline, pins and their
+order, keep-outs, supply straps, taps, fill rules, port budgets and clocks are those of release
+1.2: its abstract is byte for byte release 1.2's. Its Liberty files are committed in views/1.3,
+and the chip takes those for release 1.3. Figures that release 1.3 changes are given for run 17
+where they are stated below.
+
 Outline and keep-outs
 ---------------------
 
@@ -359,6 +369,9 @@ IR limit of this flat block. The drop counts from the TopMetal2 taps down to the
 - Release 1.2 moves the taps to the die edges. Measured on run 13a (commit 2896fde), the block
   drops 0.644% on each rail (7.73 mV VDD, 7.72 mV VSS) at the workload's 161.69 mW, at most
   0.806% at 1.25 times the workload, which leaves the chip's grid about 1.2% of a 2% budget.
+- Release 1.3 changes no strap or tap. Measured on run 17d (commit b34148d), the block drops
+  7.77 mV on VDD and 7.76 mV on VSS (0.65%) at the workload's 162.78 mW, at most 0.81% at 1.25
+  times the workload, which leaves the chip's grid about 1.2% of a 2% budget.
 - The chip grid's share, from the pads to the taps, is the chip's to set. A chip that holds its
   cells to 2% from the pads must either budget the block at its measured drop and hold that
   figure on each new layout, or ask for a lower locked limit on the block.
@@ -479,7 +492,9 @@ the block's outline.
 - Releases 1.0 and 1.1 have no fill and miss the kit's density minimums (run 08's record).
   A chip that takes one of those must fill the block's area on the merged GDS.
 
-The densities of release 1.2 are in run 13's record.
+The densities of release 1.2 are in run 13's record. Release 1.3 takes out the fill shapes
+that its new cells and wires need, puts back those that keep their space, and fills the 1,865
+emptied 50 um windows again with the same rules; its densities are in run 17's record.
 
 Views and corners
 -----------------
@@ -542,6 +557,9 @@ other views are built only and are handed over from the build folder.
   from the filled database, and are committed by ``make integration-views-commit`` into
   views/1.2. Its abstract takes the 10 um taps of the edge straps, and ``make
   integration-taps`` checks that each reaches the die edge unobstructed.
+- Release 1.3's views come from ``make refill-views`` (build/refill/views), written from the
+  ECO's filled database, and are committed by ``make refill-views-commit`` into views/1.3. Its
+  abstract equals release 1.2's, and ``make refill-abstract`` checks that line for line.
 - The slow and fast parasitics carry the routing stage's fitted capacitance scales, and the
   typical ones none.
 - ``make check-views`` holds the built LEF to the final DEF and each built Liberty file to flat

@@ -56,6 +56,14 @@ table gives its taps, from ``python3 scripts/power_integrity.py`` on that run.
      - 30.26, 29.59, 34.50
      - 18.0, 17.6, 20.5%
 
+Release 1.3 (run 17) adds about 1,000 cells and seven flops in free sites and changes no strap,
+tap or finger. Run 17d, ``make signoff`` from a clean checkout of b34148d, read 162.78 mW on the
+same workload window and a worst drop of 7.77 mV on VDD and 7.76 mV on VSS (0.65%), against
+161.69 mW and 7.73 and 7.72 mV in run 13a. The project's tap share check on its drop analysis
+read each tap current 0.12 to 0.20 mA above the table's, the largest 27.80 mA (20.5%)
+at the north VSS tap at x 2,345 um, and its electromigration check passed. The tables at the
+end of this note were not made again for release 1.3.
+
 A feed point that misses its strap would feed nothing while the analysis still finishes, so
 ``make integration-tap-share`` fails when a feed point lies on no strap of its net or when a tap
 carries less than half an even share of its rail (8.3%). Run 14a, ``make signoff`` from a clean

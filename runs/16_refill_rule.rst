@@ -1,6 +1,9 @@
 Run 16: release 1.3 refill rule and the first ECO attempts
 ==========================================================
 
+The ECO that these attempts left open was closed in run 17 (runs/17_refill_eco.rst) with a plan
+written from the RTL patch; the figures below are those of run 16.
+
 Release 1.3 is to close review cases W1, W2 and W4 (burst continuation) by a functional ECO on
 the routed and filled release 1.2 database. Run 16 covers the rule, its review and bench, the
 ECO stage, and six ECO attempts on the real change. None of the attempts reached a routed

@@ -47,6 +47,8 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 16g    detailed route, 1.3 ECO   7          -0.15 / -1.04  +0.073      n/a        0            n/c        n/c          16_refill_rule.rst
 16h    detailed route, 1.3 ECO   7          -0.48 / -4.75  +0.074      n/a        0            n/c        n/c          16_refill_rule.rst
 16i    detailed route, 1.3 ECO   7          -0.65 / -10.7  +0.074      n/a        0            n/c        n/c          16_refill_rule.rst
+17a    detailed route, 1.3 ECO   7          -0.53 / -18.1  +0.052      n/a        0            n/c        n/c          17_refill_eco.rst
+17b    detailed route, 1.3 ECO   7          +0.104 / 0     +0.045      n/a        0            n/c        n/c          17_refill_eco.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -103,3 +105,8 @@ with the harnesses of 83ba692 run by ``make mutant-proofs``.
 Runs 16a to 16i are attempts at the release 1.3 ECO on the release 1.2 database, with the
 flow's own extraction. None was signed off, the netlists of 16f to 16i failed the equivalence
 check, and 16c and 16d were stopped before routing.
+
+Runs 17a and 17b are the release 1.3 ECO with the plan written from the RTL patch
+(eco/refill_plan.py), with the flow's own extraction: 17a with the plan of the working tree
+before c0d0e01, routed for timing only, and 17b with the plan of c0d0e01, whose routed netlist
+the equivalence check proves equal to the patched RTL.

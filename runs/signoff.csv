@@ -84,3 +84,54 @@ kolyma_dba-integration,setup_slack_ns,0.139648
 kolyma_dba-integration,synth_cells,90253
 kolyma_dba-integration,timed_endpoints,181151
 kolyma_dba-integration,wire_length_um,9.72775e+06
+kolyma_dba-refill,bench_follow_on_bursts,56
+kolyma_dba-refill,bench_follow_on_bursts_most,8
+kolyma_dba-refill,bench_grants_per_burst,2.79
+kolyma_dba-refill,bench_held_stream_read_busy,1
+kolyma_dba-refill,bench_idle_after_run_cycles_limit4,644
+kolyma_dba-refill,bench_idle_after_run_cycles_limit8,644
+kolyma_dba-refill,bench_idle_inside_run_bursts,56
+kolyma_dba-refill,bench_idle_inside_run_bursts_removed,56
+kolyma_dba-refill,bench_map_cycles,1844
+kolyma_dba-refill,bench_refill_map_cycles_limit4,1829
+kolyma_dba-refill,bench_refill_map_cycles_limit8,1828
+kolyma_dba-refill,bench_rejected_inside_cycles_limit255,715
+kolyma_dba-refill,bench_rejected_inside_cycles_limit4,639
+kolyma_dba-refill,bench_rejected_runs_cycles_limit255,639
+kolyma_dba-refill,bench_rejected_runs_cycles_limit4,639
+kolyma_dba-refill,bench_rejection_credit_left_grants_after,0
+kolyma_dba-refill,bench_w1_cycles_limit16,1949
+kolyma_dba-refill,bench_w1_cycles_limit4,1863
+kolyma_dba-refill,bench_w2_cycles_limit4,609
+kolyma_dba-refill,bench_w2_cycles_limit8,609
+kolyma_dba-refill,bench_w4_bursts_idle_after5,56
+kolyma_dba-refill,bench_w4_bursts_idle_after6,56
+kolyma_dba-refill,bench_w4_bursts_idle_after7,56
+kolyma_dba-refill,bench_w4_bursts_no_idle,56
+kolyma_dba-refill,bench_w4_bursts_three_idle_after4,56
+kolyma_dba-refill,bench_wait_map_after_rejections_cycles,972
+kolyma_dba-refill,bench_workload_end_ns,803573
+kolyma_dba-refill,bench_workload_start_ns,739212
+kolyma_dba-refill,bench_worst_wait_map_bursts,42
+kolyma_dba-refill,bench_worst_wait_map_cycles,972
+kolyma_dba-refill,cell_area_um2,1.97656e+06
+kolyma_dba-refill,core_area_um2,5.24041e+06
+kolyma_dba-refill,die_area_um2,5.26239e+06
+kolyma_dba-refill,excepted_endpoints,2698
+kolyma_dba-refill,exceptions,19
+kolyma_dba-refill,hold_slack_ns,0.048335
+kolyma_dba-refill,max_delays_ns,58
+kolyma_dba-refill,period_ns,8
+kolyma_dba-refill,power_mw,162.778
+kolyma_dba-refill,refill_map_cycles_ratio,0.999453
+kolyma_dba-refill,setup_slack_ns,0.105705
+kolyma_dba-refill,synth_cells,90377
+kolyma_dba-refill,timed_endpoints,181221
+kolyma_dba-refill,w1_cycles_ratio,1.04616
+kolyma_dba-refill,w2_cycles_ratio,1
+kolyma_dba-refill,w4_idle_after5_bursts_ratio,1
+kolyma_dba-refill,w4_idle_after6_bursts_ratio,1
+kolyma_dba-refill,w4_idle_after7_bursts_ratio,1
+kolyma_dba-refill,w4_three_idle_after4_bursts_ratio,1
+kolyma_dba-refill,wire_length_um,9.85552e+06
+kolyma_dba-refill,worst_wait_map_cycles,972

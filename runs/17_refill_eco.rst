@@ -1,0 +1,213 @@
+Run 17: the release 1.3 ECO, written from the RTL patch
+=========================================================
+
+Run 16 left the release 1.3 ECO open after nine attempts: the signature planner either missed
+timing or gave netlists that the equivalence check found different from the patched RTL. Run
+17 replaces that planner for this change with one that writes each correction from the RTL
+patch (eco/refill_plan.py), routes it on the release 1.2 database, and signs it off.
+
+The plan
+--------
+
+The RTL change is small, but synthesis merges the walk issue of each context into the address,
+enable and data logic of both table ports, and the hold term of the overhead stage into every
+register of its grant. So the plan does not look for nets that carry the change. Each changed
+endpoint keeps its start logic and gains one gate ahead of its pin::
+
+    endpoint = guard ? value : start logic
+
+The guard holds wherever the new design can differ from the old one, and outside it the start
+logic is already the new function:
+
+- Read-ahead, each context: ``walk_state`` is WALK_RUN and ``walk_offset[8]``,
+  ``follow_known``, ``clearing``, ``writeback_request``, the report queue's first word and the
+  ring's table request are all clear. Outside this guard the walk issue is the release 1.2 walk
+  step. The value is a constant or a start net that equals the new endpoint on every signature
+  bit where the guard holds (the walk index for the addresses, 1 for the enables, 0 for the
+  report RAM's data), else the new netlist's cone with the guard's terms set.
+- Walk index and offset, each context: under the guard with ``map_close`` clear the next value
+  is ``flush ? flush value : pointer + 1``, built from the start's flush term, which arrives
+  late from the grant comparison, so that it drives only the last two muxes as in the start.
+- Level drop, each context: ``writeback_request`` with ``c1_valid`` to ``c3_valid`` clear;
+  ``candidate_follow``'s next value is then 0.
+- Hold term, overhead stage: the two start nets of ``refill_wait != REFILL_WAIT`` take the new
+  term, ``refill_wait != 0`` with the tenant not rejected, and the old next-state logic of
+  ``refill_wait`` (12 cells) goes. The wait count gets its next value by the rule from the
+  start's lookup, stay and hold nets, and the seven ``refill_rejected`` flags are new scan
+  flops with the new netlist's next-state cones.
+- Start nets that new cells read from more than 100 um away feed them through one buffer beside
+  their driver (127 nets), so that the start's own paths keep their wires.
+
+The RTL's read of the rejection flags at ``rotate_last`` = 7 is x. Synthesis of the patched
+RTL folded it onto tenant 3's flag; with 0 there, 45 endpoints of the overhead stage differed
+from the new netlist in that state, with tenant 3's flag none. Every other read past the end
+of the seven-tenant arrays kept release 1.2's value, so the corrected netlist equals the new
+one register by register.
+
+The planner checks itself: every endpoint of the corrected netlist against the new netlist on
+eight signature sets that its choices did not see, and on three more once the buffers are in.
+``make refill-plan-fault`` leaves out one guard (context 0's report RAM enable), and the check
+stops the plan there, as it must. ``make refill-plan-equivalence`` proves the planned netlist
+against the synthesis of the patched RTL before any layout; it passed in about a minute.
+
+Plan on the release 1.2 netlist (``make refill-plan``, commit fb84001)::
+
+    ECO SIGNATURES: 428 endpoints changed, 14 added
+    ECO HOLD TERM: 24 cells for the wait count
+    ECO CHECK: every endpoint equals the new netlist on eight signature sets
+    ECO TAPS: 127 start nets feed their far new loads through a buffer
+    ECO PLAN: 428 endpoints changed, 14 added, 325 guarded, 857 cells added (7 registers),
+              12 removed, 1655 nets touched
+
+Of the 325 guarded endpoints, 196 take the read-ahead guard (in each context the address and
+enable of both table ports, the report RAM's low data byte, the walk clock gate's enable and
+``c1_valid``), 119 are walk index and offset bits, 7 are ``candidate_follow`` and 3 the wait
+count. The report RAM's upper 24 data bits are 0 under the guard in both designs and keep their
+start logic. The 857 cells are 381 muxes, 127 tap buffers, 66
+XOR gates of the pointer increments, 7 flops and small gates.
+
+Layout runs
+-----------
+
+=======  ============================================  =========  ===========  =====================
+Run      Plan                                          New cells  Start moved  Setup, routed (flow)
+=======  ============================================  =========  ===========  =====================
+17a      guards; pointer values as cofactor copies     1,463 (p)  234          -0.527 ns
+17b      guards; pointers built; wait count by rule;   857 (p)    166          +0.104 ns
+         tap buffers on far start nets
+=======  ============================================  =========  ===========  =====================
+
+(p) planned cells, before repair buffers.
+
+- 17a: routed for timing only. Its plan still took 0 for the rejection flag at ``rotate_last`` =
+  7, so its netlist differed from the new one in that state. The walk pointers' values were copies of the new netlist's cones, four gates deep behind the
+  late flush term and placed away from it: -0.53 ns at ``walk_offset`` D. The wait count's
+  cone copy (325 cells) was 3.7 ns short before repair. Start paths that took new loads far
+  away lost 0.3 to 0.4 ns: ``u_arbiter.queue`` through the outcome nets and ``u_config.result``
+  through the ring's read wires, rerouted around 1,700 nets of new routing.
+- 17b: the pointers are built as two muxes behind the flush term, the wait count from the start's
+  nets by the rule (24 cells), and far loads go through tap buffers. The routed database met
+  setup after the first round of repair.
+
+ECO of run 17b (``make refill-final``, 8 threads, plan of c0d0e01)::
+
+    Figure             Before      After
+    setup_slow          0.129      0.104
+    hold_slow           0.246      0.246
+    setup_fast          2.894      2.892
+    hold_fast           0.074      0.045
+    tns                 0.000      0.000
+    slew                    0          0
+    capacitance           576        576
+
+    cells added 998, removed 12, resized 0, moved 166 (fill cells not counted)
+    nets routed new 989, rerouted 2161
+
+The 998 cells are the 857 planned ones and 141 of repair. The 166 moved start cells found a new
+cell on their site with no free site within 20 um; they and the 12 removed ones are the
+configuration's frozen exceptions (``make refill-frozen``).
+
+Fill (``build/refill/flow/reports/refill_fill.txt``)::
+
+    layer         before   removed     added     after          um2    % die
+    Metal1        103840      1068       301    103073       828655    15.75
+    Metal2        133629      2629      2169    133169      1058236    20.11
+    Metal3         94313      3029      1893     93177       820646    15.59
+    Metal4        101397      4287      4012    101122      1023886    19.46
+    Metal5        126817      3914      2501    125404      1498083    28.47
+    TopMetal1      30119         0         0     30119      1505950    28.62
+    TopMetal2      23976         0         0     23976      1198800    22.78
+    windows filled again 1865 (50 um tiles)
+    fill shapes outside the die: 0
+    fill shapes within their space of new wires or cells: 0
+
+.. image:: 17_refill_eco.png
+
+The picture (``make refill-image``, on run 17d's database) shows the 998 new cells in red, the
+12 removed ones in blue and the wires of new and rerouted nets in orange. The cells sit at the table ports and
+walk registers of the seven contexts and in the overhead stage at the centre.
+
+Equivalence
+-----------
+
+``make refill-equivalence`` on run 17b's routed netlist::
+
+    rtl: EQUIVALENT (exit 0): ... mode replace, with registers free ... golden_x: dont_care ...
+    route: EQUIVALENT (exit 0): ... mode strict, register by register ...
+
+The patched RTL equals its synthesis, and that netlist equals the routed 1.3 netlist register
+by register. A direct proof of the planned netlist against the patched RTL in mode replace
+found no relation between the registers in 1,076 s and stopped, as the same proof of release
+1.0's placed netlist had; the two steps are the proof.
+
+Sign-off
+--------
+
+- Run 17c: ``make signoff THREADS=12 FLOW_THREADS=8 RECORD=--record`` in a clean clone of
+  fb84001. Its rebuild gave the same plan and ECO report as run 17b. The sign-off command was
+  killed by the kernel for memory (16.5 GB) while its DRC ran, because run 17d had started
+  beside it, and the run was stopped. Before that its routing check failed with five shorts
+  between put-back fill and nets that the ECO had not touched: the router had moved one
+  segment of each to the next track with the same length and segment count, which the ECO's
+  wire print (length and count) did not see, so the fill stage did not keep its space to
+  them. Every other check that had finished passed. Commit b34148d makes the print a sum over
+  every wire shape's corners; the ECO then counts 2,306 rerouted nets instead of 2,161.
+- Run 17d: the same command in a clean clone of b34148d, with an empty build folder.
+
+Run 17d's sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 333 s
+    PASS  slack        63 of 63 items passed, 479 s
+    PASS  frozen       6 of 6 items passed, 574 s
+            note: placement: frozen.except allows 178 changes
+    PASS  gatesim      24 of 24 items passed, 919 s
+    PASS  power        5 of 5 items passed, 969 s
+    PASS  routing      6 of 6 items passed, 1062 s
+    PASS  ir           2 of 2 items passed, 1106 s
+    PASS  mutants      2 of 2 items passed, 1142 s
+    PASS  lvs          12 of 12 items passed, 1366 s
+    PASS  rtl          7 of 7 items passed, 1604 s
+    PASS  drc          3 of 3 items passed, 4276 s
+    PASS  goals        15 of 15 items passed, 0 s
+    SIGNOFF PASS kolyma_dba-refill: 31 passed; not applicable: levels, faults, record
+
+All 31 applicable checks passed, among them lock, design, coverage, crossings, structure,
+placement, grid, antenna, macros, parasitics, electrical, corners, clocks, sdc, constrained and
+exceptions, in the modes func, shift and mbist at the slow, typical and fast corners, and DRC
+with the kit's main, extra and density rules.
+
+==============================================  ====================  ====================
+Figure (sign-off)                               Release 1.2 (14a)     Release 1.3 (17d)
+==============================================  ====================  ====================
+Setup slack, worst mode and corner              +0.140 ns             +0.106 ns
+Hold slack                                      +0.074 ns             +0.048 ns
+Power, workload                                 161.69 mW             162.78 mW
+Static drop, VDD / VSS                          7.73 / 7.72 mV        7.77 / 7.76 mV
+Synthesized cells                               90,253                90,377
+Cell area                                       1.9633 mm2            1.9766 mm2
+Wire length                                     9.728 m               9.856 m
+Workload ``map_cycles``                         1,844                 1,844
+Refill map ratio, BURST_LIMIT 8 against 4       0.99945               0.99945
+W1 ratio (seven tenants), goal at most 1.05     n/a                   1.0462
+W2 ratio, goal at most 1.05                     n/a                   1.000
+W4 maps, bursts against the map without idle    n/a                   1.000 on all four
+Worst case for the waits, cycles (goal 3,900)   n/a                   972
+==============================================  ====================  ====================
+
+The worst setup path is ``u_ctx_gen[4].u_ctx.c3_low_product[15]`` D in modes func and mbist at
+the slow corner, a multiplier path that the ECO did not change; the worst hold path is
+``u_ctx_gen[5].u_ctx.u_rpt_ram.u_macro/A_ADDR[6]`` at the fast corner, where the read-ahead
+mux now takes the walk index straight from its register.
+
+Sign-off's mutant check drew 30 mutants over all modules and 20 in control logic; the benches
+caught 26 and 17, against bars of 26 and 14 (release 1.1, run 09f: 26 and 19). Of the seven
+survivors, six survived earlier draws too (runs 09 and 11): the walk gate enable stuck at 1,
+caught by ``make gate-watch``; the response FIFO pointer bit, proved in run 15; ``ring_ack``
+never reset, ``slot_write[2]`` stuck at 0 and the collar's armed flag, which have proofs; and
+``c3_decides`` stuck at 0 in tenant 3. The new one is ``refill_hold`` stuck at 1 as the
+condition of the wait count's decrement (mutant 103). Mutant 103 is a mutant of the
+changed logic. Every run of sign-off's bench passes with it in place; the project's refill watch, which binds into the overhead
+stage, fails on it in ``burst_continuation`` with 103 faults (run on a copy of the patched RTL
+of b34148d with the mutation applied by hand).

@@ -9,12 +9,13 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 
 ![Release 1.2 GDS on Metal3 to Metal5 and TopMetal2, without fill](runs/13_whole.png)
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 is to close review cases W1, W2 and W4, in which a tenant's burst was split or
-delayed at BURST_LIMIT above four, by a functional ECO on the routed and filled release 1.2
-database. It is not finished and not signed off. **Release 1.2 (commit 4d61ed3) remains the
-signed-off release.** runs/16_refill_rule.rst holds the record.
+Release 1.3 closes review cases W2 and W4, in which a tenant's burst was split or delayed at
+BURST_LIMIT above four, by a functional ECO on the routed and filled release 1.2 database. W1,
+the same delay at eight tenants, goes from 6.2% to 5.06% more cycles at BURST_LIMIT 16 and still
+misses its 5% (4.6% at the block's seven tenants). runs/16_refill_rule.rst holds the rule, its review and bench, and
+runs/17_refill_eco.rst the ECO and its sign-off.
 
 The new refill rule is in *Kolyma-DBA plan*, "Overhead stage" and "Map-cycle budget", and in
 eco/refill_rtl.patch, with its bench in eco/refill_tb.patch. Each lookup of a run earns one
@@ -24,7 +25,21 @@ deficit write-backs hold an empty walk. The plan bounds the waits by the accepte
 lookup port's cycles at seven tenants by 3,612. Cases Y1 to Y9 of *Kolyma-DBA design review* come
 from a review of the rule.
 
-| Figure (sign-off's bench on the patched copy, 04d50f4) | Release 1.1 and 1.2 | Release 1.3 RTL |
+The ECO's plan (eco/refill_plan.py) is written from the RTL patch: each changed endpoint keeps
+its release 1.2 logic behind one gate whose select holds wherever the new design can differ,
+and start nets that new cells read from afar feed them through a buffer at their driver. The
+planned netlist is proved equal to the patched RTL's synthesis before the layout, and the
+routed one after it. `make signoff` rebuilds release 1.0, applies the 1.1, 1.2 and 1.3 ECOs and
+signs off the result with signoff/kolyma_dba_refill.toml, which checks density, freezes the
+release 1.2 layout with the ECO's 178 removed and moved cells excepted, and sets goals on the
+W1, W2 and W4 maps.
+
+`make signoff` from a clean checkout of b34148d (run 17d) rebuilt release 1.0, applied the three
+ECOs and ended with **SIGNOFF PASS**: 31 checks passed, DRC with the kit's main, extra and
+density rules among them, in the modes func, shift and mbist at the slow, typical and fast
+corners.
+
+| Figure (sign-off's bench on the patched copy, 04d50f4) | Release 1.1 and 1.2 | Release 1.3 |
 |---|---|---|
 | W2 map, cycles at BURST_LIMIT 4 / 8 (at most 5% apart) | 627 / 845 | 609 / 609 |
 | W4 maps, bursts (56 expected) | 111, 111, 111 and 105 | 56 on each |
@@ -33,29 +48,42 @@ from a review of the rule.
 | Workload `map_cycles`, refill map at 4 / 8 | 1,844; 1,828 / 1,828 | 1,844; 1,829 / 1,828 |
 | Worst case for the waits (511 candidates) | 899 | 972 |
 
-Done:
+| Target | Release 1.2 (run 14a) | Release 1.3 (run 17d) |
+|---|---|---|
+| W2, W4 maps (sign-off goals) | fail (`make eco-review-maps`) | pass: W2 ratio 1.000, W4 bursts 1.000 of the map without idle indices on all four |
+| W1 at seven tenants (goal at most 1.05) | 1.051 | 1.046 |
+| Refill ratio of release 1.1, eight-tenant BURST_LIMIT 8 map | 0.99945; 2,090 cycles | 0.99945; 2,090 cycles |
+| Worst case for the waits (goal below 3,900) | 899 | 972 |
+| Workload `map_cycles` (at most 4,000) | 1,844 | 1,844 |
+| ECO size | 85 moved (1.2 ECO) | 998 cells added, 12 removed, 166 moved, 989 nets new, 2,306 rerouted |
+| Equivalence | proved | planned and routed netlists proved equal to the patched RTL's synthesis, which is proved equal to the RTL |
+| Setup, hold (sign-off) | +0.140 ns, +0.074 ns | +0.106 ns, +0.048 ns |
+| Power, workload; static drop | 161.69 mW; 7.73 mV (0.644%) | 162.78 mW; 7.77 mV (0.65%) |
+| Mutants (sign-off's draw) | 26 of 30, 19 of 20 (run 09f) | 26 of 30, 17 of 20 |
+| DRC (main, extra, density), LVS, frozen | pass, pass, pass | pass, pass, pass (178 excepted cells) |
 
-- The rule, the plan's bound, the review (Y1 to Y9), and the bench: the W1, W2 and W4 maps in
-  sign-off's bench with goals in signoff/kolyma_dba_refill.toml, the waits' worst-case map, the
-  forced close at eight tenants (`make refill-forced-close`), and the refill watch (`make
-  refill-watch`). All twelve bench runs pass on the patched RTL.
-- The ECO stage, `make refill-final`: plan, layout on the filled 1.2 database with start cells
-  held, fill put back and refilled, final DEF, GDS and netlist, with its report, checks,
-  configuration and targets. `make signoff` and `make release` now point at release 1.3, and
-  `make signoff-1.2` and `release-1.2` keep release 1.2's.
+Figures of run 17d are from sign-off's record of that run, and those of release 1.2 from run
+14a's, except the W1 and worst-wait figures of release 1.1's RTL (run 16's record).
 
-Open:
 
-- The ECO on the real change does not close. Nine attempts were made. The best routed ones
-  have setup at -0.130 and -0.154 ns in the flow's extraction, and the equivalence check found
-  every netlist that it was run on different from the patched RTL: the planner's signatures
-  seldom make the read-ahead true, and biased ones did not cure it. So release 1.3 has no sign-off run, no
-  equivalence proof, no regenerated frozen exceptions, and views/1.3 still come from a trial
-  patch of the ECO stage. `make signoff` fails until this is closed.
-- The W1 review map at eight tenants misses its bar at 5.06% after three attempts on its cause.
+Open in release 1.3:
+
+- The W1 review map at eight tenants misses its bar at 5.06% (2,202 against 2,096 cycles) after
+  three attempts on its cause (case Y3): 64 holds that keep each tenant's first run whole and
+  a tail of about 33 cycles in which the last tenant's walk finishes alone. At seven tenants,
+  the block's count, W1 is inside the bar and a sign-off goal.
 - Review cases Y1, Y2, Y3, Y7 and Y9 (runs of eight split by two idle indices, longer runs cut by
-  write-backs, W1, the budget's idle port cycles, runs split when other tenants are busy), and
-  W3. Two hand mutants of the changed logic survive every bench run (C02 and C07 in the record).
+  write-backs, W1 at eight tenants, the budget's idle port cycles, runs split when other
+  tenants are busy), and W3 (the early idle test sees only zero entitlement or occupancy, not
+  values below MIN_GRANT; the same change does not cover it).
+- Two hand mutants of the changed logic survive every bench run (C02 and C07 in run 16's
+  record); of the others, ten are caught only by the refill watch (`make refill-watch`).
+- The router moved segments of 2,000-odd nets that the ECO did not touch (runs/17_refill_eco.rst),
+  and the ECO moved 166 start cells by a few microns where its new cells found no free site.
+- The items open in release 1.2 stand: review case X7, the untimed clear-to-output paths into
+  the SRAMs, the walk gate mutant caught only by the project's gate watch, global routing
+  overflow, dynamic drop, Activ fill from the project's own script and the thin fill margins,
+  and the four-state bench as sign-off runs it.
 
 ## Release 1.2
 
@@ -284,9 +312,10 @@ Other targets:
 | `make floorplan-rules` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks`, `make check-faults` | the project's own checks, and each one on its bad input |
-| `make signoff` | release 1.3: the release 1.0 flow, the three ECOs, the whole sign-off run of the 1.3 configuration, then the project's checks and their fault cases on its results (fails while the 1.3 ECO is open) |
+| `make signoff` | release 1.3: the release 1.0 flow, the three ECOs, the whole sign-off run of the 1.3 configuration, then the project's checks and their fault cases on its results |
 | `make release` | the release run (`signoff run --release`) of the 1.3 configuration |
 | `make signoff-1.2`, `make release-1.2` | the same for release 1.2, with the integration configuration |
+| `make refill-plan`, `refill-plan-equivalence`, `refill-plan-fault` | the release 1.3 ECO plan with its own check of every endpoint, the proof of the planned netlist before layout, and the plan's check failing with one guard left out |
 | `make refill-final`, `refill-report`, `refill-image`, `refill-equivalence`, `refill-views`, `refill-frozen` | the release 1.3 ECO on the release 1.2 database, its report with fill and densities, its picture, its equivalence proof, its views (views/1.3), and the frozen exceptions of its configuration |
 | `make refill-checks`, `refill-check-faults` | the project's checks on the 1.3 database and their fault cases |
 | `make refill-bench`, `refill-review-maps`, `refill-forced-close`, `refill-watch` | the patched bench as sign-off runs it, the W1, W2 and W4 maps (W1 at eight tenants fails), the forced close at eight tenants, and the refill watch on every run; each but the maps with a fault case |
