@@ -152,7 +152,15 @@ Sign-off
   wire print (length and count) did not see, so the fill stage did not keep its space to
   them. Every other check that had finished passed. Commit b34148d makes the print a sum over
   every wire shape's corners; the ECO then counts 2,306 rerouted nets instead of 2,161.
-- Run 17d: the same command in a clean clone of b34148d, with an empty build folder.
+- Run 17d: the same command in a clean clone of b34148d, with an empty build folder. The rebuild
+  of release 1.0 and the three ECOs took 17 minutes and the sign-off 71 minutes (DRC 4,276 s
+  with the kit's main, extra and density rules). make then ended with status 1: the project's
+  checks passed up to ``make refill-report``, whose release 1.2 worst paths read a release 1.2
+  sign-off run that a clean build does not have, and the fault cases did not run in that call
+  (see "Project checks").
+- Run 17e: ``signoff run signoff/kolyma_dba_refill.toml --release -j 10`` on run 17d's results,
+  in a clone of cf9a8b1 beside the lock folder with its build folder linked to run 17d's.
+  cf9a8b1 adds run 17d's recorded figures to runs/signoff.csv and the documents.
 
 Run 17d's sign-off::
 
@@ -211,3 +219,100 @@ condition of the wait count's decrement (mutant 103). Mutant 103 is a mutant of 
 changed logic. Every run of sign-off's bench passes with it in place; the project's refill watch, which binds into the overhead
 stage, fails on it in ``burst_continuation`` with 103 faults (run on a copy of the patched RTL
 of b34148d with the mutation applied by hand).
+
+The release run 17e passed every check in 2,183 s::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 529 s
+            note: placement: frozen.except allows 178 changes
+    PASS  drc          3 of 3 items passed, 2183 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  record       53 of 53 items passed, 0 s
+    SIGNOFF PASS kolyma_dba-refill: 32 passed; not applicable: levels, faults
+
+It compared the lock, the frozen release 1.2 layout with the 178 excepted cells, density, the
+goals and the 53 recorded figures. Release 1.3 is commit cf9a8b1; later commits change only records and documents.
+
+Project checks
+--------------
+
+Run 17d's ``make refill-checks`` passed every check up to the report::
+
+    UTILIZATION PASS: core 63.2%, bar 60.0% to 64.0%
+    ELECTROMIGRATION PASS
+    SCAN SHIFT PASS: 8 chains, 2435 shift cycles
+    FOUR STATE PASS: 5379 samples of control outputs, none unknown
+    MBIST FAULT PASS: 4 runs, the fail bits show exactly the faulty SRAM
+    GATE WATCH PASS: 12 runs, gates closed over 116496 cycles, no edge passed
+    TIMING CORRELATION PASS: every median within 0.020 ns
+    FLOORPLAN RULES PASS
+    RESET PATHS PASS: no path from rst_n or ring_rst_n reaches an SRAM input without passing a flop on clk, ...
+    REFILL MAP PASS: 8 tenants, BURST_LIMIT 8 map of 2090 cycles, below CYCLE_BUDGET 3900 (2096 at BURST_LIMIT 4)
+    VIEWS PASS
+    ABSTRACT PASS: equal to release 1.2's
+    TAP CHECK PASSED: 3 taps a rail on each of the north and south edges reach the die edge
+    BOUNDARY CHECK PASSED: every shape of all 48 layers lies inside the die
+    ACTIV CLEAR PASS: no Activ fill within 1.1 um of the 998 new cells
+    TAP SHARE PASS
+    FILL TIMING PASS: no negative setup or hold slack in any mode at either corner
+
+and the equivalence proof after the report passed (rtl and route, as above). The clock skew
+check passed at both corners. The report stopped at its release 1.2 worst paths: ``worst paths:
+build/signoff/kolyma_dba-integration/timing does not exist``. Commit 585994a makes the report run
+release 1.2's timing checks alone when the build holds no release 1.2 sign-off run. On run 17d's
+build, at cf9a8b1, ``make refill-check-faults`` then passed, each of its 23 fault cases failing
+on its bad input (the plan's own check among them), and ``make refill-report`` then passed, with its own timing run of release 1.2
+(setup +0.140 ns and hold +0.074 ns, as run 14a).
+
+Excerpts of that report. Densities (``flow/density.py`` on the GDS of release 1.2 and 1.3)::
+
+    Density before and after (%), global and the least and most covered 800 um window
+                        global    least window     most window
+    layer        before  after   before  after   before  after  limits
+    Activ         35.25  35.29    32.79  32.83    37.06  37.13  global 35.0..55.0, window 25.0..65.0
+    Metal1        45.24  45.21    41.07  41.03    49.53  49.53  global 35.0..60.0, window 25.0..75.0
+    Metal2        36.87  36.76    28.21  28.11    51.12  51.01  global 35.0..60.0, window 25.0..75.0
+    Metal3        37.61  37.49    29.07  28.98    50.24  50.06  global 35.0..60.0, window 25.0..75.0
+    Metal4        40.87  40.59    28.57  28.52    55.12  54.99  global 35.0..60.0, window 25.0..75.0
+    Metal5        45.13  44.92    31.33  31.31    62.68  62.39  global 35.0..60.0, window 25.0..75.0
+    TopMetal1     48.35  48.35    47.51  47.51    49.38  49.38  global 25.0..70.0
+    TopMetal2     47.30  47.30    47.05  47.05    47.32  47.32  global 25.0..70.0
+
+Worst slack in the flow's extraction with the fill (ns), release 1.2 / 1.3::
+
+    func  slow  setup +0.125 / +0.085   hold +0.246 / +0.246
+    func  fast  setup +2.905 / +2.904   hold +0.074 / +0.047
+    shift slow  setup +5.058 / +5.047   hold +0.246 / +0.246
+    shift fast  setup +6.732 / +6.728   hold +0.074 / +0.047
+    mbist slow  setup +0.111 / +0.085   hold +0.246 / +0.246
+    mbist fast  setup +2.905 / +2.904   hold +0.074 / +0.047
+
+Sign-off's worst paths, func mode (mbist gives the same rows)::
+
+    release 1.2, setup, slow
+        0.1396  u_arbiter.queue[1][0][48] -> u_arbiter.queue[3][0][44]
+        0.1871  u_arbiter.queue[3][0][51] -> u_arbiter.queue[4][0][62]
+        0.2015  u_ctx_gen[1].u_ctx.u_ctr_ram.read_data[20] -> u_ctx_gen[1].u_ctx.c3_low_product[15]
+    release 1.3, setup, slow
+        0.1057  u_ctx_gen[4].u_ctx.u_ctr_ram.read_data[18] -> u_ctx_gen[4].u_ctx.c3_low_product[15]
+        0.1167  u_arbiter.queue[1][0][48] -> u_arbiter.queue[3][0][44]
+        0.1843  u_ctx_gen[1].u_ctx.u_ctr_ram.read_data[20] -> u_ctx_gen[1].u_ctx.c3_low_product[15]
+    release 1.2, hold, fast
+        0.0740  u_tap_reset_sync.release_stage[0] -> release_stage[1]   (tck)
+        0.0847  rpt_data[6] -> u_ingest.word[6]
+        0.0899  u_ctx_gen[4].u_ctx.u_rpt_ram.u_collar.bist_select -> u_ctx_gen[4].u_ctx.u_rpt_ram.u_macro
+    release 1.3, hold, fast
+        0.0483  u_ctx_gen[5].u_ctx.walk_index[6] -> u_ctx_gen[5].u_ctx.u_rpt_ram.u_macro
+        0.0740  u_tap_reset_sync.release_stage[0] -> release_stage[1]   (tck)
+        0.0837  u_ctx_gen[6].u_ctx.walk_index[2] -> u_ctx_gen[6].u_ctx.u_ctr_ram.u_macro
+
+None of these setup paths goes through a new logic cell. The arbiter queue path and context
+1's multiplier path lost 23 and 17 ps, which the record does not trace further. Context 4's
+multiplier path, above 0.248 ns in release 1.2 and now the worst at 0.106 ns, starts at
+``u_ctx_gen[4].u_ctx.u_ctr_ram.read_data[18]``: the ECO's scan insertion put the new flag
+``u_overhead.refill_rejected[5]`` after that register in its chain, so its output now also runs
+to the overhead stage and carries 176 fF, with a 1.1 ns slew at the register (sign-off's slow
+corner). Choosing a chain position near each new flop would remove that load. The new
+worst hold paths run from the walk index straight into the read-ahead mux at the SRAM address.
+The shift mode's setup paths are the MBIST fail flags into the TAP, 5.06 ns and more in both.

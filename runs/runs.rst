@@ -49,6 +49,9 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 16i    detailed route, 1.3 ECO   7          -0.65 / -10.7  +0.074      n/a        0            n/c        n/c          16_refill_rule.rst
 17a    detailed route, 1.3 ECO   7          -0.53 / -18.1  +0.052      n/a        0            n/c        n/c          17_refill_eco.rst
 17b    detailed route, 1.3 ECO   7          +0.104 / 0     +0.045      n/a        0            n/c        n/c          17_refill_eco.rst
+17c    whole sign-off, 1.3       7          met (s.o.)     met (s.o.)  n/a        5 shorts     n/c        63.2%        17_refill_eco.rst
+17d    whole sign-off, 1.3       7          +0.106 (s.o.)  +0.048      n/a        0            n/c        63.2%        17_refill_eco.rst
+17e    release run, 1.3          7          +0.106 (s.o.)  +0.048      n/a        0            n/c        63.2%        17_refill_eco.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -109,4 +112,7 @@ check, and 16c and 16d were stopped before routing.
 Runs 17a and 17b are the release 1.3 ECO with the plan written from the RTL patch
 (eco/refill_plan.py), with the flow's own extraction: 17a with the plan of the working tree
 before c0d0e01, routed for timing only, and 17b with the plan of c0d0e01, whose routed netlist
-the equivalence check proves equal to the patched RTL.
+the equivalence check proves equal to the patched RTL. 17c is ``make signoff RECORD=--record``
+in a clean clone of fb84001, stopped after its routing check found five shorts of fill against
+moved wires (sign-off's, not the router's) and the kernel killed it for memory; 17d the same in
+a clean clone of b34148d, which passed, and 17e the release run on 17d's results.

@@ -37,9 +37,17 @@ W1, W2 and W4 maps.
 `make signoff` from a clean checkout of b34148d (run 17d) rebuilt release 1.0, applied the three
 ECOs and ended with **SIGNOFF PASS**: 31 checks passed, DRC with the kit's main, extra and
 density rules among them, in the modes func, shift and mbist at the slow, typical and fast
-corners.
+corners. The project's checks then passed up to the ECO report, which stopped for want of a
+release 1.2 sign-off run in a clean build, so that make ended with status 1 before the fault
+cases. 585994a makes the report run release 1.2's timing checks itself; on run 17d's build the
+report then passed, and each of the 23 fault cases failed on its bad input. The release run on
+run 17d's results (run 17e), `signoff run --release` in a clone of cf9a8b1 beside the lock
+folder, ended with **SIGNOFF PASS**: 32 checks passed, with the lock, the frozen release 1.2
+layout, density, the goals and the 53 recorded figures compared. Release 1.3 is commit
+cf9a8b1; later commits change only records and documents. A clean `make signoff` of 585994a
+or later, with the report's own timing run, has not been made.
 
-| Figure (sign-off's bench on the patched copy, 04d50f4) | Release 1.1 and 1.2 | Release 1.3 |
+| Figure (sign-off's bench on the patched copy at 04d50f4, the same in run 17d; the eight-tenant map from `make refill-review-maps`) | Release 1.1 and 1.2 | Release 1.3 |
 |---|---|---|
 | W2 map, cycles at BURST_LIMIT 4 / 8 (at most 5% apart) | 627 / 845 | 609 / 609 |
 | W4 maps, bursts (56 expected) | 111, 111, 111 and 105 | 56 on each |
@@ -78,8 +86,14 @@ Open in release 1.3:
   values below MIN_GRANT; the same change does not cover it).
 - Two hand mutants of the changed logic survive every bench run (C02 and C07 in run 16's
   record); of the others, ten are caught only by the refill watch (`make refill-watch`).
-- The router moved segments of 2,000-odd nets that the ECO did not touch (runs/17_refill_eco.rst),
-  and the ECO moved 166 start cells by a few microns where its new cells found no free site.
+- The router moved segments of nets that the ECO did not touch (2,306 rerouted nets against 989
+  new ones), and the ECO moved 166 start cells where its new cells found no free site within
+  20 um. Scan insertion put ``refill_rejected[5]`` after a register of context 4, whose output
+  now runs to the overhead stage and carries 176 fF; that path is the worst setup path at
+  +0.106 ns (runs/17_refill_eco.rst).
+- Sign-off's mutant 103 (``refill_hold`` stuck at 1 as the condition of the wait count's
+  decrement) survives sign-off's bench; the refill watch catches it. The bench has no test
+  for it yet.
 - The items open in release 1.2 stand: review case X7, the untimed clear-to-output paths into
   the SRAMs, the walk gate mutant caught only by the project's gate watch, global routing
   overflow, dynamic drop, Activ fill from the project's own script and the thin fill margins,
