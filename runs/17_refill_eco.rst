@@ -31,8 +31,8 @@ logic is already the new function:
 - Level drop, each context: ``writeback_request`` with ``c1_valid`` to ``c3_valid`` clear;
   ``candidate_follow``'s next value is then 0.
 - Hold term, overhead stage: the two start nets of ``refill_wait != REFILL_WAIT`` take the new
-  term, ``refill_wait != 0`` with the tenant not rejected, and the old next-state logic of
-  ``refill_wait`` (12 cells) goes. The wait count gets its next value by the rule from the
+  term, ``refill_wait != 0`` with the tenant not rejected, and the gates of the old term and
+  the old next-state logic of ``refill_wait`` (12 cells) go. The wait count gets its next value by the rule from the
   start's lookup, stay and hold nets, and the seven ``refill_rejected`` flags are new scan
   flops with the new netlist's next-state cones.
 - Start nets that new cells read from more than 100 um away feed them through one buffer beside
@@ -40,7 +40,7 @@ logic is already the new function:
 
 The RTL's read of the rejection flags at ``rotate_last`` = 7 is x. Synthesis of the patched
 RTL folded it onto tenant 3's flag; with 0 there, 45 endpoints of the overhead stage differed
-from the new netlist in that state, with tenant 3's flag none. Every other read past the end
+from the new netlist in that state on one signature set, with tenant 3's flag none. Every other read past the end
 of the seven-tenant arrays kept release 1.2's value, so the corrected netlist equals the new
 one register by register.
 
@@ -63,8 +63,8 @@ Of the 325 guarded endpoints, 196 take the read-ahead guard (in each context the
 enable of both table ports, the report RAM's low data byte, the walk clock gate's enable and
 ``c1_valid``), 119 are walk index and offset bits, 7 are ``candidate_follow`` and 3 the wait
 count. The report RAM's upper 24 data bits are 0 under the guard in both designs and keep their
-start logic. The 857 cells are 381 muxes, 127 tap buffers, 66
-XOR gates of the pointer increments, 7 flops and small gates.
+start logic. The 857 cells are 383 muxes, 127 tap buffers, 66 XOR gates of the pointer increments,
+7 flops and small gates.
 
 Layout runs
 -----------
@@ -80,11 +80,12 @@ Run      Plan                                          New cells  Start moved  S
 (p) planned cells, before repair buffers.
 
 - 17a: routed for timing only. Its plan still took 0 for the rejection flag at ``rotate_last`` =
-  7, so its netlist differed from the new one in that state. The walk pointers' values were copies of the new netlist's cones, four gates deep behind the
-  late flush term and placed away from it: -0.53 ns at ``walk_offset`` D. The wait count's
-  cone copy (325 cells) was 3.7 ns short before repair. Start paths that took new loads far
-  away lost 0.3 to 0.4 ns: ``u_arbiter.queue`` through the outcome nets and ``u_config.result``
-  through the ring's read wires, rerouted around 1,700 nets of new routing.
+  7, so its netlist differed from the new one in that state. The walk pointers' values were
+  copies of the new netlist's cones, four gates deep behind the late flush term and placed
+  away from it: -0.53 ns at ``walk_offset`` D. The wait count's cone copy (325 cells) was
+  3.7 ns short before repair. Paths of start cells alone into ``u_arbiter.queue`` and
+  ``u_config.result`` missed by 0.2 to 0.4 ns, through nets of 0.1 to 0.3 pF that were not
+  compared with release 1.2's; the run routed 3,507 new nets and rerouted 6,550.
 - 17b: the pointers are built as two muxes behind the flush term, the wait count from the start's
   nets by the rule (24 cells), and far loads go through tap buffers. The routed database met
   setup after the first round of repair.
@@ -103,9 +104,12 @@ ECO of run 17b (``make refill-final``, 8 threads, plan of c0d0e01)::
     cells added 998, removed 12, resized 0, moved 166 (fill cells not counted)
     nets routed new 989, rerouted 2161
 
-The 998 cells are the 857 planned ones and 141 of repair. The 166 moved start cells found a new
-cell on their site with no free site within 20 um; they and the 12 removed ones are the
-configuration's frozen exceptions (``make refill-frozen``).
+The 998 cells are the 857 planned ones and 141 of repair. 160 new cells found no free site
+within 20 um of their planned place, so the start cells near them were let go for a second
+legalization, which moved 166 of them; those and the 12 removed ones are the configuration's
+frozen exceptions (``make refill-frozen``). Run 17d, with the wire print of b34148d (below),
+counts 2,306 rerouted nets for the same routing, and its fill table differs from this one by
+a few shapes a layer.
 
 Fill (``build/refill/flow/reports/refill_fill.txt``)::
 
@@ -124,8 +128,8 @@ Fill (``build/refill/flow/reports/refill_fill.txt``)::
 .. image:: 17_refill_eco.png
 
 The picture (``make refill-image``, on run 17d's database) shows the 998 new cells in red, the
-12 removed ones in blue and the wires of new and rerouted nets in orange. The cells sit at the table ports and
-walk registers of the seven contexts and in the overhead stage at the centre.
+12 removed ones in blue and the wires of new and rerouted nets in orange. The cells sit at the
+table ports and walk registers of the seven contexts and in the overhead stage.
 
 Equivalence
 -----------
@@ -136,9 +140,9 @@ Equivalence
     route: EQUIVALENT (exit 0): ... mode strict, register by register ...
 
 The patched RTL equals its synthesis, and that netlist equals the routed 1.3 netlist register
-by register. A direct proof of the planned netlist against the patched RTL in mode replace
-found no relation between the registers in 1,076 s and stopped, as the same proof of release
-1.0's placed netlist had; the two steps are the proof.
+by register; the two steps are the proof, as for the earlier releases. A direct proof of run
+17a's planned netlist against the patched RTL in mode replace, tried once, found no relation
+between the registers in 1,076 s and stopped.
 
 Sign-off
 --------

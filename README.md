@@ -14,8 +14,8 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 Release 1.3 closes review cases W2 and W4, in which a tenant's burst was split or delayed at
 BURST_LIMIT above four, by a functional ECO on the routed and filled release 1.2 database. W1,
 the same delay at eight tenants, goes from 6.2% to 5.06% more cycles at BURST_LIMIT 16 and still
-misses its 5% (4.6% at the block's seven tenants). runs/16_refill_rule.rst holds the rule, its review and bench, and
-runs/17_refill_eco.rst the ECO and its sign-off.
+misses its 5% (4.6% at the block's seven tenants). runs/16_refill_rule.rst holds the rule, its
+review and bench, and runs/17_refill_eco.rst the ECO and its sign-off.
 
 The new refill rule is in *Kolyma-DBA plan*, "Overhead stage" and "Map-cycle budget", and in
 eco/refill_rtl.patch, with its bench in eco/refill_tb.patch. Each lookup of a run earns one
@@ -67,11 +67,13 @@ or later, with the report's own timing run, has not been made.
 | Equivalence | proved | planned and routed netlists proved equal to the patched RTL's synthesis, which is proved equal to the RTL |
 | Setup, hold (sign-off) | +0.140 ns, +0.074 ns | +0.106 ns, +0.048 ns |
 | Power, workload; static drop | 161.69 mW; 7.73 mV (0.644%) | 162.78 mW; 7.77 mV (0.65%) |
-| Mutants (sign-off's draw) | 26 of 30, 19 of 20 (run 09f) | 26 of 30, 17 of 20 |
+| Mutants (sign-off's draw) | 26 of 30, 19 of 20 (run 09f, release 1.1) | 26 of 30, 17 of 20 |
 | DRC (main, extra, density), LVS, frozen | pass, pass, pass | pass, pass, pass (178 excepted cells) |
 
-Figures of run 17d are from sign-off's record of that run, and those of release 1.2 from run
-14a's, except the W1 and worst-wait figures of release 1.1's RTL (run 16's record).
+Figures of run 17d are from sign-off's record of that run and its project checks, and those of
+release 1.2 from run 14a's, except the W1 and worst-wait figures of the release 1.1 RTL (run
+16's record), and the eight-tenant map and mutant figures of release 1.1 (run 09), whose logic
+release 1.2 keeps.
 
 
 Open in release 1.3:
@@ -88,10 +90,10 @@ Open in release 1.3:
   record); of the others, ten are caught only by the refill watch (`make refill-watch`).
 - The router moved segments of nets that the ECO did not touch (2,306 rerouted nets against 989
   new ones), and the ECO moved 166 start cells where its new cells found no free site within
-  20 um. Scan insertion put ``refill_rejected[5]`` after a register of context 4, whose output
+  20 um. Scan insertion put `refill_rejected[5]` after a register of context 4, whose output
   now runs to the overhead stage and carries 176 fF; that path is the worst setup path at
   +0.106 ns (runs/17_refill_eco.rst).
-- Sign-off's mutant 103 (``refill_hold`` stuck at 1 as the condition of the wait count's
+- Sign-off's mutant 103 (`refill_hold` stuck at 1 as the condition of the wait count's
   decrement) survives sign-off's bench; the refill watch catches it. The bench has no test
   for it yet.
 - The items open in release 1.2 stand: review case X7, the untimed clear-to-output paths into
