@@ -95,7 +95,9 @@ Open in release 1.3:
   +0.106 ns (runs/17_refill_eco.rst).
 - Sign-off's mutant 103 (`refill_hold` stuck at 1 as the condition of the wait count's
   decrement) survives sign-off's bench; the refill watch catches it. The bench has no test
-  for it yet.
+  for it yet. The control-logic score is 17 of 20 against release 1.1's 19 of 20 (bar 14), on
+  a draw that the changed RTL moves: the other two control survivors, `c3_decides` stuck at 0
+  and `ring_ack` never reset, survived earlier draws too (runs 09 and 11).
 - The items open in release 1.2 stand: review case X7, the untimed clear-to-output paths into
   the SRAMs, the walk gate mutant caught only by the project's gate watch, global routing
   overflow, dynamic drop, Activ fill from the project's own script and the thin fill margins,
