@@ -215,7 +215,7 @@ mux now takes the walk index straight from its register.
 
 Sign-off's mutant check drew 30 mutants over all modules and 20 in control logic; the benches
 caught 26 and 17, against bars of 26 and 14 (release 1.1, run 09f: 26 and 19). The control
-score is lower than release 1.1's, which the issue's "unchanged or better" misses; the draw
+score is lower than release 1.1's, a miss against the release's aim of unchanged or better scores; the draw
 comes from the RTL's text, which the patch changes. Of the seven
 survivors, six survived earlier draws too (runs 09 and 11): the walk gate enable stuck at 1,
 caught by ``make gate-watch``; the response FIFO pointer bit, proved in run 15; ``ring_ack``
