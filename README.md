@@ -318,7 +318,7 @@ run on the placed DEF, the floorplan and scan rules, and the equivalence check o
 and routed netlists against the RTL (through the synthesized netlist), the bench of the
 patched release 1.1 copy with its eight-tenant map and that map's fault case, and the bench of
 the release 1.3 copy with its forced close, refill watch and their fault cases. A dry run of
-.ci/run with an empty HOME, in a clean clone of 04d50f4, passed in 20 minutes on this machine.
+.ci/run with an empty HOME, in a clean clone of 8c7ada1, passed in 19 minutes on this machine.
 
 Other targets:
 
