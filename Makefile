@@ -29,6 +29,7 @@ include tests/formal/proofs.mk
 include eco/eco.mk
 include eco/integration.mk
 include eco/refill.mk
+include eco/fix.mk
 include scripts/bench.mk
 
 # CONTINUOUS INTEGRATION
