@@ -88,8 +88,9 @@ next, and the order is free.
 Frame sync and the map
 ----------------------
 
-A ``frame_sync`` pulse is the report cut-off of a frame. It starts a map unless one of the
-following holds:
+A ``frame_sync`` pulse is the report cut-off of a frame. Pulses are at least three ``clk``
+cycles apart, since pulses one or two cycles apart can merge into one start. A pulse starts a map
+unless one of the following holds:
 
 - The report tables are still being cleared after reset. The pulse is ignored and counted in
   MISSED_FRAMES.
@@ -113,6 +114,11 @@ MIN_GRANT instead, so that an idle Alloc-ID gets room for a report. A grant belo
 dropped without an outcome and the deficit is left as it is. Every other grant is a
 candidate. A map is a poll map when POLL_INTERVAL is not 0 and the number of maps started since
 reset, counting this one from 0, is a multiple of POLL_INTERVAL.
+
+The assured rates of tenant t are met when its assured rates, SURPLUS[t] and the guard and
+preamble words of its bursts fit in SLICE_WORDS[t], the weights of its contracts sum to at most
+65,536, and the slices of all tenants fit in FRAME_WORDS. Otherwise the Alloc-IDs last in walk
+order can go without a grant in every map.
 
 Candidates of a tenant reach the merge arbiter in walk order, with the guard and preamble words
 of their ONU taken from the burst table entry of that ONU. The arbiter resolves one candidate a
@@ -176,6 +182,8 @@ The map closes in the first cycle in which one of these holds:
 - CYCLE_BUDGET cycles have passed since the ``frame_sync`` that started the map
 - a new ``frame_sync`` arrives (an overrun, as above)
 
+A map lasts at least 4 cycles, so CYCLE_BUDGET below 4 acts as 4.
+
 Candidates without an outcome at the close are discarded and their deficits are left as they
 are. The start index of the next map of each tenant is the index of its first candidate in walk
 order that got no outcome, or the index at which its walk stopped if that comes first. When the
@@ -227,7 +235,8 @@ Table           Width  Fields
 ==============  =====  ============================================================================
 Report entry    32     occupancy [31:16], age [15:8], ONU [7:0]
 Contract entry  64     assured [63:48], peak [47:32], weight [31:16], deficit [15:0], words a frame
-Burst entry     32     reserved [31:18] (zero), profile [17:16], preamble [15:8], guard [7:0], words
+Burst entry     32     reserved [31:18] (zero), profile [17:16], preamble [15:8], guard [7:0], words.
+                       Guard + preamble must not be 0 for an ONU that is given grants
 ==============  =====  ============================================================================
 
 There is one report table and one contract table a tenant, of 256 entries each, indexed by
@@ -288,9 +297,9 @@ Registers
 ---------
 
 Registers are 64 bits wide on the ring, and a register narrower than that reads its unused upper
-bits as 0 and ignores them on a write. Status counters saturate at their largest value, are read
-only, and are cleared by a write of any value. An event in the cycle of the clearing write
-counts after the clear. Addresses are hexadecimal.
+bits as 0 and ignores them on a write. Status counters saturate at their largest value and are
+read only. A write of any value clears each register from 0040 to 0046. An event in the cycle of
+the clearing write counts after the clear. Addresses are hexadecimal.
 
 FRAME_WORDS and SLICE_WORDS are taken when a map starts. The other configuration registers act
 at once, so a write while a map is built may apply to part of it, and which part is free.
@@ -359,7 +368,8 @@ Capture-IR. Test-Logic-Reset, entered by ``trst_n`` low or by five rising ``tck`
 Instruction  Code    Length  Data register
 ===========  ======  ======  ==================================================================
 IDCODE       0001    32      32'h14B4_4001 (version 1, part 16'h4B44, manufacturer field 0, 1)
-MBIST_CTRL   1000    1       Bit 0 start. Update-DR with 1 starts a BIST run if none is running
+MBIST_CTRL   1000    1       Bit 0 start. Capture-DR loads 0. Update-DR with 1 starts a BIST run
+                             if none is running
 MBIST_STAT   1001    2+M     Bit 0 done, bit 1 pass, bits 2 and up the fail bit of each SRAM
 BYPASS       1111    1       Bypass; every other code selects BYPASS as well
 ===========  ======  ======  ==================================================================
@@ -380,7 +390,8 @@ word. A run takes 10,244 cycles of ``clk`` from the synchronized start to done. 
 runs, ``rpt_ready`` is low and ``frame_sync`` is ignored. A run leaves all tables with zeros,
 and ``rst_n`` must be applied after it and the contract, burst and ONU fields loaded again before
 maps are built. Start a run only with no map open or streaming, since the map SRAMs leave the
-functional port for the run. Read MBIST_STAT before applying ``rst_n``, which clears done, pass
+functional port for the run. A ring table access during a run completes, but the run leaves the
+entry at zero, and what a read returns is free. Read MBIST_STAT before applying ``rst_n``, which clears done, pass
 and the fail bits.
 
 Resets
