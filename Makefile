@@ -5,7 +5,7 @@ BUILD    := build
 CONFIG   := signoff/$(TOP).toml
 THREADS  ?= 8
 
-.PHONY: all ci bench mutants coverage signoff release signoff-1.2 release-1.2 signoff-1.1 release-1.1 signoff-1.0 clean
+.PHONY: all ci bench mutants coverage signoff release signoff-1.3 release-1.3 signoff-1.2 release-1.2 signoff-1.1 release-1.1 signoff-1.0 clean
 
 all: ci
 
@@ -44,22 +44,31 @@ ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco
 	$(MAKE) equivalence
 
 # SIGN-OFF
+# Release 1.4 is the third functional ECO, on the release 1.3 database.
 # Release 1.3 is the second functional ECO on the release 1.2 database,
 # which is the integration ECO on release 1.1, itself the functional ECO on
-# release 1.0. signoff rebuilds release 1.0, applies the three ECOs and signs
-# off the result with the 1.3 configuration, whose frozen start is the
-# release 1.2 final DEF. signoff-1.2, signoff-1.1 and signoff-1.0 sign off
-# the earlier databases with their own.
+# release 1.0. signoff rebuilds release 1.0, applies the four ECOs and signs
+# off the result with the 1.4 configuration, whose frozen start is the
+# release 1.3 final DEF. signoff-1.3 down to signoff-1.0 sign off the
+# earlier databases with their own.
 # The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
-signoff: refill-sources refill-final refill-views
+signoff: fix-sources fix-final fix-views
+	status=0; signoff run $(FIX_SIGNOFF) -j $(THREADS) $(RECORD) --out $(FIX_RUN) || status=1; \
+	$(MAKE) fix-checks fix-check-faults || status=1; \
+	exit $$status
+
+release: fix-sources fix-final fix-views
+	signoff run $(FIX_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+
+signoff-1.3: refill-sources refill-final refill-views
 	status=0; signoff run $(REFILL_SIGNOFF) -j $(THREADS) $(RECORD) --out $(REFILL_RUN) || status=1; \
 	$(MAKE) refill-checks refill-check-faults || status=1; \
 	exit $$status
 
-release: refill-sources refill-final refill-views
-	signoff run $(REFILL_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+release-1.3: refill-sources refill-final refill-views
+	signoff run $(REFILL_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release-1.3
 
 signoff-1.2: eco-sources eco-final integration-final integration-views
 	status=0; signoff run $(INT_SIGNOFF) -j $(THREADS) $(RECORD) --out $(INT_RUN) || status=1; \

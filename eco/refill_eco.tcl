@@ -11,6 +11,9 @@ set spef [file rootname $::env(FLOW_OUT)].spef
 set saved_fill [file rootname $::env(FLOW_OUT)].fill.tsv
 set changes [file rootname $::env(FLOW_OUT)].changes.tsv
 
+# Later ECOs run this stage under their own name
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "refill"}]
+
 # SETTINGS
 # A new cell that the legalizer puts further than this from its planned
 # place found no free site nearby. Only then may start cells within this
@@ -124,7 +127,7 @@ proc wire_prints {} {
 # START
 set fill_count [llength [$block getFills]]
 if {$fill_count == 0} {
-    error "refill: $::env(FLOW_IN) has no fill"
+    error "$eco_name: $::env(FLOW_IN) has no fill"
 }
 set frame_before [frame]
 
@@ -140,7 +143,7 @@ foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
 close $file
-puts "refill: $fill_count fill shapes saved to $saved_fill"
+puts "$eco_name: $fill_count fill shapes saved to $saved_fill"
 
 # BEFORE
 read_extraction $spef
@@ -184,6 +187,21 @@ proc eco_reconnect {name pin net} {
 
 proc eco_remove {name} {
     odb::dbInst_destroy [$::block findInst $name]
+}
+
+# A register whose bit moved in the RTL keeps its place under the new name
+proc eco_rename_cell {old new} {
+    set inst [$::block findInst $old]
+    if {$inst eq "NULL" || ![$inst rename $new]} {
+        error "$::eco_name: cannot rename $old to $new"
+    }
+}
+
+proc eco_rename_net {old new} {
+    set net [$::block findNet $old]
+    if {$net eq "NULL" || ![$net rename $new]} {
+        error "$::eco_name: cannot rename net $old to $new"
+    }
 }
 
 proc eco_touched {name} {
@@ -245,7 +263,7 @@ proc legalize {} {
     if {[llength $far] == 0} {
         return
     }
-    puts "refill: [expr {[llength $far] / 2}] new cells found no free site within $::placement_reach um"
+    puts "$::eco_name: [expr {[llength $far] / 2}] new cells found no free site within $::placement_reach um"
 
     # Places of the far cells in bins of the reach, so that each start cell
     # looks only at the bins around it.
@@ -293,7 +311,7 @@ proc legalize {} {
             }
         }
     }
-    puts "refill: [expr {[llength $released] / 2}] start cells let go, [llength $::moved_start] moved so far"
+    puts "$::eco_name: [expr {[llength $released] / 2}] start cells let go, [llength $::moved_start] moved so far"
 }
 
 # EDITS
@@ -301,6 +319,9 @@ proc legalize {} {
 # the nets that the plan made or changed, with the correlation bar as margin.
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_RENAME)] && $::env(ECO_RENAME) ne ""} {
+    source $::env(ECO_RENAME)
+}
 source $::env(ECO_PLAN)
 source eco/scan_insert.tcl
 set new_cells [lsort $new_cells]
@@ -342,17 +363,17 @@ foreach net [lsort -unique $touched_nets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $report_dir/refill_congestion.rpt
-detailed_route -output_drc $report_dir/refill_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
+detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1
 
 # POST-ROUTE REPAIR
 # Start drivers that the new wires push over their capacitance limit are
 # buffered, with every start cell still locked and untouched. SRAM outputs
 # are left out, since sign-off holds them to the SDC's limits.
 read_extraction $spef
-report_check_types -max_capacitance -violators > $report_dir/refill_capacitance.txt
+report_check_types -max_capacitance -violators > $report_dir/${eco_name}_capacitance.txt
 set repair_nets {}
-set file [open $report_dir/refill_capacitance.txt r]
+set file [open $report_dir/${eco_name}_capacitance.txt r]
 foreach line [split [read $file] \n] {
     if {[regexp {^\s*(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
         set inst [$block findInst $inst_name]
@@ -365,7 +386,7 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
-puts "refill: post-route repair of [llength $repair_nets] net(s)"
+puts "$eco_name: post-route repair of [llength $repair_nets] net(s)"
 if {[llength $repair_nets] > 0} {
     global_route -start_incremental
     foreach net [$block getNets] {
@@ -390,8 +411,8 @@ if {[llength $repair_nets] > 0} {
         $inst setDoNotTouch 0
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental -congestion_report_file $report_dir/refill_congestion_repair.rpt
-    detailed_route -output_drc $report_dir/refill_drc_repair.rpt -verbose 1
+    global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion_repair.rpt
+    detailed_route -output_drc $report_dir/${eco_name}_drc_repair.rpt -verbose 1
 }
 # POST-ROUTE TIMING
 # The new cones come in at their synthesized sizes and find their sites only
@@ -403,7 +424,7 @@ set start_names [lsort [lmap inst $start_cells {$inst getName}]]
 for {set round 1} {$round <= 3} {incr round} {
     read_extraction $spef
     set worst [worst_slack -max]
-    puts "refill: post-route round $round, worst setup [format %.3f $worst] ns"
+    puts "$eco_name: post-route round $round, worst setup [format %.3f $worst] ns"
     if {$worst >= $eco_margin} {
         break
     }
@@ -431,14 +452,14 @@ for {set round 1} {$round <= 3} {incr round} {
         $inst setDoNotTouch 0
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental -congestion_report_file $report_dir/refill_congestion_timing_$round.rpt
-    detailed_route -output_drc $report_dir/refill_drc_timing_$round.rpt -verbose 1
+    global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion_timing_$round.rpt
+    detailed_route -output_drc $report_dir/${eco_name}_drc_timing_$round.rpt -verbose 1
 }
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-check_antennas -report_file $report_dir/refill_antenna.txt
+check_antennas -report_file $report_dir/${eco_name}_antenna.txt
 
 # AFTER
 read_extraction $spef
@@ -548,7 +569,7 @@ foreach name [concat $added [lmap entry $moved {lindex $entry 0}]] {
 close $file
 
 # REPORT
-set report [open $report_dir/refill_eco.txt w]
+set report [open $report_dir/${eco_name}_eco.txt w]
 puts $report [format "%-14s %10s %10s" Figure Before After]
 foreach key [dict keys $before] {
     puts $report [format "%-14s %10s %10s" $key [dict get $before $key] [dict get $after $key]]
@@ -565,7 +586,7 @@ close $report
 
 # The start cells that the ECO removes or moves, one a line, for the
 # configuration's frozen exceptions.
-set file [open $report_dir/refill_frozen.txt w]
+set file [open $report_dir/${eco_name}_frozen.txt w]
 foreach name [lsort $removed] {
     puts $file "removed\t$name"
 }
@@ -583,18 +604,18 @@ foreach name [concat $routed_new $rerouted] {
     lappend rows [list [expr {[dict exists $before_wires $name] ? "rerouted" : "new"}] $name [llength [$net getITerms]] \
         [ord::dbu_to_microns $before_length] [ord::dbu_to_microns [lindex [dict get $after_wires $name] 0]]]
 }
-set file [open $report_dir/refill_nets.txt w]
+set file [open $report_dir/${eco_name}_nets.txt w]
 foreach row [lsort -real -decreasing -index 4 $rows] {
     puts $file [format "%s\t%s\t%d\t%.1f\t%.1f" {*}$row]
 }
 close $file
 
-report_checks -path_delay max -group_path_count 5 -format end >> $report_dir/refill_eco.txt
-report_checks -path_delay min -group_path_count 5 -format end >> $report_dir/refill_eco.txt
-report_checks -path_delay max > $report_dir/refill_paths.txt
-report_checks -path_delay min >> $report_dir/refill_paths.txt
+report_checks -path_delay max -group_path_count 5 -format end >> $report_dir/${eco_name}_eco.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $report_dir/${eco_name}_eco.txt
+report_checks -path_delay max > $report_dir/${eco_name}_paths.txt
+report_checks -path_delay min >> $report_dir/${eco_name}_paths.txt
 
 if {[llength $faults] > 0} {
-    error "refill: [join $faults {; }]"
+    error "$eco_name: [join $faults {; }]"
 }
 write_db $::env(FLOW_OUT)

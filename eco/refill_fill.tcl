@@ -5,8 +5,9 @@ read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "refill"}]
 if {[llength [$block getFills]] > 0} {
-    error "refill: $::env(FLOW_IN) already has [llength [$block getFills]] fill shapes"
+    error "$eco_name: $::env(FLOW_IN) already has [llength [$block getFills]] fill shapes"
 }
 set report_dir $::env(FLOW_REPORTS)
 file mkdir $report_dir
@@ -59,7 +60,7 @@ foreach row [read_rows $changes] {
     }
     incr change_count
 }
-puts "refill: $change_count new wire and cell shapes"
+puts "$eco_name: $change_count new wire and cell shapes"
 
 # A fill shape clashes with new metal that lies closer than its space, as
 # the rules measure it, corner to corner too. Returns the first such shape.
@@ -151,7 +152,7 @@ foreach fill [$block getFills] {
     }
 }
 set die_area [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]
-set report [open $report_dir/refill_fill.txt w]
+set report [open $report_dir/${eco_name}_fill.txt w]
 puts $report [format "%-10s %9s %9s %9s %9s %12s %8s" layer before removed added after um2 "% die"]
 dict for {layer shapes} $fill_shapes {
     set kept_layer [expr {[dict get $saved $layer] - [dict get $removed $layer]}]
@@ -167,9 +168,9 @@ foreach entry [lrange $clashing 0 9] {
 }
 puts $report "fill time: [expr {([clock milliseconds] - $start) / 1000}] s"
 close $report
-puts [exec cat $report_dir/refill_fill.txt]
+puts [exec cat $report_dir/${eco_name}_fill.txt]
 if {$outside > 0 || [llength $clashing] > 0} {
-    error "refill: $outside fill shapes leave the die, [llength $clashing] lie within their space of new wires or cells"
+    error "$eco_name: $outside fill shapes leave the die, [llength $clashing] lie within their space of new wires or cells"
 }
 
 write_db $::env(FLOW_OUT)
