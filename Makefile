@@ -30,6 +30,7 @@ include eco/eco.mk
 include eco/integration.mk
 include eco/refill.mk
 include eco/fix.mk
+include eco/fix_checks_reset.mk
 include scripts/bench.mk
 
 # CONTINUOUS INTEGRATION
