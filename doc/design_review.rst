@@ -671,24 +671,41 @@ records no result. Results are kept with the runs.
        resort at seven tenants too. A bound with a term for them is not derived.
      - Not covered by a bench check. The review's stress maps were not added.
    * - Y8
-     - Found in release 1.1 too, not caused by 1.3. A run whose first lookups find fewer than
-       four candidates in the buffer cannot hold, and this happens at the start of a map while
-       the buffers fill. One idle index after the first, second or third candidate gives 57
-       bursts against 56, and six idle indices after the first give 62. In the trace of the
-       map with one idle index after the first candidate, tenant 1's first candidate is looked
-       up alone at cycle 12 and opens a burst of its own.
+     - A run whose first lookups find fewer than four candidates in the buffer cannot hold. One
+       idle index after the first, second or third candidate gives 57 bursts against 56, and six
+       idle indices after the first give 62. In the trace of the map with one idle index after
+       the first candidate, tenant 1's first candidate is looked up alone at cycle 12 and opens
+       a burst of its own. The same limit splits runs anywhere in a map when the other tenants
+       are busy (case Y9).
      - minor
-     - None. It costs at most one guard and preamble for each tenant and map, and only where the
-       first run of a walk meets idle indices.
-     - None.
+     - Closed in release 1.4 for one idle index. A run holds from its first lookup on the cycles
+       that its tenant has earned, so one idle index after any of the first seven candidates no
+       longer ends a run. The maps open 56 bursts with the same layout for every tenant, and
+       tenant 0 keeps its eight runs in eight bursts with the other tenants busy. Six idle
+       indices after the first candidate still end a run while the other tenants are busy,
+       because the refill then takes more than four cycles.
+     - ``burst_continuation`` covers one idle index after the fourth to seventh candidate (the W4
+       maps and ``FIGURE idle_inside_run_bursts``). One after the first to third candidate is
+       not covered by a bench check.
    * - Y9
      - Found while the tests for the refill rule's mutants were written, not by the review. The
        W4 map with three empty indices after the fourth candidate keeps its runs of eight whole
        only when every tenant has the same layout. With the other tenants busy on single
-       candidates, the same runs open 15 bursts for 8.
+       candidates, the same runs open 15 bursts for 8. Runs without idle indices are split too. A
+       run that empties its tenant's buffer before its fourth lookup cannot hold, and a tenant's
+       earned wait cycles are lost at each new run, so a run that begins at the end of a full
+       buffer, or whose walk falls behind while deficit write-backs take the contract port, is
+       ended by another tenant's lookup. With seven tenants, one of them with runs of two to eight
+       candidates on ONUs of its own and the six others busy with runs of one to three, 473 of
+       35,853 runs were split in 240 maps at BURST_LIMIT 255, 311 of them of the tenant with the
+       long runs.
      - moderate
-     - Open. The other tenants' lookups take the port while the run's walk passes the idle
-       indices, so the run has emptied its buffer and used its earned cycles before the next
-       candidate comes. It is the same limit as Y1.
-     - Not covered. ``burst_continuation`` builds the W4 maps with the same layout for every
-       tenant.
+     - Closed in release 1.4 for runs without idle indices. A run holds from its first lookup,
+       within its first eight, on wait cycles that its tenant keeps from run to run, and a walk
+       that read nothing in the last cycle reads ahead of a waiting write-back, so the refill of
+       an emptied buffer comes within four cycles. The same maps split no run at BURST_LIMIT 8,
+       9, 16 or 255, at seven and at ten tenants, within the wait bounds of *Kolyma-DBA plan*,
+       "Map-cycle budget". Idle indices inside a run add refill cycles that no earned cycle
+       covers. With the other tenants busy, three empty indices after the fourth candidate open
+       12 bursts for 8 runs, and two after the fifth open 15 (case Y1).
+     - Not covered by a bench check. The split counts come from simulations outside the bench.

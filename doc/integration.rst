@@ -381,11 +381,14 @@ The figures and the analysis behind them are in *Kolyma-DBA power integrity*.
 Resets
 ------
 
-Each reset is released through a synchronizer in the domain it clears. ``ring_rst_n`` and
-``trst_n`` are asserted asynchronously. In release 1.1 ``rst_n`` is asserted through its
-synchronizer too, so the core enters reset on the second rising ``clk`` edge after ``rst_n``
-falls, and the reset holds the SRAM enables low as data from that edge, so no SRAM takes an
-access while the asynchronous clears of the flops ahead of it act. In test mode the synchronizers are bypassed and the resets reach the registers
+Each reset is released through a synchronizer in the domain it clears. ``trst_n`` is asserted
+asynchronously. In release 1.1 ``rst_n`` is asserted through its synchronizer too, so the core
+enters reset on the second rising ``clk`` edge after ``rst_n`` falls, and the reset holds the
+SRAM enables low as data from that edge, so no SRAM takes an access while the asynchronous
+clears of the flops ahead of it act. In release 1.4 ``ring_rst_n`` is asserted the same way, so
+the ring node enters reset on the second rising ``ring_clk`` edge after ``ring_rst_n`` falls (the
+third when the fall meets the first), and ``ring_out`` and ``ring_out_frame`` fall on that edge.
+No clear of the flops ahead of the request FIFO then lands between two ``ring_clk`` edges. In test mode the synchronizers are bypassed and the resets reach the registers
 straight from the ports.
 
 .. list-table::
@@ -405,7 +408,8 @@ straight from the ports.
    * - ``ring_rst_n``
      - ring node, the ring side of the crossing
      - 4 cycles of ``ring_clk`` and 16 of ``clk`` (128 ns)
-     - the node forwards frames and answers busy until the crossing is up
+     - reaches the node on the second rising ``ring_clk`` edge, and the node then forwards frames
+       and answers busy until the crossing is up
    * - ``trst_n``
      - test access port, to Test-Logic-Reset
      - 2 cycles of ``tck`` (100 ns)

@@ -147,15 +147,15 @@ The arbiter then adds the cost to ``timeline``, subtracts it from ``credit[t]``,
 and sets ``last_onu``.
 
 A burst at the map output is a run of grants of one tenant to one ONU, and it can grow only
-while that tenant's next offer reaches the arbiter in time. From release 1.3 the burst lookup
-holds its port for the next candidate of a run for up to four cycles at a time, with at most one
-such cycle for each candidate of the run already looked up. A run of up to eight consecutive
-candidates of one ONU then stays one burst, and one skipped, empty or other-ONU Alloc-ID after
-its fourth to seventh candidate does not end it. Two or more such Alloc-IDs after the fifth
-candidate can end it, and a longer run can end where the tenant's deficit write-backs hold its
-walk (*Kolyma-DBA design review*, cases Y1 and Y2). A burst also ends early once the tenant has
-had an offer rejected in the map, and at the close. The holds add at most one cycle for each
-candidate to the map's length.
+while that tenant's next offer reaches the arbiter in time. From release 1.4 the burst lookup
+holds its port for the next candidate of a run, within the run's first eight lookups, for up to
+four cycles at a time. Each lookup of a tenant earns it one such cycle, and a tenant keeps at
+most four in hand. A run of up to eight consecutive candidates of one ONU then stays one burst,
+whether or not the other tenants have offers, and one skipped, empty or other-ONU Alloc-ID after
+any of its first seven candidates does not end it. Two or more such Alloc-IDs in a row can end
+it, and a longer run can end after its eighth candidate (*Kolyma-DBA design review*, cases Y1,
+Y2 and Y9). A burst also ends early once the tenant has had an offer rejected in the map, and at
+the close. The holds add at most one cycle for each candidate to the map's length.
 
 A rejected first offer goes back to its tenant with ``room = min(credit[t], FRAME_WORDS -
 timeline) - (guard + preamble)`` of its ONU, or 0 when that is negative. The tenant re-offers
@@ -386,11 +386,11 @@ and the fail bits.
 Resets
 ------
 
-Each reset is released through a synchronizer in the domain it clears. ``ring_rst_n`` and
-``trst_n`` are asserted asynchronously. From release 1.1 ``rst_n`` is asserted through its
-synchronizer as well, so the core domain enters and leaves reset just after a rising ``clk``
-edge. In test mode the synchronizers are bypassed and every reset acts at once, the SRAM
-enables included.
+Each reset is released through a synchronizer in the domain it clears. ``trst_n`` is asserted
+asynchronously. From release 1.1 ``rst_n``, and from release 1.4 ``ring_rst_n``, is asserted
+through its synchronizer as well, so the core domain and the ring domain each enter and leave
+reset just after a rising edge of their clock. In test mode the synchronizers are bypassed and
+every reset acts at once, the SRAM enables included.
 
 ``rst_n`` clears the core domain: ingest, tenant contexts, burst lookup, merge arbiter, map
 builder, configuration registers (to the values in Registers), memory BIST and the core side of
@@ -424,9 +424,15 @@ entry, and every other field keeps the value last written. ``ring_rst_n`` and ``
 no SRAM input. In release 1.0 the enables were cleared asynchronously as well, so an ``rst_n``
 falling during a write-back could break the SRAM's setup or hold time at its pins.
 
-``ring_rst_n`` clears the ring node and the ring side of the crossing. While it is held the node
-drives ``ring_out_frame`` and ``ring_out`` low and drops the frames that arrive. A request that
-the core has not taken is discarded, and one that it has taken is carried out. After the
+``ring_rst_n`` clears the ring node and the ring side of the crossing. The ring domain enters
+reset on the second rising ``ring_clk`` edge after ``ring_rst_n`` falls, counting the first edge
+after the fall as edge 1, or on edge 3 when the fall coincides with edge 1. Before that edge the
+node works as usual, and an acknowledged request whose last byte was sampled on an earlier edge
+is queued. From the entry edge until the release the node drives ``ring_out_frame`` and
+``ring_out`` low and drops the frames that arrive, and a frame cut by the entry edge is not acted
+on. A request that
+the core has not taken is discarded, and one that it has taken is carried out. The release
+reaches the node on the second rising ``ring_clk`` edge after ``ring_rst_n`` rises. After the
 release the node forwards frames and answers busy until the crossing is up again.
 
 ``trst_n`` clears the TAP to Test-Logic-Reset, with ``tdo_en`` low, and is released through a
@@ -454,5 +460,7 @@ trst_n      2 cycles of tck (100 ns)
 
 A shorter pulse is not supported. The ``rst_n`` minimum is one ``clk`` cycle longer than in
 release 1.0, because the synchronized entry and release can each fall one edge apart from the
-pin and the core must stay in reset for 4 ``ring_clk`` cycles. The first transfer after a release is accepted in the first
+pin and the core must stay in reset for 4 ``ring_clk`` cycles. The ``ring_rst_n`` minimum keeps
+the ring domain in reset for at least 3 ``ring_clk`` cycles, more than the 4 ``clk`` cycles in
+which the core side sees it down and stops. The first transfer after a release is accepted in the first
 cycle in which the port signals ready again.

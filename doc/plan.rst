@@ -138,7 +138,8 @@ At ``frame_sync`` each context first takes the reports queued before the cut-off
 its 256 indices from its start index, one read a cycle while it has a candidate credit and a
 free tag. The start index is the first index that got no outcome in the last map, so a map
 that closes early does not starve the same Alloc-IDs frame after frame. C4 forms
-``grant = min(occupancy, peak, assured + share + deficit)`` and drops grants below MIN_GRANT.
+``grant = min(occupancy, peak, assured + share + deficit)``, with the sum in 18 bits, and drops
+grants below MIN_GRANT.
 
 A candidate that finds no credit or no free tag at C4 is not held. The walk drops what is
 behind it and reads again from that index, which keeps the SRAM read pipeline free of stalls.
@@ -147,11 +148,14 @@ Each candidate takes a tag in the candidate table, which keeps what the outcome 
 outcome writes the new deficit back through the bit mask of the contract SRAM, so the other
 fields of the entry are not touched.
 
-A waiting write-back takes the contract port ahead of the walk. When the walk had the port
-first, it filled the candidate table, flushed, and read its last indices again for each slot
-that a write-back freed, which held a busy tenant to about one candidate in six cycles. Each
-candidate needs one read and one write-back, so over a long run a tenant walks at most one
-candidate every two cycles, and the candidate table covers the bursts in between.
+A waiting write-back and the walk take the contract port in turn. The walk goes first when it
+read nothing in the last cycle, and the write-back goes first otherwise. A walk that always went
+first would fill the candidate table, flush, and read its last indices again for each slot that
+a write-back frees, which holds a busy tenant to about one candidate in six cycles. Strict
+write-back priority would keep a walk that restarts on a returned credit behind a group of
+write-backs for longer than the overhead stage waits. Each candidate needs one read and one
+write-back, so over a long run a tenant walks at most one candidate every two cycles, and the
+candidate table covers the bursts in between.
 
 Overhead stage
 ~~~~~~~~~~~~~~
@@ -177,22 +181,26 @@ the arbiter therefore needs a run of lookups for one tenant. The read is granted
 but the stage stays on the tenant it served last while that tenant's next buffered candidate
 has the same ONU, up to BURST_LIMIT lookups in a row, as the arbiter does with its grants.
 
-A tenant that waits for its turn with a full buffer has stopped its walk. When a run of four
-lookups has emptied the buffer, the walk, started again by the first returned credit, delivers
-the next candidate four cycles later, and over a longer run the walk delivers about one
-candidate in two cycles, because each candidate also needs its deficit write-back. The
-write-backs come in groups of four to six behind the lookups and hold the walk meanwhile. The run
-holds the read port for these candidates, because an offer of another tenant in between would
-end the burst at the arbiter. This happens only when BURST_LIMIT is above four.
+A tenant that waits for its turn with a full buffer has stopped its walk. When lookups have
+emptied the buffer, the walk, started again by the first returned credit, delivers the next
+candidate four cycles later, because the walk reads ahead of a waiting write-back after a cycle
+without a read (see Walk_). Over a longer run the walk delivers about one candidate in two
+cycles. The run holds the read port for these candidates, because an offer of another tenant in
+between would end the burst at the arbiter. A run can find the buffer dry at any of its
+lookups, not only after four. It may begin at the end of a full buffer, behind other
+candidates of its tenant, or its walk may fall behind its lookups, and the other tenants'
+lookups would then take the port.
 
-From release 1.3 the hold follows these rules:
+From release 1.4 the hold follows these rules:
 
-- Each lookup of a run earns one wait cycle, and each cycle that the run holds the port spends
-  one. A run keeps at most four (REFILL_WAIT) in hand. The count starts again at one with the
-  first lookup of a new run and is cleared at the close.
-- The run holds the port only after four lookups or more, with the tenant's buffer empty, while
-  its context drives the follow-on level, while the tenant has room in its head queue, and with
-  a wait cycle in hand.
+- Each lookup of a tenant earns it one wait cycle, and each cycle that the tenant holds the port
+  spends one. A tenant keeps at most four (REFILL_WAIT) in hand, so no single wait lasts more
+  than four cycles. The cycles are kept from run to run and cleared at the close.
+- A run holds the port from its first lookup on, within its first eight lookups and below
+  BURST_LIMIT, with the tenant's buffer empty, while its context drives the follow-on level,
+  while the tenant has room in its head queue, and with a wait cycle in hand. A longer run holds
+  no more after its eighth lookup, so that a tenant with one long run does not spend a wait on
+  each of its candidates.
 - A tenant holds no more once the arbiter has rejected one of its offers in the map. Its slice
   credit or the frame is then nearly used up, so the burst cannot grow much.
 
@@ -207,13 +215,15 @@ take the contract and report ports only in cycles in which no report word and no
 waits for them, so report writes and ring accesses meet the walk as before. That index is
 flushed at C4 and read again with the next credit, together with the up to three indices
 issued behind it before C3 decided, which costs up to four more contract and report reads per
-stop. The ``workload`` run makes about 2.5% more walk reads than in release 1.1. The level is also cleared while deficit write-backs hold a walk that has no index
-in flight, because the next candidate then arrives later than any wait could cover.
+stop. The ``workload`` run makes about 2.5% more walk reads than in release 1.1.
 
-Release 1.0 waited up to four cycles after every run of four, and release 1.1 only while the
-level was set, but both counted the four cycles once per run. A run that had used them on the
-refill after its fourth lookup lost its burst at the next idle index (review case W4), and a
-walk stopped before the deciding index left the level set for nothing (W2).
+Because the level stays set while the walk has indices left, a tenant whose walk has passed its
+last candidate and reads only empty indices still holds once, on the cycles it has in hand. This
+costs at most four cycles for each tenant and map.
+
+Counting the cycles per lookup keeps a later gap covered by the cycle that its own lookup earned
+(review case W4). Keeping them per tenant covers a run that begins behind other candidates of its
+tenant, which has few lookups of its own when the buffer runs dry (case Y9).
 
 Merge arbiter
 ~~~~~~~~~~~~~
@@ -344,8 +354,8 @@ the report cut-off, inside a frame of 15,625 cycles. The walks start after takin
 reports (up to eight words), and the first offer reaches the arbiter some twenty cycles after
 ``frame_sync``, which is small against the margin.
 
-With BURST_LIMIT above four, a lookup run may hold the port for its tenant's next candidate
-(see `Overhead stage`_). Each wait cycle is earned by a lookup of the same run, so one
+With BURST_LIMIT above one, a lookup run may hold the port for its tenant's next candidate
+(see `Overhead stage`_). Each wait cycle is earned by a lookup of the same tenant, so one
 candidate adds at most one wait cycle and no single wait lasts more than four cycles. A tenant
 holds only until the arbiter has returned its first rejection in the map, and head credits
 allow at most four of its offers between lookup and decision, so the offers that earned a wait
@@ -376,8 +386,11 @@ were accepted, apart from at most four for each tenant. Two bounds follow:
 The bounds hold for every BURST_LIMIT, up to its largest value of 255, because the wait count
 does not depend on it. A map without any rejection places every offer and closes at the 512th,
 so its lookups and waits come to about 512 + 540 = 1,052 cycles at seven tenants (the maps of
-review case Y6 took 810), far below CYCLE_BUDGET. At eight tenants only a map with many
-rejections can pass CYCLE_BUDGET, whether or not it waits.
+review case Y6 took 810), far below CYCLE_BUDGET. Runs hold only within their first eight
+lookups, so one long run of each tenant waits far less than once for each candidate. The map
+built for the waits' worst case, one run of 73 candidates for each of seven tenants at
+BURST_LIMIT 255, takes 895 cycles. At eight tenants only a map with many rejections can pass
+CYCLE_BUDGET, whether or not it waits.
 
 The count above leaves out the cycles in which no tenant has work for the port. A tenant is not
 eligible at the arbiter from a reject until its re-offer arrives or is dropped, up to six cycles
@@ -545,7 +558,10 @@ clear. With four ``ring_clk`` cycles the ring side has stopped before a core res
 the core side is always released into a crossing whose other side is already stopped. The
 handshake itself would survive a shorter pulse, because down is held until acknowledged. The
 same 128 ns is the 16 ``clk`` cycles given for ``clk``, much more than the four that the core
-side needs, and one length then serves both resets.
+side needs, and one length then serves both resets. Both resets enter their domain through the
+synchronizer, on the second or third edge after the pin falls, and leave it the same way, so a
+domain stays in reset for at least one cycle of its clock less than the pin. For ``ring_rst_n``
+that leaves at least 96 ns, still far above the four ``clk`` cycles.
 
 Test
 ----
