@@ -14,9 +14,22 @@ set_thread_count 4
 
 # LIBRARIES
 # The views that sign-off reads: the flow platform's copy where it has one.
+# SRAM_LIBERTY=kit takes the kit's SRAM Liberty, whose A_DOUT capacitance
+# limit the platform's 256x64 and 512x64 copies give in the wrong unit.
 # Slow corner first, since the first library sets the units; macros last.
+set sram_liberty platform
+if {[info exists ::env(SRAM_LIBERTY)] && $::env(SRAM_LIBERTY) ne ""} {
+    set sram_liberty $::env(SRAM_LIBERTY)
+}
+if {$sram_liberty ni {platform kit}} {
+    error "SRAM_LIBERTY is platform or kit, not $sram_liberty"
+}
 proc view {kind file} {
-    foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+    set folders [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind]
+    if {$kind eq "lib" && $::sram_liberty eq "kit" && [string match RM_IHPSG13_* $file]} {
+        set folders [list $::kit/sg13g2_sram/$kind]
+    }
+    foreach folder $folders {
         if {[file exists $folder/$file]} {
             return $folder/$file
         }
