@@ -15,6 +15,11 @@ FIX_CHECK_DIR := $(FIX_DIR)/checks
 FIX_RTL := $(patsubst rtl/%,$(FIX_DIR)/rtl/%,$(FLOW_RTL))
 FIX_PATCHES = $(REFILL_PATCHES) $(FIX_RTL_PATCH) $(FIX_TB_PATCH)
 
+# FIX_ENV goes before every 1.4 synthesis and layout command, so that they
+# read the kit's SRAM Liberty and hold A_DOUT to its 64 fF limit. The earlier
+# releases keep the platform's copies that they were built with.
+FIX_ENV := SRAM_LIBERTY=kit
+
 .PHONY: fix-sources fix-bench fix-synth
 
 # PATCHED COPIES
@@ -45,7 +50,7 @@ fix-bench: fix-sources
 # SYNTHESIS OF THE PATCHED RTL
 $(FIX_DIR)/synth/$(FLOW_TOP).v: $(FIX_DIR)/patched tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/kolyma_dba.sdc
 	@mkdir -p $(FIX_DIR)/synth
-	$(SYNTH_RUN) $(FLOW_TOP) $(TENANTS) $(FIX_DIR)/synth constraints/flow.sdc $(FIX_RTL) > $(FIX_DIR)/synth/log.txt 2>&1 \
+	$(FIX_ENV) $(SYNTH_RUN) $(FLOW_TOP) $(TENANTS) $(FIX_DIR)/synth constraints/flow.sdc $(FIX_RTL) > $(FIX_DIR)/synth/log.txt 2>&1 \
 		|| { tail -20 $(FIX_DIR)/synth/log.txt; rm -f $@; exit 1; }
 
 fix-synth: $(FIX_DIR)/synth/$(FLOW_TOP).v

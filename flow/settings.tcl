@@ -8,9 +8,22 @@ set sram_masters {
 }
 
 # Views as sign-off reads them: the flow platform's copy of a kit file where
-# it has one, else the kit's own.
+# it has one, else the kit's own. With SRAM_LIBERTY=kit the SRAM timing views
+# are the kit's, because the platform's 256x64 and 512x64 copies give the
+# A_DOUT capacitance limit as 6.4e-14 in a library whose unit is 1 pF.
+set sram_liberty platform
+if {[info exists ::env(SRAM_LIBERTY)] && $::env(SRAM_LIBERTY) ne ""} {
+    set sram_liberty $::env(SRAM_LIBERTY)
+}
+if {$sram_liberty ni {platform kit}} {
+    error "SRAM_LIBERTY is platform or kit, not $sram_liberty"
+}
 proc kit_view {kind file} {
-    foreach folder [list $::platform_dir/$kind $::kit_ref/sg13g2_stdcell/$kind $::kit_ref/sg13g2_sram/$kind] {
+    set folders [list $::platform_dir/$kind $::kit_ref/sg13g2_stdcell/$kind $::kit_ref/sg13g2_sram/$kind]
+    if {$kind eq "lib" && $::sram_liberty eq "kit" && [string match RM_IHPSG13_* $file]} {
+        set folders [list $::kit_ref/sg13g2_sram/$kind]
+    }
+    foreach folder $folders {
         if {[file exists $folder/$file]} {
             return $folder/$file
         }
