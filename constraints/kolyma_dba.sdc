@@ -160,8 +160,9 @@ if {$sdc_mode eq "shift"} {
         set_false_path -hold -from $raw_resets
     }
 }
-# The test access port is reset directly by trst_n, which is released while tck
-# is idle. Bounded at one tck period, with no hold check.
+# trst_n resets the test access port at once, and its release reaches the
+# TAP through a two-flop synchronizer on tck, which test mode bypasses.
+# Bounded at one tck period, with no hold check.
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports trst_n]
 # Asynchronous TAP reset: no hold check, as above.
 set_false_path -hold -from [get_ports trst_n]

@@ -54,7 +54,7 @@ reason = "scan flops are swapped in and the eight chains stitched by the layout 
 # SRAM PINS
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
-reason = "the SRAM views limit A_DOUT to 0.064 pF, which the wire to its read register alone exceeds; the read register sits next to the pins"
+reason = "the flow platform's copies of the 256x64 and 512x64 SRAM Liberty give the A_DOUT limit as 6.4e-14 in libraries whose unit is 1 pF, where the kit's files give 0.064, so the flow counts every read pin of those macros over its limit. The SDC sets no capacitance or slew limit, so this entry leaves each A_DOUT pin at its Liberty limit, which sign-off reads as 64 fF"
 
 # REGISTERS THAT THE RTL CHECK CANNOT PAIR
 [[retimed]]
