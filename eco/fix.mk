@@ -22,7 +22,11 @@ FIX_RUN := build/signoff/kolyma_dba-fix
 FIX_CHECK_DIR := $(FIX_DIR)/checks
 FIX_RTL := $(patsubst rtl/%,$(FIX_DIR)/rtl/%,$(FLOW_RTL))
 FIX_PATCHES = $(REFILL_PATCHES) $(FIX_RTL_PATCH) $(FIX_TB_PATCH)
-FIX_ENV = ECO_NAME=fix FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FIX_FLOW)/reports
+# FIX_SRAM_ENV goes before every 1.4 synthesis and layout command, so that
+# they read the kit's SRAM Liberty and hold A_DOUT to its 64 fF limit. The
+# earlier releases keep the platform's copies that they were built with.
+FIX_SRAM_ENV := SRAM_LIBERTY=kit
+FIX_ENV = $(FIX_SRAM_ENV) ECO_NAME=fix FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FIX_FLOW)/reports
 
 .PHONY: fix-sources fix-bench fix-synth fix-plan fix fix-final fix-frozen fix-image fix-equivalence fix-density fix-report \
 	fix-views fix-views-commit fix-check-views fix-check-views-fault fix-checks fix-check-faults fix-activ fix-activ-fault \
@@ -57,7 +61,7 @@ fix-bench: fix-sources
 # SYNTHESIS OF THE PATCHED RTL
 $(FIX_DIR)/synth/$(FLOW_TOP).v: $(FIX_DIR)/patched tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/kolyma_dba.sdc
 	@mkdir -p $(FIX_DIR)/synth
-	$(SYNTH_RUN) $(FLOW_TOP) $(TENANTS) $(FIX_DIR)/synth constraints/flow.sdc $(FIX_RTL) > $(FIX_DIR)/synth/log.txt 2>&1 \
+	$(FIX_SRAM_ENV) $(SYNTH_RUN) $(FLOW_TOP) $(TENANTS) $(FIX_DIR)/synth constraints/flow.sdc $(FIX_RTL) > $(FIX_DIR)/synth/log.txt 2>&1 \
 		|| { tail -20 $(FIX_DIR)/synth/log.txt; rm -f $@; exit 1; }
 
 fix-synth: $(FIX_DIR)/synth/$(FLOW_TOP).v
@@ -187,7 +191,7 @@ fix-density: $(FIX_DIR)/density/change.txt
 # this one may show no negative slack.
 FIX_FILL_TIMING := $(FIX_CHECK_DIR)/fill/timing_correlation/flow
 FIX_START_TIMING := $(FIX_DIR)/start/fill/timing_correlation/flow
-FIX_TIMING = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(2)/fill CORRELATION_LAYOUT=$(1) \
+FIX_TIMING = $(FIX_SRAM_ENV) $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(2)/fill CORRELATION_LAYOUT=$(1) \
 	CORRELATION_SETTINGS=$(ECO_EXTRACTION) $(call CORRELATION_TIMING,$(2)/fill/timing_correlation/flow)
 
 fix-fill-timing: $(FIX_ROUTED) scripts/fill_timing.py
@@ -246,7 +250,7 @@ fix-report: fix-density fix-start-timing fix-fill-timing $(FIX_DIR)/start/worst_
 # HAND-OFF VIEWS OF RELEASE 1.4
 # FLOW_ROUTED goes along with FLOW_FINAL, so that the flow's own rules for
 # the final files read this database and not release 1.0's.
-FIX_VIEWS = $(MAKE) --no-print-directory $(ECO_PIN) VIEWS_DIR=$(FIX_DIR)/views VIEWS_DATABASE=$(FIX_ROUTED) \
+FIX_VIEWS = $(FIX_SRAM_ENV) $(MAKE) --no-print-directory $(ECO_PIN) VIEWS_DIR=$(FIX_DIR)/views VIEWS_DATABASE=$(FIX_ROUTED) \
 	FLOW_FINAL=$(FIX_FINAL) FLOW_ROUTED=$(FIX_ROUTED) VIEWS_COMMITTED=views/1.4 \
 	VIEWS_CHECK_DIR=$(FIX_CHECK_DIR)/views FLOW_SIGNOFF=$(FIX_SIGNOFF) VIEWS_TAP_WIDTH=$(INT_TAP_WIDTH)
 
@@ -336,7 +340,7 @@ fix-bench-8: $(FIX_DIR)/patched
 # the chain lengths of this ECO's scan report. The timing correlation reads
 # the database before the fill. The fault cases are the release's less the
 # floorplan rules', which runs on this DEF here.
-FIX_CHECKS = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(FIX_CHECK_DIR) EM_RUN=$(FIX_RUN) \
+FIX_CHECKS = $(FIX_SRAM_ENV) $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(FIX_CHECK_DIR) EM_RUN=$(FIX_RUN) \
 	EM_LAYOUT=$(FIX_FINAL)/$(FLOW_TOP).def UTILIZATION_LAYOUT=$(FIX_FINAL)/$(FLOW_TOP).def \
 	CLOCK_LAYOUT=$(FIX_ROUTED) SCAN_DATABASE=$(FIX_ROUTED) SCAN_REPORT=$(FIX_SCAN_REPORT) \
 	FOUR_STATE_RTL="$(FIX_RTL)" CORRELATION_LAYOUT=$(FIX_ECO) CORRELATION_DEF=$(FIX_FINAL)/$(FLOW_TOP).def \
@@ -345,7 +349,7 @@ FIX_CHECKS = $(MAKE) --no-print-directory $(ECO_PIN) CHECK_DIR=$(FIX_CHECK_DIR) 
 fix-checks: fix-final fix-sources
 	status=0; \
 	$(FIX_CHECKS) -k checks || status=1; \
-	$(MAKE) --no-print-directory -k fix-floorplan-rules fix-reset-paths fix-bench-8 || status=1; \
+	$(MAKE) --no-print-directory -k fix-floorplan-rules fix-reset-paths fix-sram-views fix-bench-8 || status=1; \
 	$(MAKE) --no-print-directory -k fix-check-views fix-abstract fix-taps fix-boundary fix-activ \
 		fix-tap-share || status=1; \
 	$(MAKE) --no-print-directory -k fix-fill-timing fix-report fix-equivalence || status=1; \
@@ -354,7 +358,7 @@ fix-checks: fix-final fix-sources
 fix-check-faults: fix-final fix-sources
 	status=0; \
 	$(FIX_CHECKS) -k $(filter-out floorplan-rules-fault,$(CHECK_FAULTS)) || status=1; \
-	$(MAKE) --no-print-directory -k fix-floorplan-rules-fault fix-reset-paths-fault eco-bench-8-fault || status=1; \
+	$(MAKE) --no-print-directory -k fix-floorplan-rules-fault fix-reset-paths-fault fix-sram-views-fault eco-bench-8-fault || status=1; \
 	$(MAKE) --no-print-directory -k fix-check-views-fault fix-abstract-fault fix-taps-fault fix-boundary-fault \
 		fix-activ-fault fix-tap-share-fault fix-fill-timing-fault || status=1; \
 	exit $$status

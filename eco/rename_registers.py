@@ -41,8 +41,9 @@ def main():
         return re.sub(r'([\[\]])', r'\\\1', name)
 
     layout = open(args.layout[0]).read()
-    for old, new in renamed:
-        layout = re.sub(r'(?<=[\s(])' + re.escape(escaped(old)) + r'(?=\s)', escaped(new).replace('\\', r'\\'), layout)
+    targets = {escaped(old): escaped(new) for old, new in renamed}
+    pattern = re.compile(r'(?<=[\s(])(' + '|'.join(re.escape(name) for name in targets) + r')(?=\s)')
+    layout = pattern.sub(lambda match: targets[match.group(1)], layout)
     open(args.layout[1], 'w').write(layout)
 
     # DATABASE
