@@ -368,8 +368,10 @@ detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1
 
 # POST-ROUTE REPAIR
 # Start drivers that the new wires push over their capacitance limit are
-# buffered, with every start cell still locked and untouched. SRAM outputs
-# are left out, since sign-off holds them to the SDC's limits.
+# buffered, with every start cell still locked and untouched. The flow
+# platform's views of two SRAMs give A_DOUT a limit of 6.4e-14 pF, a unit
+# error, so SRAM outputs are left out unless the kit's views are read.
+set sram_outputs [expr {[info exists ::env(SRAM_LIBERTY)] && $::env(SRAM_LIBERTY) eq "kit"}]
 read_extraction $spef
 report_check_types -max_capacitance -violators > $report_dir/${eco_name}_capacitance.txt
 set repair_nets {}
@@ -377,7 +379,7 @@ set file [open $report_dir/${eco_name}_capacitance.txt r]
 foreach line [split [read $file] \n] {
     if {[regexp {^\s*(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
         set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        if {$inst ne "NULL" && ($sram_outputs || ![[$inst getMaster] isBlock])} {
             set net [[$inst findITerm $pin_name] getNet]
             if {$net ne "NULL"} {
                 lappend repair_nets $net
