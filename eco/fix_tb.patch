@@ -23,8 +23,21 @@ within two cycles a candidate plus six a tenant and twenty.
 The reference model already forms the entitlement in 18 bits, so it is
 unchanged.
 
+The reset_alone run sweeps rst_n over the deficit write-backs of a map at
+offsets 12 to 44 after frame_sync. The write-back and the walk take the
+contract port in turn, and the last write-back lands at offset 41.
+
 --- a/tb/kolyma_dba_tb.sv
 +++ b/tb/kolyma_dba_tb.sv
+@@ -1861,7 +1861,7 @@
+     // release edges of rst_n
+     release_edges(2, 0);
+     release_edges(3, 1);
+-    writeback_resets(12, 34);
++    writeback_resets(12, 44);
+     reset_during_wait(60);
+   endtask
+ 
 @@ -3561,6 +3561,8 @@
      ring_write(REG_POLL_INTERVAL, 0);
      ring_fence();
