@@ -27,9 +27,55 @@ The reset_alone run sweeps rst_n over the deficit write-backs of a map at
 offsets 12 to 44 after frame_sync. The write-back and the walk take the
 contract port in turn, and the last write-back lands at offset 41.
 
+The ring monitor expects ring_out and ring_out_frame low from the ring
+reset's entry edge, the second rising ring_clk edge after ring_rst_n falls
+or the third when the fall coincides with the first, and at once in test
+mode. Before that edge the node works as usual.
+
 --- a/tb/kolyma_dba_tb.sv
 +++ b/tb/kolyma_dba_tb.sv
-@@ -1861,7 +1861,7 @@
+@@ -621,20 +621,37 @@
+   int           ring_latency;       // cycles from driving byte 0 to seeing it on ring_out
+   real          reset_times [$];    // assertions of rst_n or ring_rst_n
+ 
++  // The ring domain enters reset on edge 2 after ring_rst_n falls, or on edge 3 when the fall
++  // shares the time step of edge 1, and the node works as usual before that edge. In test mode
++  // the reset acts at once.
++  int ring_fall_edges;   // rising ring_clk edges since ring_rst_n fell, edge 1 first
++  bit ring_fall_on_edge;
++
+   initial begin : ring_monitor
+     ring_current = new();
+     ring_latency = -1;
++    ring_fall_edges = 0;
++    ring_fall_on_edge = 0;
+     forever begin
+       @(posedge ring_clk);
+       #1;
++      if (ring_rst_n === 1'b0 && (ring_fall_edges > 0 || ring_reset_fall <= ring_rise + 0.01)) begin
++        ring_fall_edges++;
++        if (ring_fall_edges == 1) begin
++          ring_fall_on_edge = ring_reset_fall >= ring_rise - 0.01;
++        end
++      end else if (ring_rst_n !== 1'b0) begin
++        ring_fall_edges = 0;
++      end
++
+       // Read half a nanosecond later, as for rst_n in the core monitor.
+-      if (ring_rst_n === 1'b0) begin
++      if (ring_rst_n === 1'b0 && (test_mode === 1'b1 || ring_fall_edges >= (ring_fall_on_edge ? 3 : 2))) begin
+         fork
+           begin
+             #0.5;
+             if (ring_out_frame !== 1'b0 || ring_out !== 8'h00) begin
+-              fail($sformatf("ring_out_frame %b ring_out %h while ring_rst_n is held, expected both low",
+-                             ring_out_frame, ring_out));
++              fail($sformatf("ring_out_frame %b ring_out %h on edge %0d after ring_rst_n fell, expected both low from the entry",
++                             ring_out_frame, ring_out, ring_fall_edges));
+             end
+           end
+         join_none
+@@ -1861,7 +1878,7 @@
      // release edges of rst_n
      release_edges(2, 0);
      release_edges(3, 1);
@@ -38,7 +84,7 @@ contract port in turn, and the last write-back lands at offset 41.
      reset_during_wait(60);
    endtask
  
-@@ -3561,6 +3561,8 @@
+@@ -3561,6 +3578,8 @@
      ring_write(REG_POLL_INTERVAL, 0);
      ring_fence();
      wait_core_up();
@@ -47,7 +93,7 @@ contract port in turn, and the last write-back lands at offset 41.
      queue_burst_table(0, 31, 4, 16);
      for (int t = 0; t < tenants; t++) begin
        queue_write(REG_SLICE_WORDS + t, 6000);
-@@ -3651,6 +3653,109 @@
+@@ -3651,6 +3670,109 @@
      check_read(contract_address(tenants - 1, 79), "(deficit kept by polls)");
    endtask
  
@@ -157,7 +203,7 @@ contract port in turn, and the last write-back lands at offset 41.
    // REPORTS AND RING WRITES BETWEEN WALKS
    // Entries 24 to 31 of each tenant are idle until a contract arrives for them in a window.
    int fresh_entries [$];
-@@ -3841,6 +3946,7 @@
+@@ -3841,6 +3963,7 @@
      w4_maps();
      follow_on_of_each_tenant();
      worst_wait_map();
@@ -165,7 +211,7 @@ contract port in turn, and the last write-back lands at offset 41.
    endtask
  
    // Every index of every tenant is busy, four consecutive indices to an ONU, and slices of 600
-@@ -4238,6 +4344,227 @@
+@@ -4238,6 +4361,227 @@
      end
    endtask
  
