@@ -36,12 +36,13 @@ include scripts/bench.mk
 # CONTINUOUS INTEGRATION
 # The equivalence check is made in a second make run, so that it finds the
 # routed netlist that this run writes and proves it too. The benches of the
-# release 1.1 and 1.3 copies run beside the released one, with the 1.1
-# eight-tenant map, the 1.3 forced close and refill watch, and the fault
-# cases that the 1.3 checks must fail.
+# release 1.1, 1.3 and 1.4 copies run beside the released one, with the 1.1
+# eight-tenant map, the 1.3 forced close and refill watch, the fault cases
+# that the 1.3 checks must fail, the 1.4 bench's new steps on the 1.3 RTL,
+# and the SRAM views that the 1.4 stages read.
 ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco-bench-8-fault \
 	refill-bench refill-forced-close refill-forced-close-fault refill-read-on-fault refill-review-maps-fault \
-	refill-watch refill-watch-fault
+	refill-watch refill-watch-fault fix-bench fix-bench-fault fix-sram-views fix-sram-views-fault
 	$(MAKE) equivalence
 
 # SIGN-OFF

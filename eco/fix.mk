@@ -31,7 +31,8 @@ FIX_ENV = $(FIX_SRAM_ENV) ECO_NAME=fix FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS
 .PHONY: fix-sources fix-bench fix-synth fix-plan fix fix-final fix-frozen fix-image fix-equivalence fix-density fix-report \
 	fix-views fix-views-commit fix-check-views fix-check-views-fault fix-checks fix-check-faults fix-activ fix-activ-fault \
 	fix-abstract fix-abstract-fault fix-taps fix-taps-fault fix-boundary fix-boundary-fault fix-tap-share fix-tap-share-fault \
-	fix-floorplan-rules fix-floorplan-rules-fault fix-fill-timing fix-fill-timing-fault fix-start-timing fix-bench-8
+	fix-floorplan-rules fix-floorplan-rules-fault fix-fill-timing fix-fill-timing-fault fix-start-timing fix-bench-8 \
+	fix-four-state-bench fix-bench-fault
 
 # PATCHED COPIES
 $(FIX_DIR)/sources.sha: rtl/*.sv tb/*.sv $(FIX_PATCHES) FORCE
@@ -362,3 +363,31 @@ fix-check-faults: fix-final fix-sources
 	$(MAKE) --no-print-directory -k fix-check-views-fault fix-abstract-fault fix-taps-fault fix-boundary-fault \
 		fix-activ-fault fix-tap-share-fault fix-fill-timing-fault || status=1; \
 	exit $$status
+
+# FOUR-STATE BENCH OF THE 1.4 COPY
+fix-four-state-bench: $(FIX_DIR)/patched
+	$(call four_state_bench,$(FIX_DIR)/bench/four_state$(if $(BENCH_PRESET),,_unwritten),$(FIX_RTL),$(FIX_DIR)/tb)
+
+# THE NEW BENCH STEPS ON RELEASE 1.3
+# The 1.4 bench on the release 1.3 RTL must fail in both runs that hold the
+# new steps: the large entitlements in fairness_poll and the runs among busy
+# tenants in burst_continuation.
+FIX_OLD_DIR := $(FIX_DIR)/on_1.3
+FIX_OLD_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(patsubst $(FIX_DIR)/%,$(FIX_OLD_DIR)/%,$(FIX_RTL)) \
+	$(FIX_OLD_DIR)/tb/kd_model.sv $(FIX_OLD_DIR)/tb/kolyma_dba_tb.sv --top kolyma_dba_tb --seed 1 +test=$(1) \
+	+period_ns=8 +preset_contracts
+
+$(FIX_OLD_DIR)/patched: $(FIX_DIR)/sources.sha
+	rm -rf $(FIX_OLD_DIR)
+	@mkdir -p $(FIX_OLD_DIR)
+	cp -r rtl tb $(FIX_OLD_DIR)/
+	for patch in $(REFILL_PATCHES) $(FIX_TB_PATCH); do patch -s -p1 -d $(FIX_OLD_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+fix-bench-fault: $(FIX_OLD_DIR)/patched
+	$(call expect_failure,$(call FIX_OLD_RUN,fairness_poll),$(FIX_CHECK_DIR)/faults/bench_large_entitlement.txt,BENCH)
+	@grep -m 1 '^ERROR: .*: entitlement ' $(FIX_CHECK_DIR)/faults/bench_large_entitlement.txt \
+		|| { echo "fairness_poll failed, but not in its large entitlements"; exit 1; }
+	$(call expect_failure,$(call FIX_OLD_RUN,burst_continuation),$(FIX_CHECK_DIR)/faults/bench_busy_runs.txt,BENCH)
+	@grep -m 1 '^ERROR: .* came out in [0-9]* parts' $(FIX_CHECK_DIR)/faults/bench_busy_runs.txt \
+		|| { echo "burst_continuation failed, but not on a split run"; exit 1; }
