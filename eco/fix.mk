@@ -32,7 +32,7 @@ FIX_ENV = $(FIX_SRAM_ENV) ECO_NAME=fix FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS
 	fix-views fix-views-commit fix-check-views fix-check-views-fault fix-checks fix-check-faults fix-activ fix-activ-fault \
 	fix-abstract fix-abstract-fault fix-taps fix-taps-fault fix-boundary fix-boundary-fault fix-tap-share fix-tap-share-fault \
 	fix-floorplan-rules fix-floorplan-rules-fault fix-fill-timing fix-fill-timing-fault fix-start-timing fix-bench-8 \
-	fix-four-state-bench fix-bench-fault
+	fix-four-state-bench fix-bench-fault fix-review-maps
 
 # PATCHED COPIES
 $(FIX_DIR)/sources.sha: rtl/*.sv tb/*.sv $(FIX_PATCHES) FORCE
@@ -81,12 +81,21 @@ $(FIX_DIR)/rename.tcl: $(FIX_START_FINAL)/$(FLOW_TOP).v $(FIX_START_FINAL)/$(FLO
 
 # PLAN
 # The changed registers' cones of the new netlist against the renamed
-# release 1.3 netlist. New names start with fix_.
-$(FIX_DIR)/plan.tcl: $(FIX_DIR)/synth/$(FLOW_TOP).v $(FIX_DIR)/rename.tcl eco/functional_eco.py
+# release 1.3 netlist, by the functional ECO with the refill hold put right
+# first. New cones read the start nets that then carry the new functions.
+# The old wait count and the gates left without loads go, and the corrected
+# netlist is checked at every endpoint and written for a proof before the
+# layout. New names start with fix_.
+$(FIX_DIR)/plan.tcl: $(FIX_DIR)/synth/$(FLOW_TOP).v $(FIX_DIR)/rename.tcl eco/functional_eco.py eco/fix_plan.py
+	point=$$(python3 eco/fix_plan.py hold --start $(FIX_DIR)/start.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
+		2> $(FIX_DIR)/plan.log) || { cat $(FIX_DIR)/plan.log; exit 1; }; \
 	python3 eco/functional_eco.py --start $(FIX_DIR)/start.v --start-def $(FIX_DIR)/start.def \
 		--new $< $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-output 'scan_out*' --jobs $(FLOW_THREADS) \
-		--map-gates --prefix fix --tcl $@.new --report $(FIX_DIR)/plan.json > $(FIX_DIR)/plan.log 2>&1 \
-		|| { cat $(FIX_DIR)/plan.log; exit 1; }
+		--map-gates --point $$point --rematch --prefix fix --tcl $(FIX_DIR)/eco.tcl --report $(FIX_DIR)/plan.json \
+		>> $(FIX_DIR)/plan.log 2>&1 || { cat $(FIX_DIR)/plan.log; exit 1; }
+	python3 eco/fix_plan.py finish --start $(FIX_DIR)/start.v --new $< $(addprefix --liberty ,$(ECO_LIBERTY)) \
+		--eco-tcl $(FIX_DIR)/eco.tcl --ignore-output 'scan_out*' --netlist $(FIX_DIR)/plan.v --tcl $@.new \
+		>> $(FIX_DIR)/plan.log 2>&1 || { cat $(FIX_DIR)/plan.log; exit 1; }
 	@cat $(FIX_DIR)/plan.log
 	mv $@.new $@
 
@@ -391,3 +400,9 @@ fix-bench-fault: $(FIX_OLD_DIR)/patched
 	$(call expect_failure,$(call FIX_OLD_RUN,burst_continuation),$(FIX_CHECK_DIR)/faults/bench_busy_runs.txt,BENCH)
 	@grep -m 1 '^ERROR: .* came out in [0-9]* parts' $(FIX_CHECK_DIR)/faults/bench_busy_runs.txt \
 		|| { echo "burst_continuation failed, but not on a split run"; exit 1; }
+
+# REVIEW MAPS OF THE 1.4 COPY
+# The maps of the review cases that release 1.3 still misses, as listed in
+# the README.
+fix-review-maps: $(FIX_DIR)/patched
+	$(call review_maps,$(FIX_DIR)/bench/review_maps,$(FIX_RTL),$(FIX_DIR)/tb,$(REFILL_REVIEW_MAPS))
