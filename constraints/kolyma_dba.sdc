@@ -156,7 +156,7 @@ if {$sdc_mode eq "shift"} {
         # has it through the reset bypass, so that repair pads those paths too.
         set_input_delay {*}$core_edge -min 0.0 $raw_resets
     } else {
-        # Reset release: the synchronizers resolve the release, so no hold check.
+        # The synchronizers resolve each edge that they sample, so no hold check.
         set_false_path -hold -from $raw_resets
     }
 }

@@ -108,8 +108,8 @@ records no result. Results are kept with the runs.
      - At-speed MBIST cannot compare a 512x64 read in the same cycle. Data at 6.5 ns leaves
        0.8 ns for a 64-bit compare spread over 763 um.
      - moderate
-     - All SRAM outputs are registered next to their pins, and the collar compares one cycle
-       later.
+     - All SRAM outputs are registered near their pins, with no logic ahead of the register,
+       and the collar compares one cycle later.
      - ``tap_mbist``, timing group in ``func`` and ``mbist``
    * - 11
      - The sizing rule may choose 9 or 10 tenants, for which the four-quarter floorplan has no
@@ -323,7 +323,9 @@ records no result. Results are kept with the runs.
        the same ONU, up to BURST_LIMIT lookups, the head queues load from the table's read
        register (a 3-cycle refill loop), and a waiting deficit write-back goes ahead of the walk
        read. Tenant 0's 40 grants now open 10 bursts at BURST_LIMIT 4 and 5 at 8, and the
-       workload places 2.79 grants a burst. The change was reviewed as cases U1 and U2.
+       workload places 2.79 grants a burst. The change was reviewed as cases U1 and U2. In
+       release 1.4 a walk that read nothing in the last cycle goes ahead of a waiting write-back
+       (case Y9), and the directed test and the workload give the same figures.
      - ``burst_continuation``, with the exact bound (10 and 5 bursts); ``FIGURE grants_per_burst``
        in ``workload``
    * - U1
@@ -440,7 +442,9 @@ records no result. Results are kept with the runs.
        copy with this change took 2,213 cycles on that map. Release 1.3 earns each wait by a
        lookup, stops a tenant's waits at its first rejection and drops the follow-on level while
        deficit write-backs hold an empty walk. The map then takes 2,202 cycles against 2,096, 5.06%
-       more, and still misses (case Y3). At seven tenants the same map is inside the bar.
+       more, and still misses (case Y3). At seven tenants the same map is inside the bar. Release
+       1.4 keeps the earned cycles per tenant and no longer drops the level, and the map's
+       figures are those of ``make fix-review-maps``.
      - Map ``w1`` of ``make review-maps``, ``make eco-review-maps`` and ``make
        refill-review-maps``: the refill map at eight tenants with 16 consecutive indices to each
        ONU, which may take at most 5% more cycles at BURST_LIMIT 16 than at 4. All three releases
@@ -593,7 +597,9 @@ records no result. Results are kept with the runs.
        turn, in place of strict write-back priority, would let the walk keep its rate of one
        candidate in two cycles. The table's 16 tags leave room for the delayed write-backs. The
        write-back priority answers case T3, so the change needs a measurement of the one
-       candidate in six cycles that T3 found.
+       candidate in six cycles that T3 found. Release 1.4 makes that change for a walk that read
+       nothing in the last cycle (case Y9), and the directed test of T3 keeps its counts. The
+       figures above are those of release 1.3. They were not measured again on release 1.4.
      - Not covered by a bench check. The review's maps of runs of 16 and 64 were not added.
    * - Y3
      - Map ``w1`` still misses its bar. At eight tenants it takes 2,202 cycles at BURST_LIMIT
@@ -708,4 +714,7 @@ records no result. Results are kept with the runs.
        "Map-cycle budget". Idle indices inside a run add refill cycles that no earned cycle
        covers. With the other tenants busy, three empty indices after the fourth candidate open
        12 bursts for 8 runs, and two after the fifth open 15 (case Y1).
-     - Not covered by a bench check. The split counts come from simulations outside the bench.
+     - ``busy_run_maps`` in ``burst_continuation``: four layouts of such runs with the other
+       tenants busy, at BURST_LIMIT 8 and 255, fail on any split run (``FIGURE
+       busy_run_splits``). The counts at ten tenants and over many seeds come from simulations
+       outside the bench.

@@ -80,8 +80,9 @@ counting the load and read multiplexers, that is some 7,000 cells, so we now exp
 89,000 synthesized cells. Clock tree, hold and repair buffers are taken as 22% on top (a ratio
 of 1.22), which gives about 109,000 placed cells.
 
-All SRAM outputs, functional and BIST, are registered next to the macro pins with no logic
-ahead of the register. The 256-word macros give data 5.1 to 5.3 ns after the clock at the slow
+All SRAM outputs, functional and BIST, are registered with no logic ahead of the register,
+which is placed near the macro pins. The load of each read pin is held to the 64 fF limit of
+the kit's SRAM views. The 256-word macros give data 5.1 to 5.3 ns after the clock at the slow
 corner and the 512x64 6.4 to 6.6 ns, which leaves no room for logic in front of the register.
 
 Data flow
@@ -602,7 +603,7 @@ flag) to one collar at each SRAM. A run takes ten operations an address over 512
 about 5,120 cycles or 41 us. Collars of the 256-word macros skip the upper half of the
 addresses, so that all macros see the same March elements.
 
-A collar drives the BIST port of its SRAM, registers ``A_DOUT`` next to the pins and compares
+A collar drives the BIST port of its SRAM, registers ``A_DOUT`` near the pins and compares
 one cycle later. The 512x64 leaves about 1 ns after its data for a register at the pins and no
 time for a 64-bit compare in the same cycle. ``A_CLK`` and ``A_BIST_CLK`` of a macro share one
 leaf net, and ``A_DLY`` is tied to 1. Each SRAM has a fail bit, read through the TAP as

@@ -76,11 +76,11 @@ modes = ["func", "mbist"]
 reason = "core reset, asserted and released through its two-flop synchronizer, so that the flops that drive SRAM inputs leave and enter reset just after a clk edge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.release_stage"]
 modes = ["func", "mbist"]
-reason = "ring reset, asserted at once and released through its synchronizer"
+reason = "ring reset, asserted and released through its two-flop synchronizer, so that the flops that feed the request FIFO, which has no reset, enter and leave reset just after a ring_clk edge"
 
 [[crossing]]
 scheme = "reset"
@@ -199,3 +199,11 @@ max = 1
 figure = "worst_wait_map_cycles"
 value = "bench_worst_wait_map_cycles"
 max = 3900
+
+# GOALS OF RELEASE 1.4
+# Runs of two to eight candidates of one ONU among busy tenants in
+# burst_continuation: none may be split.
+[[goal]]
+figure = "busy_run_splits"
+value = "bench_busy_run_splits"
+max = 0
