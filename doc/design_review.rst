@@ -443,8 +443,9 @@ records no result. Results are kept with the runs.
        lookup, stops a tenant's waits at its first rejection and drops the follow-on level while
        deficit write-backs hold an empty walk. The map then takes 2,202 cycles against 2,096, 5.06%
        more, and still misses (case Y3). At seven tenants the same map is inside the bar. Release
-       1.4 keeps the earned cycles per tenant and no longer drops the level, and the map's
-       figures are those of ``make fix-review-maps``.
+       1.4 keeps the earned cycles per tenant and no longer drops the level. The map still takes
+       2,202 cycles against 2,096 (``make fix-review-maps``), and at seven tenants 1,923 against
+       1,866 (3.1%).
      - Map ``w1`` of ``make review-maps``, ``make eco-review-maps`` and ``make
        refill-review-maps``: the refill map at eight tenants with 16 consecutive indices to each
        ONU, which may take at most 5% more cycles at BURST_LIMIT 16 than at 4. All three releases

@@ -32,7 +32,7 @@ FIX_ENV = $(FIX_SRAM_ENV) ECO_NAME=fix FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS
 	fix-views fix-views-commit fix-check-views fix-check-views-fault fix-checks fix-check-faults fix-activ fix-activ-fault \
 	fix-abstract fix-abstract-fault fix-taps fix-taps-fault fix-boundary fix-boundary-fault fix-tap-share fix-tap-share-fault \
 	fix-floorplan-rules fix-floorplan-rules-fault fix-fill-timing fix-fill-timing-fault fix-start-timing fix-bench-8 \
-	fix-four-state-bench fix-bench-fault fix-review-maps
+	fix-four-state-bench fix-bench-fault fix-review-maps fix-plan-equivalence
 
 # PATCHED COPIES
 $(FIX_DIR)/sources.sha: rtl/*.sv tb/*.sv $(FIX_PATCHES) FORCE
@@ -80,22 +80,24 @@ $(FIX_DIR)/rename.tcl: $(FIX_START_FINAL)/$(FLOW_TOP).v $(FIX_START_FINAL)/$(FLO
 	mv $@.new $@
 
 # PLAN
-# The changed registers' cones of the new netlist against the renamed
-# release 1.3 netlist, by the functional ECO with the refill hold put right
-# first. New cones read the start nets that then carry the new functions.
-# The old wait count and the gates left without loads go, and the corrected
-# netlist is checked at every endpoint and written for a proof before the
-# layout. New names start with fix_.
-$(FIX_DIR)/plan.tcl: $(FIX_DIR)/synth/$(FLOW_TOP).v $(FIX_DIR)/rename.tcl eco/functional_eco.py eco/fix_plan.py
-	point=$$(python3 eco/fix_plan.py hold --start $(FIX_DIR)/start.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
-		2> $(FIX_DIR)/plan.log) || { cat $(FIX_DIR)/plan.log; exit 1; }; \
-	python3 eco/functional_eco.py --start $(FIX_DIR)/start.v --start-def $(FIX_DIR)/start.def \
-		--new $< $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-output 'scan_out*' --jobs $(FLOW_THREADS) \
-		--map-gates --point $$point --rematch --prefix fix --tcl $(FIX_DIR)/eco.tcl --report $(FIX_DIR)/plan.json \
-		>> $(FIX_DIR)/plan.log 2>&1 || { cat $(FIX_DIR)/plan.log; exit 1; }
-	python3 eco/fix_plan.py finish --start $(FIX_DIR)/start.v --new $< $(addprefix --liberty ,$(ECO_LIBERTY)) \
-		--eco-tcl $(FIX_DIR)/eco.tcl --ignore-output 'scan_out*' --netlist $(FIX_DIR)/plan.v --tcl $@.new \
-		>> $(FIX_DIR)/plan.log 2>&1 || { cat $(FIX_DIR)/plan.log; exit 1; }
+# The refill hold and each context's write-back request, walk step and
+# retire condition take the new netlist's cones in the renamed release 1.3
+# netlist, and so does every endpoint that then still differs on a set of
+# signatures or that FIX_EXACT names (a file of endpoints, such as a proof
+# may point at). The old wait count and the gates left without loads go, and
+# the corrected netlist is checked at every endpoint and written for a proof
+# before the layout. New names start with fix_.
+FIX_EXACT ?=
+
+$(FIX_DIR)/plan.tcl: $(FIX_DIR)/synth/$(FLOW_TOP).v $(FIX_DIR)/rename.tcl eco/functional_eco.py eco/refill_plan.py eco/fix_plan.py \
+		$(FIX_EXACT)
+	python3 eco/fix_plan.py merge --start $(FIX_DIR)/start.v --start-def $(FIX_DIR)/start.def --new $< \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --netlist $(FIX_DIR)/merged.v --tcl $(FIX_DIR)/merge.tcl \
+		--places $(FIX_DIR)/merged.def > $(FIX_DIR)/plan.log 2>&1 || { cat $(FIX_DIR)/plan.log; exit 1; }
+	python3 eco/fix_plan.py finish --start $(FIX_DIR)/merged.v --start-def $(FIX_DIR)/merged.def --merge-tcl $(FIX_DIR)/merge.tcl \
+		--new $< $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-output 'scan_out*' \
+		$(if $(FIX_EXACT),--exact $(FIX_EXACT)) --netlist $(FIX_DIR)/plan.v --tcl $@.new >> $(FIX_DIR)/plan.log 2>&1 \
+		|| { cat $(FIX_DIR)/plan.log; exit 1; }
 	@cat $(FIX_DIR)/plan.log
 	mv $@.new $@
 
@@ -406,3 +408,12 @@ fix-bench-fault: $(FIX_OLD_DIR)/patched
 # the README.
 fix-review-maps: $(FIX_DIR)/patched
 	$(call review_maps,$(FIX_DIR)/bench/review_maps,$(FIX_RTL),$(FIX_DIR)/tb,$(REFILL_REVIEW_MAPS))
+
+# PROOF OF THE PLAN
+# The planned netlist against the patched RTL's synthesis, register by
+# register, before any layout work.
+fix-plan-equivalence: $(FIX_DIR)/plan.tcl $(FIX_DIR)/synth/$(FLOW_TOP).v
+	$(MAKE) --no-print-directory $(ECO_PIN) EQ_DIR=$(FIX_DIR)/eq_plan EQ_SYNTH=$(FIX_DIR)/synth/$(FLOW_TOP).v \
+		EQ_STAGES=$(FIX_DIR)/synth/stages EQ_ROUTED=$(FIX_DIR)/plan.v EQ_RTL="$(FIX_RTL)" \
+		$(FIX_DIR)/eq_plan/route.txt
+	@cat $(FIX_DIR)/eq_plan/route.txt

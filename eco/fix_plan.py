@@ -1,5 +1,24 @@
 #!/usr/bin/env python3
-"""Release 1.4 ECO plan around the functional ECO: the hold point before it, dead logic and a check after it."""
+"""Release 1.4 ECO plan: the changed terms and endpoints of the release 1.3 netlist take the new netlist's cones.
+
+Release 1.3's plans searched the start for nets to carry the change by their
+signatures. Here such a search picked nets that agreed with the new functions
+on its signature sets and differed on others, where the contract port's
+conditions are rare, so this plan builds every new function from a whole
+cone of the new netlist instead:
+
+- merge: the refill hold, and in each context the write-back request, the
+  walk step and the retire condition, are found in the start by the RTL's
+  terms. Every start net of an old term, other than a buffer or an inverter
+  of another, moves its loads to a copy of the new term's cone. The new wait
+  count's registers join the start for the new hold to read.
+- finish: every endpoint that then still differs from the new netlist on
+  any of the repair signature sets takes the new netlist's cone, with gates
+  taken from the start only where a net there equals them on every set
+  nearby. The old wait count leaves its scan chain, the gates left without
+  loads go, and the corrected netlist is checked on further sets and
+  written out for the proof before the layout.
+"""
 
 import argparse
 import random
@@ -17,10 +36,6 @@ STAGE = 'u_overhead.'
 
 def invert(word):
     return MASK ^ word
-
-
-def load_cells(paths):
-    return fe.read_liberty(paths)
 
 
 def read(path, cells):
@@ -58,6 +73,105 @@ def quoted(text):
     return '{%s}' % re.sub(r'(?<!\\)([\[\]])', r'\\\1', text)
 
 
+def nets_of(values, word, care):
+    """Nets equal to a word, and nets equal to its complement, on the care bits."""
+    same = [net for net, value in values.items() if not net.startswith('$const') and (value ^ word) & care == 0]
+    opposite = [net for net, value in values.items()
+                if not net.startswith('$const') and (value ^ invert(word)) & care == 0]
+    return same, opposite
+
+
+# CONE COPY
+# A net of the new netlist rebuilt in the corrected one from its whole cone,
+# with registers, ports and SRAM outputs taken by name, and gates only where
+# the reuse hook names an equal net nearby.
+class ConeCopier:
+    def __init__(self, new, netlist, cells, prefix):
+        self.new, self.netlist, self.cells, self.prefix = new, netlist, cells, prefix
+        self.cells_made = {}     # name -> [master, pins, place]
+        self.nets_made = []
+        self.copied = {}
+        self.reuse = None
+
+    def registers(self):
+        found = {}
+        for name, (cell, pins) in self.netlist.instances.items():
+            if cell != '$buf' and self.cells[cell]['kind'] == 'ff':
+                found[fe.register_key(name)] = name
+        return found
+
+    def fresh_net(self):
+        net = '%s_net_%d' % (self.prefix, len(self.nets_made))
+        self.nets_made.append(net)
+        return net
+
+    def copy(self, net, place, registers):
+        new, cells = self.new, self.cells
+        if net in self.copied:
+            return self.copied[net]
+        if net.startswith('$const'):
+            target = self.fresh_net()
+            master, pin = ('sg13g2_tiehi', 'L_HI') if net == '$const1' else ('sg13g2_tielo', 'L_LO')
+            self.cells_made['%s_tie_%d' % (self.prefix, len(self.cells_made))] = [master, {pin: target}, place]
+            self.copied[net] = target
+            return target
+        driver = new.drivers.get(net)
+        if driver is None:
+            sys.exit('ECO FAIL: new net %s has no driver' % net)
+        name, pin = driver
+        if name == '$port':
+            self.copied[net] = net
+            return net
+        cell, pins = new.instances[name]
+        kind = 'comb' if cell == '$buf' else cells[cell]['kind']
+        if kind == 'ff':
+            key = fe.register_key(name)
+            if key not in registers:
+                sys.exit('ECO FAIL: register %s of the new netlist is not in the corrected one' % key)
+            source = self.netlist.instances[registers[key]][1].get(pin)
+            if source is None:
+                sys.exit('ECO FAIL: register %s has no pin %s in the corrected netlist' % (key, pin))
+            self.copied[net] = source
+            return source
+        if kind != 'comb':
+            source = self.netlist.instances.get(name, [None, {}])[1].get(pin)
+            if source is None:
+                sys.exit('ECO FAIL: %s/%s of the new netlist is not in the corrected one' % (name, pin))
+            self.copied[net] = source
+            return source
+        found = self.reuse(net, place) if self.reuse else None
+        if found is not None:
+            self.copied[net] = found
+            return found
+        target = self.fresh_net()
+        self.copied[net] = target
+        copy = {}
+        for other_pin, other in pins.items():
+            if other_pin == pin:
+                copy[other_pin] = target
+            elif new.direction(cells, cell, other_pin) == 'input':
+                copy[other_pin] = self.copy(other, place, registers)
+        if cell == '$buf':
+            cell, copy = 'sg13g2_buf_1', {'A': copy['A'], 'X': target}
+        self.cells_made['%s_cell_%d' % (self.prefix, len(self.cells_made))] = [cell, copy, place]
+        return target
+
+    def commit(self):
+        for name, (cell, pins, place) in self.cells_made.items():
+            self.netlist.instances[name] = [cell, pins]
+
+    def write(self, tcl, keep=None):
+        for net in self.nets_made:
+            if keep is None or net in keep.drivers:
+                tcl.write('eco_net %s\n' % quoted(net))
+        for name, (cell, pins, place) in self.cells_made.items():
+            if keep is None or name in keep.instances:
+                tcl.write('eco_cell %s %s %d %d\n' % (quoted(name), cell, place[0], place[1]))
+                for pin, net in pins.items():
+                    tcl.write('eco_connect %s %s %s\n' % (quoted(name), pin, quoted(net)))
+                    tcl.write('eco_touched %s\n' % quoted(net))
+
+
 # HOLD TERM
 # The refill hold of the overhead stage, as the RTL writes it, from register
 # words. rotate_last = 7 reads past the arrays, where each synthesis takes a
@@ -71,7 +185,7 @@ def hold_words(register, tenants, new):
             word &= selects[bit] if (tenant >> bit) & 1 else invert(selects[bit])
         return word
 
-    def read(function):
+    def read_array(function):
         word = 0
         for tenant in range(tenants):
             word |= chosen(tenant) & function(tenant)
@@ -83,17 +197,16 @@ def hold_words(register, tenants, new):
             word |= register(name % bit)
         return word
 
-    run = any_bit(STAGE + 'refill_run[%d]', range(3, 8)) if new else any_bit(STAGE + 'refill_run[%d]', range(2, 8))
-    run = invert(run) if new else run
-    empty = read(lambda t: invert(any_bit(STAGE + 'filled[%d][%%d]' % t, range(3))))
+    run = invert(any_bit(STAGE + 'refill_run[%d]', range(3, 8))) if new else any_bit(STAGE + 'refill_run[%d]', range(2, 8))
+    empty = read_array(lambda t: invert(any_bit(STAGE + 'filled[%d][%%d]' % t, range(3))))
     # head_credit resets to its full count, so synthesis keeps bit 2 as its
     # complement.
-    credit = read(lambda t: register(STAGE + 'head_credit[%d][0]' % t) | register(STAGE + 'head_credit[%d][1]' % t)
-                  | invert(register(STAGE + 'head_credit[%d][2]' % t)) | register('u_arbiter.head_pop[%d]' % t))
-    follow = read(lambda t: register('u_ctx_gen[%d].u_ctx.candidate_follow' % t))
-    open_tenant = read(lambda t: invert(register(STAGE + 'refill_rejected[%d]' % t)))
+    credit = read_array(lambda t: register(STAGE + 'head_credit[%d][0]' % t) | register(STAGE + 'head_credit[%d][1]' % t)
+                        | invert(register(STAGE + 'head_credit[%d][2]' % t)) | register('u_arbiter.head_pop[%d]' % t))
+    follow = read_array(lambda t: register('u_ctx_gen[%d].u_ctx.candidate_follow' % t))
+    open_tenant = read_array(lambda t: invert(register(STAGE + 'refill_rejected[%d]' % t)))
     if new:
-        earned = read(lambda t: any_bit(STAGE + 'refill_wait[%d][%%d]' % t, range(3)))
+        earned = read_array(lambda t: any_bit(STAGE + 'refill_wait[%d][%%d]' % t, range(3)))
     else:
         earned = any_bit(STAGE + 'refill_wait[%d]', range(3))
     hold = register(STAGE + 'refill_allowed') & run & empty & credit & follow & open_tenant & earned
@@ -101,43 +214,205 @@ def hold_words(register, tenants, new):
     return hold, care
 
 
-def hold_nets(netlist, values, hold, care):
-    same = [net for net, word in values.items() if not net.startswith('$const') and (word ^ hold) & care == 0]
-    opposite = [net for net, word in values.items() if not net.startswith('$const') and (word ^ invert(hold)) & care == 0]
-    return same, opposite
-
-
-# HOLD POINT
-# The refill hold changes with the new RTL. It must be put right ahead of the
-# functional ECO's search, which would otherwise mend the endpoints behind it
-# one by one: the contexts' endpoints that it also feeds change with the
-# contract port's rule, so the search puts those right first and then finds
-# the hold breaking them. Prints the one start net that carries the hold or
-# its complement, from which every other copy is derived.
-def hold(args):
-    cells = load_cells(args.liberty)
+# MERGE
+def merge(args):
+    cells = fe.read_liberty(args.liberty)
     start = read(args.start, cells)
     source_word = word_source(args.seed)
     values, loops = fe.simulate(start, cells, source_word)
     if loops:
         sys.exit('ECO FAIL: the start has a loop at %s' % loops[:5])
-    words, care = hold_words(lambda name: source_word(('reg', name)), args.tenants, new=False)
-    same, opposite = hold_nets(start, values, words, care)
-    found = set(same) | set(opposite)
+    register = lambda name: source_word(('reg', name))
 
-    def root(net):
+    # A copy behind a buffer or an inverter follows its source. Every other
+    # copy takes the new term itself, since it may also read old terms.
+    def copied(net, found):
         driver = start.drivers.get(net)
         if not driver or driver[0] == '$port':
             return False
         cell, pins = start.instances[driver[0]]
-        return not any(other in found for pin, other in pins.items() if start.direction(cells, cell, pin) == 'input')
+        return (cell == '$buf' or re.match(r'sg13g2_(buf|inv)_', cell)) and pins.get('A') in found
 
-    roots = sorted(net for net in found if root(net))
-    if len(roots) != 1:
-        sys.exit('ECO FAIL: %d start nets carry the refill hold from other logic, not 1: %s' % (len(roots), roots))
-    sys.stderr.write('ECO HOLD: %d nets of the hold, %d of its complement, all from %s\n'
-                     % (len(same), len(opposite), roots[0]))
-    print(roots[0])
+    def roots_of(found):
+        return sorted((net for net in found if not copied(net, found)), key=lambda net: start.order[start.drivers[net][0]])
+
+    old_hold, care = hold_words(register, args.tenants, new=False)
+    same, opposite = nets_of(values, old_hold, care)
+    hold_roots = roots_of(set(same) | set(opposite))
+    if not hold_roots:
+        sys.exit('ECO FAIL: no start net carries the refill hold')
+    print('ECO HOLD: %d nets of the hold and %d of its complement, roots %s'
+          % (len(same), len(opposite), ' '.join(hold_roots)))
+
+    positions, units = fe.read_def_positions(args.start_def)
+    new = read(args.new, cells)
+    new_values, _ = fe.simulate(new, cells, source_word)
+    new_nets = defaultdict(list)
+    for net, word in new_values.items():
+        if net in new.drivers and not net.startswith('$const'):
+            new_nets[word].append(net)
+    copier = ConeCopier(new, start, cells, 'fix_port')
+    registers = copier.registers()
+    substitutions = []   # (prefix, same roots, opposite roots, copied net, inverted, place)
+
+    # NEW WAIT COUNT
+    # The new registers join the start beside the old count, with its clock
+    # and reset, and their next state is left to the finish, so that the new
+    # hold can be copied whole.
+    old_wait = start.instances[registers[STAGE + 'refill_wait[0]']]
+    wait_cells = []
+    for name, (cell, pins) in sorted(new.instances.items()):
+        if cell != '$buf' and cells[cell]['kind'] == 'ff' \
+                and re.fullmatch(re.escape(STAGE) + r'refill_wait\[\d\]\[\d\]', fe.register_key(name)):
+            copy = {}
+            for pin, net in pins.items():
+                if pin in ('CLK', 'RESET_B'):
+                    copy[pin] = old_wait[1][pin]
+                elif new.direction(cells, cell, pin) == 'output':
+                    copy[pin] = fe.register_key(name)
+                else:
+                    copy[pin] = 'fix_wait_open'
+            start.instances[name] = [cell, copy]
+            wait_cells.append(name)
+    if len(wait_cells) != 3 * args.tenants:
+        sys.exit('ECO FAIL: %d registers of the new wait count' % len(wait_cells))
+    start.instances['fix_wait_open_tie'] = ['sg13g2_tielo', {'L_LO': 'fix_wait_open'}]
+    reindex(start, cells)
+    registers = copier.registers()
+    wait_place = positions.get(registers[STAGE + 'refill_wait[0]'], (0, 0))
+
+    # NEW HOLD
+    # Every root takes the new netlist's hold, or its complement. At
+    # rotate_last = 7 the reads of the arrays are each synthesis' own, so
+    # the hold is compared on the other states.
+    new_hold, _ = hold_words(register, args.tenants, new=True)
+    candidates = [net for net, word in new_values.items() if net in new.drivers and (word ^ new_hold) & care == 0]
+    if not candidates:
+        sys.exit('ECO FAIL: no net of the new netlist carries the new hold')
+    hold_place = positions.get(start.drivers[hold_roots[0]][0], (0, 0))
+    hold_target = copier.copy(candidates[0], hold_place, registers)
+    hold_same = [net for net in hold_roots if (values[net] ^ old_hold) & care == 0]
+    substitutions.append(('hold', hold_same, [net for net in hold_roots if net not in hold_same], hold_target, False,
+                          hold_place))
+    print('ECO HOLD: %s take %s of the new netlist' % (' '.join(hold_roots), candidates[0]))
+
+    # CONTRACT PORT
+    # The new contract port rule equals the old one with each context's
+    # write-back request replaced by the new write-back take: the walk steps
+    # where it did unless the request is held back, and every other use of
+    # the request lies behind a walk issue that is then set. Synthesis also
+    # formed the walk step and the retire condition apart from the request,
+    # so those take their new functions too.
+    def substitute(prefix, old_word, new_word, required):
+        same, opposite = nets_of(values, old_word, MASK)
+        found = set(same) | set(opposite)
+        roots = roots_of(found)
+        if not roots:
+            if required:
+                sys.exit('ECO FAIL: no start net carries the old %s' % prefix)
+            return
+        if new_word in new_nets:
+            source, inverted = new_nets[new_word][0], False
+        elif invert(new_word) in new_nets:
+            source, inverted = new_nets[invert(new_word)][0], True
+        else:
+            sys.exit('ECO FAIL: no net of the new netlist carries the new %s' % prefix)
+        place = positions.get(start.drivers[roots[0]][0], (0, 0))
+        target = copier.copy(source, place, registers)
+        substitutions.append((prefix, [net for net in roots if net in same], [net for net in roots if net in opposite],
+                              target, inverted, place))
+        print('ECO PORT %s: %d start nets, roots %s, new %s%s'
+              % (prefix, len(found), ' '.join(roots), '!' if inverted else '', source))
+
+    for tenant in range(args.tenants):
+        context = 'u_ctx_gen[%d].u_ctx.' % tenant
+        retire = [register(context + 'retire_pointer[%d]' % bit) for bit in range(5)]
+        alloc = [register(context + 'alloc_pointer[%d]' % bit) for bit in range(5)]
+        request = retiring = 0
+        for slot in range(16):
+            chosen = MASK
+            for bit in range(4):
+                chosen &= retire[bit] if (slot >> bit) & 1 else invert(retire[bit])
+            ready = chosen & register(context + 'slot_busy[%d]' % slot) & register(context + 'slot_resolved[%d]' % slot)
+            request |= ready & register(context + 'slot_write[%d]' % slot)
+            retiring |= ready
+        same_slot = MASK
+        for bit in range(4):
+            same_slot &= invert(alloc[bit] ^ retire[bit])
+        full = same_slot & (alloc[4] ^ retire[4])
+        state = [register(context + 'walk_state[%d]' % bit) for bit in range(2)]
+        credits = [register(context + 'credits[%d]' % bit) for bit in range(3)]
+        held = invert(request) | invert(register(context + 'c1_valid'))
+        # Registers that reset to 1 may hold their complement: the choice that
+        # the new netlist carries is the right one.
+        for flips in range(16):
+            def level(word, bit):
+                return invert(word) if (flips >> bit) & 1 else word
+            clearing = level(register(context + 'clearing'), 0)
+            credit = level(credits[0], 1) | level(credits[1], 2) | level(credits[2], 3)
+            base = invert(state[0]) & state[1] & invert(register(context + 'walk_offset[8]')) & credit & invert(full) \
+                & invert(clearing)
+            step = base & held
+            take = request & invert(step)
+            if take in new_nets or invert(take) in new_nets:
+                break
+        else:
+            sys.exit('ECO FAIL: no net of the new netlist is the write-back take of context %d' % tenant)
+        substitute('request_%d' % tenant, request, take, True)
+        substitute('step_%d' % tenant, base & invert(request), step, False)
+        substitute('retire_%d' % tenant, retiring, retiring & invert(request & invert(take)), False)
+    copier.commit()
+
+    tcl = open(args.tcl, 'w')
+    tcl.write('eco_net %s\n' % quoted('fix_wait_open'))
+    tcl.write('eco_cell %s sg13g2_tielo %d %d\n' % (quoted('fix_wait_open_tie'), *wait_place))
+    tcl.write('eco_connect %s L_LO %s\n' % (quoted('fix_wait_open_tie'), quoted('fix_wait_open')))
+    for name in wait_cells:
+        cell, pins = start.instances[name]
+        tcl.write('eco_net %s\n' % quoted(pins['Q']))
+        tcl.write('eco_cell %s %s %d %d\n' % (quoted(name), cell, *wait_place))
+        for pin, net in pins.items():
+            tcl.write('eco_connect %s %s %s\n' % (quoted(name), pin, quoted(net)))
+    copier.write(tcl)
+    for prefix, same, opposite, target, inverted, place in substitutions:
+        merged, inverse = 'fix_%s_net' % prefix, 'fix_%s_inverse_net' % prefix
+        master, output = ('sg13g2_inv_1', 'Y') if inverted else ('sg13g2_buf_1', 'X')
+        moves = [(name, pin, net) for net in same + opposite for name, pin in start.loads.get(net, [])]
+        if any(name == '$port' for name, _, _ in moves):
+            sys.exit('ECO FAIL: the old %s drives a port' % prefix)
+        start.instances['fix_%s_buffer' % prefix] = [master, {'A': target, output: merged}]
+        start.instances['fix_%s_inverter' % prefix] = ['sg13g2_inv_1', {'A': merged, 'Y': inverse}]
+        for name, pin, net in moves:
+            start.instances[name][1][pin] = merged if net in same else inverse
+        for net in (merged, inverse):
+            tcl.write('eco_net %s\n' % quoted(net))
+        tcl.write('eco_cell %s %s %d %d\n' % (quoted('fix_%s_buffer' % prefix), master, place[0], place[1]))
+        tcl.write('eco_connect %s A %s\n' % (quoted('fix_%s_buffer' % prefix), quoted(target)))
+        tcl.write('eco_connect %s %s %s\n' % (quoted('fix_%s_buffer' % prefix), output, quoted(merged)))
+        tcl.write('eco_cell %s sg13g2_inv_1 %d %d\n' % (quoted('fix_%s_inverter' % prefix), place[0], place[1]))
+        tcl.write('eco_connect %s A %s\n' % (quoted('fix_%s_inverter' % prefix), quoted(merged)))
+        tcl.write('eco_connect %s Y %s\n' % (quoted('fix_%s_inverter' % prefix), quoted(inverse)))
+        for name, pin, net in moves:
+            tcl.write('eco_reconnect %s %s %s\n' % (quoted(name), pin, quoted(merged if net in same else inverse)))
+            tcl.write('eco_touched %s\n' % quoted(net))
+    tcl.close()
+    reindex(start, cells)
+    write(start, args.netlist, 'Release 1.4 start with the new hold and contract port rule, written by eco/fix_plan.py.')
+
+    # Places of the start's cells and of the new ones, for the finish, which
+    # takes a start net for a new gate only near where the gate goes.
+    places = dict(positions)
+    for name in wait_cells + ['fix_wait_open_tie']:
+        places[name] = wait_place
+    for name, (cell, pins, place) in copier.cells_made.items():
+        places[name] = place
+    for prefix, same, opposite, target, inverted, place in substitutions:
+        places['fix_%s_buffer' % prefix] = places['fix_%s_inverter' % prefix] = place
+    with open(args.places, 'w') as layout:
+        layout.write('UNITS DISTANCE MICRONS %d ;\nCOMPONENTS %d ;\n' % (units, len(places)))
+        for name, (x, y) in sorted(places.items()):
+            layout.write('- %s cell + PLACED ( %d %d ) N ;\n' % (re.sub(r'([\[\]])', r'\\\1', name), x, y))
+        layout.write('END COMPONENTS\n')
 
 
 # EDITS OF A PLAN
@@ -166,41 +441,155 @@ def apply_plan(netlist, path):
 
 
 # FINISH
-# The functional ECO's edits on the merged start, then every gate that
-# drives nothing, and the old wait count's registers, which the new RTL has
-# replaced, go. The corrected netlist must equal the new one at every
-# endpoint on several signature sets.
 def finish(args):
-    cells = load_cells(args.liberty)
+    cells = fe.read_liberty(args.liberty)
     netlist = read(args.start, cells)
-    added, _ = apply_plan(netlist, args.eco_tcl)
-    new_names = set(added)
-    dead = [name for name in netlist.instances if re.fullmatch(re.escape(STAGE) + r'refill_wait\[\d\]\$\w+', name)]
-    if len(dead) != 3:
-        sys.exit('ECO FAIL: %d registers of the old wait count, not 3' % len(dead))
-    for name in dead:
+    new_names = set()
+    old = {name for name in netlist.instances if re.fullmatch(re.escape(STAGE) + r'refill_wait\[\d\]\$\w+', name)}
+    if len(old) != 3:
+        sys.exit('ECO FAIL: %d registers of the old wait count, not 3' % len(old))
+
+    # SCAN CHAINS
+    # The old registers leave their chains: the flop after each one takes
+    # its scan input. Timing repair put buffers into some chain links, and
+    # one old register may feed another.
+    def chain_loads(net, depth=0):
+        found = []
+        for load, pin in netlist.loads.get(net, []):
+            if pin == 'SCD':
+                found.append(load)
+            elif load != '$port' and depth < 8 and re.match(r'sg13g2_buf_', netlist.instances[load][0]):
+                found.extend(chain_loads(netlist.instances[load][1]['X'], depth + 1))
+        return found
+
+    def chain_source(net, depth=0):
+        driver = netlist.drivers.get(net)
+        if driver and driver[0] in old and depth < 8:
+            return chain_source(netlist.instances[driver[0]][1]['SCD'], depth + 1)
+        return net
+
+    stitches = []
+    for name in sorted(old):
+        for load in chain_loads(netlist.instances[name][1]['Q']):
+            if load not in old:
+                stitches.append((load, chain_source(netlist.instances[name][1]['SCD'])))
+    for load, net in stitches:
+        netlist.instances[load][1]['SCD'] = net
+    reindex(netlist, cells)
+
+    # Gates of the old hold that read the old registers where the new
+    # functions no longer depend on them take a constant 0 there. The checks
+    # below hold the result to the new netlist.
+    tie_net = 'fix_old_wait_low'
+    tied = []
+    for name in sorted(old):
+        for load, pin in list(netlist.loads.get(netlist.instances[name][1]['Q'], [])):
+            if load != '$port' and load not in old:
+                netlist.instances[load][1][pin] = tie_net
+                tied.append((load, pin))
+    if tied:
+        netlist.instances['fix_old_wait_tie'] = ['sg13g2_tielo', {'L_LO': tie_net}]
+        new_names.add('fix_old_wait_tie')
+    positions, units = fe.read_def_positions(args.start_def)
+    tie_place = positions.get(sorted(old)[0], (0, 0))
+    reindex(netlist, cells)
+
+    # CONES OF THE CHANGED ENDPOINTS
+    # Each endpoint that differs from the new netlist on any of the repair
+    # signature sets, or that --exact names, takes the new netlist's cone. A
+    # gate of the cone is taken from the corrected netlist only where a net
+    # there equals it on every repair set and its driver lies within the
+    # reach of the endpoint.
+    new = read(args.new, cells)
+    new_ends = fe.endpoints(new, cells, args.ignore_output)
+    repair_seeds = list(range(args.seed + 100, args.seed + 100 + args.repair_sets))
+    sources = [word_source(seed * 7919) for seed in repair_seeds]
+    copier = ConeCopier(new, netlist, cells, 'fix_cone')
+    links = []     # (instance, pin, net)
+    reach = args.reach * units
+
+    def signatures(target):
+        found = []
+        for source in sources:
+            values, loops = fe.simulate(target, cells, source)
+            if loops:
+                sys.exit('ECO FAIL: a loop at %s' % loops[:5])
+            found.append(values)
+        return found
+
+    new_sets = signatures(new)
+    wanted = set()
+    for line in open(args.exact) if args.exact else []:
+        if line.strip():
+            wanted.add(tuple(line.rstrip('\n').split('\t')))
+    for _ in range(4):
+        start_sets = signatures(netlist)
+        ends = fe.endpoints(netlist, cells, args.ignore_output)
+        todo = sorted(wanted | {key for key in new_ends if key not in ends or any(
+            values[ends[key][2]] != reference[new_ends[key][2]] for values, reference in zip(start_sets, new_sets))})
+        wanted = set()
+        if not todo:
+            break
+        by_signature = defaultdict(list)
+        for net, (driver, _) in netlist.drivers.items():
+            if driver != '$port' and not net.startswith('$const') and driver in positions:
+                by_signature[hash(tuple(values[net] for values in start_sets))].append(net)
+
+        def reuse(net, place):
+            for other in by_signature.get(hash(tuple(values[net] for values in new_sets)), []):
+                where = positions[netlist.drivers[other][0]]
+                if abs(where[0] - place[0]) + abs(where[1] - place[1]) <= reach and all(
+                        start[other] == reference[net] for start, reference in zip(start_sets, new_sets)):
+                    return other
+            return None
+
+        copier.reuse = reuse
+        registers = copier.registers()
+        for key in todo:
+            if key not in ends or key[0] == 'port':
+                sys.exit('ECO FAIL: endpoint %s cannot take a cone; %d differ, such as %s'
+                         % (key, len(todo), [other for other in todo if other[0] != 'port'][:12]))
+            instance, pin, _ = ends[key]
+            target = copier.copy(new_ends[key][2], positions.get(instance) or tie_place, registers)
+            netlist.instances[instance][1][pin] = target
+            links.append((instance, pin, target))
+        copier.commit()
+        reindex(netlist, cells)
+        print('ECO CONES: %d endpoints take the new cones, %d cells so far' % (len(todo), len(copier.cells_made)))
+    new_names.update(copier.cells_made)
+
+    # DEAD LOGIC
+    # Every cell that no kept register, SRAM or output reaches goes. The old
+    # wait count must be among them.
+    live = set()
+    frontier = list(netlist.outputs)
+    for name, (cell, pins) in netlist.instances.items():
+        if cell != '$buf' and cells[cell]['kind'] != 'comb' and name not in old:
+            live.add(name)
+            frontier.extend(net for pin, net in pins.items() if netlist.direction(cells, cell, pin) == 'input')
+    while frontier:
+        driver = netlist.drivers.get(frontier.pop())
+        if not driver or driver[0] == '$port' or driver[0] in live:
+            continue
+        live.add(driver[0])
+        cell, pins = netlist.instances[driver[0]]
+        frontier.extend(net for pin, net in pins.items() if netlist.direction(cells, cell, pin) == 'input')
+    if old & live:
+        sys.exit('ECO FAIL: the old wait count still feeds the design through %s' % sorted(old & live))
+    removed = [name for name, (cell, pins) in netlist.instances.items()
+               if name not in live and (name in old or cell == '$buf' or cells[cell]['kind'] == 'comb')
+               and any(netlist.direction(cells, cell, pin) == 'output' for pin in pins)]
+    for name in removed:
         del netlist.instances[name]
     reindex(netlist, cells)
-    removed = list(dead)
-    changed = True
-    while changed:
-        changed = False
-        for name, (cell, pins) in list(netlist.instances.items()):
-            if cell == '$buf' or cells[cell]['kind'] != 'comb':
-                continue
-            outputs = [net for pin, net in pins.items() if netlist.direction(cells, cell, pin) == 'output']
-            if not outputs or any(netlist.loads.get(net) for net in outputs):
-                continue
-            del netlist.instances[name]
-            removed.append(name)
-            changed = True
-        if changed:
-            reindex(netlist, cells)
+    undriven = sorted(net for net in netlist.loads if net not in netlist.drivers and not net.startswith('$const'))
+    if undriven:
+        sys.exit('ECO FAIL: %d nets have loads and no driver, such as %s' % (len(undriven), undriven[:5]))
     removed_start = [name for name in removed if name not in new_names]
-    removed_new = [name for name in removed if name in new_names]
-    print('ECO DEAD: %d start cells and %d planned cells drive nothing and go' % (len(removed_start), len(removed_new)))
+    print('ECO DEAD: %d start cells and %d planned cells drive nothing and go, %d scan chain joins'
+          % (len(removed_start), len(removed) - len(removed_start), len(stitches)))
 
-    new = read(args.new, cells)
+    # CHECK
     for seed in range(args.seed, args.seed + args.sets):
         source_word = word_source(seed * 7919)
         values, loops = fe.simulate(netlist, cells, source_word)
@@ -208,7 +597,6 @@ def finish(args):
         if loops:
             sys.exit('ECO FAIL: the corrected netlist has a loop at %s' % loops[:5])
         ends = fe.endpoints(netlist, cells, args.ignore_output)
-        new_ends = fe.endpoints(new, cells, args.ignore_output)
         differ = sorted(key for key in new_ends if key not in ends or values[ends[key][2]] != reference[new_ends[key][2]])
         extra = sorted(key for key in ends if key not in new_ends and key[0] == 'reg')
         if differ or extra:
@@ -217,13 +605,21 @@ def finish(args):
     print('ECO CHECK: every endpoint equals the new netlist on %d signature sets' % args.sets)
 
     with open(args.tcl, 'w') as tcl:
-        lines = open(args.eco_tcl).read().splitlines()
-        removing = set(removed_new)
-        for line in lines:
-            match = re.match(r'eco_(cell|connect) \{([^}]*)\}', line)
-            if match and match.group(2).replace('\\', '') in removing:
-                continue
-            tcl.write(line + '\n')
+        tcl.write(open(args.merge_tcl).read())
+        if 'fix_old_wait_tie' in netlist.instances:
+            tcl.write('eco_net %s\n' % quoted(tie_net))
+            tcl.write('eco_cell %s sg13g2_tielo %d %d\n' % (quoted('fix_old_wait_tie'), *tie_place))
+            tcl.write('eco_connect %s L_LO %s\n' % (quoted('fix_old_wait_tie'), quoted(tie_net)))
+            for load, pin in tied:
+                if load in netlist.instances:
+                    tcl.write('eco_reconnect %s %s %s\n' % (quoted(load), pin, quoted(tie_net)))
+        copier.write(tcl, keep=netlist)
+        for instance, pin, net in links:
+            if instance in netlist.instances:
+                tcl.write('eco_reconnect %s %s %s\n' % (quoted(instance), pin, quoted(net)))
+        for name, net in stitches:
+            tcl.write('eco_reconnect %s SCD %s\n' % (quoted(name), quoted(net)))
+            tcl.write('eco_touched %s\n' % quoted(net))
         for name in removed_start:
             tcl.write('eco_remove %s\n' % quoted(name))
     write(netlist, args.netlist, 'Corrected netlist of the release 1.4 ECO plan, written by eco/fix_plan.py.')
@@ -232,23 +628,32 @@ def finish(args):
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest='step', required=True)
-    first = sub.add_parser('hold')
+    first = sub.add_parser('merge')
     first.add_argument('--start', required=True)
+    first.add_argument('--start-def', required=True)
+    first.add_argument('--new', required=True)
     first.add_argument('--liberty', action='append', required=True)
     first.add_argument('--tenants', type=int, default=7)
     first.add_argument('--seed', type=int, default=1)
+    first.add_argument('--netlist', required=True, help='the start with the new terms')
+    first.add_argument('--tcl', required=True, help='the same edits as plan lines')
+    first.add_argument('--places', required=True, help='a DEF of the places of the start and the new cells')
     last = sub.add_parser('finish')
-    last.add_argument('--start', required=True)
+    last.add_argument('--start', required=True, help='the start with the new terms')
+    last.add_argument('--start-def', required=True)
+    last.add_argument('--merge-tcl', required=True)
     last.add_argument('--new', required=True)
     last.add_argument('--liberty', action='append', required=True)
-    last.add_argument('--eco-tcl', required=True)
     last.add_argument('--ignore-output', action='append', default=[])
     last.add_argument('--seed', type=int, default=11)
     last.add_argument('--sets', type=int, default=4)
+    last.add_argument('--repair-sets', type=int, default=8)
+    last.add_argument('--reach', type=float, default=60.0, help='um within which a cone gate is taken from the netlist')
+    last.add_argument('--exact', help='endpoints, one a line (kind, name, pin by tabs), that take whole cones')
     last.add_argument('--netlist', required=True)
     last.add_argument('--tcl', required=True)
     args = parser.parse_args()
-    hold(args) if args.step == 'hold' else finish(args)
+    merge(args) if args.step == 'merge' else finish(args)
 
 
 if __name__ == '__main__':

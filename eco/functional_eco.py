@@ -452,10 +452,6 @@ def main():
     parser.add_argument('--min-care', type=int, default=0,
                         help='signature bits that a rectification must be judged on; fewer let an unrelated net match by chance')
     parser.add_argument('--prefix', default='eco', help='start of the names of new cells and nets')
-    parser.add_argument('--point', action='append', default=[],
-                        help='start net put right ahead of the search, such as a term that feeds many endpoints')
-    parser.add_argument('--rematch', action='store_true',
-                        help='new cones take start nets by the signatures that the rectifications leave them')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -851,7 +847,7 @@ def main():
     remaining = set(changed)
     changed_nets = {start_ends[key][2] for key in changed}
 
-    def judge(q, with_choice, forced=False):
+    def judge(q, with_choice):
         driver = start.drivers.get(q)
         if not driver or not comb(start, driver[0]) or q in clock_nets:
             return None
@@ -868,8 +864,6 @@ def main():
             for key, target in end_nets.get(net, []):
                 zero = low.get(net, start_value[net]) ^ target
                 one = high.get(net, start_value[net]) ^ target
-                if forced and key not in remaining:
-                    continue
                 if zero & one:
                     if key in remaining:
                         continue
@@ -918,35 +912,25 @@ def main():
                 return pool.map(judge_item, items, chunksize=max(1, len(items) // (args.jobs * 8)))
         return [judge(*item) for item in items]
 
-    # Points given on the command line are put right first, in their order.
-    forced = list(args.point)
     while remaining:
-        if forced:
-            q = forced.pop(0)
-            # Endpoints that the point puts wrong join the search.
-            judged = judge(q, True, forced=True)
-            if judged is None:
-                sys.exit('ECO FAIL: the point %s puts no endpoint right' % q)
-            best = (judged[0], q, judged[1])
-        else:
-            candidates = set()
-            for key in remaining:
-                candidates |= fanin_nets(start_ends[key][2])
-            order = sorted(candidates)
-            counts = judge_all([(q, False) for q in order])
-            best = None
-            for count in sorted({count for count in counts if count}, reverse=True):
-                group = [q for q, found in zip(order, counts) if found == count]
-                for q, judged in zip(group, judge_all([(q, True) for q in group])):
-                    if judged is None:
-                        continue
-                    fixed_keys, choice = judged
-                    if best is None or choice[0] < best[2][0]:
-                        best = (fixed_keys, q, choice)
-                if best is not None:
-                    break
-            if best is None:
+        candidates = set()
+        for key in remaining:
+            candidates |= fanin_nets(start_ends[key][2])
+        order = sorted(candidates)
+        counts = judge_all([(q, False) for q in order])
+        best = None
+        for count in sorted({count for count in counts if count}, reverse=True):
+            group = [q for q, found in zip(order, counts) if found == count]
+            for q, judged in zip(group, judge_all([(q, True) for q in group])):
+                if judged is None:
+                    continue
+                fixed_keys, choice = judged
+                if best is None or choice[0] < best[2][0]:
+                    best = (fixed_keys, q, choice)
+            if best is not None:
                 break
+        if best is None:
+            break
         fixed_keys, q, choice = best
         substitutions.append((q, choice, sorted(fixed_keys)))
         remaining -= set(fixed_keys)
@@ -976,68 +960,46 @@ def main():
         for key in list(remaining):
             if start_value[start_ends[key][2]] == new_value[new_ends[key][2]]:
                 remaining.discard(key)
-        if args.point:
-            for key in start_ends:
-                if key in new_ends and start_value[start_ends[key][2]] != new_value[new_ends[key][2]]:
-                    remaining.add(key)
     print('ECO RECTIFICATION: %d points put right %d of %d changed endpoints'
           % (len(substitutions), len(changed) - len(remaining), len(changed)))
 
     reconnects = []
     rectified_at = {}    # new cell of a rectification -> the point's driver place
-
-    def map_endpoints():
-        for key in sorted(remaining) + sorted(added):
-            name, pin, net = new_ends[key]
-            if key in start_ends:
-                start_name, start_pin, start_net = start_ends[key]
-                anchor = positions.get(start_name)
-                target = map_net(net, anchor)
-                reconnects.append((start_name, start_pin, start_net, target))
-            elif key[0] == 'reg':
-                if register_key(name) not in register_nets:
-                    build_register(name, None)
-            else:
-                raise ValueError('endpoint %s is new and not a register' % (key,))
-
-    def map_rectifications():
-        for index, (q, (price, source, net, inverted), keys) in enumerate(substitutions):
-            anchor = net_position(q)
-            existing = set(new_instances)
-            if source == 'start':
-                target = net
-            else:
-                target = map_net(net, anchor)
-            if inverted:
-                inverted_net = fresh('net')
-                new_nets.append(inverted_net)
-                new_instances[fresh('inv')] = [inverter, {'A': target, 'Y': inverted_net}]
-                target = inverted_net
-            if anchor is not None:
-                for name in set(new_instances) - existing:
-                    rectified_at[name] = anchor
-            for name, pin in moved_loads.get(index, start.loads.get(q, [])):
-                if name == '$port':
-                    raise ValueError('rectification point %s drives a port' % q)
-                reconnects.append((name, pin, q, target))
+    for key in sorted(remaining) + sorted(added):
+        name, pin, net = new_ends[key]
+        if key in start_ends:
+            start_name, start_pin, start_net = start_ends[key]
+            anchor = positions.get(start_name)
+            target = map_net(net, anchor)
+            reconnects.append((start_name, start_pin, start_net, target))
+        elif key[0] == 'reg':
+            if register_key(name) not in register_nets:
+                build_register(name, None)
+        else:
+            raise ValueError('endpoint %s is new and not a register' % (key,))
 
     # Rectifications come last, so that a gate they share with a register's
-    # cone is placed with that cone. With --rematch they come first, from
-    # start nets outside their own fanout, which would close a loop. The
-    # start nets that they change are then taken by their new signatures, so
-    # that the cones of the endpoints left over read them rather than copies.
-    if args.rematch:
-        map_rectifications()
-        forbidden.clear()
-        by_word.clear()
-        for net, word in start_value.items():
-            if net.startswith('$const') or net in clock_nets or word in (0, MASK) or net not in start.drivers:
-                continue
-            by_word[word].append(net)
-        map_endpoints()
-    else:
-        map_endpoints()
-        map_rectifications()
+    # cone is placed with that cone.
+    for index, (q, (price, source, net, inverted), keys) in enumerate(substitutions):
+        anchor = net_position(q)
+        existing = set(new_instances)
+        if source == 'start':
+            target = net
+        else:
+            target = map_net(net, anchor)
+        if inverted:
+            inverted_net = fresh('net')
+            new_nets.append(inverted_net)
+            new_instances[fresh('inv')] = [inverter, {'A': target, 'Y': inverted_net}]
+            target = inverted_net
+        if anchor is not None:
+            for name in set(new_instances) - existing:
+                rectified_at[name] = anchor
+        for name, pin in moved_loads.get(index, start.loads.get(q, [])):
+            if name == '$port':
+                raise ValueError('rectification point %s drives a port' % q)
+            reconnects.append((name, pin, q, target))
+
 
     # DEAD GATES
     loads = {net: len(start.loads.get(net, [])) for net in start.drivers}
