@@ -34,6 +34,10 @@ order, keep-outs, supply straps, taps, fill rules, port budgets and clocks are t
 and the chip takes those for release 1.3. Figures that release 1.3 changes are given for run 17
 where they are stated below.
 
+Release 1.4 mends three RTL faults by a functional ECO on the release 1.3 database (run 18),
+and its ring reset enters through its synchronizer (see Resets). Its layout is not signed off
+and no views of it are written, so the chip takes release 1.3's views until it is.
+
 Outline and keep-outs
 ---------------------
 

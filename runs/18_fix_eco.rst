@@ -1,0 +1,154 @@
+Run 18: the release 1.4 ECO, not closed
+=======================================
+
+Release 1.4 mends three faults of the release 1.3 RTL (the grant gaps, the refill hold among
+busy tenants, the ring reset's assertion) and gives the SRAM read pins their 64 fF limit. The
+RTL and bench changes are eco/fix_rtl.patch and eco/fix_tb.patch, applied after the four
+earlier patches, and the ECO is planned on the rebuilt release 1.3 database. The planned and
+routed netlists are proved equal to the patched RTL's synthesis, but the layout misses setup by
+1.65 ns in the flow's extraction, so release 1.4 is not signed off and release 1.3 stays the
+signed-off release.
+
+RTL and bench
+-------------
+
+- Grant gaps: ``c4_limit_gap`` and ``c4_floor_gap`` are formed in 18 bits with the sign in bit
+  17. Bits 15 to 0 keep their function and bit 16 is no longer read, so the ECO renames each
+  context's bit 16 register to bit 17 and changes only its next state. The reference model
+  already followed the 18-bit rule.
+- Refill hold: the wait cycles are kept per tenant, up to four, a run holds from its first
+  lookup within its first eight, the walk and a waiting deficit write-back take the contract
+  port in turn when the walk read nothing in the last cycle, and the follow-on level no longer
+  drops while write-backs hold the walk.
+- Ring reset: ``u_ring_reset_sync`` asserts through its two flops, as ``u_core_reset_sync``
+  does. The ring domain enters reset on the second ``ring_clk`` edge after the fall.
+
+The new bench steps are ``large_entitlement_maps`` in ``fairness_poll`` (the entitlements of
+70,000, 66,535, 131,073, 65,630, 65,640 and 144,414 words and four more) and
+``busy_run_maps`` in ``burst_continuation`` (four layouts of runs of two to eight candidates
+among busy tenants, at BURST_LIMIT 8 and 255). ``make fix-bench-fault`` runs the 1.4 bench on
+the release 1.3 RTL, where both fail::
+
+    ERROR: ... entitlement 70000 (assured 30000, weight 0, SURPLUS 0, deficit 40000), peak 65535,
+      occupancy 1000, MIN_GRANT 16, slice 65535: 0 entries, expected Alloc-ID 1029 StartTime 20
+      GrantSize 1000
+    ERROR: ... layout 0 at BURST_LIMIT 8: run of 4 from index 152 of tenant 6 came out in 2
+      parts, at map entries 451 452 453 457
+
+The reset path check has a ring rule: every path from ``ring_rst_n`` to the clear of a flop
+that feeds the request FIFO must pass a flop on ``ring_clk``. On the release 1.3 final
+netlist it fails (``make fix-reset-paths-fault``)::
+
+    RESET PATHS FAIL: 94 clears of flops that feed u_ring.u_request_fifo.storage*
+      u_ring.u_request_fifo.write_* reached by ring_rst_n without a flop on ring_clk
+
+On the patched copy (commit 44f58f6), ``make fix-bench`` passed 17 of 17 items (the 12 runs),
+and ``make fix-four-state-bench`` passed the 12 runs four-state. Figures of that bench run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 17d)
+     - Release 1.4 RTL
+   * - ``busy_run_splits``
+     - not measured (the step is new)
+     - 0
+   * - Worst case for the waits, cycles
+     - 972
+     - 895
+   * - W1 at seven tenants, cycles at 4 / 16
+     - 1,863 / 1,949
+     - 1,866 / 1,923
+   * - W2 at 4 / 8, W4 bursts
+     - 609 / 609, 56
+     - 609 / 609, 56
+   * - Workload ``map_cycles``
+     - 1,844
+     - 1,844
+
+The eight-tenant W1 review map (``make fix-review-maps``) still takes 2,202 cycles against
+2,096 (5.06%), as in release 1.3.
+
+SRAM read pins
+--------------
+
+The flow platform's copies of the 256x64 and 512x64 SRAM views give ``A_DOUT`` a limit of
+``"6.4e-14"`` in libraries whose unit is 1 pF, where the kit's give 0.064, and are otherwise
+equal to them. The 1.4 synthesis, ECO stage and sign-off configuration read the kit's views
+(``SRAM_LIBERTY=kit``), and the A_DOUT waiver is gone from the 1.4 configuration. ``make
+fix-sram-views`` checks that all 18 views that the 1.4 stages and configuration read give 64 fF,
+and fails on the platform's copies and on the 1.3 configuration. Sign-off itself mends the
+platform's value in its own timing sessions: a ``--only slack,electrical`` run of the release
+1.3 configuration on the rebuilt release 1.3 database read the worst read pin at 46.43 fF at
+the slow corner (``u_ctx_gen[0].u_ctx.u_rpt_ram``, bit 23), so no read pin of release 1.3 is
+over its limit. The flow's count of capacitance violations on the release 1.3 database is 576
+with the platform's views and 0 with the kit's.
+
+The plan
+--------
+
+Four plans were tried on the renamed release 1.3 netlist, in which the new synthesis differs
+at 3,208 endpoints (the contract port's rule reaches the table pins, the report queues and
+the ingest entries):
+
+- Release 1.1's signature search (eco/functional_eco.py): 114 points, 1,694 cells. It never
+  took the hold net, whose context endpoints also change with the port rule, and put the
+  lookup registers right one by one. The routed result missed setup by 4.3 ns on a copied
+  lookup cone into the new wait count.
+- The same with the hold put right first, the new cones on the rectified start nets and each
+  choice held to a second signature set: 83 to 102 points, 763 to 1,633 cells. On further
+  signature sets 3 to 51 endpoints of the contract port still differed, because its conditions
+  are rare.
+- The plan of fea8c7b (eco/fix_plan.py): the hold and, in each context, the write-back
+  request, the walk step and the retire condition are found in the start by the RTL's terms,
+  and every start net of an old term moves its loads to a copy of the new term's whole cone.
+  The write-back request takes the new write-back take, which equals the new port rule
+  wherever the request is read. The 45 endpoints left (gap signs, follow level, the new wait
+  count and the ring reset synchronizer) take whole cones of the new netlist, with start gates
+  reused only where equal on eight signature sets within 60 um::
+
+      ECO HOLD: eco_net_2083 _003872_ _003882_ take _047511_ of the new netlist
+      ECO CONES: 45 endpoints take the new cones, 933 cells so far
+      ECO DEAD: 878 start cells and 1 planned cells drive nothing and go, 2 scan chain joins
+      ECO CHECK: every endpoint equals the new netlist on 4 signature sets
+
+  ``make fix-plan-equivalence`` proved the planned netlist equal to the patched RTL's
+  synthesis in strict mode, register by register.
+- The same with whole cones of the new netlist's own structure for the 849 endpoints that
+  missed setup: 8,478 cells, given up.
+
+Layout and timing
+-----------------
+
+The ECO and fill stages of release 1.3 run under the name fix (eco/refill_eco.tcl with
+``ECO_NAME=fix``). With the plan of fea8c7b (flow extraction, ``build/fix/flow/reports/fix_eco.txt``)::
+
+    Figure             Before      After
+    setup_slow          0.104     -1.647
+    hold_slow           0.246     -0.147
+    setup_fast          2.892      2.892
+    hold_fast           0.045     -0.078
+    tns                 0.000   -367.400
+    capacitance             0          0
+
+    cells added 2812, removed 885, resized 0, moved 300 (fill cells not counted)
+    nets routed new 2811, rerouted 4053
+
+Of the 849 endpoints that miss setup, 652 are report queue entries of the ingest, 64 the
+configuration's read result and the rest lookup registers, the new wait count and table
+pins. The copied terms sit in the middle of start paths that were timed without them: the
+worst path runs from ``retire_pointer`` of context 4 through 17 gates of the copied retire
+condition and back into the start's ring read logic to ``u_config.result[53]`` (12.10 ns
+against 10.45 ns). Release 1.3's plan met timing because each changed endpoint kept its start
+path and gained one gate ahead of its pin. The next attempt should keep that form here: the
+write-back request as the guard of the contract port's endpoints, and the hold term's copies
+within the overhead stage only.
+
+Not run
+-------
+
+- No sign-off run of the 1.4 database, and no clean ``make signoff`` of it. The pending list
+  holds its slack row.
+- No views of release 1.4 (views/1.4) were written.
+- Mutants of the changed logic were not drawn or run on the 1.4 copy.

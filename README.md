@@ -9,6 +9,59 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 
 ![Release 1.2 GDS on Metal3 to Metal5 and TopMetal2, without fill](runs/13_whole.png)
 
+## Release 1.4, not signed off
+
+Release 1.4 mends three faults of the release 1.3 RTL and gives the SRAM read pins their
+characterised limit, as a third functional ECO on the release 1.3 database. Its layout is
+built and its planned netlist is proved equal to the patched RTL, but it misses setup by
+1.65 ns and hold by 0.15 ns in the flow's extraction, so **release 1.3 remains the signed-off
+release**. runs/18_fix_eco.rst holds the record.
+
+- Grant gaps: an entitlement of 65,536 words or more no longer loses its grant. C4 forms the
+  limit and floor gaps in 18 bits with the sign in bit 17 (*Kolyma-DBA interface*, "Frame sync
+  and the map").
+- Refill hold: a run of up to eight candidates of one ONU stays one burst with the other
+  tenants busy. The wait cycles are kept per tenant, a run holds from its first lookup within
+  its first eight, the walk and a waiting write-back take the contract port in turn, and the
+  follow-on level no longer drops during write-backs (*Kolyma-DBA plan*, "Overhead stage" and
+  "Map-cycle budget"). Review case Y9 is closed in the RTL.
+- Ring reset: `ring_rst_n` is asserted through its synchronizer, so the ring domain enters
+  reset just after a `ring_clk` edge and no request can be invented across the crossing. The
+  entry edge is in *Kolyma-DBA interface*, "Resets".
+- SRAM read pins: the 1.4 synthesis, ECO stage and sign-off configuration read the kit's SRAM
+  views, whose `A_DOUT` limit is 64 fF, in place of the flow platform's copies, which give
+  6.4e-14 pF. The A_DOUT waiver is gone from the 1.4 configuration.
+
+The RTL and bench changes are eco/fix_rtl.patch and eco/fix_tb.patch, the plan eco/fix_plan.py,
+and the configuration signoff/kolyma_dba_fix.toml. `make signoff` now rebuilds release 1.0,
+applies the four ECOs and signs off release 1.4, and fails until its timing is closed (the
+pending list names the miss). `make signoff-1.3` and `make release-1.3` reproduce release 1.3.
+Every earlier ECO's scripts and patches still run in the 1.4 build.
+
+Checked on the 1.4 copy and its plan:
+
+| Check | Result |
+|---|---|
+| Sign-off's bench on the patched RTL (`make fix-bench`, commit 44f58f6) | 17 of 17 items, the 12 runs, `busy_run_splits` 0 |
+| Four-state bench (`make fix-four-state-bench`) | 12 of 12 runs |
+| New bench steps on the release 1.3 RTL (`make fix-bench-fault`) | both fail, as they must |
+| Reset paths, ring rule, on the release 1.3 netlist (`make fix-reset-paths-fault`) | fails on 94 clears, as it must |
+| SRAM views of the 1.4 stages and configuration (`make fix-sram-views`) | all 18 at 64 fF; the platform's copies and the 1.3 configuration fail |
+| Planned netlist against the patched RTL's synthesis (`make fix-plan-equivalence`) | proved, strict mode |
+| Flow timing of the 1.4 database | setup -1.647 ns, hold -0.147 ns (slow) and -0.078 ns (fast) |
+| Sign-off, views, mutants | not run |
+
+Open in release 1.4:
+
+- Timing: the copied cones of the new hold, write-back take and walk step sit in the middle
+  of start paths into the ingest's report queues, the configuration's read result and the
+  lookup registers (849 endpoints). Release 1.3's plan kept each start path and added one gate
+  ahead of the endpoint, which is the next attempt here.
+- Sign-off, the release run, views/1.4 and a clean `make signoff` of release 1.4 have not been
+  made.
+- The W1 review map at eight tenants still takes 5.06% more cycles at BURST_LIMIT 16 (case Y3).
+  Review cases Y1, Y2, Y3, Y7 and W3 stay open, with the items listed for release 1.3 below.
+
 ## Release 1.3
 
 Release 1.3 closes review cases W2 and W4, in which a tenant's burst was split or delayed at
@@ -316,8 +369,10 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks, 
 the layout flow through detailed routing to the final DEF, GDS and netlist, the early sign-off
 run on the placed DEF, the floorplan and scan rules, and the equivalence check of the placed
 and routed netlists against the RTL (through the synthesized netlist), the bench of the
-patched release 1.1 copy with its eight-tenant map and that map's fault case, and the bench of
-the release 1.3 copy with its forced close, refill watch and their fault cases. A dry run of
+patched release 1.1 copy with its eight-tenant map and that map's fault case, the bench of
+the release 1.3 copy with its forced close, refill watch and their fault cases, and the bench
+of the release 1.4 copy with its new steps failing on the release 1.3 RTL and the check of the
+SRAM views that the 1.4 stages read. A dry run of
 .ci/run with an empty HOME, in a clean clone of 8c7ada1, passed in 19 minutes on this machine.
 
 Other targets:
@@ -330,8 +385,13 @@ Other targets:
 | `make floorplan-rules` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks`, `make check-faults` | the project's own checks, and each one on its bad input |
-| `make signoff` | release 1.3: the release 1.0 flow, the three ECOs, the whole sign-off run of the 1.3 configuration, then the project's checks and their fault cases on its results |
-| `make release` | the release run (`signoff run --release`) of the 1.3 configuration |
+| `make signoff` | release 1.4: the release 1.0 flow, the four ECOs, the whole sign-off run of the 1.4 configuration, then the project's checks and their fault cases on its results |
+| `make release` | the release run (`signoff run --release`) of the 1.4 configuration |
+| `make signoff-1.3`, `make release-1.3` | the same for release 1.3, with the refill configuration |
+| `make fix-bench`, `fix-four-state-bench`, `fix-bench-fault`, `fix-review-maps` | the 1.4 bench as sign-off runs it and four-state, the new bench steps failing on the release 1.3 RTL, and the W1, W2 and W4 maps of the 1.4 copy |
+| `make fix-plan`, `fix-plan-equivalence` | the release 1.4 ECO plan with its own check of every endpoint, and the proof of the planned netlist before layout |
+| `make fix-final`, `fix-equivalence`, `fix-image`, `fix-report`, `fix-frozen` | the release 1.4 ECO on the release 1.3 database, its proof, picture and report, and the frozen exceptions of its configuration |
+| `make fix-checks`, `fix-check-faults`, `fix-reset-paths`, `fix-sram-views` | the project's checks on the 1.4 database with the ring reset rule and the SRAM views, and their fault cases |
 | `make signoff-1.2`, `make release-1.2` | the same for release 1.2, with the integration configuration |
 | `make refill-plan`, `refill-plan-equivalence`, `refill-plan-fault` | the release 1.3 ECO plan with its own check of every endpoint, the proof of the planned netlist before layout, and the plan's check failing with one guard left out |
 | `make refill-final`, `refill-report`, `refill-image`, `refill-equivalence`, `refill-views`, `refill-frozen` | the release 1.3 ECO on the release 1.2 database, its report with fill and densities, its picture, its equivalence proof, its views (views/1.3), and the frozen exceptions of its configuration |
