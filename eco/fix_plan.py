@@ -374,26 +374,24 @@ def merge(args):
         for pin, net in pins.items():
             tcl.write('eco_connect %s %s %s\n' % (quoted(name), pin, quoted(net)))
     copier.write(tcl)
+    # The loads of the polarity that the copy carries read it directly, and
+    # the others read one inverter of it.
     for prefix, same, opposite, target, inverted, place in substitutions:
-        merged, inverse = 'fix_%s_net' % prefix, 'fix_%s_inverse_net' % prefix
-        master, output = ('sg13g2_inv_1', 'Y') if inverted else ('sg13g2_buf_1', 'X')
+        inverse = 'fix_%s_inverse_net' % prefix
+        direct, through = (opposite, same) if inverted else (same, opposite)
         moves = [(name, pin, net) for net in same + opposite for name, pin in start.loads.get(net, [])]
         if any(name == '$port' for name, _, _ in moves):
             sys.exit('ECO FAIL: the old %s drives a port' % prefix)
-        start.instances['fix_%s_buffer' % prefix] = [master, {'A': target, output: merged}]
-        start.instances['fix_%s_inverter' % prefix] = ['sg13g2_inv_1', {'A': merged, 'Y': inverse}]
         for name, pin, net in moves:
-            start.instances[name][1][pin] = merged if net in same else inverse
-        for net in (merged, inverse):
-            tcl.write('eco_net %s\n' % quoted(net))
-        tcl.write('eco_cell %s %s %d %d\n' % (quoted('fix_%s_buffer' % prefix), master, place[0], place[1]))
-        tcl.write('eco_connect %s A %s\n' % (quoted('fix_%s_buffer' % prefix), quoted(target)))
-        tcl.write('eco_connect %s %s %s\n' % (quoted('fix_%s_buffer' % prefix), output, quoted(merged)))
-        tcl.write('eco_cell %s sg13g2_inv_1 %d %d\n' % (quoted('fix_%s_inverter' % prefix), place[0], place[1]))
-        tcl.write('eco_connect %s A %s\n' % (quoted('fix_%s_inverter' % prefix), quoted(merged)))
-        tcl.write('eco_connect %s Y %s\n' % (quoted('fix_%s_inverter' % prefix), quoted(inverse)))
+            start.instances[name][1][pin] = target if net in direct else inverse
+        if through:
+            start.instances['fix_%s_inverter' % prefix] = ['sg13g2_inv_1', {'A': target, 'Y': inverse}]
+            tcl.write('eco_net %s\n' % quoted(inverse))
+            tcl.write('eco_cell %s sg13g2_inv_1 %d %d\n' % (quoted('fix_%s_inverter' % prefix), place[0], place[1]))
+            tcl.write('eco_connect %s A %s\n' % (quoted('fix_%s_inverter' % prefix), quoted(target)))
+            tcl.write('eco_connect %s Y %s\n' % (quoted('fix_%s_inverter' % prefix), quoted(inverse)))
         for name, pin, net in moves:
-            tcl.write('eco_reconnect %s %s %s\n' % (quoted(name), pin, quoted(merged if net in same else inverse)))
+            tcl.write('eco_reconnect %s %s %s\n' % (quoted(name), pin, quoted(target if net in direct else inverse)))
             tcl.write('eco_touched %s\n' % quoted(net))
     tcl.close()
     reindex(start, cells)
@@ -407,7 +405,8 @@ def merge(args):
     for name, (cell, pins, place) in copier.cells_made.items():
         places[name] = place
     for prefix, same, opposite, target, inverted, place in substitutions:
-        places['fix_%s_buffer' % prefix] = places['fix_%s_inverter' % prefix] = place
+        if 'fix_%s_inverter' % prefix in start.instances:
+            places['fix_%s_inverter' % prefix] = place
     with open(args.places, 'w') as layout:
         layout.write('UNITS DISTANCE MICRONS %d ;\nCOMPONENTS %d ;\n' % (units, len(places)))
         for name, (x, y) in sorted(places.items()):
@@ -556,7 +555,50 @@ def finish(args):
         copier.commit()
         reindex(netlist, cells)
         print('ECO CONES: %d endpoints take the new cones, %d cells so far' % (len(todo), len(copier.cells_made)))
+
+    # The ring reset now reaches the synchronizer's first data pin, which
+    # shift mode times for hold from the port with no input delay. A delay
+    # cell ahead of the pin covers it.
+    synchronizer = [name for name in netlist.instances if fe.register_key(name) == 'u_ring_reset_sync.release_stage[0]']
+    if len(synchronizer) != 1:
+        sys.exit('ECO FAIL: no single first stage of the ring reset synchronizer')
+    source = netlist.instances[synchronizer[0]][1]['D']
+    delayed = copier.fresh_net()
+    copier.cells_made['fix_ring_reset_delay'] = ['sg13g2_dlygate4sd3_1', {'A': source, 'X': delayed},
+                                                 positions.get(synchronizer[0], tie_place)]
+    copier.commit()
+    netlist.instances[synchronizer[0]][1]['D'] = delayed
+    links.append((synchronizer[0], 'D', delayed))
+    reindex(netlist, cells)
     new_names.update(copier.cells_made)
+
+    # SCAN TAPS
+    # A scan link that runs more than 300 um from a flop whose output
+    # also feeds logic loads that flop's functional path with its wire. The
+    # link takes a buffer beside the flop instead. Release 1.3's worst path
+    # started at such a flop (context 4's read_data[18]).
+    taps = {}
+    for name, (cell, pins) in list(netlist.instances.items()):
+        if cell == '$buf' or cells[cell]['kind'] != 'ff' or 'Q' not in pins or name not in positions:
+            continue
+        loads = netlist.loads.get(pins['Q'], [])
+        if not any(pin != 'SCD' for _, pin in loads):
+            continue
+        for load, pin in loads:
+            if pin != 'SCD' or load not in positions:
+                continue
+            where, there = positions[name], positions[load]
+            if abs(where[0] - there[0]) + abs(where[1] - there[1]) > args.scan_reach * units:
+                tap = 'fix_scan_tap_%d' % len(taps)
+                net = copier.fresh_net()
+                copier.cells_made[tap] = ['sg13g2_buf_1', {'A': pins['Q'], 'X': net}, where]
+                taps[tap] = where
+                netlist.instances[load][1]['SCD'] = net
+                links.append((load, 'SCD', net))
+    copier.commit()
+    reindex(netlist, cells)
+    new_names.update(copier.cells_made)
+    print('ECO SCAN TAPS: %d scan links of flops with logic loads take a buffer beside the flop' % len(taps))
 
     # DEAD LOGIC
     # Every cell that no kept register, SRAM or output reaches goes. The old
@@ -604,8 +646,45 @@ def finish(args):
                      % (len(differ), len(extra), seed, differ[:8], extra[:4]))
     print('ECO CHECK: every endpoint equals the new netlist on %d signature sets' % args.sets)
 
+    # PLACES
+    # Each new cell goes to the mean place of the cells that it connects to,
+    # found in a few rounds from the start's placement, so that a copied
+    # cone spreads between its inputs and its loads.
+    planned = {}
+    for line in open(args.merge_tcl):
+        match = re.match(r'eco_cell \{([^}]*)\} \S+ (-?\d+) (-?\d+)', line)
+        if match:
+            planned[match.group(1).replace('\\', '')] = (int(match.group(2)), int(match.group(3)))
+    for name, (cell, pins, where) in copier.cells_made.items():
+        planned[name] = where
+    moving = [name for name in planned if name in netlist.instances and name not in taps]
+    cells_on = defaultdict(list)
+    for name, (cell, pins) in netlist.instances.items():
+        for net in pins.values():
+            cells_on[net].append(name)
+    place = {name: planned[name] for name in moving}
+    for _ in range(20):
+        for name in moving:
+            points = []
+            for net in netlist.instances[name][1].values():
+                if net.startswith('$const') or len(cells_on[net]) > 40:
+                    continue
+                points.extend(place.get(other) or positions[other] for other in cells_on[net]
+                              if other != name and (other in place or other in positions))
+            if points:
+                place[name] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
+    def placed(line):
+        match = re.match(r'(eco_cell \{([^}]*)\} \S+) -?\d+ -?\d+$', line.rstrip('\n'))
+        if match and match.group(2).replace('\\', '') in place:
+            return '%s %d %d\n' % (match.group(1), *place[match.group(2).replace('\\', '')])
+        return line
+
+    for name in copier.cells_made:
+        copier.cells_made[name][2] = place.get(name, copier.cells_made[name][2])
     with open(args.tcl, 'w') as tcl:
-        tcl.write(open(args.merge_tcl).read())
+        for line in open(args.merge_tcl):
+            tcl.write(placed(line))
         if 'fix_old_wait_tie' in netlist.instances:
             tcl.write('eco_net %s\n' % quoted(tie_net))
             tcl.write('eco_cell %s sg13g2_tielo %d %d\n' % (quoted('fix_old_wait_tie'), *tie_place))
@@ -649,6 +728,7 @@ def main():
     last.add_argument('--sets', type=int, default=4)
     last.add_argument('--repair-sets', type=int, default=8)
     last.add_argument('--reach', type=float, default=60.0, help='um within which a cone gate is taken from the netlist')
+    last.add_argument('--scan-reach', type=float, default=300.0, help='um beyond which a scan link from a flop with logic loads is buffered')
     last.add_argument('--exact', help='endpoints, one a line (kind, name, pin by tabs), that take whole cones')
     last.add_argument('--netlist', required=True)
     last.add_argument('--tcl', required=True)
