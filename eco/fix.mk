@@ -279,14 +279,20 @@ fix-check-views-fault: fix-views
 	$(FIX_VIEWS) check-views-fault
 
 # ABSTRACT, TAPS AND BOUNDARY
-# The ECO changes no pin, tap, strap or outline, so the abstract must equal
-# release 1.3's line for line. Each tap must reach the die edge, and every
-# shape of the GDS must lie inside the die. Release 1.1's abstract and final
-# files are the bad inputs.
+# The ECO changes no pin shape, tap, strap or outline, so the abstract must
+# equal release 1.3's line for line, but for the antenna figures of
+# ring_rst_n, which now also drives the ring reset synchronizer's data
+# input. Each tap must reach the die edge, and every shape of the GDS must
+# lie inside the die. Release 1.1's abstract and final files are the bad
+# inputs.
 FIX_FAULT_FINAL ?= $(ECO_FINAL)
-FIX_ABSTRACT = (echo "Abstract $(1) against views/1.3"; \
-	if cmp -s $(1) views/1.3/$(FLOW_TOP).lef; then echo "ABSTRACT PASS: equal to release 1.3's"; \
-	else diff $(1) views/1.3/$(FLOW_TOP).lef | head -20; echo "ABSTRACT FAIL: differs from release 1.3's"; exit 1; fi)
+FIX_LEF_BODY = awk '/^  PIN ring_rst_n/ { pin = 1 } /^  END ring_rst_n/ { pin = 0 } !(pin && /ANTENNA/)' $(1)
+FIX_ABSTRACT = (echo "Abstract $(1) against views/1.3, less the antenna figures of ring_rst_n"; \
+	mkdir -p $(FIX_CHECK_DIR); $(call FIX_LEF_BODY,views/1.3/$(FLOW_TOP).lef) > $(FIX_CHECK_DIR)/abstract_start.lef; \
+	if $(call FIX_LEF_BODY,$(1)) | cmp -s - $(FIX_CHECK_DIR)/abstract_start.lef; then \
+	echo "ABSTRACT PASS: equal to release 1.3's"; \
+	else $(call FIX_LEF_BODY,$(1)) | diff - $(FIX_CHECK_DIR)/abstract_start.lef | head -20; \
+	echo "ABSTRACT FAIL: differs from release 1.3's"; exit 1; fi)
 
 fix-abstract: fix-views
 	$(call run_check,$(call FIX_ABSTRACT,$(FIX_DIR)/views/$(FLOW_TOP).lef),$(FIX_CHECK_DIR)/abstract.txt,Abstract)
