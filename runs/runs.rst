@@ -116,3 +116,10 @@ the equivalence check proves equal to the patched RTL. 17c is ``make signoff REC
 in a clean clone of fb84001, stopped after its routing check found five shorts of fill against
 moved wires (sign-off's, not the router's) and the kernel killed it for memory; 17d the same in
 a clean clone of b34148d, which passed, and 17e the release run on 17d's results.
+
+Runs 18a and 18b are the release 1.4 ECO on the rebuilt release 1.3 database, with the flow's
+own extraction. 18a used the plan of fea8c7b, whose copied cells stood at one place each and
+missed setup by 1.65 ns, and 18b the plan of 9b83ed2, which places them among their
+connections and misses setup by 20 ps on one endpoint. Run 18c is the sign-off run of 18b's
+database (``signoff run signoff/kolyma_dba_fix.toml -j 12 --record``) in the working tree of
+071808d.

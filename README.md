@@ -12,10 +12,10 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 ## Release 1.4, not signed off
 
 Release 1.4 mends three faults of the release 1.3 RTL and gives the SRAM read pins their
-characterised limit, as a third functional ECO on the release 1.3 database. Its layout is
-built and its planned netlist is proved equal to the patched RTL, but it misses setup by
-1.65 ns and hold by 0.15 ns in the flow's extraction, so **release 1.3 remains the signed-off
-release**. runs/18_fix_eco.rst holds the record.
+characterised limit, as a third functional ECO on the release 1.3 database. Its routed netlist
+is proved equal to the patched RTL, but it misses setup by 20 ps on one endpoint in the flow's
+extraction, so **release 1.3 remains the signed-off release**. runs/18_fix_eco.rst holds the
+record.
 
 - Grant gaps: an entitlement of 65,536 words or more no longer loses its grant. C4 forms the
   limit and floor gaps in 18 bits with the sign in bit 17 (*Kolyma-DBA interface*, "Frame sync
@@ -33,32 +33,32 @@ release**. runs/18_fix_eco.rst holds the record.
   6.4e-14 pF. The A_DOUT waiver is gone from the 1.4 configuration.
 
 The RTL and bench changes are eco/fix_rtl.patch and eco/fix_tb.patch, the plan eco/fix_plan.py,
-and the configuration signoff/kolyma_dba_fix.toml. `make signoff` now rebuilds release 1.0,
-applies the four ECOs and signs off release 1.4, and fails until its timing is closed (the
-pending list names the miss). `make signoff-1.3` and `make release-1.3` reproduce release 1.3.
-Every earlier ECO's scripts and patches still run in the 1.4 build.
+and the configuration signoff/kolyma_dba_fix.toml. The plan copies whole cones of the new
+netlist for the changed terms (the refill hold, and in each context the write-back request,
+walk step and retire condition) and for the 45 endpoints left, and places each new cell among
+its connections. `make signoff` now rebuilds release 1.0, applies the four ECOs and signs off
+release 1.4. `make signoff-1.3` and `make release-1.3` reproduce release 1.3. Every earlier
+ECO's scripts and patches still run in the 1.4 build.
 
-Checked on the 1.4 copy and its plan:
-
-| Check | Result |
+| Check (run 18b, the plan of 9b83ed2, unless named) | Result |
 |---|---|
 | Sign-off's bench on the patched RTL (`make fix-bench`, commit 44f58f6) | 17 of 17 items, the 12 runs, `busy_run_splits` 0 |
-| Four-state bench (`make fix-four-state-bench`) | 12 of 12 runs |
+| Four-state bench (`make fix-four-state-bench`, commit 44f58f6) | 12 of 12 runs |
 | New bench steps on the release 1.3 RTL (`make fix-bench-fault`) | both fail, as they must |
 | Reset paths, ring rule, on the release 1.3 netlist (`make fix-reset-paths-fault`) | fails on 94 clears, as it must |
 | SRAM views of the 1.4 stages and configuration (`make fix-sram-views`) | all 18 at 64 fF; the platform's copies and the 1.3 configuration fail |
-| Planned netlist against the patched RTL's synthesis (`make fix-plan-equivalence`) | proved, strict mode |
-| Flow timing of the 1.4 database | setup -1.647 ns, hold -0.147 ns (slow) and -0.078 ns (fast) |
-| Sign-off, views, mutants | not run |
+| Planned netlist against the patched RTL's synthesis (`make fix-plan-equivalence`, plan of fea8c7b) | proved, strict mode |
+| Patched RTL against its synthesis, synthesis against the routed 1.4 netlist | proved (replace mode), proved (strict mode) |
+| ECO size | 2,642 cells added, 885 removed, 280 moved; 2,642 nets new, 3,307 rerouted |
+| Flow timing of the 1.4 database | setup -0.020 ns (`u_overhead.head_credit[5][2]`), hold +0.045 ns |
+| Abstract (views/1.4) | equal to release 1.3's but for the antenna figures of `ring_rst_n` |
 
 Open in release 1.4:
 
-- Timing: the copied cones of the new hold, write-back take and walk step sit in the middle
-  of start paths into the ingest's report queues, the configuration's read result and the
-  lookup registers (849 endpoints). Release 1.3's plan kept each start path and added one gate
-  ahead of the endpoint, which is the next attempt here.
-- Sign-off, the release run, views/1.4 and a clean `make signoff` of release 1.4 have not been
-  made.
+- Timing: one endpoint misses setup by 20 ps in the flow's extraction, and the flow counts two
+  slew violations. The sign-off run of the 1.4 database is recorded in runs/18_fix_eco.rst.
+- A clean `make signoff` of release 1.4 and its release run have not been made.
+- Mutants of the changed logic were not drawn on the 1.4 copy.
 - The W1 review map at eight tenants still takes 5.06% more cycles at BURST_LIMIT 16 (case Y3).
   Review cases Y1, Y2, Y3, Y7 and W3 stay open, with the items listed for release 1.3 below.
 
@@ -373,7 +373,8 @@ patched release 1.1 copy with its eight-tenant map and that map's fault case, th
 the release 1.3 copy with its forced close, refill watch and their fault cases, and the bench
 of the release 1.4 copy with its new steps failing on the release 1.3 RTL and the check of the
 SRAM views that the 1.4 stages read. A dry run of
-.ci/run with an empty HOME, in a clean clone of 8c7ada1, passed in 19 minutes on this machine.
+.ci/run with an empty HOME, in a clean clone of 071808d, passed in 38 minutes on this machine
+while a sign-off run shared it.
 
 Other targets:
 
