@@ -55,8 +55,12 @@ ECO's scripts and patches still run in the 1.4 build.
 
 Open in release 1.4:
 
-- Timing: one endpoint misses setup by 20 ps in the flow's extraction, and the flow counts two
-  slew violations. The sign-off run of the 1.4 database is recorded in runs/18_fix_eco.rst.
+- Sign-off of the 1.4 database (run 18c) misses setup by 37 ps on 6 endpoints, from a retire
+  pointer through the copied write-back take to the configuration's read result. It fails
+  electrical on two fanout pins, because the 21 new wait count flops share the old count's
+  clock leaf and reset buffer, and on two slew pins of copied cones (2.7 ns against 2.507).
+  These stand in the pending list. Bench, equivalence, gate-level bench, frozen layout, LVS,
+  routing, drop and mutants passed.
 - A clean `make signoff` of release 1.4 and its release run have not been made.
 - Mutants of the changed logic were not drawn on the 1.4 copy.
 - The W1 review map at eight tenants still takes 5.06% more cycles at BURST_LIMIT 16 (case Y3).
