@@ -175,10 +175,64 @@ port with no input delay, which the delay cell mends. Run 18b::
 The one endpoint that misses is ``u_overhead.head_credit[5][2]`` (-0.020 ns). The ECO's 1,165
 removed and moved start cells are the frozen exceptions of the 1.4 configuration.
 
+Sign-off
+--------
+
+Run 18c is ``signoff run signoff/kolyma_dba_fix.toml -j 12 --record`` on run 18b's database, in
+the working tree of 071808d::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     7 of 7 items passed
+    PASS  crossings    13 of 13 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   16 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst fix_cone_cell_657/A2 2.7 ns (at most 2.507)
+            fail fanout/func/slow_1p08V_125C: 2 pins over; worst fanout23580/X 26 (at most 8),
+                 clkbuf_leaf_318_clock_region_band_west26726/X 24 (at most 8)
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/slow_1p08V_125C: -0.036832 ns (at least 0),
+                 u_ctx_gen[1].u_ctx.retire_pointer[0]$_DFFE_PP0P_/Q to u_config.result[38]$_DFFE_PP0P_/D;
+                 6 of 37538 endpoints miss, by 0.0986 ns in all
+    PASS  clocks       30 of 30 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  power        5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  rtl          7 of 7 items passed
+
+The same slew, fanout and slack items fail in shift and mbist. The fanout misses come from the
+plan: the 21 new wait count flops take the clock leaf and the reset net of the old count, so
+the leaf drives 24 sinks and the reset buffer 26 loads, against 8. They need leaves and reset
+buffers of their own, as release 1.1's ECO gave its new flops. The slack, slew and fanout items
+stand in the pending list, and runs/signoff.csv holds the run's figures. The run ended::
+
+    PASS  drc          3 of 3 items passed, 5981 s
+    PASS  goals        16 of 16 items passed, 0 s
+    SIGNOFF FAIL kolyma_dba-fix (not signed off): 29 passed; failed: electrical; open: slack;
+      not applicable: levels, faults, record
+
+DRC covered the kit's main, extra and density rules. The goals include the W1, W2 and W4 maps,
+the worst case for the waits and ``busy_run_splits`` (0). The electrical rows were added to the
+pending list after the run had started, so the run counts electrical as failed.
+
+The project's checks run on run 18b's database (``make fix-reset-paths``, ``fix-boundary``,
+``fix-activ``, ``fix-bench-8``, ``fix-abstract``, ``fix-taps``) passed. Both rules of the reset
+path check pass on the routed 1.4 netlist, the Activ fill keeps 1.1 um from all 2,642 new
+cells, and the eight-tenant map closes in 2,090 cycles. Of their fault cases,
+``fix-abstract-fault``, ``fix-taps-fault``, ``fix-activ-fault`` and ``fix-reset-paths-fault``
+failed on their bad inputs as they must. ``fix-boundary-fault`` did not run, because its bad
+input, release 1.1's final DEF, was not in this build.
+
 Not run
 -------
 
-- No sign-off run of the 1.4 database, and no clean ``make signoff`` of it. The pending list
-  holds its slack row.
-- No views of release 1.4 (views/1.4) were written.
-- Mutants of the changed logic were not drawn or run on the 1.4 copy.
+- No clean ``make signoff`` of release 1.4 and no release run. Since ``flow/settings.tcl`` and
+  ``tools/synth.tcl`` now read ``SRAM_LIBERTY``, the next build redoes releases 1.0 to 1.3,
+  which should come out as before, but this was not checked.
+- The project's checks on sign-off's parasitics and currents (``make fix-checks``: clock,
+  electromigration, tap shares, fill timing, the report) were not run on run 18c.
+- Mutants of the changed logic beyond sign-off's own draw were not run on the 1.4 copy.

@@ -50,6 +50,60 @@ kolyma_dba-eco,setup_slack_ns,0.139639
 kolyma_dba-eco,synth_cells,90253
 kolyma_dba-eco,timed_endpoints,181151
 kolyma_dba-eco,wire_length_um,9.72421e+06
+kolyma_dba-fix,bench_busy_run_map_cycles,696
+kolyma_dba-fix,bench_busy_run_splits,0
+kolyma_dba-fix,bench_follow_on_bursts,56
+kolyma_dba-fix,bench_follow_on_bursts_most,8
+kolyma_dba-fix,bench_grants_per_burst,2.79
+kolyma_dba-fix,bench_held_stream_read_busy,1
+kolyma_dba-fix,bench_idle_after_run_cycles_limit4,644
+kolyma_dba-fix,bench_idle_after_run_cycles_limit8,644
+kolyma_dba-fix,bench_idle_inside_run_bursts,56
+kolyma_dba-fix,bench_idle_inside_run_bursts_removed,56
+kolyma_dba-fix,bench_map_cycles,1844
+kolyma_dba-fix,bench_refill_map_cycles_limit4,1831
+kolyma_dba-fix,bench_refill_map_cycles_limit8,1832
+kolyma_dba-fix,bench_rejected_inside_cycles_limit255,695
+kolyma_dba-fix,bench_rejected_inside_cycles_limit4,639
+kolyma_dba-fix,bench_rejected_runs_cycles_limit255,639
+kolyma_dba-fix,bench_rejected_runs_cycles_limit4,639
+kolyma_dba-fix,bench_rejection_credit_left_grants_after,0
+kolyma_dba-fix,bench_w1_cycles_limit16,1923
+kolyma_dba-fix,bench_w1_cycles_limit4,1866
+kolyma_dba-fix,bench_w2_cycles_limit4,609
+kolyma_dba-fix,bench_w2_cycles_limit8,609
+kolyma_dba-fix,bench_w4_bursts_idle_after5,56
+kolyma_dba-fix,bench_w4_bursts_idle_after6,56
+kolyma_dba-fix,bench_w4_bursts_idle_after7,56
+kolyma_dba-fix,bench_w4_bursts_no_idle,56
+kolyma_dba-fix,bench_w4_bursts_three_idle_after4,56
+kolyma_dba-fix,bench_wait_map_after_rejections_cycles,895
+kolyma_dba-fix,bench_workload_end_ns,803573
+kolyma_dba-fix,bench_workload_start_ns,739212
+kolyma_dba-fix,bench_worst_wait_map_bursts,55
+kolyma_dba-fix,bench_worst_wait_map_cycles,895
+kolyma_dba-fix,busy_run_splits,0
+kolyma_dba-fix,cell_area_um2,1.99243e+06
+kolyma_dba-fix,core_area_um2,5.24041e+06
+kolyma_dba-fix,die_area_um2,5.26239e+06
+kolyma_dba-fix,excepted_endpoints,2694
+kolyma_dba-fix,exceptions,19
+kolyma_dba-fix,hold_slack_ns,0.047252
+kolyma_dba-fix,max_delays_ns,58
+kolyma_dba-fix,period_ns,8
+kolyma_dba-fix,power_mw,163.369
+kolyma_dba-fix,refill_map_cycles_ratio,1.00055
+kolyma_dba-fix,setup_slack_ns,-0.036832
+kolyma_dba-fix,synth_cells,91277
+kolyma_dba-fix,timed_endpoints,181398
+kolyma_dba-fix,w1_cycles_ratio,1.03055
+kolyma_dba-fix,w2_cycles_ratio,1
+kolyma_dba-fix,w4_idle_after5_bursts_ratio,1
+kolyma_dba-fix,w4_idle_after6_bursts_ratio,1
+kolyma_dba-fix,w4_idle_after7_bursts_ratio,1
+kolyma_dba-fix,w4_three_idle_after4_bursts_ratio,1
+kolyma_dba-fix,wire_length_um,9.82638e+06
+kolyma_dba-fix,worst_wait_map_cycles,895
 kolyma_dba-integration,bench_follow_on_bursts,56
 kolyma_dba-integration,bench_follow_on_bursts_most,8
 kolyma_dba-integration,bench_follow_on_decided_cycles,619
