@@ -59,8 +59,8 @@ Open in release 1.4:
   pointer through the copied write-back take to the configuration's read result. It fails
   electrical on two fanout pins, because the 21 new wait count flops share the old count's
   clock leaf and reset buffer, and on two slew pins of copied cones (2.7 ns against 2.507).
-  These stand in the pending list. Bench, equivalence, gate-level bench, frozen layout, LVS,
-  routing, drop and mutants passed.
+  These stand in the pending list. Bench, equivalence, gate-level bench, frozen layout, DRC,
+  LVS, routing, drop, mutants and the goals passed.
 - A clean `make signoff` of release 1.4 and its release run have not been made.
 - Mutants of the changed logic were not drawn on the 1.4 copy.
 - The W1 review map at eight tenants still takes 5.06% more cycles at BURST_LIMIT 16 (case Y3).
