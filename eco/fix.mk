@@ -26,7 +26,12 @@ FIX_PATCHES = $(REFILL_PATCHES) $(FIX_RTL_PATCH) $(FIX_TB_PATCH)
 # they read the kit's SRAM Liberty and hold A_DOUT to its 64 fF limit. The
 # earlier releases keep the platform's copies that they were built with.
 FIX_SRAM_ENV := SRAM_LIBERTY=kit
-FIX_ENV = $(FIX_SRAM_ENV) ECO_NAME=fix FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FIX_FLOW)/reports
+# The ECO stage repairs to 80 ps of setup margin in up to five rounds after
+# routing, at a high price in area, and may buffer the start's nets on the
+# paths that miss it; it repairs slew violators after routing as well as
+# capacitance violators.
+FIX_ENV = $(FIX_SRAM_ENV) ECO_NAME=fix ECO_MARGIN=0.08 ECO_ROUNDS=5 ECO_AREA_PER_PERIOD=100 ECO_PATH_NETS=1 \
+	ECO_REPAIR_SLEW=1 FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FIX_FLOW)/reports
 
 .PHONY: fix-sources fix-bench fix-synth fix-plan fix fix-final fix-frozen fix-image fix-equivalence fix-density fix-report \
 	fix-views fix-views-commit fix-check-views fix-check-views-fault fix-checks fix-check-faults fix-activ fix-activ-fault \
@@ -89,10 +94,19 @@ $(FIX_DIR)/rename.tcl: $(FIX_START_FINAL)/$(FLOW_TOP).v $(FIX_START_FINAL)/$(FLO
 # before the layout. New names start with fix_.
 FIX_EXACT ?=
 
+# Where the start has several nets of a term that a new gate reads, the plan
+# takes the one with the earliest arrival in the start's routed timing.
+$(FIX_DIR)/start_arrivals.tsv: $(FIX_START) eco/arrivals.tcl $(ECO_EXTRACTION) flow/setup.tcl flow/extraction.tcl
+	@mkdir -p $(FIX_DIR)/arrivals
+	$(FIX_SRAM_ENV) FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(FIX_DIR)/arrivals FLOW_IN=$(FIX_START) FLOW_OUT=$@ \
+		ECO_EXTRACTION=$(ECO_EXTRACTION) $(PNR_RUN) eco/arrivals.tcl > $(FIX_DIR)/arrivals/log.txt 2>&1 \
+		|| { tail -20 $(FIX_DIR)/arrivals/log.txt; rm -f $@; exit 1; }
+
 $(FIX_DIR)/plan.tcl: $(FIX_DIR)/synth/$(FLOW_TOP).v $(FIX_DIR)/rename.tcl eco/functional_eco.py eco/refill_plan.py eco/fix_plan.py \
-		$(FIX_EXACT)
+		$(FIX_DIR)/start_arrivals.tsv $(FIX_EXACT)
 	python3 eco/fix_plan.py merge --start $(FIX_DIR)/start.v --start-def $(FIX_DIR)/start.def --new $< \
-		$(addprefix --liberty ,$(ECO_LIBERTY)) --netlist $(FIX_DIR)/merged.v --tcl $(FIX_DIR)/merge.tcl \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --arrivals $(FIX_DIR)/start_arrivals.tsv \
+		--netlist $(FIX_DIR)/merged.v --tcl $(FIX_DIR)/merge.tcl \
 		--places $(FIX_DIR)/merged.def > $(FIX_DIR)/plan.log 2>&1 || { cat $(FIX_DIR)/plan.log; exit 1; }
 	python3 eco/fix_plan.py finish --start $(FIX_DIR)/merged.v --start-def $(FIX_DIR)/merged.def --merge-tcl $(FIX_DIR)/merge.tcl \
 		--new $< $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-output 'scan_out*' \

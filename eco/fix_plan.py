@@ -10,8 +10,12 @@ cone of the new netlist instead:
 - merge: the refill hold, and in each context the write-back request, the
   walk step and the retire condition, are found in the start by the RTL's
   terms. Every start net of an old term, other than a buffer or an inverter
-  of another, moves its loads to a copy of the new term's cone. The new wait
-  count's registers join the start for the new hold to read.
+  of another, moves its loads to the new term: the hold to a copy of the new
+  netlist's cone, the three port terms to one gate each behind the start's
+  own nets of the request and the retire condition and a new net of the walk
+  step's other terms, built from the registers. The new wait count's
+  registers join the start for the new hold to read, on clock leaves and
+  reset nets with room under the fanout limit.
 - finish: every endpoint that then still differs from the new netlist on
   any of the repair signature sets takes the new netlist's cone, with gates
   taken from the start only where a net there equals them on every set
@@ -234,7 +238,7 @@ def merge(args):
         return (cell == '$buf' or re.match(r'sg13g2_(buf|inv)_', cell)) and pins.get('A') in found
 
     def roots_of(found):
-        return sorted((net for net in found if not copied(net, found)), key=lambda net: start.order[start.drivers[net][0]])
+        return sorted((net for net in found if not copied(net, found)), key=lambda net: (start.order.get(start.drivers[net][0], -1), net))
 
     old_hold, care = hold_words(register, args.tenants, new=False)
     same, opposite = nets_of(values, old_hold, care)
@@ -256,10 +260,33 @@ def merge(args):
     substitutions = []   # (prefix, same roots, opposite roots, copied net, inverted, place)
 
     # NEW WAIT COUNT
-    # The new registers join the start beside the old count, with its clock
-    # and reset, and their next state is left to the finish, so that the new
-    # hold can be copied whole.
-    old_wait = start.instances[registers[STAGE + 'refill_wait[0]']]
+    # The new registers join the start beside the old count, and their next
+    # state is left to the finish, so that the new hold can be copied whole.
+    # Each takes its clock from the nearest leaf, and its reset from the
+    # nearest reset net, that the start's registers of the same new clock or
+    # reset read and that has room under the fanout limit.
+    wait_place = positions.get(registers[STAGE + 'refill_wait[0]'], (0, 0))
+    fanout = {net: len(loads) for net, loads in start.loads.items()}
+
+    def shared_net(new_net, pin):
+        siblings = set()
+        for other, other_pin in new.loads.get(new_net, []):
+            if other_pin != pin or other == '$port':
+                continue
+            key = fe.register_key(other)
+            if key in registers:
+                siblings.add(start.instances[registers[key]][1][pin])
+        siblings = [net for net in siblings if start.drivers.get(net, ('$port',))[0] in positions]
+
+        def distance(net):
+            where = positions[start.drivers[net][0]]
+            return abs(where[0] - wait_place[0]) + abs(where[1] - wait_place[1])
+        for net in sorted(siblings, key=lambda net: (distance(net), net)):
+            if fanout.get(net, 0) < args.max_fanout:
+                fanout[net] = fanout.get(net, 0) + 1
+                return net
+        sys.exit('ECO FAIL: no %s net of the start with room for a new wait register' % pin)
+
     wait_cells = []
     for name, (cell, pins) in sorted(new.instances.items()):
         if cell != '$buf' and cells[cell]['kind'] == 'ff' \
@@ -267,19 +294,21 @@ def merge(args):
             copy = {}
             for pin, net in pins.items():
                 if pin in ('CLK', 'RESET_B'):
-                    copy[pin] = old_wait[1][pin]
+                    copy[pin] = shared_net(net, pin)
                 elif new.direction(cells, cell, pin) == 'output':
                     copy[pin] = fe.register_key(name)
                 else:
                     copy[pin] = 'fix_wait_open'
             start.instances[name] = [cell, copy]
             wait_cells.append(name)
+    print('ECO WAIT: clocks %s; resets %s' % (
+        ' '.join(sorted({start.instances[name][1]['CLK'] for name in wait_cells})),
+        ' '.join(sorted({start.instances[name][1]['RESET_B'] for name in wait_cells}))))
     if len(wait_cells) != 3 * args.tenants:
         sys.exit('ECO FAIL: %d registers of the new wait count' % len(wait_cells))
     start.instances['fix_wait_open_tie'] = ['sg13g2_tielo', {'L_LO': 'fix_wait_open'}]
     reindex(start, cells)
     registers = copier.registers()
-    wait_place = positions.get(registers[STAGE + 'refill_wait[0]'], (0, 0))
 
     # NEW HOLD
     # Every root takes the new netlist's hold, or its complement. At
@@ -303,6 +332,102 @@ def merge(args):
     # the request lies behind a walk issue that is then set. Synthesis also
     # formed the walk step and the retire condition apart from the request,
     # so those take their new functions too.
+    #
+    # With base the walk step's other terms, the walk step was
+    # base & !request and is now base & !(request & c1_valid), so with
+    # late = base & !c1_valid:
+    #   take   = request & !late
+    #   step   = base & !(request & c1_valid)
+    #   retire = old retire & !(request & late)
+    # Each is one gate behind the start's own nets, so that the paths from
+    # the request keep their start timing. Where the start has no net of
+    # base, the new netlist's cone of the term is copied instead.
+    # Of several start nets of a term, the one that the start's routed
+    # timing gives the earliest arrival is read (release 1.1's ECO left
+    # slower copies of some terms), else the one with the fewest gates
+    # behind it.
+    arrivals = {}
+    for line in open(args.arrivals) if args.arrivals else []:
+        net, arrival = line.rstrip('\n').split('\t')
+        arrivals[net] = float(arrival)
+    depths = {}
+
+    def depth(net):
+        visiting = set()
+        stack = [(net, False)]
+        while stack:
+            top, expanded = stack.pop()
+            if top in depths:
+                continue
+            driver = start.drivers.get(top)
+            cell, pins = start.instances[driver[0]] if driver and driver[0] != '$port' else (None, {})
+            if cell is None or (cell != '$buf' and cells[cell]['kind'] != 'comb'):
+                depths[top] = 0
+                continue
+            inputs = [other for pin, other in pins.items() if start.direction(cells, cell, pin) == 'input']
+            if expanded:
+                depths[top] = 1 + max([depths.get(other, 0) for other in inputs] or [0])
+                continue
+            visiting.add(top)
+            stack.append((top, True))
+            stack.extend((other, False) for other in inputs if other not in depths and other not in visiting)
+        return depths[net]
+
+    def literal(word):
+        """The shallowest start net of the word, or of its complement, as (net, inverted)."""
+        same, opposite = nets_of(values, word, MASK)
+        found = [(net, False) for net in roots_of(set(same))] + [(net, True) for net in roots_of(set(opposite))]
+        if not found:
+            return None
+        return min(found, key=lambda item: (arrivals.get(item[0], depth(item[0]) + 1000.0), item[1]))
+
+    def place_of(net):
+        driver = start.drivers.get(net)
+        if driver and driver[0] in positions:
+            return positions[driver[0]]
+        for name, (cell, pins, place) in copier.cells_made.items():
+            if net in pins.values():
+                return place
+        return (0, 0)
+
+    # AND of two literals, or its complement, as one cell
+    masters = {(False, False, False): ('sg13g2_and2_1', 'A', 'B', 'X'),
+               (True, True, False): ('sg13g2_nor2_1', 'A', 'B', 'Y'),
+               (True, False, False): ('sg13g2_nor2b_1', 'A', 'B_N', 'Y'),
+               (False, False, True): ('sg13g2_nand2_1', 'A', 'B', 'Y'),
+               (True, True, True): ('sg13g2_or2_1', 'A', 'B', 'X'),
+               (True, False, True): ('sg13g2_nand2b_1', 'A_N', 'B', 'Y')}
+    gate_words = {}
+
+    def word_of(item):
+        net, inverted = item
+        word = gate_words[net] if net in gate_words else values[net]
+        return invert(word) if inverted else word
+
+    def gate(first, second, complement=False):
+        if first[1] is False and second[1] is True:
+            first, second = second, first
+        master, pin_a, pin_b, pin_y = masters[(first[1], second[1], complement)]
+        target = copier.fresh_net()
+        place_a, place_b = place_of(first[0]), place_of(second[0])
+        place = ((place_a[0] + place_b[0]) // 2, (place_a[1] + place_b[1]) // 2)
+        copier.cells_made['fix_port_gate_%d' % len(copier.cells_made)] = [
+            master, {pin_a: first[0], pin_b: second[0], pin_y: target}, place]
+        word = word_of(first) & word_of(second)
+        gate_words[target] = invert(word) if complement else word
+        return target
+
+    def replace(prefix, old_word, target, new_word):
+        if gate_words[target] != new_word:
+            sys.exit('ECO FAIL: the gates of the new %s differ from its rule' % prefix)
+        same, opposite = nets_of(values, old_word, MASK)
+        roots = roots_of(set(same) | set(opposite))
+        place = place_of(target)
+        substitutions.append((prefix, [net for net in roots if net in same], [net for net in roots if net in opposite],
+                              target, False, place))
+        print('ECO PORT %s: %d start nets, roots %s, one gate %s'
+              % (prefix, len(same) + len(opposite), ' '.join(roots), target))
+
     def substitute(prefix, old_word, new_word, required):
         same, opposite = nets_of(values, old_word, MASK)
         found = set(same) | set(opposite)
@@ -324,6 +449,44 @@ def merge(args):
         print('ECO PORT %s: %d start nets, roots %s, new %s%s'
               % (prefix, len(found), ' '.join(roots), '!' if inverted else '', source))
 
+    # Base itself is built anew from the registers, two-input gates deep,
+    # since the start's nets of it were formed off the critical path. The
+    # flips are the register polarities under which the start carries base.
+    flips_of = {}
+
+    def register_literal(name, inverted=False):
+        return start.instances[registers[name]][1]['Q'], inverted
+
+    def all_of(literals):
+        while len(literals) > 1:
+            paired = [(gate(literals[index], literals[index + 1]), False) for index in range(0, len(literals) - 1, 2)]
+            literals = paired + literals[len(literals) - len(literals) % 2:]
+        return literals[0]
+
+    def xnor(first, second):
+        target = copier.fresh_net()
+        place_a, place_b = place_of(first[0]), place_of(second[0])
+        place = ((place_a[0] + place_b[0]) // 2, (place_a[1] + place_b[1]) // 2)
+        copier.cells_made['fix_port_gate_%d' % len(copier.cells_made)] = [
+            'sg13g2_xnor2_1', {'A': first[0], 'B': second[0], 'Y': target}, place]
+        gate_words[target] = invert(word_of(first) ^ word_of(second))
+        return target
+
+    def build_base(context, flips):
+        same = [(xnor(register_literal(context + 'alloc_pointer[%d]' % bit),
+                      register_literal(context + 'retire_pointer[%d]' % bit)), False) for bit in range(4)]
+        # not full: some low bit differs, or the top bits agree
+        top_same = (xnor(register_literal(context + 'alloc_pointer[4]'), register_literal(context + 'retire_pointer[4]')),
+                    False)
+        low_same = all_of(same)
+        not_full = (gate(low_same, (top_same[0], not top_same[1]), True), False)
+        credits = [register_literal(context + 'credits[%d]' % bit, bool((flips >> (bit + 1)) & 1)) for bit in range(3)]
+        no_credit = all_of([(net, not inverted) for net, inverted in credits])
+        terms = [register_literal(context + 'walk_state[0]', True), register_literal(context + 'walk_state[1]'),
+                 register_literal(context + 'walk_offset[8]', True),
+                 register_literal(context + 'clearing', not (flips & 1)), (no_credit[0], not no_credit[1])]
+        return all_of([all_of(terms), not_full])
+
     for tenant in range(args.tenants):
         context = 'u_ctx_gen[%d].u_ctx.' % tenant
         retire = [register(context + 'retire_pointer[%d]' % bit) for bit in range(5)]
@@ -342,9 +505,12 @@ def merge(args):
         full = same_slot & (alloc[4] ^ retire[4])
         state = [register(context + 'walk_state[%d]' % bit) for bit in range(2)]
         credits = [register(context + 'credits[%d]' % bit) for bit in range(3)]
-        held = invert(request) | invert(register(context + 'c1_valid'))
+        valid = register(context + 'c1_valid')
+        held = invert(request) | invert(valid)
         # Registers that reset to 1 may hold their complement: the choice that
-        # the new netlist carries is the right one.
+        # the new netlist carries is the right one, and a start net of base
+        # is looked for under the same choice.
+        choice = None
         for flips in range(16):
             def level(word, bit):
                 return invert(word) if (flips >> bit) & 1 else word
@@ -355,12 +521,35 @@ def merge(args):
             step = base & held
             take = request & invert(step)
             if take in new_nets or invert(take) in new_nets:
-                break
-        else:
+                if choice is None:
+                    choice = (base, step, take)
+                    flips_of[id(choice)] = flips
+                if literal(base) is not None:
+                    choice = (base, step, take)
+                    flips_of[id(choice)] = flips
+                    break
+        if choice is None:
             sys.exit('ECO FAIL: no net of the new netlist is the write-back take of context %d' % tenant)
-        substitute('request_%d' % tenant, request, take, True)
-        substitute('step_%d' % tenant, base & invert(request), step, False)
-        substitute('retire_%d' % tenant, retiring, retiring & invert(request & invert(take)), False)
+        base, step, take = choice
+        base_net = build_base(context, flips_of[id(choice)]) if literal(base) is not None else None
+        request_net = literal(request)
+        valid_net = literal(valid)
+        if base_net is None or request_net is None or valid_net is None:
+            print('ECO PORT %d: no start net of base, the new cones are copied' % tenant)
+            substitute('request_%d' % tenant, request, take, True)
+            substitute('step_%d' % tenant, base & invert(request), step, False)
+            substitute('retire_%d' % tenant, retiring, retiring & invert(request & invert(take)), False)
+            continue
+        late = gate(base_net, (valid_net[0], not valid_net[1]))
+        replace('request_%d' % tenant, request, gate(request_net, (late, True)), take)
+        if literal(base & invert(request)) is not None:
+            replace('step_%d' % tenant, base & invert(request),
+                    gate(base_net, (gate(request_net, valid_net, True), False)), step)
+        retiring_net = literal(retiring)
+        if retiring_net is not None:
+            both = gate(request_net, (late, False), True)
+            replace('retire_%d' % tenant, retiring, gate(retiring_net, (both, False)),
+                    retiring & invert(request & invert(take)))
     copier.commit()
 
     tcl = open(args.tcl, 'w')
@@ -375,23 +564,58 @@ def merge(args):
             tcl.write('eco_connect %s %s %s\n' % (quoted(name), pin, quoted(net)))
     copier.write(tcl)
     # The loads of the polarity that the copy carries read it directly, and
-    # the others read one inverter of it.
+    # the others read one inverter of it. Gates that the new one-gate terms
+    # read through keep the old functions: the request is formed from the
+    # old retire condition, for one, and would otherwise close a loop.
+    kept = set()
+    frontier = [net for name, (cell, pins, place) in copier.cells_made.items() if name.startswith('fix_port_gate_')
+                for pin, net in pins.items() if new.direction(cells, cell, pin) == 'input' and net in start.drivers]
+    while frontier:
+        driver = start.drivers.get(frontier.pop())
+        if not driver or driver[0] == '$port' or driver[0] in kept:
+            continue
+        cell, pins = start.instances[driver[0]]
+        if cell == '$buf' or cells[cell]['kind'] == 'comb':
+            kept.add(driver[0])
+            frontier.extend(net for pin, net in pins.items() if start.direction(cells, cell, pin) == 'input')
+    print('ECO PORT: %d start gates ahead of the one-gate terms keep their inputs' % len(kept))
+    # A buffer or inverter that such a gate reads through stays on the old
+    # net too, and its other loads move as the root's do.
     for prefix, same, opposite, target, inverted, place in substitutions:
         inverse = 'fix_%s_inverse_net' % prefix
-        direct, through = (opposite, same) if inverted else (same, opposite)
-        moves = [(name, pin, net) for net in same + opposite for name, pin in start.loads.get(net, [])]
-        if any(name == '$port' for name, _, _ in moves):
-            sys.exit('ECO FAIL: the old %s drives a port' % prefix)
-        for name, pin, net in moves:
-            start.instances[name][1][pin] = target if net in direct else inverse
-        if through:
+        moves = []    # (instance, pin, old net, reads the target itself)
+        held_back = []
+
+        def expand(net, polarity):
+            for name, pin in start.loads.get(net, []):
+                if name == '$port':
+                    sys.exit('ECO FAIL: the old %s drives a port' % prefix)
+                if name not in kept:
+                    moves.append((name, pin, net, polarity != inverted))
+                    continue
+                cell, pins = start.instances[name]
+                if cell == '$buf' or re.match(r'sg13g2_buf_', cell):
+                    expand(pins['X'], polarity)
+                elif re.match(r'sg13g2_inv_', cell):
+                    expand(pins['Y'], not polarity)
+                else:
+                    held_back.append('%s/%s' % (name, pin))
+        for net in same:
+            expand(net, True)
+        for net in opposite:
+            expand(net, False)
+        if held_back:
+            print('ECO PORT %s: gates kept on the old term: %s' % (prefix, ' '.join(held_back)))
+        for name, pin, net, direct in moves:
+            start.instances[name][1][pin] = target if direct else inverse
+        if any(not direct for _, _, _, direct in moves):
             start.instances['fix_%s_inverter' % prefix] = ['sg13g2_inv_1', {'A': target, 'Y': inverse}]
             tcl.write('eco_net %s\n' % quoted(inverse))
             tcl.write('eco_cell %s sg13g2_inv_1 %d %d\n' % (quoted('fix_%s_inverter' % prefix), place[0], place[1]))
             tcl.write('eco_connect %s A %s\n' % (quoted('fix_%s_inverter' % prefix), quoted(target)))
             tcl.write('eco_connect %s Y %s\n' % (quoted('fix_%s_inverter' % prefix), quoted(inverse)))
-        for name, pin, net in moves:
-            tcl.write('eco_reconnect %s %s %s\n' % (quoted(name), pin, quoted(target if net in direct else inverse)))
+        for name, pin, net, direct in moves:
+            tcl.write('eco_reconnect %s %s %s\n' % (quoted(name), pin, quoted(target if direct else inverse)))
             tcl.write('eco_touched %s\n' % quoted(net))
     tcl.close()
     reindex(start, cells)
@@ -714,6 +938,8 @@ def main():
     first.add_argument('--liberty', action='append', required=True)
     first.add_argument('--tenants', type=int, default=7)
     first.add_argument('--seed', type=int, default=1)
+    first.add_argument('--max-fanout', type=int, default=8)
+    first.add_argument('--arrivals', help='nets of the start with their arrival in ns, one a line (net, ns by a tab)')
     first.add_argument('--netlist', required=True, help='the start with the new terms')
     first.add_argument('--tcl', required=True, help='the same edits as plan lines')
     first.add_argument('--places', required=True, help='a DEF of the places of the start and the new cells')

@@ -20,6 +20,14 @@ set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "refill"}
 # distance of that place give way.
 set placement_reach 20.0
 set eco_margin 0.02            ;# the correlation bar, as in release 1.1's ECO
+# A later ECO may ask for more setup margin, for slew violators to join the
+# post-route repair, for the start's nets on late paths to be buffered, and
+# for repair to buy time at a higher price in area.
+if {[info exists ::env(ECO_MARGIN)] && $::env(ECO_MARGIN) ne ""} {
+    set eco_margin $::env(ECO_MARGIN)
+}
+set repair_slew [expr {[info exists ::env(ECO_REPAIR_SLEW)] && $::env(ECO_REPAIR_SLEW) eq "1"}]
+set path_nets [expr {[info exists ::env(ECO_PATH_NETS)] && $::env(ECO_PATH_NETS) eq "1"}]
 
 proc figures {} {
     set result {}
@@ -344,7 +352,11 @@ foreach net [$block getNets] {
 }
 legalize
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_opt_config -area_per_period 20
+set area_per_period 20
+if {[info exists ::env(ECO_AREA_PER_PERIOD)] && $::env(ECO_AREA_PER_PERIOD) ne ""} {
+    set area_per_period $::env(ECO_AREA_PER_PERIOD)
+}
+set_opt_config -area_per_period $area_per_period
 repair_timing -setup -setup_margin $eco_margin
 repair_timing -hold -hold_margin $eco_margin
 legalize
@@ -372,24 +384,31 @@ detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1
 # platform's views of two SRAMs give A_DOUT a limit of 6.4e-14 pF, a unit
 # error, so SRAM outputs are left out unless the kit's views are read.
 set sram_outputs [expr {[info exists ::env(SRAM_LIBERTY)] && $::env(SRAM_LIBERTY) eq "kit"}]
-read_extraction $spef
-report_check_types -max_capacitance -violators > $report_dir/${eco_name}_capacitance.txt
-set repair_nets {}
-set file [open $report_dir/${eco_name}_capacitance.txt r]
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && ($sram_outputs || ![[$inst getMaster] isBlock])} {
-            set net [[$inst findITerm $pin_name] getNet]
-            if {$net ne "NULL"} {
-                lappend repair_nets $net
+proc post_route_repair {tag} {
+    global block report_dir eco_name spef sram_outputs repair_slew start_cells slew_margin cap_margin
+    read_extraction $spef
+    report_check_types -max_capacitance -violators > $report_dir/${eco_name}_capacitance$tag.txt
+    if {$repair_slew} {
+        report_check_types -max_slew -violators >> $report_dir/${eco_name}_capacitance$tag.txt
+    }
+    set repair_nets {}
+    set file [open $report_dir/${eco_name}_capacitance$tag.txt r]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL" && ($sram_outputs || ![[$inst getMaster] isBlock])} {
+                set net [[$inst findITerm $pin_name] getNet]
+                if {$net ne "NULL"} {
+                    lappend repair_nets $net
+                }
             }
         }
     }
-}
-close $file
-puts "$eco_name: post-route repair of [llength $repair_nets] net(s)"
-if {[llength $repair_nets] > 0} {
+    close $file
+    puts "$eco_name: post-route repair$tag of [llength $repair_nets] net(s)"
+    if {[llength $repair_nets] == 0} {
+        return
+    }
     global_route -start_incremental
     foreach net [$block getNets] {
         $net setDoNotTouch 1
@@ -413,17 +432,20 @@ if {[llength $repair_nets] > 0} {
         $inst setDoNotTouch 0
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion_repair.rpt
-    detailed_route -output_drc $report_dir/${eco_name}_drc_repair.rpt -verbose 1
+    global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion_repair$tag.rpt
+    detailed_route -output_drc $report_dir/${eco_name}_drc_repair$tag.rpt -verbose 1
 }
+post_route_repair ""
+
 # POST-ROUTE TIMING
 # The new cones come in at their synthesized sizes and find their sites only
 # after the first repair, so their routed wires can leave them far slower
 # than the estimate. On the extracted wires, with every start cell still
 # locked and untouched, the new cells are sized and buffered again and their
-# nets routed again, for up to three rounds.
+# nets routed again, for up to three rounds (ECO_ROUNDS).
 set start_names [lsort [lmap inst $start_cells {$inst getName}]]
-for {set round 1} {$round <= 3} {incr round} {
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
     read_extraction $spef
     set worst [worst_slack -max]
     puts "$eco_name: post-route round $round, worst setup [format %.3f $worst] ns"
@@ -440,6 +462,26 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
         $net setDoNotTouch [expr {!$own}]
+    }
+    # A later ECO may also let the repair buffer the start's own signal nets
+    # on the paths that miss the margin; their cells stay as they are.
+    if {$path_nets} {
+        set freed {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $eco_margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                    continue
+                }
+                set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend freed [$net getName]
+                }
+            }
+        }
+        puts "$eco_name: round $round frees [llength [lsort -unique $freed]] start nets on paths below the margin"
     }
     foreach inst $start_cells {
         $inst setDoNotTouch 1
@@ -458,6 +500,11 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route -output_drc $report_dir/${eco_name}_drc_timing_$round.rpt -verbose 1
 }
 
+# Timing repair can leave new slew or capacitance violators: with slew
+# repair asked for, they are repaired once more after the rounds.
+if {$repair_slew} {
+    post_route_repair "_final"
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
