@@ -42,7 +42,7 @@ include scripts/bench.mk
 # and the SRAM views that the 1.4 stages read.
 ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco-bench-8-fault \
 	refill-bench refill-forced-close refill-forced-close-fault refill-read-on-fault refill-review-maps-fault \
-	refill-watch refill-watch-fault fix-bench fix-bench-fault fix-sram-views fix-sram-views-fault
+	refill-watch refill-watch-fault fix-bench fix-bench-fault fix-bench-mutant fix-sram-views fix-sram-views-fault
 	$(MAKE) equivalence
 
 # SIGN-OFF

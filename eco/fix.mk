@@ -37,7 +37,7 @@ FIX_ENV = $(FIX_SRAM_ENV) ECO_NAME=fix ECO_MARGIN=0.08 ECO_ROUNDS=5 ECO_AREA_PER
 	fix-views fix-views-commit fix-check-views fix-check-views-fault fix-checks fix-check-faults fix-activ fix-activ-fault \
 	fix-abstract fix-abstract-fault fix-taps fix-taps-fault fix-boundary fix-boundary-fault fix-tap-share fix-tap-share-fault \
 	fix-floorplan-rules fix-floorplan-rules-fault fix-fill-timing fix-fill-timing-fault fix-start-timing fix-bench-8 \
-	fix-four-state-bench fix-bench-fault fix-review-maps fix-plan-equivalence
+	fix-four-state-bench fix-bench-fault fix-bench-mutant fix-review-maps fix-plan-equivalence
 
 # PATCHED COPIES
 $(FIX_DIR)/sources.sha: rtl/*.sv tb/*.sv $(FIX_PATCHES) FORCE
@@ -390,7 +390,8 @@ fix-checks: fix-final fix-sources
 fix-check-faults: fix-final fix-sources
 	status=0; \
 	$(FIX_CHECKS) -k $(filter-out floorplan-rules-fault,$(CHECK_FAULTS)) || status=1; \
-	$(MAKE) --no-print-directory -k fix-floorplan-rules-fault fix-reset-paths-fault fix-sram-views-fault eco-bench-8-fault || status=1; \
+	$(MAKE) --no-print-directory -k fix-floorplan-rules-fault fix-reset-paths-fault fix-sram-views-fault eco-bench-8-fault \
+		fix-bench-mutant || status=1; \
 	$(MAKE) --no-print-directory -k fix-check-views-fault fix-abstract-fault fix-taps-fault fix-boundary-fault \
 		fix-activ-fault fix-tap-share-fault fix-fill-timing-fault || status=1; \
 	exit $$status
@@ -414,6 +415,29 @@ $(FIX_OLD_DIR)/patched: $(FIX_DIR)/sources.sha
 	cp -r rtl tb $(FIX_OLD_DIR)/
 	for patch in $(REFILL_PATCHES) $(FIX_TB_PATCH); do patch -s -p1 -d $(FIX_OLD_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
+
+# SIGN-OFF'S SURVIVING MUTANT IN THE CHANGED LOGIC
+# Sign-off's draw on release 1.4 (run 18h) left '!c4_floor_gap[17]' stuck at
+# 0 in below_floor alive. The fairness_poll run must fail on a copy of the
+# patched RTL with that mutation, in its entitlement of 15 words under
+# MIN_GRANT 16.
+FIX_MUTANT_DIR := $(FIX_DIR)/mutant_floor
+FIX_MUTANT_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(patsubst $(FIX_DIR)/%,$(FIX_MUTANT_DIR)/%,$(FIX_RTL)) \
+	$(FIX_DIR)/tb/kd_model.sv $(FIX_DIR)/tb/kolyma_dba_tb.sv --top kolyma_dba_tb --seed 1 +test=fairness_poll \
+	+period_ns=8 +preset_contracts
+
+$(FIX_MUTANT_DIR)/patched: $(FIX_DIR)/patched
+	rm -rf $(FIX_MUTANT_DIR)
+	@mkdir -p $(FIX_MUTANT_DIR)
+	cp -r $(FIX_DIR)/rtl $(FIX_MUTANT_DIR)/
+	sed -i 's/below_floor = !c4_floor_gap\[17\] \&\& /below_floor = 1'"'"'b0 \&\& /' $(FIX_MUTANT_DIR)/rtl/kd_tenant_context.sv
+	@grep -q "below_floor = 1'b0 && " $(FIX_MUTANT_DIR)/rtl/kd_tenant_context.sv || { echo "the mutation did not apply"; exit 1; }
+	touch $@
+
+fix-bench-mutant: $(FIX_MUTANT_DIR)/patched
+	$(call expect_failure,$(FIX_MUTANT_RUN),$(FIX_CHECK_DIR)/faults/bench_floor_mutant.txt,BENCH)
+	@grep -m 1 '^ERROR: .*: entitlement 15 ' $(FIX_CHECK_DIR)/faults/bench_floor_mutant.txt \
+		|| { echo "fairness_poll failed, but not on the entitlement under MIN_GRANT"; exit 1; }
 
 fix-bench-fault: $(FIX_OLD_DIR)/patched
 	$(call expect_failure,$(call FIX_OLD_RUN,fairness_poll),$(FIX_CHECK_DIR)/faults/bench_large_entitlement.txt,BENCH)

@@ -1,15 +1,18 @@
 Release 1.4 bench changes, applied to the release 1.3 copy after eco/fix_rtl.patch.
 
-The fairness_poll run builds ten maps of one candidate right after its memory
-BIST, so that every other contract has peak 0. The candidate's assured rate,
-share and deficit add up to between 65,535 and 144,414 words, with MIN_GRANT
-16 or 100 and occupancy or peak the smallest term. Each map must hold the
-one entry that min(occupancy, peak, entitlement) gives, with the deficit
-written back as grant - placed, or no entry where that grant is below
-MIN_GRANT, with the deficit kept. In the last two maps the slice rejects the
-grant and a re-offer is placed, and the second map starts from the deficit
-that the first wrote back. The maps are judged once MAPS has counted the
-close, so that a missing entry fails the map and not a time-out.
+The fairness_poll run builds twelve maps of one candidate right after its
+memory BIST, so that every other contract has peak 0. In the first ten the
+candidate's assured rate, share and deficit add up to between 65,535 and
+144,414 words, with MIN_GRANT 16 or 100 and occupancy or peak the smallest
+term. Each map must hold the one entry that min(occupancy, peak,
+entitlement) gives, with the deficit written back as grant - placed, or no
+entry where that grant is below MIN_GRANT, with the deficit kept. In the
+ninth and tenth maps the slice rejects the grant and a re-offer is placed,
+and the tenth map starts from the deficit that the ninth wrote back. In the
+last two the entitlement, 15 and 16 words, is the smallest term at MIN_GRANT
+16: the first gives no entry and keeps its deficit, the second an entry of
+16. The maps are judged once MAPS has counted the close, so that a missing
+entry fails the map and not a time-out.
 
 The burst_continuation run ends with four layouts in which one tenant walks
 runs of two to eight consecutive candidates, each run to its own ONU, while
@@ -93,7 +96,7 @@ mode. Before that edge the node works as usual.
      queue_burst_table(0, 31, 4, 16);
      for (int t = 0; t < tenants; t++) begin
        queue_write(REG_SLICE_WORDS + t, 6000);
-@@ -3651,6 +3670,109 @@
+@@ -3651,6 +3670,111 @@
      check_read(contract_address(tenants - 1, 79), "(deficit kept by polls)");
    endtask
  
@@ -103,8 +106,10 @@ mode. Before that edge the node works as usual.
 +  // where it is the smallest term. In each map the one candidate must give the entry that
 +  // min(occupancy, peak, entitlement) gives, or none below MIN_GRANT, and its deficit must be
 +  // written back as grant - placed. The last two maps take a slice that rejects the grant and
-+  // places a re-offer, and the second starts from the deficit that the first wrote back.
-+  localparam int LARGE_CASES = 10;
++  // places a re-offer, and the second starts from the deficit that the first wrote back. Then
++  // two small entitlements with occupancy and peak far above them: 15 words, one under
++  // MIN_GRANT, give no entry and keep their deficit, and 16 give an entry of 16.
++  localparam int LARGE_CASES = 12;
 +
 +  // A map judged once MAPS has counted its close, so that a missing entry fails the map's check
 +  // rather than a time-out.
@@ -142,16 +147,16 @@ mode. Before that edge the node works as usual.
 +  endtask
 +
 +  task automatic large_entitlement_maps();
-+    int          assured [LARGE_CASES]   = '{30000, 65535, 65535, 60000, 60000, 65535, 65535, 60000, 65535, 65535};
-+    int          peak [LARGE_CASES]      = '{65535, 65535, 65535, 65535, 65535, 65535,   500, 65535, 65535, 65535};
-+    int          weight [LARGE_CASES]    = '{    0,     0, 65535,     0,     0, 65535,     0,     0,     0,     0};
-+    int          deficit [LARGE_CASES]   = '{40000,  1000, 65535,  5630,  5640, 65535, 20000,  5640,     0,    -1};
-+    int          surplus [LARGE_CASES]   = '{    0,     0,     4,     0,     0, 13345,     0,     0,     0,     0};
-+    int          min_grant [LARGE_CASES] = '{   16,    16,    16,   100,   100,    16,    16,   100,    16,    16};
-+    int          slice [LARGE_CASES]     = '{65535, 65535, 65535, 65535, 65535, 65535, 65535, 65535, 30020, 30020};
-+    int          occupancy [LARGE_CASES] = '{ 1000,  1000,  1000,  1000,  1000, 62957,  1000,    60, 62957, 62957};
-+    int          placed [LARGE_CASES]    = '{ 1000,  1000,  1000,  1000,  1000, 62957,   500,     0, 30000, 30000};
-+    int          kept [LARGE_CASES]      = '{    0,     0,     0,     0,     0,     0,     0,  5640, 32957, 32957};
++    int          assured [LARGE_CASES]   = '{30000, 65535, 65535, 60000, 60000, 65535, 65535, 60000, 65535, 65535,    10,    10};
++    int          peak [LARGE_CASES]      = '{65535, 65535, 65535, 65535, 65535, 65535,   500, 65535, 65535, 65535, 65535, 65535};
++    int          weight [LARGE_CASES]    = '{    0,     0, 65535,     0,     0, 65535,     0,     0,     0,     0,     0,     0};
++    int          deficit [LARGE_CASES]   = '{40000,  1000, 65535,  5630,  5640, 65535, 20000,  5640,     0,    -1,     5,     6};
++    int          surplus [LARGE_CASES]   = '{    0,     0,     4,     0,     0, 13345,     0,     0,     0,     0,     0,     0};
++    int          min_grant [LARGE_CASES] = '{   16,    16,    16,   100,   100,    16,    16,   100,    16,    16,    16,    16};
++    int          slice [LARGE_CASES]     = '{65535, 65535, 65535, 65535, 65535, 65535, 65535, 65535, 30020, 30020, 65535, 65535};
++    int          occupancy [LARGE_CASES] = '{ 1000,  1000,  1000,  1000,  1000, 62957,  1000,    60, 62957, 62957,  1000,  1000};
++    int          placed [LARGE_CASES]    = '{ 1000,  1000,  1000,  1000,  1000, 62957,   500,     0, 30000, 30000,     0,    16};
++    int          kept [LARGE_CASES]      = '{    0,     0,     0,     0,     0,     0,     0,  5640, 32957, 32957,     5,     0};
 +    logic [63:0] words [$];
 +    logic [63:0] value;
 +    logic [63:0] contract;
@@ -203,7 +208,7 @@ mode. Before that edge the node works as usual.
    // REPORTS AND RING WRITES BETWEEN WALKS
    // Entries 24 to 31 of each tenant are idle until a contract arrives for them in a window.
    int fresh_entries [$];
-@@ -3841,6 +3963,7 @@
+@@ -3841,6 +3965,7 @@
      w4_maps();
      follow_on_of_each_tenant();
      worst_wait_map();
@@ -211,7 +216,7 @@ mode. Before that edge the node works as usual.
    endtask
  
    // Every index of every tenant is busy, four consecutive indices to an ONU, and slices of 600
-@@ -4238,6 +4361,227 @@
+@@ -4238,6 +4363,227 @@
      end
    endtask
  
