@@ -83,17 +83,17 @@ kolyma_dba-fix,bench_workload_start_ns,739212
 kolyma_dba-fix,bench_worst_wait_map_bursts,55
 kolyma_dba-fix,bench_worst_wait_map_cycles,895
 kolyma_dba-fix,busy_run_splits,0
-kolyma_dba-fix,cell_area_um2,1.99243e+06
+kolyma_dba-fix,cell_area_um2,1.98738e+06
 kolyma_dba-fix,core_area_um2,5.24041e+06
 kolyma_dba-fix,die_area_um2,5.26239e+06
 kolyma_dba-fix,excepted_endpoints,2694
 kolyma_dba-fix,exceptions,19
-kolyma_dba-fix,hold_slack_ns,0.047252
+kolyma_dba-fix,hold_slack_ns,0.046288
 kolyma_dba-fix,max_delays_ns,58
 kolyma_dba-fix,period_ns,8
-kolyma_dba-fix,power_mw,163.369
+kolyma_dba-fix,power_mw,163.295
 kolyma_dba-fix,refill_map_cycles_ratio,1.00055
-kolyma_dba-fix,setup_slack_ns,-0.036832
+kolyma_dba-fix,setup_slack_ns,0.057479
 kolyma_dba-fix,synth_cells,91277
 kolyma_dba-fix,timed_endpoints,181398
 kolyma_dba-fix,w1_cycles_ratio,1.03055
@@ -102,7 +102,7 @@ kolyma_dba-fix,w4_idle_after5_bursts_ratio,1
 kolyma_dba-fix,w4_idle_after6_bursts_ratio,1
 kolyma_dba-fix,w4_idle_after7_bursts_ratio,1
 kolyma_dba-fix,w4_three_idle_after4_bursts_ratio,1
-kolyma_dba-fix,wire_length_um,9.82638e+06
+kolyma_dba-fix,wire_length_um,9.80116e+06
 kolyma_dba-fix,worst_wait_map_cycles,895
 kolyma_dba-integration,bench_follow_on_bursts,56
 kolyma_dba-integration,bench_follow_on_bursts_most,8
