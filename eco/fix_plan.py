@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Release 1.4 ECO plan: the changed terms and endpoints of the release 1.3 netlist take the new netlist's cones.
+"""Release 1.4 ECO plan: the changed terms and endpoints of the release 1.3 netlist take their new functions.
 
 Release 1.3's plans searched the start for nets to carry the change by their
 signatures. Here such a search picked nets that agreed with the new functions
 on its signature sets and differed on others, where the contract port's
-conditions are rare, so this plan builds every new function from a whole
-cone of the new netlist instead:
+conditions are rare, so this plan builds each new function from the RTL's
+terms, as one gate behind start nets or as a whole cone of the new netlist:
 
 - merge: the refill hold, and in each context the write-back request, the
   walk step and the retire condition, are found in the start by the RTL's
