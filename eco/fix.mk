@@ -417,10 +417,10 @@ $(FIX_OLD_DIR)/patched: $(FIX_DIR)/sources.sha
 	touch $@
 
 # SIGN-OFF'S SURVIVING MUTANT IN THE CHANGED LOGIC
-# Sign-off's draw on release 1.4 (run 18h) left '!c4_floor_gap[17]' stuck at
-# 0 in below_floor alive. The fairness_poll run must fail on a copy of the
-# patched RTL with that mutation, in its entitlement of 15 words under
-# MIN_GRANT 16.
+# Sign-off's draw on release 1.4 (runs 18h and 18i) left '!c4_floor_gap[17]'
+# stuck at 0 in context 2's below_floor alive. The fairness_poll run must fail
+# on a copy of the patched RTL with that mutation in context 2 alone, in its
+# entitlement of 15 words under MIN_GRANT 16 for tenant 2.
 FIX_MUTANT_DIR := $(FIX_DIR)/mutant_floor
 FIX_MUTANT_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(patsubst $(FIX_DIR)/%,$(FIX_MUTANT_DIR)/%,$(FIX_RTL)) \
 	$(FIX_DIR)/tb/kd_model.sv $(FIX_DIR)/tb/kolyma_dba_tb.sv --top kolyma_dba_tb --seed 1 +test=fairness_poll \
@@ -430,14 +430,20 @@ $(FIX_MUTANT_DIR)/patched: $(FIX_DIR)/patched
 	rm -rf $(FIX_MUTANT_DIR)
 	@mkdir -p $(FIX_MUTANT_DIR)
 	cp -r $(FIX_DIR)/rtl $(FIX_MUTANT_DIR)/
-	sed -i 's/below_floor = !c4_floor_gap\[17\] \&\& /below_floor = 1'"'"'b0 \&\& /' $(FIX_MUTANT_DIR)/rtl/kd_tenant_context.sv
-	@grep -q "below_floor = 1'b0 && " $(FIX_MUTANT_DIR)/rtl/kd_tenant_context.sv || { echo "the mutation did not apply"; exit 1; }
+	sed -i -e 's/^  import kd_pkg::\*;$$/  import kd_pkg::*;\n#(parameter bit MUTANT = 1'"'"'b0)/' \
+		-e 's/below_floor = !c4_floor_gap\[17\] \&\& /below_floor = (MUTANT ? 1'"'"'b0 : !c4_floor_gap[17]) \&\& /' \
+		$(FIX_MUTANT_DIR)/rtl/kd_tenant_context.sv
+	sed -i 's/^    kd_tenant_context u_ctx ($$/    kd_tenant_context #(.MUTANT(t == 2)) u_ctx (/' $(FIX_MUTANT_DIR)/rtl/kolyma_dba.sv
+	@grep -q "below_floor = (MUTANT ? 1'b0 : " $(FIX_MUTANT_DIR)/rtl/kd_tenant_context.sv \
+		&& grep -q "parameter bit MUTANT" $(FIX_MUTANT_DIR)/rtl/kd_tenant_context.sv \
+		&& grep -q "kd_tenant_context #(.MUTANT(t == 2)) u_ctx" $(FIX_MUTANT_DIR)/rtl/kolyma_dba.sv \
+		|| { echo "the mutation did not apply"; exit 1; }
 	touch $@
 
 fix-bench-mutant: $(FIX_MUTANT_DIR)/patched
 	$(call expect_failure,$(FIX_MUTANT_RUN),$(FIX_CHECK_DIR)/faults/bench_floor_mutant.txt,BENCH)
-	@grep -m 1 '^ERROR: .*: entitlement 15 ' $(FIX_CHECK_DIR)/faults/bench_floor_mutant.txt \
-		|| { echo "fairness_poll failed, but not on the entitlement under MIN_GRANT"; exit 1; }
+	@grep -m 1 '^ERROR: .*: entitlement 15 .*tenant 2: ' $(FIX_CHECK_DIR)/faults/bench_floor_mutant.txt \
+		|| { echo "fairness_poll failed, but not on tenant 2's entitlement under MIN_GRANT"; exit 1; }
 
 fix-bench-fault: $(FIX_OLD_DIR)/patched
 	$(call expect_failure,$(call FIX_OLD_RUN,fairness_poll),$(FIX_CHECK_DIR)/faults/bench_large_entitlement.txt,BENCH)

@@ -1,15 +1,15 @@
 Release 1.4 bench changes, applied to the release 1.3 copy after eco/fix_rtl.patch.
 
-The fairness_poll run builds twelve maps of one candidate right after its
-memory BIST, so that every other contract has peak 0. In the first ten the
-candidate's assured rate, share and deficit add up to between 65,535 and
-144,414 words, with MIN_GRANT 16 or 100 and occupancy or peak the smallest
-term. Each map must hold the one entry that min(occupancy, peak,
-entitlement) gives, with the deficit written back as grant - placed, or no
-entry where that grant is below MIN_GRANT, with the deficit kept. In the
-ninth and tenth maps the slice rejects the grant and a re-offer is placed,
-and the tenth map starts from the deficit that the ninth wrote back. In the
-last two the entitlement, 15 and 16 words, is the smallest term at MIN_GRANT
+The fairness_poll run builds ten maps of one candidate right after its memory
+BIST, so that every other contract has peak 0. The candidate's assured rate,
+share and deficit add up to between 65,535 and 144,414 words, with MIN_GRANT
+16 or 100 and occupancy or peak the smallest term. Each map must hold the
+one entry that min(occupancy, peak, entitlement) gives, with the deficit
+written back as grant - placed, or no entry where that grant is below
+MIN_GRANT, with the deficit kept. In the last two maps the slice rejects the
+grant and a re-offer is placed, and the second map starts from the deficit
+that the first wrote back. Then index 5 of every tenant in turn takes two
+maps whose entitlement, 15 and 16 words, is the smallest term at MIN_GRANT
 16: the first gives no entry and keeps its deficit, the second an entry of
 16. The maps are judged once MAPS has counted the close, so that a missing
 entry fails the map and not a time-out.
@@ -96,7 +96,7 @@ mode. Before that edge the node works as usual.
      queue_burst_table(0, 31, 4, 16);
      for (int t = 0; t < tenants; t++) begin
        queue_write(REG_SLICE_WORDS + t, 6000);
-@@ -3651,6 +3670,111 @@
+@@ -3651,6 +3670,144 @@
      check_read(contract_address(tenants - 1, 79), "(deficit kept by polls)");
    endtask
  
@@ -107,9 +107,10 @@ mode. Before that edge the node works as usual.
 +  // min(occupancy, peak, entitlement) gives, or none below MIN_GRANT, and its deficit must be
 +  // written back as grant - placed. The last two maps take a slice that rejects the grant and
 +  // places a re-offer, and the second starts from the deficit that the first wrote back. Then
-+  // two small entitlements with occupancy and peak far above them: 15 words, one under
-+  // MIN_GRANT, give no entry and keep their deficit, and 16 give an entry of 16.
-+  localparam int LARGE_CASES = 12;
++  // each tenant's index 5 takes two small entitlements with occupancy and peak far above them:
++  // 15 words, one under MIN_GRANT, give no entry and keep their deficit, and 16 give an entry
++  // of 16.
++  localparam int LARGE_CASES = 10;
 +
 +  // A map judged once MAPS has counted its close, so that a missing entry fails the map's check
 +  // rather than a time-out.
@@ -147,16 +148,16 @@ mode. Before that edge the node works as usual.
 +  endtask
 +
 +  task automatic large_entitlement_maps();
-+    int          assured [LARGE_CASES]   = '{30000, 65535, 65535, 60000, 60000, 65535, 65535, 60000, 65535, 65535,    10,    10};
-+    int          peak [LARGE_CASES]      = '{65535, 65535, 65535, 65535, 65535, 65535,   500, 65535, 65535, 65535, 65535, 65535};
-+    int          weight [LARGE_CASES]    = '{    0,     0, 65535,     0,     0, 65535,     0,     0,     0,     0,     0,     0};
-+    int          deficit [LARGE_CASES]   = '{40000,  1000, 65535,  5630,  5640, 65535, 20000,  5640,     0,    -1,     5,     6};
-+    int          surplus [LARGE_CASES]   = '{    0,     0,     4,     0,     0, 13345,     0,     0,     0,     0,     0,     0};
-+    int          min_grant [LARGE_CASES] = '{   16,    16,    16,   100,   100,    16,    16,   100,    16,    16,    16,    16};
-+    int          slice [LARGE_CASES]     = '{65535, 65535, 65535, 65535, 65535, 65535, 65535, 65535, 30020, 30020, 65535, 65535};
-+    int          occupancy [LARGE_CASES] = '{ 1000,  1000,  1000,  1000,  1000, 62957,  1000,    60, 62957, 62957,  1000,  1000};
-+    int          placed [LARGE_CASES]    = '{ 1000,  1000,  1000,  1000,  1000, 62957,   500,     0, 30000, 30000,     0,    16};
-+    int          kept [LARGE_CASES]      = '{    0,     0,     0,     0,     0,     0,     0,  5640, 32957, 32957,     5,     0};
++    int          assured [LARGE_CASES]   = '{30000, 65535, 65535, 60000, 60000, 65535, 65535, 60000, 65535, 65535};
++    int          peak [LARGE_CASES]      = '{65535, 65535, 65535, 65535, 65535, 65535,   500, 65535, 65535, 65535};
++    int          weight [LARGE_CASES]    = '{    0,     0, 65535,     0,     0, 65535,     0,     0,     0,     0};
++    int          deficit [LARGE_CASES]   = '{40000,  1000, 65535,  5630,  5640, 65535, 20000,  5640,     0,    -1};
++    int          surplus [LARGE_CASES]   = '{    0,     0,     4,     0,     0, 13345,     0,     0,     0,     0};
++    int          min_grant [LARGE_CASES] = '{   16,    16,    16,   100,   100,    16,    16,   100,    16,    16};
++    int          slice [LARGE_CASES]     = '{65535, 65535, 65535, 65535, 65535, 65535, 65535, 65535, 30020, 30020};
++    int          occupancy [LARGE_CASES] = '{ 1000,  1000,  1000,  1000,  1000, 62957,  1000,    60, 62957, 62957};
++    int          placed [LARGE_CASES]    = '{ 1000,  1000,  1000,  1000,  1000, 62957,   500,     0, 30000, 30000};
++    int          kept [LARGE_CASES]      = '{    0,     0,     0,     0,     0,     0,     0,  5640, 32957, 32957};
 +    logic [63:0] words [$];
 +    logic [63:0] value;
 +    logic [63:0] contract;
@@ -203,12 +204,44 @@ mode. Before that edge the node works as usual.
 +      check_read(contract_address(0, 5), "(deficit after a large entitlement)");
 +      note($sformatf("%s: %0d entries, deficit %0d after the map", name, words.size(), value[15:0]));
 +    end
++
++    // small entitlements, in every tenant
++    for (int t = 0; t < tenants; t++) begin
++      alloc_id = model.alloc_base[t] + 5;
++      for (int deficit_words = 5; deficit_words <= 6; deficit_words++) begin
++        queue_write(contract_address(t, 5), contract_word(10, 65535, 0, deficit_words));
++        queue_write(REG_MIN_GRANT, 16);
++        queue_write(REG_SURPLUS, 0);
++        queue_write(REG_SLICE_WORDS, 65535);
++        flush_writes();
++        name = $sformatf("entitlement %0d (assured 10, weight 0, SURPLUS 0, deficit %0d), peak 65535, occupancy 1000, MIN_GRANT 16, slice 65535, tenant %0d",
++                         10 + deficit_words, deficit_words, t);
++        send_report(t, 5, 0, 1000);
++        wait_reports_drained();
++        ring_fence();
++        counted_map_round(words);
++        if (deficit_words == 5 && words.size() != 0) begin
++          fail($sformatf("%s: %0d entries, expected none below MIN_GRANT", name, words.size()));
++        end else if (deficit_words == 6 && (words.size() != 1 || words[0][63:50] != alloc_id || words[0][47:32] != 20
++                                            || words[0][31:16] != 16)) begin
++          fail($sformatf("%s: %0d entries, expected Alloc-ID %0d StartTime 20 GrantSize 16", name, words.size(), alloc_id));
++        end
++        ring_read(contract_address(t, 5), value);
++        if (value[15:0] != (deficit_words == 5 ? 5 : 0)) begin
++          fail($sformatf("%s: deficit %0d after the map, expected %0d", name, value[15:0], deficit_words == 5 ? 5 : 0));
++        end
++        check_read(contract_address(t, 5), "(deficit after a small entitlement)");
++        note($sformatf("%s: %0d entries, deficit %0d after the map", name, words.size(), value[15:0]));
++      end
++      queue_write(contract_address(t, 5), contract_word(0, 0, 0, 0));
++      flush_writes();
++    end
 +  endtask
 +
    // REPORTS AND RING WRITES BETWEEN WALKS
    // Entries 24 to 31 of each tenant are idle until a contract arrives for them in a window.
    int fresh_entries [$];
-@@ -3841,6 +3965,7 @@
+@@ -3841,6 +3998,7 @@
      w4_maps();
      follow_on_of_each_tenant();
      worst_wait_map();
@@ -216,7 +249,7 @@ mode. Before that edge the node works as usual.
    endtask
  
    // Every index of every tenant is busy, four consecutive indices to an ONU, and slices of 600
-@@ -4238,6 +4363,227 @@
+@@ -4238,6 +4396,227 @@
      end
    endtask
  
