@@ -685,7 +685,7 @@ records no result. Results are kept with the runs.
        a burst of its own. The same limit splits runs anywhere in a map when the other tenants
        are busy (case Y9).
      - minor
-     - Closed in the release 1.4 RTL for one idle index, whose layout is not signed off yet. A run holds from its first lookup on the cycles
+     - Closed in release 1.4 for one idle index. A run holds from its first lookup on the cycles
        that its tenant has earned, so one idle index after any of the first seven candidates no
        longer ends a run. The maps open 56 bursts with the same layout for every tenant, and
        tenant 0 keeps its eight runs in eight bursts with the other tenants busy. Six idle
@@ -707,7 +707,7 @@ records no result. Results are kept with the runs.
        35,853 runs were split in 240 maps at BURST_LIMIT 255, 311 of them of the tenant with the
        long runs.
      - moderate
-     - Closed in the release 1.4 RTL for runs without idle indices, whose layout is not signed off yet. A run holds from its first lookup,
+     - Closed in release 1.4 for runs without idle indices. A run holds from its first lookup,
        within its first eight, on wait cycles that its tenant keeps from run to run, and a walk
        that read nothing in the last cycle reads ahead of a waiting write-back, so the refill of
        an emptied buffer comes within four cycles. The same maps split no run at BURST_LIMIT 8,

@@ -38,7 +38,7 @@ Release 1.4 mends three RTL faults by a functional ECO on the release 1.3 databa
 and its ring reset enters through its synchronizer (see Resets). Its views are in views/1.4.
 The abstract equals release 1.3's but for the antenna figures of ``ring_rst_n``, whose pin now
 also drives the synchronizer's data input (gate area 0.3224 um2 on Metal3 against 0.1092).
-Release 1.4 is not signed off, so the chip takes release 1.3's views until it is.
+The chip takes release 1.4's views from views/1.4.
 
 Outline and keep-outs
 ---------------------

@@ -52,6 +52,17 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 17c    whole sign-off, 1.3       7          met (s.o.)     met (s.o.)  n/a        5 shorts     n/c        63.2%        17_refill_eco.rst
 17d    whole sign-off, 1.3       7          +0.106 (s.o.)  +0.048      n/a        0            n/c        63.2%        17_refill_eco.rst
 17e    release run, 1.3          7          +0.106 (s.o.)  +0.048      n/a        0            n/c        63.2%        17_refill_eco.rst
+18a    detailed route, 1.4 ECO   7          -1.65 / -367   -0.078      n/a        0            n/c        n/c          18_fix_eco.rst
+18b    detailed route, 1.4 ECO   7          -0.020 / -0.02 +0.045      n/a        0            n/c        n/c          18_fix_eco.rst
+18c    whole sign-off, 1.4       7          -0.037 (s.o.)  met (s.o.)  n/a        0            n/c        n/c          18_fix_eco.rst
+18d    detailed route, 1.4 ECO   7          -0.55 / -18.7  +0.043      n/a        0            n/c        n/c          18_fix_eco.rst
+18e    detailed route, 1.4 ECO   7          -0.020 / -0.03 +0.044      n/a        0            n/c        n/c          18_fix_eco.rst
+18f    detailed route, 1.4 ECO   7          +0.110 / 0     +0.044      n/a        0            n/c        n/c          18_fix_eco.rst
+18g    slack, electrical, frozen 7          +0.057 (s.o.)  +0.046      n/a        n/a          n/c        n/c          18_fix_eco.rst
+18h    whole sign-off, 1.4       7          +0.057 (s.o.)  +0.046      n/a        0            114,356    63.65%       18_fix_eco.rst
+18i    release run, 1.4          7          +0.057 (s.o.)  +0.046      n/a        0            114,356    63.65%       18_fix_eco.rst
+18j    mutants, 1.4 bench        7          n/a            n/a         n/a        n/a          n/a        n/a          18_fix_eco.rst
+18k    release run, 1.4          7          +0.057 (s.o.)  +0.046      n/a        0            114,356    63.65%       18_fix_eco.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -123,3 +134,17 @@ missed setup by 1.65 ns, and 18b the plan of 9b83ed2, which places them among th
 connections and misses setup by 20 ps on one endpoint. Run 18c is the sign-off run of 18b's
 database (``signoff run signoff/kolyma_dba_fix.toml -j 12 --record``) in the working tree of
 071808d.
+
+Runs 18d to 18f are the release 1.4 ECO with the port terms one gate behind the start's own
+nets (eco/fix_plan.py of 8349d90), in the working tree, with the flow's own extraction: 18d
+the best of four choices of those nets by order and depth, 18e with the nets chosen by the
+start's routed arrival, and 18f the same plan with the ECO stage's settings of 8349d90. Run
+18g is ``signoff run signoff/kolyma_dba_fix.toml --only slack,electrical,frozen,clocks,placement
+-j 12`` on 18f's database.
+
+Run 18h is ``make signoff THREADS=12 FLOW_THREADS=8 RECORD=--record`` in a clean clone of
+8349d90 pulled to 943b892, which commits the views that its first sign-off found stale; it
+passed with its project checks. Run 18i is the release run on 18h's results at f8b568d, run
+18j sign-off's mutant check on the bench of 4ef52c3 in the working tree, and run 18k the
+release run on 18h's results at 4ef52c3.
+

@@ -9,13 +9,11 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 
 ![Release 1.2 GDS on Metal3 to Metal5 and TopMetal2, without fill](runs/13_whole.png)
 
-## Release 1.4, not signed off
+## Release 1.4
 
 Release 1.4 mends three faults of the release 1.3 RTL and gives the SRAM read pins their
-characterised limit, as a third functional ECO on the release 1.3 database. Its routed netlist
-is proved equal to the patched RTL, but it misses setup by 20 ps on one endpoint in the flow's
-extraction, so **release 1.3 remains the signed-off release**. runs/18_fix_eco.rst holds the
-record.
+characterised limit, as a third functional ECO on the release 1.3 database. runs/18_fix_eco.rst
+holds the record.
 
 - Grant gaps: an entitlement of 65,536 words or more no longer loses its grant. C4 forms the
   limit and floor gaps in 18 bits with the sign in bit 17 (*Kolyma-DBA interface*, "Frame sync
@@ -33,36 +31,53 @@ record.
   6.4e-14 pF. The A_DOUT waiver is gone from the 1.4 configuration.
 
 The RTL and bench changes are eco/fix_rtl.patch and eco/fix_tb.patch, the plan eco/fix_plan.py,
-and the configuration signoff/kolyma_dba_fix.toml. The plan copies whole cones of the new
-netlist for the changed terms (the refill hold, and in each context the write-back request,
-walk step and retire condition) and for the 45 endpoints left, and places each new cell among
-its connections. `make signoff` now rebuilds release 1.0, applies the four ECOs and signs off
-release 1.4. `make signoff-1.3` and `make release-1.3` reproduce release 1.3. Every earlier
-ECO's scripts and patches still run in the 1.4 build.
+and the configuration signoff/kolyma_dba_fix.toml. The plan puts each context's write-back
+take, walk step and retire condition one gate behind the start's own nets of the request and
+retire condition and a new net of the walk step's other terms, copies the new netlist's cone
+of the refill hold and of the 45 endpoints left, and puts the new wait count's flops on clock
+leaves and reset nets with room under the fanout limit. `make signoff` rebuilds release 1.0,
+applies the four ECOs and signs off release 1.4; `make signoff-1.3` and `make release-1.3`
+reproduce release 1.3. Every earlier ECO's scripts and patches still run in the 1.4 build.
 
-| Check (run 18b, the plan of 9b83ed2, unless named) | Result |
-|---|---|
-| Sign-off's bench on the patched RTL (`make fix-bench`, commit 44f58f6) | 17 of 17 items, the 12 runs, `busy_run_splits` 0 |
-| Four-state bench (`make fix-four-state-bench`, commit 44f58f6) | 12 of 12 runs |
-| New bench steps on the release 1.3 RTL (`make fix-bench-fault`) | both fail, as they must |
-| Reset paths, ring rule, on the release 1.3 netlist (`make fix-reset-paths-fault`) | fails on 94 clears, as it must |
-| SRAM views of the 1.4 stages and configuration (`make fix-sram-views`) | all 18 at 64 fF; the platform's copies and the 1.3 configuration fail |
-| Planned netlist against the patched RTL's synthesis (`make fix-plan-equivalence`, plan of fea8c7b) | proved, strict mode |
-| Patched RTL against its synthesis, synthesis against the routed 1.4 netlist | proved (replace mode), proved (strict mode) |
-| ECO size | 2,642 cells added, 885 removed, 280 moved; 2,642 nets new, 3,307 rerouted |
-| Flow timing of the 1.4 database | setup -0.020 ns (`u_overhead.head_credit[5][2]`), hold +0.045 ns |
-| Abstract (views/1.4) | equal to release 1.3's but for the antenna figures of `ring_rst_n` |
+`make signoff` in a clean clone of 8349d90 (run 18h) rebuilt release 1.0, applied the four ECOs
+and, once 943b892 had committed the timing views that the rebuild wrote, ended with **SIGNOFF
+PASS**: 31 checks passed, DRC with the kit's main, extra and density rules among them, in the
+modes func, shift and mbist at the slow, typical and fast corners. The 1.4 final DEF and
+netlist equal those of the working-tree run 18f byte for byte. The project's checks then
+passed, and each of the 24 fault cases failed on its bad input. The release run on its results
+(run 18k), `signoff run --release` in the clone pulled to 4ef52c3 beside the lock folder, ended
+with **SIGNOFF PASS**: 32 checks passed, with the lock, the frozen release 1.3 layout, the goals
+and the 56 recorded figures compared. **Release 1.4 is commit 4ef52c3 and the signed-off
+release**; later commits change only records and documents. An earlier release run at f8b568d
+(run 18i) passed too, before the bench step that catches a surviving mutant (below).
+
+| Figure (run 18h unless named) | Release 1.3 (run 17d) | Release 1.4 |
+|---|---|---|
+| Setup, hold (sign-off) | +0.106 ns, +0.048 ns | +0.057 ns, +0.046 ns |
+| Setup, hold (flow's extraction, no fill) | +0.104 ns, +0.045 ns | +0.110 ns, +0.044 ns |
+| ECO size | 998 cells added, 12 removed, 166 moved | 1,790 cells added, 646 removed, 190 moved; 836 frozen exceptions |
+| Power, workload; static drop | 162.78 mW; 7.77 mV (0.65%) | 163.30 mW; 7.79 mV (0.649%) |
+| Utilization; wire length | 63.2%; n/c | 63.65%; 9.80 m |
+| Mutants (sign-off's draw) | 26 of 30, 17 of 20 | 26 of 30, 16 of 20; 17 of 20 on the bench of 4ef52c3 (run 18j) |
+| `busy_run_splits`, worst wait map, W1 at seven tenants (4 / 16) | not measured, 972, 1,863 / 1,949 | 0, 895, 1,866 / 1,923 |
+| W2 at 4 / 8, W4 bursts, workload `map_cycles` | 609 / 609, 56, 1,844 | 609 / 609, 56, 1,844 |
+| SRAM read pins | waived for a false reason | checked at 64 fF; `make fix-sram-views` |
+| Ring reset rule of the reset path check | not checked | pass; fails on release 1.3's netlist (94 clears) |
+| Equivalence | proved | routed netlist proved equal to the patched RTL's synthesis (strict), which is proved equal to the RTL |
+| DRC (main, extra and density rules), LVS, frozen | pass, pass, pass | pass, pass, pass |
 
 Open in release 1.4:
 
-- Sign-off of the 1.4 database (run 18c) misses setup by 37 ps on 6 endpoints, from a retire
-  pointer through the copied write-back take to the configuration's read result. It fails
-  electrical on two fanout pins, because the 21 new wait count flops share the old count's
-  clock leaf and reset buffer, and on two slew pins of copied cones (2.7 ns against 2.507).
-  These stand in the pending list. Bench, equivalence, gate-level bench, frozen layout, DRC,
-  LVS, routing, drop, mutants and the goals passed.
-- A clean `make signoff` of release 1.4 and its release run have not been made.
-- Mutants of the changed logic were not drawn on the 1.4 copy.
+- Sign-off's draw on release 1.4 leaves four mutants of 30 and, on the bench of 4ef52c3,
+  three of 20 in control logic (run 18j). `!c4_floor_gap[17]` stuck at 0 in context 2's
+  `below_floor`, in the changed logic, survived runs 18h and 18i; fairness_poll now gives
+  every tenant entitlements of 15 and 16 words at MIN_GRANT 16, which catch it, and `make
+  fix-bench-mutant` shows the run failing with the mutation. `report_read.occupancy == 16'd0`
+  inverted in `c3_idle` (release 1.3's follow-on logic) has no test yet. The others
+  (`c3_decides` stuck at 0, `ring_ack` never reset, the walk gate enable, the collar's armed
+  flag, `slot_write[2]`, the response FIFO's read pointer synchronizer) survived earlier draws
+  too.
+- Mutants of the changed logic beyond sign-off's own draw were not drawn on the 1.4 copy.
 - The W1 review map at eight tenants still takes 5.06% more cycles at BURST_LIMIT 16 (case Y3).
   Review cases Y1, Y2, Y3, Y7 and W3 stay open, with the items listed for release 1.3 below.
 
@@ -375,10 +390,10 @@ run on the placed DEF, the floorplan and scan rules, and the equivalence check o
 and routed netlists against the RTL (through the synthesized netlist), the bench of the
 patched release 1.1 copy with its eight-tenant map and that map's fault case, the bench of
 the release 1.3 copy with its forced close, refill watch and their fault cases, and the bench
-of the release 1.4 copy with its new steps failing on the release 1.3 RTL and the check of the
-SRAM views that the 1.4 stages read. A dry run of
-.ci/run with an empty HOME, in a clean clone of 071808d, passed in 38 minutes on this machine
-while a sign-off run shared it.
+of the release 1.4 copy with its new steps failing on the release 1.3 RTL and on the floor
+mutant, and the check of the SRAM views that the 1.4 stages read. A dry run of .ci/run with an
+empty HOME, in a clean clone of 4ef52c3, passed in 27 minutes on this machine while a release
+run shared it.
 
 Other targets:
 
@@ -393,7 +408,7 @@ Other targets:
 | `make signoff` | release 1.4: the release 1.0 flow, the four ECOs, the whole sign-off run of the 1.4 configuration, then the project's checks and their fault cases on its results |
 | `make release` | the release run (`signoff run --release`) of the 1.4 configuration |
 | `make signoff-1.3`, `make release-1.3` | the same for release 1.3, with the refill configuration |
-| `make fix-bench`, `fix-four-state-bench`, `fix-bench-fault`, `fix-review-maps` | the 1.4 bench as sign-off runs it and four-state, the new bench steps failing on the release 1.3 RTL, and the W1, W2 and W4 maps of the 1.4 copy |
+| `make fix-bench`, `fix-four-state-bench`, `fix-bench-fault`, `fix-bench-mutant`, `fix-review-maps` | the 1.4 bench as sign-off runs it and four-state, the new bench steps failing on the release 1.3 RTL, fairness_poll failing on sign-off's floor mutant, and the W1, W2 and W4 maps of the 1.4 copy |
 | `make fix-plan`, `fix-plan-equivalence` | the release 1.4 ECO plan with its own check of every endpoint, and the proof of the planned netlist before layout |
 | `make fix-final`, `fix-equivalence`, `fix-image`, `fix-report`, `fix-frozen` | the release 1.4 ECO on the release 1.3 database, its proof, picture and report, and the frozen exceptions of its configuration |
 | `make fix-checks`, `fix-check-faults`, `fix-reset-paths`, `fix-sram-views` | the project's checks on the 1.4 database with the ring reset rule and the SRAM views, and their fault cases |
