@@ -5,7 +5,7 @@ BUILD    := build
 CONFIG   := signoff/$(TOP).toml
 THREADS  ?= 8
 
-.PHONY: all ci bench mutants coverage signoff release signoff-1.3 release-1.3 signoff-1.2 release-1.2 signoff-1.1 release-1.1 signoff-1.0 clean
+.PHONY: all ci bench mutants coverage signoff release signoff-1.4 release-1.4 signoff-1.3 release-1.3 signoff-1.2 release-1.2 signoff-1.1 release-1.1 signoff-1.0 clean
 
 all: ci
 
@@ -31,38 +31,50 @@ include eco/integration.mk
 include eco/refill.mk
 include eco/fix.mk
 include eco/fix_checks.mk
+include eco/idle.mk
 include scripts/bench.mk
 
 # CONTINUOUS INTEGRATION
 # The equivalence check is made in a second make run, so that it finds the
 # routed netlist that this run writes and proves it too. The benches of the
-# release 1.1, 1.3 and 1.4 copies run beside the released one, with the 1.1
-# eight-tenant map, the 1.3 forced close and refill watch, the fault cases
-# that the 1.3 checks must fail, the 1.4 bench's new steps on the 1.3 RTL,
-# and the SRAM views that the 1.4 stages read.
+# release 1.1, 1.3, 1.4 and 1.5 copies run beside the released one, with the
+# 1.1 eight-tenant map, the 1.3 forced close and refill watch, the fault
+# cases that the 1.3 checks must fail, the 1.4 bench's new steps on the 1.3
+# RTL, the SRAM views that the 1.4 and 1.5 stages read, and the 1.5 bench's
+# new step on the 1.4 RTL.
 ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco-bench-8-fault \
 	refill-bench refill-forced-close refill-forced-close-fault refill-read-on-fault refill-review-maps-fault \
-	refill-watch refill-watch-fault fix-bench fix-bench-fault fix-bench-mutant fix-sram-views fix-sram-views-fault
+	refill-watch refill-watch-fault fix-bench fix-bench-fault fix-bench-mutant fix-sram-views fix-sram-views-fault \
+	idle-bench idle-bench-fault idle-sram-views
 	$(MAKE) equivalence
 
 # SIGN-OFF
-# Release 1.4 is the third functional ECO, on the release 1.3 database.
-# Release 1.3 is the second functional ECO on the release 1.2 database,
-# which is the integration ECO on release 1.1, itself the functional ECO on
-# release 1.0. signoff rebuilds release 1.0, applies the four ECOs and signs
-# off the result with the 1.4 configuration, whose frozen start is the
-# release 1.3 final DEF. signoff-1.3 down to signoff-1.0 sign off the
-# earlier databases with their own.
+# Release 1.5 is the fourth functional ECO, on the release 1.4 database.
+# Release 1.4 is the third, on release 1.3, which is the second functional
+# ECO on the release 1.2 database, the integration ECO on release 1.1,
+# itself the functional ECO on release 1.0. signoff rebuilds release 1.0,
+# applies the five ECOs and signs off the result with the 1.5
+# configuration, whose frozen start is the release 1.4 final DEF.
+# signoff-1.4 down to signoff-1.0 sign off the earlier databases with their
+# own.
 # The project's own checks run after the command, on its parasitics and
 # currents, even when the command fails; the target fails if either does.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
-signoff: fix-sources fix-final fix-views
+signoff: idle-sources idle-final idle-views
+	status=0; signoff run $(IDLE_SIGNOFF) -j $(THREADS) $(RECORD) --out $(IDLE_RUN) || status=1; \
+	$(MAKE) idle-checks idle-check-faults || status=1; \
+	exit $$status
+
+release: idle-sources idle-final idle-views
+	signoff run $(IDLE_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+
+signoff-1.4: fix-sources fix-final fix-views
 	status=0; signoff run $(FIX_SIGNOFF) -j $(THREADS) $(RECORD) --out $(FIX_RUN) || status=1; \
 	$(MAKE) fix-checks fix-check-faults || status=1; \
 	exit $$status
 
-release: fix-sources fix-final fix-views
-	signoff run $(FIX_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release
+release-1.4: fix-sources fix-final fix-views
+	signoff run $(FIX_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/release-1.4
 
 signoff-1.3: refill-sources refill-final refill-views
 	status=0; signoff run $(REFILL_SIGNOFF) -j $(THREADS) $(RECORD) --out $(REFILL_RUN) || status=1; \
@@ -94,4 +106,4 @@ signoff-1.0: final views
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco $(BUILD)/integration $(BUILD)/refill
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco $(BUILD)/integration $(BUILD)/refill $(BUILD)/fix $(BUILD)/idle

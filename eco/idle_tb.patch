@@ -1,0 +1,292 @@
+Bench change for an idle index inside a run, applied to the release 1.4 copy
+after eco/fix_tb.patch.
+
+The burst_continuation run ends with 28 more layouts after the busy runs. In
+each, one tenant walks runs of two to eight candidates up to index 200, each
+run to its own ONU of 0 to 7 in turn, and every run holds one idle index
+after one of its first seven candidates. The idle index is either
+unprovisioned with traffic reported, or provisioned and reported empty, and
+both kinds occur in every layout. Its report names the run's ONU or one of
+ONUs 8 to 15. Every other tenant walks 40 or more
+candidates over the same indices in runs of one to three, each to one of
+ONUs 8 to 15. MIN_GRANT is 1, and slices and the frame leave room for every
+candidate, so no offer is rejected. Each layout is built at BURST_LIMIT 8, 16
+and 255. Every run must come out as consecutive entries, the idle index left
+out, with the first opening its burst (for the tenant with the long runs) and
+the others with StartTime 16'hFFFF. Each map must also close within two
+cycles a candidate plus six a tenant and twenty. Release 1.4 splits a run at
+its idle index in about one layout in ten, which is why the layouts are many.
+
+The new layouts take burst_continuation to about 4.8 ms of simulated time,
+so its watchdog is raised from 4 to 6 ms. Every other run keeps 4 ms.
+
+The reset_alone run sweeps rst_n over the deficit write-backs of a map at
+offsets 12 to 56 after frame_sync, up from 44. In that map every tenant's two
+candidates are followed by empty indices, and the gap behind each run now
+earns two more wait cycles, so the last write-back lands at offset 53.
+
+--- a/tb/kolyma_dba_tb.sv
++++ b/tb/kolyma_dba_tb.sv
+@@ -1878,7 +1878,7 @@
+     // release edges of rst_n
+     release_edges(2, 0);
+     release_edges(3, 1);
+-    writeback_resets(12, 44);
++    writeback_resets(12, 56);
+     reset_during_wait(60);
+   endtask
+ 
+@@ -3999,6 +3999,7 @@
+     follow_on_of_each_tenant();
+     worst_wait_map();
+     busy_run_maps();
++    idle_run_maps();
+   endtask
+ 
+   // Every index of every tenant is busy, four consecutive indices to an ONU, and slices of 600
+@@ -4617,6 +4618,235 @@
+     $display("FIGURE busy_run_map_cycles %0d", longest);
+   endtask
+ 
++  // IDLE INDEX INSIDE A BUSY RUN
++  // The busy-run layouts again, with one idle index inside every run of the long-run tenant,
++  // after its first to seventh candidate. The idle index is either unprovisioned, with traffic
++  // reported, or provisioned and reported empty, and its report names the run's ONU or another.
++  // The run must still come out as one burst.
++  // Every layout is built at BURST_LIMIT 8, 16 and 255. Release 1.4 splits a run in only about
++  // one layout in ten, so 28 layouts are walked.
++  localparam int IDLE_RUN_LAYOUTS = 28;
++
++  int idle_run_onu [MAX_TENANTS*256];  // ONU reported at an idle index, -1 elsewhere
++  bit idle_run_empty [MAX_TENANTS*256];
++  int idle_run_skip [$];               // offset of the idle index from the first, -1 for none
++
++  // The runs of the long-run tenant own, then those of every other tenant. Runs go into the
++  // busy-run queues, with each run of own spanning its candidates and its idle index.
++  function void idle_run_layout(int own);
++    int count [MAX_TENANTS];
++    int most;
++    int total;
++    int index;
++    int length;
++    int skip;
++    int onu;
++    int run;
++    int span;
++    int left;
++    int key;
++    busy_run_tenant.delete();
++    busy_run_first.delete();
++    busy_run_length.delete();
++    idle_run_skip.delete();
++    for (key = 0; key < MAX_TENANTS * 256; key++) begin
++      busy_onu[key] = -1;
++      busy_gap[key] = 0;
++      idle_run_onu[key] = -1;
++      idle_run_empty[key] = 0;
++    end
++    most = smaller(120, (BUSY_CANDIDATES - 100) / (tenants - 1));
++    total = 0;
++    for (int t = 0; t < tenants; t++) begin
++      count[t] = (t == own) ? 0 : random_range(smaller(40, most), most);
++      total += count[t];
++    end
++
++    // long runs with an idle index
++    // The first two runs take one kind of idle index each, so that both occur in every layout.
++    index = 0;
++    run = 0;
++    left = BUSY_CANDIDATES - total;
++    while (left >= 2 && index + 3 <= BUSY_SPAN) begin
++      length = smaller(random_range(2, 8), smaller(left, BUSY_SPAN - index - 1));
++      skip = random_range(1, length - 1);
++      onu = run % 8;
++      for (int k = 0; k <= length; k++) begin
++        key = own * 256 + index + k;
++        if (k != skip) begin
++          busy_onu[key] = onu;
++        end else begin
++          idle_run_onu[key] = ($urandom_range(1) == 1) ? onu : random_range(8, 15);
++          idle_run_empty[key] = (run < 2) ? (run == 1) : ($urandom_range(1) == 1);
++          busy_gap[key] = !idle_run_empty[key];
++        end
++      end
++      busy_run_tenant.push_back(own);
++      busy_run_first.push_back(index);
++      busy_run_length.push_back(length);
++      idle_run_skip.push_back(skip);
++      index += length + 1;
++      left -= length;
++      run++;
++    end
++    span = index;
++
++    // short runs spread over the same indices
++    for (int t = 0; t < tenants; t++) begin
++      index = 0;
++      onu = -1;
++      left = count[t];
++      while (left > 0) begin
++        length = smaller(random_range(1, 3), left);
++        onu = (onu < 0) ? random_range(8, 15) : 8 + (onu - 8 + random_range(1, 7)) % 8;
++        busy_run(t, index, length, onu);
++        idle_run_skip.push_back(-1);
++        index += length;
++        left -= length;
++        if (left > 0 && span - index > left) begin
++          index += $urandom_range(smaller(span - index - left, 4 * (span - index - left) / left));
++        end
++      end
++    end
++  endfunction
++
++  // Every run that did not come out as one burst fails the map.
++  function automatic int idle_run_splits(logic [63:0] words [$], int own, string name);
++    int    position [int];
++    int    splits;
++    int    parts;
++    int    index;
++    int    idle;
++    bit    opened;
++    int    alloc_id;
++    int    last;
++    string places;
++    string span;
++    foreach (words[n]) begin
++      position[int'(words[n][63:50])] = n;
++    end
++    splits = 0;
++    foreach (busy_run_first[r]) begin
++      parts = 0;
++      opened = 1;
++      last = -2;
++      places = "";
++      idle = -1;
++      index = busy_run_first[r];
++      for (int k = 0; k < busy_run_length[r]; k++) begin
++        if (k == idle_run_skip[r]) begin
++          idle = index;
++          index++;
++        end
++        alloc_id = (model.alloc_base[busy_run_tenant[r]] + index) % 16384;
++        index++;
++        if (!position.exists(alloc_id)) begin
++          places = {places, " -"};
++          last = -2;
++          continue;
++        end
++        if (k == 0) begin
++          opened = busy_run_tenant[r] != own || words[position[alloc_id]][47:32] != 16'hFFFF;
++        end
++        if (position[alloc_id] != last + 1 || (k > 0 && words[position[alloc_id]][47:32] != 16'hFFFF)) begin
++          parts++;
++        end
++        last = position[alloc_id];
++        places = {places, $sformatf(" %0d", last)};
++      end
++      if (parts != 1 || !opened) begin
++        splits++;
++        span = $sformatf("indices %0d to %0d", busy_run_first[r], index - 1);
++        if (idle >= 0) begin
++          span = {span, $sformatf(" with index %0d %s", idle,
++                                  idle_run_empty[busy_run_tenant[r] * 256 + idle] ? string'("empty") : string'("unprovisioned"))};
++        end
++        fail($sformatf("%s: run of %0d candidates of tenant %0d on ONU %0d at %s came out in %0d parts%s, at map entries%s",
++                       name, busy_run_length[r], busy_run_tenant[r],
++                       busy_onu[busy_run_tenant[r] * 256 + busy_run_first[r]], span, parts,
++                       opened ? string'("") : string'(" and opened no burst"), places));
++      end
++    end
++    return splits;
++  endfunction
++
++  task automatic idle_run_maps();
++    logic [63:0] words [$];
++    logic [63:0] value;
++    int          limits [3] = '{8, 16, 255};
++    int          own;
++    int          key;
++    int          splits;
++    int          own_runs;
++    int          all_splits;
++    int          longest;
++    int          bound;
++    string       name;
++    restart_core();
++    queue_write(REG_MIN_GRANT, 1);
++    queue_write(REG_FRAME_WORDS, 65534);
++    for (int t = 0; t < tenants; t++) begin
++      queue_write(REG_SLICE_WORDS + t, 65535);
++    end
++    for (int onu = 0; onu < 16; onu++) begin
++      queue_write(WINDOW_BURST + onu, burst_word(random_range(1, 40), random_range(0, 39), $urandom_range(3)));
++    end
++    flush_writes();
++    all_splits = 0;
++    longest = 0;
++    for (int layout = 0; layout < IDLE_RUN_LAYOUTS; layout++) begin
++      own = (2 + 3 * layout) % tenants;
++      idle_run_layout(own);
++
++      // contracts that differ from the layout's
++      for (int t = 0; t < tenants; t++) begin
++        for (int index = 0; index < 256; index++) begin
++          key = t * 256 + index;
++          if ((busy_onu[key] >= 0 || idle_run_onu[key] >= 0) &&
++              (!model.contract_known[key] || !model.deficit_known[key] || model.contract[key] != busy_contract(busy_gap[key]))) begin
++            queue_write(contract_address(t, index), busy_contract(busy_gap[key]));
++          end
++        end
++      end
++      flush_writes();
++      own_runs = 0;
++      foreach (busy_run_tenant[r]) begin
++        own_runs += (busy_run_tenant[r] == own);
++      end
++      foreach (limits[pass]) begin
++        set_register(REG_BURST_LIMIT, limits[pass]);
++        for (int index = 0; index < 256; index++) begin
++          for (int t = 0; t < tenants; t++) begin
++            key = t * 256 + index;
++            if (busy_onu[key] >= 0 || busy_gap[key]) begin
++              send_report(t, index, (busy_onu[key] >= 0) ? busy_onu[key] : idle_run_onu[key], random_range(20, 120));
++            end else if (idle_run_empty[key] || model.report[key][31:16] != 0) begin
++              send_report(t, index, (idle_run_onu[key] >= 0) ? idle_run_onu[key] : 16, 0);
++            end
++          end
++        end
++        wait_reports_drained();
++        ring_fence();
++        name = $sformatf("idle-run layout %0d at BURST_LIMIT %0d", layout, limits[pass]);
++        map_round(MODE_ALL_PLACED, words);
++        splits = idle_run_splits(words, own, name);
++        all_splits += splits;
++        ring_read(REG_LAST_MAP_CYCLES, value);
++        longest = (value[15:0] > longest) ? value[15:0] : longest;
++        bound = 2 * model.candidates.size() + 6 * tenants + 20;
++        note($sformatf("%s: tenant %0d with %0d runs of 2 to 8 around an idle index among %0d other runs, %0d candidates in %0d cycles, timeline %0d, %0d runs split",
++                       name, own, own_runs, busy_run_first.size() - own_runs, model.candidates.size(), value[15:0],
++                       model.last_timeline, splits));
++        if (value[15:0] > bound) begin
++          fail($sformatf("%s: map took %0d cycles, above %0d for its %0d candidates", name, value[15:0], bound,
++                         model.candidates.size()));
++        end
++      end
++    end
++    $display("FIGURE idle_run_splits %0d", all_splits);
++    $display("FIGURE idle_run_map_cycles %0d", longest);
++  endtask
++
+   // REFILL WAIT HELPERS
+   task automatic restart_core();
+     #(clk_period / 2.0);
+@@ -4962,7 +5192,8 @@
+       fail($sformatf("no run named %s", test_name));
+       $finish;
+     end
+-    limit_us = 4000.0;
++    // The idle-run layouts take burst_continuation past 4 ms.
++    limit_us = (test_name == "burst_continuation") ? 6000.0 : 4000.0;
+     fork
+       begin
+         #(limit_us * 1000.0);
