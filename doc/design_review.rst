@@ -578,7 +578,10 @@ records no result. Results are kept with the runs.
      - Open. A hold could be taken without spending earned cycles while C3 or C4 of the
        tenant's walk holds a candidate already known to have the run's ONU, since such a wait
        ends within the pipeline depth. The change needs its own bound on the waits of a map
-       and its own review.
+       and its own review. Release 1.5 gives the first index of a gap two wait cycles (case
+       Y8). In a simulation outside the bench with two empty indices in a row inside each run
+       of one tenant among busy tenants, 156 maps split 315 runs on release 1.4 and none on
+       release 1.5. The review's own maps were not run again.
      - Not covered by a bench check. The review's own maps, with two to six idle indices after
        the fifth to seventh candidate, were not added.
    * - Y2
@@ -685,15 +688,19 @@ records no result. Results are kept with the runs.
        a burst of its own. The same limit splits runs anywhere in a map when the other tenants
        are busy (case Y9).
      - minor
-     - Closed in release 1.4 for one idle index. A run holds from its first lookup on the cycles
-       that its tenant has earned, so one idle index after any of the first seven candidates no
-       longer ends a run. The maps open 56 bursts with the same layout for every tenant, and
-       tenant 0 keeps its eight runs in eight bursts with the other tenants busy. Six idle
-       indices after the first candidate still end a run while the other tenants are busy,
-       because the refill then takes more than four cycles.
-     - ``burst_continuation`` covers one idle index after the fourth to seventh candidate (the W4
-       maps and ``FIGURE idle_inside_run_bursts``). One after the first to third candidate is
-       not covered by a bench check.
+     - Closed in release 1.5 for one idle index. Release 1.4 holds a run from its first lookup
+       on the cycles that its tenant has earned, which keeps the review's maps at 56 bursts, but
+       with the other tenants busy a run was still split at its idle index. The refill after
+       lookups that empty a stopped walk's buffer spends every cycle in hand, and the idle index
+       then costs the walk two cycles that no lookup has earned. In release 1.5 the first index
+       after a candidate that gives none earns its tenant two wait cycles. Six idle indices after
+       the first candidate were not measured again.
+     - ``idle_run_maps`` in ``burst_continuation``: 28 layouts at BURST_LIMIT 8, 16 and 255, each
+       with one skipped or empty index after one of the first seven candidates of every run of
+       one tenant among busy tenants, fail on any split run (``FIGURE idle_run_splits``, 0 on
+       release 1.5). On the release 1.4 RTL the step splits four runs at seed 1 (``make
+       idle-bench-fault``). The W4 maps and ``FIGURE idle_inside_run_bursts`` cover the same
+       layout for every tenant.
    * - Y9
      - Found while the tests for the refill rule's mutants were written, not by the review. The
        W4 map with three empty indices after the fourth candidate keeps its runs of eight whole
@@ -714,7 +721,8 @@ records no result. Results are kept with the runs.
        9, 16 or 255, at seven and at ten tenants, within the wait bounds of *Kolyma-DBA plan*,
        "Map-cycle budget". Idle indices inside a run add refill cycles that no earned cycle
        covers. With the other tenants busy, three empty indices after the fourth candidate open
-       12 bursts for 8 runs, and two after the fifth open 15 (case Y1).
+       12 bursts for 8 runs, and two after the fifth open 15 (case Y1). Release 1.5 gives the
+       first index of such a gap two cycles of its own (case Y8).
      - ``busy_run_maps`` in ``burst_continuation``: four layouts of such runs with the other
        tenants busy, at BURST_LIMIT 8 and 255, fail on any split run (``FIGURE
        busy_run_splits``). The counts at ten tenants and over many seeds come from simulations

@@ -153,15 +153,16 @@ The arbiter then adds the cost to ``timeline``, subtracts it from ``credit[t]``,
 and sets ``last_onu``.
 
 A burst at the map output is a run of grants of one tenant to one ONU, and it can grow only
-while that tenant's next offer reaches the arbiter in time. From release 1.4 the burst lookup
-holds its port for the next candidate of a run, within the run's first eight lookups, for up to
-four cycles at a time. Each lookup of a tenant earns it one such cycle, and a tenant keeps at
-most four in hand. A run of up to eight consecutive candidates of one ONU then stays one burst,
-whether or not the other tenants have offers, and one skipped, empty or other-ONU Alloc-ID after
-any of its first seven candidates does not end it. Two or more such Alloc-IDs in a row can end
-it, and a longer run can end after its eighth candidate (*Kolyma-DBA design review*, cases Y1,
-Y2 and Y9). A burst also ends early once the tenant has had an offer rejected in the map, and at
-the close. The holds add at most one cycle for each candidate to the map's length.
+while that tenant's next offer reaches the arbiter in time. The burst lookup holds its port for
+the next candidate of a run, within the run's first eight lookups, for up to four cycles at a
+time. Each lookup of a tenant earns it one such cycle, the first Alloc-ID after a candidate that
+gives none earns it two, and a tenant keeps at most four in hand. A run of up to eight
+consecutive candidates of one ONU then stays one burst, whether or not the other tenants have
+offers, and one skipped, empty or other-ONU Alloc-ID after any of its first seven candidates
+does not end it. Two or more such Alloc-IDs in a row can end it, and a longer run can end after
+its eighth candidate (*Kolyma-DBA design review*, cases Y1 and Y2). A burst also ends early once
+the tenant has had an offer rejected in the map, and at the close. The holds add at most one
+cycle for each candidate and two for each Alloc-ID that earned them to the map's length.
 
 A rejected first offer goes back to its tenant with ``room = min(credit[t], FRAME_WORDS -
 timeline) - (guard + preamble)`` of its ONU, or 0 when that is negative. The tenant re-offers

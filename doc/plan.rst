@@ -192,11 +192,14 @@ lookups, not only after four. It may begin at the end of a full buffer, behind o
 candidates of its tenant, or its walk may fall behind its lookups, and the other tenants'
 lookups would then take the port.
 
-From release 1.4 the hold follows these rules:
+The hold follows these rules:
 
 - Each lookup of a tenant earns it one wait cycle, and each cycle that the tenant holds the port
   spends one. A tenant keeps at most four (REFILL_WAIT) in hand, so no single wait lasts more
   than four cycles. The cycles are kept from run to run and cleared at the close.
+- The first index after a candidate that gives none earns the tenant two cycles (GAP_WAIT).
+  The context flags it to the stage (``candidate_gap``) when C4 passes over it. The indices
+  after it in the same gap earn nothing.
 - A run holds the port from its first lookup on, within its first eight lookups and below
   BURST_LIMIT, with the tenant's buffer empty, while its context drives the follow-on level,
   while the tenant has room in its head queue, and with a wait cycle in hand. A longer run holds
@@ -224,7 +227,12 @@ costs at most four cycles for each tenant and map.
 
 Counting the cycles per lookup keeps a later gap covered by the cycle that its own lookup earned
 (review case W4). Keeping them per tenant covers a run that begins behind other candidates of its
-tenant, which has few lookups of its own when the buffer runs dry (case Y9).
+tenant, which has few lookups of its own when the buffer runs dry (case Y9). The refill after
+lookups that empty a stopped walk's buffer spends every cycle in hand, and while write-backs
+share the contract port an index without a candidate costs the walk two cycles that no lookup
+has earned. The gap's own two cycles cover it, so one skipped or empty Alloc-ID inside a run
+does not end the run with the other tenants busy (case Y8). Only the first index of a gap earns
+them, so a walk over many empty indices cannot keep a hold going.
 
 Merge arbiter
 ~~~~~~~~~~~~~
@@ -356,38 +364,43 @@ reports (up to eight words), and the first offer reaches the arbiter some twenty
 ``frame_sync``, which is small against the margin.
 
 With BURST_LIMIT above one, a lookup run may hold the port for its tenant's next candidate
-(see `Overhead stage`_). Each wait cycle is earned by a lookup of the same tenant, so one
-candidate adds at most one wait cycle and no single wait lasts more than four cycles. A tenant
-holds only until the arbiter has returned its first rejection in the map, and head credits
-allow at most four of its offers between lookup and decision, so the offers that earned a wait
-were accepted, apart from at most four for each tenant. Two bounds follow:
+(see `Overhead stage`_). Each wait cycle is earned by a lookup of the same tenant or by the
+first index without a candidate behind one of its candidates, so one index adds at most two
+wait cycles and no single wait lasts more than four cycles. A tenant holds only until the
+arbiter has returned its first rejection in the map, and head credits allow at most four of its
+offers between lookup and decision, so the offers that earned a wait were accepted, apart from
+at most four for each tenant. Two bounds follow:
 
-- Waits and re-offers together add at most the candidates plus four for each tenant, because
-  a candidate either earns a wait before its tenant's first rejection or may be re-offered
-  after it.
-- The waits of a map are at most its accepted offers plus four for each tenant, and a map
-  closes at 512 entries, so they are at most 512 + 4 x TENANTS.
+- Lookups, waits and re-offers together come to at most twice the indices walked plus four for
+  each tenant. A candidate is looked up once and either earns a wait before its tenant's first
+  rejection or may be re-offered after it, a gap earns two, and a walk covers at most 256
+  indices.
+- The waits of a map are at most three for each accepted offer plus twenty for each tenant.
+  The lookups before a tenant's first rejection are its accepted offers and at most four more,
+  and each gap that earns follows a candidate that was looked up or still waits in the buffer,
+  at most four more again. A map closes at 512 entries, so the waits are at most
+  3 x 512 + 20 x TENANTS.
 
 .. list-table::
    :header-rows: 1
 
    * - Tenants
-     - Candidates
+     - Indices
      - Lookups, waits and re-offers at most
      - Waits at most
    * - 7
      - 1,792
      - 2 x 1,792 + 7 x 4 = 3,612
-     - 540
+     - 1,676
    * - 8
      - 2,048
      - 2 x 2,048 + 8 x 4 = 4,128
-     - 544
+     - 1,696
 
 The bounds hold for every BURST_LIMIT, up to its largest value of 255, because the wait count
 does not depend on it. A map without any rejection places every offer and closes at the 512th,
-so its lookups and waits come to about 512 + 540 = 1,052 cycles at seven tenants (the maps of
-review case Y6 took 810), far below CYCLE_BUDGET. Runs hold only within their first eight
+so its lookups and waits come to at most 512 + 1,676 = 2,188 cycles at seven tenants (the maps
+of review case Y6 took 810), far below CYCLE_BUDGET. Runs hold only within their first eight
 lookups, so one long run of each tenant waits far less than once for each candidate. The map
 built for the waits' worst case, one run of 73 candidates for each of seven tenants at
 BURST_LIMIT 255, takes 895 cycles. At eight tenants only a map with many rejections can pass

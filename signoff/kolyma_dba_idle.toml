@@ -18,7 +18,7 @@ density = true
 [frozen]
 start = "build/fix/final/kolyma_dba.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
+except = ["_078452_", "_079125_", "_088629_", "_097704_", "_097898_", "_097921_", "_108905_", "_108906_", "_116591_", "_120626_", "_120627_", "_124524_", "_124551_", "_124553_", "_124556_", "_124581_", "_124582_", "_137898_", "clkbuf_6_37__f_clock_region_band_west26726", "clkbuf_leaf_302_clock_region_band_west26726", "eco_cell_2095", "eco_cell_2098", "eco_cell_2110", "eco_cell_2111", "fanout22394", "fanout36634", "fanout36635", "fix_cone_cell_760", "fix_cone_cell_762", "fix_cone_cell_763", "fix_cone_cell_764", "fix_cone_cell_765", "fix_cone_cell_766", "fix_cone_cell_767", "fix_cone_cell_768", "fix_cone_cell_770", "fix_cone_cell_771", "fix_cone_cell_772", "fix_cone_cell_773", "fix_cone_cell_774", "fix_cone_cell_775", "fix_cone_cell_776", "fix_cone_cell_777", "fix_cone_cell_794", "fix_cone_cell_795", "fix_cone_cell_796", "fix_cone_cell_797", "fix_cone_cell_798", "fix_cone_cell_799", "fix_cone_cell_800", "fix_cone_cell_801", "fix_cone_cell_802", "fix_cone_cell_803", "fix_cone_cell_804", "fix_cone_cell_805", "fix_cone_cell_806", "fix_cone_cell_807", "fix_cone_cell_808", "fix_cone_cell_809", "fix_cone_cell_810", "fix_cone_cell_811", "fix_cone_cell_812", "fix_cone_cell_819", "fix_cone_cell_820", "fix_cone_cell_821", "fix_cone_cell_822", "fix_cone_cell_823", "fix_cone_cell_825", "fix_cone_cell_826", "fix_cone_cell_827", "fix_cone_cell_830", "fix_cone_cell_831", "fix_cone_cell_832", "fix_cone_cell_833", "fix_cone_cell_834", "fix_cone_cell_835", "fix_cone_cell_836", "fix_cone_cell_837", "fix_cone_cell_838", "fix_cone_cell_839", "fix_cone_cell_840", "fix_cone_cell_841", "fix_cone_cell_842", "fix_cone_cell_843", "fix_cone_cell_844", "fix_cone_cell_845", "fix_cone_cell_847", "fix_cone_cell_848", "fix_cone_cell_849", "fix_cone_cell_850", "fix_cone_cell_851", "fix_cone_cell_852", "fix_cone_cell_853", "fix_cone_cell_854", "fix_cone_cell_855", "fix_cone_cell_856", "fix_cone_cell_857", "fix_cone_cell_858", "fix_cone_cell_859", "fix_cone_cell_860", "fix_cone_cell_861", "fix_cone_cell_862", "fix_cone_cell_863", "fix_cone_cell_864", "fix_cone_cell_865", "fix_cone_cell_871", "fix_cone_cell_872", "fix_cone_cell_873", "fix_cone_cell_874", "fix_cone_cell_875", "fix_cone_cell_876", "fix_cone_cell_877", "fix_cone_cell_878", "fix_cone_cell_879", "fix_cone_cell_880", "fix_cone_cell_881", "fix_cone_cell_882", "fix_cone_cell_883", "fix_cone_cell_884", "fix_cone_cell_885", "fix_cone_cell_886", "fix_cone_cell_889", "fix_cone_cell_890", "fix_cone_cell_891", "fix_cone_cell_893", "fix_cone_cell_894", "fix_cone_cell_895", "fix_cone_cell_896", "fix_cone_cell_897", "fix_cone_cell_898", "fix_cone_cell_899", "fix_cone_cell_900", "fix_cone_cell_901", "fix_cone_cell_902", "fix_cone_cell_903", "fix_cone_cell_904", "fix_cone_cell_905", "fix_cone_cell_906", "fix_cone_cell_907", "fix_cone_cell_908", "fix_cone_cell_909", "fix_cone_cell_910", "fix_cone_cell_914", "fix_cone_cell_915", "fix_cone_cell_916", "fix_cone_cell_917", "fix_cone_cell_918", "fix_cone_cell_919", "fix_cone_cell_920", "fix_cone_cell_921", "fix_cone_cell_922", "fix_cone_cell_923", "fix_cone_cell_924", "fix_cone_cell_925", "fix_cone_cell_926", "fix_cone_cell_928", "fix_cone_cell_929", "fix_cone_cell_930", "fix_cone_cell_931", "fix_port_cell_20", "fix_port_cell_35", "fix_port_cell_67", "load_slew36445", "rebuffer13127", "rebuffer13733", "rebuffer16407", "rebuffer16776", "rebuffer16847", "rebuffer16930", "rebuffer17070", "rebuffer18840", "rebuffer26789", "rebuffer36791", "rebuffer36794", "rebuffer36803", "rebuffer36809", "rebuffer36812", "rebuffer36813", "rebuffer36814", "rebuffer36869", "rebuffer36873", "rebuffer36888", "rebuffer36889", "rebuffer36893", "rebuffer36894", "rebuffer36895", "rebuffer36896", "rebuffer36897", "rebuffer36917", "rebuffer36945", "rebuffer36966", "rebuffer36967", "rebuffer36968", "rebuffer36969", "rebuffer36974", "rebuffer36975", "rebuffer36976", "rebuffer36978", "rebuffer36984", "rebuffer36991", "rebuffer36993", "rebuffer36994", "rebuffer36995", "rebuffer36996", "rebuffer36997", "rebuffer37000", "rebuffer37003", "rebuffer37004", "rebuffer37005", "rebuffer37006", "rebuffer37007", "rebuffer37008", "rebuffer37009", "rebuffer37010", "rebuffer37013", "rebuffer37014", "rebuffer37015", "rebuffer37016", "rebuffer37017", "rebuffer37018", "rebuffer37019", "rebuffer37020", "rebuffer37021", "rebuffer37022", "rebuffer37023", "rebuffer37024", "rebuffer37025", "rebuffer37026", "rebuffer37027", "rebuffer37028", "rebuffer37030", "rebuffer37031", "rebuffer37032", "rebuffer37033", "rebuffer37034", "rebuffer37035", "rebuffer37036", "rebuffer37037", "rebuffer37038", "rebuffer37039", "rebuffer37040", "rebuffer37041", "rebuffer37042", "rebuffer37043", "rebuffer37044", "rebuffer37045", "rebuffer37046", "rebuffer37047", "rebuffer37048", "rebuffer37049", "rebuffer37050", "rebuffer37051", "rebuffer37052", "rebuffer37053", "rebuffer37054", "rebuffer37055", "rebuffer37097", "u_config.surplus[16]$_DFFE_PP0P_", "u_config.surplus[21]$_DFFE_PP0P_", "u_config.surplus[32]$_DFFE_PP0P_", "u_config.surplus[34]$_DFFE_PP0P_", "u_ctx_gen[4].u_ctx.c3_limit[4]$_DFF_PP0_", "u_ctx_gen[4].u_ctx.c4_limit[2]$_DFF_PP0_", "u_mbist.u_start_sync.sync_stage[1][1]$_DFF_PP0_", "u_overhead.head_credit[2][0]$_DFF_PP0_", "u_overhead.lookup_candidate[1][20]$_DFFE_PP0P_", "u_overhead.lookup_candidate[1][30]$_DFFE_PP0P_", "u_overhead.lookup_candidate[1][35]$_DFFE_PP0P_", "u_overhead.lookup_tenant[1][1]$_DFFE_PP0P_", "u_overhead.refill_rejected[2]$_DFFE_PP0P_", "u_overhead.refill_run[5]$_DFFE_PP0P_"]
 reason = "start cells that drive nothing once the changed registers take their new cones, which the ECO removes, and any start cell that the ECO moves to make room for a new one"
 
 # MODES
