@@ -32,6 +32,7 @@ include eco/refill.mk
 include eco/fix.mk
 include eco/fix_checks.mk
 include eco/idle.mk
+include eco/idle_watch.mk
 include scripts/bench.mk
 
 # CONTINUOUS INTEGRATION
@@ -40,12 +41,12 @@ include scripts/bench.mk
 # release 1.1, 1.3, 1.4 and 1.5 copies run beside the released one, with the
 # 1.1 eight-tenant map, the 1.3 forced close and refill watch, the fault
 # cases that the 1.3 checks must fail, the 1.4 bench's new steps on the 1.3
-# RTL, the SRAM views that the 1.4 and 1.5 stages read, and the 1.5 bench's
-# new step on the 1.4 RTL.
+# RTL, the SRAM views that the 1.4 and 1.5 stages read, the 1.5 bench's
+# new step on the 1.4 RTL, and the idle watch on the 1.5 copy.
 ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco-bench-8-fault \
 	refill-bench refill-forced-close refill-forced-close-fault refill-read-on-fault refill-review-maps-fault \
 	refill-watch refill-watch-fault fix-bench fix-bench-fault fix-bench-mutant fix-sram-views fix-sram-views-fault \
-	idle-bench idle-bench-fault idle-sram-views
+	idle-bench idle-bench-fault idle-sram-views idle-watch idle-watch-fault
 	$(MAKE) equivalence
 
 # SIGN-OFF

@@ -40,6 +40,13 @@ The abstract equals release 1.3's but for the antenna figures of ``ring_rst_n``,
 also drives the synchronizer's data input (gate area 0.3224 um2 on Metal3 against 0.1092).
 The chip takes release 1.4's views from views/1.4.
 
+Release 1.5 mends one more RTL fault by a functional ECO on the release 1.4 database (run 19).
+It changes the burst lookup's wait count and adds two flops to each tenant context, which the
+map output shows as described in *Kolyma-DBA interface*, "Frame sync and the map". It adds 295
+cells, 14 of them flops on the scan chains, removes 217 and moves 54 of release 1.4 by a few
+microns. Its abstract is byte for byte release 1.4's. Its Liberty files are committed in
+views/1.5, and the chip takes those for release 1.5.
+
 Outline and keep-outs
 ---------------------
 

@@ -154,7 +154,7 @@ and sets ``last_onu``.
 
 A burst at the map output is a run of grants of one tenant to one ONU, and it can grow only
 while that tenant's next offer reaches the arbiter in time. The burst lookup holds its port for
-the next candidate of a run, within the run's first eight lookups, for up to four cycles at a
+the next candidate of a run, within the run's first eight lookups, for up to six cycles at a
 time. Each lookup of a tenant earns it one such cycle, the first Alloc-ID after a candidate that
 gives none earns it two, and a tenant keeps at most four in hand. A run of up to eight
 consecutive candidates of one ONU then stays one burst, whether or not the other tenants have

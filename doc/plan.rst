@@ -195,11 +195,12 @@ lookups would then take the port.
 The hold follows these rules:
 
 - Each lookup of a tenant earns it one wait cycle, and each cycle that the tenant holds the port
-  spends one. A tenant keeps at most four (REFILL_WAIT) in hand, so no single wait lasts more
-  than four cycles. The cycles are kept from run to run and cleared at the close.
+  spends one. A tenant keeps at most four (REFILL_WAIT) in hand. The cycles are kept from run to
+  run and cleared at the close.
 - The first index after a candidate that gives none earns the tenant two cycles (GAP_WAIT).
   The context flags it to the stage (``candidate_gap``) when C4 passes over it. The indices
-  after it in the same gap earn nothing.
+  after it in the same gap earn nothing. A wait can take in one such gap, so no single wait
+  lasts more than six cycles.
 - A run holds the port from its first lookup on, within its first eight lookups and below
   BURST_LIMIT, with the tenant's buffer empty, while its context drives the follow-on level,
   while the tenant has room in its head queue, and with a wait cycle in hand. A longer run holds
@@ -222,8 +223,8 @@ issued behind it before C3 decided, which costs up to four more contract and rep
 stop. The ``workload`` run makes about 2.5% more walk reads than in release 1.1.
 
 Because the level stays set while the walk has indices left, a tenant whose walk has passed its
-last candidate and reads only empty indices still holds once, on the cycles it has in hand. This
-costs at most four cycles for each tenant and map.
+last candidate and reads only empty indices still holds once, on the cycles it has in hand and the
+two that the first empty index earns. This costs at most six cycles for each tenant and map.
 
 Counting the cycles per lookup keeps a later gap covered by the cycle that its own lookup earned
 (review case W4). Keeping them per tenant covers a run that begins behind other candidates of its
@@ -366,7 +367,7 @@ reports (up to eight words), and the first offer reaches the arbiter some twenty
 With BURST_LIMIT above one, a lookup run may hold the port for its tenant's next candidate
 (see `Overhead stage`_). Each wait cycle is earned by a lookup of the same tenant or by the
 first index without a candidate behind one of its candidates, so one index adds at most two
-wait cycles and no single wait lasts more than four cycles. A tenant holds only until the
+wait cycles and no single wait lasts more than six cycles. A tenant holds only until the
 arbiter has returned its first rejection in the map, and head credits allow at most four of its
 offers between lookup and decision, so the offers that earned a wait were accepted, apart from
 at most four for each tenant. Two bounds follow:

@@ -11,6 +11,7 @@ IDLE_START_FINAL ?= $(FIX_FINAL)
 IDLE_START_RUN ?= $(FIX_RUN)
 IDLE_RTL_PATCH ?= eco/idle_rtl.patch
 IDLE_TB_PATCH ?= eco/idle_tb.patch
+IDLE_WATCH_PATCH ?= eco/idle_watch.patch
 
 IDLE_FLOW := $(IDLE_DIR)/flow
 IDLE_FINAL := $(IDLE_DIR)/final
@@ -21,7 +22,7 @@ IDLE_SIGNOFF := signoff/kolyma_dba_idle.toml
 IDLE_RUN := build/signoff/kolyma_dba-idle
 IDLE_CHECK_DIR := $(IDLE_DIR)/checks
 IDLE_RTL := $(patsubst rtl/%,$(IDLE_DIR)/rtl/%,$(FLOW_RTL))
-IDLE_PATCHES = $(FIX_PATCHES) $(IDLE_RTL_PATCH) $(IDLE_TB_PATCH)
+IDLE_PATCHES = $(FIX_PATCHES) $(IDLE_RTL_PATCH) $(IDLE_TB_PATCH) $(IDLE_WATCH_PATCH)
 # The 1.5 stages read the kit's SRAM views and repair as the 1.4 ECO stage
 # does.
 IDLE_ENV = $(FIX_SRAM_ENV) ECO_NAME=idle ECO_MARGIN=0.08 ECO_ROUNDS=5 ECO_AREA_PER_PERIOD=100 ECO_PATH_NETS=1 \

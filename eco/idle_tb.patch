@@ -2,20 +2,31 @@ Bench change for an idle index inside a run, applied to the release 1.4 copy
 after eco/fix_tb.patch.
 
 The burst_continuation run ends with 28 more layouts after the busy runs. In
-each, one tenant walks runs of two to eight candidates up to index 200, each
-run to its own ONU of 0 to 7 in turn, and every run holds one idle index
-after one of its first seven candidates. The idle index is either
-unprovisioned with traffic reported, or provisioned and reported empty, and
-both kinds occur in every layout. Its report names the run's ONU or one of
-ONUs 8 to 15. Every other tenant walks 40 or more
-candidates over the same indices in runs of one to three, each to one of
+each, one tenant walks runs of candidates up to index 200, each run to its own
+ONU of 0 to 7 in turn, and every run holds one idle index after one of its
+first seven candidates. The idle index is either unprovisioned with traffic
+reported, or provisioned and reported empty, and both kinds occur in every
+layout. Its report names the run's ONU or one of ONUs 8 to 15. Other tenants
+walk candidates over the same indices in runs of one to three, each to one of
 ONUs 8 to 15. MIN_GRANT is 1, and slices and the frame leave room for every
 candidate, so no offer is rejected. Each layout is built at BURST_LIMIT 8, 16
 and 255. Every run must come out as consecutive entries, the idle index left
 out, with the first opening its burst (for the tenant with the long runs) and
 the others with StartTime 16'hFFFF. Each map must also close within two
-cycles a candidate plus six a tenant and twenty. Release 1.4 splits a run at
-its idle index in about one layout in ten, which is why the layouts are many.
+cycles a candidate plus six a tenant and twenty.
+
+In the first 16 layouts the runs are two to eight candidates long, and every
+other tenant walks 40 or more candidates. A run is at risk at its idle index
+when the write-backs of the tenant's previous run still share the contract
+port and another tenant has an offer waiting. That needs few other runs
+between two long runs, which these layouts seldom give, and release 1.4
+splits a run in only about one layout in ten. The last 12 layouts therefore
+give traffic only to the two tenants after the long-run tenant in round-robin
+order, with 100 to 120 candidates each. The long-run tenant walks 160
+candidates in runs of six to eight, with the idle index after the fourth to
+seventh. With seed 1, release 1.4 splits 134 runs, and an RTL copy in which
+the gap earns one wait cycle instead of two splits 31, nearly all of them in
+these last layouts.
 
 The new layouts take burst_continuation to about 4.8 ms of simulated time,
 so its watchdog is raised from 4 to 6 ms. Every other run keeps 4 ms.
@@ -44,7 +55,7 @@ earns two more wait cycles, so the last write-back lands at offset 53.
    endtask
  
    // Every index of every tenant is busy, four consecutive indices to an ONU, and slices of 600
-@@ -4617,6 +4618,235 @@
+@@ -4617,6 +4618,257 @@
      $display("FIGURE busy_run_map_cycles %0d", longest);
    endtask
  
@@ -53,21 +64,31 @@ earns two more wait cycles, so the last write-back lands at offset 53.
 +  // after its first to seventh candidate. The idle index is either unprovisioned, with traffic
 +  // reported, or provisioned and reported empty, and its report names the run's ONU or another.
 +  // The run must still come out as one burst.
-+  // Every layout is built at BURST_LIMIT 8, 16 and 255. Release 1.4 splits a run in only about
-+  // one layout in ten, so 28 layouts are walked.
-+  localparam int IDLE_RUN_LAYOUTS = 28;
++  // A run is at risk when the write-backs of the tenant's last run still share the contract
++  // port while the idle index is walked. That happens when only a few short runs of other
++  // tenants come between two long runs, and one of them still has an offer at the idle index.
++  // The layouts with every tenant busy rarely meet it, so a second set is walked with only the
++  // two tenants after the long-run tenant busy, and with runs of six to eight candidates around
++  // an idle index after the fourth to seventh.
++  // Every layout is built at BURST_LIMIT 8, 16 and 255.
++  localparam int IDLE_RUN_LAYOUTS = 16;
++  localparam int IDLE_TRIO_LAYOUTS = 12;
++  localparam int IDLE_TRIO_CANDIDATES = 160;  // of the long-run tenant
 +
 +  int idle_run_onu [MAX_TENANTS*256];  // ONU reported at an idle index, -1 elsewhere
 +  bit idle_run_empty [MAX_TENANTS*256];
 +  int idle_run_skip [$];               // offset of the idle index from the first, -1 for none
 +
 +  // The runs of the long-run tenant own, then those of every other tenant. Runs go into the
-+  // busy-run queues, with each run of own spanning its candidates and its idle index.
-+  function void idle_run_layout(int own);
++  // busy-run queues, with each run of own spanning its candidates and its idle index. With trio
++  // set, only the two tenants after own have short runs.
++  function void idle_run_layout(int own, bit trio);
 +    int count [MAX_TENANTS];
 +    int most;
 +    int total;
 +    int index;
++    int shortest;
++    int first_skip;
 +    int length;
 +    int skip;
 +    int onu;
@@ -88,7 +109,11 @@ earns two more wait cycles, so the last write-back lands at offset 53.
 +    most = smaller(120, (BUSY_CANDIDATES - 100) / (tenants - 1));
 +    total = 0;
 +    for (int t = 0; t < tenants; t++) begin
-+      count[t] = (t == own) ? 0 : random_range(smaller(40, most), most);
++      if (trio) begin
++        count[t] = ((t - own + tenants) % tenants inside {1, 2}) ? random_range(100, 120) : 0;
++      end else begin
++        count[t] = (t == own) ? 0 : random_range(smaller(40, most), most);
++      end
 +      total += count[t];
 +    end
 +
@@ -96,10 +121,12 @@ earns two more wait cycles, so the last write-back lands at offset 53.
 +    // The first two runs take one kind of idle index each, so that both occur in every layout.
 +    index = 0;
 +    run = 0;
-+    left = BUSY_CANDIDATES - total;
-+    while (left >= 2 && index + 3 <= BUSY_SPAN) begin
-+      length = smaller(random_range(2, 8), smaller(left, BUSY_SPAN - index - 1));
-+      skip = random_range(1, length - 1);
++    shortest = trio ? 6 : 2;
++    first_skip = trio ? 4 : 1;
++    left = trio ? IDLE_TRIO_CANDIDATES : BUSY_CANDIDATES - total;
++    while (left >= shortest && index + shortest + 1 <= BUSY_SPAN) begin
++      length = smaller(random_range(shortest, 8), smaller(left, BUSY_SPAN - index - 1));
++      skip = random_range(first_skip, length - 1);
 +      onu = run % 8;
 +      for (int k = 0; k <= length; k++) begin
 +        key = own * 256 + index + k;
@@ -205,6 +232,7 @@ earns two more wait cycles, so the last write-back lands at offset 53.
 +    logic [63:0] value;
 +    int          limits [3] = '{8, 16, 255};
 +    int          own;
++    bit          trio;
 +    int          key;
 +    int          splits;
 +    int          own_runs;
@@ -212,6 +240,7 @@ earns two more wait cycles, so the last write-back lands at offset 53.
 +    int          longest;
 +    int          bound;
 +    string       name;
++    string       runs;
 +    restart_core();
 +    queue_write(REG_MIN_GRANT, 1);
 +    queue_write(REG_FRAME_WORDS, 65534);
@@ -224,9 +253,10 @@ earns two more wait cycles, so the last write-back lands at offset 53.
 +    flush_writes();
 +    all_splits = 0;
 +    longest = 0;
-+    for (int layout = 0; layout < IDLE_RUN_LAYOUTS; layout++) begin
++    for (int layout = 0; layout < IDLE_RUN_LAYOUTS + IDLE_TRIO_LAYOUTS; layout++) begin
 +      own = (2 + 3 * layout) % tenants;
-+      idle_run_layout(own);
++      trio = layout >= IDLE_RUN_LAYOUTS;
++      idle_run_layout(own, trio);
 +
 +      // contracts that differ from the layout's
 +      for (int t = 0; t < tenants; t++) begin
@@ -243,6 +273,9 @@ earns two more wait cycles, so the last write-back lands at offset 53.
 +      foreach (busy_run_tenant[r]) begin
 +        own_runs += (busy_run_tenant[r] == own);
 +      end
++      runs = trio ? $sformatf("runs of 6 to 8 around an idle index among %0d runs of tenants %0d and %0d",
++                              busy_run_first.size() - own_runs, (own + 1) % tenants, (own + 2) % tenants)
++                  : $sformatf("runs of 2 to 8 around an idle index among %0d other runs", busy_run_first.size() - own_runs);
 +      foreach (limits[pass]) begin
 +        set_register(REG_BURST_LIMIT, limits[pass]);
 +        for (int index = 0; index < 256; index++) begin
@@ -257,16 +290,16 @@ earns two more wait cycles, so the last write-back lands at offset 53.
 +        end
 +        wait_reports_drained();
 +        ring_fence();
-+        name = $sformatf("idle-run layout %0d at BURST_LIMIT %0d", layout, limits[pass]);
++        name = $sformatf("idle-run layout %0d%s at BURST_LIMIT %0d", layout, trio ? " (three tenants)" : "",
++                         limits[pass]);
 +        map_round(MODE_ALL_PLACED, words);
 +        splits = idle_run_splits(words, own, name);
 +        all_splits += splits;
 +        ring_read(REG_LAST_MAP_CYCLES, value);
 +        longest = (value[15:0] > longest) ? value[15:0] : longest;
 +        bound = 2 * model.candidates.size() + 6 * tenants + 20;
-+        note($sformatf("%s: tenant %0d with %0d runs of 2 to 8 around an idle index among %0d other runs, %0d candidates in %0d cycles, timeline %0d, %0d runs split",
-+                       name, own, own_runs, busy_run_first.size() - own_runs, model.candidates.size(), value[15:0],
-+                       model.last_timeline, splits));
++        note($sformatf("%s: tenant %0d with %0d %s, %0d candidates in %0d cycles, timeline %0d, %0d runs split",
++                       name, own, own_runs, runs, model.candidates.size(), value[15:0], model.last_timeline, splits));
 +        if (value[15:0] > bound) begin
 +          fail($sformatf("%s: map took %0d cycles, above %0d for its %0d candidates", name, value[15:0], bound,
 +                         model.candidates.size()));
@@ -280,7 +313,7 @@ earns two more wait cycles, so the last write-back lands at offset 53.
    // REFILL WAIT HELPERS
    task automatic restart_core();
      #(clk_period / 2.0);
-@@ -4962,7 +5192,8 @@
+@@ -4962,7 +5214,8 @@
        fail($sformatf("no run named %s", test_name));
        $finish;
      end
