@@ -46,7 +46,7 @@ include scripts/bench.mk
 ci: bench mutants coverage final early floorplan-rules eco-bench eco-bench-8 eco-bench-8-fault \
 	refill-bench refill-forced-close refill-forced-close-fault refill-read-on-fault refill-review-maps-fault \
 	refill-watch refill-watch-fault fix-bench fix-bench-fault fix-bench-mutant fix-sram-views fix-sram-views-fault \
-	idle-bench idle-bench-fault idle-sram-views idle-watch idle-watch-fault
+	idle-bench idle-bench-fault idle-bench-mutant idle-sram-views idle-watch idle-watch-fault
 	$(MAKE) equivalence
 
 # SIGN-OFF

@@ -33,7 +33,7 @@ IDLE_ENV = $(FIX_SRAM_ENV) ECO_NAME=idle ECO_MARGIN=0.08 ECO_ROUNDS=5 ECO_AREA_P
 	idle-abstract idle-abstract-fault idle-taps idle-taps-fault idle-boundary idle-boundary-fault idle-tap-share idle-tap-share-fault \
 	idle-floorplan-rules idle-floorplan-rules-fault idle-fill-timing idle-fill-timing-fault idle-start-timing idle-bench-8 \
 	idle-four-state-bench idle-bench-fault idle-review-maps idle-plan-equivalence \
-	idle-sram-views idle-reset-paths
+	idle-sram-views idle-reset-paths idle-bench-mutant
 
 # PATCHED COPIES
 $(IDLE_DIR)/sources.sha: rtl/*.sv tb/*.sv $(IDLE_PATCHES) FORCE
@@ -360,7 +360,7 @@ idle-check-faults: idle-final idle-sources
 	status=0; \
 	$(IDLE_CHECKS) -k $(filter-out floorplan-rules-fault,$(CHECK_FAULTS)) || status=1; \
 	$(MAKE) --no-print-directory -k idle-floorplan-rules-fault fix-reset-paths-fault fix-sram-views-fault eco-bench-8-fault \
-		idle-bench-fault || status=1; \
+		idle-bench-fault idle-bench-mutant || status=1; \
 	$(MAKE) --no-print-directory -k idle-check-views-fault idle-abstract-fault idle-taps-fault idle-boundary-fault \
 		idle-activ-fault idle-tap-share-fault idle-fill-timing-fault || status=1; \
 	exit $$status
@@ -411,3 +411,33 @@ idle-sram-views: scripts/sram_views.py flow/settings.tcl $(IDLE_SIGNOFF)
 
 idle-reset-paths: $(IDLE_FINAL)/$(FLOW_TOP).v eco/reset_paths.py eco/functional_eco.py
 	$(call run_check,$(FIX_RESET_PATHS) $<,$(IDLE_CHECK_DIR)/reset_paths.txt,Reset paths of)
+
+# SIGN-OFF'S SURVIVING MUTANT IN THE FOLLOW-ON LOGIC
+# Sign-off's draws on releases 1.4 and 1.5 left the test for an empty index
+# inverted in context 0's c3_idle alive. burst_continuation must fail on a
+# copy of the patched RTL with that mutation in context 0 alone, on a run of
+# tenant 0 split at an empty index.
+IDLE_MUTANT_DIR := $(IDLE_DIR)/mutant_idle
+IDLE_MUTANT_RUN = $(SIM_RUN) $(FOUR_STATE_SOURCES) $(patsubst $(IDLE_DIR)/%,$(IDLE_MUTANT_DIR)/%,$(IDLE_RTL)) \
+	$(IDLE_DIR)/tb/kd_model.sv $(IDLE_DIR)/tb/kolyma_dba_tb.sv --top kolyma_dba_tb --seed 1 +test=burst_continuation \
+	+period_ns=8 +preset_contracts
+
+$(IDLE_MUTANT_DIR)/patched: $(IDLE_DIR)/patched
+	rm -rf $(IDLE_MUTANT_DIR)
+	@mkdir -p $(IDLE_MUTANT_DIR)
+	cp -r $(IDLE_DIR)/rtl $(IDLE_MUTANT_DIR)/
+	sed -i -e 's/^  import kd_pkg::\*;$$/  import kd_pkg::*;\n#(parameter bit MUTANT = 1'"'"'b0)/' \
+		-e 's/(!poll_walk && report_read.occupancy == 16'"'"'d0);/(!poll_walk \&\& ((report_read.occupancy == 16'"'"'d0) ^ MUTANT));/' \
+		$(IDLE_MUTANT_DIR)/rtl/kd_tenant_context.sv
+	sed -i 's/^    kd_tenant_context u_ctx ($$/    kd_tenant_context #(.MUTANT(t == 0)) u_ctx (/' $(IDLE_MUTANT_DIR)/rtl/kolyma_dba.sv
+	@grep -q "((report_read.occupancy == 16'd0) ^ MUTANT)" $(IDLE_MUTANT_DIR)/rtl/kd_tenant_context.sv \
+		&& grep -q "parameter bit MUTANT" $(IDLE_MUTANT_DIR)/rtl/kd_tenant_context.sv \
+		&& grep -q "kd_tenant_context #(.MUTANT(t == 0)) u_ctx" $(IDLE_MUTANT_DIR)/rtl/kolyma_dba.sv \
+		|| { echo "the mutation did not apply"; exit 1; }
+	touch $@
+
+idle-bench-mutant: $(IDLE_MUTANT_DIR)/patched
+	$(call expect_failure,$(IDLE_MUTANT_RUN),$(IDLE_CHECK_DIR)/faults/bench_idle_mutant.txt,BENCH)
+	@grep -m 1 '^ERROR: .*idle-run layout .* of tenant 0 .* empty came out in [0-9]* parts' \
+		$(IDLE_CHECK_DIR)/faults/bench_idle_mutant.txt \
+		|| { echo "burst_continuation failed, but not on a run of tenant 0 split at an empty index"; exit 1; }
