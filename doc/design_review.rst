@@ -695,11 +695,12 @@ records no result. Results are kept with the runs.
        then costs the walk two cycles that no lookup has earned. In release 1.5 the first index
        after a candidate that gives none earns its tenant two wait cycles. Six idle indices after
        the first candidate were not measured again.
-     - ``idle_run_maps`` in ``burst_continuation``: 28 layouts at BURST_LIMIT 8, 16 and 255, each
-       with one skipped or empty index after one of the first seven candidates of every run of
-       one tenant among busy tenants, fail on any split run (``FIGURE idle_run_splits``, 0 on
-       release 1.5). On the release 1.4 RTL the step splits four runs at seed 1 (``make
-       idle-bench-fault``). The W4 maps and ``FIGURE idle_inside_run_bursts`` cover the same
+     - ``idle_run_maps`` in ``burst_continuation``: 31 layouts, each with one skipped or empty
+       index after one of the first seven candidates of every run of one tenant among busy
+       tenants, fail on any split run (``FIGURE idle_run_splits``, 0 on release 1.5). On the
+       release 1.4 RTL the step splits 153 runs at seed 1 (``make idle-bench-fault``). The idle
+       watch (``make idle-watch``) judges the wait count, every held cycle and every gap flag in
+       all twelve bench runs. The W4 maps and ``FIGURE idle_inside_run_bursts`` cover the same
        layout for every tenant.
    * - Y9
      - Found while the tests for the refill rule's mutants were written, not by the review. The
