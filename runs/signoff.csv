@@ -104,6 +104,63 @@ kolyma_dba-fix,w4_idle_after7_bursts_ratio,1
 kolyma_dba-fix,w4_three_idle_after4_bursts_ratio,1
 kolyma_dba-fix,wire_length_um,9.80116e+06
 kolyma_dba-fix,worst_wait_map_cycles,895
+kolyma_dba-idle,bench_busy_run_map_cycles,692
+kolyma_dba-idle,bench_busy_run_splits,0
+kolyma_dba-idle,bench_follow_on_bursts,56
+kolyma_dba-idle,bench_follow_on_bursts_most,8
+kolyma_dba-idle,bench_grants_per_burst,2.79
+kolyma_dba-idle,bench_held_stream_read_busy,1
+kolyma_dba-idle,bench_idle_after_run_cycles_limit4,644
+kolyma_dba-idle,bench_idle_after_run_cycles_limit8,644
+kolyma_dba-idle,bench_idle_inside_run_bursts,56
+kolyma_dba-idle,bench_idle_inside_run_bursts_removed,56
+kolyma_dba-idle,bench_idle_run_map_cycles,806
+kolyma_dba-idle,bench_idle_run_splits,0
+kolyma_dba-idle,bench_map_cycles,1844
+kolyma_dba-idle,bench_refill_map_cycles_limit4,1831
+kolyma_dba-idle,bench_refill_map_cycles_limit8,1832
+kolyma_dba-idle,bench_rejected_inside_cycles_limit255,695
+kolyma_dba-idle,bench_rejected_inside_cycles_limit4,639
+kolyma_dba-idle,bench_rejected_runs_cycles_limit255,639
+kolyma_dba-idle,bench_rejected_runs_cycles_limit4,639
+kolyma_dba-idle,bench_rejection_credit_left_grants_after,0
+kolyma_dba-idle,bench_w1_cycles_limit16,1923
+kolyma_dba-idle,bench_w1_cycles_limit4,1866
+kolyma_dba-idle,bench_w2_cycles_limit4,609
+kolyma_dba-idle,bench_w2_cycles_limit8,609
+kolyma_dba-idle,bench_w4_bursts_idle_after5,56
+kolyma_dba-idle,bench_w4_bursts_idle_after6,56
+kolyma_dba-idle,bench_w4_bursts_idle_after7,56
+kolyma_dba-idle,bench_w4_bursts_no_idle,56
+kolyma_dba-idle,bench_w4_bursts_three_idle_after4,56
+kolyma_dba-idle,bench_wait_map_after_rejections_cycles,895
+kolyma_dba-idle,bench_workload_end_ns,803573
+kolyma_dba-idle,bench_workload_start_ns,739212
+kolyma_dba-idle,bench_worst_wait_map_bursts,55
+kolyma_dba-idle,bench_worst_wait_map_cycles,895
+kolyma_dba-idle,busy_run_splits,0
+kolyma_dba-idle,cell_area_um2,1.98889e+06
+kolyma_dba-idle,core_area_um2,5.24041e+06
+kolyma_dba-idle,die_area_um2,5.26239e+06
+kolyma_dba-idle,excepted_endpoints,2694
+kolyma_dba-idle,exceptions,19
+kolyma_dba-idle,hold_slack_ns,0.045153
+kolyma_dba-idle,idle_run_splits,0
+kolyma_dba-idle,max_delays_ns,58
+kolyma_dba-idle,period_ns,8
+kolyma_dba-idle,power_mw,163.408
+kolyma_dba-idle,refill_map_cycles_ratio,1.00055
+kolyma_dba-idle,setup_slack_ns,0.052283
+kolyma_dba-idle,synth_cells,90828
+kolyma_dba-idle,timed_endpoints,181538
+kolyma_dba-idle,w1_cycles_ratio,1.03055
+kolyma_dba-idle,w2_cycles_ratio,1
+kolyma_dba-idle,w4_idle_after5_bursts_ratio,1
+kolyma_dba-idle,w4_idle_after6_bursts_ratio,1
+kolyma_dba-idle,w4_idle_after7_bursts_ratio,1
+kolyma_dba-idle,w4_three_idle_after4_bursts_ratio,1
+kolyma_dba-idle,wire_length_um,9.83294e+06
+kolyma_dba-idle,worst_wait_map_cycles,895
 kolyma_dba-integration,bench_follow_on_bursts,56
 kolyma_dba-integration,bench_follow_on_bursts_most,8
 kolyma_dba-integration,bench_follow_on_decided_cycles,619
