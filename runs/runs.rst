@@ -63,6 +63,13 @@ Run    Stage reached             TENANTS    WNS / TNS ns   Hold ns     Overflow 
 18i    release run, 1.4          7          +0.057 (s.o.)  +0.046      n/a        0            114,356    63.65%       18_fix_eco.rst
 18j    mutants, 1.4 bench        7          n/a            n/a         n/a        n/a          n/a        n/a          18_fix_eco.rst
 18k    release run, 1.4          7          +0.057 (s.o.)  +0.046      n/a        0            114,356    63.65%       18_fix_eco.rst
+19a    detailed route, 1.5 ECO   7          -0.270 / -0.95 +0.044      n/a        0            n/c        n/c          19_idle_eco.rst
+19b    detailed route, 1.5 ECO   7          +0.104 / 0     +0.042      n/a        0            n/c        n/c          19_idle_eco.rst
+19c    detailed route, 1.5 ECO   7          +0.103 / 0     +0.042      n/a        0            n/c        n/c          19_idle_eco.rst
+19d    slack, electrical, 1.5    7          +0.052 (s.o.)  +0.045      n/a        n/a          n/c        n/c          19_idle_eco.rst
+19e    whole sign-off, 1.5       7          +0.052 (s.o.)  +0.045      n/a        0            114,434    63.68%       19_idle_eco.rst
+19f    bench record, 1.5 bench   7          n/a            n/a         n/a        n/a          n/a        n/a          19_idle_eco.rst
+19g    release run, 1.5          7          +0.052 (s.o.)  +0.045      n/a        0            114,434    63.68%       19_idle_eco.rst
 =====  ========================  =========  =============  ==========  =========  ===========  =========  ===========  ==============================
 
 Commits: run 01 at 51732b6 (RTL) with 7911172 for the choice; runs 02a to 02c on the flow up to
@@ -147,4 +154,14 @@ Run 18h is ``make signoff THREADS=12 FLOW_THREADS=8 RECORD=--record`` in a clean
 passed with its project checks. Run 18i is the release run on 18h's results at f8b568d, run
 18j sign-off's mutant check on the bench of 4ef52c3 in the working tree, and run 18k the
 release run on 18h's results at 4ef52c3.
+
+Runs 19a to 19c are the release 1.5 ECO in the working tree, with the flow's own extraction:
+19a with the wait count written as one sum in the RTL, 19b with the late terms selecting among
+counts formed from registers and a plan that the proof found not equal, and 19c the same layout
+with the plan of c18de19, which was proved. Run 19d is ``signoff run
+signoff/kolyma_dba_idle.toml --only slack,electrical -j 6`` on 19c's database. Run 19e is ``make
+signoff THREADS=12 FLOW_THREADS=8 RECORD=--record`` in a clean clone of 5e3b994, which passed
+with its project checks; its 1.5 final DEF and netlist equal 19c's. Run 19f is ``signoff run
+--only lock,design,bench --record`` on the bench of b3125b7 in the working tree, and run 19g the
+release run on 19e's results at 1e631d1.
 

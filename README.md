@@ -9,6 +9,92 @@ port runs memory BIST. It is one flat block in IHP SG13G2 at 125 MHz, with seven
 
 ![Release 1.2 GDS on Metal3 to Metal5 and TopMetal2, without fill](runs/13_whole.png)
 
+## Release 1.5
+
+Release 1.5 mends one fault of the release 1.4 RTL by a fourth functional ECO on the release 1.4
+database: one skipped or empty Alloc-ID inside a run no longer ends its burst while other
+tenants are busy. runs/19_idle_eco.rst holds the record.
+
+- Gap behind a candidate: the refill after lookups that empty a stopped walk's buffer spends
+  every wait cycle in hand, and an index without a candidate then costs the walk two cycles that
+  no lookup has earned. Each context now flags the first index after a candidate that gives none
+  (`candidate_gap`), and the overhead stage adds two wait cycles for it, up to the four in hand
+  (*Kolyma-DBA plan*, "Overhead stage" and "Map-cycle budget"). Review case Y8 is closed in the
+  RTL for one idle index with the other tenants busy.
+
+The RTL and bench changes are eco/idle_rtl.patch and eco/idle_tb.patch, the plan
+eco/idle_plan.py, and the configuration signoff/kolyma_dba_idle.toml. The new bench step,
+`idle_run_maps` in `burst_continuation`, builds 31 layouts with one idle index in every run of
+one tenant: 16 with every other tenant busy and 12 with two busy tenants, each at BURST_LIMIT 8,
+16 and 255, and 3 in which tenant 0's runs have an empty index of another ONU while tenants 1
+to 5 have single candidates. It fails on any split run (`FIGURE idle_run_splits`). On the
+release 1.4 RTL it splits 153 runs (`make idle-bench-fault`), on a copy in which the gap earns
+one cycle 31, and on sign-off's surviving mutant of `c3_idle` in context 0 nine (`make
+idle-bench-mutant`). The idle watch (`make idle-watch`, eco/idle_watch.patch) runs every
+sign-off bench run with a model of the hold rule bound into the block, and judges the stage's
+wait count, every held cycle and every gap flag. It fails on the copy with one cycle a gap
+(`make idle-watch-fault`). The plan adds each context's two new registers on clock leaves and
+reset nets with room under the fanout limit, and copies the new netlist's cones of the 35
+changed endpoints with start nets reused within 500 um. `make signoff` rebuilds release 1.0, applies the five ECOs and signs off
+release 1.5; `make signoff-1.4` and `make release-1.4` reproduce release 1.4. Every earlier
+ECO's scripts and patches still run in the 1.5 build.
+
+`make signoff THREADS=12 FLOW_THREADS=8 RECORD=--record` in a clean clone of 5e3b994 (run 19e)
+rebuilt release 1.0, applied the five ECOs and ended with **SIGNOFF PASS**: 31 checks passed,
+DRC with the kit's main, extra and density rules among them (5,371 s), in the modes func, shift
+and mbist at the slow, typical and fast corners. Its 1.5 final DEF and netlist equal those of
+the working-tree run 19c byte for byte. The project's checks then passed, and each of the 24
+fault cases failed on its bad input; the whole run took 159 minutes. Its bench was that of
+5e3b994. The bench steps of 0d3b8ee and b3125b7 change no design file, and `signoff run --only
+lock,design,bench --record` on them (run 19f) renewed the one recorded figure that they move
+(`bench_idle_run_map_cycles`, 689 to 806). The release run on run 19e's results (run 19g),
+`signoff run --release` in the clone pulled to 1e631d1 beside the lock folder, ended with
+**SIGNOFF PASS**: 32 checks passed, with the lock, the frozen release 1.4 layout, the goals and
+the 59 recorded figures compared. **Release 1.5 is commit 1e631d1 and the signed-off
+release**; later commits change only records and documents.
+
+| Figure | Release 1.4 (run 18h) | Release 1.5 |
+|---|---|---|
+| Setup, hold (flow's extraction, no fill) | +0.110 ns, +0.044 ns | +0.103 ns, +0.042 ns (run 19c) |
+| Setup, hold (sign-off) | +0.057 ns, +0.046 ns | +0.052 ns, +0.045 ns (run 19e) |
+| Power, workload; static drop | 163.30 mW; 7.79 mV (0.649%) | 163.41 mW; 7.79 mV (0.649%) (run 19e) |
+| Placed cells; utilization | 114,356; 63.65% | 114,434; 63.68% (run 19e) |
+| ECO size | 1,790 cells added, 646 removed, 190 moved | 295 cells added, 217 removed, 54 moved; 271 frozen exceptions (run 19c) |
+| `idle_run_splits` (bench of the 1.5 copy) | 153 on the release 1.4 RTL (four-state, seed 1) | 0 |
+| `busy_run_splits`, worst wait map, W1 at seven tenants (4 / 16) | 0, 895, 1,866 / 1,923 | 0, 895, 1,866 / 1,923 |
+| W2 at 4 / 8, W4 bursts, workload `map_cycles` | 609 / 609, 56, 1,844 | 609 / 609, 56, 1,844 |
+| W1 review map at eight tenants (4 / 16) | 2,096 / 2,202 (5.06%) | 2,096 / 2,202 (5.06%) |
+| Abstract | equal to release 1.3's but for `ring_rst_n`'s antenna figures | equal to release 1.4's |
+| Equivalence | routed netlist proved equal to the patched RTL's synthesis | planned and routed netlists proved equal to the patched RTL's synthesis (strict), which is proved equal to the RTL |
+
+Bench figures of release 1.5 come from the record of runs 19e and 19f, those of release 1.4
+from run 18h, and the splits on release 1.4 from `make idle-bench-fault` (the four-state
+simulator, seed 1). The W1 review map at eight tenants comes from `make idle-review-maps`.
+
+Open in release 1.5:
+
+- Two or more idle indices in a row can still end a run (case Y1), and runs longer than eight
+  are still cut (case Y2). In a simulation outside the bench, two empty indices in a row among
+  busy tenants split no run on release 1.5; the review's own maps of case Y1 were not run again.
+- C3 still takes an index with occupancy or peak below MIN_GRANT as one that may give a
+  candidate (case W3). By the plan's follow-on rule one such index of another ONU may then end
+  a run while other tenants are busy. This comes from reading the rule; no bench step has such
+  an index inside a run.
+- A wait can now last six cycles, four in hand and the two that a gap earns during it, where
+  release 1.4 held at most four. A tenant whose last candidate is followed only by empty
+  indices holds on the gap's two cycles as well. In the reset_alone map, where every tenant's
+  two candidates are followed by empty indices, the last deficit write-back moved from offset
+  41 to 53, and the run's sweep was widened to 56.
+- Sign-off's mutant draw leaves 26 of 30 and 18 of 20 caught on the bench of 1e631d1 (run
+  19g), against 17 of 20 on the bench of 5e3b994 (run 19e). The `c3_idle` mutant is caught
+  now. The survivors are the known ones: the walk gate enable, the collar's armed flag, the
+  response FIFO's read pointer synchronizer, `slot_write[2]`, `c3_decides` stuck at 0 and
+  `ring_ack` never reset. Hand mutants of the changed logic were run on the bench and the idle
+  watch (runs/19_idle_eco.rst); one (`resolved_candidate` updated on every C4 index) changes
+  nothing that the runs can observe and survives both.
+- The items open in release 1.4 stand: the W1 review map at eight tenants (case Y3), the
+  other surviving mutants listed below, cases Y7 and W3, and global routing overflow.
+
 ## Release 1.4
 
 Release 1.4 mends three faults of the release 1.3 RTL and gives the SRAM read pins their
@@ -47,8 +133,8 @@ netlist equal those of the working-tree run 18f byte for byte. The project's che
 passed, and each of the 24 fault cases failed on its bad input. The release run on its results
 (run 18k), `signoff run --release` in the clone pulled to 4ef52c3 beside the lock folder, ended
 with **SIGNOFF PASS**: 32 checks passed, with the lock, the frozen release 1.3 layout, the goals
-and the 56 recorded figures compared. **Release 1.4 is commit 4ef52c3 and the signed-off
-release**; later commits change only records and documents. An earlier release run at f8b568d
+and the 56 recorded figures compared. Release 1.4 is commit 4ef52c3; the commits after it up to
+the release 1.5 work change only records and documents. An earlier release run at f8b568d
 (run 18i) passed too, before the bench step that catches a surviving mutant (below).
 
 | Figure (run 18h unless named) | Release 1.3 (run 17d) | Release 1.4 |
@@ -391,9 +477,10 @@ and routed netlists against the RTL (through the synthesized netlist), the bench
 patched release 1.1 copy with its eight-tenant map and that map's fault case, the bench of
 the release 1.3 copy with its forced close, refill watch and their fault cases, and the bench
 of the release 1.4 copy with its new steps failing on the release 1.3 RTL and on the floor
-mutant, and the check of the SRAM views that the 1.4 stages read. A dry run of .ci/run with an
-empty HOME, in a clean clone of 4ef52c3, passed in 27 minutes on this machine while a release
-run shared it.
+mutant, the bench of the release 1.5 copy with its new step failing on the release 1.4 RTL and
+on the c3_idle mutant, the idle watch with its fault case, and the check of the SRAM views that
+the 1.4 and 1.5 stages read. A dry run of .ci/run with an empty HOME, in a clean clone of
+b3125b7, passed in 30 minutes on this machine while a whole sign-off run shared it.
 
 Other targets:
 
@@ -405,8 +492,13 @@ Other targets:
 | `make floorplan-rules` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks`, `make check-faults` | the project's own checks, and each one on its bad input |
-| `make signoff` | release 1.4: the release 1.0 flow, the four ECOs, the whole sign-off run of the 1.4 configuration, then the project's checks and their fault cases on its results |
-| `make release` | the release run (`signoff run --release`) of the 1.4 configuration |
+| `make signoff` | release 1.5: the release 1.0 flow, the five ECOs, the whole sign-off run of the 1.5 configuration, then the project's checks and their fault cases on its results |
+| `make release` | the release run (`signoff run --release`) of the 1.5 configuration |
+| `make signoff-1.4`, `make release-1.4` | the same for release 1.4, with the fix configuration |
+| `make idle-bench`, `idle-four-state-bench`, `idle-bench-fault`, `idle-review-maps`, `idle-watch`, `idle-watch-fault` | the 1.5 bench as sign-off runs it and four-state, the new bench step failing on the release 1.4 RTL, the W1, W2 and W4 maps of the 1.5 copy, and every bench run with the idle watch, with its fault case |
+| `make idle-plan`, `idle-plan-equivalence` | the release 1.5 ECO plan with its own check of every endpoint, and the proof of the planned netlist before layout |
+| `make idle-final`, `idle-equivalence`, `idle-image`, `idle-report`, `idle-frozen`, `idle-views-commit` | the release 1.5 ECO on the release 1.4 database, its proof, picture and report, the frozen exceptions of its configuration, and its views (views/1.5) |
+| `make idle-checks`, `idle-check-faults` | the project's checks on the 1.5 database and their fault cases |
 | `make signoff-1.3`, `make release-1.3` | the same for release 1.3, with the refill configuration |
 | `make fix-bench`, `fix-four-state-bench`, `fix-bench-fault`, `fix-bench-mutant`, `fix-review-maps` | the 1.4 bench as sign-off runs it and four-state, the new bench steps failing on the release 1.3 RTL, fairness_poll failing on sign-off's floor mutant, and the W1, W2 and W4 maps of the 1.4 copy |
 | `make fix-plan`, `fix-plan-equivalence` | the release 1.4 ECO plan with its own check of every endpoint, and the proof of the planned netlist before layout |
